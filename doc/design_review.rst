@@ -1,0 +1,172 @@
+Saaremaa-RAST design review
+===========================
+
+The plan was reviewed before design work began by working concrete cases
+through it and recomputing its budgets. Each finding is recorded with its
+failing case, its severity, the fix now in the plan (or the reason there is
+none) and the testbench run, script or flow run that covers it. Testbench runs
+are named by their ``+test`` name. R1 to R11 are the findings of that review.
+R12 onwards are cases found on later readings of the plan, as the floorplan
+and the RTL were brought up. The table is updated whenever a change to the
+architecture is reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Two hits on one word in consecutive cycles, buffer empty. The second
+       hit merges into the entry that leaves for the RMW engine at that edge,
+       and its increment is lost. Flat bars count at half rate and shallow
+       vectorscope segments come out dotted.
+     - high
+     - The entry being issued is left out of the match. The hit takes a new
+       entry and the engine's forwarding joins the two.
+     - ``hazards``
+   * - R2
+     - A decay of ``v - (v >> shift)`` stops at ``2^shift - 1`` (shift 3
+       leaves 7 for ever), so a dead input keeps its last trace lit.
+     - high
+     - Decay is ``v - ((v + 2^shift - 1) >> shift)``, shift 1 to 7. A pixel
+       at 255 reaches zero after 8 sweeps at shift 1 and 191 at shift 7.
+     - ``sweeps``
+   * - R3
+     - Video stops, the FIFO drains and the stream gate closes. The
+       write-pointer synchronizer is behind the gate, so returning video never
+       makes the FIFO non-empty to the read side, and it overflows until a
+       reset.
+     - high
+     - The pointer synchronizer, the empty compare, the read pointer and every
+       gate enable are on the free-running clock. Only the output stage,
+       mapper and interpolator are gated.
+     - ``gating``
+   * - R4
+     - Idle with readout running. The read data registers at the macro pins
+       are behind the partition gate, so a readout returns the last word an
+       RMW captured.
+     - high
+     - The readout path, the macro clock pins, the port A address multiplexer
+       and the read data registers are ungated.
+     - ``idle``, with every readout word checked
+   * - R5
+     - A clear command with no video. The sweep runs through the gated RMW
+       engines, whose gate enable does not count sweep requests, so the clear
+       never ends.
+     - high
+     - The update gate enable counts sweep step requests, and the sequencer's
+       gate opens on a clear command.
+     - ``gating``
+   * - R6
+     - Overflow in mid-line drops single samples. The core counts columns
+       from the words it reads, so the rest of the line shifts. In
+       vectorscope mode Cb and Cr swap, a dropped line start joins two lines
+       and a dropped field start skips a decay.
+     - high
+     - On a full FIFO the pair and the rest of its line are dropped and
+       counted. A dropped field start is carried into the next word written.
+       After a reset of either side writing starts at the next line start.
+     - ``overflow``, and ``reset_alone`` for a reset in mid-line on each side
+   * - R7
+     - ``scan_en`` and ``test_mode`` registered at the partition pins. At
+       capture the partitions still shift, then capture on the first unload
+       pulse, so every pattern fails in the partitions while a shift-only
+       check passes.
+     - high
+     - The clock, reset, ``part_index``, ``scan_en``, ``test_mode`` and scan
+       data are not registered at the pins.
+     - The scan simulation script (shift, one capture, unload through every
+       chain of both levels), in the full sign-off pass
+   * - R8
+     - About 112 nets must pass the array centre in the 25 um horizontal
+       channel (104 to 118 tracks), where the 352 partition pins also enter.
+     - high
+     - Readout is merged per pair on its own side of the centre, and a
+       partition drives zero when it has no data. About 80 functional nets
+       and 10 scan and test nets cross, against 118 tracks on the 0.42 um
+       pitch. The partition pins are spread over about 400 um of each
+       interface edge.
+     - The top's global-route congestion map at the centre, recorded in
+       ``runs/`` with its overflow, in the full sign-off pass
+   * - R9
+     - The top's own content (0.45 mm2) needs 0.87 mm2 at 52%, but a 1.6:1
+       die with a 2x2 array leaves a full-height strip at least as wide as
+       the FIFO's 385 um side, so the top cannot reach 52%.
+     - high
+     - No fix. No outline within the requirements holds the FIFO in less. The
+       strip is as narrow as the macro and its pin band allow, which gives
+       about 32% (estimate, with the strip of R12), and the top's utilization
+       is listed as a miss with this cause.
+     - ``scripts/outline.py``, and ``scripts/utilization.py`` on the first
+       floorplan of both levels
+   * - R10
+     - A partition port split of 3.7 ns inside and 6.0 ns outside uses the
+       whole 9.708 ns period. Nothing is left for the 0.292 ns uncertainty or
+       the 5% derate on the two levels' unshared clock branches, and a
+       boundary path that meets both misses by about 0.56 ns when timed flat.
+     - medium
+     - Partition side 2.5 ns, top side 6.0 ns, 0.6 ns for OCV, 0.3 ns
+       margin. The partition SDC sets its port delays to 6.9 ns.
+     - The flat timing script at the slow and fast corners, in the full
+       sign-off pass
+   * - R11
+     - Vectorscope bars with one sample per FIFO word need two reads a point,
+       so a line takes about 2,800 of its 3,052 cycles (92%), leaving little
+       for readout stalls and sweeps.
+     - medium
+     - The write side packs a sample pair into each word with a format bit.
+       A line is 960 words and about 1,860 chunks.
+     - ``workload`` in vectorscope mode with bars, FIFO high-water mark and
+       overflow 0
+   * - R12
+     - A 400 um west strip leaves about 15 um beside the FIFO's pin side in
+       R90 for its read registers and the signal nets of both ports, which do
+       not fit.
+     - high
+     - A band of about 60 um is added beside the FIFO's pin side before any
+       outline is frozen, and the partition and die are derived again at
+       1.6:1. The strip is 460.32 um.
+     - ``scripts/outline.py`` and the floorplan check
+   * - R13
+     - A flat line at level 64 whose last sample maps to 66. Partitions 1 and
+       2 wake for that one chunk, and their update gate closes once it leaves
+       the pin register for the span buffer. Its hits stay undrawn until
+       another chunk reaches those partitions.
+     - high
+     - The update gate enable also counts a non-empty span buffer and a chunk
+       held in the expander.
+     - ``gating``
+   * - R14
+     - A core reset in mid-traffic. Asserted during a write, it can corrupt
+       raster words through the macro's write port, and nothing clears them,
+       so with decay off they stay on the display.
+     - high
+     - A clear sweep runs after every core reset, with ``disp_ready`` low and
+       chunks held until it ends. The interface specification states that a
+       core reset erases the raster.
+     - ``reset_alone``
+   * - R15
+     - A clear and a decay that start close together. A start sent before the
+       partitions have raised ``sweep_busy`` for the previous one, or while it
+       is high, is ignored, so which sweeps run is not defined and a request
+       can be lost.
+     - medium
+     - The sequencer holds one pending clear and one pending decay, and sends
+       the next only after all four partitions have raised and dropped
+       ``sweep_busy``, clear first.
+     - ``sweeps``
+   * - R16
+     - An 8-entry span buffer against the interface specification's bound of
+       six chunks reaching the pin register after almost-full is set. With
+       the chunk already in the pin register the flag must be set at one
+       entry, which the buffer holds in steady flow at one chunk per cycle.
+       The flag is then up during normal streaming and the stream stops for
+       a round trip every few chunks, far under 990 per mille.
+     - high
+     - The flag is set at three entries, so one expander stall does not stop
+       the stream, and the buffer holds 3 + 1 + 6 = 10 entries.
+     - ``throughput``
