@@ -152,6 +152,18 @@ that word carries field start 1 and the parity of the last dropped field
 start, so no decay is skipped. A line therefore either arrives whole or ends
 early, and columns and the Cb/Cr pairing never shift.
 
+Further rules of the write side:
+
+- whether there is room at a line start is judged when its first pair
+  completes, by the same rule as any other pair;
+- a trailing single sample of a dropped line is counted, and a half pair at
+  the end of a written line is discarded and not counted;
+- when a carried field start meets a line with a field start of its own, the
+  line's own flag and parity are written;
+- ``CTRL.mode`` is still taken at the field start of a line that is dropped;
+- a field start on a line that is not written because ``CTRL.enable`` is 0 is
+  not carried.
+
 Mapping
 -------
 
@@ -220,6 +232,11 @@ running from its start until every partition has raised and then dropped
 lost. The decay shift is taken from ``CTRL.decay_shift`` when the sweep
 starts (0 acts as 1).
 
+A sweep takes the read port of a macro after at most three read-modify-writes
+have passed it, so it ends within 4,100 core cycles of its start, plus one
+cycle for every readout of the busiest macro in that time. With no hits
+waiting it takes about 1,030 cycles.
+
 A decay sweep replaces each pixel v with ``v - ((v + 2^shift - 1) >> shift)``
 (shift 1 to 7). From 255 a pixel reaches 0 after 8 sweeps at shift 1 and after
 191 sweeps at shift 7. A clear sweep sets every pixel to 0.
@@ -254,6 +271,12 @@ reads it:
   returned);
 - during a sweep the word is returned decayed or cleared if the sweep has
   passed it, else as before.
+
+A readout takes the read port of its macro ahead of every read-modify-write
+and sweep step. While one macro is read in every cycle, hits for that macro
+wait, its coalescing buffer fills and the stream stops through almost-full.
+The display controller reads a row of 64 words of one level at a time, which
+holds one macro for at most 64 cycles.
 
 AHB-Lite registers
 ------------------
