@@ -1,0 +1,95 @@
+// Coalescing buffer of one macro, which merges hits on one word before its read-modify-write.
+module rast_coalesce_buffer
+  import rast_pkg::*;
+(
+  input  logic                        clock,
+  input  logic                        reset_n,
+  input  logic                        hit_valid,
+  input  logic [RASTER_ADDR_BITS-1:0] hit_address,
+  input  logic [1:0]                  hit_lane,
+  input  logic                        issue_ready,
+  output logic                        pending,
+  output logic                        full,
+  output logic                        issue,
+  output logic [RASTER_ADDR_BITS-1:0] issue_address,
+  output logic [RASTER_DATA_BITS-1:0] issue_counts
+);
+
+  // ENTRIES
+  // Entries are allocated at the tail and issued from the head. The valid ones are therefore contiguous,
+  // and full and empty follow from the valid bits alone.
+  logic [COALESCE_DEPTH-1:0]   entry_valid;
+  logic [RASTER_ADDR_BITS-1:0] entry_address [COALESCE_DEPTH];
+  logic [RASTER_DATA_BITS-1:0] entry_counts [COALESCE_DEPTH];
+  logic [COALESCE_DEPTH-1:0]   head;  // oldest entry, one-hot
+  logic [COALESCE_DEPTH-1:0]   tail;  // next free entry, one-hot
+
+  logic [COALESCE_DEPTH-1:0] match;
+  logic [7:0]                lane_count [COALESCE_DEPTH];
+  logic [7:0]                lane_increment [COALESCE_DEPTH];
+  logic [4:0]                lane_offset;
+  logic                      allocate;
+
+  assign pending = |entry_valid;
+  assign full = &entry_valid;
+  assign issue = pending & issue_ready;
+  assign lane_offset = {hit_lane, 3'b000};
+
+  // MATCH
+  // The entry that leaves for the RMW engine at this edge is left out, so a hit on its word takes a new
+  // entry and the engine's forwarding joins the two.
+  always_comb begin
+    for (int index = 0; index < COALESCE_DEPTH; index++) begin
+      match[index] = entry_valid[index] & (entry_address[index] == hit_address) & !(issue & head[index]);
+      lane_count[index] = entry_counts[index][lane_offset +: 8];
+      lane_increment[index] = (lane_count[index] == 8'hff) ? 8'hff : lane_count[index] + 8'd1;
+    end
+  end
+
+  assign allocate = hit_valid & !(|match);
+
+  // ISSUE SELECT
+  always_comb begin
+    issue_address = '0;
+    issue_counts = '0;
+    for (int index = 0; index < COALESCE_DEPTH; index++) begin
+      issue_address = issue_address | (entry_address[index] & {RASTER_ADDR_BITS{head[index]}});
+      issue_counts = issue_counts | (entry_counts[index] & {RASTER_DATA_BITS{head[index]}});
+    end
+  end
+
+  // ENTRY UPDATE
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      entry_valid <= '0;
+      head <= COALESCE_DEPTH'(1);
+      tail <= COALESCE_DEPTH'(1);
+      for (int index = 0; index < COALESCE_DEPTH; index++) begin
+        entry_address[index] <= '0;
+        entry_counts[index] <= '0;
+      end
+    end else begin
+      for (int index = 0; index < COALESCE_DEPTH; index++) begin
+        if (allocate && tail[index]) begin
+          entry_valid[index] <= 1'b1;
+          entry_address[index] <= hit_address;
+          entry_counts[index] <= RASTER_DATA_BITS'(1) << lane_offset;
+        end else if (hit_valid && match[index]) begin
+          entry_counts[index][lane_offset +: 8] <= lane_increment[index];
+        end else if (issue && head[index]) begin
+          entry_valid[index] <= 1'b0;
+        end
+      end
+      if (allocate) begin
+        tail <= {tail[COALESCE_DEPTH-2:0], tail[COALESCE_DEPTH-1]};
+      end
+      if (issue) begin
+        head <= {head[COALESCE_DEPTH-2:0], head[COALESCE_DEPTH-1]};
+      end
+    end
+  end
+
+  hit_into_full_buffer: assert property (@(posedge clock) !(hit_valid && full));
+  single_match: assert property (@(posedge clock) (match & (match - 1'b1)) == '0);
+
+endmodule
