@@ -81,13 +81,16 @@ module rast_partition
   // CLOCK GATES
   // The update gate must stay open up to the edge that clears the last write history entry, so the
   // macro's write enable is never left high and readout bypass data has moved into place.
-  assign update_enable = span_pin_valid
+  // Both gates are also open while the partition is in reset, so every gated flip-flop sees a
+  // clock edge during reset and takes its reset value in simulation as in silicon.
+  assign update_enable = ~reset_n
+                       | span_pin_valid
                        | span_pending
                        | expander_holding
                        | (|buffer_pending)
                        | (|engine_busy)
                        | (|step_valid);
-  assign sweep_enable = sweep_start_pending | sweep_busy;
+  assign sweep_enable = ~reset_n | sweep_start_pending | sweep_busy;
 
   rast_clock_gate u_update_gate (
     .clock       (clk_core),
