@@ -1,0 +1,112 @@
+// Display readout from the east edge through the array centre and back.
+module rast_display_readout (
+  input  logic             clock,
+  input  logic             reset_n,
+
+  input  logic             core_ready,
+  input  logic             disp_req,
+  input  logic [13:0]      disp_addr,
+  output logic             disp_ready,
+  output logic             disp_valid,
+  output logic [31:0]      disp_data,
+
+  output logic [3:0]       rd_req,
+  output logic [11:0]      rd_addr,  // shared by the four partitions
+  input  logic [3:0]       rd_valid,
+  input  logic [3:0][31:0] rd_data
+);
+
+  logic        ready_centre;
+  logic        request_east;
+  logic [13:0] address_east;
+  logic        west_valid;
+  logic [31:0] west_data;
+  logic        east_valid;
+  logic [31:0] east_data;
+
+  // READY
+  // Placed at the array centre, on the way from the sequencer to the east edge.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      ready_centre <= 1'b0;
+    end else begin
+      ready_centre <= core_ready;
+    end
+  end
+
+  // Placed at the east edge.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      disp_ready <= 1'b0;
+    end else begin
+      disp_ready <= ready_centre;
+    end
+  end
+
+  // REQUEST, EAST EDGE (edge n)
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      request_east <= 1'b0;
+    end else begin
+      request_east <= disp_req & disp_ready;
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      address_east <= 14'd0;
+    end else if (disp_req && disp_ready) begin
+      address_east <= disp_addr;
+    end
+  end
+
+  // REQUEST, CENTRE (edge n+1)
+  // Partition L[1:0] gets the request. The partition pin register takes it at n+2 and loads
+  // rd_valid and rd_data at n+5.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      rd_req <= 4'b0000;
+      rd_addr <= 12'd0;
+    end else begin
+      for (int part = 0; part < 4; part++) begin
+        rd_req[part] <= request_east & (address_east[7:6] == 2'(part));
+      end
+      rd_addr <= {address_east[13:8], address_east[5:0]};
+    end
+  end
+
+  // MERGE, CENTRE (edge n+6)
+  // A partition without data drives 0, so each pair is merged by OR. The west pair (0 and 2) and
+  // the east pair (1 and 3) are placed on their own sides of the centre.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      west_valid <= 1'b0;
+      west_data <= 32'd0;
+    end else begin
+      west_valid <= rd_valid[0] | rd_valid[2];
+      west_data <= rd_data[0] | rd_data[2];
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      east_valid <= 1'b0;
+      east_data <= 32'd0;
+    end else begin
+      east_valid <= rd_valid[1] | rd_valid[3];
+      east_data <= rd_data[1] | rd_data[3];
+    end
+  end
+
+  // OUTPUT, EAST EDGE (edge n+7)
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      disp_valid <= 1'b0;
+      disp_data <= 32'd0;
+    end else begin
+      disp_valid <= west_valid | east_valid;
+      disp_data <= west_data | east_data;
+    end
+  end
+
+endmodule
