@@ -1,0 +1,64 @@
+include = "signoff/rast_partition.limits.toml"
+design = "designs/rast_partition.json"
+
+[files]
+synth = "build/part/results/ihp-sg13g2/rast_partition/base/1_2_yosys.v"
+odb = "build/part/results/ihp-sg13g2/rast_partition/base/6_final.odb"
+gds = "build/part/results/ihp-sg13g2/rast_partition/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rast_partition_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rast_partition_shift.sdc"]
+
+# PORT BUDGETS
+# The boundary split of the plan: 6.9 ns outside the partition, with 0.3 ns of hold margin
+# against the top's registers. Shift leaves 20 ns outside, which this bound allows.
+[[timing.port]]
+name = "*"
+input_ns = [0.3, 6.9]
+output_ns = [-0.3, 6.9]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and chained after placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizer, and the tester holds the reset released while it shifts"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "the outside reset, released through the partition's own synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["part_index"]
+reason = "tied at the top to the instance number"
+
+# POWER
+[power]
+workload = "test=workload"
+mode = "func"
+
+# DECKS
+# Above 10,000 cells a release runs the kit's main rules alone, and so does every run here.
+[decks]
+extra_rules = false
