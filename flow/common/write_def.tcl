@@ -1,0 +1,2 @@
+read_db $::env(RAST_PICTURE_ODB)
+write_def $::env(RAST_PICTURE_DEF)

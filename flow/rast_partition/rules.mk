@@ -1,0 +1,64 @@
+FLOW_HOME ?= /opt/orfs/flow
+PART_WORK = build/part
+PART_PLATFORM_DIR = $(PART_WORK)/platform/ihp-sg13g2
+PYTHON_EXE ?= python3
+
+# Six threads for every stage, so that runs repeat exactly.
+PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/rast_partition/config.mk WORK_HOME=$(PART_WORK) NUM_CORES=6
+
+PART_RESULTS = $(PART_WORK)/results/ihp-sg13g2/rast_partition/base
+
+.PHONY: part-platform part-synth part-floorplan part-place part-cts part-route part-final \
+  part-abstract part-early part-check-floorplan part-picture part-clean
+
+part-platform:
+	python3 flow/common/platform.py $(PART_PLATFORM_DIR)
+
+# STAGES
+part-synth: part-platform
+	$(PART_FLOW) synth
+
+part-floorplan: part-synth
+	$(PART_FLOW) floorplan
+
+part-place: part-floorplan
+	$(PART_FLOW) place
+
+part-cts: part-place
+	$(PART_FLOW) cts
+
+part-route: part-cts
+	$(PART_FLOW) route
+
+part-final: part-route
+	$(PART_FLOW) finish
+
+# One session a corner, since a view written with several corners loaded takes the slow
+# corner's clock-to-output.
+part-abstract: part-final
+	$(PART_FLOW) do-generate_abstract CORNERS=fast
+	$(PART_FLOW) do-generate_abstract CORNERS=typ
+	$(PART_FLOW) do-generate_abstract CORNERS=slow
+
+# CHECKS ON THE PLACED PARTITION
+part-early: part-place
+	signoff run signoff/rast_partition.toml --early $(PART_RESULTS)/3_place.odb \
+	  --out build/signoff-part-early
+
+part-check-floorplan: part-place
+	openroad -python -exit scripts/check_floorplan.py flow/rast_partition/floorplan.toml \
+	  --placed $(PART_RESULTS)/3_place.odb --floorplan $(PART_RESULTS)/2_floorplan.odb \
+	  --config flow/rast_partition/config.mk
+
+part-picture: part-place
+	RAST_PICTURE_ODB=$(PART_RESULTS)/3_place.odb RAST_PICTURE_DEF=$(PART_WORK)/3_place.def \
+	  openroad -no_init -exit flow/common/write_def.tcl
+	$(PYTHON_EXE) flow/common/picture.py $(PART_WORK)/3_place.def doc/images/rast_partition_placed.png \
+	  --lef $(PART_PLATFORM_DIR)/lef/sg13g2_tech.lef $(PART_PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
+
+# ORFS does not see a changed setting in config.mk, so a new outline or hook setting needs
+# a clean build.
+part-clean:
+	rm -rf $(PART_WORK)/logs $(PART_WORK)/objects $(PART_WORK)/reports $(PART_WORK)/results

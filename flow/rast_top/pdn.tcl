@@ -1,0 +1,71 @@
+source [file dirname [info script]]/geometry.tcl
+
+set layout [rast_layout]
+set strip [dict get $layout strip]
+set partition_width [dict get $layout width]
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# PARTITION STRAPS
+# The partitions' TopMetal1 straps are their supply pins, placed symmetrically about the partition centre, so every orientation puts them at the same offsets.
+proc rast_strap_centres {master net} {
+  set centres {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getName] ne $net} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "TopMetal1"} {
+          lappend centres [list [rast_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [rast_microns [$box getDX]]]
+        }
+      }
+    }
+  }
+  return [lsort -real -unique -index 0 $centres]
+}
+set partition [[ord::get_db] findMaster rast_partition]
+set power_straps [rast_strap_centres $partition VDD]
+set ground_straps [rast_strap_centres $partition VSS]
+if {[llength $power_straps] < 2 || [llength $ground_straps] < 1} {
+  error "pdn.tcl: rast_partition has no TopMetal1 straps on VDD and VSS"
+}
+lassign [lindex $power_straps 0] first_power strap_width
+set partition_pitch [expr {[lindex $power_straps 1 0] - $first_power}]
+set first_ground [lindex $ground_straps 0 0]
+if {abs($first_ground - $first_power - $partition_pitch / 2) > 0.01} {
+  error "pdn.tcl: rast_partition's VSS straps do not lie midway between its VDD straps"
+}
+
+# TOP TOPMETAL1 STRAPS
+# The top's pitch is the partitions' divided by an odd number, so each partition strap meets a top strap of its own net. At 40 um or less every one of the FIFO's Metal4 supply bars, the shortest 47 um long, is crossed by a strap of its net.
+set divisor 1
+while {$partition_pitch / $divisor > 40.0} {
+  incr divisor 2
+}
+set strap_pitch [expr {$partition_pitch / $divisor}]
+set column_pitch [expr {$partition_width + $::rast_channel_x}]
+if {abs($column_pitch / $strap_pitch - round($column_pitch / $strap_pitch)) > 0.001} {
+  error [format "pdn.tcl: the column pitch %.2f um is not a multiple of the strap pitch %.2f um" $column_pitch $strap_pitch]
+}
+set strap_offset [expr {fmod($strip + $first_power, $strap_pitch)}]
+puts [format "pdn: partition strap pitch %.2f um, top pitch %.2f um, width %.2f um, first centred at %.2f um" \
+  $partition_pitch $strap_pitch $strap_width $strap_offset]
+
+# CORE GRID
+# TopMetal2 belongs to the chip and carries nothing. Metal5 runs east-west like the Metal1 rails, so straps there could not join them and pdngen fails its channel repair (PDN-0179). The rails are joined to TopMetal1 directly.
+define_pdn_grid -name grid -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid grid -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid grid -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $strap_offset \
+  -spacing [expr {$strap_pitch / 2 - $strap_width}] -starts_with POWER
+add_pdn_connect -grid grid -layers {Metal1 TopMetal1}
+
+# INPUT FIFO
+# Rotated R90, the macro's Metal4 supply pins run east-west, so they are joined to the TopMetal1 straps above them.
+define_pdn_grid -macro -cells RM_IHPSG13_2P_1024x32_c2_bm_bist -name fifo -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid fifo -layers {Metal4 TopMetal1}

@@ -1,0 +1,62 @@
+FLOW_HOME ?= /opt/orfs/flow
+TOP_CPUS ?= 8-11
+TOP_WORK ?= $(CURDIR)/build/top
+TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/rast_top/base
+TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/rast_top/config.mk WORK_HOME=$(TOP_WORK) TOP_BUILD=$(TOP_WORK) NUM_CORES=4
+
+$(TOP_WORK)/platform/config.mk: flow/common/platform.py
+	python3 flow/common/platform.py $(TOP_WORK)/platform
+
+# The partition's port list, for a synthesis without its views.
+$(TOP_WORK)/rast_partition_ports.sv: rtl/partition/rast_partition.sv
+	mkdir -p $(TOP_WORK)
+	sed -n '/^module rast_partition/,/^);/p' $< > $@
+	echo endmodule >> $@
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-clean \
+  top-utilization top-early top-early-synth top-picture
+
+top-synth: $(TOP_WORK)/platform/config.mk $(TOP_WORK)/rast_partition_ports.sv
+	$(TOP_ORFS) synth
+
+top-floorplan: top-synth
+	$(TOP_ORFS) floorplan
+
+top-place: top-floorplan
+	$(TOP_ORFS) place
+
+top-cts: top-place
+	$(TOP_ORFS) cts
+
+top-route: top-cts
+	$(TOP_ORFS) route
+
+top-final: top-route
+	$(TOP_ORFS) finish
+
+# CHECKS ON THE PLACED TOP
+top-utilization: top-place
+	openroad -python -exit scripts/utilization.py $(TOP_RESULTS)/2_floorplan.odb --hardened rast_partition
+	openroad -python -exit scripts/utilization.py $(TOP_RESULTS)/3_place.odb --hardened rast_partition
+
+top-early: top-place
+	signoff run signoff/rast_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/signoff-top-early
+
+# CI does not place the top, so its constraints are held to the limits on the synthesized netlist. The netlist alone is made, since the database needs the partition's abstract.
+top-early-synth: $(TOP_WORK)/platform/config.mk $(TOP_WORK)/rast_partition_ports.sv
+	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
+	signoff run signoff/rast_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff-top-early-synth
+
+top-picture: top-place
+	RAST_PICTURE_ODB=$(TOP_RESULTS)/3_place.odb RAST_PICTURE_DEF=$(TOP_WORK)/3_place.def \
+	  openroad -no_init -exit flow/common/write_def.tcl
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/rast_top/placed_image.py -rd design=$(TOP_WORK)/3_place.def \
+	  -rd lefs="$(TOP_WORK)/platform/lef/sg13g2_tech.lef $(TOP_WORK)/platform/lef/sg13g2_stdcell.lef \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef \
+	  $(or $(PARTITION_VIEWS),build/part/results/ihp-sg13g2/rast_partition/base)/rast_partition.lef" \
+	  -rd layers=$(TOP_WORK)/platform/sg13g2.lyp -rd out=doc/images/rast_top_placed.png
+
+# ORFS does not see a changed hook script, so a floorplan change needs a clean build.
+top-clean:
+	rm -rf $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports $(TOP_WORK)/results

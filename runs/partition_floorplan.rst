@@ -1,0 +1,136 @@
+Partition floorplan and placement
+=================================
+
+These runs brought the partition from the first synthesis of its RTL to detailed
+placement (``make part-place``, six threads). Timing figures are OpenSTA's on the placed
+database with placement parasitics, ideal clocks, the 5% derates and the uncertainty of
+the functional SDC, read as sign-off reads it (test controls held by case analysis).
+Areas are in um2, cells and macros together.
+
+Outline
+-------
+
+The first outline came from the synthesized area with buffers and ties left out,
+272,000 um2 of cells. At the floorplan the utilization script then read 54.0%, not 52%:
+
+.. code-block:: text
+
+   utilization_pct 54.04
+
+The floorplan swaps each of the 2,956 flops for its scan twin (``sg13g2_dfrbpq_1`` to
+``sg13g2_sdfrbpq_1``), which adds about 43,000 um2, and ties every unused macro pin with
+its own tie cell (770 ``sg13g2_tielo``, 265 ``sg13g2_tiehi``). We changed
+``scripts/outline.py`` to count each flop at its scan twin's area and derived the outline
+again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - derivation
+     - partition (um)
+     - top die (um)
+     - TopMetal1 pitch (um)
+     - utilization at the floorplan
+   * - cells as synthesized
+     - 1921.92 x 1341.90
+     - 4329.12 x 2708.58
+     - 74.88
+     - 54.0%
+   * - flops at their scan twins
+     - 1957.92 x 1364.58
+     - 4401.12 x 2753.94
+     - 73.44
+     - 52.2%
+
+The tie cells account for the remaining 0.2 points.
+
+Scan chains
+-----------
+
+On the first placement, ``scan_replace`` had left every scan input and enable of the
+new flops unconnected, and ``check_setup`` listed them:
+
+.. code-block:: text
+
+   Warning: There are 473 unconstrained endpoints.
+     column_q[0]$_DFF_PN0_/SCD
+     column_q[0]$_DFF_PN0_/SCE
+
+A floating scan enable is also undefined in functional use. The chains are now stitched
+after global placement (``flow/common/scan_stitch.tcl``), two chains of 1,478 flops,
+each port behind its own buffer. The clock gates carry a scan enable pin too and are left
+out of the chains. The reset synchronizer's first stage sits inside chain 1, so that no
+chain ends on it.
+
+Test controls in the flow
+-------------------------
+
+The flow reads the functional SDC with ``test_mode`` and ``scan_en`` free, so that the
+shift paths and the reset bypass get hold repair. With ``scan_en`` on the 6.9 ns port
+budget, its tree to 2,956 scan enables missed by 1.58 ns (TNS -1975 ns) in the flow's
+view, although the pin is static at this period. The flow now times both controls from
+the clock edge, and sign-off, which holds them by case analysis, is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow's view of scan_en
+     - WNS (ns)
+     - TNS (ns)
+   * - 6.9 ns input delay
+     - -1.58
+     - -1975.18
+   * - from the clock edge
+     - 0.33
+     - 0.00
+
+Placed result
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - utilization at the first floorplan (``scripts/utilization.py``)
+     - 52.16%
+   * - utilization placed
+     - 53.11%
+   * - setup WNS, slow corner
+     - +0.33 ns, TNS 0
+   * - hold WNS, fast corner, before hold repair
+     - -0.49 ns
+   * - ``scripts/check_floorplan.py``
+     - 41 items, all pass
+   * - ``signoff run --early`` on 3_place.odb
+     - SIGNOFF PARTIAL: lock, sdc (20), constrained (19), exceptions (3) pass
+
+The worst setup endpoint is the first flop of scan chain 0, reached from ``scan_in[0]``
+across the partition on the 6.9 ns budget. The worst functional paths are the SRAM reads,
+with 7.90 ns from ``A_CLK`` to ``A_DOUT`` at the slow corner into the read data
+registers:
+
+.. code-block:: text
+
+   g_macro[2].u_rmw_engine.read_data[14]$_DFF_PN0_/D    9.04    7.92    1.12 (MET)
+
+The longest path through logic starts at ``part_index[1]`` and ends at
+``u_expander.hit_address[28]`` (3.95 ns, twelve cells), well inside its 9 ns bound. No
+path in the RTL is near its limit. Hold misses before the tree are the SRAM write data
+pins, which need 0.31 ns of hold at the fast corner (``B_DIN`` at -0.20 ns) and are
+repaired after clock tree synthesis.
+
+The picture in ``doc/images/rast_partition_placed.png`` is this placement: the macros
+in their two rows, the logic in the band between them and a cluster at the interface
+pins in the north-east, with the TopMetal1 straps over the whole partition.
+
+Not checked
+-----------
+
+Clock tree, routing and everything after it. Slack with propagated clocks, the shift
+mode's slack, routing congestion and IR drop are not known yet. The own checks were each
+run once on a bad input and failed there: ``check_floorplan.py`` on a copy of the placed
+database with a south macro turned to R0, a cell moved into a halo, a TopMetal2 shape, one
+scan input cut and the clock pin moved to the west edge (13 items failed), and
+``utilization.py``, ``outline.py`` and ``flow/common/platform.py`` on a missing or wrong
+input file (each exits 1 with its message).

@@ -1,0 +1,10 @@
+stage,WNS,TNS,hold,overflow,DRC count,area,commit/run id
+rast_partition synth depth 8,,,,,,1349517,part-synth 1_synth 03f30a75
+rast_partition floorplan depth 8,,,,,,1379179,part-floorplan 2_4_floorplan_pdn 923a156e
+rast_partition place depth 8,0.33,0.00,-0.49,,,1404172,part-place 3_5_place_dp 7be4acd1
+rast_partition cts depth 8,0.25,0.00,0.10,,,1435866,part-cts 4_1_cts 9986cec1
+rast_partition final depth 8,0.62,0.00,-0.032,0,0,1445112,part-final 6_final signoff-part-layout
+rast_partition synth depth 7,,,,,,1326196,part-synth 1_synth e821285c
+rast_partition floorplan depth 7,,,,,,1355367,part-floorplan 2_4_floorplan_pdn 55dd1c14
+rast_partition place depth 7,0.80,0.00,-0.49,,,1379868,part-place 3_5_place_dp 555d7599
+rast_partition cts depth 7,0.25,0.00,0.18,,,1442920,part-cts 4_1_cts 87d3f18d
