@@ -272,6 +272,9 @@ reads it:
 - during a sweep the word is returned decayed or cleared if the sweep has
   passed it, else as before.
 
+Once the stream is idle, every hit it issued is written within 64 core
+cycles, unless readout or a sweep holds the macro.
+
 A readout takes the read port of its macro ahead of every read-modify-write
 and sweep step. While one macro is read in every cycle, hits for that macro
 wait, its coalescing buffer fills and the stream stops through almost-full.
@@ -381,6 +384,10 @@ in one cycle, and no older than 64 ``clk_fab`` cycles.
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
+A ``COMMAND`` write reaches the core (and, for clear_counters, the video
+domain) within 64 ``clk_fab`` cycles, by the same transfers as the
+configuration.
+
 ``CTRL``, ``H_SCALE``, ``LUMA``, ``CHROMA`` and ``TIMER_PERIOD`` are sent to
 ``clk_core`` (and ``CTRL.enable`` and ``CTRL.mode`` also to ``clk_vid``) by
 toggle handshakes with held data that repeat without pause. A write reaches
@@ -441,6 +448,18 @@ of a crossing go into reset.
        core and video domains, so drawing stops at the next line start
        (``CTRL.enable`` is 0). Counter snapshots read 0 until the next
        transfer. Counters in the other domains are not reset.
+
+A domain leaves reset at the second edge of its clock after its reset pin
+rises. The first accesses after a reset are served as follows:
+
+- the AHB slave ignores address phases at those two ``clk_fab`` edges and
+  accepts one at the third;
+- the write side accepts the first line start that arrives once both FIFO
+  sides are out of reset and the configuration has arrived (at most 64
+  ``clk_fab`` cycles after the later reset ends); a line that starts earlier
+  is discarded whole, never in part;
+- ``disp_ready`` rises when the automatic clear ends, and a request is
+  accepted at the first edge at which it is high.
 
 No port accepts a transfer while the logic behind it is in reset: samples are
 discarded while the write side or the read side is in reset, ``disp_ready``

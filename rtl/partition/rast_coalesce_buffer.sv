@@ -89,7 +89,7 @@ module rast_coalesce_buffer
     end
   end
 
-  hit_into_full_buffer: assert property (@(posedge clock) !(hit_valid && full));
-  single_match: assert property (@(posedge clock) (match & (match - 1'b1)) == '0);
+  hit_into_full_buffer: assert property (@(posedge clock) disable iff (!reset_n) !(hit_valid && full));
+  single_match: assert property (@(posedge clock) disable iff (!reset_n) (match & (match - 1'b1)) == '0);
 
 endmodule

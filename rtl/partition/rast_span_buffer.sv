@@ -97,9 +97,9 @@ module rast_span_buffer
   end
 
   // CHECKS
-  chunk_in_range: assert property (@(posedge clock)
+  chunk_in_range: assert property (@(posedge clock) disable iff (!reset_n)
     !pin_valid || (pin_high >= pin_low && pin_high - pin_low <= 8'd15));
-  span_buffer_overflow: assert property (@(posedge clock)
+  span_buffer_overflow: assert property (@(posedge clock) disable iff (!reset_n)
     !(push && !pop && count == FULL_LEVEL));
 
 endmodule

@@ -91,7 +91,9 @@ module rast_span_fanout (
   // passes the channel and centre registers to the partition pin register at f+6. At most six
   // chunks therefore reach the pin register after edge f (at f+1 to f+6).
   always @(posedge clock) begin
-    assert (!($past(|part_almost_full, 6) && part_span_valid));
+    if (reset_n) begin
+      assert (!($past(|part_almost_full, 6) && part_span_valid));
+    end
   end
 
 endmodule
