@@ -2,7 +2,7 @@
 package rast_pkg;
 
   // COALESCING
-  localparam int COALESCE_DEPTH = 8;  // entries per macro, 4 to 12
+  localparam int COALESCE_DEPTH = 7;  // entries per macro, 4 to 12
 
   // SPAN BUFFER
   localparam int SPAN_IN_FLIGHT = 6;  // chunks that can still arrive once almost-full is set
