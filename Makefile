@@ -1,10 +1,12 @@
 # Saaremaa-RAST build and check targets. Results go to build/.
 
 SHELL := /bin/bash
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all ci model cases lint bench bench-partition early check-floorplan signoff clean
+.PHONY: all ci model cases bench bench-partition clean
 
 all: ci
 
@@ -28,7 +30,7 @@ bench-partition:
 -include flow/rast_top/rules.mk
 
 # CONTINUOUS INTEGRATION
-ci: model bench bench-partition part-place early check-floorplan
+ci: model bench bench-partition part-place part-check-placed part-early part-check-floorplan top-early-synth
 
 clean:
 	rm -rf build/*

@@ -47,10 +47,22 @@
       "tb/rast_top_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_partition_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=throughput",
+      "+test=idle",
+      "+test=gating",
+      "+test=sweeps",
+      "+test=hazards",
+      "+test=registers",
+      "+test=overflow",
+      "+test=reset_alone",
+      "+test=reset_min",
+      "+test=reset_cross"
     ]
   },
   "spec": "doc/plan.rst",

@@ -53,6 +53,7 @@ export RAST_STRAP_PITCH = 70.08
 # PLACEMENT
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/common/supply_connect.tcl
 export RAST_SCAN_CHAINS = 2
 export RAST_SCAN_NO_END = *first_stage*
 export GPL_TIMING_DRIVEN = 1
@@ -63,10 +64,12 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/common/post_cts.tcl
-# The flow's parasitics are nominal and sign-off's fast corner takes 0.88 of them, so hold
-# is repaired with 0.2 ns to spare. The SRAM data pins' hold time grows with their slew.
+# The flow's parasitics are nominal, and sign-off takes 0.88 of them at the fast corner and
+# 1.12 at the slow one. Hold is repaired with 0.2 ns to spare, since the SRAM data pins'
+# hold time grows with their slew, and setup with 0.2 ns, so that hold buffers on the
+# output ports leave their 2.5 ns intact.
 export HOLD_SLACK_MARGIN = 0.2
-export SETUP_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.2
 
 # ROUTING
 # Slew and load are repaired against limits 20% tighter, since sign-off's slow corner takes

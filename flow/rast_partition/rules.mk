@@ -10,7 +10,7 @@ PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PART_RESULTS = $(PART_WORK)/results/ihp-sg13g2/rast_partition/base
 
 .PHONY: part-platform part-synth part-floorplan part-place part-cts part-route part-final \
-  part-abstract part-early part-check-floorplan part-picture part-clean
+  part-abstract part-early part-check-placed part-check-floorplan part-picture part-clean
 
 part-platform:
 	python3 flow/common/platform.py $(PART_PLATFORM_DIR)
@@ -45,6 +45,14 @@ part-abstract: part-final
 part-early: part-place
 	signoff run signoff/rast_partition.toml --early $(PART_RESULTS)/3_place.odb \
 	  --out build/signoff-part-early
+
+# Unconstrained endpoints, SDC objects that match nothing, illegal macros and unconnected
+# supplies fail this target.
+part-check-placed: part-place
+	RAST_CHECK_ODB=$(PART_RESULTS)/3_place.odb RAST_CHECK_SDC=constraints/rast_partition_func.sdc \
+	  RAST_CHECK_LIBS="$(PART_PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib" \
+	  openroad -no_init -exit scripts/check_placed.tcl
 
 part-check-floorplan: part-place
 	openroad -python -exit scripts/check_floorplan.py flow/rast_partition/floorplan.toml \

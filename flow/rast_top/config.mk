@@ -73,6 +73,7 @@ export PLACE_DENSITY = 0.55
 # improve_placement misreads the rows that cut_rows leaves beside the macros, reports site misalignment in the horizontal channel and then stops with "bad optional access", so only the legalizer runs.
 export ENABLE_DPO = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_ROOT)/flow/common/supply_connect.tcl
 
 # CLOCK TREE
 # Port budgets count from the built tree, so the post-tree hook reads the SDC again before timing repair.
