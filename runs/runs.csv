@@ -8,3 +8,5 @@ rast_partition synth depth 7,,,,,,1326196,part-synth 1_synth e821285c
 rast_partition floorplan depth 7,,,,,,1355367,part-floorplan 2_4_floorplan_pdn 55dd1c14
 rast_partition place depth 7,0.80,0.00,-0.49,,,1379868,part-place 3_5_place_dp 555d7599
 rast_partition cts depth 7,0.25,0.00,0.18,,,1442920,part-cts 4_1_cts 87d3f18d
+rast_top floorplan depth 7,,,,,,10956269,top-floorplan 2_4_floorplan_pdn b58c77d2
+rast_top place depth 7,1.16,0.00,-0.46,,,10974667,top-place 3_5_place_dp fc7d7b94

@@ -91,8 +91,8 @@ def pin_side(block, inst):
     return max(counts, key=counts.get)
 
 
-def touches(block, box, edge):
-    core = block.getCoreArea()
+def touches(block, box, edge, reference="core"):
+    core = block.getDieArea() if reference == "die" else block.getCoreArea()
     gap = {
         "north": core.yMax() - box.yMax(),
         "south": box.yMin() - core.yMin(),
@@ -118,9 +118,11 @@ def check_macros(checker, targets, block):
 
         for rule in expected.get("edges", []):
             count = sum(1 for inst in macros
-                        if inst.getOrient() == rule["orientation"] and touches(block, inst.getBBox(), rule["edge"]))
+                        if inst.getOrient() == rule["orientation"]
+                        and touches(block, inst.getBBox(), rule["edge"], expected.get("reference", "core")))
             checker.result(f"macros/{master}/{rule['orientation']}/{rule['edge']}", count == rule["count"],
-                           f"{count} of the {rule['orientation']} macros on the core's {rule['edge']} edge, "
+                           f"{count} of the {rule['orientation']} macros on the {expected.get('reference', 'core')}'s "
+                           f"{rule['edge']} edge, "
                            f"{rule['count']} expected")
 
         for inst in macros:
@@ -147,7 +149,6 @@ def pin_boxes(bterm):
 
 
 def check_pins(checker, targets, block):
-    expected = targets["pins"]
     die = block.getDieArea()
     signals = [bterm for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")]
     unplaced = [bterm.getName() for bterm in signals if not pin_boxes(bterm)]
@@ -155,6 +156,20 @@ def check_pins(checker, targets, block):
     if unplaced:
         return
 
+    # A level with pins on several edges lists one group an edge, each with its port patterns.
+    groups = targets["pins"] if isinstance(targets["pins"], list) else [targets["pins"]]
+    for expected in groups:
+        patterns = expected.get("ports", ["*"])
+        members = [bterm for bterm in signals if any(fnmatch.fnmatchcase(bterm.getName(), pattern)
+                                                     for pattern in patterns)]
+        label = "pins" if len(groups) == 1 else f"pins/{expected['name']}"
+        if len(groups) > 1:
+            checker.result(f"{label}/count", len(members) > 0, f"{len(members)} pins match {' '.join(patterns)}")
+        if members:
+            check_pin_group(checker, expected, block, die, members, label)
+
+
+def check_pin_group(checker, expected, block, die, signals, label):
     edge = expected["edge"]
     wrong = []
     places = {}
@@ -170,25 +185,32 @@ def check_pins(checker, targets, block):
             wrong.append(bterm.getName())
         along = (box.xMin() + box.xMax()) / 2 if edge in ("north", "south") else (box.yMin() + box.yMax()) / 2
         places[bterm.getName()] = microns(block, along)
-    checker.result("pins/edge", not wrong, f"{len(signals) - len(wrong)} of {len(signals)} on the {edge} edge "
+    checker.result(f"{label}/edge", not wrong, f"{len(signals) - len(wrong)} of {len(signals)} on the {edge} edge "
                    f"{' '.join(wrong[:5])}")
 
     first, last = min(places.values()), max(places.values())
     span = last - first
-    checker.result("pins/span", expected["span"][0] <= span <= expected["span"][1],
-                   f"{span:.1f} um against {expected['span'][0]} to {expected['span'][1]} um")
+    if "span" in expected:
+        checker.result(f"{label}/span", expected["span"][0] <= span <= expected["span"][1],
+                       f"{span:.1f} um against {expected['span'][0]} to {expected['span'][1]} um")
 
-    end = expected["end"]
-    die_end = microns(block, die.xMax() if end == "east" else die.xMin()) if edge in ("north", "south") \
-        else microns(block, die.yMax() if end == "north" else die.yMin())
-    distance = abs(die_end - (last if end in ("east", "north") else first))
-    checker.result("pins/end", distance <= expected["end_distance"],
-                   f"group ends {distance:.1f} um from the {end} corner, at most {expected['end_distance']} um")
+    if "within" in expected:
+        low, high = expected["within"]
+        checker.result(f"{label}/within", low <= first and last <= high,
+                       f"from {first:.1f} to {last:.1f} um, inside {low} to {high} um")
+
+    if "end" in expected:
+        end = expected["end"]
+        die_end = microns(block, die.xMax() if end == "east" else die.xMin()) if edge in ("north", "south") \
+            else microns(block, die.yMax() if end == "north" else die.yMin())
+        distance = abs(die_end - (last if end in ("east", "north") else first))
+        checker.result(f"{label}/end", distance <= expected["end_distance"],
+                       f"group ends {distance:.1f} um from the {end} corner, at most {expected['end_distance']} um")
 
     centre = (first + last) / 2
     for name in expected.get("central", []):
         offset = abs(places[name] - centre)
-        checker.result(f"pins/central/{name}", offset <= expected["central_band"] * span,
+        checker.result(f"{label}/central/{name}", offset <= expected["central_band"] * span,
                        f"{offset:.1f} um from the group's centre, at most {expected['central_band'] * span:.1f} um")
 
 
@@ -205,16 +227,33 @@ def check_supply(checker, targets, database, block):
         layers = {box.getTechLayer().getName() for box in boxes}
         checker.result(f"supply/{name}/layer", layers == {expected["layer"]}, f"pins on {sorted(layers)}")
 
+        # A level whose rows stop short of the die edge has straps that span the core.
+        span = block.getCoreArea() if expected.get("span") == "core" else die
         full = sorted({(box.xMin() + box.xMax()) / 2 for box in boxes
-                       if box.yMin() == die.yMin() and box.yMax() == die.yMax()})
+                       if box.yMin() <= span.yMin() and box.yMax() >= span.yMax()})
         straps = [microns(block, value) for value in full]
         width = microns(block, die.xMax() - die.xMin())
-        mirrored = sorted(width - value for value in straps)
-        symmetric = len(straps) > 0 and all(abs(a - b) <= TOLERANCE for a, b in zip(straps, mirrored))
-        checker.result(f"supply/{name}/symmetric", symmetric,
-                       f"{len(straps)} full-height straps, first {straps[0] if straps else '-'} um")
+        if expected.get("symmetric", True):
+            mirrored = sorted(width - value for value in straps)
+            symmetric = len(straps) > 0 and all(abs(a - b) <= TOLERANCE for a, b in zip(straps, mirrored))
+            checker.result(f"supply/{name}/symmetric", symmetric,
+                           f"{len(straps)} full-height straps, first {straps[0] if straps else '-'} um")
         steps = {round(b - a, 2) for a, b in zip(straps, straps[1:])}
-        checker.result(f"supply/{name}/pitch", steps == {expected["pitch"]}, f"steps {sorted(steps)} um")
+        if expected.get("pitch_multiples", False):
+            # Straps interrupted by hardened blocks leave gaps of whole pitches.
+            off_grid = sorted(step for step in steps
+                              if abs(step / expected["pitch"] - round(step / expected["pitch"])) > 0.001)
+            checker.result(f"supply/{name}/pitch", len(straps) > 1 and not off_grid,
+                           f"{len(straps)} full-height straps, steps off the {expected['pitch']} um pitch {off_grid}")
+        else:
+            checker.result(f"supply/{name}/pitch", steps == {expected["pitch"]}, f"steps {sorted(steps)} um")
+
+        for layer_name in expected.get("strap_layers", []):
+            net = block.findNet(name)
+            shapes = 0 if net is None else sum(
+                1 for swire in net.getSWires() for box in swire.getWires()
+                if not box.isVia() and box.getTechLayer().getName() == layer_name)
+            checker.result(f"supply/{name}/{layer_name}", shapes > 0, f"{shapes} strap shapes")
 
 
 # ROUTING LAYERS
@@ -297,7 +336,7 @@ def check_scan(checker, targets, block):
         return
 
     chained = {}
-    for chain in range(expected["chains"]):
+    for chain in expected.get("chain_numbers", range(expected["chains"])):
         start = block.findBTerm(f"scan_in[{chain}]")
         end = f"scan_out[{chain}]"
         net = start.getNet()

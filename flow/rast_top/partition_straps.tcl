@@ -36,3 +36,29 @@ dict for {span owners} $spans {
   incr bridges
 }
 puts "partition straps: $bridges TopMetal1 bridges across the horizontal channel"
+
+# SUPPLY PINS
+# pdngen also puts the Metal1 rails and Metal5 straps into the supply pins where they reach the die edge. The chip joins the block on TopMetal1 alone, so each pin is made again from its TopMetal1 shapes, and the wires stay as they are.
+foreach name {VDD VSS} {
+  set bterm [$block findBTerm $name]
+  set kept 0
+  set dropped 0
+  foreach bpin [$bterm getBPins] {
+    set shapes {}
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "TopMetal1"} {
+        lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } else {
+        incr dropped
+      }
+    }
+    odb::dbBPin_destroy $bpin
+    set pin [odb::dbBPin_create $bterm]
+    foreach shape $shapes {
+      odb::dbBox_create $pin $top_metal {*}$shape
+      incr kept
+    }
+    $pin setPlacementStatus FIRM
+  }
+  puts "partition straps: $name pin keeps $kept TopMetal1 shapes and drops $dropped others"
+}

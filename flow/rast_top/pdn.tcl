@@ -57,13 +57,34 @@ set strap_offset [expr {fmod($strip + $first_power, $strap_pitch)}]
 puts [format "pdn: partition strap pitch %.2f um, top pitch %.2f um, width %.2f um, first centred at %.2f um" \
   $partition_pitch $strap_pitch $strap_width $strap_offset]
 
+# METAL5 STRAPS
+# Metal5 runs east-west like the Metal1 rails, so its straps join only TopMetal1, and the rails reach TopMetal1 through their own via stacks. Each strap lies at the middle of a row, clear of both rails and their stacks. The pair nearest the horizontal channel is set either side of it, which leaves the channel's Metal5 tracks to the span and readout wires.
+set block [ord::get_db_block]
+set row_height [rast_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set metal5_width 2.0
+set metal5_pitch [expr {20 * $row_height}]
+set channel_bottom [dict get $layout height]
+set channel_top [expr {$channel_bottom + $::rast_channel_y}]
+set channel_middle [expr {($channel_bottom + $channel_top) / 2}]
+set below [expr {(round(($channel_middle - $metal5_pitch / 4) / $row_height - 0.5) + 0.5) * $row_height}]
+set above [expr {$below + $metal5_pitch / 2}]
+if {$below + $metal5_width / 2 > $channel_bottom || $above - $metal5_width / 2 < $channel_top} {
+  error [format "pdn.tcl: the Metal5 straps at %.2f and %.2f um reach into the horizontal channel" $below $above]
+}
+set metal5_offset [expr {fmod($below, $metal5_pitch)}]
+puts [format "pdn: Metal5 pitch %.2f um, width %.2f um, VDD at %.2f um and VSS at %.2f um beside the channel" \
+  $metal5_pitch $metal5_width $below $above]
+
 # CORE GRID
-# TopMetal2 belongs to the chip and carries nothing. Metal5 runs east-west like the Metal1 rails, so straps there could not join them and pdngen fails its channel repair (PDN-0179). The rails are joined to TopMetal1 directly.
+# TopMetal2 belongs to the chip and carries nothing.
 define_pdn_grid -name grid -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid grid -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid grid -layer Metal5 -width $metal5_width -pitch $metal5_pitch -offset $metal5_offset \
+  -spacing [expr {$metal5_pitch / 2 - $metal5_width}] -starts_with POWER
 add_pdn_stripe -grid grid -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $strap_offset \
   -spacing [expr {$strap_pitch / 2 - $strap_width}] -starts_with POWER
 add_pdn_connect -grid grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid grid -layers {Metal5 TopMetal1}
 
 # INPUT FIFO
 # Rotated R90, the macro's Metal4 supply pins run east-west, so they are joined to the TopMetal1 straps above them.

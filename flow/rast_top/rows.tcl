@@ -12,3 +12,20 @@ foreach inst [$block getInsts] {
 # ROWS
 # The kit has no tap or end cap cells, so the rows are only cut around the macros. The side halo is two sites, so cut rows start on the site grid.
 cut_rows -halo_width_x 0.96 -halo_width_y 1.0
+
+# WEST MARGIN
+# The rows left between the die edge and the FIFO are removed. The margin is narrower than the TopMetal1 strap pitch, so their rails would meet no VDD strap (PDN-0179), and it carries only the video wires.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_1024x32_c2_bm_bist"} {
+    set fifo_box [$inst getBBox]
+  }
+}
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= [$fifo_box xMin]} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "rows: $removed rows removed west of the FIFO"

@@ -15,7 +15,21 @@ $(TOP_WORK)/rast_partition_ports.sv: rtl/partition/rast_partition.sv
 	echo endmodule >> $@
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-clean \
-  top-utilization top-early top-early-synth top-picture
+  top-partition-views top-utilization top-check-floorplan top-early top-early-synth top-picture
+
+# PARTITION VIEWS
+# Written from a copy of the routed partition, so that a later partition run leaves them as they were. The flow takes them through PARTITION_VIEWS.
+PARTITION_SOURCE ?= build/part/results/ihp-sg13g2/rast_partition/base
+TOP_VIEWS ?= $(TOP_WORK)/views
+
+top-partition-views: $(TOP_WORK)/platform/config.mk
+	mkdir -p $(TOP_VIEWS)
+	cp $(PARTITION_SOURCE)/6_final.odb $(PARTITION_SOURCE)/6_final.spef $(PARTITION_SOURCE)/6_final.gds $(TOP_VIEWS)/
+	for corner in fast typ slow; do \
+	  VIEW_CORNER=$$corner VIEW_SOURCE=$(TOP_VIEWS) VIEW_OUT=$(TOP_VIEWS) VIEW_PLATFORM=$(TOP_WORK)/platform \
+	  VIEW_SDC=constraints/rast_partition_func.sdc taskset -c $(TOP_CPUS) openroad -no_init -exit \
+	  flow/rast_top/partition_views.tcl || exit 1; \
+	done
 
 top-synth: $(TOP_WORK)/platform/config.mk $(TOP_WORK)/rast_partition_ports.sv
 	$(TOP_ORFS) synth
@@ -39,6 +53,11 @@ top-final: top-route
 top-utilization: top-place
 	openroad -python -exit scripts/utilization.py $(TOP_RESULTS)/2_floorplan.odb --hardened rast_partition
 	openroad -python -exit scripts/utilization.py $(TOP_RESULTS)/3_place.odb --hardened rast_partition
+
+top-check-floorplan: top-place
+	openroad -python -exit scripts/check_floorplan.py flow/rast_top/floorplan.toml \
+	  --placed $(TOP_RESULTS)/3_place.odb --floorplan $(TOP_RESULTS)/2_floorplan.odb \
+	  --config flow/rast_top/config.mk
 
 top-early: top-place
 	signoff run signoff/rast_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/signoff-top-early
