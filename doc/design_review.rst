@@ -99,8 +99,8 @@ architecture is reviewed in the same way.
      - high
      - No fix. No outline within the requirements holds the FIFO in less. The
        strip is as narrow as the macro and its pin band allow, which gives
-       about 32% (estimate, with the strip of R12), and the top's utilization
-       is listed as a miss with this cause.
+       35.2% at the floorplan (run top-floorplan fc7d7b94, with the strip of
+       R12), and the top's utilization is listed as a miss with this cause.
      - ``scripts/outline.py``, and ``scripts/utilization.py`` on the first
        floorplan of both levels
    * - R10
