@@ -379,7 +379,8 @@ The counters are 32 bits wide and saturate. ``OVERFLOW_COUNT`` counts on
 four and the high-water mark. Each counter domain sends its values to
 ``clk_fab`` as a snapshot behind a handshake that repeats without pause. A
 read while a counter counts returns the latest snapshot, with every bit taken
-in one cycle, and no older than 64 ``clk_fab`` cycles.
+in one cycle, and no older than 64 ``clk_fab`` cycles. While the domain of a
+counter is in reset, its snapshot reads 0.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~

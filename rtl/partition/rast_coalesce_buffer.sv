@@ -24,16 +24,14 @@ module rast_coalesce_buffer
   logic [COALESCE_DEPTH-1:0]   head;  // oldest entry, one-hot
   logic [COALESCE_DEPTH-1:0]   tail;  // next free entry, one-hot
 
-  logic [COALESCE_DEPTH-1:0] match;
-  logic [7:0]                lane_count [COALESCE_DEPTH];
-  logic [7:0]                lane_increment [COALESCE_DEPTH];
-  logic [4:0]                lane_offset;
-  logic                      allocate;
+  logic [COALESCE_DEPTH-1:0]           match;
+  logic [3:0][7:0]                     hit_counts;     // one hit in its own lane
+  logic [COALESCE_DEPTH-1:0][3:0][7:0] merged_counts;  // each entry with the hit added
+  logic                                allocate;
 
   assign pending = |entry_valid;
   assign full = &entry_valid;
   assign issue = pending & issue_ready;
-  assign lane_offset = {hit_lane, 3'b000};
 
   // MATCH
   // The entry that leaves for the RMW engine at this edge is left out, so a hit on its word takes a new
@@ -41,12 +39,31 @@ module rast_coalesce_buffer
   always_comb begin
     for (int index = 0; index < COALESCE_DEPTH; index++) begin
       match[index] = entry_valid[index] & (entry_address[index] == hit_address) & !(issue & head[index]);
-      lane_count[index] = entry_counts[index][lane_offset +: 8];
-      lane_increment[index] = (lane_count[index] == 8'hff) ? 8'hff : lane_count[index] + 8'd1;
     end
   end
 
   assign allocate = hit_valid & !(|match);
+
+  // LANE MERGE
+  // Lanes are written through constant slices only. Yosys writes a variable part-select on the left
+  // side as a shift by a negative amount, which Verilator evaluates as no shift at all.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    assign hit_counts[lane] = 8'(hit_lane == 2'(lane));
+  end
+
+  for (genvar index = 0; index < COALESCE_DEPTH; index++) begin : g_entry
+    logic [3:0][7:0] counts;
+    logic [7:0]      lane_count;
+    logic [7:0]      lane_increment;
+
+    assign counts = entry_counts[index];
+    assign lane_count = counts[hit_lane];
+    assign lane_increment = (lane_count == 8'hff) ? 8'hff : lane_count + 8'd1;
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      assign merged_counts[index][lane] = (hit_lane == 2'(lane)) ? lane_increment : counts[lane];
+    end
+  end
 
   // ISSUE SELECT
   always_comb begin
@@ -73,9 +90,9 @@ module rast_coalesce_buffer
         if (allocate && tail[index]) begin
           entry_valid[index] <= 1'b1;
           entry_address[index] <= hit_address;
-          entry_counts[index] <= RASTER_DATA_BITS'(1) << lane_offset;
+          entry_counts[index] <= hit_counts;
         end else if (hit_valid && match[index]) begin
-          entry_counts[index][lane_offset +: 8] <= lane_increment[index];
+          entry_counts[index] <= merged_counts[index];
         end else if (issue && head[index]) begin
           entry_valid[index] <= 1'b0;
         end
