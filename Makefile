@@ -6,7 +6,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all ci model cases bench bench-partition clean
+.PHONY: all ci ci-top ci-partition ci-flow model cases bench bench-partition mutants clean
 
 all: ci
 
@@ -25,12 +25,23 @@ bench:
 bench-partition:
 	$(SIGNOFF) run signoff/rast_partition.toml --only lock,design,bench --out build/signoff-ci-part-bench
 
+mutants:
+	$(SIGNOFF) run signoff/rast_top.toml --only mutants -j 4 --out build/signoff-ci-top-mutants
+
 # FLOW STAGES
 -include flow/rast_partition/rules.mk
 -include flow/rast_top/rules.mk
 
 # CONTINUOUS INTEGRATION
-ci: model bench bench-partition part-place part-check-placed part-early part-check-floorplan top-early-synth
+# The sign-off runs and the partition flow are independent, so they run side by side.
+ci:
+	$(MAKE) -j 4 model ci-top ci-partition ci-flow
+
+ci-top: bench mutants
+
+ci-partition: bench-partition
+
+ci-flow: part-check-placed part-early part-check-floorplan top-early-synth
 
 clean:
 	rm -rf build/*

@@ -1,26 +1,56 @@
 # SCAN CHAINS
-# Scan flops are chained by location once global placement has spread them: a serpentine
-# over bands of rows, cut into RAST_SCAN_CHAINS chains of equal length. A chain never ends
-# on a synchronizer's first stage (RAST_SCAN_NO_END), whose output would then leave the
-# level without its second stage.
+# One chain set per clock domain, so no chain crosses a domain. RAST_SCAN_CHAIN_MAP gives the
+# chain numbers of each clock port, for example {clk_core {8 9} clk_vid {10} clk_fab {11}} at
+# the top. Flops are chained by location once global placement has spread them, as a
+# serpentine over 40 um bands.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set chain_count $::env(RAST_SCAN_CHAINS)
 set band [expr {round(40.0 * $units)}]
+set chains $::env(RAST_SCAN_CHAIN_MAP)
 
-set flops {}
+# The clock port behind a clock pin, through clock gates and buffers.
+proc rast_clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set members [dict create]
 foreach inst [$block getInsts] {
   # Clock gates have a scan enable too, but no scan data input.
-  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
-    continue
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+  set root [rast_clock_root [$inst findITerm CLK]]
+  if {![dict exists $chains $root]} {
+    error "scan_stitch.tcl: [$inst getName] is clocked from '$root', which has no chain"
   }
   lassign [$inst getLocation] x y
   set row [expr {$y / $band}]
-  lappend flops [list $row [expr {$row % 2 ? -$x : $x}] $inst]
-}
-set flops [lsort -integer -index 0 [lsort -integer -index 1 $flops]]
-if {[llength $flops] < $chain_count} {
-  error "scan_stitch.tcl: [llength $flops] scan flops for $chain_count chains"
+  dict lappend members $root [list $row [expr {$row % 2 ? -$x : $x}] $inst]
 }
 
 # BOUNDARY BUFFERS
@@ -38,54 +68,65 @@ proc rast_scan_buffer {block name port input output} {
   $buffer setPlacementStatus PLACED
 }
 
-# STITCH
 set scan_en [$block findBTerm scan_en]
 set enable [odb::dbNet_create $block scan_en_buffered]
 rast_scan_buffer $block u_scan_en_buffer $scan_en [$scan_en getNet] $enable
-set length [expr {([llength $flops] + $chain_count - 1) / $chain_count}]
+
+# STITCH
+# A chain never ends on a synchronizer's first stage, whose output would then leave the level without its second stage.
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set members [lmap flop [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]] {
-    lindex $flop 2
-  }]
-  for {set turn 0} {[string match $::env(RAST_SCAN_NO_END) [[lindex $members end] getName]]} {incr turn} {
-    if {$turn >= [llength $members]} {
-      error "scan_stitch.tcl: every flop of chain $chain matches $::env(RAST_SCAN_NO_END)"
+dict for {clock numbers} $chains {
+  set flops [lsort -integer -index 0 [lsort -integer -index 1 [dict get $members $clock]]]
+  set length [expr {([llength $flops] + [llength $numbers] - 1) / [llength $numbers]}]
+  set part 0
+  foreach chain $numbers {
+    set order [lmap flop [lrange $flops [expr {$part * $length}] [expr {($part + 1) * $length - 1}]] {
+      lindex $flop 2
+    }]
+    incr part
+    set last [expr {[llength $order] - 1}]
+    while {$last >= 0 && [string match $::env(RAST_SCAN_NO_END) [[lindex $order $last] getName]]} {
+      incr last -1
     }
-    set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
-  }
-
-  set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
-  rast_scan_buffer $block "u_scan_in_buffer_$chain" $scan_in [$scan_in getNet] $previous
-  foreach inst $members {
-    [$inst findITerm SCE] connect $enable
-    [$inst findITerm SCD] connect $previous
-    set output [$inst findITerm Q]
-    if {[$output getNet] eq "NULL"} {
-      $output connect [odb::dbNet_create $block "[$inst getName]_scan_q"]
+    if {$last < 0} {
+      error "scan_stitch.tcl: every flop of chain $chain is a synchronizer's first stage"
     }
-    set previous [$output getNet]
-    puts $report "$chain [$inst getName]"
-  }
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
-  # The RTL ties the scan outputs low until the chains exist, so each port gets a net of its
-  # own and ties left without a load go.
-  set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set tied [$scan_out getNet]
-  $scan_out disconnect
-  set port_net [odb::dbNet_create $block "scan_out_$chain"]
-  $scan_out connect $port_net
-  if {$tied ne "NULL" && ![llength [$tied getBTerms]]} {
-    foreach iterm [$tied getITerms] {
-      if {![string match "sg13g2_tie*" [[[$iterm getInst] getMaster] getName]]} {
-        error "scan_stitch.tcl: scan_out\[$chain\] had a load or driver other than a tie cell"
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    if {[$scan_in getNet] eq "NULL"} {
+      $scan_in connect [odb::dbNet_create $block "scan_in_$chain"]
+    }
+    set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    rast_scan_buffer $block "u_scan_in_buffer_$chain" $scan_in [$scan_in getNet] $previous
+    foreach inst $order {
+      [$inst findITerm SCE] connect $enable
+      [$inst findITerm SCD] connect $previous
+      set output [$inst findITerm Q]
+      if {[$output getNet] eq "NULL"} {
+        $output connect [odb::dbNet_create $block "[$inst getName]_scan_q"]
       }
-      odb::dbInst_destroy [$iterm getInst]
+      set previous [$output getNet]
+      puts $report "$chain $clock [$inst getName]"
     }
-    odb::dbNet_destroy $tied
+
+    # The RTL ties the scan outputs low, so each port gets a net of its own and ties left without a load go.
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$scan_out getNet]
+    $scan_out disconnect
+    set port_net [odb::dbNet_create $block "scan_out_$chain"]
+    $scan_out connect $port_net
+    if {$tied ne "NULL" && ![llength [$tied getBTerms]]} {
+      foreach iterm [$tied getITerms] {
+        if {![string match "sg13g2_tie*" [[[$iterm getInst] getMaster] getName]]} {
+          error "scan_stitch.tcl: scan_out\[$chain\] had a load or driver other than a tie cell"
+        }
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $tied
+    }
+    rast_scan_buffer $block "u_scan_out_buffer_$chain" $scan_out $previous $port_net
+    utl::info FLW 901 "Scan chain $chain on $clock: [llength $order] flops."
   }
-  rast_scan_buffer $block "u_scan_out_buffer_$chain" $scan_out $previous $port_net
-  utl::info FLW 900 "Scan chain $chain: [llength $members] flops."
 }
 close $report

@@ -72,7 +72,9 @@ export MAX_ROUTING_LAYER = TopMetal1
 export PLACE_DENSITY = 0.55
 # improve_placement misreads the rows that cut_rows leaves beside the macros, reports site misalignment in the horizontal channel and then stops with "bad optional access", so only the legalizer runs.
 export ENABLE_DPO = 0
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/common/scan_stitch.tcl
+export RAST_SCAN_CHAIN_MAP = clk_core {8 9} clk_vid {10} clk_fab {11}
+export RAST_SCAN_NO_END = *first_stage*
 export POST_DETAIL_PLACE_TCL = $(TOP_ROOT)/flow/common/supply_connect.tcl
 
 # CLOCK TREE
