@@ -3,8 +3,9 @@ PART_WORK = build/part
 PART_PLATFORM_DIR = $(PART_WORK)/platform/ihp-sg13g2
 PYTHON_EXE ?= python3
 
-# Six threads for every stage, so that runs repeat exactly.
-PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Six threads for every stage, so that runs repeat exactly. The stages run one at a time
+# even under make -j, since ORFS steps share their result files.
+PART_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/rast_partition/config.mk WORK_HOME=$(PART_WORK) NUM_CORES=6
 
 PART_RESULTS = $(PART_WORK)/results/ihp-sg13g2/rast_partition/base
