@@ -87,42 +87,57 @@ the clock edge, and sign-off, which holds them by case analysis, is unchanged.
 Placed result
 -------------
 
+The package moved to a coalescing depth of 7 after these runs. We derived the outline
+again (1937.28 x 1349.46 um, TopMetal1 pitch 70.08 um, VDD straps from 22.56 um) and
+placed the partition once more with the same scripts. The depth 7 column is the RTL of
+the latest build, which also has the shared scan stitching script.
+
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
+     - depth 8 (3_5_place_dp 7be4acd1)
+     - depth 7 (3_5_place_dp d3eed2ea)
    * - utilization at the first floorplan (``scripts/utilization.py``)
      - 52.16%
+     - 52.34%
    * - utilization placed
      - 53.11%
+     - 53.3%
    * - setup WNS, slow corner
      - +0.33 ns, TNS 0
+     - +0.71 ns, TNS 0
    * - hold WNS, fast corner, before hold repair
      - -0.49 ns
+     - -0.48 ns
    * - ``scripts/check_floorplan.py``
      - 41 items, all pass
+     - 40 items, all pass
    * - ``signoff run --early`` on 3_place.odb
-     - SIGNOFF PARTIAL: lock, sdc (20), constrained (19), exceptions (3) pass
+     - PARTIAL, 4 checks pass
+     - PARTIAL, 4 checks pass
 
-The worst setup endpoint is the first flop of scan chain 0, reached from ``scan_in[0]``
-across the partition on the 6.9 ns budget. The worst functional paths are the SRAM reads,
-with 7.90 ns from ``A_CLK`` to ``A_DOUT`` at the slow corner into the read data
-registers:
+The early runs passed lock, sdc (20 items), constrained (19) and exceptions (3), and
+judged no taps, which the kit does not need.
+
+At depth 7 the worst setup endpoints are the scan output and the first flop of scan
+chain 0, both crossing the partition on the 6.9 ns port budget. The worst functional
+paths are the SRAM reads, with 7.85 ns from ``A_CLK`` to ``A_DOUT`` at the slow corner
+into the read data registers:
 
 .. code-block:: text
 
-   g_macro[2].u_rmw_engine.read_data[14]$_DFF_PN0_/D    9.04    7.92    1.12 (MET)
+   g_macro[0].u_rmw_engine.read_data[1]$_DFF_PN0_/D    9.08    7.85    1.23 (MET)
 
-The longest path through logic starts at ``part_index[1]`` and ends at
-``u_expander.hit_address[28]`` (3.95 ns, twelve cells), well inside its 9 ns bound. No
-path in the RTL is near its limit. Hold misses before the tree are the SRAM write data
-pins, which need 0.31 ns of hold at the fast corner (``B_DIN`` at -0.20 ns) and are
+The longest path through logic starts at ``part_index[0]`` and ends at
+``u_expander.held_valid[1]`` (3.92 ns, the level compare of the expander), well inside
+its 9 ns bound. No path in the RTL is near its limit. Hold misses before the tree are
+the SRAM write data pins, which need 0.31 ns of hold at the fast corner, and they are
 repaired after clock tree synthesis.
 
-The picture in ``doc/images/rast_partition_placed.png`` is this placement: the macros
-in their two rows, the logic in the band between them and a cluster at the interface
-pins in the north-east, with the TopMetal1 straps over the whole partition.
+The picture in ``doc/images/rast_partition_placed.png`` is the depth 7 placement: the
+macros in their two rows, the logic in the band between them and a cluster at the
+interface pins in the north-east, with the TopMetal1 straps over the whole partition.
 
 Not checked
 -----------

@@ -35,13 +35,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and chained after placement"
 
-# CROSSINGS
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronizer, and the tester holds the reset released while it shifts"
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["span_high[4]", "span_high[5]", "span_high[6]", "span_high[7]"]
+reason = "a chunk spans at most 16 levels, so its length comes from the low four bits of span_low and span_high, and the upper bits of span_high feed only an assertion"
 
+# CROSSINGS
+# The shift mode holds the reset released by case analysis, so it needs no entry.
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
