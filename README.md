@@ -13,10 +13,13 @@ chip integration.
 
 ## Status
 
-The design is not signed off. Both levels are placed at full size from the RTL, and
-the partition has been taken through routing in trial runs. Clock trees, routing of the
-top, GDS and the full sign-off runs are the next work. Items that are not met stand in
-`signoff/pending` with their figures.
+The design is not signed off. Both levels are placed at full size from the RTL. The
+partition has also been taken through clock tree and routing in a trial run at depth 7
+(`runs/partition_route.rst`): no router violation, no global-route overflow, and in a
+trial sign-off run one output setup check short by 6 ps, which the flow's setup margin now
+covers. Clock trees of the top, routing of the top, GDS and the full sign-off runs of both
+levels are the next work. Items that are not met stand in `signoff/pending` with their
+figures.
 
 ## Targets and results
 
