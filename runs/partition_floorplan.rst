@@ -47,8 +47,9 @@ The tie cells account for the remaining 0.2 points.
 Scan chains
 -----------
 
-On the first placement, ``scan_replace`` had left every scan input and enable of the
-new flops unconnected, and ``check_setup`` listed them:
+On the bring-up placement, made with a stand-in RTL that had the partition's ports and
+macros, ``scan_replace`` had left every scan input and enable of the new flops
+unconnected, and ``check_setup`` listed them:
 
 .. code-block:: text
 
@@ -57,10 +58,10 @@ new flops unconnected, and ``check_setup`` listed them:
      column_q[0]$_DFF_PN0_/SCE
 
 A floating scan enable is also undefined in functional use. The chains are now stitched
-after global placement (``flow/common/scan_stitch.tcl``), two chains of 1,478 flops,
-each port behind its own buffer. The clock gates carry a scan enable pin too and are left
-out of the chains. The reset synchronizer's first stage sits inside chain 1, so that no
-chain ends on it.
+after global placement (``flow/common/scan_stitch.tcl``), two chains of equal length
+(1,478 flops each at depth 8, 1,388 at depth 7), each port behind its own buffer. The
+clock gates carry a scan enable pin too and are left out of the chains, and no chain
+ends on the reset synchronizer's first stage.
 
 Test controls in the flow
 -------------------------
@@ -142,8 +143,7 @@ interface pins in the north-east, with the TopMetal1 straps over the whole parti
 Not checked
 -----------
 
-Clock tree, routing and everything after it. Slack with propagated clocks, the shift
-mode's slack, routing congestion and IR drop are not known yet. The own checks were each
+The clock tree, routing and sign-off are in the routing record. The own checks were each
 run once on a bad input and failed there: ``check_floorplan.py`` on a copy of the placed
 database with a south macro turned to R0, a cell moved into a halo, a TopMetal2 shape, one
 scan input cut and the clock pin moved to the west edge (13 items failed), and

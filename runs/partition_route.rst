@@ -26,11 +26,11 @@ setup slack of +0.62 ns. Two checks failed:
 
 Both are at the SRAM write data pins. The macro clock pins sit on their own branch of
 the tree, 0.15 ns later than the write data registers at the fast corner, and the macro
-asks for 0.35 ns of hold there, so every write data bit carries a hold buffer. The flow
+asks for 0.35 ns of hold there, so the write data bits carry hold buffers. The flow
 repaired hold with 0.1 ns to spare on nominal parasitics, while sign-off takes 0.88 of
 them at the fast corner and 1.12 at the slow one, and the hold time of the macro grows
-with the slew at its pin. The slow edges came from hold buffers driving long wires to
-the pins, which the flow had judged against the same nominal parasitics.
+with the slew at its pin. The two slow edges were left by the flow's last repair, which
+judged them against the same nominal parasitics.
 
 We raised ``HOLD_SLACK_MARGIN`` to 0.2 ns and set ``SLEW_MARGIN`` and ``CAP_MARGIN`` to
 20%, so that repair leaves room for sign-off's extraction. The same run showed that the

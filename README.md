@@ -30,6 +30,7 @@ the setup uncertainty, from placement parasitics with ideal clocks.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 9.708 ns (103 MHz) | partition placed WNS +0.80 ns, TNS 0 | part-place 555d7599 (depth 7) |
+| | | partition trial route, sign-off timing: setup +0.083 ns, hold +0.056 ns | signoff-part-layout on 5_2_route efebe7c6 |
 | | | top placed WNS +1.16 ns, TNS 0 (partition views from the routed trial partition) | top-place fc7d7b94 |
 | setup and hold uncertainty | 3% of period, 50 ps | in the SDC of every mode | early sign-off, both levels |
 | port budgets | video 6.1 ns, display 3.9 ns, AHB 10 ns | in the SDC, at the mean clock arrival | early sign-off, both levels |
@@ -40,9 +41,9 @@ the setup uncertainty, from placement parasitics with ideal clocks.
 | overflow at full-rate 1080i | 0 | 0 | testbench run workload |
 | span rate | at least 990 per mille | 998 per mille | testbench run throughput |
 | readout latency | at most 9 cycles | 8 cycles | testbench, every run |
-| insertion delay | at most 5.1 ns | not measured on a built tree yet | |
+| insertion delay | at most 5.1 ns (partition share 2.8 ns) | partition 2.41 ns in its trial route; top not built yet | signoff-part-layout on 5_2_route efebe7c6 |
 | idle power | at most 15% of full load | not measured yet | |
-| static IR drop | at most 2% per rail | not measured yet | |
+| static IR drop | at most 2% per rail (1.0% per level) | partition 0.085% in its trial route, fed at its pins; top not measured | signoff-part-layout on 5_2_route efebe7c6 |
 
 ## Test command
 
