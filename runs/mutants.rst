@@ -50,3 +50,37 @@ the frame timer's saturation at 2^24 - 1, a partition reset synchronizer's secon
 without reset, and the stream-idle status flop without reset. The first five get tests;
 the last three are a long counter and two flops whose loss of reset only delays a
 reset by one clock, which no port shows.
+
+Second full draw
+----------------
+
+The testbench gained those checks: the workload keeps its counters over both modes, so
+``CHUNK_COUNT`` passes 65,535 and is compared with the model; the hazards run holds
+each macro with a readout while about 20 hits a pixel merge in its coalescing buffer,
+drives one pixel 400 times to 255, and sends a frame start into the held stream; the
+overflow run reads the counter snapshots while their domain is in reset and checks that
+``WAIT_CYCLES`` stands still while a video reset flushes a held stream. The bench still
+passes 16 of 16 items under sign-off (460 s with the build).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - caught
+     - bar
+     - verdict
+   * - all modules
+     - 27 of 30 (90%), one more proved equivalent
+     - 85%
+     - pass
+   * - control logic
+     - 17 of 20 (85%), two more proved equivalent
+     - 70%
+     - pass
+
+Survivors left: the frame timer's saturation compare (a 24-bit counter that no short
+run fills), a partition reset synchronizer's second stage without reset and the
+stream-idle status flop without reset (each only delays a reset by one clock), the
+sweep's starvation counter and its read-slot grant (a sweep under full traffic ends
+within the bound either way), and the configuration handshake's capture enable (held
+data is stable while it is captured, so capturing it again changes nothing).

@@ -224,7 +224,8 @@ module rast_top_tb;
   read_pending_t read_pending [$];
   logic [31:0] read_data [0:RASTER_WORDS-1];
   bit read_gap_random = 1'b0;         // 0 to 3 idle cycles between requests
-  bit read_hold = 1'b0;              // a request on address 0 every cycle
+  bit read_hold = 1'b0;              // a request on read_hold_address every cycle
+  logic [13:0] read_hold_address = '0;
   bit driving_queue = 1'b0;
   logic next_req = 1'b0;
   logic [13:0] next_addr = '0;
@@ -328,7 +329,7 @@ module rast_top_tb;
     // DRIVE
     if (read_hold) begin
       next_req = 1'b1;
-      next_addr = 14'h0;
+      next_addr = read_hold_address;
       driving_queue = 1'b0;
     end else if (read_queue.size() > 0 && (read_gap_left == 0 || (disp_req && !disp_ready && driving_queue))) begin
       next_req = 1'b1;
@@ -968,7 +969,9 @@ module rast_top_tb;
     logic [31:0] overflow_wave;
     logic [31:0] overflow_vector;
     logic [31:0] level_wave;
-    logic [31:0] level_vector;
+    logic [31:0] level_both;
+    logic [31:0] chunks;
+    int chunks_wave;
     reset_all();
     row_reader_on = 1'b1;
     fork
@@ -982,22 +985,27 @@ module rast_top_tb;
     reg_read(FIFO_LEVEL, level_wave);
     if (case_meta[1] != 32'hFFFF_FFFF && overflow_wave != case_meta[1])
       fail($sformatf("workload waveform: OVERFLOW_COUNT %0d, model gives %0d", overflow_wave, case_meta[1]));
-    clear_counters();
+    chunks_wave = case_meta[0];
 
     // VECTORSCOPE FIELDS
+    // The counters are not cleared between the phases, so CHUNK_COUNT passes
+    // 65,535 here and its carry into the upper half is checked.
     run_case_phase("workload", "p1");
-    check_meta_count(CHUNK_COUNT, 0, "workload vectorscope");
+    counter_read(CHUNK_COUNT, chunks);
+    if (chunks != chunks_wave + case_meta[0])
+      fail($sformatf("workload both phases: CHUNK_COUNT %0d, model gives %0d", chunks, chunks_wave + case_meta[0]));
     counter_read(OVERFLOW_COUNT, overflow_vector);
-    reg_read(FIFO_LEVEL, level_vector);
+    overflow_vector -= overflow_wave;
+    reg_read(FIFO_LEVEL, level_both);
     if (case_meta[1] != 32'hFFFF_FFFF && overflow_vector != case_meta[1])
-      fail($sformatf("workload vectorscope: OVERFLOW_COUNT %0d, model gives %0d", overflow_vector, case_meta[1]));
+      fail($sformatf("workload vectorscope: OVERFLOW_COUNT rose by %0d, model gives %0d", overflow_vector, case_meta[1]));
     row_reader_on = 1'b0;
     read_wait_empty();
 
     note($sformatf("workload: %0d display rows read during the run", row_reader_rows));
     $display("FIGURE overflow_count %0d", overflow_wave + overflow_vector);
     $display("FIGURE fifo_high_water_waveform %0d", level_wave[26:16]);
-    $display("FIGURE fifo_high_water_vectorscope %0d", level_vector[26:16]);
+    $display("FIGURE fifo_high_water_both %0d", level_both[26:16]);
     $display("FIGURE cycles %0d", core_cycle);
   endtask
 
@@ -1418,6 +1426,95 @@ module rast_top_tb;
     wait_settled("clear sweep");
     expect_zero();
     check_raster("raster after the clear");
+
+    merge_held_macros();
+    frame_start_while_held();
+  endtask
+
+  // Holds the read port of the macro that holds level L, from word 63 of the row.
+  task automatic hold_macro(int level);
+    read_hold_address = 14'({level[7:0], 6'd63});
+    read_hold = 1'b1;
+    core_cycles(4);
+  endtask
+
+  task automatic release_macro();
+    read_hold = 1'b0;
+    read_hold_address = '0;
+  endtask
+
+  // MANY HITS MERGED IN A HELD MACRO
+  // Line t alternates between levels 16t and 16t + 15, so every sample hits
+  // all sixteen macros, while a readout holds macro t[3:2] of partition t[1:0].
+  // At H_SCALE 200 a pixel takes about 20 hits, which wait and merge in one
+  // entry, and the held buffer fills every entry before the stream stops.
+  // The first line has a field start of parity 1, which takes the waveform
+  // mode without requesting a decay.
+  task automatic merge_held_macros();
+    configure(CTRL_ENABLE, 200);
+    expect_zero();
+    for (int target = 0; target < 16; target++) begin
+      line_alternate(1000, y_for_level(16 * target), y_for_level(16 * target + 15));
+      void'(expect_wave_line(1000, 1'b1, 1'b1));
+      hold_macro(16 * target + target);
+      fork
+        video_send_line(target == 0, 1'b1, 300);
+        begin
+          vid_cycles(800);
+          release_macro();
+        end
+      join
+    end
+    wait_settled("hits merged in held macros");
+    check_raster("hits merged in held macros");
+
+    // A pixel hit 400 times while its macro is held saturates at 255.
+    configure(CTRL_ENABLE, 0);
+    line_alternate(400, y_for_level(128), y_for_level(143));
+    void'(expect_wave_line(400, 1'b1, 1'b1));
+    hold_macro(136);
+    fork
+      video_send_line(1'b0, 1'b0, 300);
+      begin
+        vid_cycles(500);
+        release_macro();
+      end
+    join
+    wait_settled("saturation in a held macro");
+    check_raster("saturation in a held macro", 128, 143);
+    configure(CTRL_ENABLE);
+  endtask
+
+  // FRAME START WHILE THE STREAM IS HELD
+  // A flat line on a held macro fills its buffer and stops the stream, and a
+  // frame start line follows it at once. The first line is lengthened one word
+  // at a time, so the frame start word meets the stopped output stage in each
+  // position. Each frame start must start a decay.
+  task automatic frame_start_while_held();
+    longint end_cycle;
+    int level = 160;
+    reg_write(COMMAND, 32'h1);
+    wait_settled("clear before the held frame starts");
+    write_ctrl(ctrl_word(1, 0, 1, 0, 1));
+    fab_cycles(100);
+    for (int words = 90; words < 110; words++) begin
+      line_flat(2 * words, y_for_level(level));
+      hold_macro(level);
+      fork
+        begin
+          video_send_line(1'b0, 1'b0, 0);
+          line_flat(8, y_for_level(level + 4));
+          video_send_line(1'b1, 1'b0, 20);
+        end
+        begin
+          vid_cycles(2 * words + 200);
+          release_macro();
+        end
+      join
+      wait_sweep($sformatf("frame start after a held line of %0d words", words), end_cycle);
+    end
+    write_ctrl(CTRL_ENABLE);
+    fab_cycles(100);
   endtask
 
   // REGISTERS
@@ -1894,6 +1991,76 @@ module rast_top_tb;
     for (int column = 0; column < 256; column++)
       expect_high[250 * 256 + column] = expect_low[250 * 256 + column];
     check_raster("overload with a carried field start, one decay");
+
+    counters_in_reset();
+  endtask
+
+  // COUNTER SNAPSHOTS WHILE A DOMAIN IS IN RESET
+  // The stream is held by a readout and the FIFO overflows, so every counter
+  // has counted when each reset is asserted. The resets are held longer than
+  // the snapshot age, and the reads are made while they are still asserted.
+  task automatic counters_in_reset();
+    logic [31:0] counted [3];
+    logic [31:0] data;
+    logic [31:0] wait_first;
+    logic [11:0] core_counters [3] = '{CHUNK_COUNT, WAIT_CYCLES, STALL_CYCLES};
+    bit video_done = 1'b0;
+    write_ctrl(CTRL_ENABLE);
+    fab_cycles(100);
+    clear_counters();
+    line_overload();
+    hold_macro(0);
+    fork
+      begin
+        video_send_line(1'b0, 1'b0, 0);
+        video_send_line(1'b0, 1'b0, 20);
+        video_done = 1'b1;
+      end
+    join_none
+    vid_cycles(2 * LINE_ACTIVE - 300);
+    counter_read(OVERFLOW_COUNT, data);
+    for (int index = 0; index < 3; index++)
+      reg_read(core_counters[index], counted[index]);
+    if (data == 0 || counted[0] == 0 || counted[1] == 0 || counted[2] == 0)
+      fail($sformatf("held stream: OVERFLOW_COUNT %0d CHUNK_COUNT %0d WAIT_CYCLES %0d STALL_CYCLES %0d, all must count",
+                     data, counted[0], counted[1], counted[2]));
+
+    // VIDEO RESET WITH THE STREAM HELD
+    // The read side discards the words and points not yet drawn, so no chunk
+    // is ready and WAIT_CYCLES stands still while the reset is held.
+    wait (video_done);
+    rst_vid_n = 1'b0;
+    counter_read(OVERFLOW_COUNT, data);
+    if (data != 0)
+      fail($sformatf("video reset held: OVERFLOW_COUNT snapshot %0d, expected 0", data));
+    reg_read(WAIT_CYCLES, wait_first);
+    counter_read(WAIT_CYCLES, data);
+    if (data != wait_first)
+      fail($sformatf("video reset held: WAIT_CYCLES went from %0d to %0d while the read side flushed", wait_first, data));
+    counter_read(OVERFLOW_COUNT, data);
+    if (data != 0)
+      fail($sformatf("video reset held: OVERFLOW_COUNT snapshot %0d later in the reset", data));
+    release_macro();
+    #(1.3);
+    rst_vid_n = 1'b1;
+    wait_settled("after the held video reset");
+
+    // CORE RESET
+    counter_read(CHUNK_COUNT, data);
+    if (data == 0)
+      fail("before the held core reset: CHUNK_COUNT is 0");
+    rst_core_n = 1'b0;
+    for (int index = 0; index < 3; index++) begin
+      counter_read(core_counters[index], data);
+      if (data != 0)
+        fail($sformatf("core reset held: register %03h snapshot %0d, expected 0", core_counters[index], data));
+    end
+    #(1.7);
+    rst_core_n = 1'b1;
+    wait_ready("after the held core reset");
+    counter_read(CHUNK_COUNT, data);
+    if (data != 0)
+      fail($sformatf("after the held core reset: CHUNK_COUNT %0d", data));
   endtask
 
   // RESETS OF ONE DOMAIN
