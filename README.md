@@ -50,7 +50,8 @@ the setup uncertainty, from placement parasitics with ideal clocks.
     make ci
 
 This is what `.ci/run` calls on a clean checkout. It checks the reference model and the
-generated test cases, runs `signoff run --only lock,design,bench` at both levels, takes
+generated test cases, runs `signoff run --only lock,design,bench` at both levels and
+`--only mutants` at the top (27 of 30 and 17 of 20 caught, `runs/mutants.rst`), takes
 the partition through global and detailed placement, holds the placed partition to its
 constraints, macros, supplies and floorplan targets, and runs early sign-off on the
 placed partition and on the synthesized top. `make part-final` and `make top-place`
