@@ -6,7 +6,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all ci ci-top ci-partition ci-flow model cases bench bench-partition mutants clean
+.PHONY: all ci ci-top ci-partition ci-flow model cases bench bench-partition mutants xcheck clean \
+  signoff signoff-partition signoff-top own-checks flat-timing insertion insertion-partition check-topmetal2
 
 all: ci
 
@@ -20,10 +21,14 @@ cases:
 
 # RTL AND TESTBENCH
 bench:
-	$(SIGNOFF) run signoff/rast_top.toml --only lock,design,bench --out build/signoff-ci-top-bench
+	$(SIGNOFF) run signoff/rast_top.toml --only lock,design,bench,coverage --out build/signoff-ci-top-bench
 
 bench-partition:
-	$(SIGNOFF) run signoff/rast_partition.toml --only lock,design,bench --out build/signoff-ci-part-bench
+	$(SIGNOFF) run signoff/rast_partition.toml --only lock,design,bench,coverage --out build/signoff-ci-part-bench
+
+# Four-state simulation of the RTL in Icarus.
+xcheck:
+	$(PYTHON) scripts/xcheck.py --out build/xcheck
 
 mutants:
 	$(SIGNOFF) run signoff/rast_top.toml --only mutants -j 4 --out build/signoff-ci-top-mutants
@@ -42,6 +47,44 @@ ci-top: bench mutants
 ci-partition: bench-partition
 
 ci-flow: part-check-placed part-early part-check-floorplan top-early-synth
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, then the sign-off runs and the project's own checks. The partition's views for the top are written from its routed database, one corner a session.
+signoff:
+	$(MAKE) part-final
+	$(MAKE) top-partition-views
+	$(MAKE) top-final
+	$(MAKE) signoff-partition
+	$(MAKE) signoff-top
+	$(MAKE) -k own-checks
+
+signoff-partition:
+	$(SIGNOFF) run signoff/rast_partition.toml
+
+signoff-top:
+	$(SIGNOFF) run signoff/rast_top.toml
+
+own-checks: xcheck flat-timing insertion check-topmetal2 top-check-floorplan part-check-floorplan top-utilization
+
+PART_FINAL = build/part/results/ihp-sg13g2/rast_partition/base
+TOP_FINAL = build/top/results/ihp-sg13g2/rast_top/base
+FINAL_VIEWS = RAST_TOP_NETLIST=$(TOP_FINAL)/6_final.odb RAST_TOP_SPEF=$(TOP_FINAL)/6_final.spef \
+  RAST_PART_NETLIST=$(PART_FINAL)/6_final.odb RAST_PART_SPEF=$(PART_FINAL)/6_final.spef
+
+# Flat timing of both levels in both modes, at the slow and the fast corner.
+flat-timing:
+	$(FINAL_VIEWS) RAST_FLAT_OUT=build/flat/timing sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+# Clock insertion from the clk_core port to every sink of both levels.
+insertion:
+	$(FINAL_VIEWS) RAST_INSERTION_OUT=build/flat/insertion sta -no_init -no_splash -exit scripts/insertion.tcl
+
+insertion-partition:
+	RAST_INSERTION_SCOPE=partition RAST_PART_NETLIST=$(PART_FINAL)/6_final.odb RAST_PART_SPEF=$(PART_FINAL)/6_final.spef \
+	  RAST_INSERTION_OUT=build/flat/insertion-partition sta -no_init -no_splash -exit scripts/insertion.tcl
+
+check-topmetal2:
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(TOP_FINAL)/6_final.gds $(PART_FINAL)/6_final.gds
 
 clean:
 	rm -rf build/*

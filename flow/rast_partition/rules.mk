@@ -11,7 +11,7 @@ PART_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 PART_RESULTS = $(PART_WORK)/results/ihp-sg13g2/rast_partition/base
 
 .PHONY: part-platform part-synth part-floorplan part-place part-cts part-route part-final \
-  part-abstract part-early part-check-placed part-check-floorplan part-picture part-clean
+  part-early part-check-placed part-check-floorplan part-picture part-clean
 
 part-platform:
 	python3 flow/common/platform.py $(PART_PLATFORM_DIR)
@@ -34,13 +34,6 @@ part-route: part-cts
 
 part-final: part-route
 	$(PART_FLOW) finish
-
-# One session a corner, since a view written with several corners loaded takes the slow
-# corner's clock-to-output.
-part-abstract: part-final
-	$(PART_FLOW) do-generate_abstract CORNERS=fast
-	$(PART_FLOW) do-generate_abstract CORNERS=typ
-	$(PART_FLOW) do-generate_abstract CORNERS=slow
 
 # CHECKS ON THE PLACED PARTITION
 part-early: part-place
