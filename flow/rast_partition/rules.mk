@@ -11,7 +11,7 @@ PART_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 PART_RESULTS = $(PART_WORK)/results/ihp-sg13g2/rast_partition/base
 
 .PHONY: part-platform part-synth part-floorplan part-place part-cts part-route part-final \
-  part-early part-check-placed part-check-floorplan part-picture part-clean
+  part-early part-check-placed part-check-floorplan part-picture part-routed-picture part-clean
 
 part-platform:
 	python3 flow/common/platform.py $(PART_PLATFORM_DIR)
@@ -59,6 +59,10 @@ part-picture: part-place
 	$(PYTHON_EXE) flow/common/picture.py $(PART_WORK)/3_place.def doc/images/rast_partition_placed.png \
 	  --lef $(PART_PLATFORM_DIR)/lef/sg13g2_tech.lef $(PART_PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
+
+part-routed-picture: part-final
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/common/layout_image.py -rd design=$(PART_RESULTS)/6_final.gds \
+	  -rd lefs= -rd layers=$(PART_PLATFORM_DIR)/sg13g2.lyp -rd out=doc/images/rast_partition_routed.png
 
 # ORFS does not see a changed setting in config.mk, so a new outline or hook setting needs
 # a clean build.

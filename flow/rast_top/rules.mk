@@ -15,7 +15,7 @@ $(TOP_WORK)/rast_partition_ports.sv: rtl/partition/rast_partition.sv
 	echo endmodule >> $@
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-clean \
-  top-partition-views top-utilization top-check-floorplan top-early top-early-synth top-picture
+  top-partition-views top-utilization top-check-floorplan top-early top-early-synth top-picture top-routed-picture
 
 # PARTITION VIEWS
 # Written from a copy of the routed partition, so that a later partition run leaves them as they were. The flow takes them through PARTITION_VIEWS.
@@ -70,11 +70,15 @@ top-early-synth: $(TOP_WORK)/platform/config.mk $(TOP_WORK)/rast_partition_ports
 top-picture: top-place
 	RAST_PICTURE_ODB=$(TOP_RESULTS)/3_place.odb RAST_PICTURE_DEF=$(TOP_WORK)/3_place.def \
 	  openroad -no_init -exit flow/common/write_def.tcl
-	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/rast_top/placed_image.py -rd design=$(TOP_WORK)/3_place.def \
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/common/layout_image.py -rd design=$(TOP_WORK)/3_place.def \
 	  -rd lefs="$(TOP_WORK)/platform/lef/sg13g2_tech.lef $(TOP_WORK)/platform/lef/sg13g2_stdcell.lef \
 	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef \
 	  $(or $(PARTITION_VIEWS),build/part/results/ihp-sg13g2/rast_partition/base)/rast_partition.lef" \
 	  -rd layers=$(TOP_WORK)/platform/sg13g2.lyp -rd out=doc/images/rast_top_placed.png
+
+top-routed-picture: top-final
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/common/layout_image.py -rd design=$(TOP_RESULTS)/6_final.gds \
+	  -rd lefs= -rd layers=$(TOP_WORK)/platform/sg13g2.lyp -rd out=doc/images/rast_top_routed.png
 
 # ORFS does not see a changed hook script, so a floorplan change needs a clean build.
 top-clean:
