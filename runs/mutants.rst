@@ -84,3 +84,101 @@ stream-idle status flop without reset (each only delays a reset by one clock), t
 sweep's starvation counter and its read-slot grant (a sweep under full traffic ends
 within the bound either way), and the configuration handshake's capture enable (held
 data is stable while it is captured, so capturing it again changes nothing).
+
+Partition draw
+--------------
+
+``signoff run signoff/rast_partition.toml`` draws its own mutants inside
+``rast_partition`` and runs the same eleven runs of the top-level testbench,
+with all four partition instances mutated. The full sign-off run of the
+partition (signoff 1.6d, default seed) passed both bars and left four
+survivors:
+
+.. code-block:: text
+
+   survivor 16 (all): rtl/partition/rast_coalesce_buffer.sv:61: bit 2 of a constant inverted in
+     '(lane_count == 8'hff) ? 8'hff : lane_count + 8'd1', in g_macro[2].u_coalesce_buffer.g_entry[5].lane_increment
+   survivor 18 (all): rtl/partition/rast_rmw_engine.sv:131: bit 7 of a constant inverted in
+     'sum[8] ? 8'hff : sum[7:0]', in g_macro[0].u_rmw_engine.g_lane[3].added
+   survivor 21 (all): rtl/partition/rast_rmw_engine.sv:174: bit 0 of 'sweep_wait + 2'd1' stuck at 1,
+     in g_macro[2].u_rmw_engine.sweep_wait
+   survivor 103 (control): rtl/partition/rast_coalesce_buffer.sv:41: 'entry_address[index] == hit_address'
+     stuck at 0, in g_macro[2].u_coalesce_buffer.match
+
+Three of them change what a user sees, in cases no run reached:
+
+- Mutant 16 turns a lane count of 255 into 251 at its next merge, so a word
+  that collects more than 255 hits in entry 5 of macro 2 is written a few
+  counts short of 255. The one pixel that merged that many, the 400-hit
+  pixel of the hazards run, still read 255 under the mutant.
+- Mutant 18 writes 127 where an add saturates in lane 3 of macro 0. No run
+  checked a pixel of that lane that went past 255 through an add.
+- Mutant 103 stops one entry from matching, so a second hit on its word
+  takes a new entry and the forwarding adds the two. The raster stays right,
+  but a held macro fills its buffer one word early and the stream stops
+  through almost-full where it must not. No run counted stall cycles against
+  a held buffer that was not full.
+
+We added two steps to the hazards run:
+
+- Every sample of one line spans levels 240 to 255, at ``H_SCALE`` 15, so
+  each pixel of columns 0 to 6 in all sixteen macros goes past 255 one hit at
+  a time in all four lanes. The rows must read 255.
+- For macro m of partition m, a readout holds the macro while a line at
+  ``H_SCALE`` 0 rests on six of its words in turn, so six entries each merge
+  257 hits while they wait. The first hit of the line leaves at once for the
+  held read slot. A two-sample line between two such held lines moves the
+  allocation by two entries, so together they pass through all seven entries
+  wherever the buffer starts. Each macro starts from a cleared raster and its
+  words are read before the next macro runs, because the steps between the
+  words of one macro cross the levels of the others and would lift a short
+  pixel back to 255. With six of seven entries in use the stream must never
+  stop, so ``STALL_CYCLES`` must still read 0 at the end.
+
+The second step depends on the built depth of seven entries, which the
+testbench states in ``COALESCE_DEPTH``. A change of depth must change it too.
+
+Each new check failed on its mutant in the mutants check (mutants/runs/16.log,
+18.log and 103.log of the run below) and passes on the RTL:
+
+.. code-block:: text
+
+   16:  ERROR 1724932.4 ns core cycle 177682: saturation in every coalescing entry of macro 2:
+        word L=186 C=0..3 read 000000fc, expected 000000ff..000000ff
+   18:  ERROR 1510133.2 ns core cycle 155556: saturation in every macro and lane:
+        word L=240 C=0..3 read 90ffffff, expected ffffffff..ffffffff
+   103: ERROR 1795515.2 ns core cycle 184952: held entries: STALL_CYCLES 1579,
+        a held macro with 6 words waiting must not stop the stream
+
+The figures after come from ``signoff run signoff/rast_partition.toml --only
+bench,mutants -j 4`` on this testbench, with the same draw. The hazards run
+grew from 186,746 to 237,496 core cycles, and the bench check took 751 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - caught before (full sign-off run)
+     - caught after (bench and mutants run)
+     - bar
+   * - all modules
+     - 27 of 30 (90%), three set aside
+     - 29 of 30 (97%), three set aside
+     - 85%
+   * - control logic
+     - 19 of 20 (95%), one set aside
+     - 20 of 20 (100%), one set aside
+     - 70%
+
+Mutant 21 is left. With bit 0 stuck, ``sweep_wait`` goes from 1 to 3, so a
+sweep step takes the read port after two RMWs have passed it instead of
+three. "Saaremaa-RAST interface", section "Decay, clear and the frame
+timer", bounds the sweep only from above: at most three RMWs pass a step, and
+a sweep ends within 4,100 core cycles plus one for each readout. It also
+leaves free which hits fall before or after the sweep. A sweep that ends
+sooner under hit traffic, and hits that wait a little longer, both meet it. A test that failed this mutant would have to assume a
+lower bound that the specification does not give.
+
+The top's bench check (``signoff run signoff/rast_top.toml --only bench``)
+passes on this testbench, 16 of 16 items. Coverage, gatesim and the top's own
+mutant draw were not run again.

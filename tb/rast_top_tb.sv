@@ -1428,6 +1428,8 @@ module rast_top_tb;
     check_raster("raster after the clear");
 
     merge_held_macros();
+    saturate_every_lane();
+    merge_into_every_entry();
     frame_start_while_held();
   endtask
 
@@ -1482,6 +1484,95 @@ module rast_top_tb;
     join
     wait_settled("saturation in a held macro");
     check_raster("saturation in a held macro", 128, 143);
+    configure(CTRL_ENABLE);
+  endtask
+
+  // SATURATION IN EVERY MACRO AND LANE
+  // Every sample spans levels 240 to 255, so it hits all sixteen macros once.
+  // At H_SCALE 15 a column takes 273 samples, so each pixel of columns 0 to 6
+  // passes 255 through single-hit read-modify-writes in every lane.
+  task automatic saturate_every_lane();
+    configure(CTRL_ENABLE, 15);
+    clear_raster("clear before the saturated lanes");
+    expect_zero();
+    line_alternate(LINE_ACTIVE, y_for_level(240), y_for_level(255));
+    void'(expect_wave_line(LINE_ACTIVE, 1'b1, 1'b1));
+    video_send_line(1'b0, 1'b0, 300);
+    wait_settled("saturated lanes");
+    check_raster("saturation in every macro and lane", 240, 255);
+  endtask
+
+  // SATURATION IN EVERY COALESCING ENTRY
+  // A readout holds one macro while a line at H_SCALE 0 rests on several of
+  // its words in turn, so each word waits in its own entry and counts past 255
+  // there. The first hit of the line leaves at once for the held read slot,
+  // and the line then takes one entry less than the buffer holds, so the
+  // stream must never stop. A two-sample line between the two held lines moves
+  // the allocation by two, so the second covers the entry the first missed.
+  localparam int COALESCE_DEPTH = 7;  // entries per macro, as the partitions are built
+  localparam int ENTRY_HITS = 257;
+
+  // The sample that steps to the next word also hits the word it leaves, and
+  // the first hit of the line is not merged, so every waiting entry takes
+  // exactly ENTRY_HITS.
+  function automatic void line_words(int first_level, int words);
+    line_y.delete();
+    line_c.delete();
+    for (int word = 0; word < words; word++) begin
+      int samples = (word == 0 || word == words - 1) ? ENTRY_HITS : ENTRY_HITS - 1;
+      for (int sample = 0; sample < samples; sample++) begin
+        line_y.push_back(y_for_level(first_level + 16 * word));
+        line_c.push_back(512);
+      end
+    end
+  endfunction
+
+  // Reads word 0 of every level of one macro against the bounds.
+  task automatic check_first_words(string label, int first_level);
+    int mismatches_before = read_mismatches;
+    read_label = label;
+    for (int level = first_level; level < 256; level += 16)
+      read_push(level, 0, 2'd1);
+    read_wait_empty();
+    if (read_mismatches != mismatches_before)
+      fail($sformatf("%s: %0d words differ from the model", label, read_mismatches - mismatches_before));
+  endtask
+
+  task automatic merge_into_every_entry();
+    logic [31:0] stalls;
+    configure(CTRL_ENABLE, 0);
+    clear_counters();
+
+    // MACRO m OF PARTITION m
+    // The steps between the words of one macro cross the words of the others,
+    // so each macro starts from a cleared raster and is read before the next.
+    for (int macro = 0; macro < 4; macro++) begin
+      int first_level = 5 * macro;
+      clear_raster($sformatf("clear before the held entries of macro %0d", macro));
+      expect_zero();
+      for (int round = 0; round < 2; round++) begin
+        int level = first_level + 16 * (COALESCE_DEPTH * round);
+        line_words(level, COALESCE_DEPTH - 1);
+        void'(expect_wave_line(line_y.size(), 1'b1, 1'b1));
+        hold_macro(level);
+        video_send_line(1'b0, 1'b0, 200);
+        release_macro();
+        core_cycles(100);
+        if (round == 0) begin
+          line_flat(2, y_for_level(first_level + 16 * (COALESCE_DEPTH - 1)));
+          void'(expect_wave_line(2, 1'b1, 1'b1));
+          video_send_line(1'b0, 1'b0, 100);
+        end
+      end
+      wait_settled($sformatf("held entries of macro %0d", macro));
+      check_first_words($sformatf("saturation in every coalescing entry of macro %0d", macro), first_level);
+    end
+
+    counter_read(STALL_CYCLES, stalls);
+    if (stalls != 0)
+      fail($sformatf("held entries: STALL_CYCLES %0d, a held macro with %0d words waiting must not stop the stream",
+                     stalls, COALESCE_DEPTH - 1));
+    check_raster("raster after the held entries");
     configure(CTRL_ENABLE);
   endtask
 
