@@ -19,10 +19,10 @@ module rast_display_readout (
   logic        ready_centre;
   logic        request_east;
   logic [13:0] address_east;
-  logic        west_valid;
-  logic [31:0] west_data;
-  logic        east_valid;
-  logic [31:0] east_data;
+  logic        south_valid;
+  logic [31:0] south_data;
+  logic        north_valid;
+  logic [31:0] north_data;
 
   // READY
   // Placed at the array centre, on the way from the sequencer to the east edge.
@@ -76,25 +76,26 @@ module rast_display_readout (
   end
 
   // MERGE, CENTRE (edge n+6)
-  // A partition without data drives 0, so each pair is merged by OR. The west pair (0 and 2) and
-  // the east pair (1 and 3) are placed on their own sides of the centre.
+  // A partition without data drives 0, so each pair is merged by OR. The south pair (0 and 1) and
+  // the north pair (2 and 3) face each other across the vertical channel, where their merge is
+  // placed on its own side of the centre.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      west_valid <= 1'b0;
-      west_data <= 32'd0;
+      south_valid <= 1'b0;
+      south_data <= 32'd0;
     end else begin
-      west_valid <= rd_valid[0] | rd_valid[2];
-      west_data <= rd_data[0] | rd_data[2];
+      south_valid <= rd_valid[0] | rd_valid[1];
+      south_data <= rd_data[0] | rd_data[1];
     end
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      east_valid <= 1'b0;
-      east_data <= 32'd0;
+      north_valid <= 1'b0;
+      north_data <= 32'd0;
     end else begin
-      east_valid <= rd_valid[1] | rd_valid[3];
-      east_data <= rd_data[1] | rd_data[3];
+      north_valid <= rd_valid[2] | rd_valid[3];
+      north_data <= rd_data[2] | rd_data[3];
     end
   end
 
@@ -104,8 +105,8 @@ module rast_display_readout (
       disp_valid <= 1'b0;
       disp_data <= 32'd0;
     end else begin
-      disp_valid <= west_valid | east_valid;
-      disp_data <= west_data | east_data;
+      disp_valid <= south_valid | north_valid;
+      disp_data <= south_data | north_data;
     end
   end
 
