@@ -3,7 +3,7 @@ design = "designs/rast_top.json"
 patience = 3
 
 [vars]
-partition = "build/part/results/ihp-sg13g2/rast_partition/base"
+partition = "build/top/views"
 
 [files]
 synth = "build/top/results/ihp-sg13g2/rast_top/base/1_2_yosys.v"

@@ -1,12 +1,22 @@
 # SCAN CHAINS
 # One chain set per clock domain, so no chain crosses a domain. RAST_SCAN_CHAIN_MAP gives the
 # chain numbers of each clock port, for example {clk_core {8 9} clk_vid {10} clk_fab {11}} at
-# the top. Flops are chained by location once global placement has spread them, as a
+# the top. Flops are chained by location once global placement has spread them, by default as a
 # serpentine over 40 um bands.
 set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
-set band [expr {round(40.0 * $units)}]
+set ::rast_scan_units [$block getDbUnitsPerMicron]
+set ::rast_scan_band [expr {round(40.0 * $::rast_scan_units)}]
 set chains $::env(RAST_SCAN_CHAIN_MAP)
+
+# ORDER
+# A level whose blocks leave routing only in channels gives its own key in RAST_SCAN_ORDER.
+proc rast_scan_key {x y} {
+  set row [expr {$y / $::rast_scan_band}]
+  return [list $row [expr {$row % 2 ? -$x : $x}]]
+}
+if {[info exists ::env(RAST_SCAN_ORDER)] && $::env(RAST_SCAN_ORDER) ne ""} {
+  source $::env(RAST_SCAN_ORDER)
+}
 
 # The clock port behind a clock pin, through clock gates and buffers.
 proc rast_clock_root {iterm} {
@@ -49,8 +59,7 @@ foreach inst [$block getInsts] {
     error "scan_stitch.tcl: [$inst getName] is clocked from '$root', which has no chain"
   }
   lassign [$inst getLocation] x y
-  set row [expr {$y / $band}]
-  dict lappend members $root [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  dict lappend members $root [concat [rast_scan_key $x $y] [list $inst]]
 }
 
 # BOUNDARY BUFFERS

@@ -13,7 +13,8 @@ export PLATFORM_DIR = $(TOP_BUILD)/platform
 # MACROS
 SRAM = RM_IHPSG13_2P_1024x32_c2_bm_bist
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-PARTITION_VIEWS ?= $(TOP_ROOT)/build/part/results/ihp-sg13g2/rast_partition/base
+# Written by make top-partition-views from the routed partition.
+PARTITION_VIEWS ?= $(TOP_BUILD)/views
 
 ifneq ($(wildcard $(PARTITION_VIEWS)/rast_partition.lef),)
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(PARTITION_VIEWS)/rast_partition.lef
@@ -70,17 +71,35 @@ export MAX_ROUTING_LAYER = TopMetal1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
+# The flow starts every cell at the die centre, which lies on the partitions here. Twenty steps of the initial placement left cells of the readout scattered over the strip and the channel, and 100 bring them to their pins.
+export GLOBAL_PLACEMENT_ARGS = -initial_place_max_iter 100
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/channel_blockages.tcl
+export RAST_CHANNEL_MOUTH = 150
+export RAST_CHANNEL_CENTRE_WINDOW = 100
+export RAST_CHANNEL_EAST_WINDOW = 1500
+export RAST_CHANNEL_VERTICAL_WINDOW = 420
 # improve_placement misreads the rows that cut_rows leaves beside the macros, reports site misalignment in the horizontal channel and then stops with "bad optional access", so only the legalizer runs.
 export ENABLE_DPO = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/common/scan_stitch.tcl
 export RAST_SCAN_CHAIN_MAP = clk_core {8 9} clk_vid {10} clk_fab {11}
 export RAST_SCAN_NO_END = *first_stage*
+export RAST_SCAN_ORDER = $(TOP_FLOW)/scan_order.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_ties.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_ROOT)/flow/common/supply_connect.tcl
 
 # CLOCK TREE
+# The pre-tree hook builds the clk_core trunk down the vertical channel, the partitions' feed at the array centre and three branches for the top's own registers (the strip, and the channels west and east of the crossing), and hands the tree builder only the nets below them. The channel branches wait about 1.3 ns, so that their registers meet the partitions' registers, which lie 1.8 to 2.3 ns behind the partition clock pin.
+export PRE_CTS_TCL = $(TOP_FLOW)/clock_tree.tcl
+export RAST_CLOCK_BUFFER = sg13g2_buf_16
+export RAST_CLOCK_SPACING = 350
+export RAST_CLOCK_GATE_CELL = sg13g2_slgcp_1
+export RAST_CLOCK_CHANNEL_TAP = 40
+export RAST_CLOCK_PAD_STRIP =
+export RAST_CLOCK_PAD_CHANNEL = sg13g2_dlygate4sd3_1 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16
+# Leaves within the Liberty fanout limit of 8.
+export RAST_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 250 \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 50
 # Port budgets count from the built tree, so the post-tree hook reads the SDC again before timing repair.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_ROOT)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
@@ -88,3 +107,12 @@ export SETUP_SLACK_MARGIN = 0.1
 
 # ROUTING
 export OR_SEED = 1
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/boundary_antennas.tcl
+export RAST_BOUNDARY_DIODE = sg13g2_antennanp
+export RAST_ROUTE_ADJUST = $(TOP_FLOW)/route_adjust.tcl
+# Slew and load are repaired against limits 20% tighter, since sign-off's slow corner takes 1.12 times the flow's nominal parasitics.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
+# FINISH
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -43,7 +43,7 @@ if {abs($first_ground - $first_power - $partition_pitch / 2) > 0.01} {
 }
 
 # TOP TOPMETAL1 STRAPS
-# The top's pitch is the partitions' divided by an odd number, so each partition strap meets a top strap of its own net. At 40 um or less every one of the FIFO's Metal4 supply bars, the shortest 47 um long, is crossed by a strap of its net.
+# The top's pitch is the partitions' divided by an odd number, and at 40 um or less every one of the FIFO's Metal4 supply bars, the shortest 47 um long, is crossed by a strap of its net. The straps are set a quarter pitch off the partitions' own, so the vertical channel holds one strap of each net clear of both partition edges, where the partitions' pins now lie.
 set divisor 1
 while {$partition_pitch / $divisor > 40.0} {
   incr divisor 2
@@ -53,7 +53,7 @@ set column_pitch [expr {$partition_width + $::rast_channel_x}]
 if {abs($column_pitch / $strap_pitch - round($column_pitch / $strap_pitch)) > 0.001} {
   error [format "pdn.tcl: the column pitch %.2f um is not a multiple of the strap pitch %.2f um" $column_pitch $strap_pitch]
 }
-set strap_offset [expr {fmod($strip + $first_power, $strap_pitch)}]
+set strap_offset [expr {fmod($strip + $first_power + $strap_pitch / 4, $strap_pitch)}]
 puts [format "pdn: partition strap pitch %.2f um, top pitch %.2f um, width %.2f um, first centred at %.2f um" \
   $partition_pitch $strap_pitch $strap_width $strap_offset]
 

@@ -1,0 +1,164 @@
+source [file dirname [info script]]/geometry.tcl
+
+set layout [rast_layout]
+set strip [dict get $layout strip]
+set centre_x [expr {$strip + [dict get $layout width] + $::rast_channel_x / 2}]
+set centre_y [expr {[dict get $layout height] + $::rast_channel_y / 2}]
+set die_height [dict get $layout die_height]
+set buffer $::env(RAST_CLOCK_BUFFER)
+set spacing $::env(RAST_CLOCK_SPACING)
+
+# insert_buffer appends a number to the names it is given, so the new net is found from the buffer.
+proc rast_insert {args} {
+  set buffer [insert_buffer {*}$args]
+  set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+  return [[[$inst findITerm X] getNet] getName]
+}
+
+proc rast_clock_loads {net_name} {
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction==input"] {
+    lappend loads $pin
+  }
+  return $loads
+}
+
+proc rast_pin_x {pin} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  return [rast_microns [lindex [$inst getLocation] 0]]
+}
+
+# Buffers a net in steps along a line, each step taking every load.
+proc rast_clock_run {net_name prefix from to spacing buffer} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {hypot($x1 - $x0, $y1 - $y0)}]
+  set steps [expr {max(1, int(ceil($length / $spacing)))}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    set x [expr {$x0 + ($x1 - $x0) * $step / double($steps)}]
+    set y [expr {$y0 + ($y1 - $y0) * $step / double($steps)}]
+    set net_name [rast_insert -buffer_cell $buffer -net $net_name -location [list $x $y] \
+      -buffer_name clocktree_${prefix}_$step -net_name ${prefix}_$step]
+  }
+  return $net_name
+}
+
+# Inserts delay on a branch that must wait for the partitions' own trees, then the tap's buffer.
+proc rast_clock_tap {net_name prefix cells location buffer} {
+  set step 0
+  foreach cell [concat $cells $buffer] {
+    incr step
+    set net_name [rast_insert -buffer_cell $cell -net $net_name -location $location \
+      -buffer_name clocktree_${prefix}_pad_$step -net_name ${prefix}_pad_$step]
+  }
+  return $net_name
+}
+
+# The net that feeds a net's driver.
+proc rast_clock_feed {net_name} {
+  set driver [[[ord::get_db_block] findNet $net_name] getFirstOutput]
+  return [[[[$driver getInst] findITerm A] getNet] getName]
+}
+
+# ROOT AND TRUNK
+# The port sits at the north end of the vertical channel, which carries the trunk to the array centre.
+set root_y [expr {$die_height - 10.0}]
+set root [rast_insert -buffer_cell $buffer -net clk_core -location [list $centre_x $root_y] \
+  -buffer_name clocktree_core_root -net_name clk_core_root]
+set trunk [rast_clock_run $root clk_core_trunk [list $centre_x $root_y] \
+  [list $centre_x $centre_y] $spacing $buffer]
+
+# PARTITIONS
+# One buffer at the centre feeds the four partition clock pins, which lie within 400 um of it.
+set partition_pins [get_pins u_partition_*/clk_core]
+if {[llength $partition_pins] != 4} {
+  error "clock_tree.tcl: expected four partition clock pins, found [llength $partition_pins]"
+}
+set partition_net [rast_insert -buffer_cell $buffer -net $trunk -load_pins $partition_pins \
+  -location [list $centre_x $centre_y] -buffer_name clocktree_core_partitions -net_name clk_core_partitions]
+
+# CLOCK GATES
+# Each gate is moved to the tap of the region that holds most of its registers and is fed there by a buffer of its own, so the gated tree starts as early as the free one.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set ::rast_clock_strip $strip
+set ::rast_clock_centre $centre_x
+proc rast_clock_region {x} {
+  if {$x < $::rast_clock_strip} {
+    return strip
+  }
+  return [expr {$x < $::rast_clock_centre ? "west" : "east"}]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(RAST_CLOCK_GATE_CELL)} {
+    continue
+  }
+  set counts [dict create strip 0 west 0 east 0]
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      dict incr counts [rast_clock_region [rast_microns [lindex [[$iterm getInst] getLocation] 0]]]
+    }
+  }
+  set region [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  lappend gates [list $inst $region]
+  puts "clock_tree: gate [$inst getName] to the $region tap, registers $counts"
+}
+
+# STRIP AND CHANNEL BRANCHES
+# The top's own registers are split by region. The strip's branch runs west along the horizontal channel to the strip's edge. The channel's registers get one branch each side of the crossing, so that no leaf net takes tracks through it.
+set loads [dict create strip {} west {} east {}]
+foreach pin [rast_clock_loads $trunk] {
+  if {[string match clocktree_core_partitions* [get_full_name [get_cells -of_objects $pin]]]} {
+    continue
+  }
+  dict lappend loads [rast_clock_region [rast_pin_x $pin]] $pin
+}
+puts "clock_tree: [llength [dict get $loads strip]] strip loads, [llength [dict get $loads west]] channel loads west\
+  and [llength [dict get $loads east]] east of the crossing"
+
+set strip_net [rast_insert -buffer_cell $buffer -net $trunk -load_pins [dict get $loads strip] \
+  -location [list [expr {$centre_x - $spacing}] $centre_y] -buffer_name clocktree_core_strip_0 -net_name clk_core_strip_0]
+set strip_tap [list [expr {$strip - 20.0}] $centre_y]
+set strip_net [rast_clock_run $strip_net clk_core_strip [list [expr {$centre_x - $spacing}] $centre_y] \
+  $strip_tap $spacing $buffer]
+set strip_net [rast_clock_tap $strip_net clk_core_strip $::env(RAST_CLOCK_PAD_STRIP) $strip_tap $buffer]
+
+foreach {region offset} {west -1 east 1} {
+  set ${region}_tap [list [expr {$centre_x + $offset * $::env(RAST_CLOCK_CHANNEL_TAP)}] $centre_y]
+  set ${region}_net [rast_insert -buffer_cell $buffer -net $trunk -load_pins [dict get $loads $region] \
+    -location [set ${region}_tap] -buffer_name clocktree_core_$region -net_name clk_core_$region]
+  set ${region}_net [rast_clock_tap [set ${region}_net] clk_core_$region $::env(RAST_CLOCK_PAD_CHANNEL) \
+    [set ${region}_tap] $buffer]
+}
+
+# GATE FEEDS
+# A gate takes the clock from ahead of its region's tap buffer, through a buffer of the same kind.
+foreach gate $gates {
+  lassign $gate inst region
+  set tap [set ${region}_tap]
+  $inst setLocation [expr {round([lindex $tap 0] * $dbu)}] [expr {round([lindex $tap 1] * $dbu)}]
+  set feed [$block findNet [rast_clock_feed [set ${region}_net]]]
+  set clock_iterm [$inst findITerm CLK]
+  $clock_iterm disconnect
+  $clock_iterm connect $feed
+  rast_insert -buffer_cell $buffer -net [$feed getName] -load_pins [get_pins [$inst getName]/CLK] -location $tap \
+    -buffer_name clocktree_gate_feed -net_name clk_core_gate_feed
+}
+
+# TREE BUILDER
+# It is given the three tap nets, the gated nets and the other clocks, so the trunk stays as built here. Buffers that insert_buffer makes are marked as the resizer's, which the tree builder would leave alone.
+foreach inst [$block getInsts] {
+  if {[string match clocktree_* [$inst getName]]} {
+    $inst setSourceType NETLIST
+  }
+}
+set tree_nets [list $strip_net $west_net $east_net]
+foreach gate $gates {
+  lappend tree_nets [[[[lindex $gate 0] findITerm GCLK] getNet] getName]
+}
+lappend tree_nets clk_vid clk_fab
+puts "clock_tree: tree nets $tree_nets"
+set ::env(CTS_ARGS) [concat $::env(RAST_CTS_ARGS) [list -clk_nets $tree_nets]]
