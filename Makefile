@@ -7,7 +7,8 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 
 .PHONY: all ci ci-top ci-partition ci-flow model cases bench bench-partition mutants xcheck clean \
-  signoff signoff-partition signoff-top own-checks flat-timing insertion insertion-partition check-topmetal2
+  signoff signoff-partition signoff-top own-checks flat-timing insertion insertion-partition check-topmetal2 \
+  idle-power scan-sim scan-sim-partition scan-sim-top
 
 all: ci
 
@@ -64,7 +65,8 @@ signoff-partition:
 signoff-top:
 	$(SIGNOFF) run signoff/rast_top.toml
 
-own-checks: xcheck flat-timing insertion check-topmetal2 top-check-floorplan part-check-floorplan top-utilization
+own-checks: xcheck flat-timing insertion check-topmetal2 top-check-floorplan part-check-floorplan top-utilization \
+  idle-power scan-sim
 
 PART_FINAL = build/part/results/ihp-sg13g2/rast_partition/base
 TOP_FINAL = build/top/results/ihp-sg13g2/rast_top/base
@@ -85,6 +87,22 @@ insertion-partition:
 
 check-topmetal2:
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(TOP_FINAL)/6_final.gds $(PART_FINAL)/6_final.gds
+
+# Idle to workload standard-cell power of both levels, from gate-level runs of the testbench.
+idle-power:
+	$(PYTHON) scripts/idle_power.py --top-netlist $(TOP_FINAL)/6_final.v --top-spef $(TOP_FINAL)/6_final.spef \
+	  --sdc $(TOP_FINAL)/6_final.sdc --part-netlist $(PART_FINAL)/6_final.v --part-spef $(PART_FINAL)/6_final.spef \
+	  --work build/power/final
+
+# Shift, one capture and unload through every scan chain of the routed netlists.
+scan-sim: scan-sim-partition scan-sim-top
+
+scan-sim-partition:
+	$(PYTHON) scripts/scan_sim.py --top rast_partition --netlist $(PART_FINAL)/6_final.v --work build/scan/part
+
+scan-sim-top:
+	$(PYTHON) scripts/scan_sim.py --top rast_top --netlist $(TOP_FINAL)/6_final.odb --netlist $(PART_FINAL)/6_final.v \
+	  --work build/scan/top
 
 clean:
 	rm -rf build/*

@@ -1,0 +1,246 @@
+Idle power ratio
+================
+
+Standard-cell power in the idle case (no video, decay off, readout running) must stay
+at or below 15% of full load ("Saaremaa-RAST plan", section Targets). Sign-off measures
+workload power but not this ratio, so ``scripts/idle_power.py`` measures it, and
+``make idle-power`` runs it on the routed netlists and SPEF of both levels. There is no
+routed top yet. The only figure below comes from a development run on a top that has
+its clock tree but no routing, so it is not the design's result. It is over the limit.
+
+How the script works
+--------------------
+
+- Verilator builds the top-level testbench around both netlists, with the kit's cell
+  models and the SRAM's functional model. The top netlist instantiates
+  ``rast_partition`` four times. ``tb/rast_power_dump.sv`` is bound into the testbench
+  and writes SAIF of the DUT.
+- The cell models are copied into the work folder and changed in two ways. Specify
+  blocks are removed, and the ``delayed_*`` nets of their timing checks are replaced by
+  the cell inputs. The flop primitive is replaced by a flop with a nonblocking
+  assignment, because the clock tree is zero delay in simulation (see below).
+- The ``workload`` run gives the full-load activity over the whole run, as in the
+  sign-off power check. The ``idle`` run prints its idle phase (``FIGURE idle_from_ns``
+  and ``idle_to_ns``), in which 24 rows are read with the video stopped and decay off.
+  Verilator writes SAIF from time zero and ignores ``$dumpoff``, so the idle window is
+  the difference of two idle runs that stop at its two ends. These runs go beside the
+  workload.
+- OpenSTA reads both netlists, the top SDC, the top SPEF and the partition SPEF once per
+  instance (``read_spef -path``), annotates the SAIF under ``rast_top_tb/dut`` and sums
+  the power of each instance by library at the typical corner (``typ_1p20V_25C``, as in
+  the sign-off power check). The 17 SRAM macros are summed apart and are not in the ratio.
+- Every input is copied into the work folder before the build, and only the copies are
+  read.
+
+The check fails when a bench run fails or times out, the idle runs disagree on the
+phase, a SAIF line is not parsed, a power session prints an error or any warning other
+than a SPEF reference to an antenna diode that the netlist leaves out, the top does not
+hold four partitions, there are not 17 SRAM macros, fewer than 95% of standard-cell pins
+take their activity from the SAIF, or the ratio is above 15%. A failure on one side
+stops the simulations on the other.
+
+Development run
+---------------
+
+The partition is the routed netlist that sign-off wrote from ``6_final.odb`` (sha256
+``eb9d84c35127``), with the 49 antenna diodes, and the sign-off extraction at the typical
+corner. Both are copies in ``build/power/dev-inputs/``, because the partition flow was
+rerun during this work. The top netlist was written by ``openroad`` from the
+experimental top's ``4_cts.odb`` (sha256 ``b919bae1a71a``, built against the early
+partition views) with ``write_verilog -remove_cells`` for fill, decap and antenna cells.
+The top has no SPEF, so its nets carry pin loads only.
+
+.. code-block:: text
+
+   python3 scripts/idle_power.py --top-netlist build/power/dev/top_cts.v --top-spef none \
+       --sdc build/power/dev/top_cts.sdc --part-netlist build/power/dev-inputs/final.v \
+       --part-spef build/power/dev-inputs/typ_1p20V_25C.spef --work build/power/dev-cts
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - file
+     - sha256
+   * - partition netlist
+     - ``build/power/dev-inputs/final.v``
+     - ``a081ebc4cd5c``
+   * - partition SPEF
+     - ``build/power/dev-inputs/typ_1p20V_25C.spef``
+     - ``dedef309a1b2``
+   * - top netlist
+     - ``build/power/dev/top_cts.v``
+     - ``ada5aeff2c73``
+   * - top SPEF
+     - none
+     -
+   * - top SDC
+     - ``build/power/dev/top_cts.sdc`` (the experimental top's ``4_cts.sdc``)
+     - ``7f24e8caa327``
+
+Power in mW from run ``build/power/dev-cts``. The idle window is 299,157 to 640,830 ns of
+the idle run, and the workload window is the whole workload run (1,794,199 ns, bench
+passed, overflow 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - group
+     - internal
+     - switching
+     - leakage
+     - total
+   * - idle
+     - standard cells (102,827)
+     - 21.743
+     - 4.820
+     - 0.027
+     - 26.590
+   * - workload
+     - standard cells
+     - 74.422
+     - 17.438
+     - 0.027
+     - 91.887
+   * - idle
+     - SRAM macros (17)
+     - 0.002
+     - 0.000
+     - 0.011
+     - 0.013
+   * - workload
+     - SRAM macros
+     - 1.536
+     - 0.000
+     - 0.011
+     - 1.547
+
+.. code-block:: text
+
+   annotated pins      98.50% of standard-cell pins at least (limit 95%)
+   idle ratio          28.94% of workload standard-cell power, SRAM macros excluded (limit 15%)
+   run time            1476 s, largest process 2.6 GB
+   error               idle ratio 28.94% over 15%
+   IDLE POWER FAIL
+
+The bench build took 835 s, the workload run 584 s with the idle runs beside it (20 to
+94 s each), and each power session under a minute, on two CPUs. A second OpenSTA
+session on the same activities split the standard-cell power by level. Clock tree means
+buffers and inverters with ``clk`` or ``clock`` in their instance names. Clock gates and
+other buffers count as other logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - idle mW
+     - workload mW
+   * - top
+     - clock tree
+     - 6.380
+     - 8.129
+   * - top
+     - flops
+     - 5.430
+     - 7.163
+   * - partitions (4)
+     - clock tree
+     - 10.643
+     - 43.311
+   * - partitions (4)
+     - flops
+     - 3.722
+     - 30.786
+   * - both
+     - other logic
+     - 0.415
+     - 2.497
+
+The top's share hardly falls in idle. It has two clock gates, both on ``clk_core``, and
+the ``clk_vid`` and ``clk_fab`` domains are not gated. The partitions keep about a quarter of
+their clock tree power in idle, which is the ungated branch to the pin registers, the
+readout path and the read data registers. The top's wires are missing from both
+columns, and its tree is mostly ungated, so the ratio is likely to rise with the top SPEF.
+
+Fixes during development
+------------------------
+
+The first build, on placed netlists of both levels, traced the partitions but no cell
+of the top. Verilator traces a scope only when the line that instantiates it is traced,
+and the testbench file was left out of the trace. Turning its ``rast_top dut`` line back
+on stopped Verilator with an internal error in a forked task:
+
+.. code-block:: text
+
+   %Error: Internal Error: /work/main/tb/rast_top_tb.sv:2379:7: ../V3Localize.cpp:210: AstVarRef not under function
+
+The script now keeps ``rast_top`` from being inlined into the testbench and makes the
+testbench's variables public. The SAIF then holds the top's cells.
+
+The same build failed the workload run:
+
+.. code-block:: text
+
+   ERROR 733299.0 ns core cycle 75536: tests/cases/workload/p0: word L=0 C=252..255 read 5d515d51, expected 50505c50..51515d51
+   ERROR 900235.2 ns core cycle 92731: workload waveform: register 020 reads 46582, model gives 46248
+   BENCH FAIL workload: 16 errors
+
+A small Verilator test with two kit flops, the second behind three clock buffers, showed
+the cause: the second flop took the first one's new value on the same edge. The kit's
+flop primitive updates its output at once, and the buffered clock arrives some delta
+cycles later. Giving flop outputs 10 ps fixed that test but
+made the simulation about 2.6 times slower (the idle run had not finished after 19
+minutes). The flop primitive is now replaced by a flop with a nonblocking assignment,
+with the same asynchronous reset and scan multiplexer. The workload passes, and the idle
+run takes 24 s (438 s with the kit primitive on the placed netlists). The script fails
+if a netlist uses a flop kind that it does not replace.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flop model
+     - workload run
+     - idle run (no SAIF)
+   * - kit primitive, zero delay (placed netlists)
+     - fail, 16 errors
+     - 438 s
+   * - kit primitive, 10 ps output
+     - not finished
+     - over 19 min, stopped
+   * - nonblocking flop (``build/power/dev-cts``)
+     - pass
+     - 24 s
+
+Checks seen to fail
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - result
+   * - ``make idle-power`` with no routed top and the partition flow rerunning
+     - ``partition netlist missing: .../rast_partition/base/6_final.v``, ``IDLE POWER FAIL``, exit 1
+   * - ``--idle-window 100000:200000``, before the idle phase
+     - ``idle window 100000 to 200000 ns lies outside the idle phase 299157 to 640830 ns``,
+       ``IDLE POWER FAIL`` after 21 s, the workload simulation stopped
+
+Not checked
+-----------
+
+- The top is not routed and has no SPEF. The figure is a development figure only.
+- Glitches are not counted, because the simulation has no cell delays.
+- The flow's ``6_final.v`` leaves out the antenna diodes that its SPEF names. Run on it,
+  the script skips those SPEF references and loses the diodes' pin capacitance.
+- OpenSTA keeps a net's parasitics on the driver's level, so the load side of a net
+  that crosses the partition boundary is lost (211 partially annotated drivers). The
+  16,675 unannotated drivers are the top's nets and the clock tree's dummy loads.
+- 4,553 standard-cell pins on clock nets take the SDC clock's rate instead of the SAIF
+  (origin ``clock`` in OpenSTA). The testbench runs every clock at its SDC period, but we
+  did not check that all of these pins are on ungated branches.
+- OpenSTA takes no SAIF activity on the SRAM outputs. The 562 standard-cell pins with no
+  activity are mostly the read data registers' inputs behind them, and count as static.
+- One seed, the typical corner only. The SRAM power rests on the typical Liberty model
+  and is an estimate, and it is outside the ratio.
