@@ -59,6 +59,40 @@ def layer_number(database, name):
     return layer.getRoutingLevel()
 
 
+# DIE AND CHANNELS
+# The aspect ratio is the die's width over its height. A channel is the gap between two
+# hardened blocks that face each other, side by side or one above the other.
+def check_die(checker, targets, block):
+    expected = targets.get("die")
+    if expected is None:
+        return
+    die = block.getDieArea()
+    ratio = die.dx() / die.dy()
+    low, high = expected["aspect"]
+    checker.result("die/aspect", low <= ratio <= high, f"{microns(block, die.dx()):.2f} x {microns(block, die.dy()):.2f} um, "
+                   f"{ratio:.3f}:1 against {low} to {high}")
+
+    hardened = set(targets.get("hardened", []))
+    boxes = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().getName() in hardened]
+    gaps = []
+    for first in boxes:
+        for second in boxes:
+            facing_x = first.yMin() < second.yMax() and second.yMin() < first.yMax()
+            facing_y = first.xMin() < second.xMax() and second.xMin() < first.xMax()
+            if facing_x and second.xMin() >= first.xMax():
+                gaps.append(second.xMin() - first.xMax())
+            if facing_y and second.yMin() >= first.yMax():
+                gaps.append(second.yMin() - first.yMax())
+    channels = sorted(set(gaps))
+    checker.result("die/channels", bool(channels) and max(channels) <= microns_to_dbu(block, expected["channel_max"]),
+                   f"{' and '.join(f'{microns(block, gap):.2f}' for gap in channels) or 'none'} um, "
+                   f"at most {expected['channel_max']} um")
+
+
+def microns_to_dbu(block, value):
+    return round(value * block.getDbUnitsPerMicron())
+
+
 # UTILIZATION
 def check_utilization(checker, targets, block, stage):
     bounds = targets["utilization"].get(stage)
@@ -407,6 +441,7 @@ def main():
     unplaced = [inst.getName() for inst in block.getInsts() if not inst.isPlaced()]
     checker.result("placement/placed", not unplaced, f"{len(unplaced)} unplaced instances {' '.join(unplaced[:5])}")
     check_utilization(checker, targets, block, "placed")
+    check_die(checker, targets, block)
     check_macros(checker, targets, block)
     check_pins(checker, targets, block)
     check_supply(checker, targets, database, block)
