@@ -135,7 +135,8 @@ resets have been held for 200 ns (still in reset) to the end of the run:
      - not checked
      - scan data, with no value defined in functional use
 
-The run on the unchanged RTL (seed 1, 9 s):
+The run on the unchanged RTL (seed 1, 9 s), repeated with the same figures after the
+readout merge moved to column pairs (commit 3b4922f, ``make xcheck``):
 
 .. code-block:: text
 
