@@ -1,0 +1,153 @@
+Top global routing and the array centre
+=======================================
+
+The top routes in the west strip and in the two channels between the partitions.
+The partitions own Metal2 to TopMetal1 over their area and TopMetal2 is left to the
+chip, so every wire between the strip and the array runs along the horizontal channel,
+and every wire between the east and west halves of the array passes the 25 x 25 um
+crossing at the centre (design review R8). The horizontal channel holds 59 tracks on
+each of Metal3 and Metal5, and the vertical one 52 on each of Metal2 and Metal4.
+
+Method
+------
+
+Each experiment ran global routing on the clock-tree database (``4_cts.odb``) with the
+boundary diodes placed as in the flow, three congestion iterations and four threads,
+and read the congestion report by region: the strip, the two channels, the crossing,
+and gcells inside a partition, where capacity is 0 and every unit of usage is a wire
+that global routing drew over the partition. Demand across a cut was counted from pin
+and cell positions: a net with pins on both sides of a cut in a channel has to cross
+it there. The full flow's global route runs 30 iterations.
+
+Causes and fixes
+----------------
+
+- Scan chains were stitched as a serpentine of 40 um bands across the whole die, so a
+  band joined strip flops to flops in the vertical channel straight over a partition.
+  The top now chains the strip as before and then runs along the channels
+  (``flow/rast_top/scan_order.tcl``).
+- Cells in the vertical channel reach anything east or west only through the
+  crossing, and the clock's channel branch had leaf nets on both sides of it. The
+  channel registers now get one branch each side of the crossing, and placement keeps
+  out of the vertical channel beyond the partitions' pin zone.
+- The FIFO's 266 tie cells spilled out of the band beside its pins into the channel
+  mouth, which put 70 extra nets through the mouth. The mouth's first 150 um are
+  closed to the legalizer and the ties are put back beside their pins before
+  legalization (``flow/rast_top/place_ties.tcl``).
+- With all 88 partition pins on the north edge, 113 to 120 nets had to cross the
+  centre in a channel whose gcells give about 100 horizontal tracks. The span and
+  sweep pins stay on the north edge, and the readout, status, clock, reset and test
+  pins move to the east edge, so the partitions of a column face each other across
+  the vertical channel. The readout is merged per column pair (0 with 1, 2 with 3)
+  between the facing pins.
+- The flow starts every cell at the die centre, which lies on the partitions. After
+  the default 20 steps of initial placement, readout cells were still spread over the
+  strip and the channel, and global placement diverged at an overflow of 0.19. With
+  100 steps they sit at their pins. Global placement still reports divergence and
+  keeps its best snapshot, at an overflow of about 0.2, and the legalizer does the rest.
+- The channels hold few cells, so their tracks are given whole to global routing. The
+  strip keeps 30% of Metal2 and Metal3 and 10% of the layers above for pin access.
+- The top's TopMetal1 straps moved a quarter pitch off the partitions', since the new
+  east-edge pins carry the partition's abstract obstruction to the die edge and the
+  straps at the old offset no longer fitted in the vertical channel (PDN-0179).
+
+.. list-table:: Global route after three iterations (total overflow)
+   :header-rows: 1
+
+   * - step
+     - total
+     - over partitions
+     - horizontal channel
+   * - start (serpentine scan, flow's layer reserve)
+     - 9,201
+     - 8,727
+     - 469
+   * - channel tracks whole to global routing
+     - 5,742
+     - 5,269
+     - 404
+   * - scan along the channels
+     - 2,535
+     - 2,271
+     - 202
+   * - vertical channel kept free, clock branch each side
+     - 1,867
+     - 1,550
+     - 255
+   * - mouth closed to the legalizer, ties back at the FIFO
+     - 1,157
+     - 972
+     - 165
+   * - partition pins on both edges, readout merged per column pair
+     - 1,726
+     - 1,443
+     - 75
+   * - initial placement of 100 steps, vertical channel's tracks whole
+     - 148
+     - 70
+     - 11
+
+Two ideas did not stay. Metal1 in the channels (with the strip's Metal1 reserved
+whole) took 20 to 30% off the overflow of the same placements, but the causes above
+took far more, and Metal1 carries the cells' pins. More congestion iterations moved
+overflow from the channels onto the partitions (1,253 at three iterations became
+4,549 at 30 on one placement), because global routing costs a wire over a partition
+like any other overflow. Removing the supply via stacks in the horizontal channel
+changed the overflow by less than 5%.
+
+Demand across the centre
+------------------------
+
+Counted on the clock-tree databases before and after the pins were split:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - all pins on the north edge
+     - pins on both edges
+   * - horizontal channel, from the mouth to 100 um short of the crossing
+     - 60 to 91
+     - 59 to 61
+   * - horizontal channel, through the crossing
+     - 120
+     - not a cut of the channel any more
+   * - horizontal channel, 90 um east of the crossing
+     - 110
+     - 82 to 83
+   * - vertical channel, 50 um south and north of the crossing
+     - not counted
+     - 81 and 74
+
+Flow run
+--------
+
+``make top-final`` on commit 45e2d98 with the changes listed here (four threads). The
+flow's own global-route step ends with incremental routes after repair and power
+recovery, and an incremental route stops on any overflow (GRT-0116, GRT-0232) even when
+the first route was allowed some. The top therefore runs its own step
+(``flow/rast_top/global_route.tcl``): one global route of 30 congestion iterations,
+allowed to finish with overflow, and no repair after it. Timing rests on the repair
+after the clock tree, which left a worst setup slack of +0.31 ns on placement
+parasitics. The clock nets carry no non-default rule, since global routing dropped it
+on the congested ones and started over each time (GRT-0273).
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          193553         49643           25.65%             0 /  2 / 47
+   Metal3          252268         62120           24.62%             2 /  0 / 31
+   Metal4          235275         18402            7.82%             0 /  2 / 20
+   Metal5          327907         15364            4.69%             1 /  0 /  5
+   TopMetal1        38582          1169            3.03%             0 /  1 /  3
+   Total          1047585        146698           14.00%             3 /  5 / 106
+
+The 106 units of overflow lie in 89 gcells, none more than two tracks over: 17 in the
+vertical channel beside the crossing, 4 in the crossing, 11 in the horizontal channel,
+15 in the strip along its west edge (the video pins run round the FIFO in the 15 um
+margin) and at the channel mouth, and 59 where a wire was drawn over a partition next
+to a channel. Our practice is to start detailed routing only without overflow. This run started it
+with this much overflow left, because what is left is local and no further placement
+run fitted in this pass. It is listed as an open item.
+
+Detailed routing of this database was still running when this record was written.
