@@ -97,8 +97,9 @@ export RAST_CLOCK_CHANNEL_TAP = 40
 export RAST_CLOCK_PAD_STRIP =
 export RAST_CLOCK_PAD_CHANNEL = sg13g2_dlygate4sd3_1 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16
 # Leaves within the Liberty fanout limit of 8.
+# No non-default rule on the clock nets: global routing dropped it on the congested ones anyway (GRT-0273) and started over each time.
 export RAST_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 250 \
-  -sink_clustering_size 8 -sink_clustering_max_diameter 50
+  -sink_clustering_size 8 -sink_clustering_max_diameter 50 -apply_ndr none
 # Port budgets count from the built tree, so the post-tree hook reads the SDC again before timing repair.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_ROOT)/flow/common/post_cts.tcl
@@ -110,6 +111,9 @@ export OR_SEED = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/boundary_antennas.tcl
 export RAST_BOUNDARY_DIODE = sg13g2_antennanp
 export RAST_ROUTE_ADJUST = $(TOP_FLOW)/route_adjust.tcl
+# Global routing leaves about 100 gcells one or two tracks over, in the vertical channel beside the crossing and at the strip's edges, and the detailed router is left to clear them. The incremental route after repair refuses any overflow (GRT-0232), so that repair is skipped, and timing rests on the repair after the tree.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export SKIP_INCREMENTAL_REPAIR = 1
 # Slew and load are repaired against limits 20% tighter, since sign-off's slow corner takes 1.12 times the flow's nominal parasitics.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20

@@ -43,7 +43,11 @@ top-place: top-floorplan
 top-cts: top-place
 	$(TOP_ORFS) cts
 
-top-route: top-cts
+# The project's global-route step replaces the flow's, which stops on overflow in its incremental routes.
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/rast_top/global_route.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rast_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+
+top-route: top-cts $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) route
 
 top-final: top-route
