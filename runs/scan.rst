@@ -45,13 +45,9 @@ Runs
 ----
 
 The partition run is on its routed netlist after the pins were split over two edges
-(``6_final.v``, sha256 ``e76367475ba6``, ``make scan-sim-partition``). An earlier run
-of the top on its placed database (before the pin split, before clock tree synthesis
-and hold repair) passed with chains 0 to 7 on the partitions' ports (1,388 flops
-each), 8 and 9 on ``clk_core`` (742 and 741), 10 on ``clk_vid`` (236) and 11 on
-``clk_fab`` (535), 13,358 scan flops in all, none off a chain and no mismatch. That
-database and its log were not kept, so the figure stands as seen and the top must be
-run again on its routed netlist (``make scan-sim-top``).
+(``6_final.v``, sha256 ``e76367475ba6``, ``make scan-sim-partition``). The top has not been run to the end: an earlier run on its placed database was
+left unfinished and its log was not kept, so no figure of the top is given here. It is
+to be run on the routed top (``make scan-sim-top``).
 
 .. code-block:: text
 
