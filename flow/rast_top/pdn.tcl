@@ -83,6 +83,10 @@ add_pdn_stripe -grid grid -layer Metal5 -width $metal5_width -pitch $metal5_pitc
   -spacing [expr {$metal5_pitch / 2 - $metal5_width}] -starts_with POWER
 add_pdn_stripe -grid grid -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $strap_offset \
   -spacing [expr {$strap_pitch / 2 - $strap_width}] -starts_with POWER
+# Straps on the partitions' own positions as well, so that each bridge across the horizontal channel lies on a top strap and reaches the channel's rails through its via stacks. Without them the partitions' supply pins join the top's grid nowhere inside the block.
+set joint_offset [expr {fmod($strip + $first_power, $partition_pitch)}]
+add_pdn_stripe -grid grid -layer TopMetal1 -width $strap_width -pitch $partition_pitch -offset $joint_offset \
+  -spacing [expr {$partition_pitch / 2 - $strap_width}] -starts_with POWER
 add_pdn_connect -grid grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid grid -layers {Metal5 TopMetal1}
 
