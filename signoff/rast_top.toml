@@ -151,3 +151,14 @@ reason = "status bits, each synchronized alone and read without coherence"
 # POWER
 [power]
 workload = "test=workload"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the register block answers every transfer with no wait state and OKAY, so HREADYOUT is tied high and HRESP low"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "registers are word-aligned, a SEQ and a NONSEQ transfer are served alike, and no register has a bit above 27"
