@@ -150,4 +150,57 @@ to a channel. Our practice is to start detailed routing only without overflow. T
 with this much overflow left, because what is left is local and no further placement
 run fitted in this pass. It is listed as an open item.
 
-Detailed routing of this database was still running when this record was written.
+The overflow map at the array centre, about 160 um round the crossing, from this run's
+congestion report with ``scripts/congestion_map.py``. The crossing covers the 12th and
+13th characters of the rows marked 1345.9 and 1360.3, and each character is the
+overflow of a 14.4 um square:
+
+.. code-block:: text
+
+   overflow in 89 gcell edges, 106 in all, 79 inside the window
+   window x 2237.6 to 2582.6 um, y 1201.9 to 1521.8 um, 14.4 um a character, north up
+     1504.3 .......................
+     1489.9 .......................
+     1475.5 .......................
+     1461.1 .......................
+     1446.7 .......................
+     1432.3 .......................
+     1417.9 .......................
+     1403.5 .......................
+     1389.1 ..........5.2221.......
+     1374.7 ..........7451.2.......
+     1360.3 ..........3222.1.......
+     1345.9 ............1..........
+     1331.5 .........324614........
+     1317.1 ...........2323........
+     1302.7 ............223........
+     1288.3 .......................
+     1273.9 .......................
+     1259.5 .......................
+     1245.1 .......................
+     1230.7 .......................
+     1216.3 .......................
+     1201.9 .......................
+
+All of the centre's overflow lies within about 60 um of the crossing, in the
+vertical channel and the crossing itself. The same map of the first experiment in the
+table above held 3,584 units of overflow in a window of 460 x 480 um round the centre.
+
+Detailed routing (``5_2_route`` 1bb8b2fd, 128 minutes on four threads) cleared the
+overflow and ended with no violation. Its antenna check then found 83 nets and, after
+their repair and a new route, 8 more, and each repair took the router back through
+stubborn tiles for about half an hour. It ended with no router violation and no
+antenna violation:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+The flow's final report then stopped on the supply grid (PSM-0069, VDD unconnected at
+the four partitions), because the top's TopMetal1 straps, moved a quarter pitch off the
+partitions' own, left no strap under the bridges. The GDS of this pass was written with
+the report's IR analysis turned off (``make top-final PWR_NETS_VOLTAGES=
+GND_NETS_VOLTAGES=``), so the grid fault is in it and sign-off sees it. The grid now has
+a second set of straps on the partitions' positions (commit b65b795), checked at the
+floorplan, but the top has not been routed again with it.

@@ -116,8 +116,9 @@ reason = "test mode bypasses the reset synchronizers and the tester sets the res
 # INPUT FIFO
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_stream.u_fifo.u_write.write_pointer_gray", "u_stream.u_fifo.u_read.read_pointer_gray"]
-reason = "Gray-coded FIFO pointers, one bit changes per word"
+from = ["u_stream.u_fifo.u_write.write_pointer_gray", "u_stream.u_fifo.u_read.read_pointer_gray",
+        "u_stream.u_fifo.u_read.read_binary[10]"]
+reason = "Gray-coded FIFO pointers, one bit changes per word. The top bit of a Gray count equals the binary one, and synthesis keeps one register for both, so the read pointer's top bit leaves from read_binary[10]"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -133,9 +134,8 @@ reason = "toggle request and acknowledge of the four handshakes"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_core.source_alive", "u_config_vid.source_alive", "u_counters_core.source_alive", "u_counters_vid.source_alive",
-        "u_config_core.destination_alive", "u_config_vid.destination_alive", "u_counters_core.destination_alive", "u_counters_vid.destination_alive"]
-reason = "each side of a handshake tells the other that it is out of reset"
+from = ["u_counters_vid.destination_alive"]
+reason = "each side of a handshake tells the other that it is out of reset. The alive flags of one domain are equal, so synthesis keeps one register a domain: the FIFO's read_alive and write_alive (listed with the FIFO) and the fabric side's u_counters_vid.destination_alive"
 
 [[crossing]]
 scheme = "qualified"
@@ -145,7 +145,7 @@ reason = "held words, captured only after the synchronized request has toggled"
 # STATUS
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_sweep_active", "core_stream_idle_status", "core_ready"]
+from = ["u_decay_sequencer.sweep_active", "u_perf_counters.stream_idle_status", "u_decay_sequencer.core_ready"]
 reason = "status bits, each synchronized alone and read without coherence"
 
 # POWER
