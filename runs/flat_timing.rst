@@ -224,3 +224,33 @@ Not checked
   Crosstalk is not analysed.
 - Pulse width, slew, capacitance and fanout are left to sign-off at each level.
 - Insertion is taken on the rising edge only, in the functional mode only.
+
+Final layouts
+-------------
+
+``make flat-timing`` and ``make insertion`` on the routed partition (``5_2_route``
+20f162d4) and the routed top (``5_2_route`` 1bb8b2fd), both from their ``6_final.odb``
+and ``6_final.spef``. 214 boundary nets were joined. The four ``span_high[7:4]``
+ports have no net inside the partition (they feed only an assertion in the RTL).
+
+.. code-block:: text
+
+   mode   corner    setup     hold   in setup    in hold  out setup   out hold  unconstrained  unannotated  verdict
+   func   slow     0.054    0.206      6.294      0.327      4.439      2.455              0            0  PASS
+   func   fast     4.007    0.017      8.242      0.017      7.481      1.006              0            0  PASS
+   shift  slow    24.519    0.206     35.678      0.406     33.823      2.455              0            0  PASS
+   shift  fast    26.895    0.025     37.626      0.025     36.865      1.006              0            0  PASS
+   FLAT TIMING PASS
+
+   clock or branch              sinks      min      max    limit  verdict
+   clk_core                     12620    2.266    3.417      5.1  PASS
+   clk_fab                        535    0.643    0.784      5.1  PASS
+   clk_vid                        237    0.823    1.056      5.1  PASS
+   u_partition_0 pin                1    0.988    0.988      2.0  PASS
+   u_partition_0 pin to sinks    2784    2.078    2.428      2.8  PASS
+   u_partition_0 total           2784    3.066    3.417      5.1  PASS
+   INSERTION PASS
+
+The flat hold slack at the fast corner is +0.017 ns, on a boundary path into a
+partition (the ``in hold`` column). Little is left for the late kit update, and the
+top's ECO round must keep it.

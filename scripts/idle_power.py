@@ -245,6 +245,10 @@ DURATION_LINE = re.compile(r"^\(DURATION (\d+)\)\s*$")
 
 
 def visible(stack):
+    # The cell models' unnamed primitives ($unnamedudp) hold no net of the design, and
+    # OpenSTA's SAIF reader stops on their names, so they are left out.
+    if any(name.startswith("$") for name in stack):
+        return False
     return stack == SCOPE[:len(stack)] or stack[:len(SCOPE)] == SCOPE
 
 

@@ -60,7 +60,7 @@ part-picture: part-place
 	  --lef $(PART_PLATFORM_DIR)/lef/sg13g2_tech.lef $(PART_PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
 
-part-routed-picture: part-final
+part-routed-picture:
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/common/layout_image.py -rd design=$(PART_RESULTS)/6_final.gds \
 	  -rd lefs= -rd layers=$(PART_PLATFORM_DIR)/sg13g2.lyp -rd out=doc/images/rast_partition_routed.png
 

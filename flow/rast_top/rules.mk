@@ -80,7 +80,7 @@ top-picture: top-place
 	  $(or $(PARTITION_VIEWS),build/part/results/ihp-sg13g2/rast_partition/base)/rast_partition.lef" \
 	  -rd layers=$(TOP_WORK)/platform/sg13g2.lyp -rd out=doc/images/rast_top_placed.png
 
-top-routed-picture: top-final
+top-routed-picture:
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/common/layout_image.py -rd design=$(TOP_RESULTS)/6_final.gds \
 	  -rd lefs= -rd layers=$(TOP_WORK)/platform/sg13g2.lyp -rd out=doc/images/rast_top_routed.png
 

@@ -1,0 +1,77 @@
+Top sign-off, first full run
+============================
+
+The top was built with ``make top-final`` on commit 45e2d98 and the flow changes that
+``runs/top_route.rst`` lists (``5_2_route`` 1bb8b2fd), around the signed-off partition's
+views (``build/top/views``, written one corner a session from ``5_2_route`` 20f162d4).
+Its GDS was written with the flow report's IR analysis off, because that report stops
+on the supply fault below. We ran the whole of sign-off on it with ``signoff run
+signoff/rast_top.toml --record -j 10`` (signoff 1.6d).
+
+Results
+-------
+
+.. code-block:: text
+
+   FAIL  structure    4 of 6 items passed, 17 s
+   PASS  equiv        6 of 6 items passed, 20 s
+   FAIL  crossings    7 of 10 items passed, 327 s
+   PASS  antenna      1 of 1 items passed, 335 s
+   PASS  bench        16 of 16 items passed, 492 s
+   FAIL  electrical   7 of 19 items passed, 534 s
+   PASS  slack        39 of 39 items passed, 535 s
+   PASS  routing      6 of 6 items passed, 553 s
+   FAIL  grid         5 of 7 items passed, 568 s
+   PASS  coverage     3 of 3 items passed, 880 s
+   FAIL  clocks       20 of 22 items passed, 906 s
+   FAIL  macros       10 of 11 items passed, 932 s
+   PASS  power        5 of 5 items passed, 956 s
+   ERROR ir           0 of 2 items passed, 957 s
+   FAIL  lvs          10 of 11 items passed, 1019 s
+   PASS  rtl          6 of 6 items passed, 1121 s
+   PASS  mutants      2 of 2 items passed, 1289 s
+DRC_LINES
+
+Setup and hold slack is not negative at any corner in either mode, routing has no
+marker, open or short, and antennas pass (the partition's inputs are not seen, for want
+of antenna areas in its abstract, which is why the flow puts a diode beside each).
+
+Misses and their causes
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause and next step
+   * - grid, macros, lvs, ir
+     - VDD and VSS each in 3 pieces; the four partitions' supply pins and 56 TopMetal1
+       straps cut off; IR not computed
+     - The top's straps were moved a quarter pitch off the partitions', which left no
+       top strap under the bridges across the horizontal channel. Commit b65b795 adds
+       straps on the partitions' positions (checked at the floorplan); the top must be
+       routed again with it.
+   * - crossings
+     - 2 crossings unlisted, 2 entries matching nothing
+     - Synthesis keeps one register for equal flags, so the entries named registers the
+       final netlist does not hold. The entries are renamed (commit 2d24335) and
+       ``--only crossings`` passes on this layout.
+   * - structure
+     - 2 constant outputs and 7 unread inputs of the AHB port not listed
+     - Listed with reasons (commit 8b70692); ``--only structure`` passes, 7 of 7.
+   * - electrical
+     - 17 pins over the 600 fF load limit (worst 707.7 fF), 2 diode inputs over the
+       slew limit by 28 ps, the clk_fab root buffer with a fanout of 16 (at most 8)
+     - No repair ran after global routing, which the flow's incremental route refused
+       with overflow. These are for an ECO on the routed database, and the clk_fab
+       root needs the same leaf limit as clk_core's tree.
+   * - clocks
+     - one clock pin at 191 ps of slew at the typical corner (at most 150),
+       ``u_span_fanout.span_stop``
+     - A leaf of the channel's clock branch; also for the ECO.
+
+What the run left out or only noted: the kit's extra DRC rules and density, the insides
+of the partitions and the FIFO macro in LVS and DRC (each passed at its own level, and
+the partition's whole run is on the same GDS), glitch power, and equivalence with
+``scan_en`` and ``test_mode`` other than 0, which our scan simulation covers.

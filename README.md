@@ -9,16 +9,19 @@ two-port 1024x32 SRAMs. The specification is `doc/plan.rst` with `doc/interface.
 `doc/design_review.rst` keeps the review table and `doc/integration.rst` the notes for
 chip integration.
 
-![Routed partition](doc/images/rast_partition_routed.png)
+![Routed top: west strip with the input FIFO, four partitions, channels](doc/images/rast_top_routed.png)
 
 ## Status
 
 The partition is signed off: `signoff run signoff/rast_partition.toml` gives SIGNOFF
-PASS on its routed layout (`runs/signoff_partition.rst`). The top is placed,
-clock-tree built and globally routed with the partition's views, and its detailed
-routing is under way (`runs/top_route.rst`). Its GDS, its full sign-off run and the
-checks across both levels follow. Items that are not met stand in `signoff/pending`
-with their figures.
+PASS on its routed layout (`runs/signoff_partition.rst`). The top is routed to GDS
+with the partition's views and has had its first full sign-off run
+(`runs/signoff_top.rst`). It is not signed off: its timing, routing, antennas, bench,
+coverage, mutants, equivalence and power pass, and its supply grid does not join the
+partitions' supply pins, which also fails LVS, the macro supply check and IR. The grid
+is fixed in the flow (commit b65b795) but the top has not been routed again with it.
+Slew, load and fanout misses on a few nets remain for an ECO. Items that are not met
+stand in `signoff/pending` with their figures.
 
 RTL freeze is declared at commit 3b4922f. From there on, an RTL change needs a reason
 from a report, a review or a failing test, written in its commit message. The first
@@ -34,20 +37,21 @@ the slow and fast corners), scan flops, clock gates, 5% derates and the uncertai
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 9.708 ns (103 MHz) | partition: setup +0.360 ns, hold +0.074 ns, every corner and mode | signoff rast_partition on 5_2_route 20f162d4 |
-| | | top: +0.31 ns setup after the clock tree, on placement parasitics | top-cts, commit 45e2d98 |
-| boundary timing, flat | no negative slack across the levels | not run on the final layouts yet | |
+| | | top: setup and hold not negative at every corner and mode (slack check, 39 of 39) | signoff rast_top on 5_2_route 1bb8b2fd |
+| boundary timing, flat | no negative slack across the levels | func slow: setup +0.054 ns, hold +0.206 ns; func fast: hold +0.017 ns; shift passes | make flat-timing on both final layouts |
 | setup and hold uncertainty | 3% of period, 50 ps | in the SDC of every mode | sign-off sdc check, both levels |
 | port budgets | video 6.1 ns, display 3.9 ns, AHB 10 ns | in the SDC, at the mean clock arrival | sign-off sdc check, both levels |
 | partition size | about 16,000 cells | 15,829 logic cells at a coalescing depth of 7 (17,094 after synthesis with scan and ties) | part-synth e821285c, signoff rast_partition |
 | top size | about 11,000 cells of its own | about 11,800 logic cells | top-place at depth 8, a0985e94 |
 | starting utilization | 52% at both levels | partition 52.4%, top 35.2% (miss, R9) | part-floorplan 55dd1c14, top check-floorplan |
 | die | 1.6:1, 2x2 array, channels at most 25 um | 4,359.84 x 2,723.70 um, 1.601:1, channels 24.78 and 24.96 um | top check-floorplan |
+| TopMetal2 left to the chip | no shape on TopMetal2 | none in either GDS | make check-topmetal2 on both final GDS |
 | overflow at full-rate 1080i | 0 | 0 | testbench run workload |
 | span rate | at least 990 per mille | 998 per mille | testbench run throughput |
 | readout latency | at most 9 cycles | 8 cycles | testbench, every run |
-| insertion delay | at most 5.1 ns (partition share 2.8 ns) | not run on the final layouts yet | |
+| insertion delay | at most 5.1 ns (partition share 2.8 ns) | 3.417 ns at most (top to partition pin 0.99 ns, partition pin to sinks 2.43 ns) | make insertion on both final layouts, slow corner |
 | idle power | at most 15% of full load | 28.94% in a development run on a pre-route top (miss) | idle-power, runs/idle_power.rst |
-| static IR drop | at most 1.0% per rail at each level | partition 0.054% (0.65 mV) fed at its TopMetal1 pins; top not measured yet | signoff rast_partition |
+| static IR drop | at most 1.0% per rail at each level | partition 0.054% (0.65 mV) fed at its TopMetal1 pins; top not computed, its grid is in pieces (miss) | signoff rast_partition, signoff rast_top |
 | global routing at the array centre | no overflow | 106 units in 89 gcells, at most two tracks over (miss) | top global route, runs/top_route.rst |
 
 ## Test command
