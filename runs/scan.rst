@@ -45,13 +45,14 @@ Runs
 ----
 
 The partition run is on its routed netlist after the pins were split over two edges
-(``6_final.v``, sha256 ``e76367475ba6``, ``make scan-sim-partition``). The top has not been run to the end: an earlier run on its placed database was
-left unfinished and its log was not kept, so no figure of the top is given here. It is
-to be run on the routed top (``make scan-sim-top``).
+(``6_final.v``, sha256 ``e76367475ba6``, ``make scan-sim-partition``). The top run is on its routed database (``6_final.odb``, sha256 ``a843bc119b5b``,
+``5_2_route`` 1bb8b2fd) with the same partition netlist (``make scan-sim-top``).
 
 .. code-block:: text
 
    python3 scripts/scan_sim.py --top rast_partition --netlist build/part/results/ihp-sg13g2/rast_partition/base/6_final.v --work build/scan/part
+   python3 scripts/scan_sim.py --top rast_top --netlist build/top/results/ihp-sg13g2/rast_top/base/6_final.odb \
+       --netlist build/part/results/ihp-sg13g2/rast_partition/base/6_final.v --work build/scan/top
 
 .. list-table::
    :header-rows: 1
@@ -72,6 +73,15 @@ to be run on the routed top (``make scan-sim-top``).
      - 0
      - 4 min 31 s
      - PASS
+   * - ``rast_top``
+     - 0 to 7 ``clk_core`` on the partitions (1,388 each), 8 and 9 ``clk_core`` (742
+       and 741), 10 ``clk_vid`` (236), 11 ``clk_fab`` (535)
+     - 13,358, none off a chain
+     - 76,932
+     - 536
+     - 0
+     - 25 min 11 s
+     - PASS
 
 .. code-block:: text
 
@@ -80,6 +90,12 @@ to be run on the routed top (``make scan-sim-top``).
    bits that the capture changed from the loaded value 4322
    masked flops 128 of 2776
      masked 128: RM_IHPSG13_2P_1024x32_c2_bm_bist output
+   PASS
+
+   top: capture one edge per clock in the order clk_core clk_vid clk_fab
+   top: bits compared 76932, bits masked 3216, mismatches 0
+   top: bits that the capture changed from the loaded value 20582
+   top: masked flops 536 of 13358
    PASS
 
 Every masked flop has the SRAM read data in its data cone: the 32 read data registers
@@ -115,7 +131,6 @@ Not checked
 
 - The masked flops' capture from the macros. Their bits still pass along the chain
   during unload, so their shift path is checked.
-- The top's routed netlist, which did not exist when these runs were made.
 - Timing. The simulation is zero delay, so shift and capture timing stay with the
   sign-off timing in the ``shift`` mode.
 - A capture on all three clocks at once, and ``test_mode`` 0. The resets are held
