@@ -46,6 +46,7 @@ the slow and fast corners), scan flops, clock gates, 5% derates and the uncertai
 | starting utilization | 52% at both levels | partition 52.4%, top 35.2% (miss, R9) | part-floorplan 55dd1c14, top check-floorplan |
 | die | 1.6:1, 2x2 array, channels at most 25 um | 4,359.84 x 2,723.70 um, 1.601:1, channels 24.78 and 24.96 um | top check-floorplan |
 | TopMetal2 left to the chip | no shape on TopMetal2 | none in either GDS | make check-topmetal2 on both final GDS |
+| full scan | every flop on a chain, one chain set per clock | partition 2,776 and top 13,358 scan flops, none off a chain; shift, capture and unload match the netlist's next state | make scan-sim on both final netlists |
 | overflow at full-rate 1080i | 0 | 0 | testbench run workload |
 | span rate | at least 990 per mille | 998 per mille | testbench run throughput |
 | readout latency | at most 9 cycles | 8 cycles | testbench, every run |
