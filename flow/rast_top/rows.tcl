@@ -10,8 +10,8 @@ foreach inst [$block getInsts] {
 }
 
 # ROWS
-# The kit has no tap or end cap cells, so the rows are only cut around the macros. The side halo is two sites, so cut rows start on the site grid.
-cut_rows -halo_width_x 0.96 -halo_width_y 1.0
+# The kit has no tap or end cap cells, so the rows are only cut around the macros. The side halo is five sites (2.4 um), so cut rows start on the site grid and no cell well comes within the 2.2 um that the SRAM's buried n-layer and n-well need (NBL.d, NW.b1).
+cut_rows -halo_width_x 2.4 -halo_width_y 1.0
 
 # WEST MARGIN
 # The rows left between the die edge and the FIFO are removed. The margin is narrower than the TopMetal1 strap pitch, so their rails would meet no VDD strap (PDN-0179), and it carries only the video wires.
