@@ -30,7 +30,24 @@ Results
    FAIL  lvs          10 of 11 items passed, 1019 s
    PASS  rtl          6 of 6 items passed, 1121 s
    PASS  mutants      2 of 2 items passed, 1289 s
-DRC_LINES
+   FAIL  drc          3 of 5 items passed, 2784 s
+   SIGNOFF FAIL rast_top (not signed off): 21 passed; failed: structure, crossings, macros, grid, ir, drc, lvs, clocks, electrical; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, worst corner
+     - +0.076 ns
+   * - hold slack, worst corner
+     - +0.032 ns
+   * - power (workload, typical corner, the partitions at their own run's 19.05 mW)
+     - 93.95 mW
+   * - cells after synthesis
+     - 12,955
+   * - signal wire length
+     - 1,070,600 um
 
 Setup and hold slack is not negative at any corner in either mode, routing has no
 marker, open or short, and antennas pass (the partition's inputs are not seen, for want
@@ -66,6 +83,11 @@ Misses and their causes
      - No repair ran after global routing, which the flow's incremental route refused
        with overflow. These are for an ECO on the routed database, and the clk_fab
        root needs the same leaf limit as clk_core's tree.
+   * - drc
+     - 92 NBL.d and 93 NW.b1 markers along the FIFO macro's pin edge (x 400.8 um)
+     - Cell wells 0.96 um from the macro, against the 2.2 um its buried n-layer and
+       n-well need. Rows are cut 2.4 um from the macro now (commit 8bccf9a), not yet
+       rebuilt.
    * - clocks
      - one clock pin at 191 ps of slew at the typical corner (at most 150),
        ``u_span_fanout.span_stop``
