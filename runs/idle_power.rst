@@ -4,9 +4,9 @@ Idle power ratio
 Standard-cell power in the idle case (no video, decay off, readout running) must stay
 at or below 15% of full load ("Saaremaa-RAST plan", section Targets). Sign-off measures
 workload power but not this ratio, so ``scripts/idle_power.py`` measures it, and
-``make idle-power`` runs it on the routed netlists and SPEF of both levels. There is no
-routed top yet. The only figure below comes from a development run on a top that has
-its clock tree but no routing, so it is not the design's result. It is over the limit.
+``make idle-power`` runs it on the routed netlists and SPEF of both levels. On the routed
+netlists of both levels the ratio is 29.12%, nearly twice the limit. A development
+run on a pre-route top, kept further down, gave 28.94%.
 
 How the script works
 --------------------
@@ -244,3 +244,36 @@ Not checked
   activity are mostly the read data registers' inputs behind them, and count as static.
 - One seed, the typical corner only. The SRAM power rests on the typical Liberty model
   and is an estimate, and it is outside the ratio.
+
+Run on the routed netlists
+--------------------------
+
+make idle-power on the routed partition (6_final.v sha256 e76367475ba6,
+its SPEF f3099f05c74a) and the routed top (6_final.v sha256 192c4b89a2e5,
+5_2_route 1bb8b2fd, its SPEF 0d330861b5f3 and 6_final.sdc
+9d4a69143100), typical corner, 425 s with the bench build reused.
+
+.. code-block:: text
+
+   power in mW                   internal  switching   leakage     total  instances  annotated pins
+   idle      standard cells     20.935      5.929    0.0270    26.891     102176   334951 of 340024
+   workload  standard cells     73.127     19.184    0.0268    92.338     102176   334951 of 340024
+   activity origins    clock 4517 saif 334951 unknown 556 (idle, standard-cell pins)
+   parasitics          drivers: 1482 unannotated, 34 partially unannotated
+   annotated pins      98.51% of standard-cell pins at least (limit 95%)
+   idle ratio          29.12% of workload standard-cell power, SRAM macros excluded (limit 15%)
+   IDLE POWER FAIL
+
+The top's wires added little to either figure, so the causes found in the development
+run stand: the top's clk_vid and clk_fab domains have no clock gate, and the
+partitions' ungated readout branch keeps about a quarter of their clock tree power in
+idle. Meeting 15% needs RTL changes (gates on the video and fabric domains and on the
+partitions' readout branch, opened by a readout request), which come under the RTL
+freeze rule with this record as their reason.
+
+Two runs of the script failed on the way. The first stopped in OpenSTA's SAIF reader on
+the cell models' unnamed primitives (\), which the script now leaves
+out of the SAIF. The second stopped on SPEF references to the top's boundary diodes,
+which the netlist leaves out like the flow's own antenna diodes and which are now
+accepted as such. 1,482 drivers had no parasitics; they were not traced to their
+nets, so their wire load is missing from both figures.

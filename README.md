@@ -51,7 +51,7 @@ the slow and fast corners), scan flops, clock gates, 5% derates and the uncertai
 | span rate | at least 990 per mille | 998 per mille | testbench run throughput |
 | readout latency | at most 9 cycles | 8 cycles | testbench, every run |
 | insertion delay | at most 5.1 ns (partition share 2.8 ns) | 3.417 ns at most (top to partition pin 0.99 ns, partition pin to sinks 2.43 ns) | make insertion on both final layouts, slow corner |
-| idle power | at most 15% of full load | 28.94% in a development run on a pre-route top (miss) | idle-power, runs/idle_power.rst |
+| idle power | at most 15% of full load | 29.12% (miss) | make idle-power on both routed netlists |
 | static IR drop | at most 1.0% per rail at each level | partition 0.054% (0.65 mV) fed at its TopMetal1 pins; top not computed, its grid is in pieces (miss) | signoff rast_partition, signoff rast_top |
 | global routing at the array centre | no overflow | 106 units in 89 gcells, at most two tracks over (miss) | top global route, runs/top_route.rst |
 
