@@ -272,7 +272,7 @@ partitions' readout branch, opened by a readout request), which come under the R
 freeze rule with this record as their reason.
 
 Two runs of the script failed on the way. The first stopped in OpenSTA's SAIF reader on
-the cell models' unnamed primitives (\), which the script now leaves
+the cell models' unnamed primitives (``$unnamedudp1`` and the like), which the script now leaves
 out of the SAIF. The second stopped on SPEF references to the top's boundary diodes,
 which the netlist leaves out like the flow's own antenna diodes and which are now
 accepted as such. 1,482 drivers had no parasitics; they were not traced to their
