@@ -14,5 +14,5 @@ rast_partition synth depth 7 rtl 09:33,,,,,,1326952,part-synth 1_synth 88693d06
 rast_partition place depth 7 rtl 09:33,0.71,0.00,-0.48,,,1377943,part-place 3_5_place_dp d3eed2ea
 rast_partition cts depth 7 rtl 09:33,0.12,0.00,0.20,,,1442189,part-cts 4_1_cts 4219be1a
 rast_partition final depth 7 rtl 09:33,0.083,0.00,0.056,0,0,1443398,part-final 5_2_route efebe7c6 signoff-part-layout
-rast_partition final depth 7 pins on two edges,0.360,0.00,0.074,0,0,385578,part-final 5_2_route 20f162d4 signoff rast_partition
-rast_top final depth 7,0.076,0.00,0.032,106,185,283020,top-final 5_2_route 1bb8b2fd signoff rast_top
+rast_partition final depth 7 pins on two edges,0.360,0.00,0.074,0,0,,part-final 5_2_route 20f162d4 signoff rast_partition
+rast_top final depth 7,0.076,0.00,0.032,106,185,,top-final 5_2_route 1bb8b2fd signoff rast_top
