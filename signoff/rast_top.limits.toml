@@ -78,3 +78,7 @@ max = 0
 [[goal]]
 figure = "bench_span_rate_permille"
 min = 990
+
+[[goal]]
+figure = "die_area_um2"
+max = 11874900
