@@ -204,3 +204,118 @@ the report's IR analysis turned off (``make top-final PWR_NETS_VOLTAGES=
 GND_NETS_VOLTAGES=``), so the grid fault is in it and sign-off sees it. The grid now has
 a second set of straps on the partitions' positions (commit b65b795), checked at the
 floorplan, but the top has not been routed again with it.
+
+Second pass: grid joints, TopMetal1 and repair after global routing
+-------------------------------------------------------------------
+
+These runs were made on the kit's own cell set, with the FIFO's row halo of 2.4 um,
+on the partition views of the first pass (``5_2_route`` 20f162d4), four threads each.
+The RTL is that of the first pass.
+
+- **Second strap set.** The grid fix of the first pass laid a second set of TopMetal1
+  straps on the partitions' positions. Global routing on it (run ``build/top``,
+  floorplan to global route again) gave 559 units of overflow where the same placement
+  had given 106, and the routing resources fell by 12,237 on Metal2 and 14,467 on Metal4.
+  Those straps cross the vertical channel, and their via stacks down to the Metal1 rails
+  take vertical tracks all along it. The second set is gone. Each bridge across the
+  horizontal channel is now joined to the nearest top strap of its net by a TopMetal1
+  jumper across the channel's middle (``flow/rast_top/partition_straps.tcl``), 110
+  jumpers, each with the top strap's via stack down to the channel's rails within 20 um.
+  The resources are back to the first pass's (Metal2 193,553).
+- **TopMetal1 over the partitions.** The partition's abstract closed TopMetal1 over the
+  whole partition. Global routing had counted it open all along (TopMetal1 resources
+  57,078 before reduction with the obstruction and without it), so only the detailed
+  router saw the difference. Dropping the obstruction changed neither the resources nor
+  the overflow, and global routing uses TopMetal1 little (1,234 of 38,387). It stays
+  open, so that both routers see the same layer. While pdngen runs, a TopMetal1 blockage
+  over each partition keeps the top's straps off them.
+- **Repair after global routing.** The project's step now runs the flow's repair of
+  slew, load and fanout and of setup and hold on the routed parasitics, and routes the
+  changed nets incrementally with ``-allow_congestion``, which the flow does not pass to
+  its incremental routes. On run ``build/topz2`` it inserted 20 buffers for 5 slew, 1
+  fanout and 16 load misses, and setup went from -0.148 to +0.357 ns (against the 0.1 ns
+  margin) with 12 hold buffers. The report then lists no slew, load or fanout violator.
+
+.. list-table:: Global route after 30 iterations
+   :header-rows: 1
+
+   * - run
+     - change
+     - Metal2 resources
+     - total overflow
+   * - first pass (``5_2_route`` 1bb8b2fd)
+     - reference
+     - 193,553
+     - 106
+   * - ``build/top``, 5_1_grt of 18:50
+     - second strap set
+     - 181,316
+     - 559
+   * - ``build/topx``
+     - kit's cells, row halo, TopMetal1 open, improve_placement off
+     - 181,316
+     - 1,126
+   * - ``build/topz``
+     - jumpers in place of the second set, improve_placement on
+     - 193,553
+     - 979
+
+The overflow of ``build/topx`` and ``build/topz`` lies in a window of about 430 x 360 um
+round the crossing, one to seven tracks over in each gcell, both over the partitions
+next to the channels and in them. Over the 30 iterations it swings between 904 and
+1,604 (reports ``congestion-5`` to ``congestion-30`` of ``build/topz``) and does not
+settle. Global routing without ``-allow_congestion`` therefore still stops, and the
+flow keeps the flag (listed in ``signoff/pending``).
+
+``improve_placement`` no longer crashes on the cut rows (run ``build/topy``, placement
+with it on), so ``ENABLE_DPO = 0`` is gone.
+
+Global placement
+~~~~~~~~~~~~~~~~
+
+Global placement of the top reaches an overflow of about 0.2, then the wirelength rises
+by 20 to 40% within 20 iterations and the placer reverts to its best snapshot. Each
+variant below was run on the same ``3_2_place_iop`` database and diverged at the same
+point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - reverted at overflow
+   * - ``build/topx``
+     - flow's settings
+     - 0.200
+   * - ``build/topgpA``
+     - routability mode off
+     - 0.186
+   * - ``build/topgpB``
+     - routability off, timing-driven resizing kept virtual
+     - 0.205
+   * - ``build/topgpC``
+     - routability off, ``test_mode`` and ``scan_en`` out of the placement's timing
+     - 0.204
+   * - ``build/topgpE``
+     - routability and timing-driven modes off
+     - 0.221
+   * - ``build/topgpG``
+     - timing-driven reweighting only above an overflow of 0.49
+     - 0.244
+   * - ``build/topgpH``
+     - the FIFO's 266 tie cells fixed beside their pins
+     - 0.207
+
+The routability mode's estimate counts 47 to 54% of all tiles overflowed, which is
+the partitions' area, so its inflation (2.4% of the cell area) follows the partitions
+rather than the channels. It is left on, because every global route above was made
+with it.
+The unbuffered test controls take every timing weight before repair (``test_mode``
+misses by 93 ns through 1,486 pins), but leaving them out changed nothing. After the
+placement without either mode (``build/topgpE``), 2.9% of the cell area lies over the
+partitions, where there are no rows: 256 of the FIFO's tie cells, readout and span
+registers drawn to partition pins, and port buffers at the die's north edge. The
+channels near the crossing are at 0.16 and 0.34 of their row area, and the strip at
+0.23. We have not found the cause. The detailed placer legalizes the snapshot and
+``place_ties.tcl`` puts the ties back, so the divergence is listed as open and not
+masked.

@@ -91,9 +91,15 @@ proc rast_clock_region {x} {
   return [expr {$x < $::rast_clock_centre ? "west" : "east"}]
 }
 
+# Gates on clk_vid and clk_fab stay where placement put them, and only their gated nets go to the tree builder.
 set gates {}
+set other_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(RAST_CLOCK_GATE_CELL)} {
+    continue
+  }
+  if {[[[$inst findITerm CLK] getNet] getName] ne $trunk} {
+    lappend other_gates $inst
     continue
   }
   set counts [dict create strip 0 west 0 east 0]
@@ -158,6 +164,9 @@ foreach inst [$block getInsts] {
 set tree_nets [list $strip_net $west_net $east_net]
 foreach gate $gates {
   lappend tree_nets [[[[lindex $gate 0] findITerm GCLK] getNet] getName]
+}
+foreach inst $other_gates {
+  lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
 }
 lappend tree_nets clk_vid clk_fab
 puts "clock_tree: tree nets $tree_nets"

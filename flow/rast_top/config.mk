@@ -7,7 +7,7 @@ TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_FLOW := $(TOP_ROOT)/flow/rast_top
 TOP_BUILD ?= $(TOP_ROOT)/build/top
 
-# Platform copy with the late update's banned cells out of use, made by flow/common/platform.py.
+# Platform copy made by flow/common/platform.py, the kit as released.
 export PLATFORM_DIR = $(TOP_BUILD)/platform
 
 # MACROS
@@ -78,8 +78,6 @@ export RAST_CHANNEL_MOUTH = 150
 export RAST_CHANNEL_CENTRE_WINDOW = 100
 export RAST_CHANNEL_EAST_WINDOW = 1500
 export RAST_CHANNEL_VERTICAL_WINDOW = 420
-# improve_placement misreads the rows that cut_rows leaves beside the macros, reports site misalignment in the horizontal channel and then stops with "bad optional access", so only the legalizer runs.
-export ENABLE_DPO = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/common/scan_stitch.tcl
 export RAST_SCAN_CHAIN_MAP = clk_core {8 9} clk_vid {10} clk_fab {11}
 export RAST_SCAN_NO_END = *first_stage*
@@ -97,7 +95,7 @@ export RAST_CLOCK_CHANNEL_TAP = 40
 export RAST_CLOCK_PAD_STRIP =
 export RAST_CLOCK_PAD_CHANNEL = sg13g2_dlygate4sd3_1 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16
 # Leaves within the Liberty fanout limit of 8.
-# No non-default rule on the clock nets: global routing dropped it on the congested ones anyway (GRT-0273) and started over each time.
+# No non-default rule on the clock nets. The trunk runs down the vertical channel, the block's most crowded routing, where a rule at double width and spacing takes about three tracks a layer from each trunk net, and global routing dropped it on the congested gcells anyway (GRT-0273) and started over each time. The trunk is built of sg13g2_buf_16 at 350 um, which holds its slew without wider wires.
 export RAST_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 250 \
   -sink_clustering_size 8 -sink_clustering_max_diameter 50 -apply_ndr none
 # Port budgets count from the built tree, so the post-tree hook reads the SDC again before timing repair.
@@ -111,9 +109,8 @@ export OR_SEED = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/boundary_antennas.tcl
 export RAST_BOUNDARY_DIODE = sg13g2_antennanp
 export RAST_ROUTE_ADJUST = $(TOP_FLOW)/route_adjust.tcl
-# Global routing leaves about 100 gcells one or two tracks over, in the vertical channel beside the crossing and at the strip's edges, and the detailed router is left to clear them. The incremental route after repair refuses any overflow (GRT-0232), so that repair is skipped, and timing rests on the repair after the tree.
+# Global routing leaves overflow round the array centre, where every wire between the strip, the array and the east edge meets, and the detailed router is left to clear it. The project's step repairs on the routed parasitics and routes the changed nets again under the same arguments.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-export SKIP_INCREMENTAL_REPAIR = 1
 # Slew and load are repaired against limits 20% tighter, since sign-off's slow corner takes 1.12 times the flow's nominal parasitics.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20

@@ -1,5 +1,5 @@
 # GLOBAL ROUTE WITH OVERFLOW LEFT TO THE DETAILED ROUTER
-# The flow's own step ends with incremental routes after repair and power recovery, and an incremental route stops on any overflow (GRT-0116) even where the first route was allowed some. This step routes once and writes the same results, so the flow's detailed routing follows. Timing rests on the repair after the clock tree.
+# The flow's own step passes no -allow_congestion to its incremental routes, which then stop on any overflow (GRT-0116) even where the first route was allowed some. This step is the flow's, with the same arguments given to every route.
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
 load_design 4_cts.odb 4_cts.sdc
@@ -7,8 +7,28 @@ source_step_tcl PRE GLOBAL_ROUTE
 
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+set_dont_use $::env(DONT_USE_CELLS)
+report_metrics 5 "global route pre repair design"
+
+# REPAIR ON ROUTED PARASITICS
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+check_placement -verbose
+
 estimate_parasitics -global_routing
 report_metrics 5 "global route"
 

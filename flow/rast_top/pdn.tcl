@@ -75,6 +75,15 @@ set metal5_offset [expr {fmod($below, $metal5_pitch)}]
 puts [format "pdn: Metal5 pitch %.2f um, width %.2f um, VDD at %.2f um and VSS at %.2f um beside the channel" \
   $metal5_pitch $metal5_width $below $above]
 
+# PARTITIONS KEPT OUT OF THE CORE GRID
+# The partitions' abstract leaves TopMetal1 open to the top's long wires, so pdngen would lay the top's straps across them. A TopMetal1 blockage over each partition keeps the straps to the strip and the channels while pdngen runs, and partition_straps.tcl removes it.
+set top_metal [[[ord::get_db] getTech] findLayer TopMetal1]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rast_partition"} continue
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $top_metal [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
 # CORE GRID
 # TopMetal2 belongs to the chip and carries nothing.
 define_pdn_grid -name grid -voltage_domains CORE -pins TopMetal1
@@ -83,10 +92,6 @@ add_pdn_stripe -grid grid -layer Metal5 -width $metal5_width -pitch $metal5_pitc
   -spacing [expr {$metal5_pitch / 2 - $metal5_width}] -starts_with POWER
 add_pdn_stripe -grid grid -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $strap_offset \
   -spacing [expr {$strap_pitch / 2 - $strap_width}] -starts_with POWER
-# Straps on the partitions' own positions as well, so that each bridge across the horizontal channel lies on a top strap and reaches the channel's rails through its via stacks. Without them the partitions' supply pins join the top's grid nowhere inside the block.
-set joint_offset [expr {fmod($strip + $first_power, $partition_pitch)}]
-add_pdn_stripe -grid grid -layer TopMetal1 -width $strap_width -pitch $partition_pitch -offset $joint_offset \
-  -spacing [expr {$partition_pitch / 2 - $strap_width}] -starts_with POWER
 add_pdn_connect -grid grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid grid -layers {Metal5 TopMetal1}
 
