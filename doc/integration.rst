@@ -164,9 +164,9 @@ The views are built from a clean checkout by make. These targets exist now:
      - builds
    * - ``part-final``
      - the routed partition and its GDS, under ``build/part/``
-   * - ``part-abstract``
+   * - ``top-partition-views``
      - the partition's LEF and its Liberty at the fast, typical and slow
-       corners, for the top
+       corners, for the top, one corner a session
    * - ``top-final``
      - the routed top and its GDS, under ``build/top/``
 

@@ -29,8 +29,8 @@ the tree, 0.15 ns later than the write data registers at the fast corner, and th
 asks for 0.35 ns of hold there, so the write data bits carry hold buffers. The flow
 repaired hold with 0.1 ns to spare on nominal parasitics, while sign-off takes 0.88 of
 them at the fast corner and 1.12 at the slow one, and the hold time of the macro grows
-with the slew at its pin. The two slow edges were left by the flow's last repair, which
-judged them against the same nominal parasitics.
+as the edge at its pin gets sharper. The two slow edges were left by the flow's last
+repair, which judged them against the same nominal parasitics.
 
 We raised ``HOLD_SLACK_MARGIN`` to 0.2 ns and set ``SLEW_MARGIN`` and ``CAP_MARGIN`` to
 20%, so that repair leaves room for sign-off's extraction. The same run showed that the
@@ -132,3 +132,176 @@ rules and density, and the abstract views. The ``span_almost_full`` output keeps
 ``sg13g2_dlygate4sd3_1`` (1.9 ns at the slow corner) from hold repair, so its 83 ps of
 setup slack is the least of the partition and the first path that the late kit update
 will reach.
+
+Hold repair by cause
+--------------------
+
+On the signed-off partition (``5_2_route`` 20f162d4) hold repair after the tree put in
+1,935 ``sg13g2_dlygate4sd3_1`` at a ``HOLD_SLACK_MARGIN`` of 0.2 ns, and the repair after
+global routing 41 more, 32,270 um2 in all or 8% of the cell area. To see what they were
+for, we replayed the cts step from that build's ``3_place`` with ``CTS_SNAPSHOTS=1`` in
+``build/part-hold``. The replay wrote the same ``4_1_cts`` (sha1 f0e6a0dc) and kept the
+database before repair.
+
+.. code-block:: text
+
+   repair_timing -setup_margin 0.2 -hold_margin 0.2 -repair_tns 100 -match_cell_footprint -verbose
+   [INFO RSZ-0046] Found 1981 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1935 hold buffers.
+
+Each endpoint was put in a group by its pin and by the start of its worst hold path before
+repair, and each buffer was counted for the endpoint in its fan-out that lay furthest
+below the margin. Slacks are the flow's, with both corners in one session on placement
+parasitics. The last column is the fast-corner hold of the sign-off run on the final
+layout, taken endpoint by endpoint from its timing reports. Losses below are taken over the
+endpoints with less than 0.3 ns at global routing, in a replay of that step with the same
+result (41 hold buffers). The scripts that grouped them stay in ``build/part-hold``.
+
+.. list-table:: Hold buffers after the tree at 0.2 ns
+   :header-rows: 1
+
+   * - group
+     - endpoints below 0.2 ns, of all
+     - buffers
+     - their delay, fast / slow (ns, summed)
+     - worst setup through them, slow (ns)
+     - sign-off hold, least (ns)
+   * - SRAM inputs
+     - 223 of 224
+     - 477
+     - 130 / 348
+     - 4.48
+     - 0.074
+   * - output ports
+     - 35 of 37
+     - 74
+     - 19 / 50
+     - 0.229, 8 of the 20 worst paths
+     - 0.117
+   * - input ports
+     - 0 of 39
+     - 0
+     -
+     -
+     - 0.290
+   * - scan shift (``SCD`` pins and ``scan_in``)
+     - 1,308 of 2,776
+     - 1,176
+     - 299 / 795
+     - 7.22
+     - 0.104
+   * - test controls (``scan_en``, ``test_mode``)
+     - 0 of 2,778
+     - 0
+     -
+     -
+     - not timed
+   * - register to register
+     - 412 of 2,738
+     - 208
+     - 55 / 146
+     - 5.62
+     - 0.186
+
+What each group needs:
+
+- **SRAM inputs.** The macro clock pins sit on their own branch, 0.15 to 0.18 ns after
+  the registers that drive them, and the macro's hold time falls as the edge at its pin
+  slows (fast Liberty, ``B_DIN``: 0.40 ns at 4 ps, 0.10 ns at 380 ps). After the tree the
+  hold buffers drive long wires with 0.24 ns edges, and the flow read 0.21 ns of hold time
+  at ``g_macro[2]`` ``B_DIN[0]``. The slew repair after global routing put a buffer at that
+  pin, the edge became 0.026 ns and the hold time 0.39 ns. Sign-off's smaller fast-corner
+  RC sharpens the edges again. From global routing to sign-off these pins lost 0.087 ns
+  at the median and 0.155 ns at most.
+- **Scan shift.** Most chain links are a direct ``Q`` to ``SCD`` connection between
+  neighbouring registers with 0.1 to 0.2 ns of slack of their own. Only 63 of the 1,308
+  were below 0.1 ns, and a margin of 0.2 ns gave nearly every link a delay cell. From
+  global routing to sign-off they lost 0.010 ns at the median and 0.019 ns for nine in
+  ten. A few links between the read data registers at the macro pins lost up to 0.18 ns,
+  and all of these had 0.26 ns or more at global routing.
+- **Register to register.** None was below 0.08 ns before repair. The loss to sign-off
+  was 0.017 ns at the median and 0.079 ns at most.
+- **Output ports.** The -0.3 ns bound asks for about 0.35 ns from the register to the
+  pin. At 0.2 ns the flow gave six ``rd_data`` ports a third delay cell (0.65 ns at the
+  slow corner), which made them the worst setup paths after the tree, and the setup
+  repair after global routing took it out again. From global routing to sign-off the
+  ports lost 0.093 ns at most (``scan_out[0]``, which has no buffer), and the buffered
+  ``rd_data`` ports gained about 0.04 ns. Flat timing leaves 1.0 ns of hold on the top's
+  side of these paths, so the bound itself is what binds.
+- **Input ports and test controls** took no buffer. The flow times the test controls
+  from the clock edge, and sign-off holds both constant in both modes.
+
+We therefore repair every endpoint to 0.1 ns and the SRAM inputs to 0.25 ns after the
+tree. ``flow/common/post_cts.tcl`` runs the flow's repair at ``HOLD_SLACK_MARGIN`` as
+before and then a hold repair at ``RAST_MACRO_HOLD_MARGIN``, for which a hold false path
+takes out every register, clock-gate and output endpoint. The false path is removed
+again, and ``4_cts.sdc`` comes out byte for byte as in the flat run. The repair after
+global routing has one margin in the flow, so it keeps the flat 0.1 ns. At 0.2 ns on the
+macros six SRAM inputs ended below 0.2 ns at global routing, among them ``B_DIN[0]`` and
+``B_DIN[1]`` of ``g_macro[0]``. At 0.3 ns there were 73 more buffers and still three port
+A address pins below 0.2 ns. A margin of 0.2 ns on the outputs brought the third delay
+cell back on six ``rd_data`` ports and took the estimated sign-off setup down to
+0.125 ns.
+
+.. code-block:: text
+
+   repair_timing -setup_margin 0.2 -hold_margin 0.1 -repair_tns 100 -match_cell_footprint -verbose
+   [INFO RSZ-0046] Found 319 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 525 hold buffers.
+   [INFO RSZ-0046] Found 123 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 127 hold buffers.
+
+.. list-table:: Cts step replayed from ``3_place`` of 20f162d4, then global routing
+   :header-rows: 1
+
+   * - figure
+     - before repair
+     - 0.2 ns everywhere (4_1_cts f0e6a0dc, 5_1_grt 6ea262b6)
+     - by cause (4_1_cts 6b6ed20a, 5_1_grt f48d0a65)
+   * - hold buffers after the tree
+     - 0
+     - 1,935
+     - 652
+   * - hold buffers at global routing
+     -
+     - 41
+     - 10
+   * - hold WNS after the tree, fast / slow (ns)
+     - -0.332 / -0.860
+     - 0.198 / 0.388
+     - 0.100 / 0.332
+   * - setup WNS after the tree, slow / fast (ns)
+     - 0.067 / 0.903
+     - 0.229 / 0.995
+     - 0.317 / 0.995
+   * - hold WNS after global routing, fast / slow (ns)
+     -
+     - 0.200 / 0.356
+     - 0.100 / 0.382
+   * - setup WNS after global routing, slow / fast (ns)
+     -
+     - 0.294 / 1.611
+     - 0.398 / 1.399
+   * - least SRAM input hold after global routing (ns)
+     -
+     - 0.202
+     - 0.164
+   * - sign-off hold, fast corner (ns)
+     -
+     - 0.074
+     - 0.058 (estimate)
+   * - sign-off setup, slow corner (ns)
+     -
+     - 0.360
+     - 0.558 (estimate)
+
+The estimates are the signed-off build's sign-off slack of each endpoint plus the change
+of its slack at global routing between the two replays. The least is at ``g_macro[1]``
+``A_ADDR[0]``, and three other port A address pins (``A_ADDR[6]`` of ``g_macro[0]`` and
+``g_macro[2]``, ``A_ADDR[8]`` of ``g_macro[1]``) come out of global routing below 0.2 ns.
+The same replay on the kit's unchanged cell set (commit 164154a) gave 1,936 and 652
+buffers after the tree, all ``sg13g2_dlygate4sd3_1``.
+
+Not checked: neither replay was routed or signed off, so both sign-off figures for the new
+margins rest on the estimate above. The hold effect of the late kit update was not looked
+at. The views of a partition built with these margins were not written.

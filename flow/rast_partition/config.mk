@@ -65,10 +65,13 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/common/post_cts.tcl
 # The flow's parasitics are nominal, and sign-off takes 0.88 of them at the fast corner and
-# 1.12 at the slow one. Hold is repaired with 0.2 ns to spare, since the SRAM data pins'
-# hold time grows with their slew, and setup with 0.2 ns, so that hold buffers on the
-# output ports leave their 2.5 ns intact.
-export HOLD_SLACK_MARGIN = 0.2
+# 1.12 at the slow one. Register paths and ports keep 0.1 ns of hold slack after the tree and
+# after global routing, which covers what they lose up to sign-off. The SRAM inputs keep
+# 0.25 ns after the tree, since the macro's hold time rises as the edges at its pins get
+# sharper, at the slew repair after global routing and again at sign-off. Setup keeps 0.2 ns,
+# so that hold buffers on the output ports leave their 2.5 ns intact.
+export HOLD_SLACK_MARGIN = 0.1
+export RAST_MACRO_HOLD_MARGIN = 0.25
 export SETUP_SLACK_MARGIN = 0.2
 
 # ROUTING

@@ -31,8 +31,131 @@ read_sdc $out/rast_partition_views.sdc
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
-# VIEWS
+# TIMING VIEW
 write_timing_model -library_name rast_partition_$corner $out/rast_partition_$corner.lib
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/rast_partition.lef
+
+# The abstract is the same at every corner, so the slow session alone writes it.
+if {$corner ne "slow"} {
+  exit
 }
+
+# TOPMETAL1 SHAPES
+# The LEF leaves TopMetal1 open to the top, so every TopMetal1 shape of the partition must lie
+# on a supply pin of its own net. Anything else stops the views here.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set supply_pins [dict create]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "TopMetal1"} continue
+      set net [$bterm getNet]
+      if {[$net getSigType] ni {POWER GROUND}} {
+        error "TopMetal1 pin [$bterm getName] is on signal net [$net getName]"
+      }
+      dict lappend supply_pins [$net getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+
+proc on_supply_pin {supply_pins net x0 y0 x1 y1} {
+  if {![dict exists $supply_pins $net]} {
+    return 0
+  }
+  foreach pin [dict get $supply_pins $net] {
+    lassign $pin px0 py0 px1 py1
+    if {$x0 >= $px0 && $y0 >= $py0 && $x1 <= $px1 && $y1 <= $py1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set shape [odb::dbWirePathShape]
+set strap_shapes 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        lassign [$box getViaXY] x y
+        foreach part [$via getBoxes] {
+          if {[[$part getTechLayer] getName] ne "TopMetal1"} continue
+          set rect [list [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
+            [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]]
+          if {![on_supply_pin $supply_pins $name {*}$rect]} {
+            error "TopMetal1 via at ([expr {double($x) / $micron}], [expr {double($y) / $micron}]) um on net $name lies on no supply pin of its net"
+          }
+          incr strap_shapes
+        }
+      } elseif {[[$box getTechLayer] getName] eq "TopMetal1"} {
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {![on_supply_pin $supply_pins $name {*}$rect]} {
+          set corners [lmap value $rect {expr {double($value) / $micron}}]
+          error "TopMetal1 shape ($corners) um of net $name lies on no supply pin of its net"
+        }
+        incr strap_shapes
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      if {[[$shape cget -layer] getName] in {TopVia1 TopMetal1}} {
+        error "net $name is routed on TopMetal1"
+      }
+    }
+  }
+}
+foreach master [lsort -unique [lmap inst [$block getInsts] {$inst getMaster}]] {
+  set layers [lmap box [$master getObstructions] {[$box getTechLayer] getName}]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      lappend layers {*}[lmap box [$mpin getGeometry] {[$box getTechLayer] getName}]
+    }
+  }
+  if {"TopMetal1" in $layers} {
+    error "cell [$master getName] has shapes on TopMetal1"
+  }
+}
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "TopMetal1"} {
+    error "the partition has a TopMetal1 obstruction"
+  }
+}
+puts "TopMetal1: $strap_shapes shapes, all on supply pins of their nets"
+
+# ABSTRACT
+# The bloated obstructions close Metal1 to Metal5. The TopMetal1 obstruction is taken out of
+# the OBS section, so the top can route TopMetal1 between the supply straps, which stay as pins.
+write_abstract_lef -bloat_occupied_layers $out/rast_partition.lef
+set lef [open $out/rast_partition.lef]
+set lines [split [read $lef] \n]
+close $lef
+set kept {}
+set in_obs 0
+set skip 0
+foreach line $lines {
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set in_obs 1
+  } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+    set skip [expr {$layer eq "TopMetal1"}]
+  } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+    set in_obs 0
+    set skip 0
+  }
+  if {!$skip} {
+    lappend kept $line
+  }
+}
+set lef [open $out/rast_partition.lef w]
+puts -nonewline $lef [join $kept \n]
+close $lef

@@ -77,7 +77,7 @@ top-picture: top-place
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/common/layout_image.py -rd design=$(TOP_WORK)/3_place.def \
 	  -rd lefs="$(TOP_WORK)/platform/lef/sg13g2_tech.lef $(TOP_WORK)/platform/lef/sg13g2_stdcell.lef \
 	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef \
-	  $(or $(PARTITION_VIEWS),build/part/results/ihp-sg13g2/rast_partition/base)/rast_partition.lef" \
+	  $(TOP_VIEWS)/rast_partition.lef" \
 	  -rd layers=$(TOP_WORK)/platform/sg13g2.lyp -rd out=doc/images/rast_top_placed.png
 
 top-routed-picture:
