@@ -226,9 +226,17 @@ The RTL is that of the first pass.
   whole partition. Global routing had counted it open all along (TopMetal1 resources
   57,078 before reduction with the obstruction and without it), so only the detailed
   router saw the difference. Dropping the obstruction changed neither the resources nor
-  the overflow, and global routing uses TopMetal1 little (1,234 of 38,387). It stays
-  open, so that both routers see the same layer. While pdngen runs, a TopMetal1 blockage
-  over each partition keeps the top's straps off them.
+  the overflow, and global routing uses TopMetal1 little (1,234 of 38,387). Detailed
+  routing of ``build/topz2`` with TopMetal1 open then cleared every violation but 51
+  shorts, all on TopMetal1 over the partitions near the crossing, between signal wires
+  and the partitions' straps. Metal2 to Metal5 are closed there, so the router carried
+  wires that global routing had left over a partition on TopMetal1, and every such wire
+  that turns east or west crosses a strap. The violations stood at 51 to 53 from the
+  40th to the 62nd iteration, and the run was stopped. The top now keeps a TopMetal1
+  blockage over each partition (``flow/rast_top/pdn.tcl``), which also keeps the top's
+  straps off them, while the partition's abstract shows TopMetal1 as it is, open between
+  its straps. With the blockage, global routing is unchanged (TopMetal1 resources
+  38,200, overflow 979, run ``build/topz3``).
 - **Repair after global routing.** The project's step now runs the flow's repair of
   slew, load and fanout and of setup and hold on the routed parasitics, and routes the
   changed nets incrementally with ``-allow_congestion``, which the flow does not pass to

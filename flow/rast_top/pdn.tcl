@@ -75,8 +75,8 @@ set metal5_offset [expr {fmod($below, $metal5_pitch)}]
 puts [format "pdn: Metal5 pitch %.2f um, width %.2f um, VDD at %.2f um and VSS at %.2f um beside the channel" \
   $metal5_pitch $metal5_width $below $above]
 
-# PARTITIONS KEPT OUT OF THE CORE GRID
-# The partitions' abstract leaves TopMetal1 open to the top's long wires, so pdngen would lay the top's straps across them. A TopMetal1 blockage over each partition keeps the straps to the strip and the channels while pdngen runs, and partition_straps.tcl removes it.
+# TOPMETAL1 BLOCKAGES OVER THE PARTITIONS
+# The partitions' abstract leaves TopMetal1 open between their straps, which all run north-south. A blockage over each partition keeps the top's straps off them, and the top's wires too, since the detailed router took TopMetal1 over a partition for wires that global routing had left there in overflow and crossed the straps with them.
 set top_metal [[[ord::get_db] getTech] findLayer TopMetal1]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "rast_partition"} continue
