@@ -182,3 +182,66 @@ lower bound that the specification does not give.
 The top's bench check (``signoff run signoff/rast_top.toml --only bench``)
 passes on this testbench, 16 of 16 items. Coverage, gatesim and the top's own
 mutant draw were not run again.
+
+STATUS in reset and the held frame start
+----------------------------------------
+
+Mutant 23 of the top's draw removes the reset of ``u_perf_counters.stream_idle_status``.
+The flop then takes the stream's idle flag at the first core edge of a reset, so
+``STATUS.stream_idle`` reads 1 while the core is in reset. No run read ``STATUS`` in a
+core reset, and the interface specification did not say what it reads there. It now
+does ("Saaremaa-RAST interface", section "AHB-Lite registers"): 0x1 while
+``rst_core_n`` is asserted, and from the release 0x3 until the automatic clear ends.
+The ``reset_alone`` run reads ``STATUS`` during a core reset in mid-traffic and eight
+times back to back from the first ``clk_fab`` edge after the release, and the
+``overflow`` run reads it during a held core reset with an idle stream.
+
+The specification first gave 0 in a core reset, and the two in-reset reads failed on
+the RTL, which reads 0x1 ("Coverage and four-state check", section "STATUS in reset and
+held frame starts"). The specification was changed to 0x1. The draw below was made on a
+copy of the checkout with the bench as it now stands, in which those two reads
+expect 0x1. Mutant 23 reads 0x3 there and fails against either value:
+
+.. code-block:: text
+
+   23: ERROR 48355.2 ns core cycle 4981: STATUS during a core reset in mid-traffic:
+       register 018 read 00000003, expected 00000001
+
+The held frame start check of the ``hazards`` run was rewritten in the same change
+("Coverage and four-state check", section "STATUS in reset and held frame starts"). Its first version, a flat
+held line swept over the same lengths as before, lost mutant 3 of this draw
+(``spare_word[22]`` stuck at 1 in the FIFO read side, which turns a frame start in the
+output stage's spare register into parity 1). The old check had caught it only at held
+lines of 100 and 101 words, where the clock phases happened to leave the frame start
+word in that register. The held line now issues four chunks a word, more than video
+brings, so the FIFO has a backlog and every frame start word passes the spare
+register. Mutant 3 fails at every length from 16 words on:
+
+.. code-block:: text
+
+   3:  ERROR 2037015.2 ns core cycle 209828: frame start after a held line of 16 words:
+       no decay running or pending once the stream read it (STATUS 00000006)
+
+``signoff run signoff/rast_top.toml --only mutants -j 4 --out build/tb-signoff-mutants``,
+default seed, on the copy described above with RTL 3b4922f:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - caught before (second full draw)
+     - caught after
+     - bar
+   * - all modules
+     - 27 of 30 (90%), one proved equivalent
+     - 28 of 30 (93%), one proved equivalent
+     - 85%
+   * - control logic
+     - 17 of 20 (85%), two proved equivalent
+     - 17 of 20 (85%), two proved equivalent
+     - 70%
+
+Mutant 23 is caught by ``test=reset_alone`` and mutant 3 by ``test=hazards``. The
+survivors are 8, 18, 93, 101 and 107, as in the second full draw. The draw was made
+twice, before and after the testbench gave each run its own initial block, with the
+same verdicts in 901 s and 572 s. The partition's own draw was not run again.

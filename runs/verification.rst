@@ -196,3 +196,159 @@ Left out and weaknesses
 - A missing reset on a register that every edge reloads shows only for the two edges of
   the reset synchronizer, and only because checking starts while the reset is still
   asserted.
+
+STATUS in reset and held frame starts
+-------------------------------------
+
+The interface specification now gives ``STATUS`` while each domain is in reset
+("Saaremaa-RAST interface", section "AHB-Lite registers"), and the testbench reads it
+there. The held frame start check of the ``hazards`` run was made independent of the
+length of the held line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - check
+     - expected
+   * - ``reset_alone``
+     - ``STATUS`` during a core reset in mid-traffic, at least four ``clk_fab`` cycles
+       after ``rst_core_n`` falls
+     - 0
+   * - ``reset_alone``
+     - eight ``STATUS`` reads back to back, the first with its address phase at the
+       first ``clk_fab`` edge after ``rst_core_n`` rises
+     - ``core_ready`` 0 and no bit falling in every read, 0x3 from the sixth read
+   * - ``overflow``
+     - ``STATUS`` during a held core reset with the stream idle
+     - 0
+   * - ``overflow``
+     - ``STATUS`` 16 ``clk_fab`` cycles into a video reset with the stream held
+     - 0x6
+   * - ``hazards``
+     - a frame start line right after a line on a held macro, 24 lengths
+     - a decay running or pending once the stream is idle, and a marker pixel drawn
+       before the frame start decayed exactly once
+
+The old frame start check swept held lines of 90 to 109 words, where a flat line
+stops the stream at a coalescing depth of 7, and gave the sweep at most 400 ``STATUS``
+polls (about 1,600 core cycles) to appear after the release. A held line much longer
+than that drains after the poll limit and fails with no fault. The check now waits for
+``STATUS.stream_idle`` with a limit of four core cycles a chunk plus 2,000, which it
+reaches only after reading the frame start word, and then asks for a decay. The held
+line alternates between levels 160 and 191 (four chunks a word), so the FIFO has a
+backlog and the stream stops at the same chunk whatever the clock phases. The lengths
+are 1, 4, 16, 48, 200, 480 and 960 words (a line that never stops the stream up to a
+whole line waiting in the FIFO), then 44 to 60 words around the stop, which
+``CHUNK_COUNT`` gives from the 960-word line (193 chunks, 48 words). Held streams
+longer than the FIFO are the overflow run's carried field start. The ``hazards`` run
+grew from 237,496 to about 285,000 core cycles, inside its 4 ms watchdog.
+
+The first text of the specification gave 0 during a core reset, and the RTL read 0x1,
+with ``sweep_active`` set because the sequencer holds the automatic clear as pending
+from the start of the reset. Both in-reset reads failed on RTL 3b4922f:
+
+.. code-block:: text
+
+   FAIL  bench        14 of 16 items passed, 227 s
+         fail run/test=overflow: ... STATUS during a core reset with the stream idle:
+           register 018 read 00000001, expected 00000000
+         fail run/test=reset_alone: ... STATUS during a core reset in mid-traffic:
+           register 018 read 00000001, expected 00000000
+   ERROR coverage     1 of 2 items passed, 228 s
+
+Software needs only that a core in reset is never taken for an idle and ready one, and
+0x1 gives that as well as 0. The specification now gives 0x1 (the clear that follows
+the reset counts as pending from its start), and the bench expects it. The RTL is
+unchanged.
+
+The release reads pass on the RTL. They return 0x1, 0x1 and then 0x3, so the clear and
+the idle stream reach ``STATUS`` within two ``clk_fab`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run folder
+     - configuration
+     - result
+   * - ``build/tb-signoff-bench``
+     - ``rast_top``, ``--only design,bench,coverage -j 2``, this testbench
+     - bench FAIL 14 of 16 (above), coverage not measured
+   * - ``build/tb-signoff-bench-a``
+     - the same, with the two in-reset reads expecting 0x1, as the bench now does
+     - bench 16 of 16, lines 99.81%, branches 99.12%
+   * - ``build/tb-signoff-part-bench``
+     - ``rast_partition``, the same as the line above
+     - bench 14 of 14, lines 100%, branches 97.65%
+
+Coverage is the same as before the change. All three runs used a copy of the checkout
+with RTL 3b4922f, because the RTL in the working tree was being changed at the time.
+
+Each new check failed once on a bad input, in build copies of the testbench with one
+expected value or one stimulus changed, on RTL 3b4922f:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - ``STATUS`` in a core reset
+     - 0x1 expected, against mutant 23 (reads 0x3), and 0 expected against the RTL
+     - FAIL, see above and "Mutant runs"
+   * - reads after the release
+     - 0x2 expected from the sixth read
+     - FAIL, reads 5 to 7 return 00000003
+   * - ``STATUS`` in a video reset
+     - 0x4 expected
+     - FAIL, read 00000006
+   * - held frame start
+     - the frame start line sent with parity 1
+     - FAIL at all 24 lengths: no decay running or pending (``STATUS`` 00000006), no
+       sweep seen, marker reads 8 where one decay gives 4
+   * - marker pixel
+     - two decays expected for each frame start
+     - FAIL at all 24 lengths, the first marker reads 4 where the patched value is 2
+
+Not checked:
+
+- ``STATUS`` during ``rst_fab_n`` has no read of its own. The existing assertion holds
+  ``ahb_hrdata`` at 0 on every ``clk_fab`` edge of a fabric reset.
+- The four-cycle bound is held only after the release. The in-reset reads come at
+  least five cycles after ``rst_core_n`` falls.
+- ``stream_idle`` during a video reset is read once, 16 cycles in, in one case.
+- Every run uses seed 1 and one phase of the three clocks.
+
+Bench build time
+----------------
+
+Every sign-off run of the testbench starts with a Verilator build, and CI makes five of
+them (bench and coverage at both levels, and the mutant build). The runs themselves take
+about 17 s together. Verilator inlines every timed task into the initial block that
+calls it, so the run selection, which called all eleven runs from one block, became one
+C++ function of 16 MB (212,782 lines in ``Vbench_rast_top_tb__0.cpp``), compiled by a
+single compiler process. Each run now has its own initial block. The eleven runs print
+the same lines as before, and the figures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build or run
+     - before
+     - after
+   * - own build of the bench, ``make -j 4``
+     - 5 min 16 s (5 min 37 s of CPU)
+     - 1 min 8 s (2 min 54 s of CPU)
+   * - ``rast_top --only design,bench,coverage -j 2``
+     - 13 min 10 s
+     - 3 min 49 s
+   * - ``rast_partition --only design,bench,coverage -j 2``
+     - 13 min 7 s
+     - 3 min 50 s
+   * - ``rast_top --only mutants -j 4``
+     - 15 min 3 s
+     - 9 min 34 s
+
+The figures are wall times on a machine shared with other flow runs, so they vary by a
+minute or so. The mutant draw is now set by its mutant runs, about 8 minutes at four
+cores.

@@ -39,6 +39,8 @@ module rast_top_tb;
   localparam int READ_LATENCY = 8;
   localparam int CLEAR_CYCLES_MAX = 2500;
   localparam int SNAPSHOT_FAB_CYCLES = 64;
+  localparam int STATUS_FAB_CYCLES = 4;     // a core change reaches STATUS
+  localparam int VIDEO_FLUSH_FAB_CYCLES = 16;
   localparam real RESET_MIN_NS = 200.0;
   // Every input changes 1 ns after its clock edge. A nonblocking drive right
   // after the edge races with the DUT's flip-flops in Verilator's scheduler.
@@ -1577,32 +1579,82 @@ module rast_top_tb;
   endtask
 
   // FRAME START WHILE THE STREAM IS HELD
-  // A flat line on a held macro fills its buffer and stops the stream, and a
-  // frame start line follows it at once. The first line is lengthened one word
-  // at a time, so the frame start word meets the stopped output stage in each
-  // position. Each frame start must start a decay.
+  // A line on a held macro fills its buffer and stops the stream, and a frame
+  // start line follows it at once. The held line alternates between levels 160
+  // and 191, which is four chunks a word, more than video brings, so the FIFO
+  // has a backlog and the stream stops at the same chunk whatever the clock
+  // phases. The lengths first run from a line that never stops the stream to
+  // a whole line waiting in the FIFO. CHUNK_COUNT at the stop then gives the
+  // word the stream stopped at, and the lengths around it put the frame start
+  // word in each position of the stopped output stage. Each frame start must
+  // request exactly one decay, which a marker pixel drawn before it shows.
+  localparam int MARKER_LEVEL = 40;
+  localparam int MARKER_HITS = 8;
+  localparam int HELD_LEVEL = 160;
+  localparam int HELD_WORD_CHUNKS = 4;
+
   task automatic frame_start_while_held();
+    int lengths [$] = '{1, 4, 16, 48, 200, 480, 960};
+    int marker = 0;
+    int stop_words = 0;
+    int value;
+    longint deadline;
     longint end_cycle;
-    int level = 160;
+    logic [31:0] status;
+    logic [31:0] chunks;
     reg_write(COMMAND, 32'h1);
     wait_settled("clear before the held frame starts");
     write_ctrl(ctrl_word(1, 0, 1, 0, 1));
     fab_cycles(100);
-    for (int words = 90; words < 110; words++) begin
-      line_flat(2 * words, y_for_level(level));
-      hold_macro(level);
-      fork
-        begin
-          video_send_line(1'b0, 1'b0, 0);
-          line_flat(8, y_for_level(level + 4));
-          video_send_line(1'b1, 1'b0, 20);
-        end
-        begin
-          vid_cycles(2 * words + 200);
-          release_macro();
-        end
-      join
-      wait_sweep($sformatf("frame start after a held line of %0d words", words), end_cycle);
+
+    for (int index = 0; index < lengths.size(); index++) begin
+      int words = lengths[index];
+      string label = $sformatf("frame start after a held line of %0d words", words);
+
+      // MARKER, WRITTEN BEFORE THE FRAME START
+      line_flat(MARKER_HITS, y_for_level(MARKER_LEVEL));
+      video_send_line(1'b0, 1'b0, 20);
+      wait_settled({label, ": marker"});
+      marker = decay_value(marker + MARKER_HITS, 1);
+      clear_counters();
+
+      // HELD LINE AND FRAME START, ALL IN THE FIFO BEFORE THE RELEASE
+      line_alternate(2 * words, y_for_level(HELD_LEVEL), y_for_level(HELD_LEVEL + 31));
+      hold_macro(HELD_LEVEL);
+      video_send_line(1'b0, 1'b0, 0);
+      line_flat(8, y_for_level(HELD_LEVEL + 4));
+      video_send_line(1'b1, 1'b0, 100);
+      counter_read(CHUNK_COUNT, chunks);
+      release_macro();
+
+      // The stream is idle only once it has read the frame start word, and the
+      // decay that word requests lasts at least 1,024 core cycles.
+      deadline = core_cycle + 4 * (HELD_WORD_CHUNKS * words + 8) + 2000;
+      status_read(status);
+      while (!status[STATUS_IDLE] && core_cycle < deadline)
+        status_read(status);
+      if (!status[STATUS_IDLE])
+        fail($sformatf("%s: the stream did not drain", label));
+      fab_cycles(STATUS_FAB_CYCLES);
+      status_read(status);
+      if (!status[STATUS_SWEEP])
+        fail($sformatf("%s: no decay running or pending once the stream read it (STATUS %h)", label, status));
+      wait_sweep(label, end_cycle);
+      wait_settled(label);
+      read_pixel(MARKER_LEVEL, 0, value);
+      if (value != marker)
+        fail($sformatf("%s: marker pixel reads %0d, one decay gives %0d", label, value, marker));
+
+      // LENGTHS AROUND THE STOP, FROM THE LONGEST LINE
+      if (index == 6) begin
+        stop_words = chunks / HELD_WORD_CHUNKS;
+        note($sformatf("held frame starts: the stream stopped after %0d chunks", chunks));
+        if (stop_words < 8 || stop_words > 900)
+          fail($sformatf("held frame starts: the stream stopped after %0d chunks of a whole line", chunks));
+        else
+          for (int offset = -4; offset <= 12; offset++)
+            lengths.push_back(stop_words + offset);
+      end
     end
     write_ctrl(CTRL_ENABLE);
     fab_cycles(100);
@@ -2121,6 +2173,8 @@ module rast_top_tb;
     // is ready and WAIT_CYCLES stands still while the reset is held.
     wait (video_done);
     rst_vid_n = 1'b0;
+    fab_cycles(VIDEO_FLUSH_FAB_CYCLES);
+    reg_expect(STATUS, 32'h6, "STATUS during a video reset with the stream held");
     counter_read(OVERFLOW_COUNT, data);
     if (data != 0)
       fail($sformatf("video reset held: OVERFLOW_COUNT snapshot %0d, expected 0", data));
@@ -2146,6 +2200,7 @@ module rast_top_tb;
       if (data != 0)
         fail($sformatf("core reset held: register %03h snapshot %0d, expected 0", core_counters[index], data));
     end
+    reg_expect(STATUS, 32'h1, "STATUS during a core reset with the stream idle");
     #(1.7);
     rst_core_n = 1'b1;
     wait_ready("after the held core reset");
@@ -2188,6 +2243,24 @@ module rast_top_tb;
       fail($sformatf("%s: line at level %0d is neither whole nor absent (row sum %0d)", label, level, row_sum(level)));
   endtask
 
+  // STATUS read back to back from the first clk_fab edge after a core reset.
+  // Until the change has had four clk_fab cycles to arrive, sweep_active and
+  // stream_idle may still read 0, but no bit may fall.
+  localparam int RELEASE_STATUS_READS = 8;
+
+  function automatic void status_after_core_release(logic [31:0] reads [$]);
+    for (int index = 0; index < reads.size(); index++) begin
+      bit settled = index > STATUS_FAB_CYCLES;
+      if (reads[index][31:STATUS_READY] != '0)
+        fail($sformatf("core reset: STATUS %h in read %0d after the release, core_ready must stay 0", reads[index], index));
+      else if (settled && reads[index] != 32'h3)
+        fail($sformatf("core reset: STATUS %h in read %0d after the release, expected 3", reads[index], index));
+      else if (index > 0 && (reads[index - 1] & ~reads[index]) != 32'h0)
+        fail($sformatf("core reset: STATUS fell from %h to %h in read %0d after the release", reads[index - 1],
+                       reads[index], index));
+    end
+  endfunction
+
   task automatic test_reset_alone();
     logic [31:0] data;
     logic [31:0] status;
@@ -2217,6 +2290,8 @@ module rast_top_tb;
     rst_core_n = 1'b0;
     reg_write(COMMAND, 32'h1);
     reg_expect(CTRL, CTRL_ENABLE, "AHB access during a core reset");
+    fab_cycles(STATUS_FAB_CYCLES);
+    reg_expect(STATUS, 32'h1, "STATUS during a core reset in mid-traffic");
     expect_zero();
     read_label = "first request after a core reset";
     read_push(3, 7, 2'd1);
@@ -2224,13 +2299,29 @@ module rast_top_tb;
     #(400.0);
     first_accept_cycle = -1;
     first_ready_armed = 1'b1;
-    rst_core_n = 1'b1;
-    release_cycle = core_cycle;
+
+    // STATUS FROM THE FIRST CLK_FAB EDGE AFTER THE RELEASE
+    // Both branches wait for the same edge. The release comes before the first
+    // address is driven, so that address phase is sampled at the next edge.
+    ahb_acquire();
+    for (int index = 0; index < RELEASE_STATUS_READS; index++)
+      ahb_ops.push_back(ahb_op(1'b0, STATUS));
     waited = 0;
-    while (!disp_ready && waited < CLEAR_CYCLES_MAX + 10) begin
-      @(posedge clk_core);
-      waited++;
-    end
+    fork
+      ahb_execute();
+      begin
+        @(posedge clk_fab);
+        #(INPUT_DELAY_NS / 2.0);
+        rst_core_n = 1'b1;
+        release_cycle = core_cycle;
+        while (!disp_ready && waited < CLEAR_CYCLES_MAX + 10) begin
+          @(posedge clk_core);
+          waited++;
+        end
+      end
+    join
+    status_after_core_release(ahb_rdata);
+    ahb_lock = 1'b0;
     if (!disp_ready)
       fail("core reset: disp_ready still low 2,500 core cycles after the release");
     else if (waited < 1024)
@@ -2654,6 +2745,12 @@ module rast_top_tb;
   endtask
 
   // RUN SELECTION
+  // Each run has its own initial block. Verilator inlines every timed task
+  // into the block that calls it, and with all runs in one block the C++
+  // compile of that single function took four times as long.
+  bit run_chosen = 1'b0;
+  bit run_done = 1'b0;
+
   initial begin
     real watchdog_us;
     if (!$value$plusargs("test=%s", test_name))
@@ -2679,22 +2776,103 @@ module rast_top_tb;
         finish_bench();
       end
     join_none
-    case (test_name)
-      "workload": test_workload();
-      "throughput": test_throughput();
-      "idle": test_idle();
-      "gating": test_gating();
-      "sweeps": test_sweeps();
-      "hazards": test_hazards();
-      "registers": test_registers();
-      "overflow": test_overflow();
-      "reset_alone": test_reset_alone();
-      "reset_min": test_reset_min();
-      "reset_cross": test_reset_cross();
-      default: fail($sformatf("unknown run %s", test_name));
-    endcase
+    if (!(test_name inside {"workload", "throughput", "idle", "gating", "sweeps", "hazards", "registers",
+                            "overflow", "reset_alone", "reset_min", "reset_cross"})) begin
+      fail($sformatf("unknown run %s", test_name));
+      run_done = 1'b1;
+    end
+    run_chosen = 1'b1;
+    wait (run_done);
     core_cycles(20);
     finish_bench();
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "workload") begin
+      test_workload();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "throughput") begin
+      test_throughput();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "idle") begin
+      test_idle();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "gating") begin
+      test_gating();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "sweeps") begin
+      test_sweeps();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "hazards") begin
+      test_hazards();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "registers") begin
+      test_registers();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "overflow") begin
+      test_overflow();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "reset_alone") begin
+      test_reset_alone();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "reset_min") begin
+      test_reset_min();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "reset_cross") begin
+      test_reset_cross();
+      run_done = 1'b1;
+    end
   end
 
 endmodule
