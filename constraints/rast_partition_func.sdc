@@ -18,9 +18,9 @@ set_timing_derate -late 1.05 -net_delay
 # Functional use holds both test controls low. The flow sets RAST_TEST_CONTROLS_FREE to
 # leave them free, so that shift paths and the reset bypass are repaired with the rest.
 if {![info exists ::env(RAST_TEST_CONTROLS_FREE)]} {
-  # Clock gates follow their enables and the reset synchronizers are in use.
+  # Reset synchronizers in use.
   set_case_analysis 0 [get_ports test_mode]
-  # Scan flops take their functional data.
+  # Scan flops take their functional data and clock gates follow their enables.
   set_case_analysis 0 [get_ports scan_en]
 }
 

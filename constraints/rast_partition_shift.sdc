@@ -15,9 +15,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
 # TEST CONTROLS
-# Clock gates are held open and the reset synchronizers bypassed.
+# Reset synchronizers bypassed.
 set_case_analysis 1 [get_ports test_mode]
-# Scan flops take the chain.
+# Scan flops take the chain and clock gates are held open.
 set_case_analysis 1 [get_ports scan_en]
 # The tester holds the reset released while it shifts.
 set_case_analysis 1 [get_ports rst_core_n]

@@ -21,8 +21,8 @@ set_timing_derate -late -net_delay 1.05
 # TEST CONTROLS
 # Functional use holds both test controls low. The flow sets RAST_TEST_CONTROLS_FREE to leave them free, so that the scan enable tree, the shift paths and the reset bypass are repaired with the rest.
 if {![info exists ::env(RAST_TEST_CONTROLS_FREE)]} {
-  set_case_analysis 0 [get_ports scan_en] ;# scan flops take their functional data
-  set_case_analysis 0 [get_ports test_mode] ;# clock gates follow their enables and the reset synchronizers are in use
+  set_case_analysis 0 [get_ports scan_en] ;# scan flops take their functional data and clock gates follow their enables
+  set_case_analysis 0 [get_ports test_mode] ;# reset synchronizers in use
 }
 
 # DRIVERS AND LOADS

@@ -17,8 +17,8 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # MODE
-set_case_analysis 1 [get_ports scan_en] ;# shift, every scan flop takes its scan input
-set_case_analysis 1 [get_ports test_mode] ;# shift, clock gates open and reset synchronizers bypassed
+set_case_analysis 1 [get_ports scan_en] ;# shift, every scan flop takes its scan input and clock gates are open
+set_case_analysis 1 [get_ports test_mode] ;# shift, reset synchronizers bypassed
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

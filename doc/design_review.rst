@@ -50,9 +50,17 @@ architecture is reviewed in the same way.
        are behind the partition gate, so a readout returns the last word an
        RMW captured.
      - high
-     - The readout path, the macro clock pins, the port A address multiplexer
-       and the read data registers are ungated.
-     - ``idle``, with every readout word checked
+     - The readout path after the pin register, the read data registers at
+       the macro pins and the port A clocks are behind a partition readout
+       gate of their own. It opens for a request in the readout pin register,
+       which stays on the free clock, for a read in flight and for
+       ``rd_valid``, and whenever the update gate opens, because RMWs and
+       sweep steps read through port A too. The first fix left this path
+       ungated, and it then held a quarter of the partitions' clock power in
+       idle, which kept the idle ratio at 29.12% ("Idle power ratio" run
+       record).
+     - ``idle``, with every readout word checked. A readout wake-up case in
+       ``gating`` is not written yet.
    * - R5
      - A clear command with no video. The sweep runs through the gated RMW
        engines, whose gate enable does not count sweep requests, so the clear

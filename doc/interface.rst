@@ -372,15 +372,41 @@ Reserved bits read 0.
 ``STATUS.stream_idle`` is 1 when the FIFO is empty (as the read side sees
 it) and the output stage, mapper and interpolator hold no word, point or
 chunk. ``STATUS`` bits are synchronized one by one, so they are not coherent
-with each other.
+with each other. A change in the core reaches ``STATUS`` within four
+``clk_fab`` cycles.
+
+While a domain is in reset, ``STATUS`` reads as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - ``STATUS``
+   * - ``rst_core_n``
+     - 0x1. The clear that follows the reset counts as pending from the
+       reset's start, so ``sweep_active`` reads 1. The core reports no idle
+       stream and no readiness, so that software never takes a core in
+       reset for an idle one
+   * - ``rst_vid_n`` alone
+     - as in normal operation. The read side flushes, so ``stream_idle``
+       reads 1 from 16 ``clk_fab`` cycles after ``rst_vid_n`` falls until
+       video returns
+   * - ``rst_fab_n``
+     - 0, as every read while the slave is in reset
+
+When the core leaves reset the automatic clear is still pending, so with no
+video ``STATUS`` reads 0x3 (``sweep_active`` and ``stream_idle``) until the clear
+ends and 0x6 after it. ``core_ready`` stays 0 throughout, and a read in the
+first four ``clk_fab`` cycles may still return 0 in the other two bits.
 
 The counters are 32 bits wide and saturate. ``OVERFLOW_COUNT`` counts on
 ``clk_vid``, the others on ``clk_core``. ``COMMAND.clear_counters`` clears all
 four and the high-water mark. Each counter domain sends its values to
-``clk_fab`` as a snapshot behind a handshake that repeats without pause. A
-read while a counter counts returns the latest snapshot, with every bit taken
-in one cycle, and no older than 64 ``clk_fab`` cycles. While the domain of a
-counter is in reset, its snapshot reads 0.
+``clk_fab`` as a snapshot behind a handshake. A snapshot is sent whenever the
+values differ from the last one sent, and once after either side leaves
+reset. A read while a counter counts returns the latest snapshot, with every
+bit taken in one cycle, and no older than 64 ``clk_fab`` cycles. While the
+domain of a counter is in reset, its snapshot reads 0.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -391,8 +417,10 @@ configuration.
 
 ``CTRL``, ``H_SCALE``, ``LUMA``, ``CHROMA`` and ``TIMER_PERIOD`` are sent to
 ``clk_core`` (and ``CTRL.enable`` and ``CTRL.mode`` also to ``clk_vid``) by
-toggle handshakes with held data that repeat without pause. A write reaches
-both domains within 64 ``clk_fab`` cycles. Where the new value takes effect:
+toggle handshakes with held data. A word is sent whenever it differs from the
+last word sent, while a ``COMMAND`` bit is pending, and once after either side
+leaves reset. A write reaches both domains within 64 ``clk_fab`` cycles.
+Where the new value takes effect:
 
 .. list-table::
    :header-rows: 1
@@ -570,6 +598,6 @@ Test
 
 Scan uses one chain set per clock domain. Chains 0 to 7 are the partitions'
 (partition i on chains 2i and 2i+1), chains 8 and 9 the top's ``clk_core``
-registers, chain 10 ``clk_vid`` and chain 11 ``clk_fab``. In ``test_mode`` the
-clock gates are enabled through their test input and the reset synchronizers
-are bypassed. In the ``shift`` mode every clock runs at 40 ns.
+registers, chain 10 ``clk_vid`` and chain 11 ``clk_fab``. The clock gates are
+open while ``scan_en`` is 1 and follow their enables in capture. In
+``test_mode`` the reset synchronizers are bypassed. In the ``shift`` mode every clock runs at 40 ns.

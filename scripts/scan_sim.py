@@ -675,8 +675,9 @@ def check(arguments, started):
                     level = code({pin: values.get(net, (0, 0)) for pin, net in inputs}, (full, 0), (0, full))
                     if level != (0, full):
                         condition_faults.append(f"{design.name(index)} {attribute} is not held off in test mode")
-            if gate_enable(design, evaluator, domains[index][2], values, patterns) != (full, 0):
-                condition_faults.append(f"{design.name(index)} clock gate is not held open in test mode")
+            # Clock gates open on scan_en, so they must be open in shift and follow their enables in capture.
+            if scan_enable and gate_enable(design, evaluator, domains[index][2], values, patterns) != (full, 0):
+                condition_faults.append(f"{design.name(index)} clock gate is not held open in shift")
         mode = "shift" if scan_enable else "capture"
         for fault in condition_faults[:8]:
             print(f"{mode}: {fault}")

@@ -120,10 +120,11 @@ from = ["u_stream.u_fifo.u_write.write_pointer_gray", "u_stream.u_fifo.u_read.re
         "u_stream.u_fifo.u_read.read_binary[10]"]
 reason = "Gray-coded FIFO pointers, one bit changes per word. The top bit of a Gray count equals the binary one, and synthesis keeps one register for both, so the read pointer's top bit leaves from read_binary[10]"
 
+# ALIVE FLAGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_stream.u_fifo.u_write.write_alive", "u_stream.u_fifo.u_read.read_alive"]
-reason = "each side of the FIFO tells the other that it is out of reset, so a reset of either flushes both"
+from = ["u_counters_core.source_alive", "u_config_vid.destination_alive", "u_counters_vid.destination_alive"]
+reason = "each side of the FIFO and of every handshake tells the other that it is out of reset, so a reset of either side flushes the FIFO and restarts the handshake. The alive flags of one domain are equal, so synthesis keeps one register a domain (u_counters_core.source_alive on clk_core, u_config_vid.destination_alive on clk_vid, u_counters_vid.destination_alive on clk_fab). Which copy it keeps depends on the netlist's order, so a change to the RTL can rename them"
 
 # CONFIGURATION AND COUNTER SNAPSHOTS
 [[crossing]]
@@ -131,11 +132,6 @@ scheme = "synchroniser"
 from = ["u_config_core.source_request", "u_config_vid.source_request", "u_counters_core.source_request", "u_counters_vid.source_request",
         "u_config_core.destination_acknowledge", "u_config_vid.destination_acknowledge", "u_counters_core.destination_acknowledge", "u_counters_vid.destination_acknowledge"]
 reason = "toggle request and acknowledge of the four handshakes"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_counters_vid.destination_alive"]
-reason = "each side of a handshake tells the other that it is out of reset. The alive flags of one domain are equal, so synthesis keeps one register a domain: the FIFO's read_alive and write_alive (listed with the FIFO) and the fabric side's u_counters_vid.destination_alive"
 
 [[crossing]]
 scheme = "qualified"

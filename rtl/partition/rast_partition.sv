@@ -30,6 +30,8 @@ module rast_partition
   logic update_enable;
   logic sweep_clock;
   logic sweep_enable;
+  logic readout_clock;
+  logic readout_enable;
 
   // SPAN BUFFER AND EXPANDER
   logic       span_pin_valid;
@@ -67,8 +69,9 @@ module rast_partition
   logic [3:0][RASTER_DATA_BITS-1:0] read_data;
   logic [3:0][RASTER_DATA_BITS-1:0] bypass_data;
   logic [3:0]                        engine_busy;
+  logic                              readout_busy;
 
-  // Scan chains are stitched by the flow, which also connects scan_en and scan_in.
+  // Scan chains are stitched by the flow, which also connects scan_in.
   assign scan_out = '0;
 
   rast_reset_sync u_reset_sync (
@@ -81,7 +84,9 @@ module rast_partition
   // CLOCK GATES
   // The update gate must stay open up to the edge that clears the last write history entry, so the
   // macro's write enable is never left high and readout bypass data has moved into place.
-  // Both gates are also open while the partition is in reset, so every gated flip-flop sees a
+  // The readout gate clocks port A and the read data registers, which RMWs and sweep steps use
+  // too, so it also opens whenever the update gate does.
+  // Every gate is also open while the partition is in reset, so every gated flip-flop sees a
   // clock edge during reset and takes its reset value in simulation as in silicon.
   assign update_enable = ~reset_n
                        | span_pin_valid
@@ -91,19 +96,27 @@ module rast_partition
                        | (|engine_busy)
                        | (|step_valid);
   assign sweep_enable = ~reset_n | sweep_start_pending | sweep_busy;
+  assign readout_enable = ~reset_n | readout_busy | update_enable;
 
   rast_clock_gate u_update_gate (
     .clock       (clk_core),
     .enable      (update_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clock (update_clock)
   );
 
   rast_clock_gate u_sweep_gate (
     .clock       (clk_core),
     .enable      (sweep_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clock (sweep_clock)
+  );
+
+  rast_clock_gate u_readout_gate (
+    .clock       (clk_core),
+    .enable      (readout_enable),
+    .test_enable (scan_en),
+    .gated_clock (readout_clock)
   );
 
   // SPANS
@@ -161,7 +174,9 @@ module rast_partition
   // READOUT
   rast_readout u_readout (
     .clock        (clk_core),
+    .gated_clock  (readout_clock),
     .reset_n      (reset_n),
+    .busy         (readout_busy),
     .rd_req       (rd_req),
     .rd_addr      (rd_addr),
     .rd_valid     (rd_valid),
@@ -190,7 +205,7 @@ module rast_partition
     );
 
     rast_rmw_engine u_rmw_engine (
-      .clock           (clk_core),
+      .read_clock      (readout_clock),
       .gated_clock     (update_clock),
       .reset_n         (reset_n),
       .read_select     (read_select[macro]),

@@ -3,7 +3,9 @@ module rast_readout
   import rast_pkg::*;
 (
   input  logic                              clock,
+  input  logic                              gated_clock,  // readout gate output
   input  logic                              reset_n,
+  output logic                              busy,         // enable term for the readout gate
   input  logic                              rd_req,
   input  logic [11:0]                       rd_addr,
   output logic                              rd_valid,
@@ -36,6 +38,13 @@ module rast_readout
     end
   end
 
+  // READOUT GATE ENABLE
+  // The pin register stays on the free clock and opens the gate for the read. rd_valid holds it
+  // open for the edge at which rd_valid and rd_data return to zero. The macro select and bypass
+  // flags follow the shared address, which moves with requests to other partitions, so they go
+  // stale while the gate is closed. They are only read with their valid bit.
+  assign busy = pin_request | read_valid | data_valid | rd_valid;
+
   // PORT A REQUEST
   for (genvar macro = 0; macro < 4; macro++) begin : g_macro
     assign read_select[macro] = pin_request & (pin_address[7:6] == 2'(macro));
@@ -48,7 +57,7 @@ module rast_readout
   // from the engine's write history two edges later.
   assign data_word = data_bypassed ? bypass_data[data_macro] : read_data[data_macro];
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       read_valid <= 1'b0;
       read_macro <= '0;

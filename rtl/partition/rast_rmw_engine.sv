@@ -2,8 +2,8 @@
 module rast_rmw_engine
   import rast_pkg::*;
 (
-  input  logic                        clock,
-  input  logic                        gated_clock,
+  input  logic                        read_clock,   // readout gate output
+  input  logic                        gated_clock,  // update gate output
   input  logic                        reset_n,
   input  logic                        read_select,
   input  logic [RASTER_ADDR_BITS-1:0] read_address,
@@ -81,11 +81,11 @@ module rast_rmw_engine
 
   // MACRO
   rast_sram_1024x32 u_sram (
-    .read_clock    (clock),
+    .read_clock    (read_clock),
     .read_enable   (port_a_enable),
     .read_address  (port_a_address),
     .read_data     (macro_read_data),
-    .write_clock   (clock),
+    .write_clock   (gated_clock),
     .write_enable  (write_valid),
     .write_address (write_address),
     .write_data    (write_data)
@@ -93,8 +93,8 @@ module rast_rmw_engine
 
   // READ DATA REGISTER
   // The macro's clock-to-output leaves no time for logic, so this register takes A_DOUT directly.
-  // It runs on the free clock because readout uses it while the update gate is closed.
-  always_ff @(posedge clock or negedge reset_n) begin
+  // It runs on the readout gate, which is open for a readout and whenever the update gate is open.
+  always_ff @(posedge read_clock or negedge reset_n) begin
     if (!reset_n) begin
       read_data <= '0;
     end else begin

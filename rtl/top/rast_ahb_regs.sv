@@ -1,7 +1,9 @@
 // AHB-Lite slave and register file on the fabric clock.
 module rast_ahb_regs (
   input  logic        clock,
+  input  logic        gated_clock,          // fabric gate output
   input  logic        reset_n,
+  output logic        busy,                 // enable term for the fabric gate
 
   // Byte address bits, the SEQ bit of htrans and the upper write data bits are never read.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -36,6 +38,8 @@ module rast_ahb_regs (
   output logic        vid_clear_counters,   // pending, sent with the next video transfer
   input  logic        vid_taken,
   input  logic        vid_alive,
+  output logic        command_pending_core,
+  output logic        command_pending_vid,
 
   input  logic [31:0] overflow_count,
   input  logic [31:0] chunk_count,
@@ -94,8 +98,18 @@ module rast_ahb_regs (
     end
   end
 
+  // FABRIC GATE ENABLE
+  // The select registers stay on the free clock, so a transfer after idle needs no wait state. A
+  // write to a writable register opens the gate for the edge that ends its data phase.
+  assign busy = (|write_select[COMMAND:CTRL])
+              | (core_clear_raster & core_taken)
+              | (core_clear_counters & core_taken)
+              | (vid_clear_counters & vid_taken)
+              | ~core_alive
+              | ~vid_alive;
+
   // CONFIGURATION REGISTERS
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       ctrl_enable <= 1'b0;
       ctrl_mode <= 1'b0;
@@ -111,7 +125,7 @@ module rast_ahb_regs (
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       h_scale <= 12'd546;
     end else if (write_select[H_SCALE]) begin
@@ -119,7 +133,7 @@ module rast_ahb_regs (
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       y_offset <= 10'd64;
       y_gain <= 12'd298;
@@ -129,7 +143,7 @@ module rast_ahb_regs (
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       cb_gain <= 12'd290;
       cr_gain <= 12'd290;
@@ -139,7 +153,7 @@ module rast_ahb_regs (
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       timer_period <= 24'd3_500_000;
     end else if (write_select[TIMER_PERIOD]) begin
@@ -150,9 +164,14 @@ module rast_ahb_regs (
   // COMMANDS
   // A command stays pending until a transfer takes it. One written while the far domain is in
   // reset is dropped, since that domain clears its raster or counters on its own.
+  // While a command is pending its handshake is forced to send. A second command, written before
+  // the word with the first one's bit cleared has been sent, would otherwise find the held word
+  // unchanged and be lost.
   assign command_write = write_select[COMMAND];
+  assign command_pending_core = core_clear_raster | core_clear_counters;
+  assign command_pending_vid = vid_clear_counters;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       core_clear_raster <= 1'b0;
     end else if (!core_alive) begin
@@ -164,7 +183,7 @@ module rast_ahb_regs (
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       core_clear_counters <= 1'b0;
     end else if (!core_alive) begin
@@ -176,7 +195,7 @@ module rast_ahb_regs (
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       vid_clear_counters <= 1'b0;
     end else if (!vid_alive) begin

@@ -2,7 +2,7 @@
 module rast_decay_sequencer (
   input  logic        clock,
   input  logic        reset_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        frame_start,
   input  logic        clear_request,
@@ -91,7 +91,7 @@ module rast_decay_sequencer (
   rast_clock_gate u_gate (
     .clock       (clock),
     .enable      (gate_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clock (gated_clock)
   );
 

@@ -2,6 +2,7 @@
 module rast_display_readout (
   input  logic             clock,
   input  logic             reset_n,
+  input  logic             scan_en,
 
   input  logic             core_ready,
   input  logic             disp_req,
@@ -16,6 +17,8 @@ module rast_display_readout (
   input  logic [3:0][31:0] rd_data
 );
 
+  logic        readout_clock;
+  logic        readout_enable;
   logic        ready_centre;
   logic        request_east;
   logic [13:0] address_east;
@@ -60,10 +63,28 @@ module rast_display_readout (
     end
   end
 
+  // READOUT GATE
+  // Ready and the east input registers stay on the free clock. Every stage after them is behind
+  // the gate, which is open while a request or a word is in one of them.
+  assign readout_enable = ~reset_n
+                        | request_east
+                        | (|rd_req)
+                        | (|rd_valid)
+                        | south_valid
+                        | north_valid
+                        | disp_valid;
+
+  rast_clock_gate u_readout_gate (
+    .clock       (clock),
+    .enable      (readout_enable),
+    .test_enable (scan_en),
+    .gated_clock (readout_clock)
+  );
+
   // REQUEST, CENTRE (edge n+1)
   // Partition L[1:0] gets the request. The partition pin register takes it at n+2 and loads
   // rd_valid and rd_data at n+5.
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge readout_clock or negedge reset_n) begin
     if (!reset_n) begin
       rd_req <= 4'b0000;
       rd_addr <= 12'd0;
@@ -79,7 +100,7 @@ module rast_display_readout (
   // A partition without data drives 0, so each pair is merged by OR. The south pair (0 and 1) and
   // the north pair (2 and 3) face each other across the vertical channel, where their merge is
   // placed on its own side of the centre.
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge readout_clock or negedge reset_n) begin
     if (!reset_n) begin
       south_valid <= 1'b0;
       south_data <= 32'd0;
@@ -89,7 +110,7 @@ module rast_display_readout (
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge readout_clock or negedge reset_n) begin
     if (!reset_n) begin
       north_valid <= 1'b0;
       north_data <= 32'd0;
@@ -100,7 +121,7 @@ module rast_display_readout (
   end
 
   // OUTPUT, EAST EDGE (edge n+7)
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge readout_clock or negedge reset_n) begin
     if (!reset_n) begin
       disp_valid <= 1'b0;
       disp_data <= 32'd0;

@@ -2,6 +2,7 @@
 module rast_perf_counters (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        clear_counters,
   input  logic        chunk_issued,
   input  logic        chunk_waiting,
@@ -13,9 +14,33 @@ module rast_perf_counters (
   output logic        stream_idle_status  // registered for its synchronizer
 );
 
+  logic counter_clock;
+  logic counter_enable;
+  logic counted;        // a count or clear at the last edge
+
+  // COUNTER GATE
+  // The gate stays open one edge after each count, at which the high half's look-ahead
+  // registers follow a carry.
+  assign counter_enable = ~reset_n | chunk_issued | chunk_waiting | chunk_stalled | clear_counters | counted;
+
+  rast_clock_gate u_counter_gate (
+    .clock       (clock),
+    .enable      (counter_enable),
+    .test_enable (scan_en),
+    .gated_clock (counter_clock)
+  );
+
+  always_ff @(posedge counter_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      counted <= 1'b0;
+    end else begin
+      counted <= chunk_issued | chunk_waiting | chunk_stalled | clear_counters;
+    end
+  end
+
   // COUNTERS
   rast_split_counter u_chunk_count (
-    .clock     (clock),
+    .clock     (counter_clock),
     .reset_n   (reset_n),
     .clear     (clear_counters),
     .increment (chunk_issued),
@@ -23,7 +48,7 @@ module rast_perf_counters (
   );
 
   rast_split_counter u_wait_cycles (
-    .clock     (clock),
+    .clock     (counter_clock),
     .reset_n   (reset_n),
     .clear     (clear_counters),
     .increment (chunk_waiting),
@@ -31,7 +56,7 @@ module rast_perf_counters (
   );
 
   rast_split_counter u_stall_cycles (
-    .clock     (clock),
+    .clock     (counter_clock),
     .reset_n   (reset_n),
     .clear     (clear_counters),
     .increment (chunk_stalled),
@@ -39,6 +64,7 @@ module rast_perf_counters (
   );
 
   // IDLE STATUS
+  // Kept on the free clock, because the stream's idle flag changes while no counter counts.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       stream_idle_status <= 1'b0;

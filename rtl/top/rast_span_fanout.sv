@@ -2,6 +2,7 @@
 module rast_span_fanout (
   input  logic       clock,
   input  logic       reset_n,
+  input  logic       scan_en,
 
   input  logic       span_valid,
   input  logic [7:0] span_column,
@@ -16,15 +17,29 @@ module rast_span_fanout (
   input  logic [3:0] part_almost_full
 );
 
+  logic       fanout_clock;
+  logic       fanout_enable;
   logic       channel_valid;
   logic [7:0] channel_column;
   logic [7:0] channel_low;
   logic [7:0] channel_high;
   logic [3:0] almost_full_centre;
 
+  // FAN-OUT GATE
+  // The chunk registers are behind the gate. The almost-full return stays on the free clock,
+  // because it must follow the partitions while no chunk is sent.
+  assign fanout_enable = ~reset_n | span_valid | channel_valid | part_span_valid;
+
+  rast_clock_gate u_fanout_gate (
+    .clock       (clock),
+    .enable      (fanout_enable),
+    .test_enable (scan_en),
+    .gated_clock (fanout_clock)
+  );
+
   // CHANNEL REGISTER
   // Placed in the horizontal channel, halfway from the strip to the centre.
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge fanout_clock or negedge reset_n) begin
     if (!reset_n) begin
       channel_valid <= 1'b0;
     end else begin
@@ -32,7 +47,7 @@ module rast_span_fanout (
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge fanout_clock or negedge reset_n) begin
     if (!reset_n) begin
       channel_column <= 8'd0;
       channel_low <= 8'd0;
@@ -46,7 +61,7 @@ module rast_span_fanout (
 
   // CENTRE REGISTER
   // Placed at the array centre. It drives the span pins of all four partitions.
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge fanout_clock or negedge reset_n) begin
     if (!reset_n) begin
       part_span_valid <= 1'b0;
     end else begin
@@ -54,7 +69,7 @@ module rast_span_fanout (
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge fanout_clock or negedge reset_n) begin
     if (!reset_n) begin
       part_span_column <= 8'd0;
       part_span_low <= 8'd0;

@@ -1,10 +1,12 @@
 // Stream path of the top, from the video pins through the input FIFO, mapper and interpolator to the span bus.
 module rast_stream (
   input  logic        clk_vid,
+  input  logic        vid_gated_clock,      // video gate output
   input  logic        vid_reset_n,          // synchronized
+  output logic        vid_busy,             // enable term for the video gate
   input  logic        clk_core,
   input  logic        core_reset_n,         // synchronized
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        vid_valid,
   input  logic [9:0]  vid_y,
@@ -80,14 +82,16 @@ module rast_stream (
   rast_clock_gate u_stream_gate (
     .clock       (clk_core),
     .enable      (stream_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clock (stream_clock)
   );
 
   // INPUT FIFO
   rast_video_fifo u_fifo (
     .vid_clock           (clk_vid),
+    .vid_gated_clock     (vid_gated_clock),
     .vid_reset_n         (vid_reset_n),
+    .vid_busy            (vid_busy),
     .vid_valid           (vid_valid),
     .vid_y               (vid_y),
     .vid_c               (vid_c),

@@ -63,6 +63,14 @@ module rast_top (
   logic vid_reset_n;
   logic fab_reset_n;
 
+  // CLOCK GATES
+  logic fabric_clock;
+  logic fabric_gate_enable;
+  logic video_clock;
+  logic video_gate_enable;
+  logic crossing_clock;
+  logic crossing_gate_enable;
+
   // FABRIC DOMAIN
   logic        fab_enable;
   logic        fab_mode;
@@ -88,6 +96,13 @@ module rast_top (
   logic [31:0] fab_stall_cycles;
   logic [10:0] fab_fifo_level;
   logic [10:0] fab_fifo_high_water;
+  logic        fab_command_pending_core;
+  logic        fab_command_pending_vid;
+  logic        fab_ahb_busy;
+  logic        config_core_source_busy;
+  logic        config_vid_source_busy;
+  logic        counters_core_destination_busy;
+  logic        counters_vid_destination_busy;
 
   // CORE DOMAIN
   logic [CORE_CONFIG_BITS-1:0]  core_config;
@@ -125,6 +140,8 @@ module rast_top (
   logic [7:0]                   stream_span_column;
   logic [7:0]                   stream_span_low;
   logic [7:0]                   stream_span_high;
+  logic                         config_core_destination_busy;
+  logic                         counters_core_source_busy;
 
   // VIDEO DOMAIN
   logic [VID_CONFIG_BITS-1:0] vid_config;
@@ -134,6 +151,9 @@ module rast_top (
   logic                       vid_enable;
   logic                       vid_mode;
   logic [31:0]                vid_overflow_count;
+  logic                       vid_stream_busy;
+  logic                       config_vid_destination_busy;
+  logic                       counters_vid_source_busy;
 
   // PARTITION INTERFACE
   logic             part_span_valid;
@@ -173,47 +193,92 @@ module rast_top (
     .reset_out_n (fab_reset_n)
   );
 
+  // CLOCK GATES
+  // One gate a domain for the handshakes, the AHB registers and the FIFO write side. Their
+  // synchronizers and alive flags stay on the free clocks, so that a change on the far side
+  // opens the gate. Every enable holds its gate open while its own domain is in reset.
+  assign fabric_gate_enable = ~fab_reset_n
+                            | fab_ahb_busy
+                            | config_core_source_busy
+                            | config_vid_source_busy
+                            | counters_core_destination_busy
+                            | counters_vid_destination_busy;
+
+  assign video_gate_enable = ~vid_reset_n
+                           | vid_stream_busy
+                           | config_vid_destination_busy
+                           | counters_vid_source_busy;
+
+  assign crossing_gate_enable = ~core_reset_n
+                              | config_core_destination_busy
+                              | counters_core_source_busy;
+
+  rast_clock_gate u_fabric_gate (
+    .clock       (clk_fab),
+    .enable      (fabric_gate_enable),
+    .test_enable (scan_en),
+    .gated_clock (fabric_clock)
+  );
+
+  rast_clock_gate u_video_gate (
+    .clock       (clk_vid),
+    .enable      (video_gate_enable),
+    .test_enable (scan_en),
+    .gated_clock (video_clock)
+  );
+
+  rast_clock_gate u_crossing_gate (
+    .clock       (clk_core),
+    .enable      (crossing_gate_enable),
+    .test_enable (scan_en),
+    .gated_clock (crossing_clock)
+  );
+
   // REGISTERS
   rast_ahb_regs u_ahb_regs (
-    .clock               (clk_fab),
-    .reset_n             (fab_reset_n),
-    .ahb_hsel            (ahb_hsel),
-    .ahb_haddr           (ahb_haddr),
-    .ahb_htrans          (ahb_htrans),
-    .ahb_hwrite          (ahb_hwrite),
-    .ahb_hsize           (ahb_hsize),
-    .ahb_hwdata          (ahb_hwdata),
-    .ahb_hready          (ahb_hready),
-    .ahb_hreadyout       (ahb_hreadyout),
-    .ahb_hrdata          (ahb_hrdata),
-    .ahb_hresp           (ahb_hresp),
-    .ctrl_enable         (fab_enable),
-    .ctrl_mode           (fab_mode),
-    .ctrl_decay_enable   (fab_decay_enable),
-    .ctrl_timer_enable   (fab_timer_enable),
-    .ctrl_decay_shift    (fab_decay_shift),
-    .h_scale             (fab_h_scale),
-    .y_offset            (fab_y_offset),
-    .y_gain              (fab_y_gain),
-    .cb_gain             (fab_cb_gain),
-    .cr_gain             (fab_cr_gain),
-    .timer_period        (fab_timer_period),
-    .core_clear_raster   (fab_core_clear_raster),
-    .core_clear_counters (fab_core_clear_counters),
-    .core_taken          (fab_core_taken),
-    .core_alive          (fab_core_alive),
-    .vid_clear_counters  (fab_vid_clear_counters),
-    .vid_taken           (fab_vid_taken),
-    .vid_alive           (fab_vid_alive),
-    .overflow_count      (fab_overflow_count),
-    .chunk_count         (fab_chunk_count),
-    .wait_cycles         (fab_wait_cycles),
-    .stall_cycles        (fab_stall_cycles),
-    .fifo_level          (fab_fifo_level),
-    .fifo_high_water     (fab_fifo_high_water),
-    .core_sweep_active   (core_sweep_active),
-    .core_stream_idle    (core_stream_idle_status),
-    .core_ready          (core_ready)
+    .clock                (clk_fab),
+    .gated_clock          (fabric_clock),
+    .reset_n              (fab_reset_n),
+    .busy                 (fab_ahb_busy),
+    .ahb_hsel             (ahb_hsel),
+    .ahb_haddr            (ahb_haddr),
+    .ahb_htrans           (ahb_htrans),
+    .ahb_hwrite           (ahb_hwrite),
+    .ahb_hsize            (ahb_hsize),
+    .ahb_hwdata           (ahb_hwdata),
+    .ahb_hready           (ahb_hready),
+    .ahb_hreadyout        (ahb_hreadyout),
+    .ahb_hrdata           (ahb_hrdata),
+    .ahb_hresp            (ahb_hresp),
+    .ctrl_enable          (fab_enable),
+    .ctrl_mode            (fab_mode),
+    .ctrl_decay_enable    (fab_decay_enable),
+    .ctrl_timer_enable    (fab_timer_enable),
+    .ctrl_decay_shift     (fab_decay_shift),
+    .h_scale              (fab_h_scale),
+    .y_offset             (fab_y_offset),
+    .y_gain               (fab_y_gain),
+    .cb_gain              (fab_cb_gain),
+    .cr_gain              (fab_cr_gain),
+    .timer_period         (fab_timer_period),
+    .core_clear_raster    (fab_core_clear_raster),
+    .core_clear_counters  (fab_core_clear_counters),
+    .core_taken           (fab_core_taken),
+    .core_alive           (fab_core_alive),
+    .vid_clear_counters   (fab_vid_clear_counters),
+    .vid_taken            (fab_vid_taken),
+    .vid_alive            (fab_vid_alive),
+    .command_pending_core (fab_command_pending_core),
+    .command_pending_vid  (fab_command_pending_vid),
+    .overflow_count       (fab_overflow_count),
+    .chunk_count          (fab_chunk_count),
+    .wait_cycles          (fab_wait_cycles),
+    .stall_cycles         (fab_stall_cycles),
+    .fifo_level           (fab_fifo_level),
+    .fifo_high_water      (fab_fifo_high_water),
+    .core_sweep_active    (core_sweep_active),
+    .core_stream_idle     (core_stream_idle_status),
+    .core_ready           (core_ready)
   );
 
   // CONFIGURATION TO CORE
@@ -223,20 +288,25 @@ module rast_top (
     .WIDTH       (CORE_CONFIG_BITS),
     .RESET_VALUE (CORE_CONFIG_RESET)
   ) u_config_core (
-    .source_clock        (clk_fab),
-    .source_reset_n      (fab_reset_n),
-    .source_data         ({fab_core_clear_counters, fab_core_clear_raster, fab_timer_period,
-                           fab_cr_gain, fab_cb_gain, fab_y_gain, fab_y_offset, fab_h_scale,
-                           fab_decay_shift, fab_timer_enable, fab_decay_enable}),
-    .source_taken        (fab_core_taken),
-    .source_peer_alive   (fab_core_alive),
-    .destination_clock   (clk_core),
-    .destination_reset_n (core_reset_n),
-    .destination_data    (core_config),
-    .destination_update  (core_config_update),
+    .source_clock            (clk_fab),
+    .source_gated_clock      (fabric_clock),
+    .source_reset_n          (fab_reset_n),
+    .source_data             ({fab_core_clear_counters, fab_core_clear_raster, fab_timer_period,
+                               fab_cr_gain, fab_cb_gain, fab_y_gain, fab_y_offset, fab_h_scale,
+                               fab_decay_shift, fab_timer_enable, fab_decay_enable}),
+    .source_force            (fab_command_pending_core),
+    .source_taken            (fab_core_taken),
+    .source_peer_alive       (fab_core_alive),
+    .source_busy             (config_core_source_busy),
+    .destination_clock       (clk_core),
+    .destination_gated_clock (crossing_clock),
+    .destination_reset_n     (core_reset_n),
+    .destination_data        (core_config),
+    .destination_update      (core_config_update),
     /* verilator lint_off PINCONNECTEMPTY */
-    .destination_valid   ()
+    .destination_valid       (),
     /* verilator lint_on PINCONNECTEMPTY */
+    .destination_busy        (config_core_destination_busy)
   );
 
   assign {core_clear_counters_flag, core_clear_raster_flag, core_timer_period,
@@ -251,16 +321,21 @@ module rast_top (
     .WIDTH       (VID_CONFIG_BITS),
     .RESET_VALUE (3'b000)
   ) u_config_vid (
-    .source_clock        (clk_fab),
-    .source_reset_n      (fab_reset_n),
-    .source_data         ({fab_vid_clear_counters, fab_mode, fab_enable}),
-    .source_taken        (fab_vid_taken),
-    .source_peer_alive   (fab_vid_alive),
-    .destination_clock   (clk_vid),
-    .destination_reset_n (vid_reset_n),
-    .destination_data    (vid_config),
-    .destination_update  (vid_config_update),
-    .destination_valid   (vid_config_valid)
+    .source_clock            (clk_fab),
+    .source_gated_clock      (fabric_clock),
+    .source_reset_n          (fab_reset_n),
+    .source_data             ({fab_vid_clear_counters, fab_mode, fab_enable}),
+    .source_force            (fab_command_pending_vid),
+    .source_taken            (fab_vid_taken),
+    .source_peer_alive       (fab_vid_alive),
+    .source_busy             (config_vid_source_busy),
+    .destination_clock       (clk_vid),
+    .destination_gated_clock (video_clock),
+    .destination_reset_n     (vid_reset_n),
+    .destination_data        (vid_config),
+    .destination_update      (vid_config_update),
+    .destination_valid       (vid_config_valid),
+    .destination_busy        (config_vid_destination_busy)
   );
 
   assign vid_enable = vid_config[0];
@@ -274,17 +349,22 @@ module rast_top (
     .WIDTH       (CORE_COUNTER_BITS),
     .RESET_VALUE ('0)
   ) u_counters_core (
-    .source_clock        (clk_core),
-    .source_reset_n      (core_reset_n),
-    .source_data         ({core_fifo_high_water, core_fifo_level, core_stall_cycles,
-                           core_wait_cycles, core_chunk_count}),
-    .source_taken        (),
-    .source_peer_alive   (),
-    .destination_clock   (clk_fab),
-    .destination_reset_n (fab_reset_n),
-    .destination_data    (core_counters),
-    .destination_update  (),
-    .destination_valid   ()
+    .source_clock            (clk_core),
+    .source_gated_clock      (crossing_clock),
+    .source_reset_n          (core_reset_n),
+    .source_data             ({core_fifo_high_water, core_fifo_level, core_stall_cycles,
+                               core_wait_cycles, core_chunk_count}),
+    .source_force            (1'b0),
+    .source_taken            (),
+    .source_peer_alive       (),
+    .source_busy             (counters_core_source_busy),
+    .destination_clock       (clk_fab),
+    .destination_gated_clock (fabric_clock),
+    .destination_reset_n     (fab_reset_n),
+    .destination_data        (core_counters),
+    .destination_update      (),
+    .destination_valid       (),
+    .destination_busy        (counters_core_destination_busy)
   );
 
   assign {fab_fifo_high_water, fab_fifo_level, fab_stall_cycles, fab_wait_cycles, fab_chunk_count} = core_counters;
@@ -293,26 +373,33 @@ module rast_top (
     .WIDTH       (32),
     .RESET_VALUE (32'd0)
   ) u_counters_vid (
-    .source_clock        (clk_vid),
-    .source_reset_n      (vid_reset_n),
-    .source_data         (vid_overflow_count),
-    .source_taken        (),
-    .source_peer_alive   (),
-    .destination_clock   (clk_fab),
-    .destination_reset_n (fab_reset_n),
-    .destination_data    (fab_overflow_count),
-    .destination_update  (),
-    .destination_valid   ()
+    .source_clock            (clk_vid),
+    .source_gated_clock      (video_clock),
+    .source_reset_n          (vid_reset_n),
+    .source_data             (vid_overflow_count),
+    .source_force            (1'b0),
+    .source_taken            (),
+    .source_peer_alive       (),
+    .source_busy             (counters_vid_source_busy),
+    .destination_clock       (clk_fab),
+    .destination_gated_clock (fabric_clock),
+    .destination_reset_n     (fab_reset_n),
+    .destination_data        (fab_overflow_count),
+    .destination_update      (),
+    .destination_valid       (),
+    .destination_busy        (counters_vid_destination_busy)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
   // STREAM
   rast_stream u_stream (
     .clk_vid             (clk_vid),
+    .vid_gated_clock     (video_clock),
     .vid_reset_n         (vid_reset_n),
+    .vid_busy            (vid_stream_busy),
     .clk_core            (clk_core),
     .core_reset_n        (core_reset_n),
-    .test_mode           (test_mode),
+    .scan_en             (scan_en),
     .vid_valid           (vid_valid),
     .vid_y               (vid_y),
     .vid_c               (vid_c),
@@ -349,6 +436,7 @@ module rast_top (
   rast_perf_counters u_perf_counters (
     .clock              (clk_core),
     .reset_n            (core_reset_n),
+    .scan_en            (scan_en),
     .clear_counters     (core_clear_counters),
     .chunk_issued       (core_chunk_issued),
     .chunk_waiting      (core_chunk_waiting),
@@ -364,7 +452,7 @@ module rast_top (
   rast_decay_sequencer u_decay_sequencer (
     .clock             (clk_core),
     .reset_n           (core_reset_n),
-    .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .frame_start       (core_frame_start),
     .clear_request     (core_clear_raster),
     .decay_enable      (core_decay_enable),
@@ -386,6 +474,7 @@ module rast_top (
   rast_span_fanout u_span_fanout (
     .clock            (clk_core),
     .reset_n          (core_reset_n),
+    .scan_en          (scan_en),
     .span_valid       (stream_span_valid),
     .span_column      (stream_span_column),
     .span_low         (stream_span_low),
@@ -402,6 +491,7 @@ module rast_top (
   rast_display_readout u_readout (
     .clock      (clk_core),
     .reset_n    (core_reset_n),
+    .scan_en    (scan_en),
     .core_ready (core_ready),
     .disp_req   (disp_req),
     .disp_addr  (disp_addr),

@@ -1,7 +1,9 @@
 // Dual-clock input FIFO of 1024 words in one two-port macro, written on clk_vid and read on clk_core.
 module rast_video_fifo (
   input  logic        vid_clock,
+  input  logic        vid_gated_clock,
   input  logic        vid_reset_n,
+  output logic        vid_busy,
   input  logic        vid_valid,
   input  logic [9:0]  vid_y,
   input  logic [9:0]  vid_c,
@@ -45,7 +47,9 @@ module rast_video_fifo (
   // WRITE SIDE
   rast_video_fifo_write u_write (
     .clock                (vid_clock),
+    .gated_clock          (vid_gated_clock),
     .reset_n              (vid_reset_n),
+    .busy                 (vid_busy),
     .vid_valid            (vid_valid),
     .vid_y                (vid_y),
     .vid_c                (vid_c),
@@ -72,7 +76,7 @@ module rast_video_fifo (
     .read_enable   (memory_read_enable),
     .read_address  (memory_read_address),
     .read_data     (memory_read_data),
-    .write_clock   (vid_clock),
+    .write_clock   (vid_gated_clock),
     .write_enable  (memory_write_enable),
     .write_address (memory_write_address),
     .write_data    (memory_write_data)

@@ -1,7 +1,9 @@
 // Write side of the input FIFO, which packs video sample pairs into words on clk_vid.
 module rast_video_fifo_write (
   input  logic        clock,
+  input  logic        gated_clock,         // video gate output
   input  logic        reset_n,
+  output logic        busy,                // enable term for the video gate
 
   input  logic        vid_valid,
   input  logic [9:0]  vid_y,
@@ -114,7 +116,7 @@ module rast_video_fifo_write (
 
   // The pointer takes one stage more than the alive flag. A reset of the read side clears both at
   // once, so the flag is always seen low no later than the pointer jumps to zero.
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       read_gray_seen <= 11'd0;
     end else begin
@@ -132,13 +134,24 @@ module rast_video_fifo_write (
     end
   end
 
+  // VIDEO GATE ENABLE
+  // hold comes from the free alive synchronizer, so a reset of the read side opens the gate by
+  // itself, even when both pointers are already zero.
+  assign busy = sample_valid
+              | hold
+              | (read_gray_synced != read_gray_seen)
+              | (write_gray != write_pointer_gray)
+              | memory_write_enable
+              | (drop_increment_registered != 2'd0)
+              | clear_counters;
+
   // LINE AND FORMAT
   assign line_start = sample_valid & sample_line_start;
   assign open_line = enable & config_valid;
   assign take_mode = line_start & config_valid & (sample_field_start | !format_known);
   assign format_now = take_mode ? mode : format;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       format <= 1'b0;
       format_known <= 1'b0;
@@ -158,7 +171,7 @@ module rast_video_fifo_write (
   assign pair_drop = second_sample & (line_state == LINE_WRITE) & full & !hold;
   assign pair_low = format ? sample_c : sample_y;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       line_state <= LINE_WAIT;
     end else if (hold) begin
@@ -172,7 +185,7 @@ module rast_video_fifo_write (
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       half_valid <= 1'b0;
     end else if (hold) begin
@@ -186,7 +199,7 @@ module rast_video_fifo_write (
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       half_high <= 10'd0;
       half_line_start <= 1'b0;
@@ -206,7 +219,7 @@ module rast_video_fifo_write (
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       field_parity <= 1'b0;
     end else if (line_start & sample_field_start) begin
@@ -217,7 +230,7 @@ module rast_video_fifo_write (
   // FIELD START CARRY
   // A field start in a dropped pair is kept and sent with the next line start word, so that no
   // decay is lost on an overflow.
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       carry_field_start <= 1'b0;
       carry_field <= 1'b0;
@@ -235,7 +248,7 @@ module rast_video_fifo_write (
   // WRITE POINTER
   assign write_binary_next = write_binary + 11'd1;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       write_binary <= 11'd0;
       write_gray <= 11'd0;
@@ -250,7 +263,7 @@ module rast_video_fifo_write (
 
   // The published pointer follows the allocated one by a cycle, so it moves on the edge at which
   // the macro stores the word.
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       write_pointer_gray <= 11'd0;
     end else if (hold) begin
@@ -261,7 +274,7 @@ module rast_video_fifo_write (
   end
 
   // MACRO WRITE PORT
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       memory_write_enable <= 1'b0;
     end else begin
@@ -269,7 +282,7 @@ module rast_video_fifo_write (
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       memory_write_address <= 10'd0;
       memory_write_data <= 32'd0;
@@ -289,7 +302,7 @@ module rast_video_fifo_write (
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       drop_increment_registered <= 2'd0;
     end else begin
@@ -299,7 +312,7 @@ module rast_video_fifo_write (
 
   assign overflow_sum = {1'b0, overflow_count} + {31'd0, drop_increment_registered};
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       overflow_count <= 32'd0;
     end else if (clear_counters) begin

@@ -41,8 +41,8 @@ the slow and fast corners), scan flops, clock gates, 5% derates and the uncertai
 | boundary timing, flat | no negative slack across the levels | func slow: setup +0.054 ns, hold +0.206 ns; func fast: hold +0.017 ns; shift passes | make flat-timing on both final layouts |
 | setup and hold uncertainty | 3% of period, 50 ps | in the SDC of every mode | sign-off sdc check, both levels |
 | port budgets | video 6.1 ns, display 3.9 ns, AHB 10 ns | in the SDC, at the mean clock arrival | sign-off sdc check, both levels |
-| partition size | about 16,000 cells | 15,829 logic cells at a coalescing depth of 7 (17,094 after synthesis with scan and ties) | part-synth e821285c, signoff rast_partition |
-| top size | about 11,000 cells of its own | about 11,800 logic cells | top-place at depth 8, a0985e94 |
+| partition size | about 16,000 cells (an estimate; the locked 32,000 is the sign-off size check's ceiling) | 15,829 logic cells at a coalescing depth of 7 (17,094 after synthesis with scan and ties) | part-synth e821285c, signoff rast_partition |
+| top size | about 11,000 cells of its own (an estimate; the locked 22,000 is the ceiling) | about 11,800 logic cells | top-place at depth 8, a0985e94 |
 | starting utilization | 52% at both levels | partition 52.4%, top 35.2% (miss, R9) | part-floorplan 55dd1c14, top check-floorplan |
 | die | 1.6:1, 2x2 array, channels at most 25 um | 4,359.84 x 2,723.70 um, 1.601:1, channels 24.78 and 24.96 um | top check-floorplan |
 | TopMetal2 left to the chip | no shape on TopMetal2 | none in either GDS | make check-topmetal2 on both final GDS |
