@@ -1,86 +1,97 @@
 Saaremaa-RAST integration notes
 ===============================
 
-Saaremaa-RAST is one hard block of the waveform monitor chip, placed between
+Saaremaa-RAST is one hard block of the waveform monitor chip. It sits between
 the video front end on its west side and the display controller on its east
 side, with the AHB-Lite fabric to the south. It is delivered as ``rast_top``,
-which contains four instances of the hardened ``rast_partition``. Two builds
-are handed over. The frozen build is made on the kit as released, and the
-ECO build re-closes the same databases on the kit's late update. The chip
-must take every view from one build and use the kit that goes with it.
+a block of 4,359.84 x 2,723.70 um that contains four instances of the hardened
+``rast_partition`` and 17 two-port SRAMs (the input FIFO in the top and four
+raster macros in each partition).
 
-Hand-off views
---------------
+Two builds are handed over. The frozen build is made on the kit as released,
+and the ECO build re-closes the same databases on the kit's late update. The
+chip must take every view from one build and use the kit that goes with it.
+What is seen at the ports and registers is specified in "Saaremaa-RAST
+interface". These notes cover what the chip needs to place, power, time and
+test the block.
+
+Layers and outline
+------------------
+
+The block routes Metal1 to TopMetal1 and draws no shape on TopMetal2, which
+belongs to the chip (``make check-topmetal2`` on both GDS). TopMetal1 carries
+the block's supply straps and also signal wires of the top, so the chip must
+not route on TopMetal1 over the block. The abstract closes Metal1 to Metal5
+over the whole outline, and TopMetal1 everywhere except over the supply pins.
+
+A few shapes reach past the outline. On the south edge the ends of the
+TopMetal1 straps and their via stacks reach 0.63 um below it, and on the west
+and east edges the n-well of the edge rows reaches 0.24 um past it (measured
+on the first-pass GDS by ``make handoff``). The abstract's blockages include
+the overhang on the routing layers. The n-well is not in the LEF, so the
+chip's placement halo around the block must cover it.
+
+Supply
+------
+
+The block has one supply pair, ``VDD`` and ``VSS``. The SRAM array supply is
+connected to ``VDD`` inside the block. Every supply pin is a north-south
+TopMetal1 shape 2.2 um wide. In the first-pass layout they are:
+
+- the top's own straps in the west strip, every 23.36 um for each net with
+  ``VSS`` halfway between the ``VDD`` straps, and one strap of each net in the
+  vertical channel, all over the full height
+- short straps of both nets across the horizontal channel, at the strip's
+  pitch
+- the partitions' straps over the full partition height, every 70.08 um for
+  each net with ``VSS`` halfway, the first ``VDD`` strap 22.56 um from each
+  side edge of a partition
+
+The partitions' straps lie on the block's own supply nets with nothing above
+them, so the abstract lists them as pins of ``rast_top`` too. The chip's
+TopMetal2 straps run east-west and cross all of these pins. A 2.2 um strap
+takes one column of TopVia2 (0.9 um cut with 0.5 um enclosure). The chip should
+place a TopVia2 at every crossing of a TopMetal2 strap with a pin of its net,
+over the partitions as well, because each partition is analysed fed at its
+straps along their whole length.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification's static IR limit of 2% per rail holds for the block as a
+whole, counted from its TopMetal1 pins. The drops of the two levels add, so
+the limit is shared out:
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - contents
-   * - GDS
-     - ``rast_top`` with the partitions and all 17 SRAM macros merged
-   * - LEF
-     - abstract of ``rast_top``, with pins, obstructions and the TopMetal1
-       supply pins
-   * - Liberty
-     - one file per corner: slow (1.08 V, 125 C), typical (1.20 V, 25 C),
-       fast (1.32 V, -40 C)
-   * - netlist
-     - Verilog of ``rast_top`` and ``rast_partition`` after routing, with scan
-       chains
-   * - SPEF
-     - extracted parasitics for each RC corner
-   * - SDC
-     - one per mode, ``func`` and ``shift``
-   * - pin order
-     - every port with its edge, layer and position
+   * - level
+     - share per rail
+     - counted from
+     - counted to
+   * - ``rast_partition``
+     - 1.0%
+     - its TopMetal1 straps
+     - its cells and SRAM pins
+   * - ``rast_top``
+     - 1.0%
+     - its TopMetal1 pins
+     - the partition pins, its own cells and the FIFO
 
-The ports, registers and behaviour are given in the interface specification
-("Saaremaa-RAST interface").
+The drop in the chip's TopMetal2 grid and in the TopVia2 cuts lies above the
+block's pins and is the chip's own. A TopVia2 that the chip lands on a
+partition strap only lowers the top's share.
 
-Pins
-----
+TopMetal2 over the block
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-
-   * - edge
-     - pins
-     - place
-   * - west
-     - ``clk_vid``, ``rst_vid_n``, ``vid_valid``, ``vid_y[9:0]``,
-       ``vid_c[9:0]``, ``vid_line_start``, ``vid_field_start``, ``vid_field``
-     - across the input FIFO, centred on the horizontal channel
-   * - east
-     - ``disp_req``, ``disp_addr[13:0]``, ``disp_ready``, ``disp_valid``,
-       ``disp_data[31:0]``
-     - at the end of the horizontal channel, on Metal3 and Metal5
-   * - south
-     - ``clk_fab``, ``rst_fab_n``, ``ahb_*``
-     - along the west strip
-   * - north
-     - ``scan_en``, ``test_mode``, ``scan_in[11:0]``, ``scan_out[11:0]``
-     - along the west strip
-   * - north
-     - ``clk_core``, ``rst_core_n``
-     - at the end of the vertical channel
-
-Exact positions and layers are in the LEF and the pin order file.
-
-Layers and supply
------------------
-
-The block routes Metal1 to TopMetal1. TopMetal2 belongs to the chip, and the
-block draws no TopMetal2 shape, so the chip's TopMetal2 grid and its TM2.bR
-spacing are checked at chip level. The supply pins are the north-south
-TopMetal1 straps of ``VDD`` and ``VSS``, which the chip grid reaches from
-TopMetal2. There is one supply pair, and the SRAM array supply is connected
-to ``VDD`` inside the block.
-
-The specification allows 2% static IR drop per rail, counted from the
-block's TopMetal1 pins. It is shared as 1.0% in the top and 1.0% in the
-partitions, since their drops add. The drop of the chip grid above those pins
-is not part of this budget.
+The kit's rule TM2.bR applies to the chip's TopMetal2 over the block. Where
+two TopMetal2 lines run side by side for more than 50 um and either of them is
+wider than 5 um, they must be at least 5 um apart. This holds for power straps
+and rings too. The block adds no TopMetal2 shape, so every line the rule sees
+over the block is the chip's, and the rule is checked in the chip's GDS. Straps
+no wider than 5 um are outside the rule. A pair of wider ``VDD`` and ``VSS``
+straps needs 5 um between them over their common length.
 
 Clocks and resets
 -----------------
@@ -91,85 +102,443 @@ Clocks and resets
    * - clock
      - functional
      - shift
+     - pin
    * - ``clk_core``
      - 103 MHz (9.708 ns)
      - 25 MHz (40 ns)
+     - north edge, end of the vertical channel
    * - ``clk_vid``
      - 74.25 MHz (13.468 ns)
      - 25 MHz (40 ns)
+     - west edge
    * - ``clk_fab``
      - 50 MHz (20.0 ns)
      - 25 MHz (40 ns)
+     - south edge
 
 The three clocks are asynchronous to each other, and the block needs no phase
-relation between them. The insertion delay inside the block is held to
-5.1 ns at most, and the Liberty views carry it for balancing against the
-front end and display controller.
+relation between them. Every port is sampled and driven on the rising edge of
+its clock. The specification holds the insertion delay inside the block to
+5.1 ns. On the first-pass layouts ``make insertion`` measured 3.417 ns on
+``clk_core``, 1.056 ns on ``clk_vid`` and 0.784 ns on ``clk_fab`` at the slow
+corner. The Liberty views carry the insertion in their arcs.
 
-``rst_core_n``, ``rst_vid_n`` and ``rst_fab_n`` are active low, asserted
-asynchronously and released inside the block by a synchronizer in each
-domain. Each must be held low for at least 200 ns. They can be asserted in any
-order and alone. After a core reset the raster is cleared, and ``disp_ready``
-stays low until the clear ends, at most 2,500 core cycles after release.
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - minimum low time
+   * - ``rst_core_n``
+     - ``clk_core``, the top's core logic and all four partitions
+     - 200 ns
+   * - ``rst_vid_n``
+     - ``clk_vid``, the FIFO write side
+     - 200 ns
+   * - ``rst_fab_n``
+     - ``clk_fab``, the AHB-Lite registers
+     - 200 ns
+
+The resets are active low, asserted asynchronously and released inside the
+block by a two-stage synchronizer in each domain. Each partition synchronizes
+``rst_core_n`` again for itself. They can be asserted alone and in any order,
+with the effects given in "Saaremaa-RAST interface", section Resets. After a
+core reset ``disp_ready`` stays low until the raster clear has ended, at most
+2,500 core cycles after release. A reset pin has no clock in the constraints.
+Its wire to the first synchronizer stage is held under the period of its
+domain, so the chip does not time the release against a clock edge.
 
 Port timing
 -----------
 
-The block is closed against the budgets below, with an ``sg13g2_buf_4``
-driver on every input and 10 fF on every output. The chip must meet them at
-the block's pins.
+The block is closed against the budgets below, each the delay outside the
+block, with an ``sg13g2_buf_4`` driving every input and 10 fF on every output.
+The minimum delays outside are 0 ns, so the block meets hold at its pins on
+its own. The chip must meet these budgets at the block's pins.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - clock
-     - delay outside the block
-   * - ``vid_*``
+     - input delay
+     - output delay
+   * - ``vid_valid``, ``vid_y``, ``vid_c``, ``vid_line_start``,
+       ``vid_field_start``, ``vid_field``
      - ``clk_vid``
-     - 6.1 ns input
-   * - ``disp_*``
+     - 6.1 ns
+     -
+   * - ``disp_req``, ``disp_addr``
      - ``clk_core``
-     - 3.9 ns input and output
-   * - ``ahb_*``
+     - 3.9 ns
+     -
+   * - ``disp_ready``, ``disp_valid``, ``disp_data``
+     - ``clk_core``
+     -
+     - 3.9 ns
+   * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``,
+       ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``
      - ``clk_fab``
-     - 10 ns input and output
+     - 10 ns
+     -
+   * - ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``
+     - ``clk_fab``
+     -
+     - 10 ns
+   * - ``scan_in[9:0]``, ``scan_out[9:0]``
+     - ``clk_core``
+     - 2.0 ns, 10 ns in shift
+     - 2.0 ns, 10 ns in shift
+   * - ``scan_in[10]``, ``scan_out[10]``
+     - ``clk_vid``
+     - 2.0 ns, 10 ns in shift
+     - 2.0 ns, 10 ns in shift
+   * - ``scan_in[11]``, ``scan_out[11]``
+     - ``clk_fab``
+     - 2.0 ns, 10 ns in shift
+     - 2.0 ns, 10 ns in shift
+
+A budget counts from the mean arrival of its clock at the block's own
+registers, not from the clock pin. It therefore assumes that the chip's flop
+at the far end is clocked together with those registers, about the insertion
+delay after the edge at the block's clock pin. The hand-off SDC names, for
+each clock, the register clock pin nearest that mean as the reference of its
+port delays. The Liberty views time every pin from the clock pin with the
+insertion inside their arcs, so chip timing with them needs no such
+assumption.
 
 The display controller reads in a fixed window. A request is accepted at an
 edge where ``disp_req`` and ``disp_ready`` were both high, and its word is
-valid on ``disp_data`` with ``disp_valid`` for sampling 8 cycles later, which
-the chip requires to be at most 9. A request can be accepted every cycle.
+valid on ``disp_data`` with ``disp_valid`` for sampling 8 cycles later, against
+the 9 that the chip allows. A request can be accepted every cycle.
 
-Test
-----
+Pin order
+---------
 
-``scan_en`` and ``test_mode`` must be 0 in functional use. In ``test_mode``
-every clock gate is open and the reset synchronizers are bypassed, so the
-resets act directly and the tester sets them between patterns. The block has
-12 chains, each on one clock domain: chains 0 to 9 on ``clk_core``, chain 10
-on ``clk_vid`` and chain 11 on ``clk_fab``. ``scan_in[i]`` and ``scan_out[i]``
-are the ends of chain i, and each chain shifts on its own domain's clock. The
-SRAM BIST ports are tied inactive inside the block and are not brought out,
-so memory test must be provided outside the block.
-
-Build targets
--------------
-
-The views are built from a clean checkout by make. These targets exist now:
+All signal pins lie on the outline. The table is taken from the pin order file
+of the first-pass run, in which each pin is listed with its edge, layer,
+position and direction. A position is the pin's centre along its edge,
+measured from the south-west corner of the block. Every pin is 0.24 um wide and
+0.96 um deep. Buses run from bit 0 upwards in the order given.
 
 .. list-table::
    :header-rows: 1
 
-   * - target
-     - builds
-   * - ``part-final``
-     - the routed partition and its GDS, under ``build/part/``
-   * - ``top-partition-views``
-     - the partition's LEF and its Liberty at the fast, typical and slow
-       corners, for the top, one corner a session
-   * - ``top-final``
-     - the routed top and its GDS, under ``build/top/``
+   * - edge
+     - pins, in order of position
+     - layer
+     - first (um)
+     - last (um)
+     - pitch (um)
+   * - west
+     - ``clk_vid``, ``rst_vid_n``, ``vid_c[0:9]``, ``vid_field``,
+       ``vid_field_start``, ``vid_line_start``, ``vid_valid``, ``vid_y[0:9]``
+     - Metal3
+     - 1,309.56
+     - 1,414.56
+     - 4.20
+   * - north, strip
+     - ``scan_en``, ``test_mode``, ``scan_in[0:11]``, ``scan_out[0:11]``
+     - Metal2
+     - 170.40
+     - 290.40
+     - 4.80
+   * - north, vertical channel
+     - ``clk_core``, ``rst_core_n``
+     - Metal2
+     - 2,409.12
+     - 2,411.52
+     - 2.40
+   * - east, horizontal channel
+     - ``disp_addr[0:13]``, ``disp_data[0:31]``, ``disp_ready``,
+       ``disp_req``, ``disp_valid``
+     - Metal3 and Metal5 in turn, from Metal3
+     - 1,351.98
+     - 1,372.14
+     - 0.42
+   * - south, strip
+     - ``clk_fab``, ``rst_fab_n``, ``ahb_haddr[0:11]``,
+       ``ahb_hrdata[0:31]``, ``ahb_hready``, ``ahb_hreadyout``,
+       ``ahb_hresp``, ``ahb_hsel``, ``ahb_hsize[0:2]``,
+       ``ahb_htrans[0:1]``, ``ahb_hwdata[0:31]``, ``ahb_hwrite``
+     - Metal2
+     - 42.72
+     - 418.56
+     - 4.32
 
-The hand-off views of the top (LEF, Liberty, netlist, SPEF, SDC and pin
-order) and the ECO build will also be make targets, and are not written yet.
-No view has been built or handed over so far.
+The east pins fill the 24.78 um mouth of the horizontal channel between the
+two eastern partitions, which is why they alternate between Metal3 and Metal5
+on the 0.42 um track pitch.
+
+Test
+----
+
+``scan_en`` and ``test_mode`` must be 0 in functional use, and the functional
+SDC holds them there. In the ``shift`` mode both are 1, all three clocks run at
+40 ns and the tester holds the resets released. The clock gates are open while
+``scan_en`` is 1 and follow their enables in capture. ``test_mode`` bypasses
+the reset synchronizers, so the resets act directly and the tester changes
+them only between patterns.
+
+The block is full scan with one chain set per clock domain, so no chain
+crosses a domain. ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i,
+which shifts on its own domain's clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - registers
+     - scan flops a chain
+   * - 0 to 7
+     - ``clk_core``
+     - partition i on chains 2i and 2i+1
+     - 1,388
+   * - 8, 9
+     - ``clk_core``
+     - top stream, sequencer, readout and FIFO read side
+     - 742, 741
+   * - 10
+     - ``clk_vid``
+     - FIFO write side and overflow counter
+     - 236
+   * - 11
+     - ``clk_fab``
+     - AHB-Lite registers and counter snapshots
+     - 535
+
+The counts are from ``make scan-sim`` on the first-pass netlists (13,358 scan
+flops, none off a chain). The domains are asynchronous, and a crossing clocked
+at both ends in one capture has no defined value, so capture pulses one
+domain's clock at a time. The scan simulation captures on ``clk_core``, then
+``clk_vid``, then ``clk_fab``. The SRAM BIST ports are tied inactive inside the
+block and are not brought out, so memory test is provided outside the block.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both builds from their final databases
+and rebuilds nothing. The frozen build is read from ``build/part`` and
+``build/top`` with the partition views that the top was built with
+(``build/top/views``). The ECO build is read from ``build/eco/part``,
+``build/eco/top`` and ``build/eco/top/views``, with the updated kit in
+``build/eco/kit``. A missing database, GDS, sign-off configuration, SDC or kit
+file stops the target with a list of what is missing. When neither ECO
+database exists the target says so and writes the frozen build alone. The top
+must have been built with the partition that is handed off, so the database in
+its views folder must equal the partition's final database.
+
+The views go to ``build/handoff/frozen`` and ``build/handoff/eco``
+(``HANDOFF_OUT`` moves them), one folder for each level. ``sources.csv`` in
+each build folder gives every file with what it was made from, including the
+first digits of the database's sha256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``NAME.gds``
+     - copy of the final GDS. The top's holds the partitions and all 17 SRAMs
+       merged
+   * - ``NAME.lef``
+     - abstract. The top's is written by ``write_abstract_lef
+       -bloat_occupied_layers`` with the supply pins and TopMetal1 blockage
+       described above, the blockage kept 1.64 um clear of each pin. The
+       partition's is written by ``flow/rast_top/partition_views.tcl``, which
+       also makes the one the top is built with, and leaves TopMetal1 open
+       between its straps
+   * - ``NAME_CORNER.lib``
+     - timing model by ``write_timing_model`` on the routed database and that
+       corner's SPEF, one corner a session. The functional constraints are read
+       without ``set_driving_cell``, which the model would otherwise count into
+       every arc, and with the test controls free, so the scan arcs are
+       modelled too. The top's model takes the partition's model of the same
+       corner
+   * - ``NAME.v``
+     - functional netlist without supply pins and without the cells that have
+       no signal pin (fill). For simulation, timing with the SPEF and
+       equivalence
+   * - ``NAME.pg.v``
+     - netlist with ``VDD`` and ``VSS`` and every instance, fill included. For
+       LVS and power work. The fill cells are empty subcircuits in the kit's CDL
+   * - ``NAME_CORNER.spef``
+     - parasitics of the level's own nets
+   * - ``NAME_MODE.sdc``
+     - constraints of each mode in the level's sign-off configuration
+       (``func`` and ``shift``), written by ``write_sdc``
+   * - ``NAME_pins.csv``
+     - signal pins with edge, layer, position in um and direction
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - cells
+     - SRAM view
+     - capacitance
+   * - ``slow``
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - 1.12 of nominal
+   * - ``typ``
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - nominal
+   * - ``fast``
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C (the kit's only fast SRAM view)
+     - 0.88 of nominal
+
+The SPEF is sign-off's own where an earlier run of the level's own sign-off
+configuration in ``build/signoff`` was made on exactly this database (its
+report lists the database's sha256) and passed its parasitics check. An ECO
+configuration also lists the frozen database it starts from, so its runs never
+serve the frozen build. Otherwise it is extracted with the kit's
+rules (the updated rules for the ECO build) and the capacitance factors above.
+Sign-off writes the factor into the ``C_UNIT`` line (1.12 PF at the slow
+corner), so a reader must apply the unit, as OpenSTA does. The top's SPEF
+holds the top's nets alone. For flat timing, link ``rast_top.v`` with
+``rast_partition.v`` and read the partition's SPEF once for each instance
+with ``-path u_partition_0`` to ``u_partition_3``.
+
+The SDC is read from ``constraints/`` on the routed database with the clock
+tree marked as built and every corner loaded, then written out. It needs none
+of the project's Tcl. Its port delays name a register clock pin as reference,
+chosen to be right at every corner, and the test controls are set by case
+analysis in each mode.
+
+After writing, ``make handoff`` reads every view back with the tool that uses
+it, and any error or warning fails the target:
+
+- OpenROAD reads each abstract on the kit's technology LEF. Its signal pins
+  must match the pin order file in edge, layer, position and direction, and
+  its supply pins must lie on TopMetal1 alone.
+- OpenROAD reads each Liberty view. The cell must have the abstract's signal
+  pins and timing arcs.
+- OpenSTA links the functional netlist on the kit's Liberty (and the
+  partition's for the top), with the ports of the pin order file, reads the
+  SPEF of every corner, in which every driver with a load must be annotated,
+  and reads the SDC of each mode.
+- OpenROAD links the supply netlist to the LEF masters, and every supply pin
+  must be on ``VDD`` or ``VSS`` as its type says.
+- KLayout reads the GDS. It must have one top cell of the level's name, every
+  master placed in it must have layout, and every routing layer must lie
+  within the abstract. The overhang past the outline is printed.
+
+ECO build
+---------
+
+After sign-off the foundry bans five cells and raises the capacitance per
+unit length of Metal1 to Metal5 by 10%. The ECO build re-closes both levels
+under that update, starting from the frozen databases ("Saaremaa-RAST plan",
+section Late kit update).
+
+What changes:
+
+- Every instance of ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``,
+  ``sg13g2_buf_1`` and ``sg13g2_inv_1`` is swapped for a legal cell of the
+  same function. The fifth banned cell, ``sg13g2_sdfbbp_1``, is not used in
+  the design.
+- Paths, slews and loads that the added capacitance breaks are repaired by
+  resizing and buffering, and the changed nets are routed again.
+- The netlists, timing models, SPEF and GDS are new, and the SPEF is
+  extracted with the updated rules.
+
+What stays:
+
+- the outline and the pins, with the same names, edges, layers and positions
+- the SRAMs and the partitions, none of them moved
+- at least 95% of the other standard-cell instances at their frozen master
+  and location
+- the constraints, modes and port budgets, and the limits the build is held
+  to
+
+The chip must time the ECO build with its own wires extracted on the updated
+rules as well, because the capacitance change applies to the chip's Metal1 to
+Metal5 too.
+
+Development run
+---------------
+
+We ran ``make -f Makefile -f flow/handoff/rules.mk handoff
+HANDOFF_OUT=build/handoff-dev`` on the first-pass databases. The partition's
+``6_final.odb`` (sha256 2a4b91a88cc2) is signed off. The top's
+(a843bc119b5b) is the one of the first full top sign-off run, which failed,
+with its supply grid in pieces. The SPEF of both levels came from those
+sign-off runs. The run took 3 min 25 s on two threads, wrote all views of the
+frozen build, read every one back without an error or a warning, and reported
+that no ECO database exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - read back
+     - ``rast_partition``
+     - ``rast_top``
+   * - abstract and pin order
+     - 88 signal pins
+     - 191 signal pins, 354 ``VDD`` and 348 ``VSS`` pin shapes, TopMetal1
+       blockage in 893 rectangles
+   * - Liberty, each corner
+     - 128 arc sets
+     - 291 arc sets
+   * - SPEF, each corner
+     - every loaded driver annotated, 325 drivers without loads
+     - every loaded driver annotated, 198 drivers without loads
+   * - SDC
+     - ``func`` and ``shift`` read, clock ``clk_core``
+     - ``func`` and ``shift`` read, clocks ``clk_core``, ``clk_vid``,
+       ``clk_fab``
+   * - supply netlist
+     - 321,236 instances, 642,476 supply pins on their nets
+     - 244,779 instances, 489,559 supply pins on their nets
+   * - GDS
+     - nothing past the outline
+     - 0.63 um south (TopMetal1), 0.24 um west and east (n-well)
+
+A second run with no sign-off runs to read took its SPEF from
+``extract_parasitics`` on the kit's rules. Its total wire capacitance equals
+that of sign-off's SPEF at every corner of both levels.
+
+Each check was seen to fail on a bad copy of one view:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - result
+   * - top database given without its GDS
+     - ``the frozen build is missing inputs``, with the GDS path
+   * - ECO partition present, ECO top missing
+     - ``the eco build is missing inputs``, with the top's database, GDS and
+       views
+   * - top views folder holding another database
+     - ``the top was built with the partition in ..., which differs``
+   * - pin order with the position of ``rd_valid`` moved
+     - ``pin order has rd_valid,east,Metal3,1000.000,output, the abstract
+       rd_valid on Metal3 at (1936.68, 1227.66) um``
+   * - slow SPEF of the partition without one loaded net
+     - ``leaves 1 loaded drivers unannotated (_18472_/Y)``
+   * - partition ``shift`` SDC naming port ``rd_request``
+     - ``Warning 366: ... port 'rd_request' not found``, target failed
+   * - supply netlist with one flop's ``VDD`` on ``VSS``
+     - ``1 supply pins are not on VDD or VSS as their type says``
+   * - top abstract with every shape clipped to the outline
+     - ``Metal1 is drawn over (0,-0.22;4359.84,2721.82) um, outside the
+       abstract's``
+
+Not checked:
+
+- The views for the final hand-off. The top is to be routed again with the
+  grid fix and the clock-gating change, after which ``make handoff`` must run
+  again, and the counts above will change.
+- The ECO build, which does not exist yet.
+- LVS with the supply netlist, and a chip-level router or grid generator
+  reading the abstract.
+- The top's timing model against flat timing of both levels.
+- Antennas. The abstract carries no antenna areas, so the chip's antenna
+  check cannot see the gates behind the block's inputs.
+- The partition abstract written here opens TopMetal1 to the top. The
+  first-pass top was built with an older one that closed it.
