@@ -5,6 +5,16 @@ erase_non_stage_variables grt
 load_design 4_cts.odb 4_cts.sdc
 source_step_tcl PRE GLOBAL_ROUTE
 
+# TOPMETAL1 CLOSED OVER THE PARTITIONS
+# The partitions' straps run north-south on TopMetal1. Left open, the detailed router took TopMetal1 over a partition for wires that global routing had left there in overflow, and crossed the straps with them.
+set block [ord::get_db_block]
+set top_metal [[[ord::get_db] getTech] findLayer TopMetal1]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rast_partition"} continue
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $top_metal [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

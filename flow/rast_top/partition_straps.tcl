@@ -1,6 +1,19 @@
 set block [ord::get_db_block]
 set top_metal [[[ord::get_db] getTech] findLayer TopMetal1]
 
+# GRID BLOCKAGES
+# The TopMetal1 blockages that pdn.tcl set over the partitions are removed, since global placement counts a blockage as taken area and then cannot spread the cells. Global routing sets them again.
+set removed 0
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] ne "TopMetal1"} continue
+  odb::dbObstruction_destroy $obstruction
+  incr removed
+}
+set partitions [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] rast_partition]]
+if {$removed != $partitions} {
+  error "partition_straps.tcl: removed $removed TopMetal1 blockages for $partitions partitions"
+}
+
 # BRIDGES ACROSS THE HORIZONTAL CHANNEL
 # The partitions' TopMetal1 straps are their supply pins, and the core grid is kept off the partitions, so pdngen stops the top's straps short of them. Each pair of facing partition straps is joined by a top strap of its net and width that spans the channel and abuts both pin ends. Both partitions of a column have their straps at the same positions.
 set spans {}

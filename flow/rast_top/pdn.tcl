@@ -76,7 +76,7 @@ puts [format "pdn: Metal5 pitch %.2f um, width %.2f um, VDD at %.2f um and VSS a
   $metal5_pitch $metal5_width $below $above]
 
 # TOPMETAL1 BLOCKAGES OVER THE PARTITIONS
-# The partitions' abstract leaves TopMetal1 open between their straps, which all run north-south. A blockage over each partition keeps the top's straps off them, and the top's wires too, since the detailed router took TopMetal1 over a partition for wires that global routing had left there in overflow and crossed the straps with them.
+# The partitions' abstract leaves TopMetal1 open between their straps. A blockage over each partition keeps the top's straps off them while pdngen runs, and partition_straps.tcl removes it.
 set top_metal [[[ord::get_db] getTech] findLayer TopMetal1]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "rast_partition"} continue
