@@ -132,8 +132,13 @@ set strip_net [rast_clock_run $strip_net clk_core_strip [list [expr {$centre_x -
   $strip_tap $spacing $buffer]
 set strip_net [rast_clock_tap $strip_net clk_core_strip $::env(RAST_CLOCK_PAD_STRIP) $strip_tap $buffer]
 
+# A side of the crossing with no registers gets no branch.
 foreach {region offset} {west -1 east 1} {
   set ${region}_tap [list [expr {$centre_x + $offset * $::env(RAST_CLOCK_CHANNEL_TAP)}] $centre_y]
+  if {[llength [dict get $loads $region]] == 0} {
+    set ${region}_net ""
+    continue
+  }
   set ${region}_net [rast_insert -buffer_cell $buffer -net $trunk -load_pins [dict get $loads $region] \
     -location [set ${region}_tap] -buffer_name clocktree_core_$region -net_name clk_core_$region]
   set ${region}_net [rast_clock_tap [set ${region}_net] clk_core_$region $::env(RAST_CLOCK_PAD_CHANNEL) \
@@ -146,7 +151,11 @@ foreach gate $gates {
   lassign $gate inst region
   set tap [set ${region}_tap]
   $inst setLocation [expr {round([lindex $tap 0] * $dbu)}] [expr {round([lindex $tap 1] * $dbu)}]
-  set feed [$block findNet [rast_clock_feed [set ${region}_net]]]
+  if {[set ${region}_net] eq ""} {
+    set feed [$block findNet $trunk]
+  } else {
+    set feed [$block findNet [rast_clock_feed [set ${region}_net]]]
+  }
   set clock_iterm [$inst findITerm CLK]
   $clock_iterm disconnect
   $clock_iterm connect $feed
@@ -161,7 +170,7 @@ foreach inst [$block getInsts] {
     $inst setSourceType NETLIST
   }
 }
-set tree_nets [list $strip_net $west_net $east_net]
+set tree_nets [lsearch -all -inline -not -exact [list $strip_net $west_net $east_net] ""]
 foreach gate $gates {
   lappend tree_nets [[[[lindex $gate 0] findITerm GCLK] getNet] getName]
 }
