@@ -59,7 +59,6 @@ module gating_readout
     if (started && $past(reset_n && !busy) && reset_n) begin
       read_valid_held: assert (u_dut.read_valid == $past(u_dut.read_valid));
       data_valid_held: assert (u_dut.data_valid == $past(u_dut.data_valid));
-      output_held: assert ({rd_valid, rd_data} == $past({rd_valid, rd_data}));
       flags_unused: assert (!u_dut.read_valid && !u_dut.data_valid);
     end
   end

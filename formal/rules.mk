@@ -22,7 +22,7 @@ FORMAL_TASKS := \
   gating_span_fanout:proof \
   gating_span_fanout:drop_centre_valid \
   gating_readout:proof \
-  gating_readout:drop_rd_valid \
+  gating_readout:drop_data_valid \
   gating_rmw_engine:proof \
   gating_rmw_engine:drop_read_stage \
   gating_partition_enables:proof \
@@ -39,7 +39,7 @@ FORMAL_PATCHED := \
   $(FORMAL_OUT)/patched/counted/rast_perf_counters.sv \
   $(FORMAL_OUT)/patched/disp_valid/rast_display_readout.sv \
   $(FORMAL_OUT)/patched/centre_valid/rast_span_fanout.sv \
-  $(FORMAL_OUT)/patched/rd_valid/rast_readout.sv \
+  $(FORMAL_OUT)/patched/data_valid/rast_readout.sv \
   $(FORMAL_OUT)/patched/read_stage/rast_rmw_engine.sv \
   $(FORMAL_OUT)/patched/buffer_pending/rast_partition.sv
 
@@ -102,9 +102,9 @@ $(FORMAL_OUT)/patched/centre_valid/rast_span_fanout.sv: rtl/top/rast_span_fanout
 	sed '/assign fanout_enable =/s/ | part_span_valid;/;/' $< > $@
 	! cmp -s $< $@
 
-$(FORMAL_OUT)/patched/rd_valid/rast_readout.sv: rtl/partition/rast_readout.sv
+$(FORMAL_OUT)/patched/data_valid/rast_readout.sv: rtl/partition/rast_readout.sv
 	mkdir -p $(@D)
-	sed '/assign busy =/s/ | rd_valid;/;/' $< > $@
+	sed '/assign busy =/s/ | data_valid;/;/' $< > $@
 	! cmp -s $< $@
 
 $(FORMAL_OUT)/patched/read_stage/rast_rmw_engine.sv: rtl/partition/rast_rmw_engine.sv

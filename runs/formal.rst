@@ -138,12 +138,13 @@ step that SBY gives for it.
      - 0.69 s
      - ``part_span_valid`` removed, ``centre_valid_held`` at step 5
    * - ``rast_readout`` (partition readout)
-     - ``read_valid``, ``data_valid``, ``rd_valid``, ``rd_data`` held. ``read_macro``,
-       ``read_bypassed``, ``data_macro``, ``data_bypassed`` by their valid bits
+     - ``read_valid``, ``data_valid`` held. ``read_macro``, ``read_bypassed``,
+       ``data_macro``, ``data_bypassed`` by their valid bits. ``rd_valid`` and
+       ``rd_data`` are output pin registers on the free clock
      - ``busy``
      - proved
-     - 0.68 s
-     - ``rd_valid`` removed, ``output_held`` at step 7
+     - 0.42 s
+     - ``data_valid`` removed, ``data_valid_held``
    * - ``rast_rmw_engine`` (partition readout and update)
      - ``read_data`` from the first port A read after reset, port A and port B enables
      - ``busy`` with the terms above
@@ -187,10 +188,13 @@ reset is released.
 - ``counted``. A strobe sets ``counted``, which must fall at the next edge with
   no strobe. A lost carry into the high half needs 65,536 counts, which BMC does not
   reach, so the failure shows on ``counted`` itself.
-- ``disp_valid``, ``part_span_valid`` and ``rd_valid``. The valid bit of the last stage
+- ``disp_valid`` and ``part_span_valid``. The valid bit of the last stage
   is set, and with its own term gone the gate closes before the edge that clears it.
-  Gated, the display sees the word twice, every partition takes the chunk again, or the
-  top merges the partition word again.
+  Gated, the display sees the word twice, or every partition takes the chunk again.
+  The partition readout's ``rd_valid`` and ``rd_data`` were first behind the gate as
+  well, and its proof then failed at step 7 with ``rd_valid`` removed. They are now
+  output pin registers on the free clock, and its seen-to-fail run removes
+  ``data_valid``, which breaks ``data_valid_held``.
 - ``read_stage_valid``. A sweep step is granted and read. In the next cycle only the
   read stage is valid, so the read data register misses the word, and the modify stage
   would decay the word that the register held before.

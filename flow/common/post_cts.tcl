@@ -21,6 +21,47 @@ if {[info exists ::env(RAST_MACRO_HOLD_MARGIN)]} {
   unset_path_exceptions -hold -to $others
 }
 
+# HOLD MARGIN FROM GATED TO FREE REGISTERS
+# The placement estimate puts the gated branches 0.3 to 0.6 ns later than the routed clock
+# tree does, while the free branch comes out as estimated, so paths from a gated register
+# to a free one lose that much hold slack after routing. They are repaired to a margin of
+# their own, again with hold false paths that are removed before anything is written.
+if {[info exists ::env(RAST_GATED_HOLD_MARGIN)]} {
+  set gated {}
+  set free {}
+  foreach cell [get_cells -filter "is_memory == 0" [all_registers -cells]] {
+    set net [[[sta::sta_to_db_inst $cell] findITerm CLK] getNet]
+    set source free
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set master [[$driver getInst] getMaster]
+      if {[$master getName] eq $::env(RAST_CLOCK_GATE_CELL)} {
+        set source gated
+        break
+      }
+      set net NULL
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+    }
+    lappend $source $cell
+  }
+  puts "post_cts: [llength $gated] gated and [llength $free] free registers"
+  set others [get_cells -filter "is_clock_gate == 1" *]
+  lappend others {*}$gated {*}[get_cells -filter "is_memory == 1" *]
+  set ends [concat [get_pins -of_objects $others -filter "direction == input"] [all_outputs]]
+  set starts [concat $free [all_inputs]]
+  set_false_path -hold -to $ends
+  set_false_path -hold -from $starts
+  repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -hold_margin $::env(RAST_GATED_HOLD_MARGIN) -verbose
+  unset_path_exceptions -hold -to $ends
+  unset_path_exceptions -hold -from $starts
+}
+
 # LEGALIZATION
 detailed_placement
 check_placement -verbose

@@ -39,11 +39,11 @@ module rast_readout
   end
 
   // READOUT GATE ENABLE
-  // The pin register stays on the free clock and opens the gate for the read. rd_valid holds it
-  // open for the edge at which rd_valid and rd_data return to zero. The macro select and bypass
-  // flags follow the shared address, which moves with requests to other partitions, so they go
-  // stale while the gate is closed. They are only read with their valid bit.
-  assign busy = pin_request | read_valid | data_valid | rd_valid;
+  // The pin registers at both ends stay on the free clock, and the input one opens the gate for
+  // the read. The macro select and bypass flags follow the shared address, which moves with
+  // requests to other partitions, so they go stale while the gate is closed. They are only read
+  // with their valid bit.
+  assign busy = pin_request | read_valid | data_valid;
 
   // PORT A REQUEST
   for (genvar macro = 0; macro < 4; macro++) begin : g_macro
@@ -65,8 +65,6 @@ module rast_readout
       data_valid <= 1'b0;
       data_macro <= '0;
       data_bypassed <= 1'b0;
-      rd_valid <= 1'b0;
-      rd_data <= '0;
     end else begin
       read_valid <= pin_request;
       read_macro <= pin_address[7:6];
@@ -74,6 +72,15 @@ module rast_readout
       data_valid <= read_valid;
       data_macro <= read_macro;
       data_bypassed <= read_bypassed;
+    end
+  end
+
+  // OUTPUT PIN REGISTER
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      rd_valid <= 1'b0;
+      rd_data <= '0;
+    end else begin
       rd_valid <= data_valid;
       rd_data <= data_valid ? data_word : '0;
     end
