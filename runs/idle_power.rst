@@ -277,3 +277,51 @@ out of the SAIF. The second stopped on SPEF references to the top's boundary dio
 which the netlist leaves out like the flow's own antenna diodes and which are now
 accepted as such. 1,482 drivers had no parasitics; they were not traced to their
 nets, so their wire load is missing from both figures.
+
+With clock gating
+-----------------
+
+The clock-gating change (plan, section Clock gating) gates ``clk_vid`` and ``clk_fab``
+near their roots, the partitions' readout branch, and the top's crossing, counter,
+readout and fan-out logic on ``clk_core``. The estimate made from the split above was
+8.1% with every gate. We measured it on the first partition routed with the change
+(``6_final.v`` sha256 ``00ca6f97cdd2``, its SPEF ``5bc9e552c5fe``) and on the top after
+global routing (``5_1_grt.odb`` written out with ``write_verilog -remove_cells`` for fill,
+decap and antenna cells, sha256 ``0e592300da14``, with its SDC and no top SPEF), in
+run ``build/power/gating/run``:
+
+.. code-block:: text
+
+   power in mW                   internal  switching   leakage     total  instances  annotated pins
+   idle      standard cells      7.036      1.374    0.0245     8.435      99262   333119 of 334890
+   workload  standard cells     68.479     16.570    0.0242    85.074      99262   333119 of 334890
+   annotated pins      99.47% of standard-cell pins at least (limit 95%)
+   idle ratio          9.91% of workload standard-cell power, SRAM macros excluded (limit 15%)
+   IDLE POWER PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - idle mW
+     - workload mW
+     - ratio
+   * - routed netlists without gating (above)
+     - 26.891
+     - 92.338
+     - 29.12%
+   * - partition routed, top after global routing, with gating
+     - 8.435
+     - 85.074
+     - 9.91%
+
+This is a development figure, not the measure of record. The top has no parasitics in
+it (18,065 drivers unannotated), and that partition build had its ``rd_data`` and
+``rd_valid`` output registers behind the readout gate. They have since moved back to the
+free clock (pin registers, and the partition's port skew), which puts about 1.3 mW of
+idle power back by the split above, so the ratio should come out near 11%. ``make
+idle-power`` on the routed netlists of both levels is still to be run.
+
+The 1,482 drivers without parasitics in the run without gating were not traced. In
+this run the top has no SPEF at all, so the question is moot here; it stays open for
+the run of record.

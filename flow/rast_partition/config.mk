@@ -72,9 +72,10 @@ export POST_CTS_TCL = flow/common/post_cts.tcl
 # so that hold buffers on the output ports leave their 2.5 ns intact.
 export HOLD_SLACK_MARGIN = 0.1
 export RAST_MACRO_HOLD_MARGIN = 0.25
-# Paths from a gated register to a free one keep 0.5 ns, since the routed tree brings the
-# gated branches 0.3 to 0.6 ns earlier than the placement estimate does.
-export RAST_GATED_HOLD_MARGIN = 0.5
+# Paths from a gated register to a free one keep 1.0 ns, since the routed tree brings the
+# gated branches up to 0.9 ns earlier than the placement estimate does, while the free
+# branch, mostly delay buffers, comes out as estimated.
+export RAST_GATED_HOLD_MARGIN = 1.0
 export RAST_CLOCK_GATE_CELL = sg13g2_slgcp_1
 export SETUP_SLACK_MARGIN = 0.2
 

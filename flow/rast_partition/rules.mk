@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-PART_WORK = build/part
+PART_WORK ?= build/part
 PART_PLATFORM_DIR = $(PART_WORK)/platform/ihp-sg13g2
 PYTHON_EXE ?= python3
 

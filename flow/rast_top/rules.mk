@@ -2,8 +2,9 @@ FLOW_HOME ?= /opt/orfs/flow
 TOP_CPUS ?= 8-11
 TOP_WORK ?= $(CURDIR)/build/top
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/rast_top/base
+TOP_THREADS ?= 4
 TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) -j 1 -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/rast_top/config.mk WORK_HOME=$(TOP_WORK) TOP_BUILD=$(TOP_WORK) NUM_CORES=4
+  DESIGN_CONFIG=$(CURDIR)/flow/rast_top/config.mk WORK_HOME=$(TOP_WORK) TOP_BUILD=$(TOP_WORK) NUM_CORES=$(TOP_THREADS)
 
 $(TOP_WORK)/platform/config.mk: flow/common/platform.py
 	python3 flow/common/platform.py $(TOP_WORK)/platform
