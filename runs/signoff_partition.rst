@@ -50,3 +50,38 @@ What the run left out or only noted:
 - Power comes from a zero-delay run, so glitch power is not counted.
 - The mutants check passed. One survivor is left (21, a sweep step that waits two
   RMWs instead of three), for the reason given in the mutation notes.
+
+Clock gating
+------------
+
+The partition was rebuilt with the clock-gating RTL (commit 326e166) and the hold
+margins by cause, and ``signoff run signoff/rast_partition.toml --record`` gave SIGNOFF
+FAIL, 27 passed, with slack and clocks failed:
+
+.. code-block:: text
+
+   fail hold/func/slow_1p08V_125C: -0.2814 ns (at least 0), u_readout.rd_data[18]$_DFF_PN0_/Q
+        to u_sweep_engine.start_pending$_DFF_PN0_/SCD; 9 of 5778 endpoints miss, by 1.835 ns in all
+   fail output_hold/func/fast_1p32V_m40C: -0.061885 ns (at least 0), u_readout.rd_data[19]$_DFF_PN0_/Q
+        to rd_data[19]; 9 of 37 endpoints miss, by 0.4293 ns in all
+   fail port_skew/func/slow_1p08V_125C/clk_core: 0.62273 ns (at most 0.5),
+        u_span_buffer.pin_valid$_DFF_PN0_/CLK at 3.029, mean 2.407; 40 of 77 port registers over
+
+Setup was +0.467 ns, power 18.71 mW, and every other check passed. The report's paths
+show the cause. The tree builder balances the free branch of ``clk_core`` against the
+macros' clock insertion with a chain of 23 delay buffers, so the free registers (the pin
+registers, the reset synchronizer, the sweep engine's pin flags) are clocked at about
+3.1 ns at the slow corner, while the registers behind the update and readout gates are
+clocked at 2.2 to 2.3 ns. The flow did not see most of this, because the placement
+estimate puts the gated branches 0.3 to 0.9 ns later than the routed tree does. Every
+hold miss is a path from a gated register, or from an input port timed against a gated
+reference register, into a free register.
+
+Two changes followed. The ``rd_data`` and ``rd_valid`` output registers are pin
+registers and went back to the free clock (commit 5a82835), and the flow repairs paths
+from gated to free registers to a hold margin of their own (1.0 ns from commit c9a86fd). The rebuild with both still left a -0.31 ns hold miss in the
+flow's own final report, on ``rd_addr[1]`` into ``u_readout.pin_address[1]``: the port
+budgets count from the register nearest the mean clock arrival, now a gated one at
+2.16 ns, and the pin register is clocked at 3.09 ns. The pin registers have to come to
+the gated branches' arrival, which is a change to the clock tree (the free branch's
+delay chain), not to hold repair. That is the next partition build.

@@ -13,24 +13,36 @@ chip integration.
 
 ## Status
 
-The partition is signed off: `signoff run signoff/rast_partition.toml` gives SIGNOFF
-PASS on its routed layout (`runs/signoff_partition.rst`). The top is routed to GDS
-with the partition's views and has had its first full sign-off run
-(`runs/signoff_top.rst`). It is not signed off: its timing, routing, antennas, bench,
-coverage, mutants, equivalence and power pass, and its supply grid does not join the
-partitions' supply pins, which also fails LVS, the macro supply check and IR. The grid
-is fixed in the flow (commit b65b795) but the top has not been routed again with it.
-Slew, load and fanout misses on a few nets remain for an ECO, and DRC finds well-spacing markers along the FIFO macro, fixed in the row halo but not yet rebuilt. Items that are not met
-stand in `signoff/pending` with their figures.
+Neither level is signed off at this commit.
 
-RTL freeze is declared at commit 3b4922f. From there on, an RTL change needs a reason
-from a report, a review or a failing test, written in its commit message. The first
-such change is already due: the idle power ratio is over its limit
-(`runs/idle_power.rst`).
+- The first full pass signed the partition off (SIGNOFF PASS on ``5_2_route`` 20f162d4,
+  `runs/signoff_partition.rst`) and took the top through its first sign-off run
+  (`runs/signoff_top.rst`, SIGNOFF FAIL on the grid, macros, LVS, IR, DRC, electrical
+  and clocks). Those layouts predate everything below.
+- The RTL gained clock gating for the idle target (commit 326e166, under the freeze
+  rule, reason `runs/idle_power.rst`): gates on `clk_vid` and `clk_fab`, on the
+  partitions' readout branch and on four groups of the top's `clk_core` logic. It was
+  reviewed before the RTL (`doc/design_review.rst`), proved module by module
+  (`make formal`, `runs/formal.rst`) and passes the bench at both levels. A development
+  run puts the idle ratio at 9.91% (`runs/idle_power.rst`).
+- The frozen flows now build on the kit as released, with its own cell set, so the
+  late update's ECO has banned instances to replace.
+- The partition rebuilt with clock gating fails sign-off on hold and on the clock skew of
+  its port registers: the tree builder puts the free branch, which holds the pin
+  registers, about 0.9 ns behind the gated branches (`runs/signoff_partition.rst`,
+  section Clock gating). This is the next work.
+- The top's grid joints, the row halo at the FIFO and the repair after global routing
+  are in the flow. The top was routed again with them on the first gating partition's
+  views, with 780 units of global-route overflow; it has not been through sign-off
+  (`runs/top_route.rst`).
+
+Items that are not met stand in `signoff/pending` with their figures. RTL freeze is
+declared at commit 3b4922f; an RTL change after it names its reason from a report, a
+review or a failing test in its commit message.
 
 ## Targets and results
 
-Figures come from the runs named in the table and the records in `runs/`. Sign-off
+Figures come from the runs named in the table and the records in `runs/`. Rows that name no later run give the first pass, on layouts built before clock gating. Sign-off
 timing is at every corner with extracted parasitics (1.12 and 0.88 of nominal RC at
 the slow and fast corners), scan flops, clock gates, 5% derates and the uncertainty.
 
@@ -51,9 +63,9 @@ the slow and fast corners), scan flops, clock gates, 5% derates and the uncertai
 | span rate | at least 990 per mille | 998 per mille | testbench run throughput |
 | readout latency | at most 9 cycles | 8 cycles | testbench, every run |
 | insertion delay | at most 5.1 ns (partition share 2.8 ns) | 3.417 ns at most (top to partition pin 0.99 ns, partition pin to sinks 2.43 ns) | make insertion on both final layouts, slow corner |
-| idle power | at most 15% of full load | 29.12% (miss) | make idle-power on both routed netlists |
+| idle power | at most 15% of full load | 29.12% without clock gating (miss); 9.91% with it, a development figure (partition routed, top after global routing without SPEF) | make idle-power on the first pass's routed netlists; build/power/gating/run |
 | static IR drop | at most 1.0% per rail at each level | partition 0.054% (0.65 mV) fed at its TopMetal1 pins; top not computed, its grid is in pieces (miss) | signoff rast_partition, signoff rast_top |
-| global routing at the array centre | no overflow | 106 units in 89 gcells, at most two tracks over (miss) | top global route, runs/top_route.rst |
+| global routing at the array centre | no overflow | 106 units in the first pass; 780 on the top with clock gating (miss) | top global route, runs/top_route.rst |
 
 ## Test command
 
