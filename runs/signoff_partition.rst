@@ -85,3 +85,12 @@ budgets count from the register nearest the mean clock arrival, now a gated one 
 2.16 ns, and the pin register is clocked at 3.09 ns. The pin registers have to come to
 the gated branches' arrival, which is a change to the clock tree (the free branch's
 delay chain), not to hold repair. That is the next partition build.
+
+The tree builder's latency balancing put 50 delay buffers into the partition's
+``clk_core`` tree, in chains of 9, 6, 5 and 8 ahead of four gated or half-tree branches
+and 22 ahead of the free registers' branch (``clkbuf_regs_0_clk_core``). On the clock
+tree database of the rebuild, removing the last 9 buffers of the free chain moved the
+pin register ``u_readout.pin_address[1]`` from 3.09 to 2.21 ns in the placement
+estimate, with the gated ``u_span_buffer.entry[123]`` unchanged at 2.59 ns (estimate)
+and 2.16 ns (routed). That puts the pin registers where the routed tree puts the gated
+ones. It was only measured in a scratch session and is not in the flow yet.

@@ -327,3 +327,26 @@ channels near the crossing are at 0.16 and 0.34 of their row area, and the strip
 0.23. We have not found the cause. The detailed placer legalizes the snapshot and
 ``place_ties.tcl`` puts the ties back, so the divergence is listed as open and not
 masked.
+
+Top with clock gating
+---------------------
+
+``build/top`` was built from a clean start on the clock-gating RTL and the first gating
+partition's views (partition ``6_final.odb`` sha256 ``25e3cec2cd28``), with the flow of
+commit faf4f70 and detailed routing on eight threads. The design's own logic grew by about
+870 cells (the handshakes' change comparators), and global-route demand rose from
+152,885 to 190,362.
+
+.. code-block:: text
+
+   Total          1046697        190362           18.19%             9 /  8 / 780
+
+The repair after global routing ran. Detailed routing ended its 64 iterations after
+4,735 s with 22 shorts on Metal3 to Metal5, and the antenna check then found 152
+violations. Their repair started a second routing round, which stood at 78 violations
+when this record was written; it was not waited for. The top has not been through
+sign-off on this build, and its partition views are older than the partition now in the
+flow, so it is to be rebuilt.
+
+A variant with the routability mode of global placement off (``build/top-e2``) gave
+6,797 units of overflow, so the mode stays on.
