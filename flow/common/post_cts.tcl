@@ -1,3 +1,28 @@
+# FREE BRANCH DELAY
+# The tree builder balances the free registers against the macros' clock insertion and puts
+# them about 0.9 ns behind the gated branches, while the port budgets count from the mean
+# arrival, which the gated registers set. The last RAST_FREE_CHAIN_TRIM delay buffers ahead of
+# the free branch are removed, so that its registers, the pin registers among them, are
+# clocked with the gated ones.
+if {[info exists ::env(RAST_FREE_CHAIN_TRIM)]} {
+  set root [[ord::get_db_block] findInst $::env(RAST_FREE_BRANCH_ROOT)]
+  if {$root eq "NULL"} {
+    error "post_cts.tcl: no free branch root $::env(RAST_FREE_BRANCH_ROOT)"
+  }
+  set chain {}
+  set net [[$root findITerm A] getNet]
+  while {[llength $chain] < $::env(RAST_FREE_CHAIN_TRIM)} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} {
+      error "post_cts.tcl: only [llength $chain] delay buffers ahead of $::env(RAST_FREE_BRANCH_ROOT)"
+    }
+    lappend chain [[$driver getInst] getName]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  remove_buffers {*}$chain
+  puts "post_cts: removed [llength $chain] delay buffers ahead of $::env(RAST_FREE_BRANCH_ROOT)"
+}
+
 # CONSTRAINTS ON THE BUILT TREE
 # The port delays count from the registers' mean clock arrival, which exists only now.
 set ::clock_tree_built 1

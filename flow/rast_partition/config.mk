@@ -77,6 +77,10 @@ export RAST_MACRO_HOLD_MARGIN = 0.25
 # branch, mostly delay buffers, comes out as estimated.
 export RAST_GATED_HOLD_MARGIN = 1.0
 export RAST_CLOCK_GATE_CELL = sg13g2_slgcp_1
+# Nine delay buffers (about 0.9 ns at the slow corner) come off the free branch, which brings
+# the pin registers from 3.09 to 2.21 ns, where the routed tree puts the gated registers.
+export RAST_FREE_BRANCH_ROOT = clkbuf_regs_0_clk_core
+export RAST_FREE_CHAIN_TRIM = 9
 export SETUP_SLACK_MARGIN = 0.2
 
 # ROUTING
