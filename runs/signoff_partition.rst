@@ -94,3 +94,46 @@ pin register ``u_readout.pin_address[1]`` from 3.09 to 2.21 ns in the placement
 estimate, with the gated ``u_span_buffer.entry[123]`` unchanged at 2.59 ns (estimate)
 and 2.16 ns (routed). That puts the pin registers where the routed tree puts the gated
 ones. It was only measured in a scratch session and is not in the flow yet.
+
+The free-branch trim went into the flow (commit a88836d), and the partition was rebuilt
+with it (``5_2_route`` sha256 ``85fd6aeff888``, ``6_final.gds`` ``7138bff7dba5``). The
+sign-off run passed every check, slack and clocks included, and failed only on the two
+pending rows that no longer had a miss under them:
+
+.. code-block:: text
+
+   PASS  slack        36 of 37 items passed
+         fail pending/*: nothing fails under the pending row rast_partition:slack: remove the row
+   PASS  clocks       10 of 11 items passed
+         fail pending/*: nothing fails under the pending row rast_partition:clocks: remove the row
+   figures: ... synth_cells=17174 cell_area_um2=3.6237e+05 wire_length_um=1.1718e+06 power_mw=18.433
+            setup_slack_ns=0.13088 hold_slack_ns=0.10121 ...
+
+The rows were removed and the run repeated in full (``--out build/signoff-part-final``,
+recorded in ``runs/signoff.csv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first pass (20f162d4)
+     - with clock gating
+   * - setup slack, worst corner
+     - +0.360 ns
+     - +0.131 ns
+   * - hold slack, worst corner
+     - +0.074 ns
+     - +0.101 ns
+   * - power (workload, typical corner)
+     - 19.05 mW
+     - 18.43 mW
+   * - cells after synthesis
+     - 17,094
+     - 17,174
+   * - banned instances (``scripts/banned_cells.py``)
+     - 0 (banned cells kept out)
+     - 3,471 (2,362 ``buf_1``, 1,109 ``inv_1``)
+
+Setup margin fell from +0.360 to +0.131 ns, since the pin registers now take their clock
+0.9 ns earlier. The kit update's estimate (``runs/kit_update.rst``) cost the partition's
+internal paths 0.39 ns on the first pass, so the ECO will have to repair setup here.

@@ -13,28 +13,25 @@ chip integration.
 
 ## Status
 
-Neither level is signed off at this commit.
+The partition is signed off with clock gating: `signoff run signoff/rast_partition.toml`
+gives SIGNOFF PASS on its routed layout at commit a88836d (setup +0.131 ns, hold
++0.101 ns, 18.43 mW, `runs/signoff_partition.rst`, section Clock gating). The top is not
+signed off.
 
-- The first full pass signed the partition off (SIGNOFF PASS on ``5_2_route`` 20f162d4,
-  `runs/signoff_partition.rst`) and took the top through its first sign-off run
-  (`runs/signoff_top.rst`, SIGNOFF FAIL on the grid, macros, LVS, IR, DRC, electrical
-  and clocks). Those layouts predate everything below.
 - The RTL gained clock gating for the idle target (commit 326e166, under the freeze
   rule, reason `runs/idle_power.rst`): gates on `clk_vid` and `clk_fab`, on the
   partitions' readout branch and on four groups of the top's `clk_core` logic. It was
   reviewed before the RTL (`doc/design_review.rst`), proved module by module
   (`make formal`, `runs/formal.rst`) and passes the bench at both levels. A development
-  run puts the idle ratio at 9.91% (`runs/idle_power.rst`).
-- The frozen flows now build on the kit as released, with its own cell set, so the
-  late update's ECO has banned instances to replace.
-- The partition rebuilt with clock gating fails sign-off on hold and on the clock skew of
-  its port registers: the tree builder puts the free branch, which holds the pin
-  registers, about 0.9 ns behind the gated branches (`runs/signoff_partition.rst`,
-  section Clock gating). This is the next work.
+  run puts the idle ratio at 9.91% (`runs/idle_power.rst`); the run of record on both
+  routed netlists is still to come.
+- The frozen flows build on the kit as released, with its own cell set, so the late
+  update's ECO has banned instances to replace (`runs/banned_cells.rst`).
 - The top's grid joints, the row halo at the FIFO and the repair after global routing
-  are in the flow. The top was routed again with them on the first gating partition's
-  views, with 780 units of global-route overflow; it has not been through sign-off
-  (`runs/top_route.rst`).
+  are in the flow. The top was routed again on an earlier gating partition's views, with
+  780 units of global-route overflow, and has not been through sign-off
+  (`runs/top_route.rst`). It has to be rebuilt on the signed-off partition's views.
+- The first pass's top sign-off run (`runs/signoff_top.rst`) stands as the last one.
 
 Items that are not met stand in `signoff/pending` with their figures. RTL freeze is
 declared at commit 3b4922f; an RTL change after it names its reason from a report, a
@@ -48,7 +45,7 @@ the slow and fast corners), scan flops, clock gates, 5% derates and the uncertai
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 9.708 ns (103 MHz) | partition: setup +0.360 ns, hold +0.074 ns, every corner and mode | signoff rast_partition on 5_2_route 20f162d4 |
+| core clock | 9.708 ns (103 MHz) | partition with clock gating: setup +0.131 ns, hold +0.101 ns, every corner and mode | signoff rast_partition on 5_2_route 85fd6aeff888, commit a88836d |
 | | | top: setup +0.076 ns, hold +0.032 ns, every corner and mode (slack check, 39 of 39) | signoff rast_top on 5_2_route 1bb8b2fd |
 | boundary timing, flat | no negative slack across the levels | func slow: setup +0.054 ns, hold +0.206 ns; func fast: hold +0.017 ns; shift passes | make flat-timing on both final layouts |
 | setup and hold uncertainty | 3% of period, 50 ps | in the SDC of every mode | sign-off sdc check, both levels |
