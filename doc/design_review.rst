@@ -8,7 +8,8 @@ none) and the testbench run, script or flow run that covers it. Testbench runs
 are named by their ``+test`` name. R1 to R11 are the findings of that review.
 R12 onwards are cases found on later readings of the plan, as the floorplan
 and the RTL were brought up. The table is updated whenever a change to the
-architecture is reviewed in the same way.
+architecture is reviewed in the same way, and G1 to G5 come from the review
+of the clock gating for the idle target.
 
 .. list-table::
    :header-rows: 1
@@ -59,8 +60,8 @@ architecture is reviewed in the same way.
        ungated, and it then held a quarter of the partitions' clock power in
        idle, which kept the idle ratio at 29.12% ("Idle power ratio" run
        record).
-     - ``idle``, with every readout word checked. A readout wake-up case in
-       ``gating`` is not written yet.
+     - ``idle``, with every readout word checked, and the readout pairs after
+       idle in ``gating``
    * - R5
      - A clear command with no video. The sweep runs through the gated RMW
        engines, whose gate enable does not count sweep requests, so the clear
@@ -178,3 +179,87 @@ architecture is reviewed in the same way.
      - The flag is set at three entries, so one expander stall does not stop
        the stream, and the buffer holds 3 + 1 + 6 = 10 entries.
      - ``throughput``
+   * - G1
+     - The gates' test input tied to ``test_mode``. Every gate is then open in
+       shift and in capture, so no scan pattern observes an enable. A stuck-at-0
+       on a partition readout gate's enable passes every pattern, and in the
+       field an idle readout never returns ``disp_valid`` (the request reaches
+       the pin register at n+2, port A is never clocked, and ``disp_valid`` is
+       0 at n+8). While video runs the update enable holds the gate open, so a
+       run with traffic passes too.
+     - medium
+     - The test input of every gate, the older stream, sequencer, update and
+       sweep gates included, is tied to ``scan_en``. Shift still sees the free
+       clock, and in capture each gate follows its enable, so the enable logic
+       is observed through the registers that it holds. ``test_mode`` keeps
+       the bypass of the reset synchronizers.
+     - The scan simulation of the routed netlists (``make scan-sim``), and in
+       ``reset_alone`` one request to each partition after a reset with no
+       video since
+   * - G2
+     - An equivalence proof with each gate forced open cannot be built for the
+       modules that need it most. ``rast_handshake``, ``rast_ahb_regs``,
+       ``rast_video_fifo_write``, ``rast_readout`` and ``rast_rmw_engine``
+       take their gated clock from the parent and have no test input to
+       force, the handshake and the write side have two clocks, and a miter
+       of a whole level holds four or more 1024x32 memories, which induction
+       does not close. That proof was the only evidence that the write side's
+       enable is complete.
+     - medium
+     - The gating rule is proved module by module: with the gated clock tied
+       to the free one and the inputs free, a register that moves keeps its
+       value after a cycle in which the module's enable term is low. A
+       register that may change while its valid bit is 0 is proved through
+       that bit instead. Each side of a handshake is proved alone, and each
+       proof must fail with one enable term removed.
+     - module proofs, ``formal/``
+   * - G3
+     - No bench case puts a transfer at the edge where a gate closes. The
+       planned cases send the first transfer at the first closed edge and
+       repeat it one cycle later, so the last open edge is never hit. For the
+       top readout gate, which closes at n+3 and again at n+9 after a lone
+       request accepted at n, requests with gaps of 0 to 3 cycles never meet
+       the return of the first word (acceptance at n+5 and at n+7 to n+9).
+     - medium
+     - No design change. For every gate the testbench lets the design idle
+       until the gate has closed and then sends the next transfer at every
+       edge from two before to two after the closing, including the second
+       closing of both readout gates, the top readout gate's reopening at
+       n+6, the end of a sweep, the configuration handshake's send and
+       acknowledge, and the counter handshake's acknowledge. The edges were
+       found and the reached offsets counted with a probe of the gate
+       enables that is bound into the design outside sign-off. The
+       partition sweep gate can only be woken five edges after it closes,
+       because a sweep start reaches it no earlier.
+     - ``gating``, ``registers``, ``sweeps`` and ``reset_alone``, and the
+       probe run ``tb/gate_probe.sh``
+   * - G4
+     - Three planned outcomes were wrong or could not be produced. A check
+       that every handshake sends again after each reset fails on correct
+       RTL, because a handshake sends again only when one of its own two
+       sides was reset. Video that resumes in mid-line after a pause without a
+       reset was expected to be discarded, which no rule says. A
+       ``CHUNK_COUNT`` of 0xFFFF was to be forced by a clear, which sets 0,
+       and a netlist run cannot force a register.
+     - low
+     - The bench expects each reset to resend through the two handshakes that
+       have its domain as a side (``rst_core_n``: the core configuration and
+       the core counters, ``rst_vid_n``: the video configuration and the
+       overflow count, ``rst_fab_n``: all four). Video that resumes in
+       mid-line is drawn as the model draws it, counting on from the line
+       start. ``CHUNK_COUNT`` reaches 0xFFFF through 65,535 issued chunks.
+     - ``reset_alone`` (each reset with every gate closed, a line after
+       ``rst_core_n`` with no AHB transfer since), ``gating`` (mid-line case
+       and the carry)
+   * - G5
+     - The documents disagreed with the change. The R4 row still gave an
+       ungated readout path as its fix, the plan's own text counted two
+       partition gates and called the readout path ungated, the interface
+       specification said the handshakes repeat without pause, and the
+       11.3% figure for the gates the limit needs held only for the partition
+       readout gate, not the top one.
+     - low
+     - The R4 row, the plan's gate list and its list of what stays on the
+       free clock, the interface's rule for when a word is sent and the
+       11.3% sentence now describe the change.
+     - ``idle``, which checks every readout word

@@ -216,6 +216,67 @@ def gating():
     return case
 
 
+WAKE_GAPS = range(42)  # clk_vid cycles between the second and third sample of a step
+WAKE_REST = 150        # clk_vid cycles after each step, long enough for every gate to close
+
+
+def wake_line(values):
+    """One line sent in steps of three samples, with a gap before the third and a rest after
+    each step, so that every step wakes the design in mid-line. The step start alternates
+    between even and odd samples, so a gap falls after a whole pair and after a half pair.
+    The line begins with a field start of parity 1, which sets the mode and asks no decay."""
+    video = Video()
+    index = 0
+    for _ in range(2):
+        for gap in WAKE_GAPS:
+            for position in range(3):
+                luma, chroma = values[index]
+                video.entries.append(model.Sample(luma, chroma, index == 0, index == 0, 1 if index == 0 else 0))
+                index += 1
+                if position == 1:
+                    video.add_idle(gap)
+            video.add_idle(WAKE_REST)
+    return video
+
+
+def wakeup():
+    case = Case("wakeup")
+    samples = 3 * 2 * len(WAKE_GAPS)
+    state = 0x2545
+    lumas = []
+    for _ in range(samples):
+        state = (state * 1103 + 12345) % 65536
+        step = state >> 8
+        previous = lumas[-1] if lumas else 400
+        if step < 64:
+            lumas.append(previous)
+        elif step < 208:
+            lumas.append(max(0, min(1023, previous + (step % 48) - 24)))
+        else:
+            lumas.append(WHITE if previous < 500 else BLACK)
+    case.run([(model.CTRL, ctrl()), (model.H_SCALE, 4095)], wake_line([(luma, 512) for luma in lumas]))
+
+    chromas = []
+    for index in range(samples):
+        state = (state * 1103 + 12345) % 65536
+        chromas.append(200 + (state >> 6) % 624 if index % 2 else 300 + (state >> 7) % 424)
+    case.run([(model.CTRL, ctrl(vectorscope=True))], wake_line([(512, chroma) for chroma in chromas]))
+
+    # One chunk a word, with 0 to 12 clk_vid cycles between the two words of a step, so the
+    # chunks of a step come a few core cycles apart. Cb and Cr differ, so a shifted sample
+    # moves the point.
+    video = Video()
+    for repeat in range(4):
+        for gap in range(13):
+            for sample in range(4):
+                video.entries.append(model.Sample(512, (300, 700)[sample % 2], repeat + gap + sample == 0))
+                if sample == 1:
+                    video.add_idle(gap)
+            video.add_idle(WAKE_REST)
+    case.run([], video)
+    return case
+
+
 def hazards():
     case = Case("hazards")
     video = Video()
@@ -356,7 +417,7 @@ def write_case(case, folder):
 
 
 def generate(folder):
-    for build in (workload, throughput, idle, gating, hazards, sweeps, overflow):
+    for build in (workload, throughput, idle, gating, wakeup, hazards, sweeps, overflow):
         write_case(build(), folder)
 
 

@@ -245,3 +245,79 @@ Mutant 23 is caught by ``test=reset_alone`` and mutant 3 by ``test=hazards``. Th
 survivors are 8, 18, 93, 101 and 107, as in the second full draw. The draw was made
 twice, before and after the testbench gave each run its own initial block, with the
 same verdicts in 901 s and 572 s. The partition's own draw was not run again.
+
+Wake-up cases
+-------------
+
+The clock gating change (RTL 326e166) was drawn once before the wake-up cases were
+written, with the testbench as it then stood (``build/rtl-gating/mut-top-headtb``). The
+draw below is the sign-off command's default seed on the same RTL, with the testbench of
+"Coverage and four-state check", section "Wake-up after idle". Its first run, before the
+``hazards`` step below, gave the same verdicts as the earlier one:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 748 s
+   all      86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+   control  85 % (at least 70), 17 of 20 caught (2 others proved equivalent)
+
+Five of the fifty mutants sit in gate enables or gated clocks (13, 15, 22, 23 and 92).
+The older runs already caught four of them, and the wake-up cases add no catch of their
+own in this draw.
+
+Mutant 100 changes what a user sees. With ``read_select`` stuck at 0 in the sweep grant
+of macro 2 in partition 1, a sweep step is granted in a cycle in which a readout holds
+port A. The step then reads the readout's word, and the decay of that word is written to
+the step's own address. The old ``hazards`` step read lit rows of the vectorscope picture
+during its decay, but that picture's counts are mostly 1, which decay to 0 at shift 2 like
+the empty words around them, so the word written in the wrong place had the right value.
+Reading every macro in turn during that decay did not change this. The new
+step draws four bands of full-height spans, so every macro holds counts of 1 to 4 that
+fall with the level, and reads eight words of a top-band level of every macro in turn
+while a decay at shift 2 runs. The exact raster after the sweep then differs wherever a
+step took the readout's 0 for its own word:
+
+.. code-block:: text
+
+   100: ERROR 1291829.4 ns core cycle 133069: bands after a decay with a readout of every
+        macro: word L=25 C=76..79 read 00000000, expected 03030303..03030303
+
+``signoff run signoff/rast_top.toml --only mutants -j 3 --out build/tbw-mutants``, default
+seed, RTL 326e166, with the testbench as it now stands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - caught before (first run with the wake-up cases)
+     - caught after
+     - bar
+   * - all modules
+     - 26 of 30 (87%)
+     - 26 of 30 (87%)
+     - 85%
+   * - control logic
+     - 17 of 20 (85%), two proved equivalent
+     - 18 of 20 (90%), two proved equivalent
+     - 70%
+
+The survivors and why no test is added for them:
+
+- 1, ``read_valid`` of the readout in partition 1 without its reset. The register sits
+  behind the readout gate, which is open for the whole of a reset, and takes the reset
+  value of the pin register at the first edge of the reset. Only a reset shorter than
+  one core cycle shows it, and the interface specification asks for 200 ns.
+- 9, the frame timer's saturation compare, a 24-bit counter that no short run fills.
+- 20, the second stage of a partition reset synchronizer without its reset, which only
+  delays a reset by one clock.
+- 23, the reset term of the counter gate's enable stuck at 1, so the gate never closes.
+  That costs power and changes no output. The command's proof did not settle it within
+  its time.
+- 93, the sweep's wait count starting at 2, so a sweep step passes after one RMW
+  instead of three. The interface specification bounds the sweep only from above, as
+  for mutant 21 of the partition draw.
+- 106, the core configuration's capture enable stuck at 1. The held word does not
+  change between the capture and the commit, so capturing it again changes nothing.
+
+The ``hazards`` run grew from 233,536 to 280,938 core cycles, and its watchdog from 4 to
+5 ms. The partition's own draw was not run again.

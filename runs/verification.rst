@@ -352,3 +352,302 @@ the same lines as before, and the figures are:
 The figures are wall times on a machine shared with other flow runs, so they vary by a
 minute or so. The mutant draw is now set by its mutant runs, about 8 minutes at four
 cores.
+
+Wake-up after idle
+------------------
+
+The clock gates of the idle change close whenever their domain has nothing to do, so the
+first transfer after an idle, and a transfer that arrives just as a gate closes, take
+paths that the other runs rarely reach. We added cases to four of the existing runs,
+which keep their own initial blocks, and one step to ``hazards`` for a survivor of the
+mutant draw. Every case idles until the gates it wakes have closed (300 core cycles,
+several times what any gate needs), sends a lone transfer, and then sends the next one at
+each edge from two before to two after the edge at which the gate closes again. The outcomes are checked against the model or the interface
+specification, never against the gates themselves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - checked
+   * - ``gating``
+     - the model case ``wakeup``: three lines sent in steps of three samples, with a gap of
+       0 to 41 ``clk_vid`` cycles inside each step and a rest of 150 after it, in waveform
+       mode at ``H_SCALE`` 4095 (a column a sample), in vectorscope mode, and as single
+       chunks a few core cycles apart
+     - raster, ``CHUNK_COUNT`` and ``OVERFLOW_COUNT`` equal to the model, so no sample is
+       lost or shifted when video resumes in mid-line (G4)
+   * - ``gating``
+     - the first request after an idle in each partition with its row, then pairs of
+       requests accepted 1 to 14 edges apart, in one partition, across each pair and
+       across the centre
+     - every word equal to the model at exactly 8 cycles, the second request accepted at
+       the edge it was driven for
+   * - ``gating``
+     - 258 vectorscope points that issue exactly 65,535 chunks, then two lone chunks, each
+       after an idle
+     - ``CHUNK_COUNT`` 0x0000_FFFF, 0x0001_0000 and 0x0001_0001 (G4)
+   * - ``registers``
+     - the first read of each register after an idle, then write pairs (``H_SCALE`` and
+       ``LUMA``, or ``COMMAND.clear_counters`` and ``LUMA``) 0 to 11 idle ``clk_fab``
+       cycles apart, each followed by a line, and clear pairs 0 to 8 cycles apart
+     - zero-wait answers with the right data, both values in the core (the line's columns
+       and level), ``CHUNK_COUNT`` cleared, and two sweeps (at least 2,048 core cycles) for
+       two clears
+   * - ``sweeps``
+     - the frame timer enabled after an idle at periods of 1,028 to 1,044 core cycles, so
+       its second request falls around the end of the first sweep
+     - a marker pixel decayed exactly twice in every step
+   * - ``reset_alone``
+     - each reset alone and all three together, 200 ns, with every gate closed, then the
+       first access that the specification allows, and after ``rst_core_n`` a line with
+       no AHB transfer since the reset
+     - first readout at the edge ``disp_ready`` rises, reads of ``ID`` ignored at the first
+       two ``clk_fab`` edges and served from the third, the line drawn with the mapping
+       written before the reset, counter snapshots, one request to each partition after
+       the resets with no video since (G1)
+   * - ``hazards``
+     - four lines of full-height spans that leave counts of 1 to 4 falling with the level,
+       then a decay at shift 2 while eight words of a top-band level of every macro are
+       read in turn (the decay readout of the vectorscope picture reads every macro too)
+     - every readout the old or the decayed word, and the exact raster after the sweep
+
+The bench may not reach inside the design, because the sign-off command runs it on
+netlists too, so the closing edges were found with a probe of the gate enables
+(``tb/rast_gate_probe.sv``) that is bound into ``rast_top`` only by
+``tb/gate_probe.sh``, outside sign-off. The probe also counts, between marks that the
+bench sets, how often each gate stayed closed for one, two and three edges before a
+transfer opened it again, which is a wake-up at the closing edge and one and two edges
+after it, and the configuration and counter transfers of the four handshakes. It was run
+on RTL 326e166 with seed 1, before the ``hazards`` step was added, which leaves the four
+runs it covers unchanged:
+
+.. code-block:: text
+
+   tb/gate_probe.sh build/tbw-base/bench/models.sv build/tbw-probe gating registers sweeps reset_alone
+
+It found these closing points:
+
+- the top readout gate closes at n+3 and again at n+9 after a lone request accepted at
+  n, and reopens at n+6, and the partition readout gate closes at n+7;
+- the sequencer gate closes 1,035 edges after the first timer request opens it, so the
+  periods of 1,028 to 1,044 put the second request from eight edges before that closing
+  to eight after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - wake-ups at the closing edge, one and two edges after (probe counts)
+     - run
+   * - top readout
+     - 32, 32, 160
+     - ``gating``, readout pairs
+   * - partition readout, each partition
+     - 1, 1, 1
+     - ``gating``, readout pairs
+   * - fan-out
+     - 35, 4, 3
+     - ``gating``, mid-line video
+   * - counter
+     - 3, 35, 4
+     - ``gating``, mid-line video
+   * - stream
+     - 3, 4, 3
+     - ``gating``, mid-line video
+   * - partition update, each partition
+     - at least 4, 7, 3
+     - ``gating``, mid-line video
+   * - video
+     - 28, 32, 20
+     - ``gating``, mid-line video
+   * - fabric
+     - 13, 139, 4
+     - ``registers``, write pairs
+   * - sequencer
+     - 1, 1, 1
+     - ``sweeps``, timer pairs
+   * - partition sweep, each partition
+     - none, the shortest closed run is 5 edges
+     - ``sweeps``, timer pairs
+
+Offsets before the closing edge do not show as a closed run, since the gate then stays
+open. For the readout gates, the timer and the AHB pairs they follow from the offsets the
+bench drives. For the gates fed through the video crossing, the steps with no gap send
+the second word while the first is still in the pipeline. The crossing gate stays closed
+while the counter handshake waits for its acknowledge, so a closed run says nothing about
+it. The probe instead counts counter changes against the return of that acknowledge, and
+AHB address phases against the configuration send and acknowledge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - transfer against handshake step
+     - offsets -2, -1, 0, +1, +2 (probe counts)
+     - run
+   * - counter change against the counter acknowledge
+     - 409, 406, 401, 394, 384
+     - ``gating``, mid-line video
+   * - AHB address phase against the configuration send
+     - 39, 15, 15, 9, 9
+     - ``registers``, write pairs
+   * - AHB address phase against the configuration acknowledge
+     - 9, 9, 8, 7, 6
+     - ``registers``, write pairs
+
+Handshake transfers counted by the probe from the end of each idle reset to the next
+mark, before any video or AHB write:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - configuration to core
+     - configuration to video
+     - counters from core
+     - overflow count from video
+   * - ``rst_core_n``
+     - 1
+     - 0
+     - 1
+     - 0
+   * - ``rst_vid_n``
+     - 0
+     - 1
+     - 0
+     - 1
+   * - ``rst_fab_n``
+     - 1
+     - 1
+     - 1
+     - 1
+   * - all three
+     - 1
+     - 1
+     - 1
+     - 1
+
+Each new check failed once on a bad input, in build copies of the testbench with an
+expected value or the stimulus changed (``build/tbw-bad``, RTL 326e166):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - mid-line video, all three phases
+     - sample 101 of each ``wakeup`` video file left out
+     - FAIL, ``CHUNK_COUNT`` 1220 against 1222, 6099 against 5890 and 216 against 104,
+       and 7,637 raster words out of bounds after the first phase
+   * - readout pairs
+     - one pixel of the first pair's word expected one higher, and the second request
+       expected one edge later
+     - FAIL, ``word L=0 C=4..7 read 01010100, expected 01010101`` and ``second request
+       accepted 1 edges after the first, driven for 1``
+   * - carry
+     - the counts without a carry (0x0000_0000 and 0x0000_0001) expected
+     - FAIL, ``CHUNK_COUNT 00010000 after lone chunk 1``
+   * - first reads after idle
+     - ``ID`` expected as 0x5241_5355
+     - FAIL, ``register 030 read 52415354``
+   * - write pairs
+     - the ``LUMA`` read back expected one higher, the previous step's gain expected for
+       the line, and ``CHUNK_COUNT`` one higher
+     - FAIL in all 24 steps, and ``lines after the write pairs: word L=53 C=0..3 read
+       03040304, expected 06080608``
+   * - clear pairs
+     - the second write sends 0
+     - FAIL at all nine gaps, ``sweeps ended 1056 core cycles after the writes, two need
+       2048``
+   * - timer pairs
+     - one decay expected for each step
+     - FAIL at all 17 periods
+   * - resets from idle
+     - the line after ``rst_core_n`` expected with the reset mapping, each counter
+       expected one higher, the fabric snapshot expected 0, ``ID`` expected from the
+       second edge, the first readout expected one edge after ``disp_ready``, and a lit
+       word expected in each partition after the resets
+     - FAIL on every one, for example ``fabric reset from idle, snapshot of the unchanged
+       count: register 020 read 00000083, expected 00000000`` and ``read of ID at edge 2
+       after the release returned 00000000``
+   * - readout of every macro during the vectorscope decay (``hazards``)
+     - the old value expected to decay at shift 1
+     - FAIL, ``word L=10 C=0..3 read 06050606, expected 04030404..08070808``
+   * - bands after a decay with every macro read (``hazards``)
+     - the bands expected to decay at shift 1
+     - FAIL, ``bands after a decay with a readout of every macro: 8192 raster words out of
+       bounds``
+
+The sign-off runs of the testbench as it now stands, all on RTL 326e166:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run folder
+     - configuration
+     - result
+   * - ``build/tbw-top``
+     - ``rast_top``, ``--only lock,design,bench,coverage -j 3``
+     - bench 16 of 16, lines 99.82% (1,081 of 1,083), branches 99.13% (457 of 461)
+   * - ``build/tbw-part``
+     - ``rast_partition``, the same
+     - bench 14 of 14, lines 100% (223 of 223), branches 97.70% (85 of 87)
+   * - ``build/tbw-mutants``
+     - ``rast_top``, ``--only mutants -j 3``
+     - see "Mutant runs", section "Wake-up cases"
+
+Coverage misses the same four places as before. The runs grew as follows, in core
+cycles, between ``build/tbw-base`` (the testbench before this change) and
+``build/tbw-top``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before
+     - after
+   * - ``gating``
+     - 86,534
+     - 271,872
+   * - ``registers``
+     - 28,769
+     - 108,544
+   * - ``sweeps``
+     - 285,670
+     - 339,395
+   * - ``hazards``
+     - 233,536
+     - 280,938
+   * - ``reset_alone``
+     - 77,296
+     - 95,205
+
+The sum of Verilator's wall times over the eleven runs was 16.1 s in ``build/tbw-top``
+and 16.0 s in ``build/tbw-base``. Runs of the same testbench gave up to 18.9 s on the
+shared machine, so the figure moves by a few seconds. The watchdogs of ``gating`` and
+``hazards`` went from 3 to 4 ms and from 4 to 5 ms.
+
+Not checked, or weak:
+
+- A readout at the edge of the first read-modify-write write after an idle (the bypass)
+  is not placed. That edge follows the video crossing, so no port-side stimulus can put a
+  request on it, and a request an edge early or late returns the old or the new word,
+  which the specification both allows.
+- The partition sweep gate is never woken within four edges of its closing, because a
+  pending sweep's start reaches the partition five edges after that closing at the
+  earliest. A start during a sweep is excluded by the interface specification.
+- The gates behind the video crossing are hit at the offsets that the clock phases of
+  seed 1 give. Another seed gives other counts, and the probe run is the only record of
+  them.
+- The timer periods are centred on the closing edge the probe found. A change to the
+  length of a sweep moves it, and the probe run must then be repeated.
+- Which handshakes send after a reset is seen only by the probe. At the ports a send of
+  an unchanged word is invisible, except the counter snapshot after ``rst_fab_n``.
+- The carry into the high half of ``CHUNK_COUNT`` is checked after idles only, not at
+  every offset from the closing of the counter gate, since each further carry costs
+  65,536 chunks.
+- The probe and ``tb/gate_probe.sh`` run neither in CI nor in ``make``, and the scan
+  behaviour of the gates (G1) is left to ``make scan-sim``, which was not run here.
+  Netlist simulation (the sign-off gatesim check) was not run.

@@ -214,6 +214,7 @@ module rast_top_tb;
   typedef struct packed {
     logic [13:0] address;
     logic [1:0]  check;  // 0 none, 1 lane bounds, 2 either bound word
+    logic [4:0]  gap;    // idle cycles after the accept before it
   } read_request_t;
 
   typedef struct packed {
@@ -242,6 +243,8 @@ module rast_top_tb;
   bit first_ready_armed = 1'b0;
   bit first_accept_pending = 1'b0;
   longint first_accept_cycle = -1;
+  longint accept_cycles [$];
+  bit accept_record = 1'b0;
 
   int expect_low [0:65535];         // per pixel, indexed {level, column}
   int expect_high [0:65535];
@@ -323,7 +326,12 @@ module rast_top_tb;
       if (driving_queue)
         void'(read_queue.pop_front());
       last_accept_cycle = core_cycle;
-      read_gap_left = read_gap_random ? $urandom_range(0, 3) : 0;
+      if (accept_record)
+        accept_cycles.push_back(core_cycle);
+      if (read_gap_random)
+        read_gap_left = $urandom_range(0, 3);
+      else
+        read_gap_left = read_queue.size() > 0 ? read_queue[0].gap : 0;
     end else if (read_gap_left > 0) begin
       read_gap_left--;
     end
@@ -350,8 +358,8 @@ module rast_top_tb;
     disp_addr = next_addr;
   end
 
-  task automatic read_push(int level, int word, logic [1:0] check);
-    read_queue.push_back('{address: 14'({level[7:0], word[5:0]}), check: check});
+  task automatic read_push(int level, int word, logic [1:0] check, int gap = 0);
+    read_queue.push_back('{address: 14'({level[7:0], word[5:0]}), check: check, gap: 5'(gap)});
   endtask
 
   task automatic read_wait_empty(int limit_cycles = 400000);
@@ -1155,6 +1163,10 @@ module rast_top_tb;
     if (count != 0)
       fail($sformatf("video after idle: OVERFLOW_COUNT %0d", count));
     check_meta_count(CHUNK_COUNT, 0, "video after idle");
+
+    wake_video();
+    wake_readout();
+    wake_counter_carry();
   endtask
 
   // SWEEPS
@@ -1294,6 +1306,8 @@ module rast_top_tb;
     expect_zero();
     expect_high[128 * 256 + 128] = 1;
     check_raster("raster after clear and frame start");
+
+    wake_sequencer();
   endtask
 
   // READOUT HAZARDS
@@ -1318,6 +1332,26 @@ module rast_top_tb;
     end
     if (levels.size() == 0)
       levels.push_back(128);
+  endtask
+
+  // One level for each of the 16 macros (L[3:0]), the one with the most words that the next
+  // phase changes.
+  task automatic rows_in_every_macro(output int levels [$]);
+    int changed [256];
+    levels.delete();
+    for (int level = 0; level < 256; level++) begin
+      changed[level] = 0;
+      for (int word = 0; word < 64; word++)
+        if (expected_word(level * 64 + word, 1'b0) != expected_word(level * 64 + word, 1'b1))
+          changed[level]++;
+    end
+    for (int macro = 0; macro < 16; macro++) begin
+      int best = macro;
+      for (int level = macro + 16; level < 256; level += 16)
+        if (changed[level] > changed[best])
+          best = level;
+      levels.push_back(best);
+    end
   endtask
 
   task automatic read_rows_while_sweep(string label, int levels [$], logic [1:0] check);
@@ -1360,7 +1394,7 @@ module rast_top_tb;
     read_label = "random readout";
     mismatches_before = read_mismatches;
     for (int count = 0; count < 3000; count++)
-      read_queue.push_back('{address: 14'($urandom), check: 2'd1});
+      read_queue.push_back('{address: 14'($urandom), check: 2'd1, gap: 5'd0});
     read_wait_empty();
     read_gap_random = 1'b0;
     if (read_mismatches != mismatches_before)
@@ -1403,9 +1437,10 @@ module rast_top_tb;
     check_meta_count(CHUNK_COUNT, 0, "hazards vectorscope");
 
     // READOUT DURING A DECAY SWEEP
+    // Eight words of every macro are read in turn, so each macro is read while it sweeps.
     for (int pixel = 0; pixel < 65536; pixel++)
       expect_low[pixel] = decay_value(expect_high[pixel], 2);
-    rows_with_change(levels, 16);
+    rows_in_every_macro(levels);
     reg_write(TIMER_PERIOD, 32'd3000);
     write_ctrl((ctrl_value & ~32'h7C) | ctrl_word(0, 0, 1, 1, 2));
     status[STATUS_SWEEP] = 1'b0;
@@ -1414,7 +1449,22 @@ module rast_top_tb;
     write_ctrl(ctrl_value & ~CTRL_TIMER);
     if (!status[STATUS_SWEEP])
       fail("decay sweep: the frame timer never started one");
-    read_rows_while_sweep("readout during a decay sweep", levels, 2'd2);
+    read_label = "readout of every macro during a decay sweep";
+    mismatches_before = read_mismatches;
+    index = 0;
+    while (status[STATUS_SWEEP] && index < 2000) begin
+      foreach (levels[pick])
+        for (int word = 0; word < 8; word++)
+          read_push(levels[pick], (8 * index + word) % 64, 2'd2);
+      read_wait_empty();
+      status_read(status);
+      index++;
+    end
+    if (read_mismatches != mismatches_before)
+      fail($sformatf("readout of every macro during a decay sweep: %0d words outside the old and new value",
+                     read_mismatches - mismatches_before));
+    else
+      note($sformatf("readout of every macro during a decay sweep: %0d rounds of 128 words", index));
     wait_settled("decay sweep");
     for (int pixel = 0; pixel < 65536; pixel++)
       expect_high[pixel] = expect_low[pixel];
@@ -1429,10 +1479,67 @@ module rast_top_tb;
     expect_zero();
     check_raster("raster after the clear");
 
+    readout_against_decay();
     merge_held_macros();
     saturate_every_lane();
     merge_into_every_entry();
     frame_start_while_held();
+  endtask
+
+  // READOUT AGAINST EVERY STEP OF A DECAY SWEEP
+  // Four lines of full-height spans, 0 to 255, 191, 127 and 63, give each pixel a count of 1
+  // to 4 that falls with its level, so words of one macro differ from one level band to the
+  // next. During a decay at shift 2 a level of the top band (count 1) of every macro is read
+  // in turn. A sweep step that took the read port along with a readout would write the decayed
+  // readout word (0) into its own address, where the exact raster after the sweep expects 1
+  // to 3.
+  task automatic readout_against_decay();
+    int levels [$];
+    int rounds = 0;
+    int mismatches_before;
+    logic [31:0] status;
+    configure(CTRL_ENABLE, 4095);
+    clear_raster("clear before the readout against a decay");
+    expect_zero();
+    for (int band = 0; band < 4; band++) begin
+      line_alternate(256, y_for_level(0), y_for_level(255 - 64 * band));
+      void'(expect_wave_line(256, 1'b1, 1'b1));
+      video_send_line(band == 0, 1'b1, 4500);
+    end
+    wait_settled("bands for the readout against a decay");
+    for (int macro = 0; macro < 16; macro++)
+      levels.push_back(192 + macro);
+    for (int pixel = 0; pixel < 65536; pixel++)
+      expect_low[pixel] = decay_value(expect_high[pixel], 2);
+
+    reg_write(TIMER_PERIOD, 32'd3000);
+    write_ctrl(ctrl_word(1, 0, 1, 1, 2));
+    status[STATUS_SWEEP] = 1'b0;
+    for (int poll = 0; poll < 2000 && !status[STATUS_SWEEP]; poll++)
+      status_read(status);
+    write_ctrl(ctrl_word(1, 0, 1, 0, 2));
+    if (!status[STATUS_SWEEP])
+      fail("readout against a decay: the frame timer never started a sweep");
+    read_label = "readout of the top band during a decay";
+    mismatches_before = read_mismatches;
+    while (status[STATUS_SWEEP] && rounds < 2000) begin
+      foreach (levels[pick])
+        for (int word = 0; word < 8; word++)
+          read_push(levels[pick], (8 * rounds + word) % 64, 2'd2);
+      read_wait_empty();
+      status_read(status);
+      rounds++;
+    end
+    if (read_mismatches != mismatches_before)
+      fail($sformatf("readout of the top band during a decay: %0d words outside the old and new value",
+                     read_mismatches - mismatches_before));
+    wait_settled("decay with the top band read");
+    for (int pixel = 0; pixel < 65536; pixel++)
+      expect_high[pixel] = expect_low[pixel];
+    check_raster("bands after a decay with a readout of every macro");
+    reg_write(TIMER_PERIOD, TIMER_RESET);
+    write_ctrl(CTRL_ENABLE);
+    clear_raster("clear after the readout against a decay");
   endtask
 
   // Holds the read port of the macro that holds level L, from word 63 of the row.
@@ -1902,6 +2009,8 @@ module rast_top_tb;
     rst_fab_n = 1'b1;
     fab_cycles(4);
     check_reset_values("after rst_fab_n");
+
+    wake_registers();
   endtask
 
   // OVERFLOW
@@ -2494,6 +2603,8 @@ module rast_top_tb;
     line_flat(300, y_for_level(245));
     void'(expect_wave_line(300, 1'b1, 1'b1));
     check_raster("raster kept over a video reset");
+
+    resets_with_gates_closed();
   endtask
 
   // RANDOM TRAFFIC
@@ -2744,6 +2855,522 @@ module rast_top_tb;
     check_raster("raster after the crossing resets");
   endtask
 
+  // WAKE-UP AFTER IDLE
+  // Each case lets the design idle until the gates that its transfer wakes have closed, sends a
+  // lone transfer, and sends the next one at an offset that is swept across the edges at which
+  // those gates close again. The offsets were placed with the gate probe (tb/rast_gate_probe.sv),
+  // which is bound into the design only in runs outside sign-off. probe_mark counts the phases
+  // for that probe and has no other use.
+  localparam int IDLE_CORE_CYCLES = 300;  // every gate closes within this after a lone transfer
+
+  int probe_mark = 0;
+
+  function automatic void mark(string label);
+    probe_mark++;
+    note($sformatf("mark %0d: %s", probe_mark, label));
+  endfunction
+
+  // A word of partition part and macro macro that the expected raster holds, else word 0 of
+  // the lowest level of that macro.
+  function automatic int lit_word(int part, int macro, int skip);
+    for (int address = 0; address < RASTER_WORDS; address++)
+      if ((address >> 6) % 16 == 4 * macro + part && expected_word(address, 1'b1) != 32'h0) begin
+        if (skip == 0)
+          return address;
+        skip--;
+      end
+    return (4 * macro + part) * 64;
+  endfunction
+
+  // VIDEO RESUMING IN MID-LINE
+  // The model case sends each line in steps of three samples with a gap of 0 to 41 clk_vid
+  // cycles before the third and a rest after every step, so each step is the first video after
+  // an idle, in mid-line, after a whole pair or after a half pair. H_SCALE 4095 gives every
+  // sample its own column in the waveform phase, and the vectorscope phase pairs Cb with Cr,
+  // so a lost or shifted sample changes the raster. The third phase sends two words of one
+  // chunk each per step, 0 to 12 clk_vid cycles apart, which puts the second chunk a few core
+  // cycles after the first.
+  task automatic wake_video();
+    clear_raster("clear before the mid-line video");
+    clear_counters();
+    mark("video resuming in mid-line");
+    run_case_phase("wakeup", "p0");
+    check_meta_count(CHUNK_COUNT, 0, "waveform line resumed in mid-line");
+    check_meta_count(OVERFLOW_COUNT, 1, "waveform line resumed in mid-line");
+    clear_counters();
+    run_case_phase("wakeup", "p1");
+    check_meta_count(CHUNK_COUNT, 0, "vectorscope line resumed in mid-line");
+    check_meta_count(OVERFLOW_COUNT, 1, "vectorscope line resumed in mid-line");
+    clear_counters();
+    run_case_phase("wakeup", "p2");
+    check_meta_count(CHUNK_COUNT, 0, "single chunks a few cycles apart");
+    check_meta_count(OVERFLOW_COUNT, 1, "single chunks a few cycles apart");
+  endtask
+
+  // READOUT PAIRS
+  // A lone request accepted at edge n closes the top readout gate at n+3 and again at n+9, and
+  // the partition readout gate at n+7. The second request is accepted at n+1 to n+14, which puts
+  // it at every edge from two before to two after each closing, and at the reopening at n+6.
+  localparam int READ_PAIR_OFFSETS = 14;
+
+  // Pairs in one partition (same word, other macro, same macro), across the south pair, across
+  // the north pair and across the centre.
+  localparam int READ_PAIRS = 8;
+
+  task automatic wake_readout();
+    int first [READ_PAIRS];
+    int second [READ_PAIRS];
+    int mismatches_before = read_mismatches;
+    first[0] = lit_word(0, 0, 0);
+    second[0] = first[0];
+    first[1] = lit_word(1, 0, 0);
+    second[1] = lit_word(1, 2, 0);
+    first[2] = lit_word(2, 1, 0);
+    second[2] = lit_word(2, 1, 1);
+    first[3] = lit_word(3, 3, 0);
+    second[3] = lit_word(3, 0, 2);
+    first[4] = lit_word(0, 1, 1);
+    second[4] = lit_word(1, 1, 1);
+    first[5] = lit_word(3, 2, 1);
+    second[5] = lit_word(2, 3, 0);
+    first[6] = lit_word(1, 2, 2);
+    second[6] = lit_word(2, 0, 1);
+    first[7] = lit_word(2, 3, 2);
+    second[7] = lit_word(0, 2, 0);
+    mark("first readouts after idle");
+
+    // FIRST REQUEST AFTER IDLE AND ITS ROW, IN EACH PARTITION
+    for (int part = 0; part < 4; part++) begin
+      int address = lit_word(part, part, 0);
+      core_cycles(IDLE_CORE_CYCLES);
+      check_raster($sformatf("row read after idle, partition %0d", part), address >> 6, address >> 6);
+    end
+
+    mark("readout pairs");
+    read_label = "readout pairs after idle";
+    accept_record = 1'b1;
+    for (int pair = 0; pair < READ_PAIRS; pair++)
+      for (int offset = 1; offset <= READ_PAIR_OFFSETS; offset++) begin
+        core_cycles(40);
+        accept_cycles.delete();
+        read_queue.push_back('{address: 14'(first[pair]), check: 2'd1, gap: 5'd0});
+        read_queue.push_back('{address: 14'(second[pair]), check: 2'd1, gap: 5'(offset - 1)});
+        read_wait_empty();
+        if (accept_cycles.size() != 2)
+          fail($sformatf("readout pair %0d at offset %0d: %0d requests accepted", pair, offset, accept_cycles.size()));
+        else if (accept_cycles[1] - accept_cycles[0] != offset)
+          fail($sformatf("readout pair %0d: second request accepted %0d edges after the first, driven for %0d",
+                         pair, accept_cycles[1] - accept_cycles[0], offset));
+      end
+    accept_record = 1'b0;
+    if (read_mismatches != mismatches_before)
+      fail($sformatf("readout pairs after idle: %0d words differ from the model", read_mismatches - mismatches_before));
+    else
+      note($sformatf("readout pairs after idle: %0d pairs at offsets 1 to %0d match", READ_PAIRS * READ_PAIR_OFFSETS,
+                     READ_PAIR_OFFSETS));
+  endtask
+
+  // CHUNK_COUNT CARRY AFTER IDLE
+  // Vectorscope points at constant Cr that alternate between columns 0 and 255 draw 255 chunks
+  // each, so 258 points issue 65,535 chunks and leave the low half of CHUNK_COUNT at 0xFFFF.
+  // The two lone chunks that follow, each after an idle, must carry into the high half.
+  localparam int CARRY_LEVEL = 128;
+
+  function automatic int expect_flat_vector_line(int pairs);
+    int chunks = 0;
+    int previous = -1;
+    int level = vector_level(line_c[1]);
+    for (int pair = 0; pair < pairs; pair++) begin
+      int column = vector_column(line_c[2 * pair]);
+      int distance = column > previous ? column - previous : previous - column;
+      if (previous < 0 || distance == 0) begin
+        expect_add(level, column, 1, 1);
+        chunks++;
+      end else begin
+        for (int step = 1; step <= distance; step++)
+          expect_add(level, column > previous ? previous + step : previous - step, 1, 1);
+        chunks += distance;
+      end
+      previous = column;
+    end
+    return chunks;
+  endfunction
+
+  task automatic wake_counter_carry();
+    logic [31:0] count;
+    int chunks;
+    write_ctrl(ctrl_word(1, 1, 0, 0, 3));
+    clear_raster("clear before the carry");
+    clear_counters();
+    expect_zero();
+    line_y.delete();
+    line_c.delete();
+    for (int pair = 0; pair < 258; pair++) begin
+      line_y.push_back(512);
+      line_c.push_back(pair == 257 ? 957 : (pair % 2 == 0 ? 0 : 1023));
+      line_y.push_back(512);
+      line_c.push_back(512);
+    end
+    chunks = expect_flat_vector_line(258);
+    if (chunks != 65535)
+      fail($sformatf("carry: the bulk line gives %0d chunks, the case needs 65535", chunks));
+    mark("chunks up to 0xFFFF");
+    video_send_line(1'b1, 1'b1, 100);
+    wait_settled("chunks up to 0xFFFF", 60000);
+    counter_read(CHUNK_COUNT, count);
+    if (count != 32'h0000_FFFF)
+      fail($sformatf("carry: CHUNK_COUNT %h after 65,535 chunks", count));
+
+    line_point(1, 512, 512);
+    mark("lone chunks after 0xFFFF");
+    for (int lone = 1; lone <= 2; lone++) begin
+      core_cycles(IDLE_CORE_CYCLES);
+      video_send_line(1'b0, 1'b0, 100);
+      void'(expect_point_line(1, 1'b1, 1'b1));
+      counter_read(CHUNK_COUNT, count);
+      if (count != 32'h0000_FFFF + lone)
+        fail($sformatf("carry: CHUNK_COUNT %h after lone chunk %0d, expected %h", count, lone, 32'h0000_FFFF + lone));
+    end
+    wait_settled("lone chunks");
+    check_raster("row of the carry line", CARRY_LEVEL, CARRY_LEVEL);
+    mark("end of the carry");
+  endtask
+
+  // AHB TRANSFERS AFTER IDLE
+  // The first read after an idle returns at once, and a write pair is swept from back to back
+  // to 11 idle clk_fab cycles between, across the edge at which the configuration handshake
+  // sends the first word and the edge at which its acknowledge returns. Every step then draws a
+  // line whose columns follow H_SCALE and whose level follows LUMA, so a value that never
+  // reached the core puts the line in the wrong place.
+  localparam int WRITE_PAIR_GAPS = 12;
+  localparam int CLEAR_PAIR_GAPS = 9;
+  localparam int PAIR_LUMA = 500;
+
+  task automatic ahb_pair(logic [11:0] first_address, logic [31:0] first_data, int gap,
+                          logic [11:0] second_address, logic [31:0] second_data, bit read_back);
+    ahb_acquire();
+    ahb_ops.push_back(ahb_op(1'b1, first_address, first_data));
+    for (int idle = 0; idle < gap; idle++)
+      ahb_ops.push_back(ahb_op(1'b0, ID, 32'h0, 3'd2, 2'b00, 1'b0));
+    ahb_ops.push_back(ahb_op(1'b1, second_address, second_data));
+    if (read_back) begin
+      ahb_ops.push_back(ahb_op(1'b0, first_address));
+      ahb_ops.push_back(ahb_op(1'b0, second_address));
+    end
+    ahb_execute();
+    ahb_lock = 1'b0;
+  endtask
+
+  task automatic wake_registers();
+    logic [31:0] data;
+    logic [31:0] expected [13];
+    logic [31:0] count;
+    int chunks;
+    longint start_cycle;
+    longint end_cycle;
+
+    // FIRST READ OF EACH REGISTER AFTER IDLE
+    // The registers hold their reset values here, from the fabric reset before.
+    expected = '{CTRL_RESET, H_SCALE_RESET, LUMA_RESET, CHROMA_RESET, TIMER_RESET, 32'h0, 32'h6, 32'h0, 32'h0, 32'h0,
+                 32'h0, 32'h0, ID_VALUE};
+    ctrl_value = CTRL_RESET;
+    h_scale = 546;
+    y_offset = 64;
+    y_gain = 298;
+    clear_counters();
+    mark("first reads after idle");
+    for (int index = 0; index < 13; index++) begin
+      core_cycles(IDLE_CORE_CYCLES);
+      reg_read(register_address[index], data);
+      if (register_address[index] == FIFO_LEVEL)
+        data[26:16] = '0;
+      if (data !== expected[index])
+        fail($sformatf("first read after idle: register %03h read %h, expected %h", register_address[index], data,
+                       expected[index]));
+    end
+
+    // WRITE PAIRS
+    write_ctrl(CTRL_ENABLE);
+    clear_raster("clear before the write pairs");
+    expect_zero();
+    mark("write pairs");
+    for (int gap = 0; gap < WRITE_PAIR_GAPS; gap++)
+      for (int kind = 0; kind < 2; kind++) begin
+        int step = 2 * gap + kind;
+        int scale = 1200 + 75 * step;
+        int gain = 120 + 14 * step;
+        logic [31:0] luma = {4'h0, 12'(gain), 6'h0, 10'd40};
+        core_cycles(IDLE_CORE_CYCLES);
+        if (kind == 0)
+          ahb_pair(H_SCALE, scale, gap, LUMA, luma, 1'b1);
+        else
+          ahb_pair(COMMAND, 32'h2, gap, LUMA, luma, 1'b1);
+        if (kind == 0)
+          h_scale = scale;
+        y_offset = 40;
+        y_gain = gain;
+        if (ahb_rdata[gap + 2] !== (kind == 0 ? 32'(scale) : 32'h0) || ahb_rdata[gap + 3] !== luma)
+          fail($sformatf("write pair %0d at gap %0d: read back %h and %h", kind, gap, ahb_rdata[gap + 2],
+                         ahb_rdata[gap + 3]));
+        fab_cycles(SNAPSHOT_FAB_CYCLES + 6);
+        line_flat(64, PAIR_LUMA);
+        chunks = expect_wave_line(64, 1'b1, 1'b1);
+        video_send_line(step == 0, 1'b1, 100);
+        if (kind == 1) begin
+          counter_read(CHUNK_COUNT, count);
+          if (count != chunks)
+            fail($sformatf("clear_counters and LUMA at gap %0d: CHUNK_COUNT %0d, the line after gives %0d", gap, count,
+                           chunks));
+        end
+      end
+    wait_settled("lines after the write pairs");
+    check_raster("lines after the write pairs");
+
+    // CLEAR PAIRS
+    // Each clear command must reach the core, and the second arrives while the first sweeps, so
+    // two sweeps run back to back and take at least 2,048 core cycles.
+    mark("clear pairs");
+    for (int gap = 0; gap < CLEAR_PAIR_GAPS; gap++) begin
+      core_cycles(IDLE_CORE_CYCLES);
+      start_cycle = core_cycle;
+      ahb_pair(COMMAND, 32'h1, gap, COMMAND, 32'h1, 1'b0);
+      wait_sweep($sformatf("clear pair at gap %0d", gap), end_cycle);
+      if (end_cycle - start_cycle < 2048)
+        fail($sformatf("clear pair at gap %0d: sweeps ended %0d core cycles after the writes, two need 2048", gap,
+                       end_cycle - start_cycle));
+    end
+    mark("end of the AHB pairs");
+    expect_zero();
+    check_raster("raster after the clear pairs");
+  endtask
+
+  // TIMER REQUESTS AROUND THE END OF A SWEEP
+  // The timer is enabled after an idle, so its first decay request comes at once and the second
+  // TIMER_PERIOD core cycles later. The periods place the second request from eight edges before
+  // to eight after the closing of the sequencer gate behind the first sweep. A marker pixel must
+  // be decayed exactly twice in each step.
+  localparam int TIMER_PAIR_CENTRE = 1036;
+  localparam int TIMER_PAIR_SPREAD = 8;
+  localparam int TIMER_MARKER_LEVEL = 40;
+
+  task automatic wake_sequencer();
+    int marker = 255;
+    int value;
+    configure(CTRL_ENABLE, 0);
+    clear_raster("clear before the timer pairs");
+    line_flat(300, y_for_level(TIMER_MARKER_LEVEL));
+    video_send_line(1'b1, 1'b1, 100);
+    wait_settled("marker for the timer pairs");
+    read_pixel(TIMER_MARKER_LEVEL, 0, value);
+    if (value != marker)
+      fail($sformatf("timer pairs: marker reads %0d before the first decay, expected %0d", value, marker));
+    write_ctrl(ctrl_word(1, 0, 1, 0, 7));
+    mark("timer pairs");
+    for (int period = TIMER_PAIR_CENTRE - TIMER_PAIR_SPREAD; period <= TIMER_PAIR_CENTRE + TIMER_PAIR_SPREAD;
+         period++) begin
+      core_cycles(IDLE_CORE_CYCLES);
+      reg_write(TIMER_PERIOD, period);
+      core_cycles(IDLE_CORE_CYCLES);
+      write_ctrl(ctrl_word(1, 0, 1, 1, 7));
+      core_cycles(period + period / 2);
+      write_ctrl(ctrl_word(1, 0, 1, 0, 7));
+      wait_settled($sformatf("timer pair at period %0d", period));
+      marker = decay_value(decay_value(marker, 7), 7);
+      read_pixel(TIMER_MARKER_LEVEL, 0, value);
+      if (value != marker)
+        fail($sformatf("timer pair at period %0d: marker reads %0d, two decays give %0d", period, value, marker));
+    end
+    mark("end of the timer pairs");
+    reg_write(TIMER_PERIOD, TIMER_RESET);
+    write_ctrl(CTRL_ENABLE);
+  endtask
+
+  // RESETS WHILE EVERY GATE IS CLOSED
+  // Each reset of 200 ns comes after an idle, and the first access after it comes in the first
+  // cycle that the interface specification allows. A handshake sends again after a reset only if
+  // the reset domain is one of its sides: after rst_core_n alone the configuration and counter
+  // words must still reach their far sides with no AHB write in between, which the line drawn
+  // with the written mapping and the counter snapshot show. Which of the four handshakes moved is
+  // not seen at the ports, and the gate probe counts it at each mark.
+  localparam int RESET_LINE_SAMPLES = 100;
+
+  // Reads ID with address phases at the first five clk_fab edges after rst_fab_n rises. The
+  // first two are ignored and the third is served.
+  task automatic fabric_release_reads(string label, bit core, bit vid);
+    ahb_acquire();
+    for (int index = 0; index < 5; index++)
+      ahb_ops.push_back(ahb_op(1'b0, ID));
+    fork
+      ahb_execute();
+      begin
+        @(posedge clk_fab);
+        #(INPUT_DELAY_NS / 2.0);
+        rst_fab_n = 1'b1;
+        if (core)
+          rst_core_n = 1'b1;
+        if (vid)
+          rst_vid_n = 1'b1;
+      end
+    join
+    ahb_lock = 1'b0;
+    for (int index = 0; index < 5; index++)
+      if (index >= 2 ? ahb_rdata[index] !== ID_VALUE : (ahb_rdata[index] !== ID_VALUE && ahb_rdata[index] !== 32'h0))
+        fail($sformatf("%s: read of ID at edge %0d after the release returned %h", label, index + 1, ahb_rdata[index]));
+  endtask
+
+  task automatic core_release_readout(string label, int address);
+    read_label = label;
+    read_queue.push_back('{address: 14'(address), check: 2'd1, gap: 5'd0});
+    first_accept_cycle = -1;
+    first_ready_armed = 1'b1;
+  endtask
+
+  task automatic check_first_readout(string label);
+    read_wait_empty();
+    if (first_accept_cycle < 0 || first_accept_cycle != first_ready_cycle)
+      fail($sformatf("%s: first request accepted at cycle %0d, disp_ready rose at %0d", label, first_accept_cycle,
+                     first_ready_cycle));
+  endtask
+
+  task automatic resets_with_gates_closed();
+    logic [31:0] count;
+    logic [31:0] overflow;
+    int chunks;
+    int value;
+    int level;
+    int mismatches_before;
+    configure(CTRL_ENABLE, 3000, 0, 400);
+    line_flat(2, 300);
+    video_send_line(1'b1, 1'b1, 100);
+    clear_counters();
+
+    // CORE RESET, NO AHB TRANSFER AFTER IT
+    core_cycles(IDLE_CORE_CYCLES);
+    mark("before a core reset with every gate closed");
+    counter_read(OVERFLOW_COUNT, overflow);
+    core_cycles(IDLE_CORE_CYCLES);
+    expect_zero();
+    #(1.3);
+    rst_core_n = 1'b0;
+    core_release_readout("first readout after a core reset from idle", 14'h1234);
+    #(RESET_MIN_NS);
+    rst_core_n = 1'b1;
+    wait_ready("core reset from idle");
+    check_first_readout("core reset from idle");
+    core_cycles(IDLE_CORE_CYCLES);
+    mark("core reset from idle, before the line");
+    line_flat(RESET_LINE_SAMPLES, 600);
+    chunks = expect_wave_line(RESET_LINE_SAMPLES, 1'b1, 1'b1);
+    video_send_line(1'b0, 1'b0, 100);
+    core_cycles(IDLE_CORE_CYCLES);
+    mark("core reset from idle, after the line");
+    counter_read(CHUNK_COUNT, count);
+    if (count != chunks)
+      fail($sformatf("core reset from idle: CHUNK_COUNT %0d after a line of %0d chunks", count, chunks));
+    reg_expect(OVERFLOW_COUNT, overflow, "core reset from idle keeps OVERFLOW_COUNT");
+    level = level_with(600, 0, 400);
+    check_raster("line after a core reset from idle, with the mapping written before it", level, level);
+
+    // VIDEO RESET
+    // The write side restarts in vectorscope mode only if the mode is sent to it again. A line
+    // that starts in the first clk_vid cycle after the release may be dropped whole, and one
+    // that starts more than 64 clk_fab cycles later must be drawn.
+    write_ctrl(ctrl_word(1, 1, 0, 0, 3));
+    fab_cycles(SNAPSHOT_FAB_CYCLES + 6);
+    line_point(1, 512, 512);
+    void'(expect_point_line(1, 1'b1, 1'b1));
+    video_send_line(1'b1, 1'b1, 100);
+    core_cycles(IDLE_CORE_CYCLES);
+    reg_read(CHUNK_COUNT, count);
+    mark("before a video reset with every gate closed");
+    #(1.3);
+    rst_vid_n = 1'b0;
+    #(RESET_MIN_NS);
+    release_vid_with_sample = 1'b1;
+    line_point(40, 300, 700);
+    video_send_line(1'b0, 1'b0, 0);
+    video_idle(2 * SNAPSHOT_FAB_CYCLES);
+    mark("video reset from idle, before the second line");
+    line_point(30, 700, 300);
+    video_send_line(1'b0, 1'b0, 100);
+    wait_settled("lines after a video reset from idle");
+    read_pixel(vector_level(700), vector_column(300), value);
+    if (value != 0 && value != 40)
+      fail($sformatf("video reset from idle: the line in the first cycle left %0d hits, expected 0 or 40", value));
+    else
+      note($sformatf("video reset from idle: the line in the first cycle is %0s", value == 0 ? "absent" : "whole"));
+    chunks = value == 0 ? 30 : 70;
+    expect_add(vector_level(700), vector_column(300), value, value);
+    expect_add(vector_level(300), vector_column(700), 30, 30);
+    check_raster("lines after a video reset from idle", vector_level(300), vector_level(700));
+    counter_read(OVERFLOW_COUNT, overflow);
+    if (overflow != 0)
+      fail($sformatf("video reset from idle: OVERFLOW_COUNT %0d", overflow));
+    reg_read(CHUNK_COUNT, value);
+    if (value != count + chunks)
+      fail($sformatf("video reset from idle: CHUNK_COUNT %0d, expected %0d", value, count + chunks));
+
+    // FABRIC RESET
+    // The core's counters are not reset, and the counter handshake sends its unchanged word once
+    // the fabric side is back, so CHUNK_COUNT reads the old count again without a new chunk.
+    reg_read(CHUNK_COUNT, count);
+    core_cycles(IDLE_CORE_CYCLES);
+    mark("before a fabric reset with every gate closed");
+    #(1.3);
+    rst_fab_n = 1'b0;
+    #(RESET_MIN_NS);
+    fabric_release_reads("fabric reset from idle", 1'b0, 1'b0);
+    check_reset_values("fabric reset from idle");
+    fab_cycles(SNAPSHOT_FAB_CYCLES + 16);
+    mark("fabric reset from idle, after the snapshots");
+    reg_expect(CHUNK_COUNT, count, "fabric reset from idle, snapshot of the unchanged count");
+    line_point(20, 600, 600);
+    video_send_line(1'b0, 1'b0, 100);
+    counter_read(CHUNK_COUNT, value);
+    if (value != count)
+      fail($sformatf("fabric reset from idle: CHUNK_COUNT %0d after a line with CTRL.enable 0, expected %0d", value,
+                     count));
+
+    // ALL THREE RESETS
+    core_cycles(IDLE_CORE_CYCLES);
+    mark("before all three resets with every gate closed");
+    expect_zero();
+    #(1.3);
+    rst_core_n = 1'b0;
+    rst_vid_n = 1'b0;
+    rst_fab_n = 1'b0;
+    core_release_readout("first readout after all resets from idle", 14'h2345);
+    #(RESET_MIN_NS);
+    fabric_release_reads("all resets from idle", 1'b1, 1'b1);
+    wait_ready("all resets from idle");
+    check_first_readout("all resets from idle");
+    check_reset_values("all resets from idle");
+
+    // ONE REQUEST TO EACH PARTITION, NO VIDEO SINCE THE RESETS
+    read_label = "one request to each partition after the resets";
+    mismatches_before = read_mismatches;
+    for (int part = 0; part < 4; part++) begin
+      core_cycles(IDLE_CORE_CYCLES);
+      read_push(part, 0, 2'd1);
+      read_wait_empty();
+    end
+    if (read_mismatches != mismatches_before)
+      fail("one request to each partition after the resets: words differ from the erased raster");
+    core_cycles(IDLE_CORE_CYCLES);
+    mark("all resets from idle, before the configuration");
+    configure(CTRL_ENABLE, 3000, 0, 400);
+    line_flat(RESET_LINE_SAMPLES, 500);
+    chunks = expect_wave_line(RESET_LINE_SAMPLES, 1'b1, 1'b1);
+    video_send_line(1'b0, 1'b0, 100);
+    wait_settled("line after all resets from idle");
+    level = level_with(500, 0, 400);
+    check_raster("line after all resets from idle", level, level);
+    counter_read(CHUNK_COUNT, count);
+    if (count != chunks)
+      fail($sformatf("all resets from idle: CHUNK_COUNT %0d after a line of %0d chunks", count, chunks));
+    mark("end of the resets from idle");
+  endtask
+
   // RUN SELECTION
   // Each run has its own initial block. Verilator inlines every timed task
   // into the block that calls it, and with all runs in one block the C++
@@ -2759,9 +3386,9 @@ module rast_top_tb;
       "workload": watchdog_us = 12000;
       "throughput": watchdog_us = 1500;
       "idle": watchdog_us = 3000;
-      "gating": watchdog_us = 3000;
+      "gating": watchdog_us = 4000;
       "sweeps": watchdog_us = 8000;
-      "hazards": watchdog_us = 4000;
+      "hazards": watchdog_us = 5000;
       "registers": watchdog_us = 2000;
       "overflow": watchdog_us = 4000;
       "reset_alone": watchdog_us = 4000;
