@@ -39,6 +39,7 @@ mutants:
 -include flow/rast_top/rules.mk
 -include flow/handoff/rules.mk
 -include formal/rules.mk
+-include flow/eco/rules.mk
 
 # CONTINUOUS INTEGRATION
 # The sign-off runs and the partition flow are independent, so they run side by side.

@@ -1,0 +1,268 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# DATABASE ON THE UPDATED KIT
+# The database keeps its own technology, and setRC.tcl writes the updated layer
+# capacitance into it. The parasitics are the extraction of this database.
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_START)
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/eco_$corner.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(RAST_FLOW_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FASTROUTE_TCL)
+source $::env(ECO_ROUTE_ADJUST)
+set block [ord::get_db_block]
+set database [ord::get_db]
+set round $::env(ECO_ROUND)
+set output $::env(RESULTS_DIR)/5_eco_$round
+set ::report [open $::env(REPORTS_DIR)/eco.rpt a]
+
+proc note {text} {
+  puts $text
+  puts $::report $text
+  flush $::report
+}
+
+proc lap {step} {
+  set now [clock milliseconds]
+  note [format "time        round %d %-22s %7.1f s" $::round $step [expr {($now - $::lap_start) / 1000.0}]]
+  set ::lap_start $now
+}
+
+# Instance name to master, location and orientation.
+proc placed_cells {} {
+  set cells [dict create]
+  foreach inst [$::block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+# Net name to its sorted instance pins.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]]
+  }
+  return $pins
+}
+
+# Every placed cell outside the list is locked while the placer or the antenna repair runs.
+proc locked {movable script} {
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  uplevel 1 $script
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# DRT-1231 names a pin that the router found no access point for, often on a net that the
+# ECO did not touch. Those nets lose their wires too and the route is run again.
+proc route_detailed {} {
+  set arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+  if {[info exists ::env(OR_SEED)]} {
+    lappend arguments -or_seed $::env(OR_SEED)
+  }
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    if {![catch {detailed_route {*}$arguments} message]} {
+      set drc [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+      note "route       round $::round [regexp -all -line {^violation type} [read $drc]] violations left"
+      close $drc
+      return
+    }
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set nets {}
+    foreach name [regexp -all -inline {[^\s/]+/[^\s/]+} $message] {
+      set iterm [$::block findITerm $name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    if {$nets eq {}} {
+      error "no pin found in: $message"
+    }
+    foreach net [lsort -unique $nets] {
+      note "reroute     [$net getName] after DRT-1231"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  error "detailed routing still stops on DRT-1231 after three attempts"
+}
+
+set ::lap_start [clock milliseconds]
+remove_fillers
+set start [placed_cells]
+set start_pins [net_pins]
+global_route -start_incremental -allow_congestion
+
+# BANNED CELLS
+# Buffers and inverters take the next drive of their own footprint. A banned delay cell
+# becomes sg13g2_dlygate4sd3_1 where its path keeps the setup margin with the longer delay,
+# and otherwise a pair of sg13g2_buf_2, and hold repair then makes up any shortfall. No
+# allowed scan flop has both an asynchronous set and reset, so an sg13g2_sdfbbp_1 stops the ECO.
+set replacement {
+  sg13g2_buf_1 sg13g2_buf_2
+  sg13g2_inv_1 sg13g2_inv_2
+  sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1
+  sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+  sg13g2_sdfbbp_1 {}
+}
+dict for {banned allowed} $replacement {
+  if {$banned ni $::env(DONT_USE_CELLS)} {
+    error "$banned is not barred in $::env(PLATFORM_DIR)/config.mk"
+  }
+}
+set found [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $replacement $master]} {
+    dict lappend found $master $inst
+  }
+}
+foreach master [dict keys $replacement] {
+  set count [expr {[dict exists $found $master] ? [llength [dict get $found $master]] : 0}]
+  note [format "banned      round %d %-24s %6d" $round $master $count]
+}
+if {[dict exists $found sg13g2_sdfbbp_1]} {
+  error "no allowed scan flop replaces [llength [dict get $found sg13g2_sdfbbp_1]] sg13g2_sdfbbp_1 instances"
+}
+
+set micron [$block getDbUnitsPerMicron]
+set buffer [$database findMaster sg13g2_buf_2]
+set pairs 0
+dict for {master instances} $found {
+  set allowed [$database findMaster [dict get $replacement $master]]
+  foreach inst $instances {
+    $inst swapMaster $allowed
+    if {[$allowed getName] ne "sg13g2_dlygate4sd3_1"} continue
+    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    if {[get_property $pin slack_max] >= $::env(ECO_SETUP_MARGIN)} continue
+    $inst swapMaster $buffer
+    set location [lmap value [$inst getLocation] {expr {double($value) / $micron}}]
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects $pin] \
+      -buffer_name eco_pair_[$inst getName] -location $location
+    incr pairs
+  }
+}
+if {$pairs > 0} {
+  note "pairs       round $round $pairs delay cells replaced by two sg13g2_buf_2"
+}
+lap "banned cells"
+
+# REPAIR ON THE NEW CAPACITANCE
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -match_cell_footprint
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -match_cell_footprint -verbose
+repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -match_cell_footprint -verbose
+lap "repair"
+
+# CHANGES
+set end [placed_cells]
+set end_pins [net_pins]
+set movable [dict create]
+set added 0
+set resized 0
+dict for {name cell} $end {
+  if {![dict exists $start $name]} {
+    dict set movable $name 1
+    incr added
+  } elseif {[lindex [dict get $start $name] 0] ne [lindex $cell 0]} {
+    dict set movable $name 1
+    incr resized
+  }
+}
+set removed [expr {[dict size $start] + $added - [dict size $end]}]
+set rewired [dict create]
+dict for {name pins} $end_pins {
+  if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne $pins} {
+    dict set rewired $name 1
+  }
+}
+if {[dict size $movable] == 0 && [dict size $rewired] == 0} {
+  note "round $round     no change"
+  filler_placement $::env(FILL_CELLS)
+  write_db $output.odb
+  write_sdc -no_timestamp $output.sdc
+  close $::report
+  exit
+}
+
+# PLACEMENT
+locked $movable {
+  detailed_placement
+}
+lap "legalize"
+
+# NETS TO ROUTE AGAIN
+set dirty $rewired
+set moved 0
+dict for {name cell} [placed_cells] {
+  if {[dict exists $start $name] && [dict get $start $name] eq $cell} continue
+  if {[dict exists $start $name] && [lrange [dict get $start $name] 1 end] ne [lrange $cell 1 end]} {
+    incr moved
+  }
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set dirty [$net getName] 1
+    }
+  }
+}
+foreach name [dict keys $dirty] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+note [format "changes     round %d  %d swapped or resized, %d added, %d removed, %d moved, %d nets rerouted" \
+  $round $resized $added $removed $moved [dict size $dirty]]
+
+# ROUTING
+global_route -end_incremental -allow_congestion -verbose
+lap "global route"
+filler_placement $::env(FILL_CELLS)
+route_detailed
+lap "detailed route"
+
+# ANTENNAS
+# Rerouted nets can break the antenna rule again. Diodes go beside their gates with every
+# other cell locked, and the fillers make room.
+for {set pass 1} {$pass <= $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {incr pass} {
+  remove_fillers
+  locked {} {
+    repair_antennas -iterations 1 -allow_congestion
+  }
+  filler_placement $::env(FILL_CELLS)
+  route_detailed
+}
+if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
+  note "antennas    round $round violations left after $::env(ECO_ANTENNA_ROUNDS) repairs (eco_antennas.log)"
+}
+lap "antennas"
+
+# RESULT
+if {![design_is_routed]} {
+  error "the ECO database has unrouted nets"
+}
+global_connect
+write_db $output.odb
+write_sdc -no_timestamp $output.sdc
+lap "write"
+close $::report

@@ -1,0 +1,94 @@
+FLOW_HOME ?= /opt/orfs/flow
+ECO_CPUS ?= 0-3
+ECO_WORK ?= $(CURDIR)/build/eco
+ECO_KIT = $(ECO_WORK)/kit
+ECO_PART_WORK = $(ECO_WORK)/part
+ECO_TOP_WORK = $(ECO_WORK)/top
+ECO_PART_FROZEN ?= build/part/results/ihp-sg13g2/rast_partition/base/6_final.odb
+ECO_TOP_FROZEN ?= build/top/results/ihp-sg13g2/rast_top/base/6_final.odb
+ECO_PART_RESULTS = $(ECO_PART_WORK)/results/ihp-sg13g2/rast_partition/base
+ECO_TOP_RESULTS = $(ECO_TOP_WORK)/results/ihp-sg13g2/rast_top/base
+ECO_TOP_VIEWS = $(ECO_TOP_WORK)/views
+
+# ECO SETTINGS
+# The ECO times on extracted parasitics at sign-off's corner factors (capacitance times 1.12
+# slow and 0.88 fast), so its margins cover only the repaired nets until they are routed
+# and extracted again.
+ECO_ROUNDS = 3
+ECO_SETTINGS = ECO_C_SCALE_SLOW=1.12 ECO_C_SCALE_FAST=0.88 \
+  ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.03 ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=5 ECO_ANTENNA_ROUNDS=3
+
+# Four threads on fixed cores, so that runs repeat exactly.
+ECO_PART_FLOW = taskset -c $(ECO_CPUS) $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/rast_partition/config.mk WORK_HOME=$(ECO_PART_WORK) \
+  PLATFORM_DIR=$(ECO_KIT)/platform NUM_CORES=4
+ECO_TOP_FLOW = taskset -c $(ECO_CPUS) $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/rast_top/config.mk WORK_HOME=$(ECO_TOP_WORK) TOP_BUILD=$(ECO_TOP_WORK) \
+  PARTITION_VIEWS=$(ECO_TOP_VIEWS) PLATFORM_DIR=$(ECO_KIT)/platform NUM_CORES=4
+
+.PHONY: eco-kit part-eco top-eco top-eco-views
+
+# UPDATED KIT
+$(ECO_KIT)/platform/config.mk: scripts/kit_update.py
+	mkdir -p $(ECO_WORK)
+	python3 scripts/kit_update.py $(ECO_KIT) > $(ECO_WORK)/kit_update.log
+
+eco-kit: $(ECO_KIT)/platform/config.mk
+
+# ECO ROUNDS
+# Arguments: the flow command, the frozen database, the work and results folders and the
+# level's routing adjustments. The frozen database is copied, so that a rebuild of the frozen
+# level during the ECO cannot mix two databases, and extracted. Each round then repairs on the
+# last extraction and routes what it changed, and its result is extracted in a session of its
+# own. The last round's database is the routed database of the flow, whose own finishing
+# steps write the final database, netlist, SPEF and GDS.
+define eco_rounds
+	rm -rf $(3)/logs $(3)/objects $(3)/reports $(3)/results
+	mkdir -p $(4)
+	cp $(2) $(4)/frozen.odb
+	$(ECO_SETTINGS) ECO_DATABASE=$(4)/frozen.odb ECO_LABEL=frozen \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/eco/parasitics.tcl RUN_LOG_NAME_STEM=5_eco_frozen
+	start=$(4)/frozen.odb; \
+	for round in $$(seq $(ECO_ROUNDS)); do \
+	  $(ECO_SETTINGS) ECO_START=$$start ECO_ROUND=$$round ECO_ROUTE_ADJUST=$(5) \
+	    $(1) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_eco_$$round || exit 1; \
+	  start=$(4)/5_eco_$$round.odb; \
+	  $(ECO_SETTINGS) ECO_DATABASE=$$start ECO_LABEL=round$$round \
+	    $(1) run RUN_SCRIPT=$(CURDIR)/flow/eco/parasitics.tcl RUN_LOG_NAME_STEM=5_eco_extract_$$round || exit 1; \
+	done
+	cp $(4)/5_eco_$(ECO_ROUNDS).odb $(4)/5_route.odb
+	cp $(4)/5_eco_$(ECO_ROUNDS).sdc $(4)/5_route.sdc
+	$(1) do-finish
+	$(1) do-gds
+endef
+
+# PARTITION
+$(ECO_PART_RESULTS)/6_final.gds: $(ECO_PART_FROZEN) $(ECO_KIT)/platform/config.mk \
+  flow/eco/eco.tcl flow/eco/parasitics.tcl
+	$(call eco_rounds,$(ECO_PART_FLOW),$(ECO_PART_FROZEN),$(ECO_PART_WORK),$(ECO_PART_RESULTS),$(CURDIR)/flow/common/route_adjust.tcl)
+
+part-eco: $(ECO_PART_RESULTS)/6_final.gds
+	openroad -python -exit scripts/banned_cells.py $(ECO_PART_RESULTS)/6_final.odb \
+	  --frozen $(ECO_PART_FROZEN) --max-banned 0 --min-kept 95
+
+# PARTITION VIEWS FOR THE TOP
+# Written from the ECO partition on the updated kit, one corner a session, as for the frozen top.
+$(ECO_TOP_VIEWS)/rast_partition.lef: $(ECO_PART_RESULTS)/6_final.gds flow/rast_top/partition_views.tcl
+	mkdir -p $(ECO_TOP_VIEWS)
+	cp $(ECO_PART_RESULTS)/6_final.odb $(ECO_PART_RESULTS)/6_final.spef $(ECO_PART_RESULTS)/6_final.gds $(ECO_TOP_VIEWS)/
+	for corner in fast typ slow; do \
+	  VIEW_CORNER=$$corner VIEW_SOURCE=$(ECO_TOP_VIEWS) VIEW_OUT=$(ECO_TOP_VIEWS) VIEW_PLATFORM=$(ECO_KIT)/platform \
+	  VIEW_SDC=constraints/rast_partition_func.sdc taskset -c $(ECO_CPUS) openroad -no_init -exit \
+	  flow/rast_top/partition_views.tcl || exit 1; \
+	done
+
+top-eco-views: $(ECO_TOP_VIEWS)/rast_partition.lef
+
+# TOP
+$(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_FROZEN) $(ECO_TOP_VIEWS)/rast_partition.lef $(ECO_KIT)/platform/config.mk \
+  flow/eco/eco.tcl flow/eco/parasitics.tcl
+	$(call eco_rounds,$(ECO_TOP_FLOW),$(ECO_TOP_FROZEN),$(ECO_TOP_WORK),$(ECO_TOP_RESULTS),$(CURDIR)/flow/rast_top/route_adjust.tcl)
+
+top-eco: $(ECO_TOP_RESULTS)/6_final.gds
+	openroad -python -exit scripts/banned_cells.py $(ECO_TOP_RESULTS)/6_final.odb \
+	  --frozen $(ECO_TOP_FROZEN) --max-banned 0 --min-kept 95

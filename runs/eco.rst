@@ -1,0 +1,328 @@
+Late kit update: ECO of both levels
+===================================
+
+The ECO re-closes each level on the updated kit, starting from its frozen routed
+database. ``make part-eco`` and ``make top-eco`` (rules in ``flow/eco/rules.mk``) make the
+updated kit with ``python3 scripts/kit_update.py build/eco/kit``, run the ECO on the
+flow's own environment with ``PLATFORM_DIR`` pointed at ``build/eco/kit/platform``, and
+write their results in the flow's layout under ``build/eco/part`` and ``build/eco/top``
+(``results/ihp-sg13g2/DESIGN/base/6_final.{odb,gds,v,sdc,spef}``). Each target ends with
+``scripts/banned_cells.py --max-banned 0 --min-kept 95`` against its frozen database and
+fails when that fails. Sign-off reads the results through ``signoff/rast_partition-eco.toml``
+and ``signoff/rast_top-eco.toml``.
+
+The ECO runs on the frozen databases come later. Every figure below is from a
+development run on a copy under ``build/eco-dev``, and each says which database it
+started from.
+
+How the ECO works
+-----------------
+
+The frozen database is first extracted, then changed in rounds, and each round's result
+is extracted again in a session of its own:
+
+- **Extraction** (``flow/eco/parasitics.tcl``). OpenRCX with the updated rules of the
+  platform writes a nominal SPEF. Sign-off takes the rules' capacitance times 1.12 at the
+  slow corner and 0.88 at the fast one, so the SPEF is read into each corner with its
+  ``*C_UNIT`` line changed to 1.12 or 0.88 PF. The flow's constraints are read after it,
+  so the port delays count from the mean clock arrival on these parasitics. The session
+  prints the worst setup and hold slack of each corner and the worst slew and load slack.
+- **Round** (``flow/eco/eco.tcl``). The round reads the database and the last SPEF,
+  removes the fillers and starts an incremental global route. It swaps every banned
+  instance in place (table below), then runs ``repair_design``, ``repair_timing -setup``
+  and ``repair_timing -hold`` with footprint matching and the banned cells as don't-use.
+  Cells that kept their master are set ``LOCKED`` for ``detailed_placement`` and
+  ``PLACED`` again after it, so only swapped, resized and new cells move. Every net whose
+  pins changed, or that touches a changed or moved cell, loses its wire
+  (``odb::dbWire_destroy``). The incremental global route is ended with
+  ``-allow_congestion``, the fillers are placed, and ``detailed_route`` runs on the whole
+  block. If it stops on DRT-1231 (a pin with no access point), the nets on the pins it
+  names lose their wires too and the route runs again, at most three times. Antennas are then checked on the routed wires and repaired with diodes, all other
+  cells locked, up to three times, each followed by another detailed route. A round that
+  changes nothing puts the fillers back and writes the database unchanged.
+- **Finish.** After three rounds the last database is copied to ``5_route.odb`` and
+  ``5_route.sdc``, and the flow's own ``do-finish`` and ``do-gds`` write ``6_final.*``,
+  including its extraction on the updated rules into ``6_final.spef``.
+- **Top.** ``make top-eco`` first writes the partition's views from the ECO partition
+  with ``flow/rast_top/partition_views.tcl``, one corner a session, with
+  ``VIEW_PLATFORM`` at the updated platform, into ``build/eco/top/views``. The top's flow
+  reads them through ``PARTITION_VIEWS``.
+
+Extraction and routing never share a session. OpenRCX reorders the wires of the nets it
+extracts, and a detailed route later in the same session stopped on them:
+
+.. code-block:: text
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(8.16, 389.02) end=(11.52, 422.1), layer Metal2 on net net902
+
+The wire of ``net902`` in the database runs (8.16, 389.02), (8.16, 422.1), (11.52, 422.1)
+before extraction and starts at the far end after it. With the extraction in its own
+session that writes no database, the error is gone.
+
+.. list-table:: Banned cells and their replacements
+   :header-rows: 1
+
+   * - banned
+     - replacement
+   * - ``sg13g2_buf_1``
+     - ``sg13g2_buf_2``, in place
+   * - ``sg13g2_inv_1``
+     - ``sg13g2_inv_2``, in place
+   * - ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``
+     - ``sg13g2_dlygate4sd3_1`` where the setup slack at its output stays at or above the
+       setup margin, otherwise ``sg13g2_buf_2`` with a second ``sg13g2_buf_2`` inserted on
+       its output, and hold repair makes up the rest
+   * - ``sg13g2_sdfbbp_1``
+     - none: the kit has no other scan flop with both an asynchronous set and reset, so
+       the round stops with an error
+
+.. list-table:: Settings
+   :header-rows: 1
+
+   * - setting
+     - value
+     - reason
+   * - capacitance scale
+     - 1.12 slow, 0.88 fast
+     - sign-off's max and min RC of the locked corners
+   * - setup and hold margin
+     - 0.05 ns, 0.03 ns
+     - the repair already sees sign-off's parasitics on every unchanged net, and the margin
+       covers the new and rerouted nets until they are extracted
+   * - slew and load margin
+     - 5%
+     - the same
+   * - rounds
+     - 3
+     -
+   * - threads
+     - 4, on cores 0 to 3
+     - runs repeat exactly at a fixed thread count
+
+Development runs
+----------------
+
+.. list-table:: Databases
+   :header-rows: 1
+
+   * - name
+     - database
+     - sha256
+     - standard cells
+     - banned
+   * - partition A
+     - ``build/part`` ``6_final.odb`` of the partition's sign-off, as used in the kit update
+       record
+     - 2a4b91a88cc2
+     - 21,822
+     - 0
+   * - partition A, seeded
+     - partition A with every 25th ``sg13g2_buf_2`` made ``sg13g2_buf_1``, every 4th
+       ``sg13g2_inv_2`` made ``sg13g2_inv_1`` and every 5th ``sg13g2_dlygate4sd3_1`` made
+       ``sg13g2_dlygate4sd1_1`` or ``sg13g2_dlygate4sd2_1``, with the changed nets routed
+       again (a scratch script, not in the repository)
+     - c135f185867c
+     - 21,822
+     - 727
+   * - partition B
+     - ``build/part`` ``6_final.odb`` of the build on the kit's own cell set, with the clock
+       gating RTL
+     - 25e3cec2cd28
+     - 20,660
+     - 3,518 (``sg13g2_buf_1`` 2,361, ``sg13g2_inv_1`` 1,157)
+   * - top A
+     - ``build/top`` ``6_final.odb`` written at 18:24 on the partition views of partition A,
+       read in place before that folder was rebuilt
+     - not taken
+     - 15,496
+     - 0
+
+All runs used ``make -f Makefile -f flow/eco/rules.mk`` with ``ECO_WORK`` and the frozen
+database set on the command line, for example::
+
+   make -f Makefile -f flow/eco/rules.mk part-eco ECO_WORK=$PWD/build/eco-dev/run3 \
+     ECO_PART_FROZEN=build/eco-dev/frozen-part2/6_final.odb
+
+.. list-table:: Partition results (ECO timing, flow constraints, slack in ns)
+   :header-rows: 1
+
+   * - run
+     - start
+     - swapped
+     - added
+     - moved
+     - nets rerouted
+     - setup slow before, after
+     - hold fast before, after
+     - hold slow before, after
+     - kept
+     - time
+   * - run2
+     - partition A, seeded
+     - 727
+     - 4
+     - 0
+     - 1,425
+     - +0.334, +0.335
+     - -0.042, +0.090
+     - +0.016, +0.304
+     - 100.00%
+     - 9 min 40 s
+   * - run3
+     - partition B
+     - 3,518
+     - 31
+     - 1,191
+     - 5,103
+     - +0.037, +0.485
+     - -0.159, +0.037
+     - -0.247, +0.203
+     - 100.00%
+     - 28 min
+
+The round reports (``reports/.../eco.rpt``) of run3:
+
+.. code-block:: text
+
+   timing      frozen   slow  setup   0.037 ns  tns    0.000 ns  hold  -0.247 ns
+   timing      frozen   fast  setup   1.695 ns  tns    0.000 ns  hold  -0.159 ns
+   banned      round 1 sg13g2_buf_1               2361
+   banned      round 1 sg13g2_inv_1               1157
+   changes     round 1  3518 swapped or resized, 21 added, 0 removed, 1191 moved, 5103 nets rerouted
+   time        round 1 detailed route          1070.8 s
+   time        round 1 antennas                 309.6 s
+   timing      round1   slow  setup   0.485 ns  tns    0.000 ns  hold   0.203 ns
+   timing      round1   fast  setup   1.719 ns  tns    0.000 ns  hold   0.037 ns
+   round 2     no change
+   round 3     no change
+
+and the check at the end of the target:
+
+.. code-block:: text
+
+   banned instances  0
+   unbanned frozen   17142
+   kept in place     17142 (100.00%, same master, location and orientation)
+   new instances     31
+   BANNED CELLS PASS
+
+Run4 and run5 repeated run3 with the scripts as they now stand (the frozen database copied
+into the ECO folder first, ``-allow_congestion`` on the antenna repair, the router's
+violations noted). Their ``6_final.v`` and ``6_final.def`` are byte for byte those of run3.
+Run5 had the four cores almost to itself:
+
+.. list-table:: Step times of run5 (partition B, four threads)
+   :header-rows: 1
+
+   * - step
+     - time
+   * - extraction and timing of the frozen database
+     - 21 s
+   * - round 1: swaps, repair, legalization, global route
+     - 13 s
+   * - round 1: detailed route (0 violations left)
+     - 637 s
+   * - round 1: antenna check, 10 diodes, second detailed route
+     - 240 s
+   * - extraction and timing after each round
+     - 18 to 21 s
+   * - rounds 2 and 3 (no change), each
+     - about 30 s
+   * - flow's final report with its extraction, and GDS
+     - 129 s
+   * - whole target
+     - 19 min 44 s
+
+In run3 repair added one buffer for a fanout miss and 20 hold buffers, and the antenna
+check after the first detailed route found 6 nets, which took 10 diodes. The 1,191 moved
+cells are swapped ones that grew by a site into a neighbour. The worst hold miss before
+the ECO, -0.247 ns at the slow corner, is the scan path from ``u_readout.rd_data[18]``
+into ``u_sweep_engine.start_pending`` (``SCD``). Partition B is not closed on the kit as
+released either: ``signoff run signoff/rast_partition.toml --only slack`` on it fails
+setup by 0.055 ns (``u_readout.pin_address[7]`` into a coalescing buffer) and hold by
+0.265 ns (``span_high[3]`` into its pin register).
+
+Sign-off on the ECO results, with copies of ``signoff/rast_partition-eco.toml`` that point
+at the run's folder (``build/eco-dev/signoff``):
+
+- run2: ``--only frozen,timing`` passed every check. Setup +0.335 ns, hold +0.090 ns,
+  which are the ECO's own figures to the picosecond. Frozen figures: 4 cells added, 727
+  resized, 0 moved, 1,006 nets rerouted.
+- run3: ``--only frozen,structure,timing,placement,macros,grid,routing,antenna`` passed
+  all but ``clocks``:
+
+  .. code-block:: text
+
+     FAIL  clocks       9 of 10 items passed, 222 s
+             fail port_skew/func/slow_1p08V_125C/clk_core: 0.59095 ns (at most 0.5), u_span_buffer.pin_valid$_DFF_PN0_/CLK at 3.059, mean 2.468; 40 of 77 port registers over
+
+  Partition B fails the same item on its own, 0.623 ns with the kit as released
+  (``signoff/rast_partition.toml --only clocks``) and 0.603 ns with the update, so the miss
+  comes from its clock tree. The ECO does not change the tree beyond the swaps. On partition
+  B with the update, sign-off's slack check fails hold in both modes (-0.247 ns at the slow
+  corner, output hold -0.053 ns at the fast one). On the ECO result it passes, 36 of 36.
+- run3, ``--only drc,lvs`` (16 minutes): ``PASS  lvs  10 of 10 items passed`` and
+  ``PASS  drc  3 of 3 items passed``, with the kit's main rules alone as for the frozen
+  partition.
+
+The delay cell pair was tried once on the seeded partition, in a run of its own with a
+setup margin of 1.2 ns so that some delay cells fail it (``build/eco-dev/pairtest``). 13
+delay cells became buffer pairs, and hold at the fast corner ended at +0.038 ns after
+routing.
+
+Top
+~~~
+
+On top A with the ECO partition views of run2 (run2 top), the frozen figures on the
+updated kit were:
+
+.. code-block:: text
+
+   timing      frozen   slow  setup  -0.414 ns  tns   -5.547 ns  hold   0.247 ns
+   timing      frozen   fast  setup   3.883 ns  tns    0.000 ns  hold   0.040 ns
+   electrical  frozen   slew slack  -0.273 ns  load slack -0.1768 pF
+
+Repair inserted 28 buffers for 14 slew, 25 load and 3 fanout misses, sized up one cell and
+cloned one, which brought setup to +0.096 ns, and added 2 hold buffers. Detailed routing
+then ran all 64 iterations in 107 minutes and ended with 49 shorts, all on Metal4 against
+the partitions near the array centre, on seven of the new nets (``net6033`` to
+``net6051``). The antenna repair after it placed 13 diodes, and the second detailed route
+stopped at once:
+
+.. code-block:: text
+
+   [ERROR DRT-0352] Input route guides are congested.
+
+The diode nets had been routed again without ``-allow_congestion``, which the ECO now passes
+to ``repair_antennas``. That fix has not run on the top yet. Top A has since been deleted by
+its rebuild, so this run cannot be repeated.
+
+Seen to fail
+------------
+
+- ``scripts/banned_cells.py build/eco-dev/seeded-part/6_final.odb --max-banned 0``:
+  ``727 banned instances over 0``, ``BANNED CELLS FAIL``, exit 1.
+- A seeded partition with one ``sg13g2_sdfbbp_1`` added: the target stopped in round 1
+  with ``no allowed scan flop replaces 1 sg13g2_sdfbbp_1 instances``, make exit 2.
+- A round on the kit's own platform: ``sg13g2_buf_1 is not barred in
+  /opt/orfs/flow/platforms/ihp-sg13g2/config.mk``.
+- The ``*C_UNIT`` edit on a SPEF whose unit is ``1 FF``: the ``grep`` after ``sed`` found
+  no scaled line and the session stopped.
+
+Not checked
+-----------
+
+- Neither real frozen database with banned cells at both levels has been through the
+  ECO. Partition B is the partition build on the kit's own cell set, but it may not be the
+  database that is frozen.
+- No ECO result has been through equivalence, crossings, IR or the power check. A run with
+  IR on run3 was stopped, because its gate-level power build was taking about 18 GB.
+- The ECO times the flow's constraints (``func`` with the test controls free) at the slow
+  and fast corners. The typical corner and the ``shift`` mode proper are left to sign-off.
+- The DRT-1231 handler (destroy the named nets' wires and route again) has not been
+  triggered in any run here.
+- The database carries its own technology. Its layer capacitance is the updated
+  ``setRC.tcl``'s; the updated technology LEF is read by sign-off through ``[platform]``.
+- Run2, run3 and the top run shared the four cores with another job for most of their
+  time (run3's detailed route took 1,071 s against run5's 637 s).
+- The top's ECO has not reached a routed result.
