@@ -8,7 +8,7 @@ SIGNOFF ?= signoff
 
 .PHONY: all ci ci-top ci-partition ci-flow model cases bench bench-partition mutants xcheck clean \
   signoff signoff-partition signoff-top own-checks flat-timing insertion insertion-partition check-topmetal2 \
-  idle-power scan-sim scan-sim-partition scan-sim-top
+  idle-power scan-sim scan-sim-partition scan-sim-top own-checks-eco signoff-partition-eco signoff-top-eco
 
 all: ci
 
@@ -54,35 +54,80 @@ ci-flow: part-check-placed part-early part-check-floorplan top-early-synth
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then the sign-off runs and the project's own checks. The partition's views for the top are written from its routed database, one corner a session.
+# The ECO of the late kit update then starts from the frozen databases that this run built.
+# The steps form a graph: the partition's sign-off and its ECO run beside the top's flow, on cores of their own (top flow 0-7, ECO 8-11, sign-off runs 12-14).
+# Under -k a failed branch leaves the others running, and the run still ends in failure.
 signoff:
+	$(MAKE) -k -j 3 signoff-steps
+
+SO_STEPS = so-part-final so-views so-top-final so-signoff-partition so-signoff-top so-own-checks \
+  so-part-eco so-top-eco so-signoff-partition-eco so-signoff-top-eco so-own-checks-eco
+.PHONY: signoff-steps $(SO_STEPS)
+signoff-steps: so-signoff-partition so-signoff-top so-own-checks so-signoff-partition-eco so-signoff-top-eco \
+  so-own-checks-eco
+so-part-final:
 	$(MAKE) part-final
+so-views: so-part-final
 	$(MAKE) top-partition-views
+so-top-final: so-views
 	$(MAKE) top-final
+so-signoff-partition: so-part-final
 	$(MAKE) signoff-partition
+so-signoff-top: so-top-final
 	$(MAKE) signoff-top
+so-own-checks: so-top-final
 	$(MAKE) -k own-checks
+so-part-eco: so-part-final
+	$(MAKE) part-eco
+so-top-eco: so-top-final so-part-eco
+	$(MAKE) top-eco
+so-signoff-partition-eco: so-part-eco
+	$(MAKE) signoff-partition-eco
+so-signoff-top-eco: so-top-eco
+	$(MAKE) signoff-top-eco
+so-own-checks-eco: so-top-eco
+	$(MAKE) -k own-checks-eco
+
+# Sign-off runs on three cores of their own, with their figures recorded.
+SIGNOFF_CPUS ?= 12-14
+SIGNOFF_RUN = taskset -c $(SIGNOFF_CPUS) $(SIGNOFF) run -j 3 --record
 
 signoff-partition:
-	$(SIGNOFF) run signoff/rast_partition.toml
+	$(SIGNOFF_RUN) signoff/rast_partition.toml
 
 signoff-top:
-	$(SIGNOFF) run signoff/rast_top.toml
+	$(SIGNOFF_RUN) signoff/rast_top.toml
+
+signoff-partition-eco:
+	$(SIGNOFF_RUN) signoff/rast_partition-eco.toml
+
+signoff-top-eco:
+	$(SIGNOFF_RUN) signoff/rast_top-eco.toml
 
 own-checks: xcheck flat-timing insertion check-topmetal2 top-check-floorplan part-check-floorplan top-utilization \
   idle-power scan-sim
 
+# The same checks on the ECO build, with its own parasitics (extracted on the updated rules), and the
+# banned-instance count of both levels against their frozen databases. The floorplan checks read the
+# frozen placement, which the ECO keeps (sign-off's frozen check compares pins and outline).
+own-checks-eco:
+	$(MAKE) -k flat-timing insertion check-topmetal2 idle-power scan-sim eco-banned \
+	  PART_FINAL=$(ECO_PART_RESULTS) TOP_FINAL=$(ECO_TOP_RESULTS) CHECK_OUT=build/eco/checks
+
+# The checks read the frozen build; own-checks-eco points them at the ECO build.
 PART_FINAL = build/part/results/ihp-sg13g2/rast_partition/base
 TOP_FINAL = build/top/results/ihp-sg13g2/rast_top/base
+CHECK_OUT = build
 FINAL_VIEWS = RAST_TOP_NETLIST=$(TOP_FINAL)/6_final.odb RAST_TOP_SPEF=$(TOP_FINAL)/6_final.spef \
   RAST_PART_NETLIST=$(PART_FINAL)/6_final.odb RAST_PART_SPEF=$(PART_FINAL)/6_final.spef
 
 # Flat timing of both levels in both modes, at the slow and the fast corner.
 flat-timing:
-	$(FINAL_VIEWS) RAST_FLAT_OUT=build/flat/timing sta -no_init -no_splash -exit scripts/flat_timing.tcl
+	$(FINAL_VIEWS) RAST_FLAT_OUT=$(CHECK_OUT)/flat/timing sta -no_init -no_splash -exit scripts/flat_timing.tcl
 
 # Clock insertion from the clk_core port to every sink of both levels.
 insertion:
-	$(FINAL_VIEWS) RAST_INSERTION_OUT=build/flat/insertion sta -no_init -no_splash -exit scripts/insertion.tcl
+	$(FINAL_VIEWS) RAST_INSERTION_OUT=$(CHECK_OUT)/flat/insertion sta -no_init -no_splash -exit scripts/insertion.tcl
 
 insertion-partition:
 	RAST_INSERTION_SCOPE=partition RAST_PART_NETLIST=$(PART_FINAL)/6_final.odb RAST_PART_SPEF=$(PART_FINAL)/6_final.spef \
@@ -95,17 +140,17 @@ check-topmetal2:
 idle-power:
 	$(PYTHON) scripts/idle_power.py --top-netlist $(TOP_FINAL)/6_final.v --top-spef $(TOP_FINAL)/6_final.spef \
 	  --sdc $(TOP_FINAL)/6_final.sdc --part-netlist $(PART_FINAL)/6_final.v --part-spef $(PART_FINAL)/6_final.spef \
-	  --work build/power/final
+	  --work $(CHECK_OUT)/power/final
 
 # Shift, one capture and unload through every scan chain of the routed netlists.
 scan-sim: scan-sim-partition scan-sim-top
 
 scan-sim-partition:
-	$(PYTHON) scripts/scan_sim.py --top rast_partition --netlist $(PART_FINAL)/6_final.v --work build/scan/part
+	$(PYTHON) scripts/scan_sim.py --top rast_partition --netlist $(PART_FINAL)/6_final.v --work $(CHECK_OUT)/scan/part
 
 scan-sim-top:
 	$(PYTHON) scripts/scan_sim.py --top rast_top --netlist $(TOP_FINAL)/6_final.odb --netlist $(PART_FINAL)/6_final.v \
-	  --work build/scan/top
+	  --work $(CHECK_OUT)/scan/top
 
 clean:
 	rm -rf build/*

@@ -96,7 +96,7 @@ session that writes no database, the error is gone.
      - 3
      -
    * - threads
-     - 4, on cores 0 to 3
+     - 4, on cores 8 to 11
      - runs repeat exactly at a fixed thread count
 
 Development runs

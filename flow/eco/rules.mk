@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-ECO_CPUS ?= 0-3
+ECO_CPUS ?= 8-11
 ECO_WORK ?= $(CURDIR)/build/eco
 ECO_KIT = $(ECO_WORK)/kit
 ECO_PART_WORK = $(ECO_WORK)/part
@@ -26,7 +26,7 @@ ECO_TOP_FLOW = taskset -c $(ECO_CPUS) $(MAKE) -j 1 --no-print-directory -f $(FLO
   DESIGN_CONFIG=$(CURDIR)/flow/rast_top/config.mk WORK_HOME=$(ECO_TOP_WORK) TOP_BUILD=$(ECO_TOP_WORK) \
   PARTITION_VIEWS=$(ECO_TOP_VIEWS) PLATFORM_DIR=$(ECO_KIT)/platform NUM_CORES=4
 
-.PHONY: eco-kit part-eco top-eco top-eco-views
+.PHONY: eco-kit part-eco top-eco top-eco-views eco-banned
 
 # UPDATED KIT
 $(ECO_KIT)/platform/config.mk: scripts/kit_update.py
@@ -90,5 +90,13 @@ $(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_FROZEN) $(ECO_TOP_VIEWS)/rast_partitio
 	$(call eco_rounds,$(ECO_TOP_FLOW),$(ECO_TOP_FROZEN),$(ECO_TOP_WORK),$(ECO_TOP_RESULTS),$(CURDIR)/flow/rast_top/route_adjust.tcl)
 
 top-eco: $(ECO_TOP_RESULTS)/6_final.gds
+	openroad -python -exit scripts/banned_cells.py $(ECO_TOP_RESULTS)/6_final.odb \
+	  --frozen $(ECO_TOP_FROZEN) --max-banned 0 --min-kept 95
+
+# Banned instances (none) and unbanned instances kept (at least 95%) at both levels, read again
+# from the ECO build's final databases.
+eco-banned:
+	openroad -python -exit scripts/banned_cells.py $(ECO_PART_RESULTS)/6_final.odb \
+	  --frozen $(ECO_PART_FROZEN) --max-banned 0 --min-kept 95
 	openroad -python -exit scripts/banned_cells.py $(ECO_TOP_RESULTS)/6_final.odb \
 	  --frozen $(ECO_TOP_FROZEN) --max-banned 0 --min-kept 95

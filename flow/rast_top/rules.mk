@@ -1,8 +1,8 @@
 FLOW_HOME ?= /opt/orfs/flow
-TOP_CPUS ?= 8-11
+TOP_CPUS ?= 0-7
 TOP_WORK ?= $(CURDIR)/build/top
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/rast_top/base
-TOP_THREADS ?= 4
+TOP_THREADS ?= 8
 TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) -j 1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/rast_top/config.mk WORK_HOME=$(TOP_WORK) TOP_BUILD=$(TOP_WORK) NUM_CORES=$(TOP_THREADS)
 
