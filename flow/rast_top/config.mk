@@ -78,7 +78,10 @@ export RAST_CHANNEL_MOUTH = 150
 export RAST_CHANNEL_CENTRE_WINDOW = 100
 export RAST_CHANNEL_EAST_WINDOW = 1500
 export RAST_CHANNEL_VERTICAL_WINDOW = 420
-export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/common/scan_stitch.tcl
+# Clock and reset pins of nets above 32 sinks are off their nets during global placement (gp_detach.tcl says why), and back before the scan chains are stitched.
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/gp_detach.tcl
+export RAST_GP_DETACH_FANOUT = 32
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/gp_attach.tcl
 export RAST_SCAN_CHAIN_MAP = clk_core {8 9} clk_vid {10} clk_fab {11}
 export RAST_SCAN_NO_END = *first_stage*
 export RAST_SCAN_ORDER = $(TOP_FLOW)/scan_order.tcl
