@@ -350,3 +350,58 @@ flow, so it is to be rebuilt.
 
 A variant with the routability mode of global placement off (``build/top-e2``) gave
 6,797 units of overflow, so the mode stays on.
+
+Clock and reset pins out of global placement
+--------------------------------------------
+
+Both runs below were built from a clean start on the views of the signed-off clock-gating
+partition (commit 1b655e8), at eight threads on cores 0 to 7, and read at global routing.
+
+- ``build/top``, flow of commit 83b59f4: 4,371 units of overflow after global routing
+  (Metal3 3,180). The same flow had given 780 at four threads on older partition views
+  (the record above), so the overflow of this design moves by a factor of five with the
+  thread count and the views, and one run says little about a setting.
+- Reading that placement, the readout registers, whose data runs between the partitions'
+  east-edge pins at the vertical channel and the display pins at the die's east edge, sat
+  at the strip's south-east corner, and their data crossed the horizontal channel twice.
+  Global placement weighs a net by its extreme pins whatever its fanout: the core reset
+  (1,493 sinks, nearly all in the strip) and the gated clocks drew every register on them
+  towards the strip.
+- ``build/topA``, flow of commit 401b091: the clock, reset and set pins of nets above 32
+  sinks are off their nets during global placement (``flow/rast_top/gp_detach.tcl``, 4,506
+  pins off 13 nets) and back before the scan chains are stitched. Global placement's
+  wirelength fell from 1,150M to 796M, and the nets that must cross a cut of the
+  horizontal channel between x 500 and 2,300 um from 92 to 116 to 62 to 70 per cut, against
+  about 118 tracks (59 on Metal3 and 59 on Metal5 in the channel's 24.78 um).
+
+.. code-block:: text
+
+   build/topA, 5_1_grt.log, final congestion report
+   Metal2   overflow 651
+   Metal3   overflow 776
+   Metal4   overflow 102
+   Metal5   overflow  25
+   TopMetal1 overflow  5
+   Total    overflow 1,559
+
+  1,461 of the 1,544 overflowed gcell edges lie over the partitions, up to 160 um into
+  them and within 200 um of the crossing. The repair after global routing then met setup
+  (worst slack from -1.768 ns, a recovery path of the core reset, to +0.128 ns) with 23
+  slew and 35 hold buffers, and hold after the clock tree was +0.101 ns, where
+  ``build/top`` had left -1.114 ns unrepaired at the readout's scan path.
+- Global placement of ``build/topA`` still reverts to its best snapshot at an overflow of
+  about 0.19, so detaching the high-fanout pins is not what makes it diverge.
+
+The nets with most overflow in ``build/topA`` are the readout's gated clock tree (about 49
+buffers for 115 sinks), the readout data to the east edge, the partitions' read address,
+the reset fan-out buffers and the scan connections from the test pins at the strip's
+north to the partitions' east edge, and the 227 boundary diodes in the vertical channel.
+The readout's clock gate was moved to its region's tap in the crossing and legalized
+about 900 um east (x 3,279 um), and its tree ran back along the horizontal channel
+through the crossing. A change that leaves a channel gate where placement put it is
+written but had not been run to global routing when this record was written.
+
+Metal1 as a routing layer of the top was tried again on this placement: global routing
+alone on ``build/topA``'s clock-tree database gave 1,363 (``build/topB3``), and a full build
+at seven threads 1,700 (``build/topB2``), with a setup miss of -2.095 ns at the readout's
+clock gate after the tree. It did not stay; the plan gives the top Metal2 to TopMetal1.
