@@ -48,7 +48,9 @@ top-cts: top-place
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/rast_top/global_route.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rast_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
-top-route: top-cts $(TOP_RESULTS)/5_1_grt.odb
+# The global-route database is asked for after the clock tree is built, since make knows no rule for 4_cts.odb on a clean build.
+top-route: top-cts
+	$(MAKE) $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) route
 
 top-final: top-route
