@@ -405,3 +405,83 @@ Metal1 as a routing layer of the top was tried again on this placement: global r
 alone on ``build/topA``'s clock-tree database gave 1,363 (``build/topB3``), and a full build
 at seven threads 1,700 (``build/topB2``), with a setup miss of -2.095 ns at the readout's
 clock gate after the tree. It did not stay; the plan gives the top Metal2 to TopMetal1.
+
+Demand through the crossing
+---------------------------
+
+Runs on the clock-tree input of the top built by ``make signoff`` at commit 52191c3
+(``3_place.odb`` of that build, copied), the clock tree and global routing run again with
+the change named, four threads unless given. Demand is counted from pin positions on the
+global-route database: a net counts at a face of the crossing when it has pins in the arm
+behind that face and in another arm (the strip counts as the west arm; boundary diodes are
+left out). The script is a scratch script of the analysis, not in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - west
+     - east
+     - north
+     - south
+     - overflow
+   * - ``make signoff`` top (eight threads)
+     - the committed flow
+     - 98
+     - 122
+     - 116
+     - 101
+     - 1,559
+   * - ``build/topB0``
+     - the same, four threads
+     - 98
+     - 122
+     - 116
+     - 101
+     - 1,559
+   * - ``build/topE`` (three threads)
+     - a channel gate stays where placement put it
+     - not counted
+     - not counted
+     - not counted
+     - not counted
+     - 1,709
+   * - ``build/topE`` (second run)
+     - channel registers split by arm (west, east, north, south) instead of by side of the
+       crossing, and each channel gate's registers by arm below a buffer at the arm's tap
+     - 110
+     - 109
+     - 107
+     - 96
+     - 2,171
+
+``build/topB0`` gives the same overflow as the eight-thread build, so the clock tree and
+global routing repeat across thread counts on one placement. The arm split took the
+readout's gated clock from 371 overflowed gcell edges to about 130, and the faces' clock
+nets from 10 to 20 each to a few, but the total rose, and the part address (87 to 374) and
+unnamed nets took the freed room and more. Within one run the overflow swings with the
+iterations: the reports after 5, 10, 15, 20, 25 and 30 iterations of the committed build
+hold 1,457, 1,461, 982, 968, 1,906 and 1,558 overflowed edges. At about 100 to 120 nets a
+face against about 104 (Metal2 and Metal4) and 118 (Metal3 and Metal5) tracks, the
+demand sits at the capacity, so the outcome of a small change is not readable from one
+run, and a fix has to take a quarter or more off the faces. The plan counted about 80
+nets at the centre.
+
+Of the nets through a face, the functional ones dominate: the north and south readout
+data, both into the east arm where the merge and ``disp_data`` registers sit (64 nets at
+the east face, where a merge inside the crossing would leave 32), the span bus to the east
+pair (26 at each of the west and east faces), the part address, clocks (10 to 20), resets
+(4 to 10) and glue logic (12 to 16). Scan connections that cross a face only for the next
+flop's ``SCD`` are 2 to 5 a face.
+
+A placement that keeps the centre's logic out of the west arm (soft blockage up to the
+crossing, the east window widened from 100 to 250 um, ``build/topP1``) did not converge:
+global placement went through more than 13 routability rounds and stood at an overflow of
+0.69 with a wirelength of 5e7 um at iteration 5,630, and was stopped.
+
+Global placement's divergence in the committed build comes right after its second
+timing-driven round: at an overflow of 0.194 the resizer removed 918 buffers and inserted
+890, and ten iterations later the wirelength rose by 112% (``3_3_place_gp.log``,
+``GPL-0323``). Runs with the timing-driven mode off diverged as well (table above), so this
+is one trigger and not the whole cause.
