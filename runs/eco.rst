@@ -297,6 +297,55 @@ The diode nets had been routed again without ``-allow_congestion``, which the EC
 to ``repair_antennas``. That fix has not run on the top yet. Top A has since been deleted by
 its rebuild, so this run cannot be repeated.
 
+ECO of the frozen partition
+--------------------------
+
+``make signoff`` on a clean clone at commit 401b091 (build folder empty at the start) built
+the partition (``6_final.odb`` sha256 e8b03e955bdb, the same database as the partition's
+sign-off of commit 1b655e8, byte for byte), signed it off, and ran ``make part-eco`` from
+it on cores 8 to 11 while the top was built. The round report
+(``build/eco/part/reports/ihp-sg13g2/rast_partition/base/eco.rpt``):
+
+.. code-block:: text
+
+   timing      frozen   slow  setup  -0.085 ns  tns   -0.228 ns  hold   0.418 ns
+   timing      frozen   fast  setup   1.578 ns  tns    0.000 ns  hold   0.123 ns
+   electrical  frozen   slew slack   0.026 ns  load slack  0.0253 pF
+   banned      round 1 sg13g2_buf_1               2362
+   banned      round 1 sg13g2_inv_1               1109
+   banned      round 1 sg13g2_dlygate4sd1_1          0
+   banned      round 1 sg13g2_dlygate4sd2_1          0
+   banned      round 1 sg13g2_sdfbbp_1               0
+   changes     round 1  3471 swapped or resized, 3 added, 0 removed, 1153 moved, 5018 nets rerouted
+   route       round 1 0 violations left
+   time        round 1 detailed route           568.3 s
+   time        round 1 antennas                 231.5 s
+   timing      round1   slow  setup   0.150 ns  tns    0.000 ns  hold   0.372 ns
+   timing      round1   fast  setup   1.587 ns  tns    0.000 ns  hold   0.102 ns
+   electrical  round1   slew slack   0.092 ns  load slack  0.0253 pF
+   round 2     no change
+   round 3     no change
+
+and the check at the end of the target:
+
+.. code-block:: text
+
+   banned instances  0
+   unbanned frozen   17382
+   kept in place     17382 (100.00%, same master, location and orientation)
+   BANNED CELLS PASS
+
+The frozen partition misses setup on the updated kit by 0.085 ns at the slow corner with
+the ECO's parasitics; the swaps and repair bring it to +0.150 ns. The 3,471 banned
+instances (2,362 ``sg13g2_buf_1`` and 1,109 ``sg13g2_inv_1``; the frozen partition has no
+weak delay cell and no ``sg13g2_sdfbbp_1``) were all swapped in place; 1,153 of them grew
+into a neighbour's site and moved. ``signoff run signoff/rast_partition-eco.toml`` on the
+result (same run, cores 12 to 14) ends:
+
+.. code-block:: text
+
+   SIGNOFF PASS rast_partition-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
 Seen to fail
 ------------
 
@@ -312,11 +361,10 @@ Seen to fail
 Not checked
 -----------
 
-- Neither real frozen database with banned cells at both levels has been through the
-  ECO. Partition B is the partition build on the kit's own cell set, but it may not be the
-  database that is frozen.
-- No ECO result has been through equivalence, crossings, IR or the power check. A run with
-  IR on run3 was stopped, because its gate-level power build was taking about 18 GB.
+- The frozen partition has been through the ECO (section above); the frozen top has not
+  been closed, so its ECO is recorded with the top.
+- The partition's ECO result has been through sign-off in full (equivalence, crossings and
+  IR included). The idle power ratio of the ECO build needs both levels.
 - The ECO times the flow's constraints (``func`` with the test controls free) at the slow
   and fast corners. The typical corner and the ``shift`` mode proper are left to sign-off.
 - The DRT-1231 handler (destroy the named nets' wires and route again) has not been
