@@ -11,9 +11,9 @@ write their results in the flow's layout under ``build/eco/part`` and ``build/ec
 fails when that fails. Sign-off reads the results through ``signoff/rast_partition-eco.toml``
 and ``signoff/rast_top-eco.toml``.
 
-The ECO runs on the frozen databases come later. Every figure below is from a
-development run on a copy under ``build/eco-dev``, and each says which database it
-started from.
+The development runs came first, on copies under ``build/eco-dev``, and each says which
+database it started from. The ECO of the frozen partition that ``make signoff`` built is
+recorded in its own section below.
 
 How the ECO works
 -----------------
