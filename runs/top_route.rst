@@ -485,3 +485,18 @@ timing-driven round: at an overflow of 0.194 the resizer removed 918 buffers and
 890, and ten iterations later the wirelength rose by 112% (``3_3_place_gp.log``,
 ``GPL-0323``). Runs with the timing-driven mode off diverged as well (table above), so this
 is one trigger and not the whole cause.
+
+The same divergence without either mode: global placement alone on the committed build's
+``3_2_place_iop`` with ``GPL_ROUTABILITY_DRIVEN=0 GPL_TIMING_DRIVEN=0`` (``build/gpOff``)
+reached an overflow of 0.207 at iteration 360, then the wirelength rose by 25% and 90% in
+the next 20 iterations (``GPL-0324``) and the placer reverted to iteration 359 at 0.220.
+Stopped at a target overflow of 0.22 instead (``build/gpOff22``, iteration 359), the
+placement holds 93.0% of the movable area in the strip, 3.8% in the channels, 0.8% over
+the FIFO macro (the 256 tie cells of its inputs, drawn onto the pins they tie) and 2.2%
+over the partitions: port buffers of the display pins at the east end of the horizontal
+channel (36 input and 12 output buffers at x 4,327 um), glue logic at the strip's east edge
+next to the channel mouth, and readout registers at the crossing. Those cells cannot leave
+their macros' area without lengthening their nets, and the density penalty, which grows
+every iteration, then throws the placement apart. This is a reading of the placement
+before the divergence, not a proof; the runs with the FIFO's ties fixed beside their pins
+diverged as well (table above).
