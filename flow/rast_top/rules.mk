@@ -10,10 +10,12 @@ $(TOP_WORK)/platform/config.mk: flow/common/platform.py
 	python3 flow/common/platform.py $(TOP_WORK)/platform
 
 # The partition's port list, for a synthesis without its views.
+# Replaced only when its content changes, so that a new checkout of the same RTL does not start the top again.
 $(TOP_WORK)/rast_partition_ports.sv: rtl/partition/rast_partition.sv
 	mkdir -p $(TOP_WORK)
-	sed -n '/^module rast_partition/,/^);/p' $< > $@
-	echo endmodule >> $@
+	sed -n '/^module rast_partition/,/^);/p' $< > $@.new
+	echo endmodule >> $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-clean \
   top-partition-views top-utilization top-check-floorplan top-early top-early-synth top-picture top-routed-picture
@@ -23,14 +25,22 @@ $(TOP_WORK)/rast_partition_ports.sv: rtl/partition/rast_partition.sv
 PARTITION_SOURCE ?= build/part/results/ihp-sg13g2/rast_partition/base
 TOP_VIEWS ?= $(TOP_WORK)/views
 
+# The views are the top flow's inputs from its synthesis on, so they are written again only when
+# the content of what they are made from has changed (checksums in views/inputs.sha256), not its date.
+VIEW_INPUTS = $(PARTITION_SOURCE)/6_final.odb $(PARTITION_SOURCE)/6_final.spef $(PARTITION_SOURCE)/6_final.gds \
+  flow/rast_top/partition_views.tcl constraints/rast_partition_func.sdc
+
 top-partition-views: $(TOP_WORK)/platform/config.mk
 	mkdir -p $(TOP_VIEWS)
-	cp $(PARTITION_SOURCE)/6_final.odb $(PARTITION_SOURCE)/6_final.spef $(PARTITION_SOURCE)/6_final.gds $(TOP_VIEWS)/
+	sha256sum $(VIEW_INPUTS) > $(TOP_VIEWS)/inputs.sha256.new
+	if cmp -s $(TOP_VIEWS)/inputs.sha256.new $(TOP_VIEWS)/inputs.sha256; then \
+	  echo "top-partition-views: views up to date with their inputs"; rm $(TOP_VIEWS)/inputs.sha256.new; exit 0; fi; \
+	cp $(PARTITION_SOURCE)/6_final.odb $(PARTITION_SOURCE)/6_final.spef $(PARTITION_SOURCE)/6_final.gds $(TOP_VIEWS)/ && \
 	for corner in fast typ slow; do \
 	  VIEW_CORNER=$$corner VIEW_SOURCE=$(TOP_VIEWS) VIEW_OUT=$(TOP_VIEWS) VIEW_PLATFORM=$(TOP_WORK)/platform \
 	  VIEW_SDC=constraints/rast_partition_func.sdc taskset -c $(TOP_CPUS) openroad -no_init -exit \
 	  flow/rast_top/partition_views.tcl || exit 1; \
-	done
+	done && mv $(TOP_VIEWS)/inputs.sha256.new $(TOP_VIEWS)/inputs.sha256
 
 top-synth: $(TOP_WORK)/platform/config.mk $(TOP_WORK)/rast_partition_ports.sv
 	$(TOP_ORFS) synth
