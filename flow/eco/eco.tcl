@@ -76,6 +76,9 @@ proc route_detailed {} {
   if {[info exists ::env(OR_SEED)]} {
     lappend arguments -or_seed $::env(OR_SEED)
   }
+  if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
+    lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     if {![catch {detailed_route {*}$arguments} message]} {
       set drc [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
