@@ -137,3 +137,27 @@ recorded in ``runs/signoff.csv``).
 Setup margin fell from +0.360 to +0.131 ns, since the pin registers now take their clock
 0.9 ns earlier. The kit update's estimate (``runs/kit_update.rst``) cost the partition's
 internal paths 0.39 ns on the first pass, so the ECO will have to repair setup here.
+
+Run of record: make signoff on a clean clone
+--------------------------------------------
+
+``make signoff`` ran on a clean clone at commit 401b091, with ``build/`` linked to an empty
+folder under ``/var/cache``. The partition took 13.5 minutes to ``6_final`` at six threads
+(detailed route 478 s) and came out byte for byte the partition of commit 1b655e8
+(``6_final.odb`` sha256 e8b03e955bdb). Sign-off ran on cores 12 to 14 beside the top's flow
+and the partition's ECO:
+
+.. code-block:: text
+
+   SIGNOFF PASS rast_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS rast_partition-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures in ``runs/signoff.csv`` equal those of the earlier run (setup +0.131 ns, hold
++0.101 ns, 18.43 mW). The release bars were then run on the same build, at commit cb3083f,
+whose flow and RTL are those of 401b091 (``signoff run ... --release --out
+build/signoff-release/NAME``):
+
+.. code-block:: text
+
+   SIGNOFF PASS rast_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS rast_partition-eco: 31 passed; not applicable: rebuilt, levels, faults
