@@ -16,3 +16,15 @@ rast_partition cts depth 7 rtl 09:33,0.12,0.00,0.20,,,1442189,part-cts 4_1_cts 4
 rast_partition final depth 7 rtl 09:33,0.083,0.00,0.056,0,0,1443398,part-final 5_2_route efebe7c6 signoff-part-layout
 rast_partition final depth 7 pins on two edges,0.360,0.00,0.074,0,0,,part-final 5_2_route 20f162d4 signoff rast_partition
 rast_top final depth 7,0.076,0.00,0.032,106,185,,top-final 5_2_route 1bb8b2fd signoff rast_top
+rast_partition final depth 7 make signoff,0.131,0.00,0.101,0,0,,make signoff 401b091 6_final e8b03e955bdb signoff rast_partition
+rast_partition eco,0.149,0.00,0.102,0,0,,make signoff 401b091 part-eco signoff rast_partition-eco
+rast_top global route gp_detach,,,,1559,,,make signoff 52191c3 5_1_grt
+rast_top global route gp_detach four threads,,,,1559,,,build/topB0 from the make signoff placement
+rast_top global route channel gate in place,,,,1709,,,build/topE first run
+rast_top global route clocks split by arm,,,,2171,,,build/topE second run
+rast_top global route Metal1 in channels,,,,1363,,,build/topM1
+rast_top global route Metal1 and clocks by arm,,,,2052,,,build/topM1A
+rast_top global route channel taps at 150 um,,,,1318,,,build/topTap150
+rast_top global route taps 150 um and 20 iterations,,,,3438,,,build/topC20
+rast_top place west arm closed,,,,,,,build/topP1 global placement did not converge; stopped
+rast_top detailed route 64 iterations,,,,1559,457,,make signoff 52191c3 5_2_route stopped at iteration 53
