@@ -13,25 +13,24 @@ chip integration.
 
 ## Status
 
-The partition is signed off with clock gating: `signoff run signoff/rast_partition.toml`
-gives SIGNOFF PASS on its routed layout at commit a88836d (setup +0.131 ns, hold
-+0.101 ns, 18.43 mW, `runs/signoff_partition.rst`, section Clock gating). The top is not
-signed off.
+`make signoff` ran on a clean clone at commit 401b091 (build folder empty at the start).
 
-- The RTL gained clock gating for the idle target (commit 326e166, under the freeze
-  rule, reason `runs/idle_power.rst`): gates on `clk_vid` and `clk_fab`, on the
-  partitions' readout branch and on four groups of the top's `clk_core` logic. It was
-  reviewed before the RTL (`doc/design_review.rst`), proved module by module
-  (`make formal`, `runs/formal.rst`) and passes the bench at both levels. A development
-  run puts the idle ratio at 9.91% (`runs/idle_power.rst`); the run of record on both
-  routed netlists is still to come.
-- The frozen flows build on the kit as released, with its own cell set, so the late
-  update's ECO has banned instances to replace (`runs/banned_cells.rst`).
-- The top's grid joints, the row halo at the FIFO and the repair after global routing
-  are in the flow. The top was routed again on an earlier gating partition's views, with
-  780 units of global-route overflow, and has not been through sign-off
-  (`runs/top_route.rst`). It has to be rebuilt on the signed-off partition's views.
-- The first pass's top sign-off run (`runs/signoff_top.rst`) stands as the last one.
+- **Partition: signed off in both builds.** The frozen partition (`6_final.odb` sha256
+  e8b03e955bdb, byte for byte that of commit 1b655e8) gives SIGNOFF PASS, and so does its
+  ECO on the kit's late update (`rast_partition-eco`: 3,471 banned instances replaced,
+  100% of the others kept, setup from -0.085 to +0.150 ns on the updated kit). Both also
+  pass `signoff run --release` (`runs/signoff_partition.rst`, `runs/eco.rst`).
+- **Top: not signed off.** Global routing leaves 1,559 units of overflow round the array
+  centre, where 98 to 122 nets pass each face of the channels' crossing against about 104
+  to 118 tracks (`runs/top_route.rst`). Detailed routing did not converge on it (457
+  violations after 52 iterations, the last ones taking up to 20 minutes each) and now
+  stops after 40 iterations with one antenna round, so that the flow ends on a layout that
+  sign-off can judge. This pass took the overflow from 4,371 to 1,559 (clock and reset pins
+  out of global placement); five other attempts did not stay. The top's sign-off, its
+  ECO, the idle power ratio on both routed netlists and the hand-off views follow from
+  that layout.
+- The first `make signoff` stopped at the top on a missing make rule (`4_cts.odb`), fixed
+  in commit 52191c3; the top was continued on the same clone and build.
 
 Items that are not met stand in `signoff/pending` with their figures. RTL freeze is
 declared at commit 3b4922f; an RTL change after it names its reason from a report, a
@@ -45,7 +44,8 @@ the slow and fast corners), scan flops, clock gates, 5% derates and the uncertai
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 9.708 ns (103 MHz) | partition with clock gating: setup +0.131 ns, hold +0.101 ns, every corner and mode | signoff rast_partition on 5_2_route 85fd6aeff888, commit a88836d |
+| core clock | 9.708 ns (103 MHz) | partition: setup +0.131 ns, hold +0.101 ns, every corner and mode | make signoff at 401b091: signoff rast_partition |
+| | | partition, ECO build on the updated kit: setup +0.149 ns, hold +0.102 ns | make signoff at 401b091: signoff rast_partition-eco |
 | | | top: setup +0.076 ns, hold +0.032 ns, every corner and mode (slack check, 39 of 39) | signoff rast_top on 5_2_route 1bb8b2fd |
 | boundary timing, flat | no negative slack across the levels | func slow: setup +0.054 ns, hold +0.206 ns; func fast: hold +0.017 ns; shift passes | make flat-timing on both final layouts |
 | setup and hold uncertainty | 3% of period, 50 ps | in the SDC of every mode | sign-off sdc check, both levels |
@@ -62,7 +62,8 @@ the slow and fast corners), scan flops, clock gates, 5% derates and the uncertai
 | insertion delay | at most 5.1 ns (partition share 2.8 ns) | 3.417 ns at most (top to partition pin 0.99 ns, partition pin to sinks 2.43 ns) | make insertion on both final layouts, slow corner |
 | idle power | at most 15% of full load | 29.12% without clock gating (miss); 9.91% with it, a development figure (partition routed, top after global routing without SPEF) | make idle-power on the first pass's routed netlists; build/power/gating/run |
 | static IR drop | at most 1.0% per rail at each level | partition 0.054% (0.65 mV) fed at its TopMetal1 pins; top not computed, its grid is in pieces (miss) | signoff rast_partition, signoff rast_top |
-| global routing at the array centre | no overflow | 106 units in the first pass; 780 on the top with clock gating (miss) | top global route, runs/top_route.rst |
+| late kit update | no banned instance, at least 95% of the others kept in place | partition: 3,471 banned instances before, 0 after, 17,382 of 17,382 kept (100.00%); top: not yet | make signoff at 401b091: make part-eco |
+| global routing at the array centre | no overflow | 1,559 units (miss; 4,371 before this pass's placement change, 106 in the first pass before clock gating) | make signoff at 52191c3: top 5_1_grt, runs/top_route.rst |
 
 ## Test command
 
@@ -79,7 +80,12 @@ synthesized top.
 writes the partition's views for the top one corner a session, runs `signoff` on both
 levels and then the project's own checks (`make own-checks`): the four-state RTL run,
 flat timing and clock insertion across the levels, the TopMetal2 check, the floorplan
-and utilization checks, the idle power ratio and the scan simulation of both levels.
+and utilization checks, the idle power ratio and the scan simulation of both levels. It
+then runs the ECO of the kit's late update on both frozen databases (`make part-eco`,
+`make top-eco`), signs off the ECO build (`rast_partition-eco`, `rast_top-eco`) and runs
+the same checks on it with the banned-instance count (`make own-checks-eco`). The steps
+form a graph on fixed cores (top flow 0-7, ECO 8-11, sign-off 12-14), so the partition's
+branch runs beside the top's, and a failed branch leaves the others running.
 
 ## Required tools
 
