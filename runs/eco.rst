@@ -96,7 +96,7 @@ session that writes no database, the error is gone.
      - 3
      -
    * - threads
-     - 4, on cores 8 to 11
+     - partition 4, on cores 8 to 11; top 8, on cores 0 to 7 once the frozen top is built
      - runs repeat exactly at a fixed thread count
 
 Development runs
