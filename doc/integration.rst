@@ -459,6 +459,16 @@ The chip must time the ECO build with its own wires extracted on the updated
 rules as well, because the capacitance change applies to the chip's Metal1 to
 Metal5 too.
 
+What the ECO changed in the partition (``make signoff`` at commit 401b091,
+``runs/eco.rst``): 2,362 ``sg13g2_buf_1`` and 1,109 ``sg13g2_inv_1`` became
+``sg13g2_buf_2`` and ``sg13g2_inv_2`` in place, repair added 3 cells, 1,153
+swapped cells moved by a site or so into a neighbour's, and 5,018 nets were
+routed again. All 17,382 other standard-cell instances kept their master and
+location. Setup at the slow corner on the updated kit went from -0.085 ns
+(frozen) to +0.150 ns, hold stayed above +0.1 ns. The partition's pins,
+outline, macros and supply straps are unchanged, so its abstract and pin order
+are those of the frozen build. The top's ECO is not closed yet.
+
 Development run
 ---------------
 
