@@ -353,6 +353,10 @@ The figures are wall times on a machine shared with other flow runs, so they var
 minute or so. The mutant draw is now set by its mutant runs, about 8 minutes at four
 cores.
 
+``.ci/run`` on a clean clone of commit f9d83e4 with an empty ``HOME``, its install step
+included, on seven cores (8 to 14) beside a detailed route on the others, took 10 min 10 s
+and ended with exit 0.
+
 Wake-up after idle
 ------------------
 
