@@ -500,3 +500,46 @@ their macros' area without lengthening their nets, and the density penalty, whic
 every iteration, then throws the placement apart. This is a reading of the placement
 before the divergence, not a proof; the runs with the FIFO's ties fixed beside their pins
 diverged as well (table above).
+
+What makes global placement diverge
+-----------------------------------
+
+Global placement alone on the committed build's ``3_2_place_iop``, routability and timing
+modes off, each variant one run (``make do-3_3_place_gp`` with the settings given):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - ``build/gpOff``
+     - none
+     - diverged at 0.207 (iteration 360), reverted to 0.220
+   * - ``build/gpOffNB``
+     - no port buffers (``DONT_BUFFER_PORTS=1``)
+     - diverged at 0.186
+   * - ``build/gpOffD70``
+     - target density 0.70 instead of 0.55
+     - diverged, reverted to 0.216
+   * - ``build/gpOffNoBlk``
+     - no channel blockages
+     - diverged, reverted to 0.218
+   * - ``build/gpOffPhi``
+     - ``MAX_PLACE_STEP_COEF=1.02`` (the flow's 1.05)
+     - converged: overflow 0.0998 at iteration 1,167, wirelength 698.7M against 770M at
+       the reverted snapshot of ``build/gpOff``
+
+The divergence goes with how fast the density penalty grows. The penalty rises by up to
+the step coefficient each iteration; at 1.05 it outruns the placement once about a fifth
+of the area is still in overflowed bins, whatever the density target, the blockages or
+the port buffers, and at 1.02 the placement keeps up to the target overflow of 0.1.
+
+With the routability and timing-driven modes on as in the flow (``build/topPhi``,
+``MAX_PLACE_STEP_COEF=1.02``), global placement converged too: overflow 0.0998 at
+iteration 2,805 in 110 s, wirelength 757.9M against 796M. Its timing after the clock tree
+was worse, though: setup -1.324 ns at the readout's clock gate (``GATE``) with 1,104
+endpoints missing after repair, where the committed build had +0.077 ns, and global
+routing gave 1,764 units of overflow. The setting is not in the flow yet, because the
+readout gate's enable path has to be placed for it first; the run was stopped during the
+repair after global routing.
