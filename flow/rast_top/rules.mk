@@ -27,7 +27,9 @@ TOP_VIEWS ?= $(TOP_WORK)/views
 
 # The views are the top flow's inputs from its synthesis on, so they are written again only when
 # the content of what they are made from has changed (checksums in views/inputs.sha256), not its date.
-VIEW_INPUTS = $(PARTITION_SOURCE)/6_final.odb $(PARTITION_SOURCE)/6_final.spef $(PARTITION_SOURCE)/6_final.gds \
+# The GDS is left out of the checksums: the flow merges it again on every finish, with new time
+# stamps inside, from the same database.
+VIEW_INPUTS = $(PARTITION_SOURCE)/6_final.odb $(PARTITION_SOURCE)/6_final.spef \
   flow/rast_top/partition_views.tcl constraints/rast_partition_func.sdc
 
 top-partition-views: $(TOP_WORK)/platform/config.mk
