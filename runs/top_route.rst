@@ -543,3 +543,30 @@ endpoints missing after repair, where the committed build had +0.077 ns, and glo
 routing gave 1,764 units of overflow. The setting is not in the flow yet, because the
 readout gate's enable path has to be placed for it first; the run was stopped during the
 repair after global routing.
+
+Top of record: make signoff build
+---------------------------------
+
+The top of the ``make signoff`` clone (flow of commit 52191c3, eight threads on cores 0 to
+7, views of the signed-off partition) reached global routing with 1,559 units of overflow
+(section above). Its first detailed route ran the flow's 64 iterations' schedule and stood
+at 509 violations after 40 and 457 after 52, where the iterations had grown to 6 to 20
+minutes each; it was stopped. With the limit of 40 iterations and one antenna round
+(commit f2b202c) the route was run again on the same global route: 509 violations after
+the 40th iteration, then the antenna repair inserted 234 diodes, and the second detailed
+route, which started again at 5,610 violations, ended its 40 iterations at 1,088
+(``5_2_route.log``, 2 h 3 min in all):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1088.
+   [INFO ANT-0002] Found 10 net violations.
+
+Of the 1,088 (``5_route_drc.rpt``), 1,002 are shorts, 80 metal spacing and 6 cut
+violations, on Metal5 (430), TopMetal1 (177), Metal4 (174), Metal3 (158), Metal2 (143) and
+TopVia1 (6); 1,082 lie within 300 um of the array centre and 6 in the strip. After the
+first 40 iterations, 506 of the 509 lay there, 237 of them on Metal5 and 128 on
+TopMetal1: wires that global routing left over the partitions, where the partitions own
+Metal2 to Metal5 and the top closes TopMetal1, have no legal place. The antenna round
+doubled the count, so one round costs more than it saves while the centre is over
+capacity. The flow went on to ``6_final`` with these violations for sign-off to judge.
