@@ -325,3 +325,55 @@ idle-power`` on the routed netlists of both levels is still to be run.
 The 1,482 drivers without parasitics in the run without gating were not traced. In
 this run the top has no SPEF at all, so the question is moot here; it stays open for
 the run of record.
+
+Run of record: routed netlists of both levels
+---------------------------------------------
+
+``make idle-power`` on the ``make signoff`` build (partition ``6_final`` of commit 401b091,
+top ``6_final`` of the flow of commit f2b202c, both with their SPEF), in
+``build/power/final`` of that build:
+
+.. code-block:: text
+
+   power in mW                   internal  switching   leakage     total  instances  annotated pins
+   idle      standard cells      7.502      2.688    0.0245    10.215      99405   333043 of 335044
+   workload  standard cells     67.935     18.397    0.0242    86.357      99405   333043 of 335044
+   parasitics          drivers: 1423 unannotated, 61 partially unannotated
+   antenna diodes      4045 SPEF references to diodes missing from the netlist
+   annotated pins      99.40% of standard-cell pins at least (limit 95%)
+   idle ratio          11.83% of workload standard-cell power, SRAM macros excluded (limit 15%)
+   IDLE POWER PASS
+
+The ratio is 11.83% against 15%, near the 11% that the development run and the readout
+registers' move back to the free clock predicted. The top's layout is the one with 1,088
+routing violations at the array centre (``runs/top_route.rst``), so its wires there are
+not final.
+
+The 1,423 drivers without parasitics were traced with ``report_parasitic_annotation
+-report_unannotated`` on the same inputs (a one-off ``sta`` session, not in the
+repository):
+
+.. list-table::
+   :header-rows: 1
+
+   * - drivers
+     - what they are
+     - what the figure leaves out
+   * - 864
+     - outputs of the clock tree's dummy loads (``clkload*``), which drive no net
+     - nothing: there is no wire to charge
+   * - 512
+     - ``B_DOUT`` of the 16 raster SRAMs in the four partitions
+     - the wire capacitance of the SRAM read data, switched at every read
+   * - 40
+     - outputs of the input FIFO's SRAM
+     - the same for the FIFO's read data
+   * - 7
+     - top input ports (AHB)
+     - their nets' wire capacitance, driven from outside the block
+
+The SRAM read data is busy in the workload (read-modify-write and readout) and quieter
+when idle, so leaving its wires out lowers the workload figure more than the idle one;
+the size of the effect was not computed. The 61 partly annotated drivers and the 4,045
+diode references (the SPEF names antenna diodes that ``write_verilog`` leaves out of the
+netlist) were not traced further.
