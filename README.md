@@ -25,10 +25,10 @@ chip integration.
   to 118 tracks (`runs/top_route.rst`). Detailed routing did not converge on it (457
   violations after 52 iterations, the last ones taking up to 20 minutes each) and now
   stops after 40 iterations with one antenna round, so that the flow ends on a layout that
-  sign-off can judge. This pass took the overflow from 4,371 to 1,559 (clock and reset pins
-  out of global placement); five other attempts did not stay. The top's sign-off, its
-  ECO, the idle power ratio on both routed netlists and the hand-off views follow from
-  that layout.
+  sign-off can judge. It ended with 1,088 routing violations, all but 6 within 300 um of
+  the centre. This pass took the overflow from 4,371 to 1,559 (clock and reset pins out of
+  global placement); five other attempts did not stay. On that layout the idle power ratio
+  of both routed levels is 11.83% (limit 15%), and flat timing and clock insertion pass.
 - The first `make signoff` stopped at the top on a missing make rule (`4_cts.odb`), fixed
   in commit 52191c3; the top was continued on the same clone and build.
 
@@ -47,20 +47,20 @@ the slow and fast corners), scan flops, clock gates, 5% derates and the uncertai
 | core clock | 9.708 ns (103 MHz) | partition: setup +0.131 ns, hold +0.101 ns, every corner and mode | make signoff at 401b091: signoff rast_partition |
 | | | partition, ECO build on the updated kit: setup +0.149 ns, hold +0.102 ns | make signoff at 401b091: signoff rast_partition-eco |
 | | | top: setup +0.076 ns, hold +0.032 ns, every corner and mode (slack check, 39 of 39) | signoff rast_top on 5_2_route 1bb8b2fd |
-| boundary timing, flat | no negative slack across the levels | func slow: setup +0.054 ns, hold +0.206 ns; func fast: hold +0.017 ns; shift passes | make flat-timing on both final layouts |
+| boundary timing, flat | no negative slack across the levels | func slow: setup +0.175 ns, hold +0.081 ns; func fast: hold +0.050 ns; shift passes (top layout with routing violations at the centre) | make flat-timing on the make signoff build (partition 401b091, top f2b202c) |
 | setup and hold uncertainty | 3% of period, 50 ps | in the SDC of every mode | sign-off sdc check, both levels |
 | port budgets | video 6.1 ns, display 3.9 ns, AHB 10 ns | in the SDC, at the mean clock arrival | sign-off sdc check, both levels |
 | partition size | about 16,000 cells (an estimate; the locked 32,000 is the sign-off size check's ceiling) | 15,829 logic cells at a coalescing depth of 7 (17,094 after synthesis with scan and ties) | part-synth e821285c, signoff rast_partition |
 | top size | about 11,000 cells of its own (an estimate; the locked 22,000 is the ceiling) | about 11,800 logic cells | top-place at depth 8, a0985e94 |
 | starting utilization | 52% at both levels | partition 52.4%, top 35.2% (miss, R9) | part-floorplan 55dd1c14, top check-floorplan |
 | die | 1.6:1, 2x2 array, channels at most 25 um | 4,359.84 x 2,723.70 um, 1.601:1, channels 24.78 and 24.96 um | top check-floorplan |
-| TopMetal2 left to the chip | no shape on TopMetal2 | none in either GDS | make check-topmetal2 on both final GDS |
+| TopMetal2 left to the chip | no shape on TopMetal2 | none in either GDS | make check-topmetal2 on the make signoff build |
 | full scan | every flop on a chain, one chain set per clock | partition 2,776 and top 13,358 scan flops, none off a chain; shift, capture and unload match the netlist's next state | make scan-sim on both final netlists |
 | overflow at full-rate 1080i | 0 | 0 | testbench run workload |
 | span rate | at least 990 per mille | 998 per mille | testbench run throughput |
 | readout latency | at most 9 cycles | 8 cycles | testbench, every run |
-| insertion delay | at most 5.1 ns (partition share 2.8 ns) | 3.417 ns at most (top to partition pin 0.99 ns, partition pin to sinks 2.43 ns) | make insertion on both final layouts, slow corner |
-| idle power | at most 15% of full load | 29.12% without clock gating (miss); 9.91% with it, a development figure (partition routed, top after global routing without SPEF) | make idle-power on the first pass's routed netlists; build/power/gating/run |
+| insertion delay | at most 5.1 ns (partition share 2.8 ns) | 3.703 ns at most on clk_core (top to partition pin 1.20 ns, partition pin to sinks 2.48 ns) | make insertion on the make signoff build, slow corner |
+| idle power | at most 15% of full load | 11.83% with clock gating, both levels routed with SPEF (29.12% before gating) | make idle-power on the make signoff build, runs/idle_power.rst |
 | static IR drop | at most 1.0% per rail at each level | partition 0.054% (0.65 mV) fed at its TopMetal1 pins; top not computed, its grid is in pieces (miss) | signoff rast_partition, signoff rast_top |
 | late kit update | no banned instance, at least 95% of the others kept in place | partition: 3,471 banned instances before, 0 after, 17,382 of 17,382 kept (100.00%); top: not yet | make signoff at 401b091: make part-eco |
 | global routing at the array centre | no overflow | 1,559 units (miss; 4,371 before this pass's placement change, 106 in the first pass before clock gating) | make signoff at 52191c3: top 5_1_grt, runs/top_route.rst |
