@@ -97,3 +97,53 @@ What the run left out or only noted: the kit's extra DRC rules and density, the 
 of the partitions and the FIFO macro in LVS and DRC (each passed at its own level, and
 the partition's whole run is on the same GDS), glitch power, and equivalence with
 ``scan_en`` and ``test_mode`` other than 0, which our scan simulation covers.
+
+Sign-off on the make signoff build
+----------------------------------
+
+``make signoff-top`` (``signoff run -j 3 --record signoff/rast_top.toml`` on cores 12 to
+14) on the top of the ``make signoff`` clone: the partition of commit 401b091 and the top
+flow of commit f2b202c, routed with 1,088 violations (``runs/top_route.rst``). It ran
+beside the top's ECO and had not ended when this record was written; the checks reported
+by then:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 3 s
+   FAIL  structure    7 of 8 items passed, 20 s
+   FAIL  crossings    9 of 10 items passed, 30 s
+   PASS  equiv        6 of 6 items passed, 103 s
+   FAIL  antenna      0 of 1 items passed, 126 s
+   FAIL  grid         7 of 8 items passed, 613 s
+   PASS  power        5 of 5 items passed, 683 s
+   PASS  parasitics   3 of 3 items passed, 785 s
+   PASS  slack        39 of 39 items passed, 786 s
+   PASS  corners      12 of 12 items passed, 786 s
+   PASS  constrained  19 of 19 items passed, 1023 s
+   PASS  exceptions   3 of 3 items passed, 1023 s
+   PASS  sdc          22 of 22 items passed, 1024 s
+   FAIL  routing      4 of 15 items passed, 1100 s
+   PASS  placement    3 of 3 items passed, 1119 s
+   PASS  coverage     3 of 3 items passed, 1667 s
+   FAIL  ir           2 of 3 items passed, 1709 s
+   FAIL  macros       11 of 12 items passed, 3907 s
+   PASS  bench        16 of 16 items passed, 3933 s
+
+``structure``, ``crossings``, ``grid``, ``macros`` and ``ir`` failed only on their pending
+rows ("nothing fails under the pending row ...: remove the row"): on this layout the top's
+supply is in one piece, its partitions reach the grid, and IR drop is computed. Those rows
+are gone. ``routing`` fails on the 1,088 router violations (in sign-off's own check, 11 of
+15 items), and ``antenna`` on 10 nets. ``slack`` passes every corner and mode. ``drc``,
+``lvs``, ``electrical``, ``clocks`` and the rest were still running.
+
+The project's own checks on the same build (``make`` targets run one by one on cores 0 to
+7, since ``make signoff``'s graph would have built the top again; ``runs/top_route.rst``):
+``xcheck``, ``flat-timing`` (func slow setup +0.175 ns, hold +0.081 ns; fast hold
++0.050 ns), ``insertion`` (3.703 ns at most against 5.1), ``check-topmetal2``,
+``idle-power`` (11.83%) and ``scan-sim`` passed; ``top-check-floorplan`` failed on 33
+cells in the FIFO's halo (``signoff/pending``), and ``part-check-floorplan`` and
+``top-utilization`` did not run after it.
