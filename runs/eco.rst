@@ -346,6 +346,32 @@ result (same run, cores 12 to 14) ends:
 
    SIGNOFF PASS rast_partition-eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
+ECO of the frozen top
+--------------------
+
+``make top-eco`` started at 08:26 on the same clone, from the top of record (1,088 routing
+violations, ``runs/top_route.rst``) and the ECO partition's views, at eight threads on
+cores 0 to 7. Its round report (``build/eco/top/reports/ihp-sg13g2/rast_top/base/eco.rpt``)
+so far:
+
+.. code-block:: text
+
+   timing      frozen   slow  setup  -0.200 ns  tns   -0.200 ns  hold   0.043 ns
+   timing      frozen   fast  setup   3.543 ns  tns    0.000 ns  hold   0.040 ns
+   electrical  frozen   slew slack  -0.309 ns  load slack -0.1888 pF
+   banned      round 1 sg13g2_buf_1               1688
+   banned      round 1 sg13g2_inv_1               1774
+   banned      round 1 sg13g2_dlygate4sd1_1          0
+   banned      round 1 sg13g2_dlygate4sd2_1          0
+   banned      round 1 sg13g2_sdfbbp_1               0
+   changes     round 1  3466 swapped or resized, 27 added, 0 removed, 1375 moved, 5493 nets rerouted
+
+The frozen top has 3,462 banned instances and misses setup on the updated kit by 0.200 ns
+at the slow corner, with slew and load misses. Round 1's detailed route started at 15,764
+violations (the 5,493 rerouted nets and the frozen layout's own 1,088) and stood at 1,964
+after its eighth iteration, 45 minutes in, when this record was written. Its result, the
+ECO's sign-off and the ECO checks were not reached.
+
 Seen to fail
 ------------
 

@@ -147,3 +147,12 @@ The project's own checks on the same build (``make`` targets run one by one on c
 ``idle-power`` (11.83%) and ``scan-sim`` passed; ``top-check-floorplan`` failed on 33
 cells in the FIFO's halo (``signoff/pending``), and ``part-check-floorplan`` and
 ``top-utilization`` did not run after it.
+
+A second ``make signoff`` on the same clone, started when the top's route ended, was
+stopped after two minutes: the partition's finish stage merged its GDS again (the flow's
+merge rule always runs), the views' checksum, which then included the GDS, changed, the
+views were written again, and the top's flow started over from synthesis. It was stopped in
+global placement; the top's stages from ``3_4_place_resized`` to ``6_final`` were not
+touched. The GDS is out of the checksum since commit d093286. ``make part-eco`` ran again
+in it, since ``flow/eco/eco.tcl`` had changed (commit f2b202c), and gave the same result
+(``banned instances 0``, ``kept in place 17382 (100.00%...)``, ``BANNED CELLS PASS``).
