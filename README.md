@@ -29,8 +29,15 @@ chip integration.
   the centre. This pass took the overflow from 4,371 to 1,559 (clock and reset pins out of
   global placement); five other attempts did not stay. On that layout the idle power ratio
   of both routed levels is 11.83% (limit 15%), and flat timing and clock insertion pass.
+  Its sign-off run passes slack, grid, macros, IR, structure and crossings and fails
+  routing and antenna; the rest of that run, and the top's ECO (3,462 banned instances,
+  setup -0.200 ns frozen on the updated kit), had not ended when this was written
+  (`runs/signoff_top.rst`, `runs/eco.rst`).
 - The first `make signoff` stopped at the top on a missing make rule (`4_cts.odb`), fixed
-  in commit 52191c3; the top was continued on the same clone and build.
+  in commit 52191c3; the top was continued on the same clone and build. A second
+  `make signoff` there started the top over (views rewritten after the partition's GDS was
+  merged again, fixed in commit d093286) and was stopped; the remaining steps ran as single
+  targets on that build.
 
 Items that are not met stand in `signoff/pending` with their figures. RTL freeze is
 declared at commit 3b4922f; an RTL change after it names its reason from a report, a
@@ -62,7 +69,7 @@ the slow and fast corners), scan flops, clock gates, 5% derates and the uncertai
 | insertion delay | at most 5.1 ns (partition share 2.8 ns) | 3.703 ns at most on clk_core (top to partition pin 1.20 ns, partition pin to sinks 2.48 ns) | make insertion on the make signoff build, slow corner |
 | idle power | at most 15% of full load | 11.83% with clock gating, both levels routed with SPEF (29.12% before gating) | make idle-power on the make signoff build, runs/idle_power.rst |
 | static IR drop | at most 1.0% per rail at each level | partition 0.054% (0.65 mV) fed at its TopMetal1 pins; top not computed, its grid is in pieces (miss) | signoff rast_partition, signoff rast_top |
-| late kit update | no banned instance, at least 95% of the others kept in place | partition: 3,471 banned instances before, 0 after, 17,382 of 17,382 kept (100.00%); top: not yet | make signoff at 401b091: make part-eco |
+| late kit update | no banned instance, at least 95% of the others kept in place | partition: 3,471 banned instances before, 0 after, 17,382 of 17,382 kept (100.00%); top: 3,462 banned before, ECO not finished | make signoff at 401b091: make part-eco; make top-eco on the same build, runs/eco.rst |
 | global routing at the array centre | no overflow | 1,559 units (miss; 4,371 before this pass's placement change, 106 in the first pass before clock gating) | make signoff at 52191c3: top 5_1_grt, runs/top_route.rst |
 
 ## Test command
