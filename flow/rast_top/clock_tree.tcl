@@ -23,9 +23,9 @@ proc rast_clock_loads {net_name} {
   return $loads
 }
 
-proc rast_pin_x {pin} {
+proc rast_pin_xy {pin} {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  return [rast_microns [lindex [$inst getLocation] 0]]
+  return [lmap value [$inst getLocation] {rast_microns $value}]
 }
 
 # Buffers a net in steps along a line, each step taking every load.
@@ -82,13 +82,22 @@ set partition_net [rast_insert -buffer_cell $buffer -net $trunk -load_pins $part
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# The channels meet at the crossing, and a register in a channel belongs to the arm that holds it:
+# west or east along the horizontal channel, north or south along the vertical one. A tree net
+# with loads in two arms would take tracks through the crossing, which every arm's wires share.
 set ::rast_clock_strip $strip
-set ::rast_clock_centre $centre_x
-proc rast_clock_region {x} {
+set ::rast_clock_centre [list $centre_x $centre_y]
+set ::rast_clock_half_y [expr {$::rast_channel_y / 2 + 1.0}]
+set arms {west east north south}
+proc rast_clock_region {x y} {
   if {$x < $::rast_clock_strip} {
     return strip
   }
-  return [expr {$x < $::rast_clock_centre ? "west" : "east"}]
+  lassign $::rast_clock_centre cx cy
+  if {abs($y - $cy) <= $::rast_clock_half_y} {
+    return [expr {$x < $cx ? "west" : "east"}]
+  }
+  return [expr {$y > $cy ? "north" : "south"}]
 }
 
 # Gates on clk_vid and clk_fab stay where placement put them, and only their gated nets go to the tree builder.
@@ -102,10 +111,10 @@ foreach inst [$block getInsts] {
     lappend other_gates $inst
     continue
   }
-  set counts [dict create strip 0 west 0 east 0]
+  set counts [dict create strip 0 west 0 east 0 north 0 south 0]
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
     if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      dict incr counts [rast_clock_region [rast_microns [lindex [[$iterm getInst] getLocation] 0]]]
+      dict incr counts [rast_clock_region {*}[lmap value [[$iterm getInst] getLocation] {rast_microns $value}]]
     }
   }
   set region [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
@@ -114,16 +123,16 @@ foreach inst [$block getInsts] {
 }
 
 # STRIP AND CHANNEL BRANCHES
-# The top's own registers are split by region. The strip's branch runs west along the horizontal channel to the strip's edge. The channel's registers get one branch each side of the crossing, so that no leaf net takes tracks through it.
-set loads [dict create strip {} west {} east {}]
+# The top's own registers are split by region. The strip's branch runs west along the horizontal channel to the strip's edge. The channel's registers get one branch for each arm, tapped at the arm's end beside the crossing, so that no leaf net takes tracks through it.
+set loads [dict create strip {} west {} east {} north {} south {}]
 foreach pin [rast_clock_loads $trunk] {
   if {[string match clocktree_core_partitions* [get_full_name [get_cells -of_objects $pin]]]} {
     continue
   }
-  dict lappend loads [rast_clock_region [rast_pin_x $pin]] $pin
+  dict lappend loads [rast_clock_region {*}[rast_pin_xy $pin]] $pin
 }
-puts "clock_tree: [llength [dict get $loads strip]] strip loads, [llength [dict get $loads west]] channel loads west\
-  and [llength [dict get $loads east]] east of the crossing"
+puts "clock_tree: [llength [dict get $loads strip]] strip loads; channel loads by arm: [join [lmap arm $arms \
+  {format "%s %d" $arm [llength [dict get $loads $arm]]}] {, }]"
 
 set strip_net [rast_insert -buffer_cell $buffer -net $trunk -load_pins [dict get $loads strip] \
   -location [list [expr {$centre_x - $spacing}] $centre_y] -buffer_name clocktree_core_strip_0 -net_name clk_core_strip_0]
@@ -132,9 +141,10 @@ set strip_net [rast_clock_run $strip_net clk_core_strip [list [expr {$centre_x -
   $strip_tap $spacing $buffer]
 set strip_net [rast_clock_tap $strip_net clk_core_strip $::env(RAST_CLOCK_PAD_STRIP) $strip_tap $buffer]
 
-# A side of the crossing with no registers gets no branch.
-foreach {region offset} {west -1 east 1} {
-  set ${region}_tap [list [expr {$centre_x + $offset * $::env(RAST_CLOCK_CHANNEL_TAP)}] $centre_y]
+# An arm with no registers gets no branch.
+foreach {region dx dy} {west -1 0 east 1 0 north 0 1 south 0 -1} {
+  set ${region}_tap [list [expr {$centre_x + $dx * $::env(RAST_CLOCK_CHANNEL_TAP)}] \
+    [expr {$centre_y + $dy * $::env(RAST_CLOCK_CHANNEL_TAP)}]]
   if {[llength [dict get $loads $region]] == 0} {
     set ${region}_net ""
     continue
@@ -147,9 +157,17 @@ foreach {region offset} {west -1 east 1} {
 
 # GATE FEEDS
 # A gate takes the clock from ahead of its region's tap buffer, through a buffer of the same kind.
+# A channel gate and its feed sit 15 um beyond its arm's tap, away from the crossing: at the tap
+# itself the rows are full of the tap's own buffers, and the legalizer moved the readout gate
+# about 900 um along the channel (build of commit 52191c3, x 3,279 um).
+array set arm_direction {west {-1 0} east {1 0} north {0 1} south {0 -1}}
 foreach gate $gates {
   lassign $gate inst region
   set tap [set ${region}_tap]
+  if {$region ne "strip"} {
+    lassign $arm_direction($region) dx dy
+    set tap [list [expr {[lindex $tap 0] + $dx * 15.0}] [expr {[lindex $tap 1] + $dy * 15.0}]]
+  }
   $inst setLocation [expr {round([lindex $tap 0] * $dbu)}] [expr {round([lindex $tap 1] * $dbu)}]
   if {[set ${region}_net] eq ""} {
     set feed [$block findNet $trunk]
@@ -163,6 +181,31 @@ foreach gate $gates {
     -buffer_name clocktree_gate_feed -net_name clk_core_gate_feed
 }
 
+# GATED ARMS
+# A channel gate's registers lie in several arms (the readout's in all four). Each arm's share
+# gets a buffer at that arm's tap, and the tree builder builds below it, so that the gated tree
+# too crosses the crossing only once per arm.
+set gate_nets {}
+foreach gate $gates {
+  lassign $gate inst region
+  set gated [[[$inst findITerm GCLK] getNet] getName]
+  if {$region eq "strip"} {
+    lappend gate_nets $gated
+    continue
+  }
+  set arm_loads [dict create]
+  foreach pin [rast_clock_loads $gated] {
+    # The strip opens into the west arm.
+    set arm [rast_clock_region {*}[rast_pin_xy $pin]]
+    dict lappend arm_loads [expr {$arm eq "strip" ? "west" : $arm}] $pin
+  }
+  foreach arm [dict keys $arm_loads] {
+    lappend gate_nets [rast_insert -buffer_cell $buffer -net $gated -load_pins [dict get $arm_loads $arm] \
+      -location [set ${arm}_tap] -buffer_name clocktree_gate_$arm -net_name [string map {. _} $gated]_$arm]
+    puts "clock_tree: [$inst getName] drives [llength [dict get $arm_loads $arm]] loads in the $arm arm"
+  }
+}
+
 # TREE BUILDER
 # It is given the three tap nets, the gated nets and the other clocks, so the trunk stays as built here. Buffers that insert_buffer makes are marked as the resizer's, which the tree builder would leave alone.
 foreach inst [$block getInsts] {
@@ -170,10 +213,8 @@ foreach inst [$block getInsts] {
     $inst setSourceType NETLIST
   }
 }
-set tree_nets [lsearch -all -inline -not -exact [list $strip_net $west_net $east_net] ""]
-foreach gate $gates {
-  lappend tree_nets [[[[lindex $gate 0] findITerm GCLK] getNet] getName]
-}
+set tree_nets [lsearch -all -inline -not -exact [list $strip_net $west_net $east_net $north_net $south_net] ""]
+lappend tree_nets {*}$gate_nets
 foreach inst $other_gates {
   lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
 }

@@ -66,13 +66,21 @@ export FASTROUTE_TCL = $(TOP_ROOT)/flow/common/fastroute.tcl
 export TAPCELL_TCL = $(TOP_FLOW)/rows.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/partition_straps.tcl
-export MIN_ROUTING_LAYER = Metal2
+# The supply stacks on the horizontal channel's inner rails give way to routing (channel_grid.tcl, sourced by partition_straps.tcl).
+export RAST_CHANNEL_GRID_BAR_EVERY = 4
+# The top routes Metal1 to TopMetal1, as the requirements' floorplan item allows. Metal1 adds
+# east-west tracks to the horizontal channel, whose crossing with the vertical one carried more
+# nets than Metal3 and Metal5 hold (runs/top_route.rst); the strip keeps its Metal1 for the cells
+# (route_adjust.tcl).
+export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = TopMetal1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
 # The flow starts every cell at the die centre, which lies on the partitions here. Twenty steps of the initial placement left cells of the readout scattered over the strip and the channel, and 100 bring them to their pins.
 export GLOBAL_PLACEMENT_ARGS = -initial_place_max_iter 100
+# Global placement diverged at the flow's step coefficient of 1.05: the density penalty grew faster than the placement followed once about a fifth of the area was still in overflowed bins, and the placer kept its best snapshot at an overflow near 0.2. At 1.02 it converges to the target overflow of 0.1 (runs/top_route.rst).
+export MAX_PLACE_STEP_COEF = 1.02
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/channel_blockages.tcl
 export RAST_CHANNEL_MOUTH = 150
 export RAST_CHANNEL_CENTRE_WINDOW = 100
@@ -82,6 +90,13 @@ export RAST_CHANNEL_VERTICAL_WINDOW = 420
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/gp_detach.tcl
 export RAST_GP_DETACH_FANOUT = 32
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/gp_attach.tcl
+# The core reset's synchronizer sits within this depth of the crossing in the north arm (reset_place.tcl).
+export RAST_RESET_ARM_DEPTH = 60
+# Nets above this many loads get a buffer for each arm of the crossing that they reach (arm_split.tcl).
+export RAST_ARM_SPLIT_FANOUT = 16
+export RAST_ARM_SPLIT_BUFFER = sg13g2_buf_8
+# Strip pins further than this from the horizontal channel reach the channels through a buffer at its mouth (arm_split.tcl).
+export RAST_MOUTH_REACH = 150
 export RAST_SCAN_CHAIN_MAP = clk_core {8 9} clk_vid {10} clk_fab {11}
 export RAST_SCAN_NO_END = *first_stage*
 export RAST_SCAN_ORDER = $(TOP_FLOW)/scan_order.tcl

@@ -120,3 +120,4 @@ foreach name {VDD VSS} {
   }
   puts "partition straps: $name pin keeps $kept TopMetal1 shapes and drops $dropped others"
 }
+source [file dirname [info script]]/channel_grid.tcl
