@@ -25,6 +25,18 @@ set_dont_use $::env(DONT_USE_CELLS)
 report_metrics 5 "global route pre repair design"
 
 # REPAIR ON ROUTED PARASITICS
+# The test controls are free in the flow's constraints for the trees' slew and load and for hold
+# repair on the shift paths. Both are static in every mode that sign-off times, which holds them
+# by case analysis, so a path from them has no setup to meet; here their setup is left out.
+# test_mode reaches the clock gates' enables through the core reset's bypass, about 6,000 um of
+# wire from the strip's north edge to the crossing and back, and the repair spent its iterations
+# on it. The clock tree's repair keeps them, so that the stages before this one stay as they were.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+# The kit's platform restricts sizing to cells of the same footprint, which leaves a weak driver
+# on a long wire as it is: the top's clock gate enables, driven by a 1x NAND over 500 to 800 um,
+# stood at -1.74 ns through 670 iterations of repair (top of commit 41b9334). Here, before
+# detailed routing, any size may take its place; the legalizer makes room.
+set ::env(MATCH_CELL_FOOTPRINT) 0
 repair_design_helper
 global_route -start_incremental
 detailed_placement
