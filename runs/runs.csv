@@ -28,3 +28,16 @@ rast_top global route channel taps at 150 um,,,,1318,,,build/topTap150
 rast_top global route taps 150 um and 20 iterations,,,,3438,,,build/topC20
 rast_top place west arm closed,,,,,,,build/topP1 global placement did not converge; stopped
 rast_top detailed route 64 iterations,,,,1559,457,,make signoff 52191c3 5_2_route stopped at iteration 53
+rast_top global route gcell origin on the channel edge,,,,1559,,,build/g1 no change
+rast_top global route channel via stacks thinned,,,,2036,,,build/gC0
+rast_top global route Metal1 in the channels,,,,1401,,,build/gM0
+rast_top global route arms clock reset scan readout clamp,,,,2850,,,build/armA
+rast_top global route arms readout bit placement vertical bars,,,,4828,,,build/F5
+rast_top place step coefficient 1.05 with Metal1,,,,,,,build/X1 global placement reverted at 3.2e9 um; legalization failed
+rast_top global route Metal1 stacks reset synchronizer coefficient 1.02,,,,977,,,build/X2
+rast_top global route X2 with clock arms,,,,814,,,build/X5
+rast_top global route X2 with clock and high-fanout arms,,,,346,,,build/X4
+rast_top global route X4 with readout placement,,,,1720,,,build/X6 after 20 iterations; stopped
+rast_top global route X4 with mouth waypoints (flow of 41b9334),-1.742,,,106,,,build/X7 eight threads; repair stuck
+rast_top global route X7 with reset nets off placement whole,0.05,0.0,,1043,,,build/X9 eight threads
+rast_top global route repair without test controls' setup and across footprints,0.101,0.0,0.103,106,,,build/X12 on the clock-tree database of X7

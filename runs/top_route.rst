@@ -570,3 +570,206 @@ TopMetal1: wires that global routing left over the partitions, where the partiti
 Metal2 to Metal5 and the top closes TopMetal1, have no legal place. The antenna round
 doubled the count, so one round costs more than it saves while the centre is over
 capacity. The flow went on to ``6_final`` with these violations for sign-off to judge.
+
+Capacity of the channels
+------------------------
+
+Global routing's capacities were read from the congestion reports, which give each overflowed
+gcell edge's capacity, on the clock-tree database of the ``make signoff`` build (``build/topB0``).
+Gcells are 7.2 um square. Across the horizontal channel (24.78 um, four gcell rows, two of them
+partial) global routing counted 13 to 16, 31 to 32, 33 to 34 and 14 east-west tracks: 92 to 96,
+where Metal3 and Metal5 hold 118. Across the vertical channel (24.96 um) it counted 20, 30, 24 and
+10 north-south tracks: 84, where Metal2 and Metal4 hold 104. The full gcell without a strap has
+its 30 to 34; the vertical channel loses 10 and 6 in the gcells of its two TopMetal1 straps, whose
+via stacks down to every rail take Metal2 to Metal5 along their width, and the partial gcells at
+the channels' edges lose up to half of theirs. Against that, 94 to 122 nets cross each face of the
+crossing (section above), so the faces were over capacity before any detour.
+
+Runs of global routing alone (``flow/rast_top/global_route.tcl`` up to its first route, 30
+iterations, four threads) on that database, each with one change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - Metal3 resources
+     - overflow after 15 / 20 / 30 iterations
+   * - ``build/g0``
+     - none
+     - 252,102
+     - 982 / 968 / 1,559 (as the build)
+   * - ``build/g1``
+     - gcell grid origin moved 3.06 um north, onto the channel's south edge
+     - 252,102
+     - the same to the unit: the origin had no effect
+   * - ``build/gC0``
+     - via stacks of both channels thinned, Metal2 bars under the straps (a first form of ``channel_grid.tcl``; global routing only, the bars' blockages left out)
+     - 253,170 (Metal4 +3,186)
+     - 1,188 / 1,146 / 2,036
+   * - ``build/gM0``
+     - Metal1 a routing layer in the channels (70% of its tracks), the strip's reserved
+     - 252,102 (Metal1 29,308)
+     - 885 / 862 / 1,401 (Metal3 776 to 269, Metal2 604)
+
+The via stacks took fewer resources than their pads suggest, so thinning them gave little. Metal1
+took two thirds off Metal3's overflow; what is left is on Metal2, north-south, in and beside the
+vertical channel. Of the 862 overflowed edges after 20 iterations of ``build/gM0``, 269 are one
+net, ``net3222``: ``test_mode`` from the strip's north edge to the core reset's synchronizer, which
+global placement had put beside ``rst_core_n`` at the vertical channel's north end, and which global
+routing drew straight over the north-west partition.
+
+Third pass: the crossing brought under capacity
+-----------------------------------------------
+
+Each run below started from the synthesis of the ``make signoff`` build of commit 52191c3 (or
+from its placement where the table says so), four threads unless given, the partition views of
+the signed-off partition, and was read at the first global route (30 iterations, overflow after
+the last). The face counts are of nets with pins in two arms, counted on the clock-tree database
+with the same scratch script as the table above, here tracing each net back through buffers to
+its source.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change against the committed flow of commit 52191c3
+     - faces W / E / N / S
+     - overflow
+   * - ``build/topB0``
+     - none (the ``make signoff`` top)
+     - 94 / 119 / 106 / 94
+     - 1,559
+   * - ``build/armA``
+     - clock tree split by arm, scan enable and core reset split by arm, the readout's pair
+       merges clamped into their arms and the pairs' OR moved into the crossing (placement of
+       the committed build)
+     - 95 / 104 / 90 / 93
+     - 2,850
+   * - ``build/F2``
+     - as ``armA``, with Metal1, the channels' via stacks thinned and two Metal2 supply bars
+       along the vertical channel, step coefficient 1.02, from synthesis
+     - 136 / 120 / 90 / 96
+     - 2,378
+   * - ``build/F5``
+     - as ``F2``, the pair merges placed bit by bit at their pins, waypoints at the mouth
+     - 154 / 118 / 89 / 163
+     - 4,828
+   * - ``build/X1``
+     - Metal1, horizontal channel's stacks thinned, core reset synchronizer at the crossing,
+       step coefficient 1.05
+     - not counted
+     - global placement reverted at a wirelength of 3.2e9 um and legalization failed
+       (DPL-0036)
+   * - ``build/X2``
+     - as ``X1``, step coefficient 1.02
+     - not counted
+     - 977
+   * - ``build/X5``
+     - as ``X2``, clock tree split by arm
+     - not counted
+     - 814
+   * - ``build/X4``
+     - as ``X5``, scan enable and core reset split by arm
+     - 87 / 75 / 61 / 57
+     - 346, of which 269 on one net
+   * - ``build/X6``
+     - as ``X4``, with the readout placement of ``F5``
+     - not counted
+     - 1,720 after 20 iterations, stopped
+   * - ``build/X7`` (eight threads)
+     - as ``X4``, with waypoints at the mouth: the committed flow of commit 41b9334
+     - 90 / 78 / 60 / 56
+     - 106
+
+What took the overflow down, and why:
+
+- **Metal1 in the channels.** The requirements let the top route Metal1 to Metal5 and TopMetal1.
+  In the channels Metal1 adds east-west tracks at 70% of its capacity; the strip keeps its
+  Metal1 whole for the cells (``route_adjust.tcl``).
+- **The horizontal channel's supply stacks** keep only their Metal1 to Metal2 via on the inner
+  rails; a Metal2 bar under every fourth strap of a net joins those rails to the stack on the
+  rail nearest the channel's edge (``channel_grid.tcl``). Global routing counted 1,068 more
+  Metal3 tracks with it. The same change along the vertical channel, with two Metal2 bars at
+  the rows' west end (``build/F2`` to ``F6``), left the rows exactly one flip-flop wide (18.24 um),
+  and the legalizer then pushed the readout's registers out of the vertical arms into the west
+  arm (west face 136 to 160); it was dropped.
+- **Clock tree by arm.** The channel's registers and the readout's gated tree get one branch for
+  each arm of the crossing, tapped at that arm's face (``clock_tree.tcl``). The readout's gated
+  clock had crossed the faces 47 times; the gate, moved to its tap, had been legalized 900 um
+  east along the channel, since the tap's rows were full of the tap's own buffers, and now sits
+  15 um beyond it.
+- **High-fanout nets by arm.** The scan enable crossed the faces 32 times and the core reset's
+  fan-out about 20, because the resizer clusters their loads by distance alone. Each net above
+  16 loads now gets one buffer per arm it reaches, at that arm's face (``arm_split.tcl``).
+- **Waypoints at the mouth.** The resizer buffers a net along the straight line between its
+  pins, and for a net between the strip's north or south part and the vertical channel that line
+  lies over a partition; the legalizer put the buffers on the nearest rows, at the vertical
+  channel's far end, and global routing then drew the wire between the strip and that end
+  straight over the partition (``net2922``, partition 3's ``scan_out[6]`` to its port: 269
+  overflowed gcell edges in ``build/X4``). Such nets now get a buffer in the strip at the
+  channel's mouth. Waypoints on every net between the strip and the channels (198 buffers,
+  ``build/F3``) crowded the FIFO's band at the mouth; only nets to the crossing and the arms
+  beyond it get one (23 in ``build/X7``).
+- **Core reset synchronizer.** Global placement put it beside ``rst_core_n`` at the vertical
+  channel's north end, and global routing drew its ``test_mode`` input from the strip straight
+  over the partition (``net3222``, 269 edges in ``build/gM0``). It now sits at the north arm's end
+  beside the crossing (``reset_place.tcl``).
+- **Global placement's step coefficient** at 1.02, at which it converges (section above). With
+  Metal1 and the new blockages the flow's 1.05 no longer reverted to a usable snapshot.
+
+Two ideas made it worse and are not in the flow: placing the readout's pair merges and the
+pairs' OR by script (``armA``, ``F5``, ``X6``), since the legalizer moved what did not fit, and
+moving the gcell grid's origin onto the channel's edge, which changed nothing.
+
+``build/X7``, final congestion report:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal1           29001          4167           14.37%             2 /  0 /  9
+   Metal2          193231         46744           24.19%             0 /  2 / 56
+   Metal3          252935         65373           25.85%             3 /  0 /  8
+   Metal4          237422         20962            8.83%             0 /  2 / 18
+   Metal5          327599         20655            6.30%             3 /  0 /  8
+   TopMetal1        38200          2094            5.48%             0 /  1 /  7
+   Total          1078388        159995           14.84%             8 /  5 / 106
+
+Overflow after 5, 10, 15, 20, 25 and 30 iterations: 647, 53, 65, 132, 73 and 103 edges. Of the
+137 units in the report, 67 lie in the north arm within 110 um of the crossing, one to five
+tracks a gcell, and most of the rest along the strip's west margin, where the video pins run
+round the FIFO.
+
+Repair after global routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On ``build/X7`` the repair after global routing stood at -1.742 ns for 670 iterations, at the
+clock gate of the performance counters (``u_perf_counters.u_counter_gate``). Two causes:
+
+- The flow leaves ``scan_en`` and ``test_mode`` free, so that their trees get buffered and the
+  shift paths get hold repair, and times them from every clock's edge. ``test_mode`` reaches
+  the clock gates' enables through the core reset's bypass: from the strip's north edge to the
+  synchronizer at the crossing and back into the strip, about 6,000 um of wire, against one
+  period. Sign-off holds both controls by case analysis in each of its modes, so such a path is
+  never timed there.
+- The kit's platform lets the repair swap only cells of the same footprint. The last gate of
+  each strip clock gate's enable, a 1x NAND pulled to the channel's mouth by the core reset on
+  one of its inputs, drove 500 to 800 um of wire to its gate with 1.7 to 2.3 ns of slew.
+
+The project's global-route step now leaves the test controls' setup out (``set_false_path
+-setup -from`` both ports, in that step only, so that the stages before it stay as they were)
+and lets the repair take any size. On the same clock-tree database (``build/X12``):
+
+.. code-block:: text
+
+   repair_timing, setup:  final  WNS   0.101 ns
+   repair_timing, hold:   final  WNS   0.103 ns
+   Took 23 seconds: repair_timing -setup_margin 0.1 -hold_margin 0.1 -repair_tns 100 -verbose
+
+Taking every load of the reset nets off global placement instead (``build/X9``, 13 more pins
+than the clock and reset pins) met setup at global routing too (+0.05 ns), but global routing
+then gave 1,043: the placement near the crossing moved, the faces took 93, 105, 89 and 89 nets,
+and the change was dropped. The overflow of this design still moves by a factor of ten with a
+small change upstream of global routing (106 in ``build/X7``, 811 in ``build/X10`` at four threads
+with that change and free sizing), so the flow holds the stages before global routing as they
+are in ``build/X7``.
