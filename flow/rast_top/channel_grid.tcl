@@ -3,7 +3,8 @@
 # Metal2 to Metal5. In the horizontal channel a strap of one net crosses every 11.7 um, and each
 # stack's pads on Metal3 and Metal5 lie across the east-west tracks beside its rail, on all six
 # rails of the channel. Here each strap keeps its stack on the rail of its net nearest the
-# channel's edge; on the inner rails only the Metal1 to Metal2 via stays, and at every
+# channel's edge; on the inner rails only the Metal1 to Metal2 via stays (the upper vias and their
+# Metal5 pad go), and at every
 # RAST_CHANNEL_GRID_BAR_EVERY-th strap of a net a Metal2 bar under the strap joins them to the
 # kept stack. The bars stand far enough apart for the widest flip-flop between them, and a hard
 # placement blockage keeps cells from under each, since the legalizer takes a Metal2 supply shape
@@ -35,24 +36,32 @@ proc rast_via_layers {box} {
 }
 
 set removed 0
+set pads_removed 0
 set bars 0
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set stacks [dict create]
   set rail_via [dict create]
   set upper {}
+  set pads {}
   foreach wire [$net getSWires] {
     foreach box [$wire getWires] {
-      if {![$box isVia]} {
+      if {![$box isVia] && [[$box getTechLayer] getName] ne "Metal5"} {
+        continue
+      }
+      # Only the rails inside the channel: the vertical channel's rows end on its edges, with a
+      # rail of their own there that is no rail of the horizontal channel.
+      set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$centre_y <= $south + $dbu || $centre_y >= $north - $dbu || [$box xMax] <= $strip} {
         continue
       }
       # Positions to 0.1 um, so that the vias of one stack share them.
       set cx [expr {round(([$box xMin] + [$box xMax]) / 200.0) * 100}]
-      set cy [expr {round(([$box yMin] + [$box yMax]) / 200.0) * 100}]
-      if {$cy <= $south || $cy >= $north || $cx <= $strip} {
-        continue
-      }
-      if {[lindex [rast_via_layers $box] 0] eq "Metal1"} {
+      set cy [expr {round($centre_y / 100.0) * 100}]
+      if {![$box isVia]} {
+        # A stack's Metal5 pad, which goes with its upper vias.
+        lappend pads [list $box $cx $cy]
+      } elseif {[lindex [rast_via_layers $box] 0] eq "Metal1"} {
         dict set rail_via "$cx,$cy" 1
         dict lappend stacks $cx [list $cy [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
       } else {
@@ -82,6 +91,14 @@ foreach net_name {VDD VSS} {
     odb::dbSBox_destroy $box
     incr removed
   }
+  foreach entry $pads {
+    lassign $entry box cx cy
+    if {![dict exists $rail_via "$cx,$cy"] || [dict get $keep $cx] == $cy} {
+      continue
+    }
+    odb::dbSBox_destroy $box
+    incr pads_removed
+  }
   # Bars at every few straps of the net, counted from the west.
   set wire [odb::dbSWire_create $net ROUTED]
   set index 0
@@ -99,4 +116,4 @@ foreach net_name {VDD VSS} {
     incr bars
   }
 }
-puts "channel_grid: $removed vias removed from the horizontal channel's inner rails, $bars Metal2 bars"
+puts "channel_grid: $removed vias and $pads_removed Metal5 pads removed from the horizontal channel's inner rails, $bars Metal2 bars"
