@@ -773,3 +773,30 @@ and the change was dropped. The overflow of this design still moves by a factor 
 small change upstream of global routing (106 in ``build/X7``, 811 in ``build/X10`` at four threads
 with that change and free sizing), so the flow holds the stages before global routing as they
 are in ``build/X7``.
+
+Top of the make signoff run at commit 41b9334
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` on a clean clone at commit 41b9334 (build folder empty, started 13:27) built the
+partition again byte for byte (``6_final.odb`` sha256 e8b03e955bdb) and gave SIGNOFF PASS for
+``rast_partition`` and ``rast_partition-eco``. Its top reproduced ``build/X7`` to the unit (global
+route overflow 106, repair stuck at -1.742 ns), so the top's branch was stopped at the start of
+detailed routing, the clone was brought to commit a20fc45 (the repair change above) and
+``make top-final`` continued from global routing:
+
+.. code-block:: text
+
+   global route: overflow 106
+   repair after global routing: setup WNS +0.118 ns, hold WNS +0.101 ns (report: worst slack +0.11, tns 0.00)
+   detailed route: 10,745 violations after the first iteration, 0 after the 15th
+   Took 582 seconds: detailed_route ... -droute_end_iter 40
+   antenna check: 114 violations, 225 diodes inserted, second detailed route started at 3,143
+
+The flow's final report then stopped on the supply grid (PSM-0069, VDD): 228 cells at the west
+end of the vertical channel's rows unconnected and 669 Metal5 pads floating. Both came from
+``channel_grid.tcl``: its band test rounded each via's centre to 0.1 um, so the vertical channel's
+own rail on the horizontal channel's south edge counted as the outermost rail of the crossing's VDD
+strap, which then lost its stacks on all three channel rails; and the pads of the thinned stacks
+were left behind. Commit 26fcf77 fixes both; ``check_power_grid`` then finds both nets connected
+on the placed top of commit 52191c3 with the change applied. The top was built again from its
+synthesis on the same clone at that commit.

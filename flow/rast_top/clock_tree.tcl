@@ -206,6 +206,37 @@ foreach gate $gates {
   }
 }
 
+# REPAIR BUFFERS ON TREE NETS
+# The resizer's placement repair buffered some gated clocks where a long wire or a fanout above 8
+# broke a limit (the video gate's net to the FIFO's read clock pin, the decay sequencer's gate), and
+# the tree builder then skips a net that already has a buffer (CTS-0105): the video gate's 181
+# registers were left on one unbuffered net, 1,074 fF and 6.7 ns of slew (top of commit 26fcf77).
+# Those buffers are taken out, so that every net the tree builder is given gets a tree.
+set tree_roots [concat [lsearch -all -inline -not -exact [list $strip_net $west_net $east_net $north_net $south_net] ""] \
+  $gate_nets [lmap inst $other_gates {[[$inst findITerm GCLK] getNet] getName}] clk_vid clk_fab]
+# A chain of them comes out a buffer at a time, from the tree net down.
+while {1} {
+  set repair_buffers {}
+  foreach net_name $tree_roots {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      error "clock_tree.tcl: no net $net_name"
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match place* [$inst getName]] \
+          && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend repair_buffers [$inst getName]
+      }
+    }
+  }
+  if {[llength $repair_buffers] == 0} {
+    break
+  }
+  remove_buffers {*}$repair_buffers
+  puts "clock_tree: removed the repair buffers $repair_buffers from the tree nets"
+}
+
 # TREE BUILDER
 # It is given the three tap nets, the gated nets and the other clocks, so the trunk stays as built here. Buffers that insert_buffer makes are marked as the resizer's, which the tree builder would leave alone.
 foreach inst [$block getInsts] {

@@ -124,13 +124,6 @@ export SETUP_SLACK_MARGIN = 0.1
 
 # ROUTING
 export OR_SEED = 1
-# Detailed routing stops after 40 iterations and one antenna round. With the overflow left at the
-# array centre it does not converge: the build of commit 52191c3 stood at 509 violations after 40
-# iterations and 457 after 52, the last iterations taking 6 to 20 minutes each, and every antenna
-# round would run the router through them again. The violations left are what sign-off reports;
-# the limit goes with the overflow (signoff/pending).
-export DETAILED_ROUTE_END_ITERATION = 40
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/boundary_antennas.tcl
 export RAST_BOUNDARY_DIODE = sg13g2_antennanp
 export RAST_ROUTE_ADJUST = $(TOP_FLOW)/route_adjust.tcl

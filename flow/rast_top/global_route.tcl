@@ -37,6 +37,10 @@ set_false_path -setup -from [get_ports {scan_en test_mode}]
 # stood at -1.74 ns through 670 iterations of repair (top of commit 41b9334). Here, before
 # detailed routing, any size may take its place; the legalizer makes room.
 set ::env(MATCH_CELL_FOOTPRINT) 0
+# Sign-off reads 1.12 times the flow's parasitics at the slow corner and derates cells by 5%. On the
+# strip clock gates' enables, long wires after the routed repair, that took +0.044 ns at this step to
+# -0.325 ns at sign-off (top of commit 26fcf77), so this repair keeps 0.4 ns of setup margin.
+set ::env(SETUP_SLACK_MARGIN) 0.4
 repair_design_helper
 global_route -start_incremental
 detailed_placement
