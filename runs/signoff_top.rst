@@ -156,3 +156,87 @@ global placement; the top's stages from ``3_4_place_resized`` to ``6_final`` wer
 touched. The GDS is out of the checksum since commit d093286. ``make part-eco`` ran again
 in it, since ``flow/eco/eco.tcl`` had changed (commit f2b202c), and gave the same result
 (``banned instances 0``, ``kept in place 17382 (100.00%...)``, ``BANNED CELLS PASS``).
+
+Checks on the top of commit 26fcf77
+-----------------------------------
+
+``signoff run signoff/rast_top.toml -j 3 --only routing,antenna,slack,electrical,clocks,grid,ir,lvs,structure,crossings,placement,macros,parasitics
+--out build/so-top-quick`` on the top that ``make top-final`` built at commit 26fcf77 on the
+``make signoff`` clone (cores 8 to 11). The DRC deck and the project-level checks were left out
+of this run; the full sign-off run started beside it was stopped when the top was built again.
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+   PASS  crossings    9 of 9 items passed
+   PASS  placement    3 of 3 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   FAIL  slack        31 of 39 items passed
+   FAIL  routing      6 of 7 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  ir           2 of 2 items passed
+   FAIL  lvs          11 of 12 items passed
+   figures: setup_slack_ns=-0.32488 hold_slack_ns=-0.131762 ir_drop_pct=0.262 router_violations=0 port_skew_ns=1.702
+
+``routing`` and ``lvs`` failed only on their pending rows ("nothing fails under the pending row
+...: remove the row"): the top routes with no open or short and its GDS matches the database.
+What failed on the layout:
+
+- slack: setup -0.325 ns at the slow corner, from a counter of the performance counters to the
+  crossing gate's enable (7 of 4,745 endpoints), where the flow's repair had +0.044 ns; hold
+  -0.132 ns at the fast corner on scan paths in the video configuration handshake and the
+  readout (7 endpoints); pulse width on the FIFO's write registers, whose clock had no tree.
+- electrical: the video gate's net carried 181 registers and the FIFO's read clock unbuffered
+  (1,074 fF, fanout 181, slew 6.7 ns), because the placement repair had put a buffer on it and
+  the tree builder skipped the net (CTS-0105).
+- clocks: port skew 1.702 ns at the slow corner against 0.5: the display port registers
+  (``u_readout.disp_data``) take their clock at 4.456 ns against a mean of 2.754 ns, at the far
+  end of the readout gate's east arm, 1,900 um from the arm's tap at the crossing.
+- antenna: 5 nets over the ratio (``vid_field`` on Metal2 at 728.86 the worst) after the one
+  antenna round that the flow then allowed.
+
+Commit 186a71c gives every gated clock its tree, keeps 0.4 ns of setup margin in the repair
+after global routing and lets the antenna rounds run; the port skew stays open.
+
+Checks on the top of commit 186a71c
+-----------------------------------
+
+The same ``signoff run --only`` on the top that ``make top-final`` built at commit 186a71c on the
+same clone (from the clock tree on; global-route overflow 66, repair after global routing +0.403 ns
+setup and +0.102 ns hold, first detailed route 695 s to 0 violations, antenna rounds at 98, 9 and
+then 1 violation, final report worst slack +0.08 ns, ``6_final.odb`` sha256 622d4f616c14):
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+   PASS  crossings    9 of 9 items passed
+   PASS  placement    3 of 3 items passed
+   OPEN  antenna      0 of 1 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   FAIL  slack        36 of 39 items passed
+   OPEN  electrical   7 of 19 items passed
+   FAIL  routing      6 of 7 items passed
+   PASS  macros       11 of 11 items passed
+   OPEN  clocks       16 of 22 items passed
+   PASS  ir           2 of 2 items passed
+   FAIL  lvs          11 of 12 items passed
+   figures: setup_slack_ns=-0.748383 hold_slack_ns=-0.012431 ir_drop_pct=0.263 router_violations=0 port_skew_ns=1.629
+
+``routing`` and ``lvs`` again failed only on their pending rows, which are gone. The video gate's
+net has its tree. What fails:
+
+- slack: setup -0.748 ns (5 endpoints) from ``u_decay_sequencer.busy_centre[0]``, clocked by the
+  west channel branch beside the crossing, to ``u_decay_sequencer.raised[0]`` in the strip,
+  through 1x cells on about 2,000 um of wire (the flip-flop's output at 274 fF and 1.7 ns of
+  slew, an ``inv_1`` at 209 fF, a ``nor3_1`` at 147 fF and 2.8 ns); hold -0.012 ns on 2 scan
+  paths.
+- electrical: slew on 6 pins and load on 16 pins of the same kind of wire, fanout 16 at the
+  fabric clock's first tree buffer.
+- clocks: port skew 1.629 ns at the display registers (as on the earlier top), and 378 ps of
+  clock slew at the typical corner on 15 pins of the decay sequencer's gated tree.
+- antenna: ``vid_y[6]`` on Metal2 at its input buffer, ratio 439.
+
+The full sign-off run of this top (``make signoff-top``, cores 12 to 14) and the top's ECO
+(``make top-eco``, cores 0 to 7) were running when this record was written.

@@ -13,31 +13,31 @@ chip integration.
 
 ## Status
 
-`make signoff` ran on a clean clone at commit 401b091 (build folder empty at the start).
+`make signoff` ran on a clean clone at commit 41b9334 (build folder empty at the start, 13:27).
 
-- **Partition: signed off in both builds.** The frozen partition (`6_final.odb` sha256
-  e8b03e955bdb, byte for byte that of commit 1b655e8) gives SIGNOFF PASS, and so does its
-  ECO on the kit's late update (`rast_partition-eco`: 3,471 banned instances replaced,
-  100% of the others kept, setup from -0.085 to +0.150 ns on the updated kit). Both also
-  pass `signoff run --release` (`runs/signoff_partition.rst`, `runs/eco.rst`).
-- **Top: not signed off.** Global routing leaves 1,559 units of overflow round the array
-  centre, where 98 to 122 nets pass each face of the channels' crossing against about 104
-  to 118 tracks (`runs/top_route.rst`). Detailed routing did not converge on it (457
-  violations after 52 iterations, the last ones taking up to 20 minutes each) and now
-  stops after 40 iterations with one antenna round, so that the flow ends on a layout that
-  sign-off can judge. It ended with 1,088 routing violations, all but 6 within 300 um of
-  the centre. This pass took the overflow from 4,371 to 1,559 (clock and reset pins out of
-  global placement); five other attempts did not stay. On that layout the idle power ratio
-  of both routed levels is 11.83% (limit 15%), and flat timing and clock insertion pass.
-  Its sign-off run passes slack, grid, macros, IR, structure and crossings and fails
-  routing and antenna; the rest of that run, and the top's ECO (3,462 banned instances,
-  setup -0.200 ns frozen on the updated kit), had not ended when this was written
-  (`runs/signoff_top.rst`, `runs/eco.rst`).
-- The first `make signoff` stopped at the top on a missing make rule (`4_cts.odb`), fixed
-  in commit 52191c3; the top was continued on the same clone and build. A second
-  `make signoff` there started the top over (views rewritten after the partition's GDS was
-  merged again, fixed in commit d093286) and was stopped; the remaining steps ran as single
-  targets on that build.
+- **Partition: signed off in both builds.** The clean-clone run built the partition byte for
+  byte again (`6_final.odb` sha256 e8b03e955bdb) and gave SIGNOFF PASS for `rast_partition`
+  and for its ECO on the kit's late update, `rast_partition-eco` (3,471 banned instances
+  replaced, 100% of the others kept). Both builds passed `signoff run --release` at commit
+  cb3083f, whose partition flow and RTL are the same (`runs/signoff_partition.rst`,
+  `runs/eco.rst`).
+- **Top: routed clean, not signed off.** This pass brought the crossing of the channels
+  under global routing's capacity: overflow from 1,559 to 66 units (Metal1 in the channels,
+  thinner supply stacks in the horizontal channel, clock tree and high-fanout nets split by
+  arm of the crossing, buffers at the channel mouth, the core reset synchronizer at the
+  crossing, global placement that converges; `runs/top_route.rst`). Detailed routing now
+  converges: 0 violations after the first route (695 s) and its antenna rounds, on the top
+  of commit 186a71c. Sign-off checks on that top (`signoff run --only`, all but the DRC deck
+  and the project-level checks; `runs/signoff_top.rst`) pass routing, LVS, grid, IR (0.263%),
+  macros, placement, parasitics, structure and crossings. Open: setup -0.748 ns and hold
+  -0.012 ns, 6 slew and 16 load misses on long wires between the crossing and the strip and
+  one fanout miss, clock port skew 1.63 ns at the display registers, 15 clock pins over the
+  slew limit, one antenna net, and the DRC deck not yet judged (`signoff/pending`).
+- The make signoff run's top branch was stopped and continued on the same clone with
+  `make top-final` after flow changes (at a20fc45 from global routing, at 26fcf77 from
+  synthesis, at 186a71c from the clock tree); the partition steps ran once, unstopped. The
+  top's full sign-off run, its ECO, the ECO's sign-off and the project's checks on the top
+  of 186a71c were running when this was written, and their results are not in this commit.
 
 Items that are not met stand in `signoff/pending` with their figures. RTL freeze is
 declared at commit 3b4922f; an RTL change after it names its reason from a report, a
@@ -53,13 +53,13 @@ the slow and fast corners), scan flops, clock gates, 5% derates and the uncertai
 |---|---|---|---|
 | core clock | 9.708 ns (103 MHz) | partition: setup +0.131 ns, hold +0.101 ns, every corner and mode | make signoff at 401b091: signoff rast_partition |
 | | | partition, ECO build on the updated kit: setup +0.149 ns, hold +0.102 ns | make signoff at 401b091: signoff rast_partition-eco |
-| | | top: setup +0.076 ns, hold +0.032 ns, every corner and mode (slack check, 39 of 39) | signoff rast_top on 5_2_route 1bb8b2fd |
+| | | top: setup -0.748 ns, hold -0.012 ns (miss; 36 of 39 slack items pass) | signoff rast_top --only on the top of commit 186a71c (make signoff clone at 41b9334, top continued) |
 | boundary timing, flat | no negative slack across the levels | func slow: setup +0.175 ns, hold +0.081 ns; func fast: hold +0.050 ns; shift passes (top layout with routing violations at the centre) | make flat-timing on the make signoff build (partition 401b091, top f2b202c) |
 | setup and hold uncertainty | 3% of period, 50 ps | in the SDC of every mode | sign-off sdc check, both levels |
 | port budgets | video 6.1 ns, display 3.9 ns, AHB 10 ns | in the SDC, at the mean clock arrival | sign-off sdc check, both levels |
 | partition size | about 16,000 cells (an estimate; the locked 32,000 is the sign-off size check's ceiling) | 15,829 logic cells at a coalescing depth of 7 (17,094 after synthesis with scan and ties) | part-synth e821285c, signoff rast_partition |
 | top size | about 11,000 cells of its own (an estimate; the locked 22,000 is the ceiling) | about 11,800 logic cells | top-place at depth 8, a0985e94 |
-| starting utilization | 52% at both levels | partition 52.4%, top 35.2% (miss, R9) | part-floorplan 55dd1c14, top check-floorplan |
+| starting utilization | 52% at both levels | partition 52.4%, top 35.5% (miss, R9) | part-floorplan 55dd1c14; top: scripts/utilization.py on the make signoff top of 41b9334 |
 | die | 1.6:1, 2x2 array, channels at most 25 um | 4,359.84 x 2,723.70 um, 1.601:1, channels 24.78 and 24.96 um | top check-floorplan |
 | TopMetal2 left to the chip | no shape on TopMetal2 | none in either GDS | make check-topmetal2 on the make signoff build |
 | full scan | every flop on a chain, one chain set per clock | partition 2,776 and top 13,358 scan flops, none off a chain; shift, capture and unload match the netlist's next state | make scan-sim on both final netlists |
@@ -68,9 +68,9 @@ the slow and fast corners), scan flops, clock gates, 5% derates and the uncertai
 | readout latency | at most 9 cycles | 8 cycles | testbench, every run |
 | insertion delay | at most 5.1 ns (partition share 2.8 ns) | 3.703 ns at most on clk_core (top to partition pin 1.20 ns, partition pin to sinks 2.48 ns) | make insertion on the make signoff build, slow corner |
 | idle power | at most 15% of full load | 11.83% with clock gating, both levels routed with SPEF (29.12% before gating) | make idle-power on the make signoff build, runs/idle_power.rst |
-| static IR drop | at most 1.0% per rail at each level | partition 0.054% (0.65 mV) fed at its TopMetal1 pins; top not computed, its grid is in pieces (miss) | signoff rast_partition, signoff rast_top |
+| static IR drop | at most 1.0% per rail at each level | partition 0.054% (0.65 mV) fed at its TopMetal1 pins; top 0.263% (3.15 mV), grid in one piece | signoff rast_partition; signoff rast_top --only on the top of 186a71c |
 | late kit update | no banned instance, at least 95% of the others kept in place | partition: 3,471 banned instances before, 0 after, 17,382 of 17,382 kept (100.00%); top: 3,462 banned before, ECO not finished | make signoff at 401b091: make part-eco; make top-eco on the same build, runs/eco.rst |
-| global routing at the array centre | no overflow | 1,559 units (miss; 4,371 before this pass's placement change, 106 in the first pass before clock gating) | make signoff at 52191c3: top 5_1_grt, runs/top_route.rst |
+| global routing at the array centre | no overflow | 66 units on the top of 186a71c, 70 on 26fcf77, 106 on a20fc45 (miss: not 0; 1,559 at 52191c3); detailed routing converges to 0 violations | top 5_1_grt of each build on the make signoff clone, runs/top_route.rst |
 
 ## Test command
 
