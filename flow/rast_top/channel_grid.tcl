@@ -82,22 +82,16 @@ foreach net_name {VDD VSS} {
     }
     dict set keep $cx [lindex $best 1]
   }
-  foreach entry $upper {
-    lassign $entry box cx cy
-    # An upper via with no rail via below it is no rail's stack.
-    if {![dict exists $rail_via "$cx,$cy"] || [dict get $keep $cx] == $cy} {
-      continue
+  # An upper via or pad with no rail via below it is no rail's stack.
+  foreach {list counter} {upper removed pads pads_removed} {
+    foreach entry [set $list] {
+      lassign $entry box cx cy
+      if {![dict exists $rail_via "$cx,$cy"] || [dict get $keep $cx] == $cy} {
+        continue
+      }
+      odb::dbSBox_destroy $box
+      incr $counter
     }
-    odb::dbSBox_destroy $box
-    incr removed
-  }
-  foreach entry $pads {
-    lassign $entry box cx cy
-    if {![dict exists $rail_via "$cx,$cy"] || [dict get $keep $cx] == $cy} {
-      continue
-    }
-    odb::dbSBox_destroy $box
-    incr pads_removed
   }
   # Bars at every few straps of the net, counted from the west.
   set wire [odb::dbSWire_create $net ROUTED]
