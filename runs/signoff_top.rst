@@ -240,3 +240,12 @@ net has its tree. What fails:
 
 The full sign-off run of this top (``make signoff-top``, cores 12 to 14) and the top's ECO
 (``make top-eco``, cores 0 to 7) were running when this record was written.
+
+The project's checks on the same top (``make -k own-checks`` on the clone, cores 8 to 11), as far
+as they had run when this record was written: ``xcheck`` PASS; ``flat-timing`` FAIL (func slow:
+setup -0.797 ns, hold -0.011 ns; func fast: setup +3.755 ns, hold +0.031 ns; shift slow: hold
+-0.011 ns), the same paths as sign-off's slack check; ``insertion`` PASS (clk_core 4.458 ns at
+most against 5.1, partition pin 1.16 ns, partition pin to sinks 2.47 ns against 2.8);
+``check-topmetal2`` PASS (0 shapes); ``top-check-floorplan`` and ``part-check-floorplan`` PASS
+(0 cells in the FIFO's halo); ``top-utilization`` 35.48% at the floorplan and 36.63% placed.
+``idle-power`` and ``scan-sim`` were still running.

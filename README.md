@@ -54,7 +54,7 @@ the slow and fast corners), scan flops, clock gates, 5% derates and the uncertai
 | core clock | 9.708 ns (103 MHz) | partition: setup +0.131 ns, hold +0.101 ns, every corner and mode | make signoff at 401b091: signoff rast_partition |
 | | | partition, ECO build on the updated kit: setup +0.149 ns, hold +0.102 ns | make signoff at 401b091: signoff rast_partition-eco |
 | | | top: setup -0.748 ns, hold -0.012 ns (miss; 36 of 39 slack items pass) | signoff rast_top --only on the top of commit 186a71c (make signoff clone at 41b9334, top continued) |
-| boundary timing, flat | no negative slack across the levels | func slow: setup +0.175 ns, hold +0.081 ns; func fast: hold +0.050 ns; shift passes (top layout with routing violations at the centre) | make flat-timing on the make signoff build (partition 401b091, top f2b202c) |
+| boundary timing, flat | no negative slack across the levels | func slow: setup -0.797 ns, hold -0.011 ns (miss, the top's own long wires); func fast: setup +3.755 ns, hold +0.031 ns | make flat-timing on the top of 186a71c with the make signoff partition |
 | setup and hold uncertainty | 3% of period, 50 ps | in the SDC of every mode | sign-off sdc check, both levels |
 | port budgets | video 6.1 ns, display 3.9 ns, AHB 10 ns | in the SDC, at the mean clock arrival | sign-off sdc check, both levels |
 | partition size | about 16,000 cells (an estimate; the locked 32,000 is the sign-off size check's ceiling) | 15,829 logic cells at a coalescing depth of 7 (17,094 after synthesis with scan and ties) | part-synth e821285c, signoff rast_partition |
@@ -66,7 +66,7 @@ the slow and fast corners), scan flops, clock gates, 5% derates and the uncertai
 | overflow at full-rate 1080i | 0 | 0 | testbench run workload |
 | span rate | at least 990 per mille | 998 per mille | testbench run throughput |
 | readout latency | at most 9 cycles | 8 cycles | testbench, every run |
-| insertion delay | at most 5.1 ns (partition share 2.8 ns) | 3.703 ns at most on clk_core (top to partition pin 1.20 ns, partition pin to sinks 2.48 ns) | make insertion on the make signoff build, slow corner |
+| insertion delay | at most 5.1 ns (partition share 2.8 ns) | 4.458 ns at most on clk_core (top to partition pin 1.16 ns, partition pin to sinks 2.47 ns) | make insertion on the top of 186a71c, slow corner |
 | idle power | at most 15% of full load | 11.83% with clock gating, both levels routed with SPEF (29.12% before gating) | make idle-power on the make signoff build, runs/idle_power.rst |
 | static IR drop | at most 1.0% per rail at each level | partition 0.054% (0.65 mV) fed at its TopMetal1 pins; top 0.263% (3.15 mV), grid in one piece | signoff rast_partition; signoff rast_top --only on the top of 186a71c |
 | late kit update | no banned instance, at least 95% of the others kept in place | partition: 3,471 banned instances before, 0 after, 17,382 of 17,382 kept (100.00%); top: 3,462 banned before, ECO not finished | make signoff at 401b091: make part-eco; make top-eco on the same build, runs/eco.rst |
