@@ -249,3 +249,11 @@ most against 5.1, partition pin 1.16 ns, partition pin to sinks 2.47 ns against 
 ``check-topmetal2`` PASS (0 shapes); ``top-check-floorplan`` and ``part-check-floorplan`` PASS
 (0 cells in the FIFO's halo); ``top-utilization`` 35.48% at the floorplan and 36.63% placed.
 ``idle-power`` and ``scan-sim`` were still running.
+
+The full sign-off run of the same top (``make signoff-top`` on the clone, cores 12 to 14, started
+15:57) had passed lock, design, size, structure, equiv, placement, crossings, grid, bench,
+parasitics, corners, macros, power, exceptions, constrained, sdc, ir, coverage, rtl and gatesim
+when this was written. ``drc`` failed only on its pending row ("nothing fails under the pending
+row rast_top:drc"): the kit's deck finds nothing in the top's GDS (density not checked), and the
+row is gone. ``routing`` and ``lvs`` failed on their rows as in the ``--only`` run, and slack,
+electrical, clocks and antenna as there.

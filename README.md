@@ -32,7 +32,8 @@ chip integration.
   macros, placement, parasitics, structure and crossings. Open: setup -0.748 ns and hold
   -0.012 ns, 6 slew and 16 load misses on long wires between the crossing and the strip and
   one fanout miss, clock port skew 1.63 ns at the display registers, 15 clock pins over the
-  slew limit, one antenna net, and the DRC deck not yet judged (`signoff/pending`).
+  slew limit and one antenna net (`signoff/pending`). The full sign-off run of that top
+  found nothing in its GDS with the kit's DRC deck (density not checked).
 - The make signoff run's top branch was stopped and continued on the same clone with
   `make top-final` after flow changes (at a20fc45 from global routing, at 26fcf77 from
   synthesis, at 186a71c from the clock tree); the partition steps ran once, unstopped. The
