@@ -257,3 +257,21 @@ when this was written. ``drc`` failed only on its pending row ("nothing fails un
 row rast_top:drc"): the kit's deck finds nothing in the top's GDS (density not checked), and the
 row is gone. ``routing`` and ``lvs`` failed on their rows as in the ``--only`` run, and slack,
 electrical, clocks and antenna as there.
+
+The full run ended with:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2961 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF FAIL rast_top (not signed off): 23 passed; failed: routing, drc, lvs, slack; open: antenna, clocks, electrical; not applicable: frozen, rebuilt, faults, record
+
+``routing``, ``drc`` and ``lvs`` failed only on their stale pending rows, which are gone; ``slack``
+failed on the setup and hold misses, which now have a pending row of their own.
+
+The rest of the project's checks on that top: ``idle-power`` PASS, 11.90% of the workload's
+standard-cell power at idle (limit 15%; 1,410 drivers without parasitics and 51 partly, 99.40% of
+standard-cell pins annotated, 3,827 SPEF references to antenna diodes missing from the netlist);
+``scan-sim`` PASS (13,365 scan flops on 12 chains, 6 patterns, 76,974 bits compared, 0
+mismatches, 536 flops masked behind the FIFO macro's outputs).

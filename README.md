@@ -63,12 +63,12 @@ the slow and fast corners), scan flops, clock gates, 5% derates and the uncertai
 | starting utilization | 52% at both levels | partition 52.4%, top 35.5% (miss, R9) | part-floorplan 55dd1c14; top: scripts/utilization.py on the make signoff top of 41b9334 |
 | die | 1.6:1, 2x2 array, channels at most 25 um | 4,359.84 x 2,723.70 um, 1.601:1, channels 24.78 and 24.96 um | top check-floorplan |
 | TopMetal2 left to the chip | no shape on TopMetal2 | none in either GDS | make check-topmetal2 on the make signoff build |
-| full scan | every flop on a chain, one chain set per clock | partition 2,776 and top 13,358 scan flops, none off a chain; shift, capture and unload match the netlist's next state | make scan-sim on both final netlists |
+| full scan | every flop on a chain, one chain set per clock | partition 2,776 and top with partitions 13,365 scan flops, none off a chain; shift, capture and unload match the netlist's next state (0 mismatches in 76,974 bits) | make scan-sim on the top of 186a71c and the make signoff partition |
 | overflow at full-rate 1080i | 0 | 0 | testbench run workload |
 | span rate | at least 990 per mille | 998 per mille | testbench run throughput |
 | readout latency | at most 9 cycles | 8 cycles | testbench, every run |
 | insertion delay | at most 5.1 ns (partition share 2.8 ns) | 4.458 ns at most on clk_core (top to partition pin 1.16 ns, partition pin to sinks 2.47 ns) | make insertion on the top of 186a71c, slow corner |
-| idle power | at most 15% of full load | 11.83% with clock gating, both levels routed with SPEF (29.12% before gating) | make idle-power on the make signoff build, runs/idle_power.rst |
+| idle power | at most 15% of full load | 11.90% with clock gating, both levels routed with SPEF (11.83% on the top of 52191c3, 29.12% before gating) | make idle-power on the top of 186a71c, runs/idle_power.rst, runs/signoff_top.rst |
 | static IR drop | at most 1.0% per rail at each level | partition 0.054% (0.65 mV) fed at its TopMetal1 pins; top 0.263% (3.15 mV), grid in one piece | signoff rast_partition; signoff rast_top --only on the top of 186a71c |
 | late kit update | no banned instance, at least 95% of the others kept in place | partition: 3,471 banned instances before, 0 after, 17,382 of 17,382 kept (100.00%); top: 3,462 banned before, ECO not finished | make signoff at 401b091: make part-eco; make top-eco on the same build, runs/eco.rst |
 | global routing at the array centre | no overflow | 66 units on the top of 186a71c, 70 on 26fcf77, 106 on a20fc45 (miss: not 0; 1,559 at 52191c3); detailed routing converges to 0 violations | top 5_1_grt of each build on the make signoff clone, runs/top_route.rst |
