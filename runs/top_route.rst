@@ -800,3 +800,18 @@ strap, which then lost its stacks on all three channel rails; and the pads of th
 were left behind. Commit 26fcf77 fixes both; ``check_power_grid`` then finds both nets connected
 on the placed top of commit 52191c3 with the change applied. The top was built again from its
 synthesis on the same clone at that commit.
+
+Metal1 in the repair's estimates (development build, not in the flow)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The platform's layer RC gives Metal1 a capacitance of 1e-10 pF/um (its correlation fit came out
+negative), and the top now routes Metal1 in its channels (34 mm of it in the top of 186a71c). A
+build on that top's clock-tree database (``/var/cache/rast-x14``, four threads) gave Metal1
+Metal2's capacitance per unit length in the global-route step: the repair there then saw +0.290 ns
+(against +0.403 ns), detailed routing ended with no violation and the antenna rounds with no net
+left, and ``signoff run --only slack,electrical,clocks,antenna,routing`` on it gave setup
+-1.474 ns on the same path as before (``u_decay_sequencer.busy_centre[0]`` to ``raised[0]``, 6
+endpoints), hold -0.088 ns, port skew 1.660 ns, routing and antenna clean. The miss grew, so the
+Metal1 capacitance of the estimates is not what separates the repair's view of these paths from
+sign-off's; the change is not in the flow. The path's drivers (a flip-flop, ``inv_1``, ``nor3_1``)
+stay 1x on wires of about 2,000 um, which the repair after global routing did not resize.
