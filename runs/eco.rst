@@ -372,6 +372,33 @@ violations (the 5,493 rerouted nets and the frozen layout's own 1,088) and stood
 after its eighth iteration, 45 minutes in, when this record was written. Its result, the
 ECO's sign-off and the ECO checks were not reached.
 
+Top ECO on the top of commit 186a71c
+------------------------------------
+
+``make top-eco`` on the ``make signoff`` clone (started 15:58, cores 0 to 7), from the top that
+``make top-final`` built at commit 186a71c and the partition ECO's views. Its report
+(``eco.rpt``) after the first round:
+
+.. code-block:: text
+
+   timing      frozen   slow  setup  -1.530 ns  tns   -9.394 ns  hold  -0.063 ns
+   timing      frozen   fast  setup   3.658 ns  tns    0.000 ns  hold   0.018 ns
+   electrical  frozen   slew slack  -0.586 ns  load slack -0.1485 pF
+   banned      round 1 sg13g2_buf_1               1717
+   banned      round 1 sg13g2_inv_1               1766
+   banned      round 1 sg13g2_dlygate4sd1_1          0
+   banned      round 1 sg13g2_dlygate4sd2_1          0
+   banned      round 1 sg13g2_sdfbbp_1               0
+   changes     round 1  3484 swapped or resized, 51 added, 0 removed, 1354 moved, 5532 nets rerouted
+
+The frozen top carries 3,483 banned instances. Its setup miss on the updated kit (-1.530 ns) is
+the frozen design's own miss (-0.748 ns at sign-off, ``signoff/pending``) grown by the 10% of
+Metal1 to Metal5 capacitance on the same long wires. The round's detailed route ran its 64
+iterations and stood at 259 violations from the 62nd on (1,900 or so at iteration 15 on the
+top of commit 52191c3): the router does not clear the changed nets around the crossing in this
+round. The run had not ended when this record was written; the ECO's sign-off and the project's
+checks on the ECO build were not run.
+
 Seen to fail
 ------------
 
