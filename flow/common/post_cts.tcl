@@ -1,3 +1,9 @@
+proc rast_pin_location {pin} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [lmap value [$inst getLocation] {expr {double($value) / $dbu}}]
+}
+
 # FREE BRANCH DELAY
 # The tree builder balances the free registers against the macros' clock insertion and puts
 # them about 0.9 ns behind the gated branches, while the port budgets count from the mean
@@ -21,6 +27,50 @@ if {[info exists ::env(RAST_FREE_CHAIN_TRIM)]} {
   }
   remove_buffers {*}$chain
   puts "post_cts: removed [llength $chain] delay buffers ahead of $::env(RAST_FREE_BRANCH_ROOT)"
+}
+
+# CLOCK FANOUT
+# The tree builder can leave a buffer above the Liberty fanout limit: the top's clk_fab root drove
+# its 16 next-level buffers directly (top of commit 186a71c, clkbuf_0_fabric_clock at 16 against
+# 8). Where RAST_CLOCK_MAX_FANOUT is set, the loads of such a clock net are split, in order along
+# their wider spread, into groups of at most that many, each behind a buffer of the net's driver's
+# kind at the group's centroid.
+if {[info exists ::env(RAST_CLOCK_MAX_FANOUT)]} {
+  set limit $::env(RAST_CLOCK_MAX_FANOUT)
+  set over {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"]
+    if {[llength $loads] > $limit} {
+      lappend over [list [$net getName] [[$inst getMaster] getName] $loads]
+    }
+  }
+  foreach entry $over {
+    lassign $entry net_name master loads
+    set points {}
+    foreach pin $loads {
+      lassign [rast_pin_location $pin] x y
+      lappend points [list $pin $x $y]
+    }
+    set xs [lmap p $points {lindex $p 1}]
+    set ys [lmap p $points {lindex $p 2}]
+    set index [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+      ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set points [lsort -real -index $index $points]
+    set groups [expr {int(ceil([llength $points] / double($limit)))}]
+    set size [expr {int(ceil([llength $points] / double($groups)))}]
+    for {set g 0} {$g < $groups} {incr g} {
+      set group [lrange $points [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
+      if {[llength $group] == 0} continue
+      set cx [expr {[tcl::mathop::+ {*}[lmap p $group {lindex $p 1}]] / [llength $group]}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap p $group {lindex $p 2}]] / [llength $group]}]
+      insert_buffer -buffer_cell $master -net $net_name -load_pins [lmap p $group {lindex $p 0}] \
+        -location [list $cx $cy] -buffer_name clkfanout -net_name ${net_name}_fanout
+    }
+    puts "post_cts: $net_name split from [llength $loads] loads into $groups groups"
+  }
 }
 
 # CONSTRAINTS ON THE BUILT TREE

@@ -113,7 +113,11 @@ set ::lap_start [clock milliseconds]
 remove_fillers
 set start [placed_cells]
 set start_pins [net_pins]
-global_route -start_incremental -allow_congestion
+# ECO_FULL_ROUTE: every signal net is routed again from a new global route (see ROUTING).
+set full_route [expr {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE) == 1}]
+if {!$full_route} {
+  global_route -start_incremental -allow_congestion
+}
 
 # BANNED CELLS
 # Buffers and inverters take the next drive of their own footprint. A banned delay cell
@@ -238,7 +242,28 @@ note [format "changes     round %d  %d swapped or resized, %d added, %d removed,
   $round $resized $added $removed $moved [dict size $dirty]]
 
 # ROUTING
-global_route -end_incremental -allow_congestion -verbose
+# At the partition the changed nets are routed incrementally. At the top, whose channels carry
+# every wire between the strip and the array, an incremental route of the 5,532 changed nets put
+# 995 units of overflow on full gcells, and the detailed route stood at 259 shorts after 64
+# iterations (top of commit 186a71c). There every signal net loses its wires and the top is
+# routed again as the frozen flow routes it: a global route of all nets under the same
+# arguments, layer adjustments and TopMetal1 obstructions (kept in the database), then the
+# detailed route.
+if {$full_route} {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  note "routing     round $round every signal net routed again ($rerouted wires removed)"
+  pin_access
+  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_$round.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+} else {
+  global_route -end_incremental -allow_congestion -verbose
+}
 lap "global route"
 filler_placement $::env(FILL_CELLS)
 route_detailed

@@ -22,13 +22,13 @@ ECO_SETTINGS = ECO_C_SCALE_SLOW=1.12 ECO_C_SCALE_FAST=0.88 \
 ECO_PART_FLOW = taskset -c $(ECO_CPUS) $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/rast_partition/config.mk WORK_HOME=$(ECO_PART_WORK) \
   PLATFORM_DIR=$(ECO_KIT)/platform NUM_CORES=4
-# The top's detailed route stops at the top's own iteration limit (flow/rast_top/config.mk says
-# why), and it gets one antenna round, since every round routes the whole block again.
+# The top's ECO routes every signal net again in each round (flow/eco/eco.tcl says why), and it
+# gets one antenna round, since every round routes the whole block again.
 # The top's ECO starts after the frozen top is built, so it takes the top flow's eight cores.
 ECO_TOP_CPUS ?= 0-7
 ECO_TOP_FLOW = taskset -c $(ECO_TOP_CPUS) $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/rast_top/config.mk WORK_HOME=$(ECO_TOP_WORK) TOP_BUILD=$(ECO_TOP_WORK) \
-  PARTITION_VIEWS=$(ECO_TOP_VIEWS) PLATFORM_DIR=$(ECO_KIT)/platform NUM_CORES=8 ECO_ANTENNA_ROUNDS=1
+  PARTITION_VIEWS=$(ECO_TOP_VIEWS) PLATFORM_DIR=$(ECO_KIT)/platform NUM_CORES=8 ECO_ANTENNA_ROUNDS=1 ECO_FULL_ROUTE=1
 
 .PHONY: eco-kit part-eco top-eco top-eco-views eco-banned
 

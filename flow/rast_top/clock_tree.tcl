@@ -50,6 +50,10 @@ proc rast_clock_tap {net_name prefix cells location buffer} {
     incr step
     set net_name [rast_insert -buffer_cell $cell -net $net_name -location $location \
       -buffer_name clocktree_${prefix}_pad_$step -net_name ${prefix}_pad_$step]
+    if {$step == 1} {
+      # insert_buffer may leave a net's name on either side of the buffer, so the cell is kept.
+      set ::rast_first_pad($prefix) [[[[ord::get_db_block] findNet $net_name] getFirstOutput] getInst]
+    }
   }
   return $net_name
 }
@@ -58,6 +62,70 @@ proc rast_clock_tap {net_name prefix cells location buffer} {
 proc rast_clock_feed {net_name} {
   set driver [[[ord::get_db_block] findNet $net_name] getFirstOutput]
   return [[[[$driver getInst] findITerm A] getNet] getName]
+}
+
+# PORT REGISTERS AT THE EAST EDGE
+# The display port's registers sat anywhere along the horizontal channel's east arm (x 2,455 to
+# 4,307 um), wherever the readout merge at the crossing and the pins at the east edge pulled them,
+# and so took their clock from any point of the arm's tree: their arrivals spread by 1.9 ns
+# (top of commit 186a71c, port skew 1.629 ns against 0.5). The registers that reach a port on the
+# east edge through buffers and inverters only are brought to the far end of the arm, so that
+# they share the last segments of the arm's clock spine (below); the tree step's legalization
+# gives them their rows. The long wire then runs ahead of the register, where the repair after
+# global routing buffers it.
+if {[info exists ::env(RAST_PORT_REGISTER_REACH)]} {
+  set port_block [ord::get_db_block]
+  set port_dbu [$port_block getDbUnitsPerMicron]
+  set east_edge [[$port_block getDieArea] xMax]
+  set moved {}
+  set targets {}
+  foreach bterm [$port_block getBTerms] {
+    set box [$bterm getBBox]
+    if {[$box xMax] != $east_edge || [$bterm getSigType] ne "SIGNAL"} continue
+    set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set todo [list [$bterm getNet]]
+    set seen {}
+    while {[llength $todo] > 0} {
+      set net [lindex $todo 0]
+      set todo [lrange $todo 1 end]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential]} {
+          if {[lsearch -exact $moved [$inst getName]] < 0} {
+            lappend moved [$inst getName]
+            lappend targets [list $port_y $inst]
+          }
+          continue
+        }
+        if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
+          foreach other [$inst getITerms] {
+            if {[$other getNet] ne "NULL" && [$other getNet] ne $net && [[$other getMTerm] getSigType] eq "SIGNAL"} {
+              lappend todo [$other getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  # Only a register further than RAST_PORT_REGISTER_REACH from the edge moves, to within that
+  # reach, at its port's height; the others stay where placement put them. Packed into the channel's
+  # last 250 um, the 48 registers and their wires put 1,749 units of global-route overflow at the
+  # east edge (development build of the top of commit 186a71c).
+  set reach [expr {round($::env(RAST_PORT_REGISTER_REACH) * $port_dbu)}]
+  set moved {}
+  foreach target $targets {
+    lassign $target port_y inst
+    lassign [$inst getLocation] x y
+    if {$east_edge - $x > $reach} {
+      $inst setLocation [expr {$east_edge - $reach}] $port_y
+      lappend moved [$inst getName]
+    }
+  }
+  puts "clock_tree: [llength $moved] of [llength $targets] port registers moved to within\
+    $::env(RAST_PORT_REGISTER_REACH) um of the east edge: $moved"
 }
 
 # ROOT AND TRUNK
@@ -156,11 +224,17 @@ foreach {region dx dy} {west -1 0 east 1 0 north 0 1 south 0 -1} {
 }
 
 # GATE FEEDS
-# A gate takes the clock from ahead of its region's tap buffer, through a buffer of the same kind.
+# A strip gate takes the clock from ahead of the strip's tap buffer, through a buffer of the same
+# kind. A channel gate takes it from behind the first of its arm's delay cells: its feed buffer,
+# the gate and the buffer behind it stand in for the remaining cells of the arm's chain, so that
+# the gated registers are clocked with the free ones. Fed from ahead of the chain's last buffer, the
+# readout's display registers took their clock 1.6 ns after the free port registers of the same
+# edge (top of commit 186a71c, port skew 1.629 ns against 0.5).
 # A channel gate and its feed sit 15 um beyond its arm's tap, away from the crossing: at the tap
 # itself the rows are full of the tap's own buffers, and the legalizer moved the readout gate
 # about 900 um along the channel (build of commit 52191c3, x 3,279 um).
 array set arm_direction {west {-1 0} east {1 0} north {0 1} south {0 -1}}
+set channel_pads [llength $::env(RAST_CLOCK_PAD_CHANNEL)]
 foreach gate $gates {
   lassign $gate inst region
   set tap [set ${region}_tap]
@@ -171,14 +245,30 @@ foreach gate $gates {
   $inst setLocation [expr {round([lindex $tap 0] * $dbu)}] [expr {round([lindex $tap 1] * $dbu)}]
   if {[set ${region}_net] eq ""} {
     set feed [$block findNet $trunk]
-  } else {
+  } elseif {$region eq "strip" || $channel_pads == 0} {
     set feed [$block findNet [rast_clock_feed [set ${region}_net]]]
+  } else {
+    # The chain runs tap buffer, pad_1 ... pad_N, last buffer: the feed is pad_1's output.
+    if {![info exists ::rast_first_pad(clk_core_$region)]} {
+      error "clock_tree.tcl: no first delay cell on the $region arm"
+    }
+    set feed [[$::rast_first_pad(clk_core_$region) findITerm X] getNet]
   }
   set clock_iterm [$inst findITerm CLK]
   $clock_iterm disconnect
   $clock_iterm connect $feed
   rast_insert -buffer_cell $buffer -net [$feed getName] -load_pins [get_pins [$inst getName]/CLK] -location $tap \
     -buffer_name clocktree_gate_feed -net_name clk_core_gate_feed
+  # The gate's own output drives one buffer beside it: the slgcp_1 on the readout's four arm
+  # buffers (170 fF) took 0.9 ns with 1.07 ns of slew at the slow corner (top of commit 186a71c).
+  set gated [[$inst findITerm GCLK] getNet]
+  set gated_name [$gated getName]
+  set loads [rast_clock_loads $gated_name]
+  if {[llength $loads] == 0} {
+    error "clock_tree.tcl: gate [$inst getName] drives nothing"
+  }
+  set gate_out([$inst getName]) [rast_insert -buffer_cell $buffer -net $gated_name -load_pins $loads \
+    -location $tap -buffer_name clocktree_gate_out -net_name [string map {. _} $gated_name]_out]
 }
 
 # GATED ARMS
@@ -186,9 +276,10 @@ foreach gate $gates {
 # gets a buffer at that arm's tap, and the tree builder builds below it, so that the gated tree
 # too crosses the crossing only once per arm.
 set gate_nets {}
+set gated_arm_nets {}
 foreach gate $gates {
   lassign $gate inst region
-  set gated [[[$inst findITerm GCLK] getNet] getName]
+  set gated $gate_out([$inst getName])
   if {$region eq "strip"} {
     lappend gate_nets $gated
     continue
@@ -200,8 +291,10 @@ foreach gate $gates {
     dict lappend arm_loads [expr {$arm eq "strip" ? "west" : $arm}] $pin
   }
   foreach arm [dict keys $arm_loads] {
-    lappend gate_nets [rast_insert -buffer_cell $buffer -net $gated -load_pins [dict get $arm_loads $arm] \
+    set arm_net [rast_insert -buffer_cell $buffer -net $gated -load_pins [dict get $arm_loads $arm] \
       -location [set ${arm}_tap] -buffer_name clocktree_gate_$arm -net_name [string map {. _} $gated]_$arm]
+    lappend gate_nets $arm_net
+    lappend gated_arm_nets [list $arm_net $arm]
     puts "clock_tree: [$inst getName] drives [llength [dict get $arm_loads $arm]] loads in the $arm arm"
   }
 }
@@ -237,6 +330,97 @@ while {1} {
   puts "clock_tree: removed the repair buffers $repair_buffers from the tree nets"
 }
 
+# ARM SPINES
+# The tree builder spans an arm's registers from one root at their centroid, which left leaf nets
+# along the whole arm: the busy flag at x 891 um hung 1,400 um from its leaf buffer (450 ps of
+# slew at the slow corner, 378 at the typical against 150), and the readout's east registers beside
+# the crossing took their clock back from a root at the east edge, 1,900 um away (top of commit
+# 186a71c). An arm net whose loads lie further than RAST_CLOCK_SEGMENT from its tap is cut into
+# segments of that length along the arm: each segment's loads get a buffer at their centroid, and
+# a spine of buffers along the arm, one at the start of each segment, feeds them. The tree builder
+# builds below each segment's buffer.
+set ::rast_arm_direction [array get arm_direction]
+proc rast_clock_segment {net_name arm tap seg buffer} {
+  array set direction $::rast_arm_direction
+  lassign $direction($arm) dx dy
+  lassign $tap tx ty
+  set bins [dict create]
+  foreach pin [rast_clock_loads $net_name] {
+    lassign [rast_pin_xy $pin] x y
+    set distance [expr {($x - $tx) * $dx + ($y - $ty) * $dy}]
+    dict lappend bins [expr {max(0, int(floor($distance / $seg)))}] $pin
+  }
+  if {[dict size $bins] <= 1} {
+    return [list $net_name]
+  }
+  set prefix [string map {. _} $net_name]
+  set leaf_nets {}
+  set bin_inputs {}
+  foreach k [lsort -integer [dict keys $bins]] {
+    set pins [dict get $bins $k]
+    set sx 0.0
+    set sy 0.0
+    foreach pin $pins {
+      lassign [rast_pin_xy $pin] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set count [llength $pins]
+    set leaf [rast_insert -buffer_cell $buffer -net $net_name -load_pins $pins \
+      -location [list [expr {$sx / $count}] [expr {$sy / $count}]] \
+      -buffer_name clocktree_${prefix}_seg$k -net_name ${prefix}_seg$k]
+    lappend leaf_nets $leaf
+    set driver [[[ord::get_db_block] findNet $leaf] getFirstOutput]
+    lappend bin_inputs $k [get_pins [[$driver getInst] getName]/A]
+  }
+  set spine $net_name
+  set last [lindex [lsort -integer [dict keys $bins]] end]
+  for {set k 1} {$k <= $last} {incr k} {
+    set pins {}
+    foreach {j pin} $bin_inputs {
+      if {$j >= $k} {
+        lappend pins $pin
+      }
+    }
+    set spine [rast_insert -buffer_cell $buffer -net $spine -load_pins $pins \
+      -location [list [expr {$tx + $dx * $k * $seg}] [expr {$ty + $dy * $k * $seg}]] \
+      -buffer_name clocktree_${prefix}_spine$k -net_name ${prefix}_spine$k]
+  }
+  puts "clock_tree: $net_name cut into [llength $leaf_nets] segments along the $arm arm, spine of $last buffers"
+  return $leaf_nets
+}
+
+set segment $::env(RAST_CLOCK_SEGMENT)
+set arm_nets {}
+foreach region {west east north south} {
+  if {[set ${region}_net] ne ""} {
+    lappend arm_nets [list [set ${region}_net] $region]
+  }
+}
+lappend arm_nets {*}$gated_arm_nets
+set segmented {}
+foreach pair $arm_nets {
+  lassign $pair net_name arm
+  dict set segmented $net_name [rast_clock_segment $net_name $arm [set ${arm}_tap] $segment $buffer]
+}
+proc rast_segmented {segmented nets} {
+  set out {}
+  foreach net_name $nets {
+    if {[dict exists $segmented $net_name]} {
+      lappend out {*}[dict get $segmented $net_name]
+    } else {
+      lappend out $net_name
+    }
+  }
+  return $out
+}
+set gate_nets [rast_segmented $segmented $gate_nets]
+foreach region {west east north south} {
+  if {[set ${region}_net] ne ""} {
+    set ${region}_net [rast_segmented $segmented [list [set ${region}_net]]]
+  }
+}
+
 # TREE BUILDER
 # It is given the three tap nets, the gated nets and the other clocks, so the trunk stays as built here. Buffers that insert_buffer makes are marked as the resizer's, which the tree builder would leave alone.
 foreach inst [$block getInsts] {
@@ -244,7 +428,7 @@ foreach inst [$block getInsts] {
     $inst setSourceType NETLIST
   }
 }
-set tree_nets [lsearch -all -inline -not -exact [list $strip_net $west_net $east_net $north_net $south_net] ""]
+set tree_nets [lsearch -all -inline -not -exact [concat [list $strip_net] $west_net $east_net $north_net $south_net] ""]
 lappend tree_nets {*}$gate_nets
 foreach inst $other_gates {
   lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]

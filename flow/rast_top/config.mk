@@ -110,6 +110,12 @@ export RAST_CLOCK_BUFFER = sg13g2_buf_16
 export RAST_CLOCK_SPACING = 350
 export RAST_CLOCK_GATE_CELL = sg13g2_slgcp_1
 export RAST_CLOCK_CHANNEL_TAP = 40
+# An arm's registers further than this from its tap are clocked through a spine along the arm (clock_tree.tcl).
+export RAST_CLOCK_SEGMENT = 300
+# The east edge's port registers sit at most this far from it, in um (clock_tree.tcl).
+export RAST_PORT_REGISTER_REACH = 1000
+# No clock net drives more than the Liberty fanout limit once the tree is built (post_cts.tcl).
+export RAST_CLOCK_MAX_FANOUT = 8
 export RAST_CLOCK_PAD_STRIP =
 export RAST_CLOCK_PAD_CHANNEL = sg13g2_dlygate4sd3_1 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16
 # Leaves within the Liberty fanout limit of 8.
@@ -124,6 +130,10 @@ export SETUP_SLACK_MARGIN = 0.1
 
 # ROUTING
 export OR_SEED = 1
+# Metal1's capacitance per unit length in the global-route step's estimates: Metal2's in the platform's layer RC.
+export RAST_METAL1_CAPACITANCE = 1.69121E-04
+# Longest wire that the repair after global routing leaves without a buffer, in um.
+export RAST_MAX_WIRE_LENGTH = 500
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/boundary_antennas.tcl
 export RAST_BOUNDARY_DIODE = sg13g2_antennanp
 export RAST_ROUTE_ADJUST = $(TOP_FLOW)/route_adjust.tcl

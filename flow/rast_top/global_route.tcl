@@ -5,6 +5,13 @@ erase_non_stage_variables grt
 load_design 4_cts.odb 4_cts.sdc
 source_step_tcl PRE GLOBAL_ROUTE
 
+# METAL1 IN THE ESTIMATES
+# The platform's layer RC gives Metal1 a capacitance of 1e-10 pF/um (its correlation fit came out
+# negative), and the top routes Metal1 in its channels: 407 um of Metal1 on one net of the setup
+# miss at sign-off (top of commit 186a71c), where the kit's extraction read 208 fF against the
+# 99 fF of this step's estimate. Here Metal1 takes Metal2's capacitance per unit length.
+set_layer_rc -layer Metal1 -capacitance $::env(RAST_METAL1_CAPACITANCE)
+
 # TOPMETAL1 CLOSED OVER THE PARTITIONS
 # The partitions' straps run north-south on TopMetal1. Left open, the detailed router took TopMetal1 over a partition for wires that global routing had left there in overflow, and crossed the straps with them.
 set block [ord::get_db_block]
@@ -41,7 +48,14 @@ set ::env(MATCH_CELL_FOOTPRINT) 0
 # strip clock gates' enables, long wires after the routed repair, that took +0.044 ns at this step to
 # -0.325 ns at sign-off (top of commit 26fcf77), so this repair keeps 0.4 ns of setup margin.
 set ::env(SETUP_SLACK_MARGIN) 0.4
-repair_design_helper
+# Long wires are cut by buffers. The setup miss at sign-off ran through a flip-flop, an inv_1 and a
+# nor3_1 each on 700 to 1,400 um of wire between the crossing and the strip (top of commit
+# 186a71c); on such wires a 1x driver's delay at the slow corner follows the wire's capacitance,
+# which the estimate here put at half of what the kit's extraction read after routing, so the
+# repair saw the path meet. At RAST_MAX_WIRE_LENGTH, about 100 fF of wire, a 1x driver takes
+# under 1 ns at the slow corner, and an estimate off by half costs tenths of a nanosecond.
+log_cmd repair_design -verbose -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN) \
+  -max_wire_length $::env(RAST_MAX_WIRE_LENGTH)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
