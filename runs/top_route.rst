@@ -815,3 +815,69 @@ endpoints), hold -0.088 ns, port skew 1.660 ns, routing and antenna clean. The m
 Metal1 capacitance of the estimates is not what separates the repair's view of these paths from
 sign-off's; the change is not in the flow. The path's drivers (a flip-flop, ``inv_1``, ``nor3_1``)
 stay 1x on wires of about 2,000 um, which the repair after global routing did not resize.
+
+That change alone is not in the flow; Metal1 at Metal2's capacitance entered the global-route
+step later together with the long-wire buffering below, which is what closed the path.
+
+The setup miss, the clock misses and the port skew of the top of 186a71c
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+What was read (the top of commit 186a71c, ``/var/cache/rast-rel2``; OpenROAD sessions on its
+databases with sign-off's slow-corner SPEF read back):
+
+- The setup miss (-0.748 ns, ``u_decay_sequencer.busy_centre[0]`` to ``raised[0]``) runs
+  through a flip-flop, an ``inv_1``, an ``nor4_1``, an ``inv_1``, a ``nor3_1`` and an
+  ``o21ai_1``. The ``inv_1`` at x 911 um drives 1,395 um of wire to the strip (x 147), 407 um of
+  it on Metal1, and the ``nor3_1`` 716 um. Placement did not change between the global-route
+  step and the final database. With the global-route step's own estimate the same path met with
+  1.686 ns; the ``inv_1``'s load read 99 fF there against 208 fF from the kit's extraction, the
+  ``nor3_1``'s 83 against 147. Metal1 counts nothing in the estimate (1e-10 pF/um), and with
+  1x drivers every femtofarad missed shows up as delay.
+- The clock slew of 378 ps at the typical corner is at ``busy_centre[0]``, which the tree builder
+  hung 1,400 um from its leaf buffer (a ``wire`` repeater near the crossing). The tree builder put
+  each arm's root at the centroid of the arm's registers and formed leaves from registers far
+  apart along the 25 um wide channel.
+- The port skew (1.629 ns): the display port registers (``disp_data``, ``address_east``,
+  ``disp_ready``, ``disp_valid``, ``request_east``; 49 registers with a path of at most 8 cells to
+  or from an east-edge port) sat from x 2,199 to 4,307 um, three of them west of the crossing.
+  The gated readout registers took their clock at 4.25 to 4.64 ns, the free ones at 2.71: the
+  readout gate was fed from ahead of the east arm's last delay buffer, and its ``slgcp_1`` drove
+  the buffers of all four arms (170 fF, 0.9 ns, 1.07 ns of slew), and the east arm's gated tree
+  ran from a root at the east edge back to registers beside the crossing.
+- The fanout miss: ``clkbuf_0_fabric_clock`` drove its 16 next-level buffers directly.
+
+Changes (commit cf0440c and the one after it):
+
+- ``clock_tree.tcl``: every arm net whose registers lie further than 300 um
+  (``RAST_CLOCK_SEGMENT``) from its tap is cut into 300 um segments along the arm; each segment's
+  registers get a ``buf_16`` at their centroid, fed by a spine of ``buf_16`` along the arm, and the
+  tree builder builds below each segment's buffer. A channel gate is fed from behind its arm's
+  first delay cell and drives one ``buf_16`` beside it. The east edge's port registers further
+  than 1,000 um from the edge (``RAST_PORT_REGISTER_REACH``) move to that reach at their port's
+  height and are legalized before the tree.
+- ``post_cts.tcl`` (top only): a check that every register and clock gate has a clock net
+  (``clock_pins.tcl``); registers further than 150 um from their leaf buffer move to the nearest
+  leaf buffer of the same tree and level with room under the fanout limit; clock nets over the
+  fanout of 8 are split.
+- ``global_route.tcl``: Metal1 at Metal2's capacitance in the step's estimates, and
+  ``repair_design -max_wire_length 500``.
+
+Development builds, each from the placed top of the make signoff clone of commit 41b9334 (the
+top of 186a71c), clock tree on:
+
+.. code-block:: text
+
+   dev1  spines, gate feeds, fanout split, wire length 500, Metal1 (8 threads)
+         global route overflow 119 (333 gcells, 221 at the crossing: the readout's north and south data)
+         repair after global routing: 714 buffers in 332 nets; setup WNS +0.454 ns with the 0.4 margin
+         detailed route 12,284 -> 17 violations after 64 iterations; after the antenna round 31 to 51; stopped
+   dev2  as dev1, all 48 port registers moved within 20 um of the edge: legalization in the tree step failed (DPL-0036)
+   dev2  spread over 250 um from 40 um: global route 1,749 overflowed gcells at the east edge; stopped
+   dev2  only the 10 port registers further than 1,000 um moved (6 threads)
+         global route overflow 73; detailed route 11,488 -> 0 after 28 iterations, antenna round to 0
+         signoff run --only (quick): setup +0.325 ns, hold +0.094 ns, electrical, antenna, routing,
+         grid, placement, macros, parasitics, crossings pass; port skew 0.907 ns (3 of 51 registers:
+         address_east[7], west of the crossing, not reached by the buffer-only search), clock slew
+         201 ps at the typical corner on 8 pins (leaves far from their buffers); structure: 3 clock
+         pins undriven, and the gate-level workload test failed on the netlist (disp_valid) --
+         the tree builder had merged registers that the hook put on one spot and left 3 unclocked.

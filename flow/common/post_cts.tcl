@@ -29,6 +29,12 @@ if {[info exists ::env(RAST_FREE_CHAIN_TRIM)]} {
   puts "post_cts: removed [llength $chain] delay buffers ahead of $::env(RAST_FREE_BRANCH_ROOT)"
 }
 
+# CLOCKED REGISTERS
+# The tree builder can drop a register from the tree without a message (clock_pins.tcl).
+if {[info exists ::env(RAST_CHECK_CLOCK_PINS)]} {
+  source [file join [file dirname [info script]] clock_pins.tcl]
+}
+
 # CLOCK FANOUT
 # The tree builder can leave a buffer above the Liberty fanout limit: the top's clk_fab root drove
 # its 16 next-level buffers directly (top of commit 186a71c, clkbuf_0_fabric_clock at 16 against
@@ -78,6 +84,11 @@ if {[info exists ::env(RAST_CLOCK_MAX_FANOUT)]} {
 set ::clock_tree_built 1
 read_sdc $::env(RAST_FLOW_SDC)
 estimate_parasitics -placement
+
+# A level's own clock adjustments on the built tree (the top's port registers).
+if {[info exists ::env(RAST_POST_CTS_LEVEL_TCL)]} {
+  source $::env(RAST_POST_CTS_LEVEL_TCL)
+}
 
 # TIMING REPAIR
 repair_timing_helper

@@ -113,11 +113,11 @@ set ::lap_start [clock milliseconds]
 remove_fillers
 set start [placed_cells]
 set start_pins [net_pins]
-# ECO_FULL_ROUTE: every signal net is routed again from a new global route (see ROUTING).
+# ECO_FULL_ROUTE: every signal net is routed again from a new global route (see ROUTING). The
+# incremental route is started in either case: the resizer's buffer removal reads its grid, and
+# crashed in GlobalRouter::getPinGridPositions without it (top ECO of commit cf0440c).
 set full_route [expr {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE) == 1}]
-if {!$full_route} {
-  global_route -start_incremental -allow_congestion
-}
+global_route -start_incremental -allow_congestion
 
 # BANNED CELLS
 # Buffers and inverters take the next drive of their own footprint. A banned delay cell
@@ -249,6 +249,7 @@ note [format "changes     round %d  %d swapped or resized, %d added, %d removed,
 # routed again as the frozen flow routes it: a global route of all nets under the same
 # arguments, layer adjustments and TopMetal1 obstructions (kept in the database), then the
 # detailed route.
+global_route -end_incremental -allow_congestion -verbose
 if {$full_route} {
   set rerouted 0
   foreach net [$block getNets] {
@@ -261,8 +262,6 @@ if {$full_route} {
   note "routing     round $round every signal net routed again ($rerouted wires removed)"
   pin_access
   global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_$round.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-} else {
-  global_route -end_incremental -allow_congestion -verbose
 }
 lap "global route"
 filler_placement $::env(FILL_CELLS)

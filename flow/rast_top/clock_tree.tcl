@@ -65,67 +65,46 @@ proc rast_clock_feed {net_name} {
 }
 
 # PORT REGISTERS AT THE EAST EDGE
-# The display port's registers sat anywhere along the horizontal channel's east arm (x 2,455 to
-# 4,307 um), wherever the readout merge at the crossing and the pins at the east edge pulled them,
-# and so took their clock from any point of the arm's tree: their arrivals spread by 1.9 ns
-# (top of commit 186a71c, port skew 1.629 ns against 0.5). The registers that reach a port on the
-# east edge through buffers and inverters only are brought to the far end of the arm, so that
-# they share the last segments of the arm's clock spine (below); the tree step's legalization
-# gives them their rows. The long wire then runs ahead of the register, where the repair after
-# global routing buffers it.
+# The display port's registers sat anywhere along the horizontal channel, wherever the readout
+# merge at the crossing and the pins at the east edge pulled them (x 2,199 to 4,307 um, three of
+# them west of the crossing), and so took their clock from any point of either arm's tree: their
+# arrivals spread by 1.9 ns (top of commit 186a71c, port skew 1.629 ns against 0.5). The port
+# registers of the east edge are those with a path of at most RAST_PORT_REGISTER_LEVELS cells to
+# or from one of its ports (49 registers: the display data, address, request, valid and ready).
+# Each one east of the crossing and further than RAST_PORT_REGISTER_REACH from the edge is moved to
+# that reach, at its port's height, 0.42 um above the one moved before it, so that the port
+# registers share the far segments of the east arm's clock spine (below); the others stay where
+# placement put them. Packed into the channel's last 250 um, all 48 registers and their wires put
+# 1,749 units of global-route overflow at the east edge; the four west of the crossing, moved
+# east, took the partitions' read address through the crossing and its overflow went from 73 to
+# 179 (development builds of the top of commit 186a71c). Those keep their place, and the tree's
+# hook delays their clock (port_clock.tcl). The long wire of a moved register runs ahead of it,
+# where the repair after global routing buffers it.
 if {[info exists ::env(RAST_PORT_REGISTER_REACH)]} {
+  source [file join [file dirname [info script]] port_registers.tcl]
   set port_block [ord::get_db_block]
   set port_dbu [$port_block getDbUnitsPerMicron]
   set east_edge [[$port_block getDieArea] xMax]
-  set moved {}
-  set targets {}
-  foreach bterm [$port_block getBTerms] {
-    set box [$bterm getBBox]
-    if {[$box xMax] != $east_edge || [$bterm getSigType] ne "SIGNAL"} continue
-    set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set todo [list [$bterm getNet]]
-    set seen {}
-    while {[llength $todo] > 0} {
-      set net [lindex $todo 0]
-      set todo [lrange $todo 1 end]
-      if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-      dict set seen [$net getName] 1
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isSequential]} {
-          if {[lsearch -exact $moved [$inst getName]] < 0} {
-            lappend moved [$inst getName]
-            lappend targets [list $port_y $inst]
-          }
-          continue
-        }
-        if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
-          foreach other [$inst getITerms] {
-            if {[$other getNet] ne "NULL" && [$other getNet] ne $net && [[$other getMTerm] getSigType] eq "SIGNAL"} {
-              lappend todo [$other getNet]
-            }
-          }
-        }
-      }
-    }
-  }
-  # Only a register further than RAST_PORT_REGISTER_REACH from the edge moves, to within that
-  # reach, at its port's height; the others stay where placement put them. Packed into the channel's
-  # last 250 um, the 48 registers and their wires put 1,749 units of global-route overflow at the
-  # east edge (development build of the top of commit 186a71c).
+  set port_registers [rast_east_port_registers]
   set reach [expr {round($::env(RAST_PORT_REGISTER_REACH) * $port_dbu)}]
+  set row [expr {round(0.42 * $port_dbu)}]
   set moved {}
-  foreach target $targets {
-    lassign $target port_y inst
+  set centre_dbu [expr {round($centre_x * $port_dbu)}]
+  dict for {name entry} $port_registers {
+    lassign $entry inst port_y
     lassign [$inst getLocation] x y
-    if {$east_edge - $x > $reach} {
-      $inst setLocation [expr {$east_edge - $reach}] $port_y
-      lappend moved [$inst getName]
+    if {$x > $centre_dbu && $east_edge - $x > $reach} {
+      $inst setLocation [expr {$east_edge - $reach}] [expr {$port_y + [llength $moved] * $row}]
+      lappend moved $name
     }
   }
-  puts "clock_tree: [llength $moved] of [llength $targets] port registers moved to within\
-    $::env(RAST_PORT_REGISTER_REACH) um of the east edge: $moved"
+  # Placed on one spot, registers are merged into one sink by the tree builder, which left three of
+  # them unclocked (development build of the top of commit 186a71c); they are legalized first.
+  if {[llength $moved] > 0} {
+    detailed_placement
+  }
+  puts "clock_tree: [dict size $port_registers] east-edge port registers, [llength $moved] moved to within\
+    $::env(RAST_PORT_REGISTER_REACH) um of the edge: $moved"
 }
 
 # ROOT AND TRUNK

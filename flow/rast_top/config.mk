@@ -112,10 +112,18 @@ export RAST_CLOCK_GATE_CELL = sg13g2_slgcp_1
 export RAST_CLOCK_CHANNEL_TAP = 40
 # An arm's registers further than this from its tap are clocked through a spine along the arm (clock_tree.tcl).
 export RAST_CLOCK_SEGMENT = 300
-# The east edge's port registers sit at most this far from it, in um (clock_tree.tcl).
+# The east edge's port registers (at most this many cells from a port) sit at most this far from it, in um (clock_tree.tcl).
+export RAST_PORT_REGISTER_LEVELS = 8
 export RAST_PORT_REGISTER_REACH = 1000
+# Port registers clocked more than this ahead of the port registers' mean get delay cells after the tree, in ns (port_clock.tcl).
+export RAST_POST_CTS_LEVEL_TCL = $(TOP_FLOW)/port_clock.tcl
+export RAST_PORT_CLOCK_EARLY = 0.35
+export RAST_PORT_CLOCK_DELAY = sg13g2_dlygate4sd3_1
 # No clock net drives more than the Liberty fanout limit once the tree is built (post_cts.tcl).
 export RAST_CLOCK_MAX_FANOUT = 8
+# A register further than this from its leaf buffer moves to a nearer leaf of the same tree, in um; every clock pin is checked for a net after the tree (post_cts.tcl).
+export RAST_CLOCK_LEAF_REACH = 150
+export RAST_CHECK_CLOCK_PINS = 1
 export RAST_CLOCK_PAD_STRIP =
 export RAST_CLOCK_PAD_CHANNEL = sg13g2_dlygate4sd3_1 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16
 # Leaves within the Liberty fanout limit of 8.
@@ -134,6 +142,9 @@ export OR_SEED = 1
 export RAST_METAL1_CAPACITANCE = 1.69121E-04
 # Longest wire that the repair after global routing leaves without a buffer, in um.
 export RAST_MAX_WIRE_LENGTH = 500
+# Nets of the detailed route's last violations are routed again, globally and in detail (route_cleanup.tcl).
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_cleanup.tcl
+export RAST_ROUTE_CLEANUP_ROUNDS = 3
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/boundary_antennas.tcl
 export RAST_BOUNDARY_DIODE = sg13g2_antennanp
 export RAST_ROUTE_ADJUST = $(TOP_FLOW)/route_adjust.tcl

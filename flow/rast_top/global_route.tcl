@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
 load_design 4_cts.odb 4_cts.sdc
+source [file join [file dirname [info script]] clock_leaves.tcl]
 source_step_tcl PRE GLOBAL_ROUTE
 
 # METAL1 IN THE ESTIMATES

@@ -1,0 +1,53 @@
+# LEAF REACH
+# The tree builder put a few sinks on leaf buffers far away: u_perf_counters.counted, beside the
+# FIFO at y 1,459 um, hung on a leaf buffer at y 314 with three registers there, over 1,326 um of
+# wire (245 ps of clock slew at the slow corner), and a FIFO read register 420 um from its leaf
+# (development build of the top of commit 186a71c). A register further than RAST_CLOCK_LEAF_REACH
+# from its leaf buffer moves to the nearest leaf buffer of the same tree with room under the
+# fanout limit, at the same depth of the tree. Sourced by global_route.tcl before anything is
+# estimated: done in the clock tree's own hook, the edits left the estimator inconsistent
+# (EST-0104) at the next estimate.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {$::env(RAST_CLOCK_LEAF_REACH) * $dbu}]
+set limit $::env(RAST_CLOCK_MAX_FANOUT)
+# Leaf buffers by tree (the name after the level) and depth (the level).
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_(\d+)_\d+__f_(.*)$} [$inst getName] -> level tree]} continue
+  dict lappend leaves [list $tree $level] $inst
+}
+set moved 0
+dict for {key buffers} $leaves {
+  foreach inst $buffers {
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    lassign [$inst getLocation] bx by
+    foreach iterm [$net getITerms] {
+      set sink [$iterm getInst]
+      if {$sink eq $inst || ![[$sink getMaster] isSequential]} continue
+      lassign [$sink getLocation] sx sy
+      if {abs($sx - $bx) + abs($sy - $by) <= $reach} continue
+      set best NULL
+      set best_distance 0
+      foreach other $buffers {
+        if {$other eq $inst} continue
+        set other_net [[$other findITerm X] getNet]
+        if {$other_net eq "NULL" || [llength [$other_net getITerms]] - 1 >= $limit} continue
+        lassign [$other getLocation] ox oy
+        set distance [expr {abs($sx - $ox) + abs($sy - $oy)}]
+        if {$distance < abs($sx - $bx) + abs($sy - $by) && ($best eq "NULL" || $distance < $best_distance)} {
+          set best $other
+          set best_distance $distance
+        }
+      }
+      if {$best eq "NULL"} continue
+      $iterm disconnect
+      $iterm connect [[$best findITerm X] getNet]
+      incr moved
+      puts "clock_leaves: [$sink getName] moved from [$inst getName] to [$best getName],\
+        [format %.0f [expr {$best_distance / $dbu}]] um away"
+    }
+  }
+}
+puts "clock_leaves: $moved registers moved to a nearer leaf buffer"
