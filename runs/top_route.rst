@@ -856,11 +856,16 @@ Changes (commit cf0440c and the one after it):
   than 1,000 um from the edge (``RAST_PORT_REGISTER_REACH``) move to that reach at their port's
   height and are legalized before the tree.
 - ``post_cts.tcl`` (top only): a check that every register and clock gate has a clock net
-  (``clock_pins.tcl``); registers further than 150 um from their leaf buffer move to the nearest
-  leaf buffer of the same tree and level with room under the fanout limit; clock nets over the
-  fanout of 8 are split.
-- ``global_route.tcl``: Metal1 at Metal2's capacitance in the step's estimates, and
+  (``clock_pins.tcl``); clock nets over the fanout of 8 are split; port registers whose clock
+  arrives more than 0.35 ns before the port registers' mean get ``dlygate4sd3_1`` cells on their
+  clock pin (``port_clock.tcl``).
+- ``global_route.tcl``: registers further than 150 um from their leaf buffer move to the
+  nearest leaf buffer of the same tree and level with room under the fanout limit
+  (``clock_leaves.tcl``; done in the tree's hook, the edits left the estimator inconsistent,
+  EST-0104); Metal1 at Metal2's capacitance in the step's estimates, and
   ``repair_design -max_wire_length 500``.
+- ``route_cleanup.tcl`` (after the detailed route): the nets of the last violation report are
+  routed again, globally and in detail, up to three times.
 
 Development builds, each from the placed top of the make signoff clone of commit 41b9334 (the
 top of 186a71c), clock tree on:
@@ -881,3 +886,15 @@ top of 186a71c), clock tree on:
          201 ps at the typical corner on 8 pins (leaves far from their buffers); structure: 3 clock
          pins undriven, and the gate-level workload test failed on the netlist (disp_valid) --
          the tree builder had merged registers that the hook put on one spot and left 3 unclocked.
+   dev3  port registers found through logic (49, within 8 cells of an east-edge port), the 10 further
+         than 1,000 um moved and legalized; far leaf sinks moved (72)
+         the first attempt stopped at EST-0104 (leaf moves in the tree's hook); moved to the
+         global-route step
+         global route overflow 179, 122 gcells at the crossing (the readout's north and south data and
+         the partitions' read address, which the four port registers moved from west of the crossing
+         now took through it); detailed route 11,819 -> 2 after 64 iterations, the antenna round's
+         route slower; stopped
+   dev4  as dev3, but only registers east of the crossing move (6); the four west of it get two, two,
+         two and one delay cells on their clock (port_clock.tcl: 2.49 -> 3.69 ns against a mean of
+         3.57 ns on the tree step's estimate)
+         global route overflow 76; repair after global routing: setup +0.522 ns with the 0.4 margin

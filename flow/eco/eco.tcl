@@ -19,6 +19,7 @@ set database [ord::get_db]
 set round $::env(ECO_ROUND)
 set output $::env(RESULTS_DIR)/5_eco_$round
 set ::report [open $::env(REPORTS_DIR)/eco.rpt a]
+source [file join [file dirname [info script]] .. common route_violations.tcl]
 
 proc note {text} {
   puts $text
@@ -81,9 +82,16 @@ proc route_detailed {} {
   }
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     if {![catch {detailed_route {*}$arguments} message]} {
-      set drc [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
-      note "route       round $::round [regexp -all -line {^violation type} [read $drc]] violations left"
-      close $drc
+      # The nets of violations that the router's iterations left are routed again, globally and in
+      # detail: the top's full route ended its 64 iterations on 11 (ECO of commit cf0440c).
+      for {set cleanup 1} {$cleanup <= $::env(ECO_ROUTE_CLEANUP_ROUNDS)} {incr cleanup} {
+        lassign [rast_route_violations $::env(REPORTS_DIR)/eco_route_drc.rpt] count names
+        if {$count == 0 || [rast_route_again $names] == 0} break
+        note "route       round $::round $count violations, their [llength $names] nets routed again"
+        detailed_route {*}$arguments
+      }
+      lassign [rast_route_violations $::env(REPORTS_DIR)/eco_route_drc.rpt] count names
+      note "route       round $::round $count violations left"
       return
     }
     if {![string match *DRT-1231* $message]} {

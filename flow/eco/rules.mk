@@ -16,7 +16,8 @@ ECO_TOP_VIEWS = $(ECO_TOP_WORK)/views
 # and extracted again.
 ECO_ROUNDS = 3
 ECO_SETTINGS = ECO_C_SCALE_SLOW=1.12 ECO_C_SCALE_FAST=0.88 \
-  ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.03 ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=5 ECO_ANTENNA_ROUNDS=3
+  ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.03 ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=5 ECO_ANTENNA_ROUNDS=3 \
+  ECO_ROUTE_CLEANUP_ROUNDS=3
 
 # Fixed threads on fixed cores, so that runs repeat exactly: four for the partition, eight for the top.
 ECO_PART_FLOW = taskset -c $(ECO_CPUS) $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \

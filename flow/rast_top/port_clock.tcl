@@ -32,7 +32,7 @@ foreach name $names arrival $arrivals {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set location [lmap value [$inst getLocation] {expr {double($value) / $dbu}}]
     insert_buffer -buffer_cell $::env(RAST_PORT_CLOCK_DELAY) -net [get_full_name [get_nets -of_objects $pin]] \
-      -load_pins $pin -location $location -buffer_name port_clock_delay -net_name port_clock_delay
+      -load_pins $pin -location $location -buffer_name port_clock_delay -net_name port_clock_net
     incr cells
     incr delayed
     estimate_parasitics -placement
