@@ -3,10 +3,11 @@
 # FIFO at y 1,459 um, hung on a leaf buffer at y 314 with three registers there, over 1,326 um of
 # wire (245 ps of clock slew at the slow corner), and a FIFO read register 420 um from its leaf
 # (development build of the top of commit 186a71c). A register further than RAST_CLOCK_LEAF_REACH
-# from its leaf buffer moves to the nearest leaf buffer of the same tree with room under the
-# fanout limit, at the same depth of the tree. Sourced by global_route.tcl before anything is
-# estimated: done in the clock tree's own hook, the edits left the estimator inconsistent
-# (EST-0104) at the next estimate.
+# from its leaf buffer moves to the nearest leaf buffer of the same tree and depth that lies
+# within that reach and has room under the fanout limit; with no such buffer it stays. (Moved
+# to the nearest one however far, display registers went to leaves 450 to 900 um away.)
+# Sourced by global_route.tcl before anything is estimated: done in the clock tree's own hook,
+# the edits left the estimator inconsistent (EST-0104) at the next estimate.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {$::env(RAST_CLOCK_LEAF_REACH) * $dbu}]
@@ -36,7 +37,7 @@ dict for {key buffers} $leaves {
         if {$other_net eq "NULL" || [llength [$other_net getITerms]] - 1 >= $limit} continue
         lassign [$other getLocation] ox oy
         set distance [expr {abs($sx - $ox) + abs($sy - $oy)}]
-        if {$distance < abs($sx - $bx) + abs($sy - $by) && ($best eq "NULL" || $distance < $best_distance)} {
+        if {$distance <= $reach && ($best eq "NULL" || $distance < $best_distance)} {
           set best $other
           set best_distance $distance
         }

@@ -238,16 +238,22 @@ foreach gate $gates {
   $clock_iterm connect $feed
   rast_insert -buffer_cell $buffer -net [$feed getName] -load_pins [get_pins [$inst getName]/CLK] -location $tap \
     -buffer_name clocktree_gate_feed -net_name clk_core_gate_feed
-  # The gate's own output drives one buffer beside it: the slgcp_1 on the readout's four arm
+  # A channel gate's own output drives one buffer beside it: the slgcp_1 on the readout's four arm
   # buffers (170 fF) took 0.9 ns with 1.07 ns of slew at the slow corner (top of commit 186a71c).
-  set gated [[$inst findITerm GCLK] getNet]
-  set gated_name [$gated getName]
+  # A strip gate drives its tree's root as before: at the strip's tap, beside the FIFO, the
+  # legalizer put such a buffer 200 to 900 um away, and the crossing gate then drove 344 fF
+  # (1.56 ns, a hold miss of 0.448 ns behind it; development build of the top of commit 186a71c).
+  set gated_name [[[$inst findITerm GCLK] getNet] getName]
   set loads [rast_clock_loads $gated_name]
   if {[llength $loads] == 0} {
     error "clock_tree.tcl: gate [$inst getName] drives nothing"
   }
-  set gate_out([$inst getName]) [rast_insert -buffer_cell $buffer -net $gated_name -load_pins $loads \
-    -location $tap -buffer_name clocktree_gate_out -net_name [string map {. _} $gated_name]_out]
+  if {$region eq "strip"} {
+    set gate_out([$inst getName]) $gated_name
+  } else {
+    set gate_out([$inst getName]) [rast_insert -buffer_cell $buffer -net $gated_name -load_pins $loads \
+      -location $tap -buffer_name clocktree_gate_out -net_name [string map {. _} $gated_name]_out]
+  }
 }
 
 # GATED ARMS
