@@ -396,8 +396,43 @@ the frozen design's own miss (-0.748 ns at sign-off, ``signoff/pending``) grown 
 Metal1 to Metal5 capacitance on the same long wires. The round's detailed route ran its 64
 iterations and stood at 259 violations from the 62nd on (1,900 or so at iteration 15 on the
 top of commit 52191c3): the router does not clear the changed nets around the crossing in this
-round. The run had not ended when this record was written; the ECO's sign-off and the project's
-checks on the ECO build were not run.
+round. The run was stopped there; the ECO's sign-off and the project's checks on the ECO build
+were not run.
+
+The round's incremental global route rerouted only 727 of the 5,532 nets whose wires it had
+destroyed (the others kept their frozen guides), and put 995 units of overflow on them, on
+gcells that the untouched nets already filled. The top's ECO now routes every signal net again
+in each round (``ECO_FULL_ROUTE``, commit cf0440c): a global route of all nets under the frozen
+flow's arguments, then the detailed route.
+
+Top ECO with the full route (top of commit cf0440c)
+---------------------------------------------------
+
+``make top-eco`` on the ``make signoff`` clone of commit cf0440c (``/var/cache/rast-rel4``).
+The first attempt crashed in the repair (``GlobalRouter::getPinGridPositions``, signal 11):
+without ``global_route -start_incremental`` in the session, the resizer's buffer removal read a
+routing grid that did not exist. The incremental route is now started in both modes
+(commit dfe3e82). The second attempt, its report and log:
+
+.. code-block:: text
+
+   timing      frozen   slow  setup  -1.091 ns  tns -450.608 ns  hold   0.023 ns
+   timing      frozen   fast  setup   3.451 ns  tns    0.000 ns  hold   0.084 ns
+   electrical  frozen   slew slack  -0.048 ns  load slack  0.0115 pF
+   banned      round 1 sg13g2_buf_1               1705
+   banned      round 1 sg13g2_inv_1               1768
+   repair: setup WNS -0.665 ns at the start (477 endpoints), -0.002 ns at the end (16 endpoints,
+           RSZ-0062), 6 cells resized; hold: 1 buffer
+   changes     round 1  3479 swapped or resized, 1 added, 0 removed, 1393 moved, 5459 nets rerouted
+   routing     round 1 every signal net routed again (11852 wires removed)
+   time        round 1 global route              98.0 s
+   detailed route: 10,392 violations after the first iteration, 3 after the 64th
+
+It was stopped there, to free the cores for the ``make signoff`` run of commit fab182f; its
+antenna round, rounds 2 and 3 and the ECO's sign-off were not reached. The 3 violations left
+are what ``route_violations.tcl`` now routes again after each detailed route of the ECO
+(commit c92c93b). The frozen top of that clone is the one that sign-off found with three
+unclocked registers (``runs/top_route.rst``), so its ECO figures stand for the method only.
 
 Seen to fail
 ------------
@@ -426,4 +461,5 @@ Not checked
   ``setRC.tcl``'s; the updated technology LEF is read by sign-off through ``[platform]``.
 - Run2, run3 and the top run shared the four cores with another job for most of their
   time (run3's detailed route took 1,071 s against run5's 637 s).
-- The top's ECO has not reached a routed result.
+- The top's ECO has not reached a routed result: the run of commit cf0440c was stopped after the
+  first round's detailed route (3 violations left).

@@ -41,3 +41,8 @@ rast_top global route X4 with readout placement,,,,1720,,,build/X6 after 20 iter
 rast_top global route X4 with mouth waypoints (flow of 41b9334),-1.742,,,106,,,build/X7 eight threads; repair stuck
 rast_top global route X7 with reset nets off placement whole,0.05,0.0,,1043,,,build/X9 eight threads
 rast_top global route repair without test controls' setup and across footprints,0.101,0.0,0.103,106,,,build/X12 on the clock-tree database of X7
+rast_top dev1 clock spines gate feeds wire length 500 Metal1 capacitance (cf0440c less port moves),,,,119,17,,/var/cache/rast-dev1 eight threads; repair WNS +0.454 with 0.4 margin; detailed route 17 after 64 iterations then 31-51; stopped
+rast_top dev2 as dev1 with 10 port registers moved (cf0440c),0.325,0.0,0.094,73,0,,/var/cache/rast-dev2 six threads; signoff --only: port skew 0.907 ns; clock slew 201 ps; 3 registers unclocked
+rast_top dev3 port registers through logic west ones moved east leaf moves,,,,179,2,,/var/cache/rast-dev3 six threads; detailed route 2 after 64 iterations; stopped
+rast_top dev4 only east port registers moved west ones delayed (dfe3e82),0.476,,-0.448,76,0,,/var/cache/rast-dev4 six threads; signoff --only: port skew 0.311 ns (pass); crossing gate output 344 fF; cell and net of one name
+rast_top ECO full route round 1 (cf0440c),-0.002,,0.052,,3,,/var/cache/rast-rel4 eco top; frozen -1.091 ns on the updated kit; detailed route 3 after 64 iterations; stopped
