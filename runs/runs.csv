@@ -46,3 +46,4 @@ rast_top dev2 as dev1 with 10 port registers moved (cf0440c),0.325,0.0,0.094,73,
 rast_top dev3 port registers through logic west ones moved east leaf moves,,,,179,2,,/var/cache/rast-dev3 six threads; detailed route 2 after 64 iterations; stopped
 rast_top dev4 only east port registers moved west ones delayed (dfe3e82),0.476,,-0.448,76,0,,/var/cache/rast-dev4 six threads; signoff --only: port skew 0.311 ns (pass); crossing gate output 344 fF; cell and net of one name
 rast_top ECO full route round 1 (cf0440c),-0.002,,0.052,,3,,/var/cache/rast-rel4 eco top; frozen -1.091 ns on the updated kit; detailed route 3 after 64 iterations; stopped
+rast_top make signoff fab182f,0.668,0.0,0.044,93,0,,make signoff clean clone /var/cache/rast-rel5; signoff: slack pass; port skew 0.686 ns; clock slew 183.8 ps; antenna vid_y[6]; A_DOUT[17] 69.27 fF; flat +0.300/+0.049; idle 12.45%

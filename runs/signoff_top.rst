@@ -275,3 +275,50 @@ standard-cell power at idle (limit 15%; 1,410 drivers without parasitics and 51 
 standard-cell pins annotated, 3,827 SPEF references to antenna diodes missing from the netlist);
 ``scan-sim`` PASS (13,365 scan flops on 12 chains, 6 patterns, 76,974 bits compared, 0
 mismatches, 536 flops masked behind the FIFO macro's outputs).
+
+make signoff at commit fab182f
+------------------------------
+
+``make signoff`` on a clean clone of commit fab182f (``/work/rel5``, build folder
+``/var/cache/rast-rel5`` empty at 21:40:48; the log also holds the last lines of an earlier start
+of the same clone, which was stopped before this one began). Partition and top were built from
+synthesis in the one run, unstopped. What had been read when this record was written (23:15):
+
+.. code-block:: text
+
+   SIGNOFF PASS rast_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS rast_partition-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The top (``signoff run signoff/rast_top.toml`` in full, started 22:31), the lines it had printed:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, equiv, crossings, ir, lvs, parasitics, corners, bench,
+         macros, exceptions, constrained, sdc, coverage
+   FAIL  slack        39 of 40 items passed   (only: nothing fails under the pending row rast_top:slack)
+   OPEN  antenna      vid_y[6] on Metal2 at input380/A, ratio 445.89 against 200
+   OPEN  electrical   u_stream.u_fifo.u_memory.u_macro/A_DOUT[17] 69.27 fF against 64 (slow, func and shift)
+   OPEN  clocks       port_skew/func/slow/clk_core 0.686 ns against 0.5: disp_data[19] at 3.615, mean 2.929,
+                      28 of 52 port registers over
+                      slew/typ 183.82 ps against 150 at u_decay_sequencer.sweep_start/CLK, 9 of 2261 pins over
+
+Every setup and hold item passes, in both modes at every corner; the worst paths in the
+reports: func slow setup +0.668 ns, hold +0.044 ns; typical hold +0.073 ns; fast hold +0.036 ns.
+The slack row of ``signoff/pending`` is removed. The DRC deck, routing, grid, placement, power,
+gate-level simulation, mutants and the verdict had not printed when this was written.
+
+The project's checks on that top (``make own-checks`` in the same run):
+
+.. code-block:: text
+
+   FLAT TIMING PASS   func slow setup +0.300 hold +0.049; func fast setup +3.915 hold +0.039 (ns)
+   INSERTION PASS     clk_core 3.664 ns at most (limit 5.1); partition pin 1.194, pin to sinks 2.470
+   TopMetal2 PASS     0 shapes in either GDS
+   IDLE POWER PASS    12.45% of workload standard-cell power (limit 15%)
+   scan simulation    partition: 15,888 bits compared, 0 mismatches, PASS
+                      top with partitions: 76,974 bits compared, 0 mismatches, PASS
+   XCHECK PASS
+
+The top's global route left 93 units of overflow; detailed routing reached 0 violations after
+15 iterations and 0 again after each antenna round. The picture in ``doc/images`` is of this
+top's GDS. Its ECO (``make top-eco``, full route in each round) was in its first round.

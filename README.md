@@ -13,32 +13,30 @@ chip integration.
 
 ## Status
 
-`make signoff` ran on a clean clone at commit 41b9334 (build folder empty at the start, 13:27).
+`make signoff` ran on a clean clone at commit fab182f (build folder empty at the start, 21:40),
+partition and top built from synthesis in the one run.
 
-- **Partition: signed off in both builds.** The clean-clone run built the partition byte for
-  byte again (`6_final.odb` sha256 e8b03e955bdb) and gave SIGNOFF PASS for `rast_partition`
-  and for its ECO on the kit's late update, `rast_partition-eco` (3,471 banned instances
-  replaced, 100% of the others kept). Both builds passed `signoff run --release` at commit
-  cb3083f, whose partition flow and RTL are the same (`runs/signoff_partition.rst`,
-  `runs/eco.rst`).
-- **Top: routed clean, not signed off.** This pass brought the crossing of the channels
-  under global routing's capacity: overflow from 1,559 to 66 units (Metal1 in the channels,
-  thinner supply stacks in the horizontal channel, clock tree and high-fanout nets split by
-  arm of the crossing, buffers at the channel mouth, the core reset synchronizer at the
-  crossing, global placement that converges; `runs/top_route.rst`). Detailed routing now
-  converges: 0 violations after the first route (695 s) and its antenna rounds, on the top
-  of commit 186a71c. Sign-off checks on that top (`signoff run --only`, all but the DRC deck
-  and the project-level checks; `runs/signoff_top.rst`) pass routing, LVS, grid, IR (0.263%),
-  macros, placement, parasitics, structure and crossings. Open: setup -0.748 ns and hold
-  -0.012 ns, 6 slew and 16 load misses on long wires between the crossing and the strip and
-  one fanout miss, clock port skew 1.63 ns at the display registers, 15 clock pins over the
-  slew limit and one antenna net (`signoff/pending`). The full sign-off run of that top
-  found nothing in its GDS with the kit's DRC deck (density not checked).
-- The make signoff run's top branch was stopped and continued on the same clone with
-  `make top-final` after flow changes (at a20fc45 from global routing, at 26fcf77 from
-  synthesis, at 186a71c from the clock tree); the partition steps ran once, unstopped. The
-  top's full sign-off run, its ECO, the ECO's sign-off and the project's checks on the top
-  of 186a71c were running when this was written, and their results are not in this commit.
+- **Partition: signed off in both builds.** SIGNOFF PASS for `rast_partition` and for its ECO on
+  the kit's late update, `rast_partition-eco`, in that run. Both builds passed
+  `signoff run --release` at commit cb3083f, whose partition flow and RTL are the same
+  (`runs/signoff_partition.rst`, `runs/eco.rst`).
+- **Top: timing closed, not signed off.** In that run's top sign-off, every setup and hold item
+  passes at every corner and mode (worst report paths: setup +0.668 ns, hold +0.036 ns), as do
+  structure, equivalence, crossings, LVS, IR, parasitics, macros, the bench and the SDC checks.
+  Flat timing across both levels passes (setup +0.300 ns, hold +0.039 ns), and so do insertion
+  (3.664 ns), idle power (12.45%), TopMetal2 and both scan simulations. Open, each in
+  `signoff/pending` with its figure: clock port skew 0.686 ns at the display port registers
+  (limit 0.5), clock slew 184 ps on 9 pins at the typical corner (limit 150), one antenna net
+  (`vid_y[6]`) and one FIFO macro output at 69 fF (limit 64). The top's DRC deck, its routing
+  check and the verdict had not finished when this was written (`runs/signoff_top.rst`).
+- What closed the top's timing (`runs/top_route.rst`): buffers on every wire over 500 um and
+  Metal1's capacitance counted in the repair after global routing; clock spines along the
+  channel arms; channel clock gates fed behind the first delay cell; the display port registers
+  brought to the east arm's far end or their clocks delayed; far clock sinks moved to nearer
+  leaves; a check that no register loses its clock in the tree.
+- The top's ECO on the late update now routes every signal net again in each round; its first
+  run of this kind was stopped after the first round's detailed route (3 violations left), and
+  the one in the make signoff run of fab182f had not finished (`runs/eco.rst`).
 
 Items that are not met stand in `signoff/pending` with their figures. RTL freeze is
 declared at commit 3b4922f; an RTL change after it names its reason from a report, a
@@ -54,8 +52,8 @@ the slow and fast corners), scan flops, clock gates, 5% derates and the uncertai
 |---|---|---|---|
 | core clock | 9.708 ns (103 MHz) | partition: setup +0.131 ns, hold +0.101 ns, every corner and mode | make signoff at 401b091: signoff rast_partition |
 | | | partition, ECO build on the updated kit: setup +0.149 ns, hold +0.102 ns | make signoff at 401b091: signoff rast_partition-eco |
-| | | top: setup -0.748 ns, hold -0.012 ns (miss; 36 of 39 slack items pass) | signoff rast_top --only on the top of commit 186a71c (make signoff clone at 41b9334, top continued) |
-| boundary timing, flat | no negative slack across the levels | func slow: setup -0.797 ns, hold -0.011 ns (miss, the top's own long wires); func fast: setup +3.755 ns, hold +0.031 ns | make flat-timing on the top of 186a71c with the make signoff partition |
+| | | top: every setup and hold item passes; worst report paths setup +0.668 ns, hold +0.036 ns | make signoff at fab182f: signoff rast_top (slack) |
+| boundary timing, flat | no negative slack across the levels | func slow: setup +0.300 ns, hold +0.049 ns; func fast: setup +3.915 ns, hold +0.039 ns | make signoff at fab182f: make flat-timing |
 | setup and hold uncertainty | 3% of period, 50 ps | in the SDC of every mode | sign-off sdc check, both levels |
 | port budgets | video 6.1 ns, display 3.9 ns, AHB 10 ns | in the SDC, at the mean clock arrival | sign-off sdc check, both levels |
 | partition size | about 16,000 cells (an estimate; the locked 32,000 is the sign-off size check's ceiling) | 15,829 logic cells at a coalescing depth of 7 (17,094 after synthesis with scan and ties) | part-synth e821285c, signoff rast_partition |
@@ -63,15 +61,15 @@ the slow and fast corners), scan flops, clock gates, 5% derates and the uncertai
 | starting utilization | 52% at both levels | partition 52.4%, top 35.5% (miss, R9) | part-floorplan 55dd1c14; top: scripts/utilization.py on the make signoff top of 41b9334 |
 | die | 1.6:1, 2x2 array, channels at most 25 um | 4,359.84 x 2,723.70 um, 1.601:1, channels 24.78 and 24.96 um | top check-floorplan |
 | TopMetal2 left to the chip | no shape on TopMetal2 | none in either GDS | make check-topmetal2 on the make signoff build |
-| full scan | every flop on a chain, one chain set per clock | partition 2,776 and top with partitions 13,365 scan flops, none off a chain; shift, capture and unload match the netlist's next state (0 mismatches in 76,974 bits) | make scan-sim on the top of 186a71c and the make signoff partition |
+| full scan | every flop on a chain, one chain set per clock | partition 2,776 and top with partitions 13,365 scan flops, none off a chain; shift, capture and unload match the netlist's next state (0 mismatches in 76,974 bits) | make signoff at fab182f: make scan-sim, both levels |
 | overflow at full-rate 1080i | 0 | 0 | testbench run workload |
 | span rate | at least 990 per mille | 998 per mille | testbench run throughput |
 | readout latency | at most 9 cycles | 8 cycles | testbench, every run |
-| insertion delay | at most 5.1 ns (partition share 2.8 ns) | 4.458 ns at most on clk_core (top to partition pin 1.16 ns, partition pin to sinks 2.47 ns) | make insertion on the top of 186a71c, slow corner |
-| idle power | at most 15% of full load | 11.90% with clock gating, both levels routed with SPEF (11.83% on the top of 52191c3, 29.12% before gating) | make idle-power on the top of 186a71c, runs/idle_power.rst, runs/signoff_top.rst |
-| static IR drop | at most 1.0% per rail at each level | partition 0.054% (0.65 mV) fed at its TopMetal1 pins; top 0.263% (3.15 mV), grid in one piece | signoff rast_partition; signoff rast_top --only on the top of 186a71c |
+| insertion delay | at most 5.1 ns (partition share 2.8 ns) | 3.664 ns at most on clk_core (top to partition pin 1.194 ns, partition pin to sinks 2.470 ns) | make signoff at fab182f: make insertion, slow corner |
+| idle power | at most 15% of full load | 12.45% with clock gating, both levels routed with SPEF (11.90% on the top of 186a71c, 29.12% before gating) | make signoff at fab182f: make idle-power, runs/signoff_top.rst |
+| static IR drop | at most 1.0% per rail at each level | partition 0.054% (0.65 mV) fed at its TopMetal1 pins; top 0.20% on VDD (2.35 mV) and 0.21% on VSS (2.48 mV), grid in one piece | signoff rast_partition; make signoff at fab182f: signoff rast_top (ir) |
 | late kit update | no banned instance, at least 95% of the others kept in place | partition: 3,471 banned instances before, 0 after, 17,382 of 17,382 kept (100.00%); top: 3,462 banned before, ECO not finished | make signoff at 401b091: make part-eco; make top-eco on the same build, runs/eco.rst |
-| global routing at the array centre | no overflow | 66 units on the top of 186a71c, 70 on 26fcf77, 106 on a20fc45 (miss: not 0; 1,559 at 52191c3); detailed routing converges to 0 violations | top 5_1_grt of each build on the make signoff clone, runs/top_route.rst |
+| global routing at the array centre | no overflow | 93 units on the top of fab182f, 66 on 186a71c (miss: not 0; 1,559 at 52191c3); detailed routing converges to 0 violations | top 5_1_grt of the make signoff run at fab182f, runs/top_route.rst |
 
 ## Test command
 
