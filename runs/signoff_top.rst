@@ -307,6 +307,17 @@ reports: func slow setup +0.668 ns, hold +0.044 ns; typical hold +0.073 ns; fast
 The slack row of ``signoff/pending`` is removed. The DRC deck, routing, grid, placement, power,
 gate-level simulation, mutants and the verdict had not printed when this was written.
 
+The port skew check holds the registers on port paths within 0.5 ns of the clock's mean arrival
+at the registers (``signoff help timing``, clocks); the reference it reports for ``clk_core`` is a
+strip register at 2.928 ns. The 49 east-edge port registers took their clock at 3.317 to 3.795
+ns in an OpenSTA session on this top with sign-off's slow SPEF (the delayed ones west of the
+crossing at 3.69 to 3.71, the display data at the east arm's far end at 3.53 to 3.80). The
+flow's ``port_clock.tcl`` delays early port registers toward the port registers' own mean,
+which is not the mean that sign-off holds them to; on the development build dev4 the clock's
+mean came out at 3.424 ns and the same check passed at 0.311 ns. The strip's gates now drive
+their trees' roots directly (commit fab182f), which moved the strip's registers, and so the
+mean, earlier. Not yet changed: bringing the east arm's port registers to the clock's mean.
+
 The project's checks on that top (``make own-checks`` in the same run):
 
 .. code-block:: text
