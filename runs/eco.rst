@@ -463,3 +463,32 @@ Not checked
   time (run3's detailed route took 1,071 s against run5's 637 s).
 - The top's ECO has not reached a routed result: the run of commit cf0440c was stopped after the
   first round's detailed route (3 violations left).
+
+Top ECO in the make signoff run of commit fab182f
+--------------------------------------------------
+
+``make top-eco`` in the ``make signoff`` run of commit fab182f (``/var/cache/rast-rel5``), from
+that run's frozen top and its partition ECO's views. Its report after the first round's detailed
+route:
+
+.. code-block:: text
+
+   timing      frozen   slow  setup  -0.766 ns  tns -112.470 ns  hold  -0.033 ns
+   timing      frozen   fast  setup   3.773 ns  tns    0.000 ns  hold   0.041 ns
+   electrical  frozen   slew slack  -0.010 ns  load slack -0.0118 pF
+   banned      round 1 sg13g2_buf_1               1717
+   banned      round 1 sg13g2_inv_1               1771
+   banned      round 1 sg13g2_dlygate4sd1_1          0
+   banned      round 1 sg13g2_dlygate4sd2_1          0
+   banned      round 1 sg13g2_sdfbbp_1               0
+   changes     round 1  3489 swapped or resized, 11 added, 0 removed, 1377 moved, 5487 nets rerouted
+   routing     round 1 every signal net routed again (11712 wires removed)
+   time        round 1 global route             119.9 s
+   route       round 1 0 violations left
+   time        round 1 detailed route           767.3 s
+
+The frozen top carries 3,488 banned instances. On the updated kit it starts at -0.766 ns of
+setup at the slow corner (the frozen top meets timing at sign-off on the released kit). The
+full route of the first round ends with no violation left. Its antenna round, rounds 2 and 3,
+the extraction after each, the ECO's sign-off and the project's checks on the ECO build had not
+run when this record was written.
