@@ -487,8 +487,31 @@ route:
    route       round 1 0 violations left
    time        round 1 detailed route           767.3 s
 
+The rest of the report, and the banned-instance check that ``make top-eco`` runs on its result:
+
+.. code-block:: text
+
+   route       round 1 0 violations left
+   antennas    round 1 violations left after 1 repairs (eco_antennas.log)
+   time        round 1 antennas                 331.8 s
+   timing      round1   slow  setup   0.193 ns  tns    0.000 ns  hold   0.147 ns
+   timing      round1   fast  setup   3.834 ns  tns    0.000 ns  hold   0.033 ns
+   electrical  round1   slew slack  -0.259 ns  load slack  0.0018 pF
+   round 2     no change
+   round 3     no change
+
+   standard cells    17672
+   banned instances  0
+   unbanned frozen   14129
+   kept in place     14128 (99.99%, same master, location and orientation)
+   new instances     55
+   BANNED CELLS PASS
+
 The frozen top carries 3,488 banned instances. On the updated kit it starts at -0.766 ns of
-setup at the slow corner (the frozen top meets timing at sign-off on the released kit). The
-full route of the first round ends with no violation left. Its antenna round, rounds 2 and 3,
-the extraction after each, the ECO's sign-off and the project's checks on the ECO build had not
-run when this record was written.
+setup at the slow corner (the frozen top meets timing at sign-off on the released kit). After
+the first round, on its own extraction: setup +0.193 ns, hold +0.147 ns (slow) and +0.033 ns
+(fast), 0 routing violations, 0 banned instances, 99.99% of the others kept. Left: a slew slack
+of -0.259 ns, which rounds 2 and 3 did not repair ("no change"), and the antenna violations that
+the one antenna repair left (``eco_antennas.log``, among them net4696). The ECO's sign-off
+(``rast_top-eco``) had started and the project's checks on the ECO build had not run when this
+record was written.

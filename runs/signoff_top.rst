@@ -304,8 +304,9 @@ The top (``signoff run signoff/rast_top.toml`` in full, started 22:31), the line
 
 Every setup and hold item passes, in both modes at every corner; the worst paths in the
 reports: func slow setup +0.668 ns, hold +0.044 ns; typical hold +0.073 ns; fast hold +0.036 ns.
-The slack row of ``signoff/pending`` is removed. The DRC deck, routing, grid, placement, power,
-gate-level simulation, mutants and the verdict had not printed when this was written.
+The slack row of ``signoff/pending`` is removed. Printed later: ``PASS drc 3 of 3`` (2,747 s; the
+kit's deck, density not checked), ``PASS gatesim 22 of 22``, ``PASS rtl 6 of 6``. Routing, grid,
+placement, power, mutants and the verdict had not printed when this was written.
 
 The port skew check holds the registers on port paths within 0.5 ns of the clock's mean arrival
 at the registers (``signoff help timing``, clocks); the reference it reports for ``clk_core`` is a
