@@ -52,3 +52,47 @@ dict for {key buffers} $leaves {
   }
 }
 puts "clock_leaves: $moved registers moved to a nearer leaf buffer"
+
+# LEAF BUFFERS AT THEIR REGISTERS
+# Where no leaf within reach had room, the registers stay, and the tree builder's own placement of
+# the leaf can be far from all of them: the decay sequencer's gated tree, whose registers lie in
+# an L round the FIFO's south and east sides, got its four leaf buffers beside the gate's root at
+# y 994 to 1,021 um, and six of its registers hung 250 to 340 um from theirs (184 ps of clock slew
+# at the typical corner against 150, u_decay_sequencer.sweep_start; top of commit fab182f). A leaf
+# buffer whose registers still lie beyond the reach moves to the centre of their bounding box,
+# where that shortens its longest wire, and the moved buffers are legalized.
+set relocated 0
+dict for {key buffers} $leaves {
+  foreach inst $buffers {
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    lassign [$inst getLocation] bx by
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set sink [$iterm getInst]
+      if {$sink eq $inst || ![[$sink getMaster] isSequential]} continue
+      lassign [$sink getLocation] sx sy
+      lappend xs $sx
+      lappend ys $sy
+    }
+    if {[llength $xs] == 0} continue
+    set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set before 0
+    set after 0
+    foreach sx $xs sy $ys {
+      set before [expr {max($before, abs($sx - $bx) + abs($sy - $by))}]
+      set after [expr {max($after, abs($sx - $cx) + abs($sy - $cy))}]
+    }
+    if {$before <= $reach || $after >= $before} continue
+    $inst setLocation $cx $cy
+    incr relocated
+    puts "clock_leaves: [$inst getName] moved to its registers, longest reach\
+      [format %.0f [expr {$before / $dbu}]] um before, [format %.0f [expr {$after / $dbu}]] um after"
+  }
+}
+if {$relocated > 0} {
+  detailed_placement
+}
+puts "clock_leaves: $relocated leaf buffers moved to their registers"

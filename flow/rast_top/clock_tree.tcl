@@ -188,6 +188,23 @@ set strip_net [rast_clock_run $strip_net clk_core_strip [list [expr {$centre_x -
   $strip_tap $spacing $buffer]
 set strip_net [rast_clock_tap $strip_net clk_core_strip $::env(RAST_CLOCK_PAD_STRIP) $strip_tap $buffer]
 
+# An arm's delay cells are RAST_CLOCK_PAD_<ARM> where that is set, else RAST_CLOCK_PAD_CHANNEL.
+# The east arm holds the display port's registers, which sign-off holds within 0.5 ns of the
+# clock's mean arrival at all the top's registers (2.929 ns at the slow corner, where the strip's
+# registers weigh most); behind the channel chain's delay cell they came at 3.16 to 3.62 ns, and the
+# readout gate at the east tap, fed behind that cell, put the display data at 3.37 to 3.62 (top of
+# commit fab182f, 28 of 52 port registers over). On that top the paths into the east arm's and the
+# readout gate's registers from elsewhere had 3.66 ns of setup slack at the slow corner, and those
+# out of them 0.395 ns of hold, so the east arm waits for the partitions without the delay cell,
+# and the hold repair after the tree takes up what that moves.
+proc rast_clock_pads {region} {
+  set name RAST_CLOCK_PAD_[string toupper $region]
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $::env(RAST_CLOCK_PAD_CHANNEL)
+}
+
 # An arm with no registers gets no branch.
 foreach {region dx dy} {west -1 0 east 1 0 north 0 1 south 0 -1} {
   set ${region}_tap [list [expr {$centre_x + $dx * $::env(RAST_CLOCK_CHANNEL_TAP)}] \
@@ -198,7 +215,7 @@ foreach {region dx dy} {west -1 0 east 1 0 north 0 1 south 0 -1} {
   }
   set ${region}_net [rast_insert -buffer_cell $buffer -net $trunk -load_pins [dict get $loads $region] \
     -location [set ${region}_tap] -buffer_name clocktree_core_$region -net_name clk_core_$region]
-  set ${region}_net [rast_clock_tap [set ${region}_net] clk_core_$region $::env(RAST_CLOCK_PAD_CHANNEL) \
+  set ${region}_net [rast_clock_tap [set ${region}_net] clk_core_$region [rast_clock_pads $region] \
     [set ${region}_tap] $buffer]
 }
 
@@ -213,9 +230,9 @@ foreach {region dx dy} {west -1 0 east 1 0 north 0 1 south 0 -1} {
 # itself the rows are full of the tap's own buffers, and the legalizer moved the readout gate
 # about 900 um along the channel (build of commit 52191c3, x 3,279 um).
 array set arm_direction {west {-1 0} east {1 0} north {0 1} south {0 -1}}
-set channel_pads [llength $::env(RAST_CLOCK_PAD_CHANNEL)]
 foreach gate $gates {
   lassign $gate inst region
+  set channel_pads [expr {$region eq "strip" ? 0 : [llength [rast_clock_pads $region]]}]
   set tap [set ${region}_tap]
   if {$region ne "strip"} {
     lassign $arm_direction($region) dx dy

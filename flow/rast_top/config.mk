@@ -115,7 +115,7 @@ export RAST_CLOCK_SEGMENT = 300
 # The east edge's port registers (at most this many cells from a port) sit at most this far from it, in um (clock_tree.tcl).
 export RAST_PORT_REGISTER_LEVELS = 8
 export RAST_PORT_REGISTER_REACH = 1000
-# Port registers clocked more than this ahead of the port registers' mean get delay cells after the tree, in ns (port_clock.tcl).
+# Port registers clocked more than this ahead of the clock's mean arrival at the top's registers get delay cells after the tree, in ns (port_clock.tcl).
 export RAST_POST_CTS_LEVEL_TCL = $(TOP_FLOW)/port_clock.tcl
 export RAST_PORT_CLOCK_EARLY = 0.35
 export RAST_PORT_CLOCK_DELAY = sg13g2_dlygate4sd3_1
@@ -124,8 +124,17 @@ export RAST_CLOCK_MAX_FANOUT = 8
 # A register further than this from its leaf buffer moves to a nearer leaf of the same tree, in um; every clock pin is checked for a net after the tree (post_cts.tcl).
 export RAST_CLOCK_LEAF_REACH = 150
 export RAST_CHECK_CLOCK_PINS = 1
+# An input port's first cell further than this from its pin, in um, is or gets a buffer with enough gate for the antenna ratio (port_inputs.tcl).
+export RAST_PORT_INPUT_REACH = 150
+export RAST_PORT_INPUT_BUFFER = sg13g2_buf_8
+# A FIFO macro output with a load further than this from its pin, in um, gets a buffer at the pin after the routed repair (macro_outputs.tcl).
+export RAST_MACRO_OUTPUT_MASTERS = RM_IHPSG13_2P_1024x32_c2_bm_bist
+export RAST_MACRO_OUTPUT_REACH = 60
+export RAST_MACRO_OUTPUT_BUFFER = sg13g2_buf_4
 export RAST_CLOCK_PAD_STRIP =
 export RAST_CLOCK_PAD_CHANNEL = sg13g2_dlygate4sd3_1 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16
+# The east arm, with the display port's registers, waits without the delay cell (clock_tree.tcl).
+export RAST_CLOCK_PAD_EAST = sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16
 # Leaves within the Liberty fanout limit of 8.
 # No non-default rule on the clock nets. The trunk runs down the vertical channel, the block's most crowded routing, where a rule at double width and spacing takes about three tracks a layer from each trunk net, and global routing dropped it on the congested gcells anyway (GRT-0273) and started over each time. The trunk is built of sg13g2_buf_16 at 350 um, which holds its slew without wider wires.
 export RAST_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 250 \

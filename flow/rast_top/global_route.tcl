@@ -4,6 +4,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
 load_design 4_cts.odb 4_cts.sdc
 source [file join [file dirname [info script]] clock_leaves.tcl]
+source [file join [file dirname [info script]] port_inputs.tcl]
 source_step_tcl PRE GLOBAL_ROUTE
 
 # METAL1 IN THE ESTIMATES
@@ -57,6 +58,7 @@ set ::env(SETUP_SLACK_MARGIN) 0.4
 # under 1 ns at the slow corner, and an estimate off by half costs tenths of a nanosecond.
 log_cmd repair_design -verbose -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN) \
   -max_wire_length $::env(RAST_MAX_WIRE_LENGTH)
+source [file join [file dirname [info script]] macro_outputs.tcl]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
