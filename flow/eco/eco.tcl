@@ -278,11 +278,13 @@ lap "detailed route"
 
 # ANTENNAS
 # Rerouted nets can break the antenna rule again. Diodes go beside their gates with every
-# other cell locked, and the fillers make room.
+# other cell locked, and the fillers make room. The repair aims ECO_ANTENNA_MARGIN percent under
+# the limit: a wire buffer's input in the top's ECO came out of its one round at a ratio of 212
+# against 200 (ECO of the top of commit fab182f).
 for {set pass 1} {$pass <= $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {incr pass} {
   remove_fillers
   locked {} {
-    repair_antennas -iterations 1 -allow_congestion
+    repair_antennas -iterations 1 -allow_congestion -ratio_margin $::env(ECO_ANTENNA_MARGIN)
   }
   filler_placement $::env(FILL_CELLS)
   route_detailed

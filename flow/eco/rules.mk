@@ -16,7 +16,7 @@ ECO_TOP_VIEWS = $(ECO_TOP_WORK)/views
 # and extracted again.
 ECO_ROUNDS = 3
 ECO_SETTINGS = ECO_C_SCALE_SLOW=1.12 ECO_C_SCALE_FAST=0.88 \
-  ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.03 ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=5 ECO_ANTENNA_ROUNDS=3 \
+  ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.03 ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=5 ECO_ANTENNA_ROUNDS=3 ECO_ANTENNA_MARGIN=10 \
   ECO_ROUTE_CLEANUP_ROUNDS=3
 
 # Fixed threads on fixed cores, so that runs repeat exactly: four for the partition, eight for the top.
@@ -24,12 +24,13 @@ ECO_PART_FLOW = taskset -c $(ECO_CPUS) $(MAKE) -j 1 --no-print-directory -f $(FL
   DESIGN_CONFIG=flow/rast_partition/config.mk WORK_HOME=$(ECO_PART_WORK) \
   PLATFORM_DIR=$(ECO_KIT)/platform NUM_CORES=4
 # The top's ECO routes every signal net again in each round (flow/eco/eco.tcl says why), and it
-# gets one antenna round, since every round routes the whole block again.
+# gets two antenna rounds: with one, a net was left at a ratio of 212 against 200 (ECO of the top
+# of commit fab182f).
 # The top's ECO starts after the frozen top is built, so it takes the top flow's eight cores.
 ECO_TOP_CPUS ?= 0-7
 ECO_TOP_FLOW = taskset -c $(ECO_TOP_CPUS) $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/rast_top/config.mk WORK_HOME=$(ECO_TOP_WORK) TOP_BUILD=$(ECO_TOP_WORK) \
-  PARTITION_VIEWS=$(ECO_TOP_VIEWS) PLATFORM_DIR=$(ECO_KIT)/platform NUM_CORES=8 ECO_ANTENNA_ROUNDS=1 ECO_FULL_ROUTE=1
+  PARTITION_VIEWS=$(ECO_TOP_VIEWS) PLATFORM_DIR=$(ECO_KIT)/platform NUM_CORES=8 ECO_ANTENNA_ROUNDS=2 ECO_FULL_ROUTE=1
 
 .PHONY: eco-kit part-eco top-eco top-eco-views eco-banned
 

@@ -127,7 +127,7 @@ export RAST_CHECK_CLOCK_PINS = 1
 # An input port's first cell further than this from its pin, in um, is or gets a buffer with enough gate for the antenna ratio (port_inputs.tcl).
 export RAST_PORT_INPUT_REACH = 150
 export RAST_PORT_INPUT_BUFFER = sg13g2_buf_8
-# A FIFO macro output with a load further than this from its pin, in um, gets a buffer at the pin after the routed repair (macro_outputs.tcl).
+# A FIFO macro signal pin whose net reaches further than this from it, in um, gets a buffer at the pin after the routed repair (macro_outputs.tcl).
 export RAST_MACRO_OUTPUT_MASTERS = RM_IHPSG13_2P_1024x32_c2_bm_bist
 export RAST_MACRO_OUTPUT_REACH = 60
 export RAST_MACRO_OUTPUT_BUFFER = sg13g2_buf_4
