@@ -472,8 +472,8 @@ are those of the frozen build. The top's ECO is not closed yet.
 Development run
 ---------------
 
-We ran ``make -f Makefile -f flow/handoff/rules.mk handoff
-HANDOFF_OUT=build/handoff-dev`` on the first-pass databases. The partition's
+``make -f Makefile -f flow/handoff/rules.mk handoff
+HANDOFF_OUT=build/handoff-dev`` was run on the first-pass databases. The partition's
 ``6_final.odb`` (sha256 2a4b91a88cc2) is signed off. The top's
 (a843bc119b5b) is the one of the first full top sign-off run, which failed,
 with its supply grid in pieces. The SPEF of both levels came from those

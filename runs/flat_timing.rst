@@ -2,7 +2,7 @@ Flat timing and clock insertion across the hierarchy
 =====================================================
 
 Sign-off times each level with the other levels as Liberty models, so two things are
-left to our own scripts: the paths that cross the partition boundary, timed on the real
+left to the project's own scripts: the paths that cross the partition boundary, timed on the real
 trees of both levels, and the clock insertion delay from the ``clk_core`` port through
 the top's tree and a partition's tree to every sink. ``scripts/flat_timing.tcl`` and
 ``scripts/insertion.tcl`` do this in OpenSTA (``sta``), from the netlists and SPEF of both
@@ -63,7 +63,7 @@ Trial data
      - ``estimate_parasitics -placement``, no routing
 
 The placed top has no clock tree, so its ports drive up to 3,000 clock pins directly and
-its latencies come out at 8 to 44 ns. We therefore built the trial tree to have a
+its latencies come out at 8 to 44 ns. The trial tree was therefore built to give a
 top tree to time through. It says nothing about the top's real tree.
 
 Flat timing on the trial data

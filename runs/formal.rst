@@ -5,7 +5,7 @@ Every clock gate must keep one rule: a gated register never has a next state
 different from its present state while its enable is low ("Saaremaa-RAST plan",
 section Clock gating). An equivalence proof with each gate forced open cannot be built
 for the modules that take a gated clock from their parent, and a miter of a whole level
-holds too many SRAMs for induction, so we prove the rule module by module
+holds too many SRAMs for induction, so the rule is proved module by module
 ("Saaremaa-RAST design review", finding G2). The proofs cover
 the eight modules whose registers moved behind a gate in the clock-gating change. All
 of them close, and each one fails as it should when one term is removed from its busy

@@ -238,8 +238,8 @@ Not checked
   that crosses the partition boundary is lost (211 partially annotated drivers). The
   16,675 unannotated drivers are the top's nets and the clock tree's dummy loads.
 - 4,553 standard-cell pins on clock nets take the SDC clock's rate instead of the SAIF
-  (origin ``clock`` in OpenSTA). The testbench runs every clock at its SDC period, but we
-  did not check that all of these pins are on ungated branches.
+  (origin ``clock`` in OpenSTA). The testbench runs every clock at its SDC period, but it was
+  not checked that all of these pins are on ungated branches.
 - OpenSTA takes no SAIF activity on the SRAM outputs. The 562 standard-cell pins with no
   activity are mostly the read data registers' inputs behind them, and count as static.
 - One seed, the typical corner only. The SRAM power rests on the typical Liberty model
@@ -284,7 +284,7 @@ With clock gating
 The clock-gating change (plan, section Clock gating) gates ``clk_vid`` and ``clk_fab``
 near their roots, the partitions' readout branch, and the top's crossing, counter,
 readout and fan-out logic on ``clk_core``. The estimate made from the split above was
-8.1% with every gate. We measured it on the first partition routed with the change
+8.1% with every gate. It was measured on the first partition routed with the change
 (``6_final.v`` sha256 ``00ca6f97cdd2``, its SPEF ``5bc9e552c5fe``) and on the top after
 global routing (``5_1_grt.odb`` written out with ``write_verilog -remove_cells`` for fill,
 decap and antenna cells, sha256 ``0e592300da14``, with its SDC and no top SPEF), in

@@ -6,8 +6,8 @@ Metal1 to Metal5 by 10% (Saaremaa-RAST plan, Late kit update). ``scripts/kit_upd
 applies it and nothing else. Given an output folder, it writes a copy of the flow's
 IHP SG13G2 platform (``OUT/platform``, links to ``$FLOW_HOME/platforms/ihp-sg13g2`` with
 edited copies of the files it changes) and an updated copy of the extraction rules that
-sign-off reads (``OUT/extraction/IHP_rcx_patterns.rules``). We ran it as
-``python3 scripts/kit_update.py build/kit-update/kit`` and used the result to estimate,
+sign-off reads (``OUT/extraction/IHP_rcx_patterns.rules``). It was run as
+``python3 scripts/kit_update.py build/kit-update/kit``, and the result was used to estimate,
 with no change to either layout, what the new capacitance costs the frozen databases.
 
 What the script edits
@@ -93,7 +93,7 @@ The lines matched, from ``build/kit-update/kit_update.log``:
      + line 340: 0.21 0.000129357 1.78608e-05 0.00022
 
 The flow's and sign-off's rules files are equal in this kit, and so are the two
-updated copies. We compared the updated sign-off copy with the kit's line by line: 780
+updated copies. The updated sign-off copy was compared with the kit's line by line: 780
 lines differ, all DIST rows of metals 1 to 5 outside RESOVER, with separation and
 resistance unchanged and every changed value within 5e-6 of 1.1 times the old one.
 
@@ -113,7 +113,7 @@ rules with a second ``[[corner]]`` entry of the same name, which sets only ``rcx
    rcx = "build/kit-update/kit/extraction/IHP_rcx_patterns.rules"
 
 and the same for ``typ_1p20V_25C`` and ``fast_1p32V_m40C``. The locked ``rc`` values
-(``max``, ``nom``, ``min``) stay. We checked this on copies of the committed
+(``max``, ``nom``, ``min``) stay. This was checked on copies of the committed
 configurations (``build/kit-update/signoff/rast_partition_update.toml`` and
 ``rast_top_update.toml``). Sign-off reads the rules as given and still applies 1.12 and
 0.88, as its corners check says:
@@ -132,8 +132,8 @@ capacitance, because sign-off's extraction reads only the database and the rules
 Seen to fail
 ------------
 
-We made a platform folder of links to the kit in which one file was changed, and
-pointed the script at it with ``FLOW_HOME``. First ``setRC.tcl`` with its Metal3 line
+A platform folder of links to the kit, in which one file was changed, was made, and
+the script pointed at it with ``FLOW_HOME``. First ``setRC.tcl`` with its Metal3 line
 written twice:
 
 .. code-block:: text

@@ -1,5 +1,5 @@
-Layout checks of our own
-========================
+The project's own layout checks
+===============================
 
 These checks cover what the sign-off command does not judge: the floorplan targets of
 each level, the die's aspect ratio and channel widths, and the rule that the block

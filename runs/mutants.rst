@@ -119,7 +119,7 @@ Three of them change what a user sees, in cases no run reached:
   through almost-full where it must not. No run counted stall cycles against
   a held buffer that was not full.
 
-We added two steps to the hazards run:
+Two steps were added to the hazards run:
 
 - Every sample of one line spans levels 240 to 255, at ``H_SCALE`` 15, so
   each pixel of columns 0 to 6 in all sixteen macros goes past 255 one hit at

@@ -19,8 +19,8 @@ The first outline came from the synthesized area with buffers and ties left out,
 
 The floorplan swaps each of the 2,956 flops for its scan twin (``sg13g2_dfrbpq_1`` to
 ``sg13g2_sdfrbpq_1``), which adds about 43,000 um2, and ties every unused macro pin with
-its own tie cell (770 ``sg13g2_tielo``, 265 ``sg13g2_tiehi``). We changed
-``scripts/outline.py`` to count each flop at its scan twin's area and derived the outline
+its own tie cell (770 ``sg13g2_tielo``, 265 ``sg13g2_tiehi``). ``scripts/outline.py``
+was changed to count each flop at its scan twin's area, and the outline was derived
 again.
 
 .. list-table::
@@ -88,7 +88,7 @@ the clock edge, and sign-off, which holds them by case analysis, is unchanged.
 Placed result
 -------------
 
-The package moved to a coalescing depth of 7 after these runs. We derived the outline
+The package moved to a coalescing depth of 7 after these runs. The outline was derived
 again (1937.28 x 1349.46 um, TopMetal1 pitch 70.08 um, VDD straps from 22.56 um) and
 placed the partition once more with the same scripts. The depth 7 column is the RTL of
 the latest build, which also has the shared scan stitching script.

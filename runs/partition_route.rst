@@ -11,8 +11,8 @@ ended clean:
    [INFO DRT-0199]   Number of violations = 0.
    [INFO ANT-0002] Found 0 net violations.
 
-Global routing had no overflow, with 32% of Metal2 and 30% of Metal3 in use. We then ran
-``signoff run --only timing,layout`` on ``6_final.odb``. Placement, antenna, parasitics,
+Global routing had no overflow, with 32% of Metal2 and 30% of Metal3 in use. Then
+``signoff run --only timing,layout`` ran on ``6_final.odb``. Placement, antenna, parasitics,
 grid, corners, macros, constrained, clocks, sdc, exceptions and routing passed, with
 setup slack of +0.62 ns. Two checks failed:
 
@@ -32,7 +32,7 @@ them at the fast corner and 1.12 at the slow one, and the hold time of the macro
 as the edge at its pin gets sharper. The two slow edges were left by the flow's last
 repair, which judged them against the same nominal parasitics.
 
-We raised ``HOLD_SLACK_MARGIN`` to 0.2 ns and set ``SLEW_MARGIN`` and ``CAP_MARGIN`` to
+``HOLD_SLACK_MARGIN`` was raised to 0.2 ns, and ``SLEW_MARGIN`` and ``CAP_MARGIN`` to
 20%, so that repair leaves room for sign-off's extraction. The same run showed that the
 design file named a testbench source that had been renamed, so power and IR could not
 run. LVS passed on this layout (10 of 10 items).
@@ -54,11 +54,11 @@ every corner, and LVS (10 items) and DRC on the kit's main rules (3 items) passe
 The path holds three ``sg13g2_dlygate4sd3_1`` (0.66 ns each at the slow corner), which
 hold repair had put there for the output's -0.3 ns hold bound, and it left nothing of
 the 2.5 ns inside the partition. Hold repair keeps setup slack above zero on the
-flow's nominal parasitics, and sign-off's slow corner takes 1.12 times those. We raised
-``SETUP_SLACK_MARGIN`` to 0.2 ns, which also keeps slack for the late kit update.
+flow's nominal parasitics, and sign-off's slow corner takes 1.12 times those. ``SETUP_SLACK_MARGIN``
+was raised to 0.2 ns, which also keeps slack for the late kit update.
 
 ``structure`` failed on ``span_high[7:4]``, which the RTL reads only in an assertion,
-since a chunk's length comes from the low four bits. We listed them under
+since a chunk's length comes from the low four bits. They are listed under
 ``[[allow]]`` with that reason. ``crossings`` failed on the entry for ``rst_core_n`` in
 the shift mode, which sign-off does not search, and that entry was removed.
 
@@ -97,7 +97,7 @@ The RTL changed again before the next build, which stopped in global routing:
 The first global route of that stage had no overflow, so the congestion came with the
 cells that repair had just added and legalized. Metal2 holds the cell pin escapes and
 all SRAM pins, and the layer adjustment of 0.65 left it the least capacity of any layer.
-We lowered it to 0.5. The stage repeated the error exactly before the change, and the
+It was lowered to 0.5. The stage repeated the error exactly before the change, and the
 diagnosis did not find the overflowing gcells, since a replay of the stage outside the
 flow routed without congestion. Global routing then ended with no overflow (Metal2 at
 25%) and detailed routing with no violation after one round of antenna repair.
@@ -139,7 +139,7 @@ Hold repair by cause
 On the signed-off partition (``5_2_route`` 20f162d4) hold repair after the tree put in
 1,935 ``sg13g2_dlygate4sd3_1`` at a ``HOLD_SLACK_MARGIN`` of 0.2 ns, and the repair after
 global routing 41 more, 32,270 um2 in all or 8% of the cell area. To see what they were
-for, we replayed the cts step from that build's ``3_place`` with ``CTS_SNAPSHOTS=1`` in
+for, the cts step was replayed from that build's ``3_place`` with ``CTS_SNAPSHOTS=1`` in
 ``build/part-hold``. The replay wrote the same ``4_1_cts`` (sha1 f0e6a0dc) and kept the
 database before repair.
 
@@ -231,7 +231,7 @@ What each group needs:
 - **Input ports and test controls** took no buffer. The flow times the test controls
   from the clock edge, and sign-off holds both constant in both modes.
 
-We therefore repair every endpoint to 0.1 ns and the SRAM inputs to 0.25 ns after the
+The flow therefore repairs every endpoint to 0.1 ns and the SRAM inputs to 0.25 ns after the
 tree. ``flow/common/post_cts.tcl`` runs the flow's repair at ``HOLD_SLACK_MARGIN`` as
 before and then a hold repair at ``RAST_MACRO_HOLD_MARGIN``, for which a hold false path
 takes out every register, clock-gate and output endpoint. The false path is removed

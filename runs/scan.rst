@@ -1,7 +1,7 @@
 Scan simulation
 ===============
 
-``scripts/scan_sim.py`` is our own check of full scan at both levels, and it covers
+``scripts/scan_sim.py`` is the project's own check of full scan at both levels, and it covers
 finding R7 of the design review. It traces every chain in a gate-level netlist, loads
 random patterns through all chains in an Icarus simulation with the kit's cell models,
 pulses one capture, unloads, and compares each unloaded bit with the next state of that

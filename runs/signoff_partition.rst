@@ -4,7 +4,7 @@ Partition sign-off
 The partition at coalescing depth 7 was built with ``make part-final`` (six threads,
 26 minutes to ``6_final``) after its pins were split over the north and east edges
 (``5_2_route`` 20f162d4, ``6_final.gds`` sha256 3eb4ee9576f6). Detailed routing ended
-with no violation and no antenna fault. We then ran the whole of sign-off on it with
+with no violation and no antenna fault. The whole of sign-off then ran on it with
 ``signoff run signoff/rast_partition.toml --record -j 6`` (signoff 1.6d, on commit
 45e2d98 with the testbench of 44f81d3, 34 minutes). The figures went to
 ``runs/signoff.csv``.
@@ -46,7 +46,7 @@ What the run left out or only noted:
   sign-off configuration turns extra rules off above 10,000 cells.
 - The SRAM macros are black boxes to LVS and DRC.
 - Equivalence and the RTL comparison hold ``scan_en`` and ``test_mode`` at 0. Scan is
-  covered by our own scan simulation.
+  covered by the project's scan simulation.
 - Power comes from a zero-delay run, so glitch power is not counted.
 - The mutants check passed. One survivor is left (21, a sweep step that waits two
   RMWs instead of three), for the reason given in the mutation notes.

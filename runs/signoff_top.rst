@@ -5,7 +5,7 @@ The top was built with ``make top-final`` on commit 45e2d98 and the flow changes
 ``runs/top_route.rst`` lists (``5_2_route`` 1bb8b2fd), around the signed-off partition's
 views (``build/top/views``, written one corner a session from ``5_2_route`` 20f162d4).
 Its GDS was written with the flow report's IR analysis off, because that report stops
-on the supply fault below. We ran the whole of sign-off on it with ``signoff run
+on the supply fault below. The whole of sign-off ran on it with ``signoff run
 signoff/rast_top.toml --record -j 10`` (signoff 1.6d).
 
 Results
@@ -96,7 +96,7 @@ Misses and their causes
 What the run left out or only noted: the kit's extra DRC rules and density, the insides
 of the partitions and the FIFO macro in LVS and DRC (each passed at its own level, and
 the partition's whole run is on the same GDS), glitch power, and equivalence with
-``scan_en`` and ``test_mode`` other than 0, which our scan simulation covers.
+``scan_en`` and ``test_mode`` other than 0, which the project's scan simulation covers.
 
 Sign-off on the make signoff build
 ----------------------------------

@@ -34,8 +34,8 @@ floorplan), the standard cells take 314,969 um2. That is the figure from which
 Coalescing depth
 ----------------
 
-The depth is the parameter that moves the size most. We synthesized copies of the
-package at other depths, each in its own build folder (``build/part/depth-N``), with
+The depth is the parameter that moves the size most. Copies of the
+package were synthesized at other depths, each in its own build folder (``build/part/depth-N``), with
 the committed package left unchanged. Every other setting was the same.
 
 .. list-table:: Depth trials

@@ -66,8 +66,8 @@ What no run reaches:
      - ``OVERFLOW_COUNT`` saturation
      - It needs 2^32 dropped samples, about a minute of overload.
 
-Only the sweep engine's arm cannot be reached by design, and it is the one exclusion we
-propose, for both configurations:
+Only the sweep engine's arm cannot be reached by design, and it is the one exclusion
+proposed, for both configurations:
 
 .. code-block:: toml
 
@@ -154,7 +154,7 @@ were reported and the run failed.
 Bad input
 ---------
 
-We copied two RTL files into the build folder, each with the reset of one control
+Two RTL files were copied into the build folder, each with the reset of one control
 register removed, and ran the check with ``--replace``. Both fail:
 
 .. list-table::
@@ -362,7 +362,7 @@ Wake-up after idle
 
 The clock gates of the idle change close whenever their domain has nothing to do, so the
 first transfer after an idle, and a transfer that arrives just as a gate closes, take
-paths that the other runs rarely reach. We added cases to four of the existing runs,
+paths that the other runs rarely reach. Cases were added to four of the existing runs,
 which keep their own initial blocks, and one step to ``hazards`` for a survivor of the
 mutant draw. Every case idles until the gates it wakes have closed (300 core cycles,
 several times what any gate needs), sends a lone transfer, and then sends the next one at
