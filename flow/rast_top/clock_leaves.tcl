@@ -18,37 +18,47 @@ foreach inst [$block getInsts] {
   if {![regexp {^clkbuf_(\d+)_\d+__f_(.*)$} [$inst getName] -> level tree]} continue
   dict lappend leaves [list $tree $level] $inst
 }
-set moved 0
-dict for {key buffers} $leaves {
-  foreach inst $buffers {
-    set net [[$inst findITerm X] getNet]
-    if {$net eq "NULL"} continue
-    lassign [$inst getLocation] bx by
-    foreach iterm [$net getITerms] {
-      set sink [$iterm getInst]
-      if {$sink eq $inst || ![[$sink getMaster] isSequential]} continue
-      lassign [$sink getLocation] sx sy
-      if {abs($sx - $bx) + abs($sy - $by) <= $reach} continue
-      set best NULL
-      set best_distance 0
-      foreach other $buffers {
-        if {$other eq $inst} continue
-        set other_net [[$other findITerm X] getNet]
-        if {$other_net eq "NULL" || [llength [$other_net getITerms]] - 1 >= $limit} continue
-        lassign [$other getLocation] ox oy
-        set distance [expr {abs($sx - $ox) + abs($sy - $oy)}]
-        if {$distance <= $reach && ($best eq "NULL" || $distance < $best_distance)} {
-          set best $other
-          set best_distance $distance
-        }
+# Each leaf buffer that drives a net, with the other buffers of its tree and depth.
+proc rast_leaf_buffers {leaves} {
+  set out {}
+  dict for {key buffers} $leaves {
+    foreach inst $buffers {
+      set net [[$inst findITerm X] getNet]
+      if {$net ne "NULL"} {
+        lappend out [list $inst $net $buffers]
       }
-      if {$best eq "NULL"} continue
-      $iterm disconnect
-      $iterm connect [[$best findITerm X] getNet]
-      incr moved
-      puts "clock_leaves: [$sink getName] moved from [$inst getName] to [$best getName],\
-        [format %.0f [expr {$best_distance / $dbu}]] um away"
     }
+  }
+  return $out
+}
+set moved 0
+foreach leaf [rast_leaf_buffers $leaves] {
+  lassign $leaf inst net buffers
+  lassign [$inst getLocation] bx by
+  foreach iterm [$net getITerms] {
+    set sink [$iterm getInst]
+    if {$sink eq $inst || ![[$sink getMaster] isSequential]} continue
+    lassign [$sink getLocation] sx sy
+    if {abs($sx - $bx) + abs($sy - $by) <= $reach} continue
+    set best NULL
+    set best_distance 0
+    foreach other $buffers {
+      if {$other eq $inst} continue
+      set other_net [[$other findITerm X] getNet]
+      if {$other_net eq "NULL" || [llength [$other_net getITerms]] - 1 >= $limit} continue
+      lassign [$other getLocation] ox oy
+      set distance [expr {abs($sx - $ox) + abs($sy - $oy)}]
+      if {$distance <= $reach && ($best eq "NULL" || $distance < $best_distance)} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    if {$best eq "NULL"} continue
+    $iterm disconnect
+    $iterm connect [[$best findITerm X] getNet]
+    incr moved
+    puts "clock_leaves: [$sink getName] moved from [$inst getName] to [$best getName],\
+      [format %.0f [expr {$best_distance / $dbu}]] um away"
   }
 }
 puts "clock_leaves: $moved registers moved to a nearer leaf buffer"
@@ -62,35 +72,32 @@ puts "clock_leaves: $moved registers moved to a nearer leaf buffer"
 # buffer whose registers still lie beyond the reach moves to the centre of their bounding box,
 # where that shortens its longest wire, and the moved buffers are legalized.
 set relocated 0
-dict for {key buffers} $leaves {
-  foreach inst $buffers {
-    set net [[$inst findITerm X] getNet]
-    if {$net eq "NULL"} continue
-    lassign [$inst getLocation] bx by
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      set sink [$iterm getInst]
-      if {$sink eq $inst || ![[$sink getMaster] isSequential]} continue
-      lassign [$sink getLocation] sx sy
-      lappend xs $sx
-      lappend ys $sy
-    }
-    if {[llength $xs] == 0} continue
-    set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-    set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-    set before 0
-    set after 0
-    foreach sx $xs sy $ys {
-      set before [expr {max($before, abs($sx - $bx) + abs($sy - $by))}]
-      set after [expr {max($after, abs($sx - $cx) + abs($sy - $cy))}]
-    }
-    if {$before <= $reach || $after >= $before} continue
-    $inst setLocation $cx $cy
-    incr relocated
-    puts "clock_leaves: [$inst getName] moved to its registers, longest reach\
-      [format %.0f [expr {$before / $dbu}]] um before, [format %.0f [expr {$after / $dbu}]] um after"
+foreach leaf [rast_leaf_buffers $leaves] {
+  lassign $leaf inst net
+  lassign [$inst getLocation] bx by
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set sink [$iterm getInst]
+    if {$sink eq $inst || ![[$sink getMaster] isSequential]} continue
+    lassign [$sink getLocation] sx sy
+    lappend xs $sx
+    lappend ys $sy
   }
+  if {[llength $xs] == 0} continue
+  set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set before 0
+  set after 0
+  foreach sx $xs sy $ys {
+    set before [expr {max($before, abs($sx - $bx) + abs($sy - $by))}]
+    set after [expr {max($after, abs($sx - $cx) + abs($sy - $cy))}]
+  }
+  if {$before <= $reach || $after >= $before} continue
+  $inst setLocation $cx $cy
+  incr relocated
+  puts "clock_leaves: [$inst getName] moved to its registers, longest reach\
+    [format %.0f [expr {$before / $dbu}]] um before, [format %.0f [expr {$after / $dbu}]] um after"
 }
 if {$relocated > 0} {
   detailed_placement
