@@ -515,3 +515,25 @@ of -0.259 ns, which rounds 2 and 3 did not repair ("no change"), and the antenna
 the one antenna repair left (``eco_antennas.log``, among them net4696). The ECO's sign-off
 (``rast_top-eco``) had started and the project's checks on the ECO build had not run when this
 record was written.
+
+Its sign-off, ``signoff run signoff/rast_top-eco.toml -j 3 --out /var/cache/rel5-so-topeco``
+in the same clone after the session that built it had ended, printed 28 checks before it was
+stopped to free its cores for the next make signoff run (mutants had not printed):
+
+.. code-block:: text
+
+   FAIL  electrical   15 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst u_stream.u_fifo.u_memory.u_macro/B_DIN[22] 0.8542 ns (at most 0.5952)
+           fail slew/func/typ_1p20V_25C: 1 pins over; worst u_stream.u_fifo.u_memory.u_macro/B_DIN[22] 0.5159 ns (at most 0.476)
+   FAIL  antenna      0 of 1 items passed
+           fail nets: 1 nets break an antenna rule: net4696 on Metal3 at wire4696/A (ratio 212.34, at most 200.00)
+   FAIL  clocks       19 of 22 items passed          (the frozen top's clock port skew and slew)
+   PASS  lock design size structure crossings equiv frozen routing parasitics slack corners lvs
+         placement power constrained exceptions sdc coverage bench grid ir macros rtl gatesim drc
+
+The slew slack of -0.259 ns that the ECO could not repair is this pin: the FIFO's write data
+``B_DIN[22]``, driven by an ``sg13g2_buf_2`` 262 um away in the frozen layout, whose wire the
+update's 10% made too slow for the macro pin's limit. The frozen flow now puts a buffer at every
+FIFO pin whose net reaches further than 60 um (``flow/rast_top/macro_outputs.tcl``, described in
+``runs/top_route.rst``), and the ECO's antenna repair aims 10% under the limit and gets two
+rounds at the top (``ECO_ANTENNA_MARGIN``, ``ECO_ANTENNA_ROUNDS``).
