@@ -59,6 +59,7 @@ set ::env(SETUP_SLACK_MARGIN) 0.4
 log_cmd repair_design -verbose -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN) \
   -max_wire_length $::env(RAST_MAX_WIRE_LENGTH)
 source [file join [file dirname [info script]] macro_outputs.tcl]
+source [file join [file dirname [info script]] weak_drivers.tcl]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
