@@ -47,3 +47,8 @@ rast_top dev3 port registers through logic west ones moved east leaf moves,,,,17
 rast_top dev4 only east port registers moved west ones delayed (dfe3e82),0.476,,-0.448,76,0,,/var/cache/rast-dev4 six threads; signoff --only: port skew 0.311 ns (pass); crossing gate output 344 fF; cell and net of one name
 rast_top ECO full route round 1 (cf0440c),-0.002,,0.052,,3,,/var/cache/rast-rel4 eco top; frozen -1.091 ns on the updated kit; detailed route 3 after 64 iterations; stopped
 rast_top make signoff fab182f,0.668,0.0,0.044,93,0,,make signoff clean clone /var/cache/rast-rel5; signoff: slack pass; port skew 0.686 ns; clock slew 183.8 ps; antenna vid_y[6]; A_DOUT[17] 69.27 fF; flat +0.300/+0.049; idle 12.45%
+rast_top ECO of fab182f signoff (rel5),,,,,,,signoff run rast_top-eco (stopped before mutants): electrical B_DIN[22] slew 0.854 ns; antenna net4696 212; clocks port skew 0.712 ns and slew 218 ps; the rest pass
+rast_top dev5 east arm without delay cell; port clocks to the clock's mean; leaf buffers moved; far inputs buf_8; FIFO outputs buffered (7e34660),0.397,,0.052,102,0,,/var/cache/rast-dev5 eight threads; signoff --only: port skew 0.442 ns; clock slew 139.95 ps; antenna 0; capacitance pass; slew B_MEN/B_WEN 1.098 ns
+rast_top make signoff ce37d83 (rel6),0.46,,,102,0,,make signoff clean clone /var/cache/rast-rel6 stopped after the top's partial sign-off: slew 2.532 ns on a nor3_1's far wire buffer; antenna 0; capacitance pass
+rast_top dev6 leaf step on cluster leaves and far registers split (9818aaf),0.407,,-0.016,105,0,,/var/cache/rast-dev6 four threads; signoff --only: port skew 0.396 ns; clock slew 104.28 ps; hold -0.016 ns on 4 clk_vid endpoints; the weak driver's slew 2.534 ns
+rast_partition make signoff 54153d1 (rel7),0.131,,0.101,0,0,,make signoff clean clone /var/cache/rast-rel7: SIGNOFF PASS both builds; signoff run --release PASS both builds
