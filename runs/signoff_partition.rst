@@ -161,3 +161,28 @@ build/signoff-release/NAME``):
 
    SIGNOFF PASS rast_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS rast_partition-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Release run: make signoff at 54153d1
+------------------------------------
+
+``make signoff`` ran again on a clean clone at commit 54153d1 (build folder
+``/var/cache/rast-rel7``, empty at 01:35). The partition's flow and RTL are unchanged
+since 401b091, and its ``6_final.odb`` is again sha256 e8b03e955bdb. Its sign-off gave the
+same verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS rast_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS rast_partition-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The release bars ran on that clone's build right after (``taskset -c 8-10 signoff run -j 3
+--release --out /var/cache/rel7-release-part signoff/rast_partition.toml``, and the ECO
+build on cores 11 to 13):
+
+.. code-block:: text
+
+   SIGNOFF PASS rast_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS rast_partition-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Figures of the release runs: frozen build setup +0.131 ns, hold +0.101 ns, 18.43 mW,
+362,368 um2 of cells; ECO build setup +0.149 ns, hold +0.102 ns, 18.60 mW, 368,730 um2.

@@ -13,32 +13,23 @@ chip integration.
 
 ## Status
 
-`make signoff` ran on a clean clone at commit fab182f (build folder empty at the start, 21:40),
-partition and top built from synthesis in the one run.
+`make signoff` ran on a clean clone at commit 54153d1 (build folder empty at the start,
+01:35), partition and top built from synthesis in the one run.
 
-- **Partition: signed off in both builds.** SIGNOFF PASS for `rast_partition` and for its ECO on
-  the kit's late update, `rast_partition-eco`, in that run. Both builds passed
-  `signoff run --release` at commit cb3083f, whose partition flow and RTL are the same
-  (`runs/signoff_partition.rst`, `runs/eco.rst`).
-- **Top: timing closed, not signed off.** In that run's top sign-off, every setup and hold item
-  passes at every corner and mode (worst report paths: setup +0.668 ns, hold +0.036 ns), as do
-  structure, equivalence, crossings, LVS, IR, parasitics, macros, the bench and the SDC checks.
-  Flat timing across both levels passes (setup +0.300 ns, hold +0.039 ns), and so do insertion
-  (3.664 ns), idle power (12.45%), TopMetal2 and both scan simulations. Open, each in
-  `signoff/pending` with its figure: clock port skew 0.686 ns at the display port registers
-  (limit 0.5), clock slew 184 ps on 9 pins at the typical corner (limit 150), one antenna net
-  (`vid_y[6]`) and one FIFO macro output at 69 fF (limit 64). The kit's DRC deck, the gate-level
-  simulation and the RTL checks pass too; the routing, grid, placement, power and mutant checks
-  and the verdict had not printed when this was written (`runs/signoff_top.rst`).
-- What closed the top's timing (`runs/top_route.rst`): buffers on every wire over 500 um and
-  Metal1's capacitance counted in the repair after global routing; clock spines along the
-  channel arms; channel clock gates fed behind the first delay cell; the display port registers
-  brought to the east arm's far end or their clocks delayed; far clock sinks moved to nearer
-  leaves; a check that no register loses its clock in the tree.
-- The top's ECO on the late update now routes every signal net again in each round. In the make
-  signoff run of fab182f it ended with 0 banned instances, 99.99% of the others kept, 0 routing
-  violations and, on its own extraction, setup +0.193 ns and hold +0.033 ns; a slew slack of
-  -0.259 ns and antenna violations were left, and its sign-off had not finished (`runs/eco.rst`).
+- **Partition: signed off and released in both builds.** SIGNOFF PASS for `rast_partition`
+  and for its ECO on the kit's late update, `rast_partition-eco`, in that run, and both passed
+  `signoff run --release` on that clone (`runs/signoff_partition.rst`, `runs/eco.rst`).
+- **Top: not signed off.** TOP_STATUS_PLACEHOLDER
+- What the last round changed at the top (`runs/top_route.rst`), each from a cause read on the
+  sign-off of the top of fab182f: the east arm's clock chain without its delay cell and the
+  port registers' delay cells aimed at the clock's mean over all registers (port skew); far
+  clock leaf buffers moved to their registers, the tree builder's cluster leaves included, and
+  registers still far from their leaf given a buffer beside them (clock slew); a buffer with
+  enough gate at every input port whose first cell stands far from its pin (antenna); a buffer
+  at every FIFO pin whose net reaches far (macro load and slew); and a buffer beside every
+  weakest-drive cell whose loads lie over 250 um away (slew).
+- The top's ECO on the late update routes every signal net again in each round, and its
+  antenna repair now aims 10% under the limit in two rounds (`runs/eco.rst`).
 
 Items that are not met stand in `signoff/pending` with their figures. RTL freeze is
 declared at commit 3b4922f; an RTL change after it names its reason from a report, a
@@ -52,8 +43,8 @@ the slow and fast corners), scan flops, clock gates, 5% derates and the uncertai
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 9.708 ns (103 MHz) | partition: setup +0.131 ns, hold +0.101 ns, every corner and mode | make signoff at 401b091: signoff rast_partition |
-| | | partition, ECO build on the updated kit: setup +0.149 ns, hold +0.102 ns | make signoff at 401b091: signoff rast_partition-eco |
+| core clock | 9.708 ns (103 MHz) | partition: setup +0.131 ns, hold +0.101 ns, every corner and mode | make signoff at 54153d1: signoff rast_partition (and --release) |
+| | | partition, ECO build on the updated kit: setup +0.149 ns, hold +0.102 ns | make signoff at 54153d1: signoff rast_partition-eco (and --release) |
 | | | top: every setup and hold item passes; worst report paths setup +0.668 ns, hold +0.036 ns | make signoff at fab182f: signoff rast_top (slack) |
 | boundary timing, flat | no negative slack across the levels | func slow: setup +0.300 ns, hold +0.049 ns; func fast: setup +3.915 ns, hold +0.039 ns | make signoff at fab182f: make flat-timing |
 | setup and hold uncertainty | 3% of period, 50 ps | in the SDC of every mode | sign-off sdc check, both levels |
@@ -70,8 +61,8 @@ the slow and fast corners), scan flops, clock gates, 5% derates and the uncertai
 | insertion delay | at most 5.1 ns (partition share 2.8 ns) | 3.664 ns at most on clk_core (top to partition pin 1.194 ns, partition pin to sinks 2.470 ns) | make signoff at fab182f: make insertion, slow corner |
 | idle power | at most 15% of full load | 12.45% with clock gating, both levels routed with SPEF (11.90% on the top of 186a71c, 29.12% before gating) | make signoff at fab182f: make idle-power, runs/signoff_top.rst |
 | static IR drop | at most 1.0% per rail at each level | partition 0.054% (0.65 mV) fed at its TopMetal1 pins; top 0.20% on VDD (2.35 mV) and 0.21% on VSS (2.48 mV), grid in one piece | signoff rast_partition; make signoff at fab182f: signoff rast_top (ir) |
-| late kit update | no banned instance, at least 95% of the others kept in place | partition: 3,471 banned instances before, 0 after, 17,382 of 17,382 kept (100.00%); top: 3,488 before, 0 after, 14,128 of 14,129 kept (99.99%), routed with 0 violations, its sign-off not finished | make signoff at 401b091: make part-eco; make signoff at fab182f: make top-eco, runs/eco.rst |
-| global routing at the array centre | no overflow | 93 units on the top of fab182f, 66 on 186a71c (miss: not 0; 1,559 at 52191c3); detailed routing converges to 0 violations | top 5_1_grt of the make signoff run at fab182f, runs/top_route.rst |
+| late kit update | no banned instance, at least 95% of the others kept in place | partition: 3,471 banned instances before, 0 after, 17,382 of 17,382 kept (100.00%); top: 3,488 before, 0 after, 14,128 of 14,129 kept (99.99%), routed with 0 violations, its sign-off not finished | make signoff at 54153d1: make part-eco; make signoff at fab182f: make top-eco, runs/eco.rst |
+| global routing at the array centre | no overflow | 105 units on the top of 54153d1, 93 on fab182f, 66 on 186a71c (miss: not 0; 1,559 at 52191c3) | top 5_1_grt of the make signoff runs at 54153d1 and fab182f, runs/top_route.rst |
 
 ## Test command
 
