@@ -19,7 +19,16 @@ chip integration.
 - **Partition: signed off and released in both builds.** SIGNOFF PASS for `rast_partition`
   and for its ECO on the kit's late update, `rast_partition-eco`, in that run, and both passed
   `signoff run --release` on that clone (`runs/signoff_partition.rst`, `runs/eco.rst`).
-- **Top: not signed off.** TOP_STATUS_PLACEHOLDER
+- **Top: not signed off.** The last complete top sign-off is that of the make signoff run at
+  fab182f: every setup and hold item passed (worst report paths setup +0.668 ns, hold
+  +0.036 ns), and clock port skew (0.686 ns), clock slew (184 ps on 9 pins), one antenna net
+  and one FIFO output load (69 fF) were open. The flow changes below were each checked on
+  development builds of the top (dev5, dev6: port skew 0.396 to 0.442 ns, clock slew 104 ps,
+  no antenna net, FIFO loads within their limit); dev6 also showed a hold miss of 0.016 ns on 4
+  `clk_vid` endpoints at the slow corner and the slew of one weak driver's far wire, which the
+  last change takes. In the run at 54153d1 the top's detailed routing had not converged when
+  this was written (shorts of five nets with the partitions' obstructions after its antenna
+  rounds), so the top of that run has no sign-off (`runs/top_route.rst`).
 - What the last round changed at the top (`runs/top_route.rst`), each from a cause read on the
   sign-off of the top of fab182f: the east arm's clock chain without its delay cell and the
   port registers' delay cells aimed at the clock's mean over all registers (port skew); far
