@@ -539,12 +539,59 @@ Each check was seen to fail on a bad copy of one view:
      - ``Metal1 is drawn over (0,-0.22;4359.84,2721.82) um, outside the
        abstract's``
 
+Both builds
+~~~~~~~~~~~
+
+``make handoff HANDOFF_OUT=/var/cache/rel5-handoff HANDOFF_CPUS=8-13`` ran on the
+databases of the make signoff run at commit fab182f (both levels, frozen and ECO
+build; the hand-off scripts are the same at every later commit up to this note's).
+It ended with status 0 in about 8 minutes, wrote every view of both builds and both
+levels, and read each one back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - read back
+     - frozen ``rast_partition``
+     - frozen ``rast_top``
+     - ECO ``rast_partition``
+     - ECO ``rast_top``
+   * - abstract and pin order
+     - 88 signal pins
+     - 191 signal pins; TopMetal1 blockage in 1,003 rectangles
+     - 88 signal pins
+     - 191 signal pins
+   * - Liberty, each corner
+     - 128 arc sets
+     - 291 arc sets
+     - 128 arc sets
+     - 291 arc sets
+   * - SPEF, each corner
+     - every loaded driver annotated, 295 without loads
+     - every loaded driver annotated, 249 without loads
+     - every loaded driver annotated, 295 without loads
+     - every loaded driver annotated, 249 without loads
+   * - supply netlist
+     - 326,484 instances
+     - 235,300 instances
+     - 324,781 instances
+     - 233,568 instances
+   * - GDS
+     - nothing past the outline
+     - 0.63 um south (TopMetal1), 0.24 um west and east
+     - nothing past the outline
+     - 0.63 um south (TopMetal1), 0.24 um west and east
+
+The partitions' SPEF came from their sign-off runs (both PASS); the tops' came from
+``extract_parasitics`` on the kit's rules (frozen) and on the updated rules (ECO), since
+neither top sign-off run of that clone had finished. The frozen top of that run is not signed off (its open items are in
+``signoff/pending``), and its ECO build's sign-off was stopped before its verdict, so
+these views show that ``make handoff`` builds and reads back every view; they are not
+the views of a signed-off top.
+
 Not checked:
 
-- The views for the final hand-off. The top is to be routed again with the
-  grid fix and the clock-gating change, after which ``make handoff`` must run
-  again, and the counts above will change.
-- The ECO build, which does not exist yet.
+- The views for the final hand-off, which wait for a signed-off top.
 - LVS with the supply netlist, and a chip-level router or grid generator
   reading the abstract.
 - The top's timing model against flat timing of both levels.
