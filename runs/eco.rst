@@ -527,7 +527,9 @@ stopped to free its cores for the next make signoff run (mutants had not printed
            fail slew/func/typ_1p20V_25C: 1 pins over; worst u_stream.u_fifo.u_memory.u_macro/B_DIN[22] 0.5159 ns (at most 0.476)
    FAIL  antenna      0 of 1 items passed
            fail nets: 1 nets break an antenna rule: net4696 on Metal3 at wire4696/A (ratio 212.34, at most 200.00)
-   FAIL  clocks       19 of 22 items passed          (the frozen top's clock port skew and slew)
+   FAIL  clocks       19 of 22 items passed
+           fail port_skew/func/slow_1p08V_125C/clk_core: 0.71172 ns (at most 0.5), u_readout.disp_data[5]$_DFF_PN0_/CLK at 3.665, mean 2.953
+           fail slew/func/typ_1p20V_25C: 217.77 ps (at most 150), u_perf_counters.counted$_DFF_PN0_/CLK; 6 of 2261 pins over
    PASS  lock design size structure crossings equiv frozen routing parasitics slack corners lvs
          placement power constrained exceptions sdc coverage bench grid ir macros rtl gatesim drc
 
