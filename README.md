@@ -23,7 +23,7 @@ chip integration.
   fab182f: every setup and hold item passed (worst report paths setup +0.668 ns, hold
   +0.036 ns), and clock port skew (0.686 ns), clock slew (184 ps on 9 pins), one antenna net
   and one FIFO output load (69 fF) were open. The flow changes below were each checked on
-  development builds of the top (dev5, dev6: port skew 0.396 to 0.442 ns, clock slew 104 ps,
+  development builds of the top (dev5, dev6: port skew 0.442 and 0.396 ns, clock slew 140 and 104 ps,
   no antenna net, FIFO loads within their limit); dev6 also showed a hold miss of 0.016 ns on 4
   `clk_vid` endpoints at the slow corner and the slew of one weak driver's far wire, which the
   last change takes. In the run at 54153d1 the top's detailed routing had not converged when
