@@ -423,6 +423,27 @@ foreach region {west east north south} {
   }
 }
 
+# GATES ON CLK_VID AND CLK_FAB
+# Each drives one buffer of the tree's kind beside it, which takes every load of the gated net and
+# is the root that the tree builder is given. Left to the tree builder, the video gate, an
+# sg13g2_slgcp_1, drove its register tree's root beside it and the FIFO's root 600 um away:
+# 188 fF of routed wire and pins, 1.18 ns of slew and 0.956 ns of delay at the slow corner in
+# sign-off. Its registers were then clocked 0.56 ns after the free branch's, and four
+# free-to-gated paths missed hold by up to 0.016 ns at the slow corner (development build dev6,
+# on whose global-route database an estimate read 69 fF on that net and 0.74 ns of hold slack).
+set other_gate_nets {}
+foreach inst $other_gates {
+  set gated_name [[[$inst findITerm GCLK] getNet] getName]
+  set loads [rast_clock_loads $gated_name]
+  if {[llength $loads] == 0} {
+    error "clock_tree.tcl: gate [$inst getName] drives nothing"
+  }
+  set location [lmap value [$inst getLocation] {rast_microns $value}]
+  lappend other_gate_nets [rast_insert -buffer_cell $buffer -net $gated_name -load_pins $loads \
+    -location $location -buffer_name clocktree_gate_out -net_name [string map {. _} $gated_name]_out]
+  puts "clock_tree: gate [$inst getName] drives [llength $loads] loads through a buffer beside it"
+}
+
 # TREE BUILDER
 # It is given the three tap nets, the gated nets and the other clocks, so the trunk stays as built here. Buffers that insert_buffer makes are marked as the resizer's, which the tree builder would leave alone.
 foreach inst [$block getInsts] {
@@ -432,9 +453,7 @@ foreach inst [$block getInsts] {
 }
 set tree_nets [lsearch -all -inline -not -exact [concat [list $strip_net] $west_net $east_net $north_net $south_net] ""]
 lappend tree_nets {*}$gate_nets
-foreach inst $other_gates {
-  lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
-}
+lappend tree_nets {*}$other_gate_nets
 lappend tree_nets clk_vid clk_fab
 puts "clock_tree: tree nets $tree_nets"
 set ::env(CTS_ARGS) [concat $::env(RAST_CTS_ARGS) [list -clk_nets $tree_nets]]

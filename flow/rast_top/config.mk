@@ -131,8 +131,9 @@ export RAST_PORT_INPUT_BUFFER = sg13g2_buf_8
 export RAST_MACRO_OUTPUT_MASTERS = RM_IHPSG13_2P_1024x32_c2_bm_bist
 export RAST_MACRO_OUTPUT_REACH = 60
 export RAST_MACRO_OUTPUT_BUFFER = sg13g2_buf_4
-# A net whose weakest-drive driver has loads further than this, in um, gets a buffer beside the driver after the routed repair (weak_drivers.tcl).
+# A net whose weakest-drive driver has loads further than this, in um, with an estimated slew at them above RAST_WEAK_DRIVER_SLEW, in ns, gets a buffer beside the driver after the routed repair (weak_drivers.tcl).
 export RAST_WEAK_DRIVER_REACH = 250
+export RAST_WEAK_DRIVER_SLEW = 1.0
 export RAST_WEAK_DRIVER_BUFFER = sg13g2_buf_4
 export RAST_CLOCK_PAD_STRIP =
 export RAST_CLOCK_PAD_CHANNEL = sg13g2_dlygate4sd3_1 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16
