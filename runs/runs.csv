@@ -52,3 +52,5 @@ rast_top dev5 east arm without delay cell; port clocks to the clock's mean; leaf
 rast_top make signoff ce37d83 (rel6),0.46,,,102,0,,make signoff clean clone /var/cache/rast-rel6 stopped after the top's partial sign-off: slew 2.532 ns on a nor3_1's far wire buffer; antenna 0; capacitance pass
 rast_top dev6 leaf step on cluster leaves and far registers split (9818aaf),0.407,,-0.016,105,0,,/var/cache/rast-dev6 four threads; signoff --only: port skew 0.396 ns; clock slew 104.28 ps; hold -0.016 ns on 4 clk_vid endpoints; the weak driver's slew 2.534 ns
 rast_partition make signoff 54153d1 (rel7),0.131,,0.101,0,0,,make signoff clean clone /var/cache/rast-rel7: SIGNOFF PASS both builds; signoff run --release PASS both builds
+rast_top make signoff 54153d1 (rel7) detailed route,,,,105,42,,make signoff clean clone /var/cache/rast-rel7: 201 weak-driver buffers and 174 hold buffers; detailed route 22 shorts after 64 iterations and 42 after two antenna rounds; stopped by the session's end in route cleanup
+rast_top dev7 video and fabric gates buffered; weak-driver rule bound at 1.0 ns estimated slew (d0587ef),0.375,,0.043,97,0,,/var/cache/rast-dev7 eight threads from the placed top of fab182f; signoff --only: every item passed; port skew 0.417 ns; clock slew 90.1 ps; worst slew 2.259 ns; antenna 0
