@@ -539,3 +539,58 @@ update's 10% made too slow for the macro pin's limit. The frozen flow now puts a
 FIFO pin whose net reaches further than 60 um (``flow/rast_top/macro_outputs.tcl``, described in
 ``runs/top_route.rst``), and the ECO's antenna repair aims 10% under the limit and gets two
 rounds at the top (``ECO_ANTENNA_MARGIN``, ``ECO_ANTENNA_ROUNDS``).
+
+ECO in the make signoff run of commit d0587ef
+---------------------------------------------
+
+``make part-eco`` in the ``make signoff`` run of commit d0587ef (``/var/cache/rast-rel8``):
+
+.. code-block:: text
+
+   timing      frozen   slow  setup  -0.085 ns  tns   -0.228 ns  hold   0.418 ns
+   timing      frozen   fast  setup   1.578 ns  tns    0.000 ns  hold   0.123 ns
+   banned      round 1 sg13g2_buf_1               2362
+   banned      round 1 sg13g2_inv_1               1109
+   changes     round 1  3471 swapped or resized, 3 added, 0 removed, 1153 moved, 5018 nets rerouted
+   route       round 1 0 violations left
+   timing      round1   slow  setup   0.150 ns  tns    0.000 ns  hold   0.372 ns
+   timing      round1   fast  setup   1.587 ns  tns    0.000 ns  hold   0.102 ns
+   round 2     no change
+   round 3     no change
+   kept in place     17382 (100.00%, same master, location and orientation)
+   BANNED CELLS PASS
+   SIGNOFF PASS rast_partition-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+``make top-eco`` in the same run, from the frozen top that signed off
+(``runs/signoff_top.rst``):
+
+.. code-block:: text
+
+   timing      frozen   slow  setup  -0.925 ns  tns -118.992 ns  hold   0.208 ns
+   timing      frozen   fast  setup   3.756 ns  tns    0.000 ns  hold   0.043 ns
+   electrical  frozen   slew slack   0.046 ns  load slack  0.0471 pF
+   banned      round 1 sg13g2_buf_1               1665
+   banned      round 1 sg13g2_inv_1               1771
+   changes     round 1  3437 swapped or resized, 0 added, 0 removed, 1362 moved, 5363 nets rerouted
+   routing     round 1 every signal net routed again (11981 wires removed)
+   route       round 1 0 violations left          (after the first route and both antenna routes)
+   timing      round1   slow  setup  -0.135 ns  tns   -1.817 ns  hold   0.115 ns
+   timing      round1   fast  setup   3.782 ns  tns    0.000 ns  hold  -0.137 ns
+   changes     round 2  2 swapped or resized, 19 added, 0 removed, 1 moved, 41 nets rerouted
+   routing     round 2 every signal net routed again (17322 wires removed)
+   route       round 2 3 violations, their 4 nets routed again
+   ...
+   route       round 2 11 violations left
+
+Round 1's full route of every net came out with setup -0.135 ns at the slow corner and hold
+-0.137 ns at the fast one, on its own extraction, and round 2 repaired them with 19 buffers and
+2 resized cells, 41 nets in all. Its full route then threw away round 1's clean route, and its
+detailed route ended with shorts on Metal5 at x 188 to 257 um, y 1,040 to 1,078 um, beside the
+strip's clock taps (``clknet_0_u_config_vid_destination_gated_clock_out4176``, ``net5121``,
+``weak_driver_net5221``, ``clk_core_gate_feed4128``), 11 after the cleanup rounds. The run was
+stopped there, in round 2's second antenna route, at 08:17.
+
+Change (the commit after d64f2c9): a round that changes at most ``ECO_FULL_ROUTE_NETS`` (1,000)
+nets routes only those, incrementally, as the partition's ECO does; round 1, with its 5,363 nets,
+still routes every net again. The partition's ECO does not set ``ECO_FULL_ROUTE``, so the change
+does not reach it.

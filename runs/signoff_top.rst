@@ -334,3 +334,53 @@ The project's checks on that top (``make own-checks`` in the same run):
 The top's global route left 93 units of overflow; detailed routing reached 0 violations after
 15 iterations and 0 again after each antenna round. The picture in ``doc/images`` is of this
 top's GDS. Its ECO (``make top-eco``, full route in each round) was in its first round.
+
+make signoff at commit d0587ef: SIGNOFF PASS
+--------------------------------------------
+
+``make signoff`` on a clean clone of commit d0587ef (``/var/cache/rast-rel8``, build folder
+empty at the start, 05:30). At 06:09, while the top was being placed and before any sign-off
+run of the top, the clone was fast-forwarded to d64f2c9, which differs from d0587ef only in
+``signoff/pending`` (the three top rows under which nothing had failed on dev7) and in
+``runs/``; every sign-off run of the top read d64f2c9. The flow, RTL and constraints are the
+same in both. The top's databases are those of dev7 (``6_final.odb`` sha256 e0cd786fb484 in
+both), and the partition's are those of the earlier runs (e8b03e955bdb). The top's
+``signoff run signoff/rast_top.toml -j 3 --record`` ran from 06:42 to 07:38 (on cores 8 to 14,
+moved there from 12 to 14 while the partition's ECO sign-off shared them):
+
+.. code-block:: text
+
+   SIGNOFF PASS rast_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   slack       setup +0.375 ns (func slow, u_perf_counters.u_stall_cycles.low_half[15] to
+               u_counters_core.source_hold[92]); hold +0.043 ns (func fast), +0.247 ns (slow)
+   clocks      port skew clk_core 0.417 ns (at most 0.5; u_perf_counters.u_chunk_count.
+               high_half_next[5] at 3.282, mean 2.865), clk_vid 0.093, clk_fab 0.068;
+               clock slew 90.1 ps at the typical corner (at most 150)
+   electrical  worst slew wire4542/A 2.259 ns (at most 2.507); worst load A_DOUT[6] 15.68 fF
+   antenna     0 nets break an antenna rule
+   drc         pass, 862 rules of the kit's deck, 2,788 s (density not checked)
+   lvs         pass, 234,568 instances, 17,595 nets and 193 ports compared
+   ir          0.199% on VDD (2.39 mV), 0.161% on VSS (1.93 mV)
+   power       88.58 mW on the workload run, typical corner
+   mutants     all 26 of 30 (86.7%), control 18 of 20 (90%), the survivors of "Mutants"
+   gatesim     22 of 22 (synthesis and final netlists, eleven runs each)
+   size        12,980 cells (at most 33,000), 22,000 planned
+
+The partition of the same run: ``SIGNOFF PASS rast_partition`` (29 passed) and
+``SIGNOFF PASS rast_partition-eco`` (30 passed).
+
+The project's checks on the same build (``make own-checks``, in the run):
+
+.. code-block:: text
+
+   XCHECK PASS
+   FLAT TIMING PASS   func slow setup +0.298 hold +0.240; func fast setup +3.897 hold +0.049 (ns)
+   INSERTION PASS     clk_core 3.676 ns at most (limit 5.1); partition pin 1.201, pin to sinks 2.475
+   TopMetal2 PASS     0 shapes in either GDS
+   floorplan          every item PASS (die 1.601:1, channels 24.78 and 24.96 um, macros, halos)
+   utilization        35.48% at the floorplan, 36.63% placed (R9, listed in signoff/pending)
+   IDLE POWER PASS    12.49% of workload standard-cell power (limit 15%)
+   scan simulation    partition: 15,888 bits compared, 0 mismatches; top with partitions:
+                      76,974 bits compared, 0 mismatches
+
+The picture ``doc/images/rast_top_routed.png`` is of this top's GDS (``make top-routed-picture``).

@@ -121,9 +121,10 @@ set ::lap_start [clock milliseconds]
 remove_fillers
 set start [placed_cells]
 set start_pins [net_pins]
-# ECO_FULL_ROUTE: every signal net is routed again from a new global route (see ROUTING). The
-# incremental route is started in either case: the resizer's buffer removal reads its grid, and
-# crashed in GlobalRouter::getPinGridPositions without it (top ECO of commit cf0440c).
+# ECO_FULL_ROUTE: every signal net is routed again from a new global route when the round
+# changed more than ECO_FULL_ROUTE_NETS nets (see ROUTING). The incremental route is started in
+# either case: the resizer's buffer removal reads its grid, and crashed in
+# GlobalRouter::getPinGridPositions without it (top ECO of commit cf0440c).
 set full_route [expr {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE) == 1}]
 global_route -start_incremental -allow_congestion
 
@@ -257,7 +258,16 @@ note [format "changes     round %d  %d swapped or resized, %d added, %d removed,
 # routed again as the frozen flow routes it: a global route of all nets under the same
 # arguments, layer adjustments and TopMetal1 obstructions (kept in the database), then the
 # detailed route.
+# A later round changes a few nets (41 in round 2 of the top's ECO of commit d0587ef, after 5,363
+# in round 1). There the full route threw away a clean route: its detailed route, 0 violations
+# in round 1, ended round 2 with 11 shorts on Metal5 beside the strip's clock taps after its
+# cleanup rounds. A round that changes at most ECO_FULL_ROUTE_NETS nets routes only those,
+# incrementally, as at the partition.
 global_route -end_incremental -allow_congestion -verbose
+if {$full_route && [dict size $dirty] <= $::env(ECO_FULL_ROUTE_NETS)} {
+  note "routing     round $round [dict size $dirty] nets, at most $::env(ECO_FULL_ROUTE_NETS): routed incrementally"
+  set full_route 0
+}
 if {$full_route} {
   set rerouted 0
   foreach net [$block getNets] {

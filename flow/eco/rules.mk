@@ -23,14 +23,15 @@ ECO_SETTINGS = ECO_C_SCALE_SLOW=1.12 ECO_C_SCALE_FAST=0.88 \
 ECO_PART_FLOW = taskset -c $(ECO_CPUS) $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/rast_partition/config.mk WORK_HOME=$(ECO_PART_WORK) \
   PLATFORM_DIR=$(ECO_KIT)/platform NUM_CORES=4
-# The top's ECO routes every signal net again in each round (flow/eco/eco.tcl says why), and it
-# gets two antenna rounds: with one, a net was left at a ratio of 212 against 200 (ECO of the top
-# of commit fab182f).
+# The top's ECO routes every signal net again in a round that changes over 1,000 nets, and only
+# the changed nets in a smaller round (flow/eco/eco.tcl says why). It gets two antenna rounds:
+# with one, a net was left at a ratio of 212 against 200 (ECO of the top of commit fab182f).
 # The top's ECO starts after the frozen top is built, so it takes the top flow's eight cores.
 ECO_TOP_CPUS ?= 0-7
 ECO_TOP_FLOW = taskset -c $(ECO_TOP_CPUS) $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/rast_top/config.mk WORK_HOME=$(ECO_TOP_WORK) TOP_BUILD=$(ECO_TOP_WORK) \
-  PARTITION_VIEWS=$(ECO_TOP_VIEWS) PLATFORM_DIR=$(ECO_KIT)/platform NUM_CORES=8 ECO_ANTENNA_ROUNDS=2 ECO_FULL_ROUTE=1
+  PARTITION_VIEWS=$(ECO_TOP_VIEWS) PLATFORM_DIR=$(ECO_KIT)/platform NUM_CORES=8 ECO_ANTENNA_ROUNDS=2 ECO_FULL_ROUTE=1 \
+  ECO_FULL_ROUTE_NETS=1000
 
 .PHONY: eco-kit part-eco top-eco top-eco-views eco-banned
 
