@@ -594,3 +594,56 @@ Change (the commit after d64f2c9): a round that changes at most ``ECO_FULL_ROUTE
 nets routes only those, incrementally, as the partition's ECO does; round 1, with its 5,363 nets,
 still routes every net again. The partition's ECO does not set ``ECO_FULL_ROUTE``, so the change
 does not reach it.
+
+The top's ECO made again at commit 71f71cd
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the same clone, fast-forwarded to 71f71cd, ``make top-eco`` ran again from 08:16 to 08:48,
+from the same frozen top and the same partition ECO views. Make was told to take the partition's
+ECO database as it stood (``-o`` on its ``6_final.gds``), since the change does not reach the
+partition; ``make part-eco ECO_WORK=/var/cache/rel8-part-eco-check`` at 71f71cd, run beside it,
+wrote a partition ECO database with the same sha256 (73347ad1b07f). The report:
+
+.. code-block:: text
+
+   timing      frozen   slow  setup  -0.925 ns  tns -118.992 ns  hold   0.208 ns
+   timing      frozen   fast  setup   3.756 ns  tns    0.000 ns  hold   0.043 ns
+   electrical  frozen   slew slack   0.046 ns  load slack  0.0471 pF
+   banned      round 1 sg13g2_buf_1               1665
+   banned      round 1 sg13g2_inv_1               1771
+   changes     round 1  3437 swapped or resized, 0 added, 0 removed, 1362 moved, 5363 nets rerouted
+   routing     round 1 every signal net routed again (11981 wires removed)
+   route       round 1 0 violations left
+   timing      round1   slow  setup  -0.135 ns  tns   -1.817 ns  hold   0.115 ns
+   timing      round1   fast  setup   3.782 ns  tns    0.000 ns  hold  -0.137 ns
+   changes     round 2  2 swapped or resized, 19 added, 0 removed, 1 moved, 41 nets rerouted
+   routing     round 2 41 nets, at most 1000: routed incrementally
+   route       round 2 0 violations left
+   timing      round2   slow  setup   0.125 ns  tns    0.000 ns  hold   0.186 ns
+   timing      round2   fast  setup   3.781 ns  tns    0.000 ns  hold   0.026 ns
+   changes     round 3  0 swapped or resized, 1 added, 0 removed, 0 moved, 2 nets rerouted
+   routing     round 3 2 nets, at most 1000: routed incrementally
+   route       round 3 0 violations left
+   timing      round3   slow  setup   0.125 ns  tns    0.000 ns  hold   0.185 ns
+   timing      round3   fast  setup   3.781 ns  tns    0.000 ns  hold   0.028 ns
+   electrical  round3   slew slack   0.290 ns  load slack  0.0470 pF
+
+   standard cells    17761
+   banned instances  0
+   unbanned frozen   14252
+   kept in place     14250 (99.99%, same master, location and orientation)
+   new instances     73
+   BANNED CELLS PASS
+
+Round 1 is the same as in the first attempt, to the figure. The three rounds' steps took 29.6
+minutes on eight threads. Timing above is the ECO's own, on its extraction at sign-off's
+corner factors; the sign-off of this build is recorded below.
+
+Its sign-off, ``signoff run signoff/rast_top-eco.toml -j 5 --record`` in the same clone, printed
+PASS for ``frozen``, ``equiv``, ``antenna``, ``routing``, ``electrical``, ``slack``, ``clocks``,
+``lvs``, ``macros`` and ``ir`` by 09:05; ``drc``, ``gatesim`` and ``mutants`` were still to run
+when the machine stopped, and its folder was lost with the machine. ``make -k own-checks-eco``
+beside it had printed PASS for flat timing (func slow setup +0.241 ns, hold +0.189 ns; func fast
+setup +3.807 ns, hold +0.049 ns), insertion (3.736 ns at most) and TopMetal2; idle power, the scan
+simulation and the banned-cell count on the ECO build had not finished. This build therefore has
+no sign-off.

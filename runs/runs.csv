@@ -54,3 +54,7 @@ rast_top dev6 leaf step on cluster leaves and far registers split (9818aaf),0.40
 rast_partition make signoff 54153d1 (rel7),0.131,,0.101,0,0,,make signoff clean clone /var/cache/rast-rel7: SIGNOFF PASS both builds; signoff run --release PASS both builds
 rast_top make signoff 54153d1 (rel7) detailed route,,,,105,42,,make signoff clean clone /var/cache/rast-rel7: 201 weak-driver buffers and 174 hold buffers; detailed route 22 shorts after 64 iterations and 42 after two antenna rounds; stopped by the session's end in route cleanup
 rast_top dev7 video and fabric gates buffered; weak-driver rule bound at 1.0 ns estimated slew (d0587ef),0.375,,0.043,97,0,,/var/cache/rast-dev7 eight threads from the placed top of fab182f; signoff --only: every item passed; port skew 0.417 ns; clock slew 90.1 ps; worst slew 2.259 ns; antenna 0
+rast_partition make signoff d0587ef (rel8),0.131,,0.101,0,0,,make signoff clean clone /var/cache/rast-rel8: SIGNOFF PASS rast_partition and rast_partition-eco; 6_final.odb sha256 e8b03e955bdb as before
+rast_top make signoff d0587ef (rel8),0.375,,0.043,97,0,311567,make signoff clean clone /var/cache/rast-rel8 (fast-forwarded to d64f2c9 before the top's sign-off): SIGNOFF PASS rast_top; make own-checks pass; same databases as dev7
+rast_top ECO in the make signoff run of d0587ef (rel8),,,,,11,,make top-eco: round 2 routed every net again after 41 changed and ended with 11 shorts; stopped
+rast_top ECO made again at 71f71cd in the rel8 clone,0.125,,0.028,,0,,make top-eco (ECO's own timing on its extraction): 0 banned instances; 14250 of 14252 kept (99.99%); rounds 2 and 3 routed incrementally with 0 violations

@@ -46,16 +46,16 @@ rast_top,bench_idle_from_ns,299157
 rast_top,bench_idle_to_ns,640830
 rast_top,bench_overflow_count,0
 rast_top,bench_span_rate_permille,998
-rast_top,cell_area_um2,283025
+rast_top,cell_area_um2,311567
 rast_top,core_area_um2,1.18657e+07
 rast_top,die_area_um2,1.18749e+07
-rast_top,excepted_endpoints,5676
+rast_top,excepted_endpoints,5694
 rast_top,exceptions,36
-rast_top,hold_slack_ns,0.031736
+rast_top,hold_slack_ns,0.043191
 rast_top,max_delays_ns,83.176
 rast_top,period_ns,9.708
-rast_top,power_mw,93.9497
-rast_top,setup_slack_ns,0.076147
-rast_top,synth_cells,12955
-rast_top,timed_endpoints,14115
-rast_top,wire_length_um,1.07059e+06
+rast_top,power_mw,88.5848
+rast_top,setup_slack_ns,0.375029
+rast_top,synth_cells,14050
+rast_top,timed_endpoints,14165
+rast_top,wire_length_um,1.17919e+06

@@ -13,32 +13,26 @@ chip integration.
 
 ## Status
 
-`make signoff` ran on a clean clone at commit 54153d1 (build folder empty at the start,
-01:35), partition and top built from synthesis in the one run.
+`make signoff` ran on a clean clone of commit d0587ef (build folder empty at the start,
+05:30), partition and top built from synthesis in the one run. Before any sign-off run of
+the top, the clone was fast-forwarded to d64f2c9, which differs only in `signoff/pending`
+(three top rows removed) and in `runs/`.
 
-- **Partition: signed off and released in both builds.** SIGNOFF PASS for `rast_partition`
-  and for its ECO on the kit's late update, `rast_partition-eco`, in that run, and both passed
-  `signoff run --release` on that clone (`runs/signoff_partition.rst`, `runs/eco.rst`).
-- **Top: not signed off.** The last complete top sign-off is that of the make signoff run at
-  fab182f: every setup and hold item passed (worst report paths setup +0.668 ns, hold
-  +0.036 ns), and clock port skew (0.686 ns), clock slew (184 ps on 9 pins), one antenna net
-  and one FIFO output load (69 fF) were open. The flow changes below were each checked on
-  development builds of the top (dev5, dev6: port skew 0.442 and 0.396 ns, clock slew 140 and 104 ps,
-  no antenna net, FIFO loads within their limit); dev6 also showed a hold miss of 0.016 ns on 4
-  `clk_vid` endpoints at the slow corner and the slew of one weak driver's far wire, which the
-  last change takes. In the run at 54153d1 the top's detailed routing had not converged when
-  this was written (shorts of five nets with the partitions' obstructions after its antenna
-  rounds), so the top of that run has no sign-off (`runs/top_route.rst`).
-- What the last round changed at the top (`runs/top_route.rst`), each from a cause read on the
-  sign-off of the top of fab182f: the east arm's clock chain without its delay cell and the
-  port registers' delay cells aimed at the clock's mean over all registers (port skew); far
-  clock leaf buffers moved to their registers, the tree builder's cluster leaves included, and
-  registers still far from their leaf given a buffer beside them (clock slew); a buffer with
-  enough gate at every input port whose first cell stands far from its pin (antenna); a buffer
-  at every FIFO pin whose net reaches far (macro load and slew); and a buffer beside every
-  weakest-drive cell whose loads lie over 250 um away (slew).
-- The top's ECO on the late update routes every signal net again in each round, and its
-  antenna repair now aims 10% under the limit in two rounds (`runs/eco.rst`).
+- **Both levels signed off on the kit as released.** SIGNOFF PASS for `rast_partition` and
+  `rast_top` in that run, and `make own-checks` passed on the same build: flat timing across
+  the levels in both modes at both corners, insertion, TopMetal2, floorplan, idle power
+  (12.49%) and the scan simulation of both levels. The top: setup +0.375 ns, hold +0.043 ns,
+  clock port skew 0.417 ns, clock slew 90 ps, no antenna net, DRC and LVS clean
+  (`runs/signoff_top.rst`).
+- **ECO build on the kit's late update.** SIGNOFF PASS for `rast_partition-eco` in that run.
+  The top's ECO in that run ended its second round with 11 shorts, after routing every net
+  again for 41 changed ones. Its later rounds now route only what they change (71f71cd), and
+  `make top-eco` was made again at 71f71cd in the same clone, from the same frozen databases:
+  0 banned instances, 99.99% of the others kept, 0 routing violations (`runs/eco.rst`). Its
+  sign-off, `rast_top-eco`, had passed every item through `ir` when the machine stopped; `drc`,
+  `gatesim` and `mutants` had not run, so the top's ECO build is not signed off from that run.
+- Release 1.0 is not recorded: it needs a clean `make signoff` at the release commit with
+  both ECO builds signed off in it, then `signoff run --release` at each level.
 
 Items that are not met stand in `signoff/pending` with their figures. RTL freeze is
 declared at commit 3b4922f; an RTL change after it names its reason from a report, a
@@ -52,26 +46,26 @@ the slow and fast corners), scan flops, clock gates, 5% derates and the uncertai
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 9.708 ns (103 MHz) | partition: setup +0.131 ns, hold +0.101 ns, every corner and mode | make signoff at 54153d1: signoff rast_partition (and --release) |
-| | | partition, ECO build on the updated kit: setup +0.149 ns, hold +0.102 ns | make signoff at 54153d1: signoff rast_partition-eco (and --release) |
-| | | top: every setup and hold item passes; worst report paths setup +0.668 ns, hold +0.036 ns | make signoff at fab182f: signoff rast_top (slack) |
-| boundary timing, flat | no negative slack across the levels | func slow: setup +0.300 ns, hold +0.049 ns; func fast: setup +3.915 ns, hold +0.039 ns | make signoff at fab182f: make flat-timing |
+| core clock | 9.708 ns (103 MHz) | partition: setup +0.131 ns, hold +0.101 ns, every corner and mode | make signoff at d0587ef: signoff rast_partition |
+| | | partition, ECO build on the updated kit: setup +0.149 ns, hold +0.102 ns | make signoff at d0587ef: signoff rast_partition-eco |
+| | | top: setup +0.375 ns, hold +0.043 ns, every corner and mode | make signoff at d0587ef: signoff rast_top |
+| boundary timing, flat | no negative slack across the levels | func slow: setup +0.298 ns, hold +0.240 ns; func fast: setup +3.897 ns, hold +0.049 ns | make signoff at d0587ef: make flat-timing |
 | setup and hold uncertainty | 3% of period, 50 ps | in the SDC of every mode | sign-off sdc check, both levels |
 | port budgets | video 6.1 ns, display 3.9 ns, AHB 10 ns | in the SDC, at the mean clock arrival | sign-off sdc check, both levels |
 | partition size | about 16,000 cells (an estimate; the locked 32,000 is the sign-off size check's ceiling) | 15,829 logic cells at a coalescing depth of 7 (17,094 after synthesis with scan and ties) | part-synth e821285c, signoff rast_partition |
 | top size | about 11,000 cells of its own (an estimate; the locked 22,000 is the ceiling) | about 11,800 logic cells | top-place at depth 8, a0985e94 |
-| starting utilization | 52% at both levels | partition 52.4%, top 35.5% (miss, R9) | part-floorplan 55dd1c14; top: scripts/utilization.py on the make signoff top of 41b9334 |
+| starting utilization | 52% at both levels | partition 52.4%, top 35.5% at the floorplan, 36.6% placed (miss, R9) | part-floorplan 55dd1c14; top: scripts/utilization.py in the make signoff run at d0587ef |
 | die | 1.6:1, 2x2 array, channels at most 25 um | 4,359.84 x 2,723.70 um, 1.601:1, channels 24.78 and 24.96 um | top check-floorplan |
-| TopMetal2 left to the chip | no shape on TopMetal2 | none in either GDS | make check-topmetal2 on the make signoff build |
-| full scan | every flop on a chain, one chain set per clock | partition 2,776 and top with partitions 13,365 scan flops, none off a chain; shift, capture and unload match the netlist's next state (0 mismatches in 76,974 bits) | make signoff at fab182f: make scan-sim, both levels |
+| TopMetal2 left to the chip | no shape on TopMetal2 | none in either GDS | make signoff at d0587ef: make check-topmetal2 |
+| full scan | every flop on a chain, one chain set per clock | partition 2,776 and top with partitions 13,365 scan flops, none off a chain; shift, capture and unload match the netlist's next state (0 mismatches in 76,974 bits) | make signoff at d0587ef: make scan-sim, both levels |
 | overflow at full-rate 1080i | 0 | 0 | testbench run workload |
 | span rate | at least 990 per mille | 998 per mille | testbench run throughput |
 | readout latency | at most 9 cycles | 8 cycles | testbench, every run |
-| insertion delay | at most 5.1 ns (partition share 2.8 ns) | 3.664 ns at most on clk_core (top to partition pin 1.194 ns, partition pin to sinks 2.470 ns) | make signoff at fab182f: make insertion, slow corner |
-| idle power | at most 15% of full load | 12.45% with clock gating, both levels routed with SPEF (11.90% on the top of 186a71c, 29.12% before gating) | make signoff at fab182f: make idle-power, runs/signoff_top.rst |
-| static IR drop | at most 1.0% per rail at each level | partition 0.054% (0.65 mV) fed at its TopMetal1 pins; top 0.20% on VDD (2.35 mV) and 0.21% on VSS (2.48 mV), grid in one piece | signoff rast_partition; make signoff at fab182f: signoff rast_top (ir) |
-| late kit update | no banned instance, at least 95% of the others kept in place | partition: 3,471 banned instances before, 0 after, 17,382 of 17,382 kept (100.00%); top: 3,488 before, 0 after, 14,128 of 14,129 kept (99.99%), routed with 0 violations, its sign-off not finished | make signoff at 54153d1: make part-eco; make signoff at fab182f: make top-eco, runs/eco.rst |
-| global routing at the array centre | no overflow | 105 units on the top of 54153d1, 93 on fab182f, 66 on 186a71c (miss: not 0; 1,559 at 52191c3) | top 5_1_grt of the make signoff runs at 54153d1 and fab182f, runs/top_route.rst |
+| insertion delay | at most 5.1 ns (partition share 2.8 ns) | 3.676 ns at most on clk_core (top to partition pin 1.201 ns, partition pin to sinks 2.475 ns) | make signoff at d0587ef: make insertion, slow corner |
+| idle power | at most 15% of full load | 12.49% with clock gating, both levels routed with SPEF (29.12% before gating) | make signoff at d0587ef: make idle-power |
+| static IR drop | at most 1.0% per rail at each level | partition 0.085% on VDD (1.02 mV) and 0.106% on VSS (1.27 mV), fed at its TopMetal1 pins; top 0.199% on VDD (2.39 mV) and 0.161% on VSS (1.93 mV), grid in one piece | make signoff at d0587ef: signoff rast_partition and rast_top (ir) |
+| late kit update | no banned instance, at least 95% of the others kept in place | partition: 3,471 banned instances before, 0 after, 17,382 of 17,382 kept (100.00%); top: 3,436 before, 0 after, 14,250 of 14,252 kept (99.99%), routed with 0 violations, its sign-off not finished | make signoff at 54153d1: make part-eco; make top-eco at 71f71cd in the clone of the make signoff run at d0587ef, runs/eco.rst |
+| global routing at the array centre | no overflow | 97 units on the top of d0587ef (105 at 54153d1, 93 at fab182f, 66 at 186a71c; 1,559 at 52191c3); detailed routing converged to 0 | top 5_1_grt of the make signoff run at d0587ef, runs/top_route.rst |
 
 ## Test command
 
