@@ -27,7 +27,7 @@ over the whole outline, and TopMetal1 everywhere except over the supply pins.
 A few shapes reach past the outline. On the south edge the ends of the
 TopMetal1 straps and their via stacks reach 0.63 um below it, and on the west
 and east edges the n-well of the edge rows reaches 0.24 um past it (measured
-on the first-pass GDS by ``make handoff``). The abstract's blockages include
+on the GDS of both builds of release 1.0 by ``make handoff``). The abstract's blockages include
 the overhang on the routing layers. The n-well is not in the LEF, so the
 chip's placement halo around the block must cover it.
 
@@ -35,8 +35,10 @@ Supply
 ------
 
 The block has one supply pair, ``VDD`` and ``VSS``. The SRAM array supply is
-connected to ``VDD`` inside the block. Every supply pin is a north-south
-TopMetal1 shape 2.2 um wide. In the first-pass layout they are:
+connected to ``VDD`` inside the block. The supply pins are north-south TopMetal1
+shapes 2.2 um wide, with short east-west joins (8.04 x 2.2 um) in the horizontal
+channel. In the abstract of release 1.0 (``make handoff`` on the make signoff run
+at commit 71f71cd: 410 ``VDD`` and 402 ``VSS`` shapes) they are:
 
 - the top's own straps in the west strip, every 23.36 um for each net with
   ``VSS`` halfway between the ``VDD`` straps, and one strap of each net in the
@@ -119,9 +121,10 @@ Clocks and resets
 The three clocks are asynchronous to each other, and the block needs no phase
 relation between them. Every port is sampled and driven on the rising edge of
 its clock. The specification holds the insertion delay inside the block to
-5.1 ns. On the first-pass layouts ``make insertion`` measured 3.417 ns on
-``clk_core``, 1.056 ns on ``clk_vid`` and 0.784 ns on ``clk_fab`` at the slow
-corner. The Liberty views carry the insertion in their arcs.
+5.1 ns. On the layouts of release 1.0 (make signoff at commit 71f71cd) ``make
+insertion`` measured at most 3.676 ns on ``clk_core``, 1.936 ns on ``clk_vid`` and
+1.535 ns on ``clk_fab`` at the slow corner in the frozen build, and 3.736, 1.979 and
+1.575 ns in the ECO build. The Liberty views carry the insertion in their arcs.
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +219,7 @@ Pin order
 ---------
 
 All signal pins lie on the outline. The table is taken from the pin order file
-of the first-pass run, in which each pin is listed with its edge, layer,
+of release 1.0 (the same in both builds), in which each pin is listed with its edge, layer,
 position and direction. A position is the pin's centre along its edge,
 measured from the south-west corner of the block. Every pin is 0.24 um wide and
 0.96 um deep. Buses run from bit 0 upwards in the order given.
@@ -298,18 +301,18 @@ which shifts on its own domain's clock.
    * - 8, 9
      - ``clk_core``
      - top stream, sequencer, readout and FIFO read side
-     - 742, 741
+     - 743, 742
    * - 10
      - ``clk_vid``
      - FIFO write side and overflow counter
-     - 236
+     - 237
    * - 11
      - ``clk_fab``
      - AHB-Lite registers and counter snapshots
-     - 535
+     - 539
 
-The counts are from ``make scan-sim`` on the first-pass netlists (13,358 scan
-flops, none off a chain). The domains are asynchronous, and a crossing clocked
+The counts are from ``make scan-sim`` on the netlists of release 1.0 (make signoff
+at commit 71f71cd, both builds alike: 13,365 scan flops, none off a chain). The domains are asynchronous, and a crossing clocked
 at both ends in one capture has no defined value, so capture pulses one
 domain's clock at a time. The scan simulation captures on ``clk_core``, then
 ``clk_vid``, then ``clk_fab``. The SRAM BIST ports are tied inactive inside the
@@ -459,15 +462,25 @@ The chip must time the ECO build with its own wires extracted on the updated
 rules as well, because the capacitance change applies to the chip's Metal1 to
 Metal5 too.
 
-What the ECO changed in the partition (``make signoff`` at commit 401b091,
-``runs/eco.rst``): 2,362 ``sg13g2_buf_1`` and 1,109 ``sg13g2_inv_1`` became
-``sg13g2_buf_2`` and ``sg13g2_inv_2`` in place, repair added 3 cells, 1,153
-swapped cells moved by a site or so into a neighbour's, and 5,018 nets were
-routed again. All 17,382 other standard-cell instances kept their master and
-location. Setup at the slow corner on the updated kit went from -0.085 ns
-(frozen) to +0.150 ns, hold stayed above +0.1 ns. The partition's pins,
-outline, macros and supply straps are unchanged, so its abstract and pin order
-are those of the frozen build. The top's ECO is not closed yet.
+What the ECO changed (``make signoff`` at commit 71f71cd, release 1.0, ``runs/eco.rst``):
+
+- Partition: 2,362 ``sg13g2_buf_1`` and 1,109 ``sg13g2_inv_1`` became
+  ``sg13g2_buf_2`` and ``sg13g2_inv_2`` in place, repair added 3 cells, 1,153
+  swapped cells moved by a site or so into a neighbour's, and 5,018 nets were
+  routed again. All 17,382 other standard-cell instances kept their master and
+  location. Setup at the slow corner on the updated kit went from -0.085 ns
+  (frozen) to +0.150 ns in the ECO's own timing; sign-off gives +0.149 ns setup
+  and +0.102 ns hold.
+- Top: 1,665 ``sg13g2_buf_1`` and 1,771 ``sg13g2_inv_1`` were swapped or resized,
+  1,362 cells moved, and every signal net was routed again in the first round;
+  two more rounds of timing repair added 20 cells and resized 2, and routed the
+  43 nets they touched incrementally. 14,250 of the 14,252 other standard-cell instances kept their
+  master and location. Slow-corner setup went from -0.925 ns (frozen, on the
+  updated kit) to +0.125 ns in the ECO's own timing; sign-off gives +0.767 ns setup
+  and +0.028 ns hold, and flat timing across both levels +0.241 ns and +0.049 ns.
+- Neither level's pins, outline, macros or supply straps moved (sign-off's
+  ``frozen`` check: 0 changes to ports, logic, pins, pin order and outline), so
+  the abstracts and pin orders of the two builds agree.
 
 Development run
 ---------------
@@ -542,11 +555,12 @@ Each check was seen to fail on a bad copy of one view:
 Both builds
 ~~~~~~~~~~~
 
-``make handoff HANDOFF_OUT=/var/cache/rel5-handoff HANDOFF_CPUS=8-13`` ran on the
-databases of the make signoff run at commit fab182f (both levels, frozen and ECO
-build; the hand-off scripts are the same at every later commit up to this note's).
-It ended with status 0 in about 8 minutes, wrote every view of both builds and both
-levels, and read each one back:
+These are the views of release 1.0. ``make handoff-frozen
+HANDOFF_OUT=/var/cache/rel9-handoff HANDOFF_CPUS=6-7`` and then ``make handoff-eco`` with
+the same folder on cores 8 to 11 ran on the databases of the make signoff run at commit
+71f71cd (both levels, frozen and ECO build), each after the sign-off runs of its build had
+passed. Both ended with status 0 (about 4 and 5 minutes), wrote every view of both builds
+and both levels, and read each one back:
 
 .. list-table::
    :header-rows: 1
@@ -556,11 +570,17 @@ levels, and read each one back:
      - frozen ``rast_top``
      - ECO ``rast_partition``
      - ECO ``rast_top``
+   * - database (sha256)
+     - e8b03e955bdb
+     - e0cd786fb484
+     - 73347ad1b07f
+     - ee3ada81f5ab
    * - abstract and pin order
      - 88 signal pins
-     - 191 signal pins; TopMetal1 blockage in 1,003 rectangles
+     - 191 signal pins; 410 ``VDD`` and 402 ``VSS`` TopMetal1 pin shapes, TopMetal1
+       blockage in 1,003 rectangles
      - 88 signal pins
-     - 191 signal pins
+     - 191 signal pins; 410 and 402 pin shapes, 1,003 blockage rectangles
    * - Liberty, each corner
      - 128 arc sets
      - 291 arc sets
@@ -571,31 +591,32 @@ levels, and read each one back:
      - every loaded driver annotated, 249 without loads
      - every loaded driver annotated, 295 without loads
      - every loaded driver annotated, 249 without loads
+   * - SDC
+     - ``func`` and ``shift`` read
+     - ``func`` and ``shift`` read
+     - ``func`` and ``shift`` read
+     - ``func`` and ``shift`` read
    * - supply netlist
      - 326,484 instances
-     - 235,300 instances
+     - 234,568 instances
      - 324,781 instances
-     - 233,568 instances
+     - 232,810 instances
    * - GDS
      - nothing past the outline
      - 0.63 um south (TopMetal1), 0.24 um west and east
      - nothing past the outline
      - 0.63 um south (TopMetal1), 0.24 um west and east
 
-The partitions' SPEF came from their sign-off runs (both PASS); the tops' came from
-``extract_parasitics`` on the kit's rules (frozen) and on the updated rules (ECO), since
-neither top sign-off run of that clone had finished. The frozen top of that run is not signed off (its open items are in
-``signoff/pending``), and its ECO build's sign-off was stopped before its verdict, so
-these views show that ``make handoff`` builds and reads back every view; they are not
-the views of a signed-off top.
+Every SPEF came from the sign-off run of its build and level (all four SIGNOFF PASS), as
+the ``sources.csv`` of each build says. The pin-order files of the two builds are equal,
+byte for byte, at both levels (``cmp``).
 
 Not checked:
 
-- The views for the final hand-off, which wait for a signed-off top.
 - LVS with the supply netlist, and a chip-level router or grid generator
   reading the abstract.
 - The top's timing model against flat timing of both levels.
 - Antennas. The abstract carries no antenna areas, so the chip's antenna
   check cannot see the gates behind the block's inputs.
-- The partition abstract written here opens TopMetal1 to the top. The
-  first-pass top was built with an older one that closed it.
+- The chip's own check of the overhang against its placement halo; the n-well
+  overhang is not in the LEF.

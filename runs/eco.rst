@@ -449,10 +449,6 @@ Seen to fail
 Not checked
 -----------
 
-- The frozen partition has been through the ECO (section above); the frozen top has not
-  been closed, so its ECO is recorded with the top.
-- The partition's ECO result has been through sign-off in full (equivalence, crossings and
-  IR included). The idle power ratio of the ECO build needs both levels.
 - The ECO times the flow's constraints (``func`` with the test controls free) at the slow
   and fast corners. The typical corner and the ``shift`` mode proper are left to sign-off.
 - The DRT-1231 handler (destroy the named nets' wires and route again) has not been
@@ -461,8 +457,9 @@ Not checked
   ``setRC.tcl``'s; the updated technology LEF is read by sign-off through ``[platform]``.
 - Run2, run3 and the top run shared the four cores with another job for most of their
   time (run3's detailed route took 1,071 s against run5's 637 s).
-- The top's ECO has not reached a routed result: the run of commit cf0440c was stopped after the
-  first round's detailed route (3 violations left).
+- The records above and below up to commit d0587ef are of ECOs that did not reach a
+  sign-off of the top; the section "Release 1.0: both ECOs in the make signoff run at
+  71f71cd" is the one of record.
 
 Top ECO in the make signoff run of commit fab182f
 --------------------------------------------------
@@ -647,3 +644,70 @@ beside it had printed PASS for flat timing (func slow setup +0.241 ns, hold +0.1
 setup +3.807 ns, hold +0.049 ns), insertion (3.736 ns at most) and TopMetal2; idle power, the scan
 simulation and the banned-cell count on the ECO build had not finished. This build therefore has
 no sign-off.
+
+Release 1.0: both ECOs in the make signoff run at 71f71cd
+---------------------------------------------------------
+
+``make signoff`` on a clean clone of commit 71f71cd (``/var/cache/rast-rel9``, build folder
+empty at 09:27, on a new machine) built both frozen levels and then ran ``make part-eco`` and
+``make top-eco`` from them, with no hand step. The frozen databases are those of the d0587ef
+run (top e0cd786fb484, partition e8b03e955bdb), and both ECO rounds printed the same lines as
+the partition's ECO of record (section "ECO of the frozen partition") and the top's ECO made
+again at 71f71cd (section above), line for line: the partition's ECO database is again sha256
+73347ad1b07f.
+
+Partition (``build/eco/part/reports/ihp-sg13g2/rast_partition/base/eco.rpt``): 3,471 banned
+instances before (2,362 ``sg13g2_buf_1``, 1,109 ``sg13g2_inv_1``), 0 after; 3,471 swapped or
+resized, 3 added, 1,153 moved, 5,018 nets routed again; slow setup -0.085 ns before, +0.150 ns
+after; fast hold +0.123 ns before, +0.102 ns after; 17,382 of 17,382 unbanned instances kept.
+
+Top (``build/eco/top/reports/ihp-sg13g2/rast_top/base/eco.rpt``):
+
+.. code-block:: text
+
+   timing      frozen   slow  setup  -0.925 ns  tns -118.992 ns  hold   0.208 ns
+   timing      frozen   fast  setup   3.756 ns  tns    0.000 ns  hold   0.043 ns
+   banned      round 1 sg13g2_buf_1               1665
+   banned      round 1 sg13g2_inv_1               1771
+   changes     round 1  3437 swapped or resized, 0 added, 0 removed, 1362 moved, 5363 nets rerouted
+   routing     round 1 every signal net routed again (11981 wires removed)
+   route       round 1 0 violations left
+   timing      round1   slow  setup  -0.135 ns  tns   -1.817 ns  hold   0.115 ns
+   timing      round1   fast  setup   3.782 ns  tns    0.000 ns  hold  -0.137 ns
+   changes     round 2  2 swapped or resized, 19 added, 0 removed, 1 moved, 41 nets rerouted
+   routing     round 2 41 nets, at most 1000: routed incrementally
+   route       round 2 0 violations left
+   timing      round2   slow  setup   0.125 ns  tns    0.000 ns  hold   0.186 ns
+   timing      round2   fast  setup   3.781 ns  tns    0.000 ns  hold   0.026 ns
+   changes     round 3  0 swapped or resized, 1 added, 0 removed, 0 moved, 2 nets rerouted
+   routing     round 3 2 nets, at most 1000: routed incrementally
+   route       round 3 0 violations left
+   timing      round3   slow  setup   0.125 ns  tns    0.000 ns  hold   0.185 ns
+   timing      round3   fast  setup   3.781 ns  tns    0.000 ns  hold   0.028 ns
+
+   banned instances  0
+   unbanned frozen   14252
+   kept in place     14250 (99.99%, same master, location and orientation)
+   BANNED CELLS PASS
+
+Sign-off of both ECO builds in the same run:
+
+.. code-block:: text
+
+   SIGNOFF PASS rast_partition-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS rast_top-eco: 31 passed; not applicable: rebuilt, faults, record
+
+The top's ECO build at sign-off: setup +0.767 ns and hold +0.028 ns over every corner and mode,
+clock port skew 0.334 ns, clock slew 106.6 ps, no pin over a slew, load or fanout limit,
+ports, logic, pins, pin order and outline unchanged against the frozen database, no antenna
+net, DRC and LVS clean, IR 0.179% on VDD and 0.167% on VSS (``runs/signoff_top.rst``). The
+ECO's own slow setup (+0.125 ns) and flat timing (+0.241 ns) lie below sign-off's figure. The
+ECO times the flow's constraints with the test controls free, flat timing reads both levels'
+netlists and SPEF, and sign-off times the top with the partition's Liberty views (its note says
+so); which of these makes the difference was not traced path by path.
+
+The project's checks on the ECO build (``make own-checks-eco``, in the run): flat timing PASS
+(func slow setup +0.241 ns, hold +0.189 ns; func fast +3.807 ns, +0.049 ns), insertion PASS
+(3.736 ns at most), TopMetal2 PASS, idle power PASS at 12.55% of full load, scan simulation 0
+mismatches at both levels, banned cells PASS at both levels (0 banned; 100.00% and 99.99%
+kept). The idle ratio and the banned-instance count of the ECO build are these.

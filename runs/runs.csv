@@ -58,3 +58,6 @@ rast_partition make signoff d0587ef (rel8),0.131,,0.101,0,0,,make signoff clean 
 rast_top make signoff d0587ef (rel8),0.375,,0.043,97,0,311567,make signoff clean clone /var/cache/rast-rel8 (fast-forwarded to d64f2c9 before the top's sign-off): SIGNOFF PASS rast_top; make own-checks pass; same databases as dev7
 rast_top ECO in the make signoff run of d0587ef (rel8),,,,,11,,make top-eco: round 2 routed every net again after 41 changed and ended with 11 shorts; stopped
 rast_top ECO made again at 71f71cd in the rel8 clone,0.125,,0.028,,0,,make top-eco (ECO's own timing on its extraction): 0 banned instances; 14250 of 14252 kept (99.99%); rounds 2 and 3 routed incrementally with 0 violations
+rast_partition make signoff 71f71cd (rel9 release 1.0),0.131,,0.101,0,0,,make signoff clean clone /var/cache/rast-rel9 on a new machine: SIGNOFF PASS rast_partition and rast_partition-eco (ECO 0.149/0.102); signoff run --release PASS both; 6_final.odb e8b03e955bdb and ECO 73347ad1b07f as before
+rast_top make signoff 71f71cd (rel9 release 1.0),0.375,,0.043,97,0,311567,make signoff clean clone /var/cache/rast-rel9: SIGNOFF PASS rast_top; make own-checks pass; signoff run --release PASS; 6_final.odb e0cd786fb484 as at d0587ef
+rast_top-eco make signoff 71f71cd (rel9 release 1.0),0.767,,0.028,,0,318425,make top-eco in the same run then SIGNOFF PASS rast_top-eco; make own-checks-eco pass (idle 12.55%; 0 banned; 99.99% kept); port skew 0.334 ns; clock slew 106.6 ps

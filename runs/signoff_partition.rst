@@ -186,3 +186,27 @@ build on cores 11 to 13):
 
 Figures of the release runs: frozen build setup +0.131 ns, hold +0.101 ns, 18.43 mW,
 362,368 um2 of cells; ECO build setup +0.149 ns, hold +0.102 ns, 18.60 mW, 368,730 um2.
+
+Release 1.0: make signoff at 71f71cd
+------------------------------------
+
+``make signoff`` on a clean clone of commit 71f71cd (``/var/cache/rast-rel9``, build folder
+empty at 09:27). The partition's ``6_final.odb`` is again sha256 e8b03e955bdb, and its ECO
+database 73347ad1b07f:
+
+.. code-block:: text
+
+   SIGNOFF PASS rast_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS rast_partition-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The release bars on the same build (``taskset -c 8-11 signoff run -j 4 --release --out
+/var/cache/rel9-release-part``, then the ECO build likewise, 11:21 to 12:16):
+
+.. code-block:: text
+
+   SIGNOFF PASS rast_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS rast_partition-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Figures: frozen build setup +0.131 ns, hold +0.101 ns, 18.43 mW, 362,368 um2 of cells, IR
+0.085% on VDD and 0.106% on VSS; ECO build setup +0.149 ns, hold +0.102 ns, 18.60 mW, 368,726
+um2, IR 0.0855% on VDD and 0.106% on VSS. Mutants 27 of 30 (all) and 19 of 20 (control) at both.

@@ -384,3 +384,78 @@ The project's checks on the same build (``make own-checks``, in the run):
                       76,974 bits compared, 0 mismatches
 
 The picture ``doc/images/rast_top_routed.png`` is of this top's GDS (``make top-routed-picture``).
+
+Release 1.0: make signoff at 71f71cd
+------------------------------------
+
+``make signoff`` on a clean clone of commit 71f71cd (``/var/cache/rast-rel9``, build folder
+empty at the start, 09:27; log ``/var/cache/rel9-signoff.log``), on a new machine, so nothing
+of the earlier runs was at hand. Both levels were built from synthesis, both ECOs ran from the
+frozen databases of the same run, and all four sign-off runs (``--record``) and both sets of
+the project's checks ran in it. It ended at 12:58 with status 0. The top's databases equal
+those of the d0587ef run above (``6_final.odb`` sha256 e0cd786fb484, partition e8b03e955bdb),
+so the frozen figures repeat to the digit:
+
+.. code-block:: text
+
+   SIGNOFF PASS rast_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS rast_partition-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS rast_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS rast_top-eco: 31 passed; not applicable: rebuilt, faults, record
+
+The top, frozen build: setup +0.375 ns, hold +0.043 ns, clock port skew 0.417 ns, clock slew
+90.1 ps, IR 0.199% on VDD and 0.161% on VSS, 88.58 mW, mutants 26 of 30 and 18 of 20. The top's
+global route left 97 units of overflow (``signoff/pending``); detailed routing reached 0
+violations in its third iteration.
+
+The top, ECO build (``rast_top-eco``, figures as printed):
+
+.. code-block:: text
+
+   slack       setup +0.767 ns (func slow, FIFO write-alive synchronizer to the FIFO's A_MEN);
+               hold +0.028 ns (func fast, u_stream.u_mapper.product_vector to output_level_0[0]),
+               +0.185 ns (slow)
+   clocks      port skew clk_core 0.334 ns (at most 0.5), clk_vid 0.094, clk_fab 0.089;
+               clock slew 106.6 ps at the typical corner (at most 150), 0 of 2,261 pins over
+   electrical  0 pins over slew, capacitance or fanout limits at any corner; worst slew
+               B_DIN[15] of the FIFO 0.192 ns (at most 0.595)
+   frozen      ports, logic, pins, pin order and outline: 0 changes
+   antenna     0 nets break an antenna rule
+   drc         pass, 862 rules of the kit's deck, 3,284 s (density not checked)
+   lvs         pass, 232,810 instances, 17,615 nets and 193 ports compared
+   ir          0.179% on VDD (2.15 mV), 0.167% on VSS (2.00 mV)
+   power       89.62 mW on the workload run, typical corner
+   mutants     all 26 of 30 (86.7%), control 18 of 20 (90%)
+   gatesim     22 of 22
+
+The project's checks on both builds (``make own-checks`` and ``make own-checks-eco`` in the run):
+
+.. code-block:: text
+
+                      frozen build                     ECO build
+   XCHECK             PASS                             (frozen only)
+   FLAT TIMING        func slow +0.298 / +0.240        func slow +0.241 / +0.189
+   (setup / hold, ns) func fast +3.897 / +0.049        func fast +3.807 / +0.049
+   INSERTION          clk_core 3.676 ns at most        clk_core 3.736 ns at most (limit 5.1)
+   TopMetal2          0 shapes in either GDS           0 shapes in either GDS
+   floorplan          every item PASS                  (reads the frozen placement)
+   IDLE POWER         12.49%                           12.55% (limit 15%)
+   scan simulation    0 mismatches in 15,888 and       0 mismatches in 15,888 and
+                      76,974 bits                      76,974 bits
+   banned cells       -                                0 banned; partition 17,382 of 17,382
+                                                       kept, top 14,250 of 14,252 (99.99%)
+
+The release bars then ran on the same clone, each with its own ``--out``: ``rast_partition``
+and ``rast_partition-eco`` on cores 8 to 11 (above), ``taskset -c 0-5 signoff run
+signoff/rast_top.toml -j 6 --release --out /var/cache/rel9-release-top`` (12:06 to 12:29) and
+``taskset -c 0-7 signoff run signoff/rast_top-eco.toml -j 8 --release --out
+/var/cache/rel9-release-topeco`` (12:59 to 13:20):
+
+.. code-block:: text
+
+   SIGNOFF PASS rast_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS rast_top-eco: 32 passed; not applicable: rebuilt, faults
+
+The release runs' figures lie within 2% of the recorded ones (``record``, 22 of 22 items, at all four).
+With ``--release`` the DRC note says the kit's extra rules were not run, the release being over
+10,000 cells, and density was not checked.

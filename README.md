@@ -13,26 +13,30 @@ chip integration.
 
 ## Status
 
-`make signoff` ran on a clean clone of commit d0587ef (build folder empty at the start,
-05:30), partition and top built from synthesis in the one run. Before any sign-off run of
-the top, the clone was fast-forwarded to d64f2c9, which differs only in `signoff/pending`
-(three top rows removed) and in `runs/`.
+**Release 1.0.** `make signoff` ran on a clean clone of commit 71f71cd (build folder empty at
+the start, 09:27, on a new machine; it ended at 12:58). In that one run both levels were built
+from synthesis on the kit as released, both were re-closed by ECO on the kit's late update, and
+all four sign-off runs and the project's own checks on both builds ran:
 
-- **Both levels signed off on the kit as released.** SIGNOFF PASS for `rast_partition` and
-  `rast_top` in that run, and `make own-checks` passed on the same build: flat timing across
-  the levels in both modes at both corners, insertion, TopMetal2, floorplan, idle power
-  (12.49%) and the scan simulation of both levels. The top: setup +0.375 ns, hold +0.043 ns,
-  clock port skew 0.417 ns, clock slew 90 ps, no antenna net, DRC and LVS clean
-  (`runs/signoff_top.rst`).
-- **ECO build on the kit's late update.** SIGNOFF PASS for `rast_partition-eco` in that run.
-  The top's ECO in that run ended its second round with 11 shorts, after routing every net
-  again for 41 changed ones. Its later rounds now route only what they change (71f71cd), and
-  `make top-eco` was made again at 71f71cd in the same clone, from the same frozen databases:
-  0 banned instances, 99.99% of the others kept, 0 routing violations (`runs/eco.rst`). Its
-  sign-off, `rast_top-eco`, had passed every item through `ir` when the machine stopped; `drc`,
-  `gatesim` and `mutants` had not run, so the top's ECO build is not signed off from that run.
-- Release 1.0 is not recorded: it needs a clean `make signoff` at the release commit with
-  both ECO builds signed off in it, then `signoff run --release` at each level.
+- **Frozen build, signed off:** SIGNOFF PASS for `rast_partition` and `rast_top`. Top: setup
+  +0.375 ns, hold +0.043 ns, clock port skew 0.417 ns, clock slew 90 ps, no antenna net, DRC and
+  LVS clean (`runs/signoff_top.rst`). `make own-checks` passed: flat timing across the levels in
+  both modes at both corners, insertion, TopMetal2, floorplan, idle power (12.49%) and the scan
+  simulation of both levels.
+- **ECO build on the late kit update, signed off:** SIGNOFF PASS for `rast_partition-eco` and
+  `rast_top-eco`. 0 banned instances at either level, 100.00% (partition) and 99.99% (top) of
+  the other standard-cell instances kept in place; top setup +0.767 ns, hold +0.028 ns.
+  `make own-checks-eco` passed, idle power 12.55% (`runs/eco.rst`).
+- **Release bars:** `signoff run --release` gave SIGNOFF PASS for all four on the same build
+  (`runs/signoff_top.rst`, `runs/signoff_partition.rst`). The commits after 71f71cd change only
+  records and documents (`runs/`, `doc/`, this README), so the release's design, flow,
+  constraints and sign-off configurations are those of 71f71cd.
+- **Open, listed in `signoff/pending`:** the top's starting utilization (35.5% against 52%,
+  design review R9) and the global route's overflow before detailed routing (97 units at the
+  array centre, so the top flow keeps `-allow_congestion`; detailed routing converges to 0
+  violations on it). Neither fails a sign-off check; both stand there with their causes.
+- **Hand-off views:** `make handoff` built every view of both builds and both levels from this
+  run and read each one back (`doc/integration.rst`).
 
 Items that are not met stand in `signoff/pending` with their figures. RTL freeze is
 declared at commit 3b4922f; an RTL change after it names its reason from a report, a
@@ -46,26 +50,29 @@ the slow and fast corners), scan flops, clock gates, 5% derates and the uncertai
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 9.708 ns (103 MHz) | partition: setup +0.131 ns, hold +0.101 ns, every corner and mode | make signoff at d0587ef: signoff rast_partition |
-| | | partition, ECO build on the updated kit: setup +0.149 ns, hold +0.102 ns | make signoff at d0587ef: signoff rast_partition-eco |
-| | | top: setup +0.375 ns, hold +0.043 ns, every corner and mode | make signoff at d0587ef: signoff rast_top |
-| boundary timing, flat | no negative slack across the levels | func slow: setup +0.298 ns, hold +0.240 ns; func fast: setup +3.897 ns, hold +0.049 ns | make signoff at d0587ef: make flat-timing |
-| setup and hold uncertainty | 3% of period, 50 ps | in the SDC of every mode | sign-off sdc check, both levels |
-| port budgets | video 6.1 ns, display 3.9 ns, AHB 10 ns | in the SDC, at the mean clock arrival | sign-off sdc check, both levels |
+| core clock | 9.708 ns (103 MHz) | partition: setup +0.131 ns, hold +0.101 ns, every corner and mode | make signoff at 71f71cd (release 1.0): signoff rast_partition |
+| | | partition, ECO build: setup +0.149 ns, hold +0.102 ns | make signoff at 71f71cd (release 1.0): signoff rast_partition-eco |
+| | | top: setup +0.375 ns, hold +0.043 ns, every corner and mode | make signoff at 71f71cd (release 1.0): signoff rast_top |
+| | | top, ECO build: setup +0.767 ns, hold +0.028 ns | make signoff at 71f71cd (release 1.0): signoff rast_top-eco |
+| boundary timing, flat | no negative slack across the levels | func slow: setup +0.298 ns, hold +0.240 ns; func fast: setup +3.897 ns, hold +0.049 ns | make signoff at 71f71cd (release 1.0): make flat-timing |
+| | | ECO build: func slow +0.241 ns, +0.189 ns; func fast +3.807 ns, +0.049 ns | make signoff at 71f71cd (release 1.0): make own-checks-eco |
+| setup and hold uncertainty | 3% of period, 50 ps | in the SDC of every mode | sign-off sdc check, all four runs |
+| port budgets | video 6.1 ns, display 3.9 ns, AHB 10 ns | in the SDC, at the mean clock arrival | sign-off sdc check, all four runs |
+| clock port skew and slew | port registers within 0.5 ns of the clock's mean (clk_fab 0.6 ns); clock slew at most 150 ps | frozen top: 0.417 ns, 90 ps; ECO top: 0.334 ns, 107 ps | make signoff at 71f71cd (release 1.0): signoff rast_top and rast_top-eco (clocks) |
 | partition size | about 16,000 cells (an estimate; the locked 32,000 is the sign-off size check's ceiling) | 15,829 logic cells at a coalescing depth of 7 (17,094 after synthesis with scan and ties) | part-synth e821285c, signoff rast_partition |
-| top size | about 11,000 cells of its own (an estimate; the locked 22,000 is the ceiling) | about 11,800 logic cells | top-place at depth 8, a0985e94 |
-| starting utilization | 52% at both levels | partition 52.4%, top 35.5% at the floorplan, 36.6% placed (miss, R9) | part-floorplan 55dd1c14; top: scripts/utilization.py in the make signoff run at d0587ef |
-| die | 1.6:1, 2x2 array, channels at most 25 um | 4,359.84 x 2,723.70 um, 1.601:1, channels 24.78 and 24.96 um | top check-floorplan |
-| TopMetal2 left to the chip | no shape on TopMetal2 | none in either GDS | make signoff at d0587ef: make check-topmetal2 |
-| full scan | every flop on a chain, one chain set per clock | partition 2,776 and top with partitions 13,365 scan flops, none off a chain; shift, capture and unload match the netlist's next state (0 mismatches in 76,974 bits) | make signoff at d0587ef: make scan-sim, both levels |
+| top size | about 11,000 cells of its own (an estimate; the locked 22,000 is the ceiling) | about 11,800 logic cells (12,980 counted by sign-off's size check) | top-place at depth 8, a0985e94; make signoff at 71f71cd (release 1.0): signoff rast_top (size) |
+| starting utilization | 52% at both levels | partition 52.4%, top 35.5% at the floorplan, 36.6% placed (miss, R9) | part-floorplan 55dd1c14; top: scripts/utilization.py in the make signoff at 71f71cd (release 1.0) |
+| die | 1.6:1, 2x2 array, channels at most 25 um | 4,359.84 x 2,723.70 um, 1.601:1, channels 24.78 and 24.96 um | make signoff at 71f71cd (release 1.0): top check-floorplan |
+| TopMetal2 left to the chip | no shape on TopMetal2 | none in any of the four GDS | make signoff at 71f71cd (release 1.0): make check-topmetal2, both builds |
+| full scan | every flop on a chain, one chain set per clock | partition 2,776 and top with partitions 13,365 scan flops, none off a chain; shift, capture and unload match the netlist's next state (0 mismatches in 76,974 bits), in both builds | make signoff at 71f71cd (release 1.0): make scan-sim, both levels, both builds |
 | overflow at full-rate 1080i | 0 | 0 | testbench run workload |
 | span rate | at least 990 per mille | 998 per mille | testbench run throughput |
 | readout latency | at most 9 cycles | 8 cycles | testbench, every run |
-| insertion delay | at most 5.1 ns (partition share 2.8 ns) | 3.676 ns at most on clk_core (top to partition pin 1.201 ns, partition pin to sinks 2.475 ns) | make signoff at d0587ef: make insertion, slow corner |
-| idle power | at most 15% of full load | 12.49% with clock gating, both levels routed with SPEF (29.12% before gating) | make signoff at d0587ef: make idle-power |
-| static IR drop | at most 1.0% per rail at each level | partition 0.085% on VDD (1.02 mV) and 0.106% on VSS (1.27 mV), fed at its TopMetal1 pins; top 0.199% on VDD (2.39 mV) and 0.161% on VSS (1.93 mV), grid in one piece | make signoff at d0587ef: signoff rast_partition and rast_top (ir) |
-| late kit update | no banned instance, at least 95% of the others kept in place | partition: 3,471 banned instances before, 0 after, 17,382 of 17,382 kept (100.00%); top: 3,436 before, 0 after, 14,250 of 14,252 kept (99.99%), routed with 0 violations, its sign-off not finished | make signoff at 54153d1: make part-eco; make top-eco at 71f71cd in the clone of the make signoff run at d0587ef, runs/eco.rst |
-| global routing at the array centre | no overflow | 97 units on the top of d0587ef (105 at 54153d1, 93 at fab182f, 66 at 186a71c; 1,559 at 52191c3); detailed routing converged to 0 | top 5_1_grt of the make signoff run at d0587ef, runs/top_route.rst |
+| insertion delay | at most 5.1 ns (partition share 2.8 ns) | 3.676 ns at most on clk_core (top to partition pin 1.201 ns, partition pin to sinks 2.475 ns); ECO build 3.736 ns | make signoff at 71f71cd (release 1.0): make insertion, slow corner, both builds |
+| idle power | at most 15% of full load | 12.49% with clock gating, both levels routed with SPEF; ECO build 12.55% (29.12% before gating) | make signoff at 71f71cd (release 1.0): make idle-power, both builds |
+| static IR drop | at most 1.0% per rail at each level | partition 0.085% on VDD (1.02 mV) and 0.106% on VSS (1.27 mV), fed at its TopMetal1 pins; top 0.199% on VDD (2.39 mV) and 0.161% on VSS (1.93 mV); ECO build: partition 0.086% and 0.106%, top 0.179% and 0.167% | make signoff at 71f71cd (release 1.0): signoff, all four runs (ir) |
+| late kit update | no banned instance, at least 95% of the others kept in place | partition: 3,471 banned instances before, 0 after, 17,382 of 17,382 kept (100.00%); top: 3,436 before, 0 after, 14,250 of 14,252 kept (99.99%), both routed with 0 violations | make signoff at 71f71cd (release 1.0): make part-eco, make top-eco, make eco-banned, runs/eco.rst |
+| global routing at the array centre | no overflow | 97 units on the top (105 at 54153d1, 93 at fab182f, 66 at 186a71c; 1,559 at 52191c3); detailed routing converged to 0 (miss, in signoff/pending) | top 5_1_grt of the make signoff at 71f71cd (release 1.0), runs/top_route.rst |
 
 ## Test command
 
