@@ -95,6 +95,13 @@ then runs the ECO of the kit's late update on both frozen databases (`make part-
 the same checks on it with the banned-instance count (`make own-checks-eco`). The steps
 form a graph on fixed cores (top flow 0-7, ECO 8-11, sign-off 12-14), so the partition's
 branch runs beside the top's, and a failed branch leaves the others running.
+At commit 71f71cd it took 3.5 hours from an empty build folder.
+
+`make handoff` (after `make signoff`) writes the views for chip integration from the final
+databases of both builds and both levels: GDS, LEF abstract, Liberty and SPEF per corner,
+Verilog netlists, SDC per mode and the pin order, and reads each one back. The SPEF is taken
+from the sign-off runs in `build/signoff` (extracted anew where none is there). The views are
+built, not committed; `doc/integration.rst` describes them.
 
 ## Required tools
 
