@@ -321,3 +321,36 @@ The survivors and why no test is added for them:
 
 The ``hazards`` run grew from 233,536 to 280,938 core cycles, and its watchdog from 4 to
 5 ms. The partition's own draw was not run again.
+
+Release 1.0 draws
+-----------------
+
+The four sign-off runs of ``make signoff`` at commit 71f71cd drew with the default seed. The
+top's draw is the one above, with the same survivors (1, 9, 20, 23, 93 and 106) in both builds:
+26 of 30 and 18 of 20. The partition's draw, on the RTL with clock gating, is not the partition
+draw recorded above; both builds gave 27 of 30 (all) and 19 of 20 (control), each bar passed,
+with these survivors:
+
+.. code-block:: text
+
+   survivor 1 (all): rtl/partition/rast_rmw_engine.sv:207: 'request_valid | read_stage_valid |
+     modify_valid | write_valid' stuck at 1 in '... | last_write_valid', in the logic of
+     g_macro[2].u_rmw_engine.busy
+   survivor 9 (all): rtl/common/rast_clock_gate.sv:9: u_update_gate.enable stuck at 1 at pin GATE
+     of u_update_gate.u_gate
+   survivor 21 (all): rtl/partition/rast_rmw_engine.sv:174: bit 0 of 'sweep_wait + 2'd1' stuck at 1
+   survivor 110 (control): rtl/partition/rast_readout.sv:60: u_readout.read_valid is never reset
+
+What they do, read from the RTL (no run was made for this note):
+
+- 1 and 9 hold the partition's update clock gate open: the engine's ``busy`` term feeds the
+  gate's enable (``update_enable`` in ``rast_partition``), and mutant 9 ties that enable high.
+  The gated registers then take every clock edge. The eleven bench runs passed under both, so
+  no checked port changed in them; what such a mutant surely changes is the idle power. These
+  are weaknesses of the testbench: no run
+  checks that a gate closes when its domain is idle, and ``make idle-power`` is not run per
+  mutant. A check in the ``gating`` run that the update clock stops within a few cycles of the
+  last span would catch both; it is not written yet.
+- 21 is the sweep step count discussed under "Partition draw" above.
+- 110 is the readout's ``read_valid`` without its reset, the same fault as survivor 1 of the
+  top's draw: it shows only under a reset shorter than one core cycle.
