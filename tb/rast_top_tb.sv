@@ -3378,6 +3378,20 @@ module rast_top_tb;
   bit run_chosen = 1'b0;
   bit run_done = 1'b0;
 
+  // TIMER FILL
+  // More than 2^24 core cycles pass with no frame start, so the timer's count must stop at its
+  // largest value and stay past the reset period. A decay is then due at once when the timer is
+  // enabled. The run takes about 90 s of CPU, so it is kept out of the sign-off bench's list.
+  task automatic test_timer_fill();
+    longint done;
+    reset_all();
+    note("timer idle from reset");
+    core_cycles(16_779_216);
+    note("timer enabled after the count filled");
+    write_ctrl(ctrl_word(1'b0, 1'b0, 1'b1, 1'b1, 3));
+    wait_sweep("timer after the count filled", done);
+  endtask
+
   initial begin
     real watchdog_us;
     if (!$value$plusargs("test=%s", test_name))
@@ -3394,6 +3408,7 @@ module rast_top_tb;
       "reset_alone": watchdog_us = 4000;
       "reset_min": watchdog_us = 6000;
       "reset_cross": watchdog_us = 6000;
+      "timer_fill": watchdog_us = 200000;
       default: watchdog_us = 10;
     endcase
     fork
@@ -3404,7 +3419,7 @@ module rast_top_tb;
       end
     join_none
     if (!(test_name inside {"workload", "throughput", "idle", "gating", "sweeps", "hazards", "registers",
-                            "overflow", "reset_alone", "reset_min", "reset_cross"})) begin
+                            "overflow", "reset_alone", "reset_min", "reset_cross", "timer_fill"})) begin
       fail($sformatf("unknown run %s", test_name));
       run_done = 1'b1;
     end
@@ -3498,6 +3513,14 @@ module rast_top_tb;
     wait (run_chosen);
     if (test_name == "reset_cross") begin
       test_reset_cross();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "timer_fill") begin
+      test_timer_fill();
       run_done = 1'b1;
     end
   end
