@@ -711,3 +711,187 @@ The project's checks on the ECO build (``make own-checks-eco``, in the run): fla
 (3.736 ns at most), TopMetal2 PASS, idle power PASS at 12.55% of full load, scan simulation 0
 mismatches at both levels, banned cells PASS at both levels (0 banned; 100.00% and 99.99%
 kept). The idle ratio and the banned-instance count of the ECO build are these.
+
+Setup figures of the ECO build
+------------------------------
+
+The release-1.0 run (``make signoff`` at 71f71cd) reads three worst setup slacks for the ECO
+build's top, all in ``func`` at the slow corner. We traced each of them in timing sessions of
+our own on that build, on one thread, reading the same files as the run. Once the constraints
+and the resistance scaling are the same, the three agree to the picosecond. They differ because
+each one times a different set of paths.
+
+.. list-table:: The three figures (func, slow_1p08V_125C)
+   :header-rows: 1
+
+   * - figure
+     - run
+     - netlist and partition
+     - constraints
+     - parasitics
+     - worst path (clock clk_core)
+   * - +0.767 ns
+     - sign-off ``rast_top-eco``
+     - the top's ``6_final.odb`` with the ECO partition's Liberty views (``build/eco/top/views``)
+     - ``rast_top_func.sdc``, ``scan_en`` and ``test_mode`` held at 0
+     - its own extraction on the updated rules, C times 1.12, R nominal
+     - ``u_stream.u_fifo.u_read.u_write_alive_sync.data_out`` to the FIFO macro's ``A_MEN``
+   * - +0.241 ns
+     - ``scripts/flat_timing.tcl`` in ``make own-checks-eco``
+     - netlists of both ECO levels, written from their ``6_final.odb``
+     - ``rast_top_func.sdc`` as in sign-off, port budgets from the mean arrival at the top's
+       own registers
+     - ``6_final.spef`` of both levels (updated rules), R and C times 1.12
+     - ``u_readout.pin_request`` to ``g_macro[3].u_coalesce_buffer.g_entry[3].counts[5]``
+       inside ``u_partition_2`` (partitions 0 and 3 alike)
+   * - +0.125 ns
+     - the ECO's round 3 (``flow/eco/parasitics.tcl``, ``eco.rpt``)
+     - the top's ``5_eco_3.odb`` with the same views
+     - ``rast_top_func.sdc`` with ``RAST_TEST_CONTROLS_FREE``, so the test controls are timed
+       from the edge of each clock
+     - round 3's extraction, C times 1.12 by ``*C_UNIT``, R nominal
+     - ``test_mode`` (input delay on clk_vid) to ``RESET_B`` of ``u_counters_core.source_hold[41]``,
+       a recovery check bounded by the clk_vid to clk_core ``set_max_delay 9.708``
+
+The three runs read the same cell library and the same extracted nets:
+
+- The kit update leaves the platform's Liberty folder linked to the kit's own. It edits only the
+  technology LEF, ``setRC.tcl``, the extraction rules and the don't-use list. Flat timing reads
+  the cells from ``build/top/platform``, the released kit's copy, which is the same file.
+- The net sections of the ECO's ``eco_slow.spef``, sign-off's ``slow_1p08V_125C.spef`` and the
+  top's ``6_final.spef`` are equal byte for byte (17,364 nets). Only ``*C_UNIT`` differs (1.12,
+  1.12 and 1), so every figure includes the late update's capacitance.
+
+Path by path
+~~~~~~~~~~~~
+
+.. list-table:: Setup slack of the traced paths (ns, func, slow)
+   :header-rows: 1
+
+   * - path
+     - sign-off
+     - ECO session
+     - flat, R times 1.12
+     - flat, R nominal
+   * - ``test_mode`` to ``u_counters_core.source_hold[41]`` ``RESET_B``
+     - not timed
+     - +0.125
+     - not timed
+     - not timed
+   * - ``u_write_alive_sync.data_out`` to the FIFO macro's ``A_MEN``
+     - +0.767
+     - +0.767
+     - +0.764
+     - +0.767
+   * - FIFO macro ``A_DOUT[23]`` to ``u_stream.u_fifo.u_read.pin_word[23]``
+     - +0.777
+     - +0.777
+     - +0.742
+     - +0.777
+   * - ``disp_req`` to ``u_readout.address_east[6]``
+     - +0.810
+     - +0.810
+     - +0.773
+     - +0.810
+   * - ``u_readout.pin_request`` to ``g_macro[3].u_coalesce_buffer.g_entry[3].counts[5]``
+       in a partition
+     - not timed
+     - not timed
+     - +0.241
+     - +0.228
+   * - worst of the top's own paths
+     - +0.767
+     - +0.767
+     - +0.742
+     - +0.767
+
+The differences have three causes:
+
+- **Test controls.** The ECO keeps ``scan_en`` and ``test_mode`` free, as the flow does, and
+  times them from each clock's edge. The path from ``test_mode`` into the core domain's reset
+  pins then starts on clk_vid and falls under the clk_vid to clk_core crossing bound. It exists
+  in neither mode that sign-off checks (``test_mode`` is 0 in ``func`` and 1 in ``shift``). With
+  a false path from both test controls, the ECO session reads +0.767 ns, sign-off's figure. Its
+  own +0.125 ns is reproduced only with both corners loaded, as the ECO loads them. With the slow
+  corner alone the clk_vid reference arrival moves by 2 ps and the path reads +0.127 ns.
+- **Partition interior.** Sign-off times the top against the partition's Liberty views, so the
+  paths inside a partition are not part of its figure. Flat timing's worst path lies inside a
+  partition. The partition's own sign-off (``rast_partition-eco``) times it at +0.207 ns and
+  reports +0.149 ns as its worst (``rd_data[16]`` against the 6.9 ns port budget). Flat timing
+  gains 21 ps on this path because the top's clock tree up to the partition pin is common to
+  launch and capture (0.102 ns of reconvergence credit). Alone, the partition splits its clock
+  right at the port and gets no such credit.
+- **Resistance scaling.** ``flat_timing.tcl`` scales every ``*RES`` value by 1.12 as well as the
+  capacitance, while sign-off and the ECO scale the capacitance alone. We ran the script's own
+  session again on a copy that leaves ``*RES`` unscaled. The top's paths then match sign-off to
+  the picosecond, and the mean clk_core arrival at the top's registers (2.958 ns instead of
+  2.993 ns) and its reference register (``u_stream.span_low[3]``) match too. The scaled
+  resistance costs the top's paths 3 to 37 ps. On the partition path it adds 13 ps, because it
+  delays the capture clock by 31 ps but the launch clock by only 14 ps and the data by 3 ps.
+
+The partition's views do not decide any of the three figures. Timed through every functional
+partition pin, the views give more slack than flat timing with nominal resistance by up to
+0.31 ns (``rd_addr`` inputs), 0.23 ns (``sweep_busy``) and 0.13 to 0.15 ns (``rd_data``). On
+``rst_core_n`` they give 3.5 ns less, because the view holds a setup check at the pin. The slow view is
+written from the partition's nominal ``6_final.spef`` without the 1.12 factor. The worst path
+through a partition pin is ``u_partition_3/rd_valid`` into the readout clock gate, at +2.489 ns
+flat against +2.621 ns in sign-off, so the optimism hides no miss here.
+
+Which figure holds
+~~~~~~~~~~~~~~~~~~
+
+- For the top as signed off, +0.767 ns is right. The ECO with the test controls held and flat
+  timing with nominal resistance give the same path and the same slack.
+- For the assembled ECO build, the worst functional path is inside the partitions. Timed flat
+  with sign-off's corner factors it has +0.228 ns. The partition's sign-off gives +0.207 ns on
+  it, which is pessimistic by the missing clock credit.
+- The ECO's +0.125 ns is a conservative figure on a path that carries no functional timing. It
+  is not a miss.
+- The flat check's +0.241 ns is 13 ps optimistic against sign-off's own corner factors on its
+  worst path. The gap is smaller than the slack, so no figure hides a miss. The R scaling in
+  ``scripts/flat_timing.tcl`` still differs from the sign-off corner that its comment names, and
+  is not changed here.
+
+The frozen pair has the same cause as far as the logs show. Flat timing's worst path at
+71f71cd (+0.298 ns, ``build/flat/timing/func_slow.log``) is
+``u_readout.pin_address[6]`` to the same ``counts[5]`` register in ``u_partition_1``, which the
+frozen partition's sign-off times at +0.273 ns. The frozen top's sign-off worst path
+(+0.375 ns) runs from ``u_perf_counters.u_stall_cycles.low_half[15]`` to
+``u_counters_core.source_hold[92]``. We did not run sessions on the frozen build.
+
+How it was traced
+~~~~~~~~~~~~~~~~~
+
+Files read from the run's build folder:
+
+- ``signoff/rast_top-eco``: ``report.json``, ``layout/final.odb``,
+  ``parasitics/slow_1p08V_125C.{tcl,spef}`` and ``timing/func/slow_1p08V_125C`` (``sta.tcl``,
+  ``sta.tsv``, ``setup.rpt``)
+- ``signoff/rast_partition-eco`` and ``signoff/rast_partition``: ``report.json`` and
+  ``timing/func/slow_1p08V_125C/sta.tsv``
+- ``eco/top``: ``reports/.../eco.rpt`` and ``eco_round3_setup.rpt``,
+  ``results/.../5_eco_3.odb`` and ``6_final.spef``, ``objects/.../eco_slow.spef`` and
+  ``eco_fast.spef``, ``views/rast_partition_{slow,fast}.lib``
+- ``eco/checks/flat/timing``: ``func_slow.log`` and the prepared netlists and SPEF
+- ``eco/kit_update.log`` and the links under ``eco/kit/platform`` and ``top/platform``
+
+Sessions, each pinned to one core with one thread, with the constraints and scripts of 71f71cd:
+
+- ``openroad``: the stock slow cell Liberty, the SRAM's slow view and
+  ``rast_partition_slow.lib``, then ``read_db``, ``read_spef`` and ``read_sdc
+  constraints/rast_top_func.sdc`` with ``clock_tree_built`` set. This ran on sign-off's
+  database and SPEF with its settings (propagated clocks, on-chip variation, recovery and gating
+  checks, the SPEF read again after the SDC), and on ``5_eco_3.odb`` with ``eco_slow.spef`` and
+  ``RAST_TEST_CONTROLS_FREE``. The ECO's figure was also run with ``define_corners slow fast``
+  and both SPEFs.
+- ``sta`` with ``RAST_FLAT_SESSION="func slow"`` sourcing ``scripts/flat_timing.tcl`` on the
+  prepared files (``RESULT func slow 0.241 0.189 5.827 0.441 4.229 2.629 0 0 0 clean``, as in
+  the run). For nominal resistance, the script's ``prepare`` step was run on a copy in which
+  ``*RES`` values are not scaled
+  (``RESULT func slow 0.228 0.185 5.864 0.42 4.231 2.607 0 0 0 clean``).
+- In every session, ``find_timing_paths`` and ``report_checks`` on the paths above, the worst
+  path with ``set_false_path -from`` both test controls, and ``-through`` every functional pin
+  of the four partitions.
+
+Not checked: the fast and typical corners, the ``shift`` mode, hold, and the partition's
+interior under a real input slew at its pins.
