@@ -704,7 +704,7 @@ net, DRC and LVS clean, IR 0.179% on VDD and 0.167% on VSS (``runs/signoff_top.r
 ECO's own slow setup (+0.125 ns) and flat timing (+0.241 ns) lie below sign-off's figure. The
 ECO times the flow's constraints with the test controls free, flat timing reads both levels'
 netlists and SPEF, and sign-off times the top with the partition's Liberty views (its note says
-so); which of these makes the difference was not traced path by path.
+so). Section "Setup figures of the ECO build" below traces the difference path by path.
 
 The project's checks on the ECO build (``make own-checks-eco``, in the run): flat timing PASS
 (func slow setup +0.241 ns, hold +0.189 ns; func fast +3.807 ns, +0.049 ns), insertion PASS
