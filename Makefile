@@ -7,8 +7,9 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 
 .PHONY: all ci ci-top ci-partition ci-flow model cases bench bench-partition mutants xcheck clean \
-  signoff signoff-partition signoff-top own-checks flat-timing insertion insertion-partition check-topmetal2 \
-  idle-power scan-sim scan-sim-partition scan-sim-top own-checks-eco signoff-partition-eco signoff-top-eco
+  signoff signoff-partition signoff-top own-checks flat-timing model-timing insertion insertion-partition check-topmetal2 \
+  idle-power scan-sim scan-sim-partition scan-sim-top own-checks-eco signoff-partition-eco signoff-top-eco \
+  gate-check gate-check-synth gate-check-rtl
 
 all: ci
 
@@ -32,7 +33,7 @@ xcheck:
 	$(PYTHON) scripts/xcheck.py --out build/xcheck
 
 mutants:
-	$(SIGNOFF) run signoff/rast_top.toml --only mutants -j 4 --out build/signoff-ci-top-mutants
+	$(SIGNOFF) run signoff/rast_top.toml --only mutants -j 8 --out build/signoff-ci-top-mutants
 
 # FLOW STAGES
 -include flow/rast_partition/rules.mk
@@ -105,14 +106,14 @@ signoff-top-eco:
 	$(SIGNOFF_RUN) signoff/rast_top-eco.toml
 
 own-checks: xcheck flat-timing insertion check-topmetal2 top-check-floorplan part-check-floorplan top-utilization \
-  idle-power scan-sim
+  idle-power scan-sim gate-check model-timing
 
 # The same checks on the ECO build, with its own parasitics (extracted on the updated rules), and the
 # banned-instance count of both levels against their frozen databases. The floorplan checks read the
 # frozen placement, which the ECO keeps (sign-off's frozen check compares pins and outline).
 own-checks-eco:
-	$(MAKE) -k flat-timing insertion check-topmetal2 idle-power scan-sim eco-banned \
-	  PART_FINAL=$(ECO_PART_RESULTS) TOP_FINAL=$(ECO_TOP_RESULTS) CHECK_OUT=build/eco/checks
+	$(MAKE) -k flat-timing insertion check-topmetal2 idle-power scan-sim gate-check eco-banned model-timing \
+	  PART_FINAL=$(ECO_PART_RESULTS) TOP_FINAL=$(ECO_TOP_RESULTS) CHECK_OUT=build/eco/checks MODEL_VIEWS=$(ECO_TOP_VIEWS)
 
 # The checks read the frozen build; own-checks-eco points them at the ECO build.
 PART_FINAL = build/part/results/ihp-sg13g2/rast_partition/base
@@ -124,6 +125,13 @@ FINAL_VIEWS = RAST_TOP_NETLIST=$(TOP_FINAL)/6_final.odb RAST_TOP_SPEF=$(TOP_FINA
 # Flat timing of both levels in both modes, at the slow and the fast corner.
 flat-timing:
 	$(FINAL_VIEWS) RAST_FLAT_OUT=$(CHECK_OUT)/flat/timing sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+# Boundary timing of the partition's views and of the top's own view against flat timing. The top's view
+# is written by the check with the hand-off's writer, since the hand-off views exist only after make handoff.
+MODEL_VIEWS = $(TOP_VIEWS)
+model-timing:
+	$(FINAL_VIEWS) RAST_PART_VIEWS=$(MODEL_VIEWS) RAST_MODEL_OUT=$(CHECK_OUT)/model-timing \
+	  sta -no_init -no_splash -exit scripts/model_timing.tcl
 
 # Clock insertion from the clk_core port to every sink of both levels.
 insertion:
@@ -151,6 +159,18 @@ scan-sim-partition:
 scan-sim-top:
 	$(PYTHON) scripts/scan_sim.py --top rast_top --netlist $(TOP_FINAL)/6_final.odb --netlist $(PART_FINAL)/6_final.v \
 	  --work $(CHECK_OUT)/scan/top
+
+# Every clock gate closes within its bound in the testbench's idle windows, on the routed netlists of both levels.
+gate-check:
+	$(PYTHON) scripts/gate_check.py --top-netlist $(TOP_FINAL)/6_final.v --part-netlist $(PART_FINAL)/6_final.v \
+	  --work $(CHECK_OUT)/gate-check/final
+
+gate-check-synth:
+	$(PYTHON) scripts/gate_check.py --top-netlist $(TOP_FINAL)/1_2_yosys.v --part-netlist $(PART_FINAL)/1_2_yosys.v \
+	  --work $(CHECK_OUT)/gate-check/synth
+
+gate-check-rtl:
+	$(PYTHON) scripts/gate_check.py --rtl --work build/gate-check/rtl
 
 clean:
 	rm -rf build/*

@@ -204,11 +204,11 @@ its own. The chip must meet these budgets at the block's pins.
 A budget counts from the mean arrival of its clock at the block's own
 registers, not from the clock pin. It therefore assumes that the chip's flop
 at the far end is clocked together with those registers, about the insertion
-delay after the edge at the block's clock pin. The hand-off SDC names, for
-each clock, the register clock pin nearest that mean as the reference of its
-port delays. The Liberty views time every pin from the clock pin with the
-insertion inside their arcs, so chip timing with them needs no such
-assumption.
+delay after the edge at the block's clock pin. The block's own hand-off SDC
+names, for each clock, the register clock pin nearest that mean as the
+reference of its port delays. The chip-level SDC counts the same delays from
+the clock pin, and the Liberty views carry the insertion in their arcs and
+clock tree paths (section Hand-off views).
 
 The display controller reads in a fixed window. A request is accepted at an
 edge where ``disp_req`` and ``disp_ready`` were both high, and its word is
@@ -359,18 +359,26 @@ first digits of the database's sha256.
        every arc, and with the test controls free, so the scan arcs are
        modelled too. The top's model takes the partition's model of the same
        corner
+   * - ``rast_top_CORNER_min.lib``
+     - the top's model with the earliest clock-to-output arrivals, for hold.
+       A chip reads it with ``read_liberty -min`` beside the max view
    * - ``NAME.v``
      - functional netlist without supply pins and without the cells that have
        no signal pin (fill). For simulation, timing with the SPEF and
        equivalence
    * - ``NAME.pg.v``
      - netlist with ``VDD`` and ``VSS`` and every instance, fill included. For
-       LVS and power work. The fill cells are empty subcircuits in the kit's CDL
+       LVS and power work. The fill cells are empty subcircuits in the kit's CDL.
+       It is the netlist that sign-off's LVS compared (see below)
    * - ``NAME_CORNER.spef``
      - parasitics of the level's own nets
    * - ``NAME_MODE.sdc``
      - constraints of each mode in the level's sign-off configuration
-       (``func`` and ``shift``), written by ``write_sdc``
+       (``func`` and ``shift``), written by ``write_sdc``. They need the
+       level's netlist
+   * - ``rast_top_MODE_chip.sdc``
+     - chip-level constraints of each mode of the top, for timing the block by
+       its abstract and Liberty view alone (see below)
    * - ``NAME_pins.csv``
      - signal pins with edge, layer, position in um and direction
 
@@ -410,7 +418,28 @@ The SDC is read from ``constraints/`` on the routed database with the clock
 tree marked as built and every corner loaded, then written out. It needs none
 of the project's Tcl. Its port delays name a register clock pin as reference,
 chosen to be right at every corner, and the test controls are set by case
-analysis in each mode.
+analysis in each mode. Because that pin exists only in the netlist, the SDC
+cannot be read against the abstract.
+
+The chip-level SDC of the top is generated from the written SDC of the same
+mode by ``flow/handoff/constraints.tcl``. It keeps the clocks with their
+periods and setup and hold uncertainty, the case analysis of the test controls
+and every port delay, with the reference pin removed so that the delay counts
+from the clock at the port. It drops ``current_design``, the propagated-clock
+setting, the driving cells and loads, the derates and the exceptions (resets
+and clock crossings), which are either the chip's own or inside the block. A
+command that is neither kept nor dropped by name, or a reference to a pin that
+is left in a kept command, stops the target.
+
+The block counted each budget from the mean clock arrival at its port
+registers, and the Liberty arcs contain the block's clock tree up to those
+registers, so the budget holds as the block closed it when the chip clocks the
+flop at the far end of a port about one insertion delay after the edge at the
+block's clock pin. With ideal clocks OpenSTA times a macro pin against the
+clock edge less the macro's clock tree path (the minimum for setup, the maximum
+for hold), which is close to that assumption. It is optimistic by up to the
+skew of the block's own tree at its registers (0.79 ns at the fast corner in
+the frozen build), which the chip's sign-off must allow for.
 
 After writing, ``make handoff`` reads every view back with the tool that uses
 it, and any error or warning fails the target:
@@ -429,6 +458,356 @@ it, and any error or warning fails the target:
 - KLayout reads the GDS. It must have one top cell of the level's name, every
   master placed in it must have layout, and every routing layer must lie
   within the abstract. The overhang past the outline is printed.
+- The supply netlist is compared with the database that sign-off's LVS
+  compared with the GDS (section Netlist and LVS).
+- The top is read as a chip reads a hard macro (section Chip-level read).
+
+Read-back of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+These are the views of release 1.0. ``make handoff-frozen
+HANDOFF_OUT=/var/cache/rel9-handoff HANDOFF_CPUS=6-7`` and then ``make handoff-eco`` with
+the same folder on cores 8 to 11 ran on the databases of the make signoff run at commit
+71f71cd (both levels, frozen and ECO build), each after the sign-off runs of its build had
+passed. Both ended with status 0 (about 4 and 5 minutes), wrote every view of both builds
+and both levels, and read each one back. The last two steps of the read-back came after
+that run, and their results on these views are given in the next sections.
+
+.. list-table::
+   :header-rows: 1
+
+   * - read back
+     - frozen ``rast_partition``
+     - frozen ``rast_top``
+     - ECO ``rast_partition``
+     - ECO ``rast_top``
+   * - database (sha256)
+     - e8b03e955bdb
+     - e0cd786fb484
+     - 73347ad1b07f
+     - ee3ada81f5ab
+   * - abstract and pin order
+     - 88 signal pins
+     - 191 signal pins; 410 ``VDD`` and 402 ``VSS`` TopMetal1 pin shapes, TopMetal1
+       blockage in 1,003 rectangles
+     - 88 signal pins
+     - 191 signal pins; 410 and 402 pin shapes, 1,003 blockage rectangles
+   * - Liberty, each corner
+     - 128 arc sets
+     - 291 arc sets
+     - 128 arc sets
+     - 291 arc sets
+   * - SPEF, each corner
+     - every loaded driver annotated, 295 without loads
+     - every loaded driver annotated, 249 without loads
+     - every loaded driver annotated, 295 without loads
+     - every loaded driver annotated, 249 without loads
+   * - SDC
+     - ``func`` and ``shift`` read
+     - ``func`` and ``shift`` read
+     - ``func`` and ``shift`` read
+     - ``func`` and ``shift`` read
+   * - supply netlist
+     - 326,484 instances
+     - 234,568 instances
+     - 324,781 instances
+     - 232,810 instances
+   * - GDS
+     - nothing past the outline
+     - 0.63 um south (TopMetal1), 0.24 um west and east
+     - nothing past the outline
+     - 0.63 um south (TopMetal1), 0.24 um west and east
+
+Every SPEF came from the sign-off run of its build and level (all four SIGNOFF PASS), as
+the ``sources.csv`` of each build says. The pin-order files of the two builds are equal,
+byte for byte, at both levels (``cmp``).
+
+Netlist and LVS
+~~~~~~~~~~~~~~~
+
+Sign-off's LVS extracts the GDS and compares every pin of every instance, and
+every port, with the level's routed database as sign-off exports it into its
+run folder (``layout/final.odb``). ``NAME.pg.v`` is written from the same
+database, not copied from the run, and ``make handoff`` holds it to what LVS
+compared. It takes the latest run of the level's own sign-off configuration
+whose LVS passed on this database (matched by sha256), links ``NAME.pg.v`` to
+the LEF masters, and compares instances with their masters, the net on every
+instance pin (``VDD`` and ``VSS`` included) and the ports with the run's
+exported database, after dropping the escape characters from names. Nets are also compared as
+the groups of pins they join. A difference, or no sign-off run whose LVS passed
+on the database, stops the target.
+
+On release 1.0 the supply netlists of both builds and both levels equal the
+databases of their passing LVS runs (``handoff.py --check-only`` on the views
+of the make handoff run above). The functional netlists ``NAME.v`` are
+byte for byte those that sign-off wrote from the same databases for its
+netlist checks (``cmp``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - build
+     - instances
+     - pin connections
+     - ports
+     - sign-off LVS
+   * - ``rast_partition``
+     - frozen
+     - 326,484
+     - 724,500
+     - 90
+     - compared 326,484 instances and 90 ports
+   * - ``rast_partition``
+     - ECO
+     - 324,781
+     - 721,106
+     - 90
+     - compared 324,781 instances and 90 ports
+   * - ``rast_top``
+     - frozen
+     - 234,568
+     - 526,743
+     - 193
+     - compared 234,568 instances and 193 ports
+   * - ``rast_top``
+     - ECO
+     - 232,810
+     - 523,320
+     - 193
+     - compared 232,810 instances and 193 ports
+
+Chip-level read
+~~~~~~~~~~~~~~~
+
+``make handoff`` also reads the top's views of each build as a chip flow reads
+a hard macro (``flow/handoff/chip_read.tcl``), in a fresh OpenROAD session for
+each mode at the slow and at the fast corner. The session reads the kit's technology and
+cell LEF (the late update's for the ECO build), the top's abstract, the top's
+Liberty views of that corner (the min view with ``-min``) and the kit's cell
+Liberty. A wrapper
+(``rast_chip``) brings every signal pin of the abstract out to a port of the
+same name. The macro is placed with 100 um of die around it, the ports are
+placed on the die edge, and the global router connects them to the macro pins.
+
+The wrapper is timed in each mode with the top's chip-level SDC of that mode,
+which is run one command at a time. Any command that fails, and any warning,
+stops the read. The clocks are ideal at the wrapper's ports. An
+``sg13g2_buf_4`` drives every input and 10 fF loads every output, standing in
+for the chip's cells, and no derate is applied. Every signal port other than
+the clocks, resets and test controls must belong to one of the port groups
+below, and the worst setup path through each port must start and end on the
+group's clock.
+
+Nine pins have no arc in the model, because the block never reads
+``ahb_haddr[1:0]``, ``ahb_htrans[0]`` and ``ahb_hwdata[31:28]`` and ties
+``ahb_hreadyout`` and ``ahb_hresp``. Any other pin without an arc fails the
+read, and so do a pin without slack and a negative slack.
+
+The read also checks the top's clock tree paths in its Liberty view. For every
+clock and edge the maximum must not lie below the minimum, because OpenSTA
+takes the values as they stand.
+
+Worst slack per port group in the functional mode, in ns, from ``make
+handoff-frozen`` and ``make handoff-eco`` with the working tree on top of
+67b9744, run on the databases and sign-off run folders of release 1.0 into a
+folder of their own. Both ended with status 0. The views are written again by
+the current writers, so they are not the released ones:
+
+.. list-table:: Frozen build
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside
+     - slow setup
+     - slow hold
+     - fast setup
+     - fast hold
+   * - video inputs
+     - ``clk_vid``
+     - 6.1
+     - +5.411
+     - +0.561
+     - +6.333
+     - +0.199
+   * - display inputs
+     - ``clk_core``
+     - 3.9
+     - +2.297
+     - +1.606
+     - +4.419
+     - +0.644
+   * - display outputs
+     - ``clk_core``
+     - 3.9
+     - +4.344
+     - +1.638
+     - +5.147
+     - +0.682
+   * - AHB-Lite inputs
+     - ``clk_fab``
+     - 10.0
+     - +6.946
+     - +0.437
+     - +8.492
+     - +0.155
+   * - AHB-Lite outputs
+     - ``clk_fab``
+     - 10.0
+     - +5.667
+     - +0.966
+     - +8.045
+     - +0.345
+   * - ``scan_in[9:0]``, ``scan_out[9:0]``
+     - ``clk_core``
+     - 2.0
+     - +2.970
+     - +1.702
+     - +5.738
+     - +0.670
+   * - ``scan_in[10]``, ``scan_out[10]``
+     - ``clk_vid``
+     - 2.0
+     - +9.488
+     - +1.371
+     - +10.391
+     - +0.558
+   * - ``scan_in[11]``, ``scan_out[11]``
+     - ``clk_fab``
+     - 2.0
+     - +15.791
+     - +1.257
+     - +16.738
+     - +0.499
+
+
+.. list-table:: ECO build
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside
+     - slow setup
+     - slow hold
+     - fast setup
+     - fast hold
+   * - video inputs
+     - ``clk_vid``
+     - 6.1
+     - +5.345
+     - +0.582
+     - +6.320
+     - +0.214
+   * - display inputs
+     - ``clk_core``
+     - 3.9
+     - +2.050
+     - +1.453
+     - +4.343
+     - +0.671
+   * - display outputs
+     - ``clk_core``
+     - 3.9
+     - +4.276
+     - +1.609
+     - +5.231
+     - +0.647
+   * - AHB-Lite inputs
+     - ``clk_fab``
+     - 10.0
+     - +6.934
+     - +0.440
+     - +8.486
+     - +0.150
+   * - AHB-Lite outputs
+     - ``clk_fab``
+     - 10.0
+     - +6.209
+     - +0.916
+     - +8.231
+     - +0.343
+   * - ``scan_in[9:0]``, ``scan_out[9:0]``
+     - ``clk_core``
+     - 2.0
+     - +2.483
+     - +1.752
+     - +5.599
+     - +0.811
+   * - ``scan_in[10]``, ``scan_out[10]``
+     - ``clk_vid``
+     - 2.0
+     - +9.386
+     - +1.453
+     - +10.332
+     - +0.611
+   * - ``scan_in[11]``, ``scan_out[11]``
+     - ``clk_fab``
+     - 2.0
+     - +15.755
+     - +1.323
+     - +16.733
+     - +0.524
+
+In the ``shift`` mode the hold slack of every group is the functional one, and
+setup is at least +23.867 ns (the ``clk_core`` scan ports of the ECO build at
+the slow corner).
+
+The released views have two faults, found by this read:
+
+- They hold no chip-level SDC. The block's own SDC names a register clock pin
+  inside the block as ``-reference_pin`` of every port delay, so 366 of its
+  commands fail against the macro. The chip-level SDC that ``make
+  handoff`` now writes has none, and all of its 377 commands are read in both
+  builds and modes.
+- The top's Liberty views give ``clk_core`` a maximum clock tree path below
+  the minimum where a partition's clock pin is the latest sink. There
+  ``write_timing_model`` writes the latency to the partition's pin and leaves
+  out the partition's own clock tree path. This is the case for the frozen
+  build's fast view (0.472 ns against 0.778 ns, rise) and for the falling edge
+  of the frozen slow and typical views and the ECO slow view.
+
+With the released frozen fast view the chip-level read gave -0.425 ns hold
+from the display inputs and -0.397 ns from the ``clk_core`` scan ports. The
+writer now sets the clock tree paths again from ``report_clock_latency
+-include_internal_latency`` without derates, and the views of the run above
+have these ``clk_core`` ranges (rise, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - slow
+     - fast
+   * - frozen
+     - 1.809 to 3.628
+     - 0.787 to 1.627
+   * - ECO
+     - 1.843 to 3.683
+     - 0.802 to 1.742
+
+Flat timing of the frozen top at the fast corner (the session of
+``scripts/flat_timing.tcl`` on the files that make flat-timing prepared at
+71f71cd, with reports of these ports added) with the top's own SDC, which
+counts the budgets from the mean ``clk_core`` arrival at the top's registers
+(1.257 ns), gives +0.219 ns hold from the display inputs and +0.253 ns from
+the ``clk_core`` scan inputs. A flat session on the same files with the
+chip-level SDC, propagated clocks and the far end clocked at the edge at the
+block's pin gives -0.976 ns hold from the display inputs, so the chip must
+clock those flops about one insertion delay late, as the budgets assume.
+
+Not checked:
+
+- LVS with a separate tool on ``NAME.pg.v`` against the GDS. The netlist is
+  compared with the database that sign-off's LVS passed, not extracted again.
+- A detailed router or a supply grid generator reading the abstract. Only the
+  global router connects the wrapper's ports to the macro pins.
+- The chip-level read of the partition's views.
+- The top's timing model against flat timing of both levels.
+- Antennas. The abstract carries no antenna areas, so the chip's antenna
+  check cannot see the gates behind the block's inputs.
+- The chip's own check of the overhang against its placement halo; the n-well
+  overhang is not in the LEF.
 
 ECO build
 ---------
@@ -481,142 +860,3 @@ What the ECO changed (``make signoff`` at commit 71f71cd, release 1.0, ``runs/ec
 - Neither level's pins, outline, macros or supply straps moved (sign-off's
   ``frozen`` check: 0 changes to ports, logic, pins, pin order and outline), so
   the abstracts and pin orders of the two builds agree.
-
-Development run
----------------
-
-``make -f Makefile -f flow/handoff/rules.mk handoff
-HANDOFF_OUT=build/handoff-dev`` was run on the first-pass databases. The partition's
-``6_final.odb`` (sha256 2a4b91a88cc2) is signed off. The top's
-(a843bc119b5b) is the one of the first full top sign-off run, which failed,
-with its supply grid in pieces. The SPEF of both levels came from those
-sign-off runs. The run took 3 min 25 s on two threads, wrote all views of the
-frozen build, read every one back without an error or a warning, and reported
-that no ECO database exists.
-
-.. list-table::
-   :header-rows: 1
-
-   * - read back
-     - ``rast_partition``
-     - ``rast_top``
-   * - abstract and pin order
-     - 88 signal pins
-     - 191 signal pins, 354 ``VDD`` and 348 ``VSS`` pin shapes, TopMetal1
-       blockage in 893 rectangles
-   * - Liberty, each corner
-     - 128 arc sets
-     - 291 arc sets
-   * - SPEF, each corner
-     - every loaded driver annotated, 325 drivers without loads
-     - every loaded driver annotated, 198 drivers without loads
-   * - SDC
-     - ``func`` and ``shift`` read, clock ``clk_core``
-     - ``func`` and ``shift`` read, clocks ``clk_core``, ``clk_vid``,
-       ``clk_fab``
-   * - supply netlist
-     - 321,236 instances, 642,476 supply pins on their nets
-     - 244,779 instances, 489,559 supply pins on their nets
-   * - GDS
-     - nothing past the outline
-     - 0.63 um south (TopMetal1), 0.24 um west and east (n-well)
-
-A second run with no sign-off runs to read took its SPEF from
-``extract_parasitics`` on the kit's rules. Its total wire capacitance equals
-that of sign-off's SPEF at every corner of both levels.
-
-Each check was seen to fail on a bad copy of one view:
-
-.. list-table::
-   :header-rows: 1
-
-   * - bad input
-     - result
-   * - top database given without its GDS
-     - ``the frozen build is missing inputs``, with the GDS path
-   * - ECO partition present, ECO top missing
-     - ``the eco build is missing inputs``, with the top's database, GDS and
-       views
-   * - top views folder holding another database
-     - ``the top was built with the partition in ..., which differs``
-   * - pin order with the position of ``rd_valid`` moved
-     - ``pin order has rd_valid,east,Metal3,1000.000,output, the abstract
-       rd_valid on Metal3 at (1936.68, 1227.66) um``
-   * - slow SPEF of the partition without one loaded net
-     - ``leaves 1 loaded drivers unannotated (_18472_/Y)``
-   * - partition ``shift`` SDC naming port ``rd_request``
-     - ``Warning 366: ... port 'rd_request' not found``, target failed
-   * - supply netlist with one flop's ``VDD`` on ``VSS``
-     - ``1 supply pins are not on VDD or VSS as their type says``
-   * - top abstract with every shape clipped to the outline
-     - ``Metal1 is drawn over (0,-0.22;4359.84,2721.82) um, outside the
-       abstract's``
-
-Both builds
-~~~~~~~~~~~
-
-These are the views of release 1.0. ``make handoff-frozen
-HANDOFF_OUT=/var/cache/rel9-handoff HANDOFF_CPUS=6-7`` and then ``make handoff-eco`` with
-the same folder on cores 8 to 11 ran on the databases of the make signoff run at commit
-71f71cd (both levels, frozen and ECO build), each after the sign-off runs of its build had
-passed. Both ended with status 0 (about 4 and 5 minutes), wrote every view of both builds
-and both levels, and read each one back:
-
-.. list-table::
-   :header-rows: 1
-
-   * - read back
-     - frozen ``rast_partition``
-     - frozen ``rast_top``
-     - ECO ``rast_partition``
-     - ECO ``rast_top``
-   * - database (sha256)
-     - e8b03e955bdb
-     - e0cd786fb484
-     - 73347ad1b07f
-     - ee3ada81f5ab
-   * - abstract and pin order
-     - 88 signal pins
-     - 191 signal pins; 410 ``VDD`` and 402 ``VSS`` TopMetal1 pin shapes, TopMetal1
-       blockage in 1,003 rectangles
-     - 88 signal pins
-     - 191 signal pins; 410 and 402 pin shapes, 1,003 blockage rectangles
-   * - Liberty, each corner
-     - 128 arc sets
-     - 291 arc sets
-     - 128 arc sets
-     - 291 arc sets
-   * - SPEF, each corner
-     - every loaded driver annotated, 295 without loads
-     - every loaded driver annotated, 249 without loads
-     - every loaded driver annotated, 295 without loads
-     - every loaded driver annotated, 249 without loads
-   * - SDC
-     - ``func`` and ``shift`` read
-     - ``func`` and ``shift`` read
-     - ``func`` and ``shift`` read
-     - ``func`` and ``shift`` read
-   * - supply netlist
-     - 326,484 instances
-     - 234,568 instances
-     - 324,781 instances
-     - 232,810 instances
-   * - GDS
-     - nothing past the outline
-     - 0.63 um south (TopMetal1), 0.24 um west and east
-     - nothing past the outline
-     - 0.63 um south (TopMetal1), 0.24 um west and east
-
-Every SPEF came from the sign-off run of its build and level (all four SIGNOFF PASS), as
-the ``sources.csv`` of each build says. The pin-order files of the two builds are equal,
-byte for byte, at both levels (``cmp``).
-
-Not checked:
-
-- LVS with the supply netlist, and a chip-level router or grid generator
-  reading the abstract.
-- The top's timing model against flat timing of both levels.
-- Antennas. The abstract carries no antenna areas, so the chip's antenna
-  check cannot see the gates behind the block's inputs.
-- The chip's own check of the overhang against its placement halo; the n-well
-  overhang is not in the LEF.

@@ -350,7 +350,254 @@ What they do, read from the RTL (no run was made for this note):
   are weaknesses of the testbench: no run
   checks that a gate closes when its domain is idle, and ``make idle-power`` is not run per
   mutant. A check in the ``gating`` run that the update clock stops within a few cycles of the
-  last span would catch both; it is not written yet.
+  last span would catch both. That check now exists as ``make gate-check`` (see "Release
+  survivors on the release testbench" below).
 - 21 is the sweep step count discussed under "Partition draw" above.
 - 110 is the readout's ``read_valid`` without its reset, the same fault as survivor 1 of the
   top's draw: it shows only under a reset shorter than one core cycle.
+
+Release survivors on the release testbench
+------------------------------------------
+
+We drew both release draws again, default seed and unchanged configurations, on the working
+tree at commit 67b9744. Its RTL, design files, sign-off configurations and testbench are those
+of 71f71cd, and no run was added to the testbench (see the frame timer below).
+
+.. code-block:: text
+
+   signoff run signoff/rast_top.toml --only mutants -j 4
+   signoff run signoff/rast_partition.toml --only mutants -j 4
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - group
+     - caught
+     - bar
+     - survivors
+   * - top
+     - all modules
+     - 26 of 30 (86.7%)
+     - 85%
+     - 1, 9, 20, 23
+   * - top
+     - control logic
+     - 18 of 20 (90%), two more proved equivalent
+     - 70%
+     - 93, 106
+   * - partition
+     - all modules
+     - 29 of 30 (96.7%), three set aside
+     - 85%
+     - 21
+   * - partition
+     - control logic
+     - 19 of 20 (95%), one set aside
+     - 70%
+     - 110
+
+The top's draw took 765 s and gave the same mutants, verdicts and catching runs as at the
+release. The partition's took 330 s. Its mutants 1 and 9 were set aside this time, by the
+command's rule for a change that shows only when a clock gate's test pin rises, and replaced by
+31 and 32, which the ``throughput`` and ``overflow`` runs catch. The rule's proof, which the
+command limits to 13 s of CPU, ended in 7.8 s for mutant 1 and 5.4 s for mutant 9 here. In the
+release run both logs end without a verdict at about 20 s, so both mutants stayed survivors
+there. Mutants 12 and 104 were set aside in both runs.
+
+On the same tree ``signoff run signoff/rast_top.toml --only lock,design,bench,coverage -j 4``
+passed. The bench check took 146 s with its build, and its eleven runs 13.5 s of CPU together,
+and the coverage check 148 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - answer
+   * - top 9
+     - the frame timer wraps instead of stopping at 2^24 - 1
+     - caught by the extra run ``timer_fill``, which does not fit the bench's own list
+   * - top 1, partition 110
+     - ``u_readout.read_valid`` without reset
+     - no port shows it in functional use
+   * - top 20
+     - partition 0 enters reset one ``clk_core`` edge late
+     - no port shows it
+   * - top 93, partition 21
+     - a sweep step passes fewer RMWs
+     - the specification leaves the sweep's pace free
+   * - top 106
+     - the core configuration's staging register loads at every edge
+     - differs only for a command cut by ``rst_fab_n``, whose outcome the specification leaves free
+   * - top 23 (partition 1 and 9 at the release)
+     - a clock gate held open
+     - caught by the gate closing check (``make gate-check``) on the release's mutated designs,
+       recorded in ``runs/gate_check.rst``
+
+Frame timer saturation (top 9)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frame timer counts ``clk_core`` cycles from 1 after a core reset or a frame start (from 2
+after a timer request) and stops at 2^24 - 1. Mutant 9 lets the count wrap to 0. While the timer
+is live a request restarts the count once it reaches ``TIMER_PERIOD``, which is at most
+2^24 - 1, so the two differ only when the count reaches 2^24 - 1 with the timer off. That takes
+16,777,214 core cycles (162.9 ms) without a frame start. When the timer is then switched on
+it must request a decay at once ("Saaremaa-RAST interface", sections "Decay, clear and the
+frame timer" and "Configuration crossing"). The mutant waits until its wrapped count reaches
+the period.
+
+A run that shows this leaves the design idle after the reset, with no video and the timer off,
+for 16,779,216 core cycles. It then sets ``CTRL.decay_enable`` and ``CTRL.timer_enable`` with
+``TIMER_PERIOD`` at its reset value of 3,500,000 and expects ``STATUS.sweep_active`` within 400
+reads. We built it as a twelfth run in a copy of the testbench outside the repository, compiled
+as the bench check compiles (Verilator 5.046, -O1). It passes on the RTL. It fails on mutant 9,
+both with the mutant written into the RTL and on the command's mutated model of the release
+draw:
+
+.. code-block:: text
+
+   ERROR 162919175.2 ns core cycle 16781950: timer after idle: no sweep seen in STATUS
+
+Its cost, in CPU seconds on one core, against the eleven runs of the bench as it stands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - simulation
+     - the filling run
+     - the eleven runs
+   * - RTL, all three clocks running
+     - 86.8 s for 16.78 M core cycles
+     - 15.7 s for 1.84 M core cycles
+   * - RTL, ``clk_vid`` and ``clk_fab`` stopped during the wait
+     - 54.7 s
+     -
+   * - top gatesim model of the final netlist, one start
+     - 153.8 s
+     - 95.1 s for four starts
+   * - partition gatesim model of the final netlist, one start
+     - about 270 s (16.1 s for 1 M cycles)
+     - 194.6 s for four starts
+   * - top mutated model, no mutant on
+     - 134.1 s
+     - 18.6 s
+   * - top mutated model, mutant 9 on
+     - 218.5 s, on a core shared with a compile
+     -
+
+The eleven-run figures come from the logs of ``make signoff`` at 71f71cd (release 1.0). The
+others were measured while other jobs ran on the machine. An idle core cycle, with no video,
+readout or sweep, costs 5.2 us of CPU time against 8.5 us on average over the eleven runs, so
+the wait costs nearly as much inside an existing run as in a run of its own.
+
+The sign-off manual keeps all runs under 40 s together, because gatesim and the mutant check
+repeat them. The filling run alone takes 87 s, and 55 s with the two slower clocks stopped.
+Gatesim runs it from four starts on two netlists at each level, about 1,230 s more at the top
+and 2,160 s more in the partition, against 189 s and 387 s for all of today's gatesim runs. The
+mutant check runs it twice with no mutant on and at least once for every mutant that passes
+the other runs, at least 1,070 s more at the top (eight runs of 134 s). The run was therefore
+not added to the bench's list.
+
+It is now in the testbench as the run ``timer_fill`` and in ``signoff/rast_top.toml`` as the
+top's extra bench, which the mutant check runs after the bench's own runs and which neither the
+bench check nor gatesim repeats. The top's draw, run again with it
+(``signoff run signoff/rast_top.toml --only mutants -j 4``, working tree of commit dda23fb on four
+cores), caught mutant 9 and left survivors 1, 20 and 23 (all) and 93 and 106 (control). The
+check now took 1,309 s, against 765 s without the run.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1309 s
+           note: all: 86.7% by the design's own bench alone, which is what binds at a release
+           note: control: 90.0% by the design's own bench alone, which is what binds at a release
+
+A release counts the bench's own runs alone, so there mutant 9 stays a survivor of a long
+counter, which the manual's bars allow for.
+
+Read valid without reset (top 1, partition 110)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``read_valid`` is clocked by the readout gate, whose enable includes the partition's
+synchronized reset. Both synchronizer stages reset at once, so that reset is asserted with
+``rst_core_n`` and released only at the second ``clk_core`` edge after ``rst_core_n`` rises,
+however short the pulse. The gate therefore passes at least one edge while the reset holds, and
+at that edge ``read_valid`` loads ``pin_request``, which the reset has already cleared.
+``data_valid`` and ``rd_valid`` are held in reset up to that edge, so no output differs at any
+time. The earlier notes in this file, which say that a reset shorter than one core cycle shows
+the mutant, are wrong for functional use. Only ``test_mode`` bypasses the synchronizer, and
+``scan_en`` and ``test_mode`` are both 0 in functional use ("Saaremaa-RAST interface", sections
+"Top ports" and "Test").
+
+A probe run in a copy of the testbench applied random traffic with continuous display reads and
+60 core resets at random phases, 40 of them 1.9 to 9.5 ns long and 20 of 200 ns. With
+``read_valid`` unreset in all four partitions, ``disp_ready``, ``disp_valid`` and ``disp_data``
+were the same at every one of 132,770 core edges as on the RTL, and the bench's checks passed.
+
+Late reset of a partition synchronizer (top 20)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``second_stage`` unreset, partition 0 enters reset at the first ``clk_core`` edge after
+``rst_core_n`` falls instead of at once. The release is unchanged because the first stage still
+resets at once. Every partition output lands in top registers that the top's own core
+synchronizer has already reset, so the extra edge reaches no port. Its one lasting effect is a
+macro write that completes at that edge, and the automatic clear writes every word before
+``disp_ready`` rises ("Saaremaa-RAST interface", section "Resets"). In ``test_mode`` the
+synchronizer is bypassed and the mutant has no effect. The probe run above gave the same port
+trace with this change in all four partitions, the resets shorter than one cycle included.
+
+Sweep pace (top 93, partition 21)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Partition mutant 21 lets at most two RMWs pass a waiting sweep step instead of three (the count
+runs 0, 1, 3). Top mutant 93 restarts the count at 2 after each granted step, so one RMW passes.
+Both change only the order on port A while a step and an RMW wait in one macro. The sweep ends
+sooner and waiting hits are written a little later.
+
+"Saaremaa-RAST interface", section "Decay, clear and the frame timer", bounds the sweep from
+above only (at most three RMWs pass a step, and it ends within 4,100 core cycles plus one per
+readout), and leaves free which hits fall before or after the decay. ``STALL_CYCLES`` and
+``WAIT_CYCLES`` count cycles whose number the specification does not fix for a sweep under
+traffic, which is also why the overload case of the ``overflow`` run runs without decay. The
+``workload`` run, with decay sweeps at full rate, passed under both mutants with no sample
+dropped. A failing run would need a lower bound on the sweep's pace that the specification does
+not give.
+
+Note that the line budget ("Saaremaa-RAST plan", section "Line budget") assumes a sweep takes at
+most one read slot in four from a busy macro. These mutants take one in three or one in two for
+a shorter time. We did not search for video within the specification that overflows the FIFO
+under them and not on the RTL.
+
+Capture enable of the core configuration (top 106)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With its capture enable stuck at 1, ``destination_staging`` loads ``source_hold`` at every
+edge of the crossing gate instead of once. The held word cannot change between the capture and
+the commit, because the source sends again only after the acknowledge. The exception is
+``rst_fab_n``, which returns the held word to its reset value at once. A fabric reset that
+falls between the capture and the commit, before the core sees the fabric domain go into
+reset, makes the mutant commit the reset value instead of the written word. The configuration
+fields take their reset values two or three core cycles later anyway, but a ``COMMAND`` bit in
+that word is lost.
+
+The specification does not say whether a ``COMMAND`` still crossing when ``rst_fab_n`` is
+asserted takes effect ("Saaremaa-RAST interface", sections "Configuration crossing" and
+"Resets"), and the RTL keeps or drops it depending on when the reset falls. A probe run in a
+copy of the testbench wrote ``COMMAND.clear_raster`` and asserted ``rst_fab_n`` for 200 ns at 0
+to 400 ns after the write, in steps of 2 ns, then read ``STATUS.sweep_active``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - clear dropped
+     - clear run
+   * - RTL
+     - 0 to 80 ns
+     - 82 to 400 ns
+   * - mutant in all four handshakes
+     - 0 to 88 ns and 92 to 96 ns
+     - 90 ns and 98 to 400 ns
+
+The mutant moves a boundary by one or two core cycles, and the specification leaves that
+boundary open, so no run can fail it without assuming more than the specification gives.

@@ -80,11 +80,12 @@ part-eco: $(ECO_PART_RESULTS)/6_final.gds
 
 # PARTITION VIEWS FOR THE TOP
 # Written from the ECO partition on the updated kit, one corner a session, as for the frozen top.
-$(ECO_TOP_VIEWS)/rast_partition.lef: $(ECO_PART_RESULTS)/6_final.gds flow/rast_top/partition_views.tcl
+$(ECO_TOP_VIEWS)/rast_partition.lef: $(ECO_PART_RESULTS)/6_final.gds flow/rast_top/partition_views.tcl flow/common/timing_view.tcl
 	mkdir -p $(ECO_TOP_VIEWS)
 	cp $(ECO_PART_RESULTS)/6_final.odb $(ECO_PART_RESULTS)/6_final.spef $(ECO_PART_RESULTS)/6_final.gds $(ECO_TOP_VIEWS)/
 	for corner in fast typ slow; do \
-	  VIEW_CORNER=$$corner VIEW_SOURCE=$(ECO_TOP_VIEWS) VIEW_OUT=$(ECO_TOP_VIEWS) VIEW_PLATFORM=$(ECO_KIT)/platform \
+	  scale=$(VIEW_C_SCALE_slow); [ $$corner = typ ] && scale=$(VIEW_C_SCALE_typ); [ $$corner = fast ] && scale=$(VIEW_C_SCALE_fast); \
+	  VIEW_CORNER=$$corner VIEW_C_SCALE=$$scale VIEW_SOURCE=$(ECO_TOP_VIEWS) VIEW_OUT=$(ECO_TOP_VIEWS) VIEW_PLATFORM=$(ECO_KIT)/platform \
 	  VIEW_SDC=constraints/rast_partition_func.sdc taskset -c $(ECO_CPUS) openroad -no_init -exit \
 	  flow/rast_top/partition_views.tcl || exit 1; \
 	done

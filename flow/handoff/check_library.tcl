@@ -66,11 +66,22 @@ if {[llength $unlisted] || [llength $listed] != [llength [lsort -unique $listed]
 puts "pin order: [llength $listed] pins, edges, layers and positions as in the abstract"
 
 # TIMING VIEWS
+# A min view must have the arc sets of its corner's max view, or a reader cannot pair the two.
+set views {}
 foreach {corner lib} $::env(HANDOFF_CORNER_LIB) {
+  lappend views $corner $lib ""
+}
+if {[info exists ::env(HANDOFF_CORNER_MIN_LIB)]} {
+  foreach {corner lib} $::env(HANDOFF_CORNER_MIN_LIB) {
+    lappend views $corner $lib _min
+  }
+}
+set arc_names [dict create]
+foreach {corner lib suffix} $views {
   read_liberty $lib
-  set library [get_name [lindex [get_libs -quiet ${design}_$corner] 0]]
+  set library [get_name [lindex [get_libs -quiet ${design}_$corner$suffix] 0]]
   if {$library eq ""} {
-    error "$lib holds no library ${design}_$corner"
+    error "$lib holds no library ${design}_$corner$suffix"
   }
   set cell [get_lib_cells -quiet $library/$design]
   if {$cell eq ""} {
@@ -90,5 +101,16 @@ foreach {corner lib} $::env(HANDOFF_CORNER_LIB) {
   if {!$arcs} {
     error "$lib has no timing arcs for $design"
   }
-  puts "liberty $corner: $library/$design, [llength $lib_pins] pins as in the abstract, $arcs arc sets"
+  set names {}
+  foreach arc_set [$cell timing_arc_sets] {
+    set from [$arc_set from]
+    lappend names [list [expr {$from eq "NULL" ? "" : [get_name $from]}] [get_name [$arc_set to]] [$arc_set role]]
+  }
+  set names [lsort $names]
+  if {$suffix eq ""} {
+    dict set arc_names $corner $names
+  } elseif {![dict exists $arc_names $corner] || $names ne [dict get $arc_names $corner]} {
+    error "$lib does not have the arc sets of the $corner max view"
+  }
+  puts "liberty $corner$suffix: $library/$design, [llength $lib_pins] pins as in the abstract, $arcs arc sets"
 }

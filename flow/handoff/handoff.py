@@ -122,23 +122,42 @@ def configuration_name(config):
 
 # An ECO configuration lists the frozen database among its inputs too, so a run counts only under
 # the level's own configuration name.
-def signoff_parasitics(odb, design, name, runs):
+def passing_runs(odb, design, name, runs, check):
     digest = sha256(odb)
-    found = []
     for report in sorted(pathlib.Path(runs).glob("*/report.json")):
         data = json.loads(report.read_text())
         if data.get("top") != design or data.get("name") != name:
             continue
         if digest not in [value for path, value in data.get("inputs", {}).items() if path.endswith(".odb")]:
             continue
-        if data.get("checks", {}).get("parasitics", {}).get("status") != "pass":
-            continue
-        spefs = {corner: report.parent / "parasitics" / f"{names[0]}.spef" for corner, names in CORNERS.items()}
-        if all(spef.is_file() for spef in spefs.values()):
-            found.append((report.stat().st_mtime, report.parent, data, spefs))
+        if data.get("checks", {}).get(check, {}).get("status") == "pass":
+            yield report, data
+
+
+def latest(found):
     if not found:
         return None
     return max(found, key=lambda entry: entry[0])[1:]
+
+
+def signoff_parasitics(odb, design, name, runs):
+    found = []
+    for report, data in passing_runs(odb, design, name, runs, "parasitics"):
+        spefs = {corner: report.parent / "parasitics" / f"{names[0]}.spef" for corner, names in CORNERS.items()}
+        if all(spef.is_file() for spef in spefs.values()):
+            found.append((report.stat().st_mtime, report.parent, data, spefs))
+    return latest(found)
+
+
+# The supply netlist is held to the database that sign-off's LVS compared with the GDS. A run counts
+# when its LVS passed on exactly this database, and its exported copy of that database is read.
+def signoff_lvs(odb, design, name, runs):
+    found = []
+    for report, _ in passing_runs(odb, design, name, runs, "lvs"):
+        compared = report.parent / "layout" / "final.odb"
+        if compared.is_file():
+            found.append((report.stat().st_mtime, report.parent, compared))
+    return latest(found)
 
 
 class Build:
@@ -174,7 +193,8 @@ class Build:
         views = pathlib.Path(self.args.views) / "6_final.odb"
         files = [views, self.platform / "lef" / "sg13g2_tech.lef", self.platform / "lef" / "sg13g2_stdcell.lef",
                  self.sram / "lef" / f"{SRAM}.lef", self.platform / "sg13g2.map", PARTITION_VIEWS,
-                 self.args.partition_signoff, self.args.top_signoff]
+                 self.args.partition_signoff, self.args.top_signoff,
+                 pathlib.Path(self.args.kit_lef) / "sg13g2_tech.lef", pathlib.Path(self.args.kit_lef) / "sg13g2_stdcell.lef"]
         files += [lib for corner in CORNERS for lib in self.cell_libs(corner)]
         missing += [str(path) for path in files if not os.path.isfile(path)]
         if missing:
@@ -262,19 +282,29 @@ class Build:
                     "HANDOFF_LIB": str(directory / f"{design}_{corner}.lib")})
             self.note(design, f"{design}_{corner}.lib", f"write_timing_model on {odb} ({digest}) with "
                       f"{design}_{corner}.spef and {' '.join(model_sdc)}, test controls free, no driving cell")
+            if design == "rast_top":
+                self.note(design, f"{design}_{corner}_min.lib", f"{design}_{corner}.lib with the earliest "
+                          "clock-to-output arrivals, for read_liberty -min")
 
         corner_libs = tcl_dict((corner, tcl_list(self.corner_libs(corner, partition))) for corner in CORNERS)
         corner_spefs = tcl_dict((corner, spefs[corner]) for corner in CORNERS)
 
         # CONSTRAINTS
+        # The top also gets an SDC for the chip, which reads it with the abstract and Liberty view alone.
         for mode in modes:
             sdc = directory / f"{design}_{mode['name']}.sdc"
-            self.runner.openroad(f"{design}/sdc_{mode['name']}", HERE / "constraints.tcl", {
-                "HANDOFF_DB": str(odb), "HANDOFF_CORNER_LIBS": corner_libs, "HANDOFF_CORNER_SPEF": corner_spefs,
-                "HANDOFF_MODE_VARS": tcl_dict(mode["vars"].items()), "HANDOFF_SDC": tcl_list(mode["sdc"]),
-                "HANDOFF_OUT": str(sdc)})
+            chip = directory / f"{design}_{mode['name']}_chip.sdc"
+            env = {"HANDOFF_DB": str(odb), "HANDOFF_CORNER_LIBS": corner_libs, "HANDOFF_CORNER_SPEF": corner_spefs,
+                   "HANDOFF_MODE_VARS": tcl_dict(mode["vars"].items()), "HANDOFF_SDC": tcl_list(mode["sdc"]),
+                   "HANDOFF_OUT": str(sdc)}
+            if design == "rast_top":
+                env["HANDOFF_CHIP_OUT"] = str(chip)
+            self.runner.openroad(f"{design}/sdc_{mode['name']}", HERE / "constraints.tcl", env)
             self.note(design, sdc.name, f"write_sdc after {' '.join(mode['sdc'])} on {odb} ({digest}), "
                       "clock tree built, all corners")
+            if design == "rast_top":
+                self.note(design, chip.name, f"{sdc.name} without reference pins, drivers, loads, derates, "
+                          "clock propagation and the exceptions inside the block")
 
         # NETLISTS, PIN ORDER, TOP ABSTRACT
         lines = self.runner.openroad(f"{design}/physical", HERE / "physical.tcl", {
@@ -299,7 +329,9 @@ class Build:
         lines = self.runner.openroad(f"{design}/check_library", HERE / "check_library.tcl", {
             "HANDOFF_DESIGN": design, "HANDOFF_TECH_LEF": str(self.platform / "lef" / "sg13g2_tech.lef"),
             "HANDOFF_LEF": str(directory / f"{design}.lef"), "HANDOFF_PINS": str(directory / f"{design}_pins.csv"),
-            "HANDOFF_CORNER_LIB": tcl_dict((corner, directory / f"{design}_{corner}.lib") for corner in CORNERS)})
+            "HANDOFF_CORNER_LIB": tcl_dict((corner, directory / f"{design}_{corner}.lib") for corner in CORNERS),
+            **({"HANDOFF_CORNER_MIN_LIB": tcl_dict((corner, directory / f"{design}_{corner}_min.lib")
+                                                   for corner in CORNERS)} if design == "rast_top" else {})})
         print("\n".join(f"  {line}" for line in lines if not line.startswith("[INFO")))
 
         corner_libs = tcl_dict((corner, tcl_list(self.corner_libs(corner, partition))) for corner in CORNERS)
@@ -325,6 +357,60 @@ class Build:
                                 str(HERE / "check_gds.py"), str(directory / f"{design}.gds"),
                                 str(directory / f"{design}.lef"), design, str(self.platform / "sg13g2.map")], {})
         print("\n".join(f"  {line}" for line in lines))
+
+        # SUPPLY NETLIST AGAINST SIGN-OFF'S LVS
+        odb = self.levels[design]["results"] / "6_final.odb"
+        found = signoff_lvs(odb, design, self.levels[design]["name"], self.args.signoff_runs)
+        if not found:
+            fail(f"no sign-off run in {self.args.signoff_runs} passed LVS on {odb}, so {design}.pg.v "
+                 "cannot be held to the netlist that LVS compared")
+        run, compared = found
+        self.runner.openroad(f"{design}/connectivity_handed", HERE / "connectivity.tcl", {
+            "HANDOFF_DESIGN": design, "HANDOFF_NETLIST": str(directory / f"{design}.pg.v"),
+            "HANDOFF_TECH_LEF": str(self.platform / "lef" / "sg13g2_tech.lef"), "HANDOFF_LEFS": tcl_list(lefs),
+            "HANDOFF_CONNECTIVITY": str(work / "connectivity_handed.txt")}, allowed=("ORD-2011",))
+        self.runner.openroad(f"{design}/connectivity_signoff", HERE / "connectivity.tcl", {
+            "HANDOFF_DB": str(compared), "HANDOFF_CONNECTIVITY": str(work / "connectivity_signoff.txt")})
+        lines = self.runner.run(f"{design}/compare_netlist", [os.environ.get("PYTHON_EXE", "python3"),
+                                str(HERE / "compare_netlist.py"), str(work / "connectivity_handed.txt"),
+                                str(work / "connectivity_signoff.txt"), f"the database of LVS in {run}"], {})
+        print("\n".join(f"  {line}" for line in lines))
+
+        if design == "rast_top":
+            self.chip_read(design)
+
+    # The top is read as a chip reads a hard macro: the kit's LEF, the abstract placed in a wrapper,
+    # the Liberty views (max and min) of one corner and the chip-level SDC of one mode a session.
+    def chip_read(self, design):
+        directory = self.out / design
+        work = self.runner.work / design / "chip"
+        kit = pathlib.Path(self.args.kit_lef)
+        failures = []
+        for corner in ("slow", "fast"):
+            for mode in self.levels[design]["modes"]:
+                name = f"{corner}_{mode['name']}"
+                slack = work / f"slack_{name}.csv"
+                slack.unlink(missing_ok=True)
+                try:
+                    lines = self.runner.openroad(f"{design}/chip_read_{name}", HERE / "chip_read.tcl", {
+                        "HANDOFF_DESIGN": design, "HANDOFF_CORNER": corner, "HANDOFF_MODE": mode["name"],
+                        "HANDOFF_WORK": str(work / name), "HANDOFF_TECH_LEF": str(kit / "sg13g2_tech.lef"),
+                        "HANDOFF_CELL_LEF": str(kit / "sg13g2_stdcell.lef"),
+                        "HANDOFF_LEF": str(directory / f"{design}.lef"),
+                        "HANDOFF_LIBS": tcl_list([self.cell_libs(corner)[0], directory / f"{design}_{corner}.lib"]),
+                        "HANDOFF_MIN_LIBS": str(directory / f"{design}_{corner}_min.lib"),
+                        "HANDOFF_SDC": str(directory / f"{design}_{mode['name']}_chip.sdc"),
+                        "HANDOFF_SLACK": str(slack)})
+                    print("\n".join(f"  {line}" for line in lines if line.startswith(("macro:", "global route:",
+                                                                                       "liberty:", "constraints:"))))
+                except SystemExit as error:
+                    failures.append(str(error.code))
+                if slack.is_file():
+                    print(f"  chip timing {corner} {mode['name']}, worst slack per port group in ns ({slack}):")
+                    print("\n".join(f"    {line}" for line in slack.read_text().splitlines()[1:]))
+        # Every corner and mode is read before a failure stops the target, so that every fault is printed.
+        if failures:
+            sys.exit("\n".join(failures))
 
     def make(self):
         if not self.check_inputs():
@@ -361,6 +447,7 @@ def main():
     parser.add_argument("--partition-signoff", required=True)
     parser.add_argument("--top-signoff", required=True)
     parser.add_argument("--signoff-runs", default="build/signoff")
+    parser.add_argument("--kit-lef", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--cpus", default="12-13")
     parser.add_argument("--optional", action="store_true")

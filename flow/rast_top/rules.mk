@@ -30,16 +30,29 @@ TOP_VIEWS ?= $(TOP_WORK)/views
 # The GDS is left out of the checksums: the flow merges it again on every finish, with new time
 # stamps inside, from the same database.
 VIEW_INPUTS = $(PARTITION_SOURCE)/6_final.odb $(PARTITION_SOURCE)/6_final.spef \
-  flow/rast_top/partition_views.tcl constraints/rast_partition_func.sdc
+  flow/rast_top/partition_views.tcl flow/common/timing_view.tcl constraints/rast_partition_func.sdc
+
+# Transitions in ns at which the partition's view is written, measured at release 1.0's top (doc/plan.rst,
+# partition views). Exported, so that make handoff writes its views alike.
+export RAST_VIEW_CLOCK_TRANSITION = slow {0.39 0.35} typ {0.29 0.26} fast {0.24 0.22}
+export RAST_VIEW_DATA_TRANSITIONS = slow {0.02 0.1 0.2 0.4 0.8 1.4} typ {0.01 0.06 0.12 0.25 0.5 0.9} \
+  fast {0.01 0.04 0.08 0.16 0.32 0.6}
+# Sign-off's capacitance factors, for the flow's nominal SPEF.
+VIEW_C_SCALE_slow = 1.12
+VIEW_C_SCALE_typ = 1.0
+VIEW_C_SCALE_fast = 0.88
 
 top-partition-views: $(TOP_WORK)/platform/config.mk
 	mkdir -p $(TOP_VIEWS)
 	sha256sum $(VIEW_INPUTS) > $(TOP_VIEWS)/inputs.sha256.new
+	echo "$(RAST_VIEW_CLOCK_TRANSITION) $(RAST_VIEW_DATA_TRANSITIONS) $(VIEW_C_SCALE_slow) $(VIEW_C_SCALE_typ) $(VIEW_C_SCALE_fast)" \
+	  >> $(TOP_VIEWS)/inputs.sha256.new
 	if cmp -s $(TOP_VIEWS)/inputs.sha256.new $(TOP_VIEWS)/inputs.sha256; then \
 	  echo "top-partition-views: views up to date with their inputs"; rm $(TOP_VIEWS)/inputs.sha256.new; exit 0; fi; \
 	cp $(PARTITION_SOURCE)/6_final.odb $(PARTITION_SOURCE)/6_final.spef $(PARTITION_SOURCE)/6_final.gds $(TOP_VIEWS)/ && \
 	for corner in fast typ slow; do \
-	  VIEW_CORNER=$$corner VIEW_SOURCE=$(TOP_VIEWS) VIEW_OUT=$(TOP_VIEWS) VIEW_PLATFORM=$(TOP_WORK)/platform \
+	  scale=$(VIEW_C_SCALE_slow); [ $$corner = typ ] && scale=$(VIEW_C_SCALE_typ); [ $$corner = fast ] && scale=$(VIEW_C_SCALE_fast); \
+	  VIEW_CORNER=$$corner VIEW_C_SCALE=$$scale VIEW_SOURCE=$(TOP_VIEWS) VIEW_OUT=$(TOP_VIEWS) VIEW_PLATFORM=$(TOP_WORK)/platform \
 	  VIEW_SDC=constraints/rast_partition_func.sdc taskset -c $(TOP_CPUS) openroad -no_init -exit \
 	  flow/rast_top/partition_views.tcl || exit 1; \
 	done && mv $(TOP_VIEWS)/inputs.sha256.new $(TOP_VIEWS)/inputs.sha256

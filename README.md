@@ -99,7 +99,8 @@ At commit 71f71cd it took 3.5 hours from an empty build folder.
 
 `make handoff` (after `make signoff`) writes the views for chip integration from the final
 databases of both builds and both levels: GDS, LEF abstract, Liberty and SPEF per corner,
-Verilog netlists, SDC per mode and the pin order, and reads each one back. The SPEF is taken
+Verilog netlists, SDC per mode (for the top also a chip-level SDC that needs no netlist) and the
+pin order, and reads each one back. The SPEF is taken
 from the sign-off runs in `build/signoff` (extracted anew where none is there). The views are
 built, not committed; `doc/integration.rst` describes them.
 
