@@ -31,6 +31,22 @@ on the GDS of both builds of release 1.0 by ``make handoff``). The abstract's bl
 the overhang on the routing layers. The n-well is not in the LEF, so the
 chip's placement halo around the block must cover it.
 
+Antennas
+--------
+
+Each abstract gives every signal pin its antenna areas, taken from the routed
+database by ``flow/common/pin_antennas.tcl``: ``ANTENNAGATEAREA`` for the gates
+on the pin's net inside the block, ``ANTENNADIFFAREA`` for its drivers and
+diodes, and ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA`` for each
+layer. The top's seven unread inputs (``ahb_haddr[1:0]``, ``ahb_htrans[0]``,
+``ahb_hwdata[31:28]``) have no gate area. An output whose driver reaches the
+pin only through a higher layer inside the block has no diffusion area, so the
+chip's check treats the wire on it as unprotected. OpenROAD's
+``check_antennas`` reads only the gate and diffusion areas of a block pin, so
+the chip should keep some ratio margin on nets into the block. The top flow
+builds on the partition's abstract in the same way and repairs the antennas
+after global routing with a margin of 40% (``runs/antenna.rst``).
+
 Supply
 ------
 
@@ -351,7 +367,8 @@ first digits of the database's sha256.
        described above, the blockage kept 1.64 um clear of each pin. The
        partition's is written by ``flow/rast_top/partition_views.tcl``, which
        also makes the one the top is built with, and leaves TopMetal1 open
-       between its straps
+       between its straps. Both carry antenna areas for every signal pin
+       (see Antennas below)
    * - ``NAME_CORNER.lib``
      - timing model by ``write_timing_model`` on the routed database and that
        corner's SPEF, one corner a session. The functional constraints are read
@@ -803,9 +820,8 @@ Not checked:
 - A detailed router or a supply grid generator reading the abstract. Only the
   global router connects the wrapper's ports to the macro pins.
 - The chip-level read of the partition's views.
-- The top's timing model against flat timing of both levels.
-- Antennas. The abstract carries no antenna areas, so the chip's antenna
-  check cannot see the gates behind the block's inputs.
+- Antenna ratios that the partial metal areas decide. OpenROAD's
+  ``check_antennas`` reads only the gate and diffusion areas of a block pin.
 - The chip's own check of the overhang against its placement halo; the n-well
   overhang is not in the LEF.
 

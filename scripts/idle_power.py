@@ -335,7 +335,7 @@ def power_run(arguments, work, name, saif, netlists, parasitics):
     if errors:
         raise CheckError(f"power {name}: {errors[0]}")
 
-    # warnings other than antenna diodes (the flow's and the top's boundary diodes), which the netlist leaves out
+    # warnings other than antenna diodes (the flow's repair diodes), which the netlist leaves out
     warnings = [line for line in lines if line.startswith("Warning")]
     odd = [line for line in warnings if not re.search(r"(net|instance|pin) (ANTENNA|boundary_diode)_\d+\S* not found", line)]
     if odd:

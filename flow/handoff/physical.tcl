@@ -243,6 +243,11 @@ if {!$obs_written} {
 if {[lsort $replaced] ne {VDD VSS}} {
   error "the written abstract has supply pins [lsort $replaced], expected VDD and VSS"
 }
+
+# PIN ANTENNA AREAS
+source [file join [file dirname [info script]] .. common pin_antennas.tcl]
+set kept [add_pin_antennas $block $kept $::env(HANDOFF_WORK)]
+
 set lef [open $out/$design.lef w]
 puts $lef [join $kept \n]
 close $lef

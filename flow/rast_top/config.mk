@@ -158,9 +158,9 @@ export RAST_MAX_WIRE_LENGTH = 500
 # Nets of the detailed route's last violations are routed again, globally and in detail (route_cleanup.tcl).
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_cleanup.tcl
 export RAST_ROUTE_CLEANUP_ROUNDS = 3
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/boundary_antennas.tcl
-export RAST_BOUNDARY_DIODE = sg13g2_antennanp
-export RAST_ROUTE_ADJUST = $(TOP_FLOW)/route_adjust.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_adjust.tcl
+# Antenna ratios after the global-route repair stay this many percent under the kit's limits. The partition's own metal behind an input pin, which check_antennas does not read from the abstract, adds up to 35% of the limit (runs/antenna.rst).
+export RAST_ANTENNA_RATIO_MARGIN = 40
 # Global routing leaves overflow round the array centre, where every wire between the strip, the array and the east edge meets, and the detailed router is left to clear it. The project's step repairs on the routed parasitics and routes the changed nets again under the same arguments.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # Slew and load are repaired against limits 20% tighter, since sign-off's slow corner takes 1.12 times the flow's nominal parasitics.

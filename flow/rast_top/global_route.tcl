@@ -73,6 +73,16 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 check_placement -verbose
 
+# ANTENNA REPAIR
+# The partition's abstract gives its pins' gate and diffusion areas, so the check sees the gates
+# behind the partition inputs. It does not read the partition's own metal on those nets, which
+# the ratio margin leaves room for. Without -allow_congestion the repair's own reroute stops on
+# the overflow left to the detailed router (GRT-0232).
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -ratio_margin $::env(RAST_ANTENNA_RATIO_MARGIN) \
+  -allow_congestion
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
 estimate_parasitics -global_routing
 report_metrics 5 "global route"
 

@@ -14,7 +14,25 @@ foreach lib [dict get $libs $corner] {
   read_liberty $lib
 }
 read_db $source/6_final.odb
-read_spef $source/6_final.spef
+
+# The flow extracts at nominal RC. VIEW_C_SCALE gives the corner's capacitance factor, written into the
+# C_UNIT line of a copy, as sign-off scales it. The hand-off passes sign-off's own corner SPEF and no factor.
+if {[info exists ::env(VIEW_C_SCALE)]} {
+  set spef [open $source/6_final.spef]
+  set parasitics [read $spef]
+  close $spef
+  if {[regsub -line {^\*C_UNIT\s+1(\.0*)?\s+PF\s*$} $parasitics "*C_UNIT $::env(VIEW_C_SCALE) PF" parasitics] != 1} {
+    error "$source/6_final.spef has no C_UNIT line of 1 PF"
+  }
+  set spef [open $out/rast_partition_$corner.spef w]
+  puts -nonewline $spef $parasitics
+  close $spef
+  unset parasitics
+  read_spef $out/rast_partition_$corner.spef
+  file delete $out/rast_partition_$corner.spef
+} else {
+  read_spef $source/6_final.spef
+}
 
 # CONSTRAINTS
 # write_timing_model counts the input driving cell into every arc, and the top adds its own, so set_driving_cell is left out. The test controls stay free, so the scan arcs are modelled too.
@@ -24,15 +42,35 @@ set sdc [open $::env(VIEW_SDC)]
 set constraints [read $sdc]
 close $sdc
 regsub -all -line {^\s*set_driving_cell\s.*$} $constraints {} constraints
+
+# Port budgets count from the clock edge at clk_core, not from a register's arrival. Against a register,
+# the timer credits the clock path that the register shares with the pin's own paths, which the view keeps.
+if {[regsub -all -line {^\s*source\s+/opt/signoff/sdc\.tcl\s*$} $constraints {} constraints] != 1} {
+  error "$::env(VIEW_SDC) does not source the sign-off SDC helper once"
+}
 set filtered [open $out/rast_partition_views.sdc w]
+puts $filtered "proc at_mean_arrival {clock} { return \[list -clock \$clock\] }"
 puts $filtered $constraints
 close $filtered
 read_sdc $out/rast_partition_views.sdc
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
+# INPUT TRANSITIONS
+# clk_core arrives with the transition that the top's partition tree delivers, and the checks are tabled
+# over the data transitions (RAST_VIEW_CLOCK_TRANSITION, RAST_VIEW_DATA_TRANSITIONS, per corner in ns).
+foreach name {RAST_VIEW_CLOCK_TRANSITION RAST_VIEW_DATA_TRANSITIONS} {
+  if {![info exists ::env($name)] || ![dict exists $::env($name) $corner]} {
+    error "$name gives no value for the $corner corner"
+  }
+}
+lassign [dict get $::env(RAST_VIEW_CLOCK_TRANSITION) $corner] clock_rise clock_fall
+set_input_transition -rise $clock_rise [get_ports clk_core]
+set_input_transition -fall $clock_fall [get_ports clk_core]
+
 # TIMING VIEW
-write_timing_model -library_name rast_partition_$corner $out/rast_partition_$corner.lib
+source [file join [file dirname [info script]] .. common timing_view.tcl]
+write_timing_view rast_partition_$corner $out/rast_partition_$corner.lib [dict get $::env(RAST_VIEW_DATA_TRANSITIONS) $corner]
 
 # The abstract is the same at every corner, so the slow session alone writes it.
 if {$corner ne "slow"} {
@@ -156,6 +194,11 @@ foreach line $lines {
     lappend kept $line
   }
 }
+
+# PIN ANTENNA AREAS
+source [file join [file dirname [info script]] .. common pin_antennas.tcl]
+set kept [add_pin_antennas $block $kept $out]
+
 set lef [open $out/rast_partition.lef w]
 puts -nonewline $lef [join $kept \n]
 close $lef
