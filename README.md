@@ -88,8 +88,10 @@ synthesized top.
 `make signoff` runs outside CI. It builds both levels from a clean checkout to GDS,
 writes the partition's views for the top one corner a session, runs `signoff` on both
 levels and then the project's own checks (`make own-checks`): the four-state RTL run,
-flat timing and clock insertion across the levels, the TopMetal2 check, the floorplan
-and utilization checks, the idle power ratio and the scan simulation of both levels. It
+flat timing and clock insertion across the levels, the Liberty views against flat timing
+(`make model-timing`), the TopMetal2 check, the floorplan and utilization checks, the idle
+power ratio, the scan simulation of both levels and the clock gate closing check on the
+routed netlists (`make gate-check`). It
 then runs the ECO of the kit's late update on both frozen databases (`make part-eco`,
 `make top-eco`), signs off the ECO build (`rast_partition-eco`, `rast_top-eco`) and runs
 the same checks on it with the banned-instance count (`make own-checks-eco`). The steps
@@ -100,16 +102,19 @@ At commit 71f71cd it took 3.5 hours from an empty build folder.
 `make handoff` (after `make signoff`) writes the views for chip integration from the final
 databases of both builds and both levels: GDS, LEF abstract, Liberty and SPEF per corner,
 Verilog netlists, SDC per mode (for the top also a chip-level SDC that needs no netlist) and the
-pin order, and reads each one back. The SPEF is taken
-from the sign-off runs in `build/signoff` (extracted anew where none is there). The views are
-built, not committed; `doc/integration.rst` describes them.
+pin order, and reads each one back. The top also gets a min Liberty view per corner for hold.
+The SPEF is taken from the sign-off runs in `build/signoff` (extracted anew where none is
+there), and the supply netlist is compared with the database that sign-off's LVS passed. The
+top's views are then read as a chip flow reads a hard macro and timed against the port budgets.
+The views are built, not committed; `doc/integration.rst` describes them.
 
 ## Required tools
 
 - `signoff`, the machine's sign-off command. Only its `SIGNOFF PASS` counts as signed
   off; the project does not reimplement any of its checks. Its own scripts cover what
-  `signoff` does not judge: flat timing across the levels, the idle power ratio, scan
-  chains, four-state behaviour after reset, TopMetal2 and the floorplan targets.
+  `signoff` does not judge: flat timing across the levels, the timing views against flat
+  timing, the idle power ratio, scan chains, clock gates closing when idle, four-state
+  behaviour after reset, TopMetal2 and the floorplan targets.
 - OpenROAD-flow-scripts with OpenROAD and Yosys (slang front end), OpenSTA (`sta`),
   Verilator, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`) and
   Python 3, and the IHP SG13G2 PDK in `$PDK_ROOT`.
@@ -123,7 +128,7 @@ built, not committed; `doc/integration.rst` describes them.
 | `model/` | reference model, its self-test, and the generator of `tests/cases/` |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | ORFS configurations and hook scripts by level |
-| `scripts/` | outline derivation, utilization, placed-database and floorplan checks, flat timing, insertion, idle power, scan simulation, four-state run, TopMetal2 check |
+| `scripts/` | outline derivation, utilization, placed-database and floorplan checks, flat timing, timing views against flat timing, insertion, idle power, scan simulation, clock gate closing check, four-state run, TopMetal2 check |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, pending items |
 | `runs/` | table of runs and a record of each run that decided something |
 | `doc/` | specification, interface, review table, integration notes |
