@@ -183,10 +183,26 @@ if {$pairs > 0} {
 lap "banned cells"
 
 # REPAIR ON THE NEW CAPACITANCE
+# A net that repair_design splits has no global route until the incremental route ends, and
+# repair_timing then stops on it with RSZ-0074 (top ECO of commit 8e98c43, round 3). The
+# incremental route is ended and started again, and the repair run once more.
+proc repair_routed {arguments} {
+  if {![catch {repair_timing {*}$arguments} message]} {
+    return
+  }
+  if {![string match *RSZ-0074* $message]} {
+    error $message
+  }
+  note "repair      round $::round RSZ-0074, global routes brought up to date"
+  global_route -end_incremental -allow_congestion
+  global_route -start_incremental -allow_congestion
+  repair_timing {*}$arguments
+}
+
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -match_cell_footprint
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -match_cell_footprint -verbose
-repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
-  -match_cell_footprint -verbose
+repair_routed [list -setup -setup_margin $::env(ECO_SETUP_MARGIN) -match_cell_footprint -verbose]
+repair_routed [list -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -match_cell_footprint -verbose]
 lap "repair"
 
 # CHANGES
