@@ -302,6 +302,99 @@ The check was seen to fail on a bad input twice in its classes:
 copy of the shift SDC bounded ``rst_vid_n`` by 3 ns instead of 40 ns (shift,
 slow, flat slack -0.611 ns on an exempt row).
 
+Data pins of the top
+--------------------
+
+In the ``make signoff`` run of 8e98c43 the top's input hold class failed at
+slow in both modes, at +0.0814 ns on ``vid_c[7]`` and +0.0484 ns on
+``vid_line_start``. At fast it passed at +0.0341 ns. That layout replaced the
+boundary diodes by antenna repair, and a few input ports now reach their first
+cell over a long wire:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - pin capacitance at slow, release 1.0, pF
+     - 8e98c43, pF
+   * - ``vid_c[7]``
+     - 0.104
+     - 0.243
+   * - ``vid_c[6]``
+     - 0.079
+     - 0.214
+   * - ``vid_line_start``
+     - 0.100
+     - 0.157
+
+The clock pin correction was not at fault. We timed every ``clk_vid``
+register in a session set up like the writer's (derates on), with the ideal
+ramp and then behind
+``sg13g2_buf_4``, and 238 of the 239 registers moved by the same 0.128 ns to
+within 0.5 ps, ``vid`` input registers included. The 239th is the clock pin
+of the FIFO's SRAM (``u_stream.u_fifo.u_memory.u_macro/A_CLK``), whose
+arrival did not move at all. It pulls the mean by 0.5 ps.
+
+The error sits on the data pins and has the clock pin's cause. In the
+writer's session without derates, the view times the wire behind
+``vid_c[7]`` from an ideal ramp (0.110 ns to ``hold5458/A``,
+arriving with 0.54 ns of transition), and the reader adds ``sg13g2_buf_4``
+into the whole 0.243 pF as a lumped load. Behind the same driver on the real
+wire, that session reaches ``hold5458/A`` at 0.309 ns with 0.43 ns of
+transition.
+The view's data therefore came late at the register, which the hold check
+took as slack and the setup check as a loss (-0.057 ns on
+``vid_line_start``).
+
+The top's writer now corrects the checks of every data pin in the same way
+as its clock pins. The data pin is timed from an ideal ramp at the transition
+that ``sg13g2_buf_4`` gives its lumped load, and again behind the driver,
+with the clock pins driven in both. Each check is raised by the slack that
+the view would claim beyond the driven one, per side and data edge. The
+lumped delays of all pins come from one separate OpenSTA run. The partition's
+writer takes no driver and is unchanged. The largest correction was
+0.089 ns (``vid_c[7]`` hold, fall) on 8e98c43 and 0.019 ns (``vid_field``)
+on release 1.0.
+
+We ran ``scripts/model_timing.tcl`` with the working tree's writer on both
+builds, as in the sign-off log, and both passed. Release 1.0 used the
+partition views of the run above. The worst top input rows, func, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build, class
+     - before, slow / fast
+     - after, slow / fast
+     - where (after, slow)
+   * - 8e98c43, input hold
+     - +0.0814 / +0.0341
+     - +0.0006 / +0.0006
+     - ``ahb_hready``
+   * - 8e98c43, input setup
+     - +0.0089 / +0.0042
+     - +0.0100 / +0.0048
+     - ``scan_in[4]``
+   * - release 1.0, input hold
+     - +0.0129 / +0.0100
+     - +0.0004 / +0.0006
+     - ``ahb_hready``
+   * - release 1.0, input setup
+     - +0.0071 / +0.0022
+     - +0.0086 / +0.0029
+     - ``scan_in[4]``
+
+Shift gives the same figures. Every partition row and every top clock to
+output row is unchanged. The most pessimistic top data input row (resets
+aside) went from -0.057 ns to -0.006 ns on 8e98c43 and from -0.021 ns to
+-0.006 ns on release 1.0. With the data pin correction applied with the
+wrong sign (a copy of the writer, func at slow on 8e98c43), the check failed
+at +0.1702 ns on ``vid_c[7]``.
+
+We did not run the typ corner, ``make handoff`` or the chip-level read with
+the new writer. The partition's views hash ``timing_view.tcl``, so the next
+build writes them again, with the same content.
+
 Open points
 -----------
 
@@ -337,8 +430,9 @@ Open points
   hold to about +0.018 ns at slow. The partition's writer therefore keeps no
   driver, and the top's ``scan_out[7]`` hold stays at +0.0246 ns at slow. A correction measured in the top's own session,
   with the real net, is left for a rebuild of the top.
-- The clock pin correction uses the mean over a clock's registers. The largest
-  top difference it leaves is 13 ps of input hold (``ahb_hwdata``) at slow.
+- The clock pin correction uses the mean over a clock's registers. The 13 ps
+  of input hold that release 1.0 kept on ``ahb_hwdata`` came from the data
+  pins, and the data pin correction removed it.
 - ``make handoff-frozen`` and ``make handoff-eco`` ran with these writers on
   release 1.0's databases and passed, chip-level read included ("Hand-off
   views of release 1.0: netlist and chip-level read"). The partition's views

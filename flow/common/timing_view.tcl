@@ -128,21 +128,39 @@ proc sink_arrivals {clock_port} {
   return $result
 }
 
-# Delay of a driving cell into a lumped load, rise and fall, from a separate timer on a port-to-port design.
-proc lumped_delay {cell pin load base} {
+# Delay and output transition of a driving cell into each of a list of lumped loads, as {rise fall
+# rise_transition fall_transition} per load, from a separate timer on a port-to-port design.
+proc lumped_drives {cell pin loads base} {
   set library [get_property [get_property [lindex [get_lib_cells */$cell] 0] library] filename]
+  set count [llength $loads]
+  set ports {}
+  set assigns {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend ports a$index y$index
+    lappend assigns " input a$index;\n output y$index;\n assign y$index = a$index;"
+  }
   set handle [open $base.lumped.v w]
-  puts $handle "module lumped (a, y);\n input a;\n output y;\n assign y = a;\nendmodule"
+  puts $handle "module lumped ([join $ports {, }]);\n[join $assigns \n]\nendmodule"
   close $handle
+  set script [list "read_liberty $library" "read_verilog $base.lumped.v" "link_design lumped" \
+    "set_driving_cell -lib_cell $cell -pin $pin \[get_ports a*\]"]
+  foreach load $loads index [lsearch -all $loads *] {
+    lappend script "set_load $load \[get_ports y$index\]" \
+      "puts \"LUMPED $index \[lmap edge {rise fall} {get_property \[lindex \[get_property \[find_timing_paths -unconstrained -\${edge}_to \[get_ports y$index\]\] points\] end\] arrival}\] \[lmap edge {rise fall} {get_property \[sta::get_port_pin \[get_ports y$index\]\] slew_max_\$edge}\]\""
+  }
   set handle [open $base.lumped.tcl w]
-  puts $handle [join [list "read_liberty $library" "read_verilog $base.lumped.v" "link_design lumped" \
-    "set_driving_cell -lib_cell $cell -pin $pin \[get_ports a\]" "set_load $load \[get_ports y\]" \
-    {puts "LUMPED [lmap edge {rise fall} {get_property [lindex [get_property [find_timing_paths -unconstrained -${edge}_to [get_ports y]] points] end] arrival}]"}] \n]
+  puts $handle [join $script \n]
   close $handle
   set output [exec sta -no_init -no_splash -exit $base.lumped.tcl]
   file delete $base.lumped.v $base.lumped.tcl
-  if {![regexp {LUMPED (\S+) (\S+)} $output -> rise fall]} { error "lumped delay of $cell not found:\n$output" }
-  return [list $rise $fall]
+  set result {}
+  for {set index 0} {$index < $count} {incr index} {
+    if {![regexp "LUMPED $index (\\S+) (\\S+) (\\S+) (\\S+)" $output -> rise fall rise_transition fall_transition]} {
+      error "lumped delay of $cell into [lindex $loads $index] pF not found:\n$output"
+    }
+    lappend result [list $rise $fall $rise_transition $fall_transition]
+  }
+  return $result
 }
 
 # Clock latency of each clock port to its registers, macros' own clock tree paths included, as a dict of
@@ -252,6 +270,33 @@ proc shift_clock_arcs {text shifts} {
   return [join $lines \n]
 }
 
+# Raises every check of each data pin by its dict entry of side (setup, hold) and data edge.
+proc shift_data_checks {text shifts} {
+  set lines {}
+  set pin ""
+  set type ""
+  set table ""
+  set count 0
+  foreach line [split $text \n] {
+    regexp {^    pin\("([^"]+)"\) \{$} $line -> pin
+    if {[regexp {^      timing\(\) \{$} $line]} { set type "" }
+    regexp {timing_type : (\S+);} $line -> type
+    if {$table ne "" && [dict exists $shifts $pin] && [regexp {^(\s*)values\("([^"]*)"\);$} $line -> indent values]} {
+      set side [expr {[regexp {^(setup|recovery)_} $type] ? "setup" : "hold"}]
+      if {![dict exists $shifts $pin $side $table]} { error "no $side correction for the $table check of $pin" }
+      set shift [dict get $shifts $pin $side $table]
+      set line "${indent}values(\"[format_row [lmap value [split $values ,] {expr {[string trim $value] + $shift}}]]\");"
+      incr count
+    }
+    if {![regexp {^\s*(rise|fall)_constraint\(\w+\) \{$} $line -> table] && [regexp {^\s*\}$} $line]} {
+      set table ""
+    }
+    lappend lines $line
+  }
+  puts "write_timing_view: $count check tables of data pins moved"
+  return [join $lines \n]
+}
+
 proc write_timing_view {library path transitions {min_path ""} {driver ""}} {
   set clock_ports [get_ports -quiet [lsort -unique [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]]]
   set data_inputs {}
@@ -335,13 +380,59 @@ proc write_timing_view {library path transitions {min_path ""} {driver ""}} {
       set name [get_full_name $port]
       if {![regexp {capacitance : ([\d.]+);} [join [dict get $pins $name] \n] -> load]} { error "no capacitance on clock pin $name" }
       set ideal [sink_arrivals $name]
-      set lumped [lumped_delay $driver_cell $driver_pin $load $path]
+      set lumped [lrange [lindex [lumped_drives $driver_cell $driver_pin [list $load] $path] 0] 0 1]
       set_driving_cell -lib_cell $driver_cell -pin $driver_pin $port
       set driven [sink_arrivals $name]
       set shift [lmap arrival $ideal delay $lumped reference $driven {expr {$arrival + $delay - $reference}}]
       dict set shifts $name $shift
       puts "write_timing_view: clock pin $name, lumped $driver_cell [format %.4f [lindex $lumped 0]] ns into $load pF, moved by [format %.4f [lindex $shift 0]] rise, [format %.4f [lindex $shift 1]] fall"
     }
+  }
+
+  # DATA PIN CORRECTION
+  # The same error reaches the data pins, where it grows with the wire between the pin and its first
+  # cell (0.24 pF behind vid_c[7] on the top after antenna repair, 80 ps of hold at slow). Each data pin
+  # with checks is timed from an ideal ramp at the transition that the driver gives its lumped load, and
+  # again behind the driver, with the clock pins driven in both. Every check then rises by what the view
+  # plus the lumped delay would claim over the driven slack, for setup and hold alike.
+  set data_shifts [dict create]
+  if {[llength $driver]} {
+    set checked {}
+    set loads {}
+    foreach port $data_inputs {
+      set name [get_full_name $port]
+      if {![dict exists $pins $name]} continue
+      lassign [split_pin [dict get $pins $name]] - own groups
+      if {![llength [lsearch -all -regexp $groups {timing_type : (setup|hold|recovery|removal)_}]]} continue
+      if {![regexp {capacitance : ([\d.]+);} [join $own \n] -> load]} { error "no capacitance on data pin $name" }
+      lappend checked $port
+      lappend loads $load
+    }
+    set drives [lumped_drives $driver_cell $driver_pin $loads $path]
+    foreach port $checked drive $drives {
+      lassign $drive - - rise_transition fall_transition
+      set_input_transition -rise $rise_transition $port
+      set_input_transition -fall $fall_transition $port
+    }
+    set ideal [port_slacks $checked]
+    set_driving_cell -lib_cell $driver_cell -pin $driver_pin $checked
+    set driven [port_slacks $checked]
+    set largest {0.0 none}
+    foreach port $checked drive $drives {
+      set name [get_full_name $port]
+      foreach edge {rise fall} delay [lrange $drive 0 1] {
+        foreach side {setup hold} property [list slack_max_$edge slack_min_$edge] sign {-1 1} {
+          set view [dict get $ideal $name/$property]
+          set real [dict get $driven $name/$property]
+          if {$view eq "none" && $real eq "none"} continue
+          if {$view eq "none" || $real eq "none"} { error "$name $property is $view from a ramp and $real behind $driver_cell" }
+          set shift [expr {$view + $sign * $delay - $real}]
+          dict set data_shifts $name $side $edge $shift
+          if {abs($shift) > abs([lindex $largest 0])} { set largest [list $shift "$name $side $edge"] }
+        }
+      }
+    }
+    puts "write_timing_view: [llength $checked] data pins corrected, largest [format %.4f [lindex $largest 0]] ns at [lindex $largest 1]"
   }
 
   lassign [lindex $checks 0] order pins
@@ -441,10 +532,10 @@ proc write_timing_view {library path transitions {min_path ""} {driver ""}} {
     if {[regsub {^library \(([^)]+)\)} $min_text {library (\1_min)} min_text] != 1} { error "min view: no library line" }
   }
 
-  # CLOCK PINS
+  # CLOCK AND DATA PINS
   if {[llength $driver]} {
-    set text [shift_clock_arcs $text $shifts]
-    if {$min_path ne ""} { set min_text [shift_clock_arcs $min_text $shifts] }
+    set text [shift_data_checks [shift_clock_arcs $text $shifts] $data_shifts]
+    if {$min_path ne ""} { set min_text [shift_data_checks [shift_clock_arcs $min_text $shifts] $data_shifts] }
   }
 
   set handle [open $path w]
