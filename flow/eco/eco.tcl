@@ -183,9 +183,10 @@ if {$pairs > 0} {
 lap "banned cells"
 
 # REPAIR ON THE NEW CAPACITANCE
-# A net that repair_design splits has no global route until the incremental route ends, and
-# repair_timing then stops on it with RSZ-0074 (top ECO of commit 8e98c43, round 3). The
-# incremental route is ended and started again, and the repair run once more.
+# repair_timing can stop with RSZ-0074 on a net whose global route reaches only some of its
+# pins (top ECO of commit 8e98c43, round 3, on a net that repair_design had split). A global
+# route of the whole design left the net so. The repair is then run once more on parasitics
+# estimated from placement.
 proc repair_routed {arguments} {
   if {![catch {repair_timing {*}$arguments} message]} {
     return
@@ -193,9 +194,8 @@ proc repair_routed {arguments} {
   if {![string match *RSZ-0074* $message]} {
     error $message
   }
-  note "repair      round $::round RSZ-0074, global routes brought up to date"
-  global_route -end_incremental -allow_congestion
-  global_route -start_incremental -allow_congestion
+  note "repair      round $::round RSZ-0074, repair on placement parasitics"
+  estimate_parasitics -placement
   repair_timing {*}$arguments
 }
 
