@@ -459,3 +459,79 @@ signoff/rast_top.toml -j 6 --release --out /var/cache/rel9-release-top`` (12:06 
 The release runs' figures lie within 2% of the recorded ones (``record``, 22 of 22 items, at all four).
 With ``--release`` the DRC note says the kit's extra rules were not run, the release being over
 10,000 cells, and density was not checked.
+
+make signoff at commit 8e98c43
+------------------------------
+
+This run was meant to be release 1.1. Commit 8e98c43 carries the antenna areas in both
+abstracts (the 348 boundary diodes replaced by the antenna repair after global routing), the
+partition views written at the top's input slews with derated checks, and the new own checks
+``make model-timing`` and ``make gate-check``. ``make signoff`` ran on a clean clone (build folder
+empty, 18:26 to 20:44, with CI and other runs beside it). Two steps failed, so it is not a
+release.
+
+.. code-block:: text
+
+   SIGNOFF PASS rast_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS rast_partition-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS rast_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   Error: eco.tcl, 187 RSZ-0074                        (make top-eco, round 3)
+   MODEL TIMING FAIL                                   (make own-checks)
+
+The partition's databases repeat release 1.0's (``6_final.odb`` e8b03e955bdb). The top is new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - release 1.0 (71f71cd)
+     - 8e98c43
+   * - overflow after the first global route
+     - 97
+     - 131
+   * - antenna diodes (global route, detailed route)
+     - 348 boundary and the repair's
+     - 39 and 40, plus 57 jumpers
+   * - sign-off setup, hold
+     - +0.375 ns, +0.043 ns
+     - +0.388 ns, +0.062 ns
+   * - clock port skew, clock slew
+     - 0.417 ns, 90 ps
+     - 0.342 ns, 98 ps
+   * - static IR drop (VDD)
+     - 0.199%
+     - 0.171%
+   * - flat timing, func slow / fast (setup, hold)
+     - +0.298 / +0.240, +3.897 / +0.049
+     - +0.300 / +0.288, +3.943 / +0.061
+   * - insertion on ``clk_core``
+     - 3.676 ns
+     - 3.680 ns
+   * - idle power ratio
+     - 12.49%
+     - 12.37%
+
+Sign-off's antenna check found no net over a rule at the top, now that it reads the
+partition's gate and diffusion areas. ``signoff run --release`` passed for ``rast_partition``
+(30 passed) and ``rast_partition-eco`` (31 passed) on this build. The top's release run was
+stopped to free cores for the next build.
+
+The own checks passed except one: flat timing, insertion, TopMetal2, floorplan and
+utilization, idle power, scan simulation (0 mismatches in 15,888 and 76,974 bits), the four-state
+run, and the gate closing check on the routed netlists (every gate within its bound, the same
+figures as on release 1.0). ``make model-timing`` failed on the top's own view: input hold of
+``vid_c[7]`` 81 ps optimistic at the slow corner. The antenna repair had left a few video inputs
+with long wires to their first cell (0.243 pF on ``vid_c[7]`` against 0.104 pF), and the view
+times such a wire from an ideal ramp while a reader drives the pin as one lumped load. The
+writer now corrects the data pins' checks as it already corrected the clock pins'
+(commit ad7da68), and the check then passed on this build and on release 1.0's
+(``runs/timing_models.rst``, section "Data pins of the top").
+
+The top ECO stopped in its third round. ``repair_design`` had split a net, and ``repair_timing``
+could not build a tree from the global route of ``net3435`` (driven by ``fanout3436``, with an
+antenna diode on it): "found route to 1 pins, expected 6". Ending and restarting the incremental
+route (commit df5e6d6) and a global route of the whole design both left the net so. Since commit
+0a46373 the repair runs once more on placement parasitics when it stops on RSZ-0074. Round 3 was
+then run again from round 2's database of this build, followed by the rest of the ECO recipe,
+with the commands of ``flow/eco/rules.mk`` typed out: 39 hold buffers, 78 nets routed again, 0 violations, 0 banned cells and
+14,023 of 14,029 other instances kept (99.96%).

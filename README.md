@@ -28,15 +28,30 @@ all four sign-off runs and the project's own checks on both builds ran:
   the other standard-cell instances kept in place; top setup +0.767 ns, hold +0.028 ns.
   `make own-checks-eco` passed, idle power 12.55% (`runs/eco.rst`).
 - **Release bars:** `signoff run --release` gave SIGNOFF PASS for all four on the same build
-  (`runs/signoff_top.rst`, `runs/signoff_partition.rst`). The commits after 71f71cd change only
-  records and documents (`runs/`, `doc/`, this README), so the release's design, flow,
-  constraints and sign-off configurations are those of 71f71cd.
+  (`runs/signoff_top.rst`, `runs/signoff_partition.rst`). The release's design, flow,
+  constraints and sign-off configurations are those of 71f71cd. The commits after it up to
+  67b9744 changed only records and documents.
 - **Open, listed in `signoff/pending`:** the top's starting utilization (35.5% against 52%,
   design review R9) and the global route's overflow before detailed routing (97 units at the
   array centre, so the top flow keeps `-allow_congestion`; detailed routing converges to 0
   violations on it). Neither fails a sign-off check; both stand there with their causes.
 - **Hand-off views:** `make handoff` built every view of both builds and both levels from this
-  run and read each one back (`doc/integration.rst`).
+  run and read each one back. Read later as a chip flow reads them, its top SDC named pins inside
+  the block and its frozen fast Liberty view gave a clock tree path below its minimum; both
+  writers are fixed since (`runs/handoff.rst`).
+
+**Since release 1.0.** The abstracts of both levels carry antenna areas, so the top's antenna
+check sees the partition's gates and the top flow repairs antennas after global routing in place
+of the 348 boundary diodes. The Liberty views are written at the top's input slews with derated
+checks, and `make model-timing` holds them to flat timing within 35 ps. `make gate-check`
+checks that every clock gate closes in the testbench's idle windows, on the RTL and the
+netlists, and the testbench fills the frame timer in an extra mutant run. `make handoff` adds
+a min Liberty view and a chip-level SDC for the top, compares the supply netlist with
+sign-off's LVS database and reads the top's views as a chip flow does. `make signoff` at
+commit 8e98c43 gave SIGNOFF PASS for `rast_partition`, `rast_partition-eco` and `rast_top`
+(top setup +0.388 ns, hold +0.062 ns), but the top ECO stopped in its third round and the top's
+own Liberty view failed `make model-timing`. Both are fixed since (`runs/signoff_top.rst`), and
+release 1.1 awaits a `make signoff` at a commit that carries the fixes.
 
 Items that are not met stand in `signoff/pending` with their figures. RTL freeze is
 declared at commit 3b4922f; an RTL change after it names its reason from a report, a
