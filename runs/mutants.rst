@@ -502,8 +502,8 @@ not added to the bench's list.
 It is now in the testbench as the run ``timer_fill`` and in ``signoff/rast_top.toml`` as the
 top's extra bench, which the mutant check runs after the bench's own runs and which neither the
 bench check nor gatesim repeats. The top's draw, run again with it
-(``signoff run signoff/rast_top.toml --only mutants -j 4``, working tree of commit dda23fb on four
-cores), caught mutant 9 and left survivors 1, 20 and 23 (all) and 93 and 106 (control). The
+(``signoff run signoff/rast_top.toml --only mutants -j 4``, with the testbench and configuration
+of commit 9ea57aa, on four cores), caught mutant 9 and left survivors 1, 20 and 23 (all) and 93 and 106 (control). The
 check now took 1,309 s, against 765 s without the run.
 
 .. code-block:: text
