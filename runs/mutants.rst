@@ -601,3 +601,15 @@ to 400 ns after the write, in steps of 2 ns, then read ``STATUS.sweep_active``:
 
 The mutant moves a boundary by one or two core cycles, and the specification leaves that
 boundary open, so no run can fail it without assuming more than the specification gives.
+
+make signoff at 8e98c43
+-----------------------
+
+The sign-off runs of ``make signoff`` at commit 8e98c43 drew with the default seed on the
+testbench with the fill run. The top's draw (4,462 s on three cores) caught mutant 9 through
+the extra run and left 1, 20 and 23 (all) and 93 and 106 (control), 26 of 30 and 18 of 20 by
+the bench's own runs. The partition's draw, in both builds, set aside 9 and 12 (all) and 104
+(control) and left 1 and 21 (all) and 110 (control). Whether mutant 1 is set aside or survives
+depends on whether the command's proof ends inside its CPU limit, which it did in the quieter
+rerun above and did not here. Survivors 1 and 9 of the partition and 23 of the top are caught
+by ``make gate-check`` (``runs/gate_check.rst``), and the others have the arguments above.
