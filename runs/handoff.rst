@@ -332,6 +332,62 @@ written one it stopped with ``clk_core rise: minimum clock tree path 0.78669 ns
 written, 0.79869 ns measured``, and with no latency for ``clk_fab`` with
 ``clock tree path on clk_fab, which has no clock latency``.
 
+Frozen build of 8e98c43
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-frozen`` ran on the frozen build of the make signoff at commit 8e98c43 (the
+top without boundary diodes), with the writers of commit ad7da68, and ended with status 0.
+The supply netlist equals sign-off's LVS database (234,449 instances, 526,422 pin connections,
+193 ports), every clock tree path has its maximum above its minimum (``clk_core`` rise 1.835 to
+3.638 ns at slow, 0.795 to 1.628 ns at fast), and 377 commands of each chip-level SDC were
+read. Worst slack per port group at the chip level, func, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - clock
+     - setup slow
+     - hold slow
+     - setup fast
+     - hold fast
+   * - video in
+     - ``clk_vid``
+     - 5.129
+     - 0.443
+     - 6.210
+     - 0.166
+   * - display in
+     - ``clk_core``
+     - 2.378
+     - 1.521
+     - 4.427
+     - 0.587
+   * - display out
+     - ``clk_core``
+     - 3.934
+     - 1.686
+     - 5.019
+     - 0.696
+   * - AHB in
+     - ``clk_fab``
+     - 6.952
+     - 0.410
+     - 8.494
+     - 0.155
+   * - AHB out
+     - ``clk_fab``
+     - 5.593
+     - 0.921
+     - 8.001
+     - 0.309
+   * - scan core
+     - ``clk_core``
+     - 2.844
+     - 1.857
+     - 5.715
+     - 0.771
+
 Before and after
 ----------------
 
