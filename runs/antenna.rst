@@ -366,16 +366,44 @@ On the changed flow's routed database the worst partition input reads 141.6 of 2
 (``u_partition_0/scan_in[0]``), 153.2 with the partition's own metal added, and the worst
 gate that a partition drives reads 69.8.
 
+The stricter deck on the new top
+--------------------------------
+
+The top's GDS of the make signoff at commit 8e98c43, which has no boundary diodes, went
+through the kit's antenna deck in the stricter form that does not count a diffusion joined
+only through a higher metal (two threads, 15 minutes). It reported two gates, both inside a
+partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - Metal4 ratio
+     - cumulative ratio from Metal4 up
+     - at release 1.0
+   * - ``u_partition_0``, inside the outline of ``g_macro[3]``
+     - 188.4
+     - 211.3
+     - the same
+   * - ``u_partition_3/u_scan_in_buffer_1/A``, the buffer behind ``scan_in[1]``
+     - 177.2
+     - 202.7
+     - covered by a boundary diode
+
+Both lie under the ratio of 220 that may stand against the kit's limit of 200, and sign-off's
+antenna check passed. The second is the partition input that came closest to the limit in the
+check above, where the partition's own metal was added by hand. The repair after global
+routing keeps its 40% margin, but the repairs after detailed routing and the final check run
+without one and cannot see the partition's own metal. So the margin did not hold this pin
+under the limit once the detailed route had drawn its wires. A margin in the repairs after
+detailed routing, or a diode kept at the scan inputs, would be the next step. Neither was
+tried.
+
 What was not checked
 --------------------
 
-- The kit's antenna deck, in the stricter form that ignores a diffusion joined only through a
-  higher metal, was run on the release's top GDS only, which has the boundary diodes. It took
-  19 minutes on one to four cores and reported one gate, inside a partition (partition
-  coordinates 1036.3, 344.7 um, within the outline of the SRAM ``g_macro[3]``), at a
-  cumulative ratio of 211.3 from Metal4 up, mostly Metal4 (188.4). That is over 200 but under
-  the 220 that sign-off's notes on the stricter deck accept, and nothing was reported at the boundary. A GDS without the diodes, or from
-  the changed flow, was not made, so the deck has not judged the change.
+- The stricter deck was run on the top's GDS of release 1.0 and of 8e98c43 only, not on
+  the ECO build's.
 - ``check_antennas`` ignores the partial metal areas, so the partition's own metal behind an
   input counts only through the ratio margin, and only at the global-route repair. The
   repair after detailed routing and the final ``check_antennas`` run without a margin.
