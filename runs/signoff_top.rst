@@ -535,3 +535,22 @@ route (commit df5e6d6) and a global route of the whole design both left the net 
 then run again from round 2's database of this build, followed by the rest of the ECO recipe,
 with the commands of ``flow/eco/rules.mk`` typed out: 39 hold buffers, 78 nets routed again, 0 violations, 0 banned cells and
 14,023 of 14,029 other instances kept (99.96%).
+
+The ECO build's top was then signed off on that database (``signoff run
+signoff/rast_top-eco.toml -j 4 --record`` in the clone, started 20:48). Every check that
+had ended by 21:46 passed (slack, corners, clocks, electrical, parasitics, LVS, antenna, grid,
+placement, frozen, equivalence, power) except one:
+
+.. code-block:: text
+
+   FAIL  routing      6 of 7 items passed, 2549 s
+           fail rules/Metal_Spacing/TopMetal1: 1 in .../routing/violations.txt: net5069 and net5084 at 272.050 1061.130 um
+
+Two TopMetal1 wires, of ``net5069`` (from ``u_stream.u_fifo.u_write.sample_c[4]``) and
+``net5084``, run side by side for 46 um with 1.46 um between them, against the layer's spacing
+of 1.64 um. Both come from the ECO's first round, which routed every signal net again because
+it changed over 1,000 nets. Its detailed route ended with 0 violations by the router's own
+checker, and rounds 2 and 3 left the two nets alone. The wires lie 3.1 um apart, which is off
+the 2.28 um TopMetal1 track pitch of the platform. A sign-off of the ECO build at a commit with
+0a46373 will therefore fail the same way until the ECO's route is checked by a rule deck that
+sees this spacing, and the failing nets routed again.
