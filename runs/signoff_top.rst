@@ -537,20 +537,26 @@ with the commands of ``flow/eco/rules.mk`` typed out: 39 hold buffers, 78 nets r
 14,023 of 14,029 other instances kept (99.96%).
 
 The ECO build's top was then signed off on that database (``signoff run
-signoff/rast_top-eco.toml -j 4 --record`` in the clone, started 20:48). Every check that
-had ended by 21:46 passed (slack, corners, clocks, electrical, parasitics, LVS, antenna, grid,
-placement, frozen, equivalence, power) except one:
+signoff/rast_top-eco.toml -j 4 --record`` in the clone, 20:48 to 21:52). Setup read +0.659 ns
+and hold +0.028 ns, and 29 checks passed, but routing and DRC failed on one spot:
 
 .. code-block:: text
 
    FAIL  routing      6 of 7 items passed, 2549 s
            fail rules/Metal_Spacing/TopMetal1: 1 in .../routing/violations.txt: net5069 and net5084 at 272.050 1061.130 um
+   FAIL  drc          3 of 4 items passed, 3519 s
+           fail rule/TM1.b: 1 of '5.22. TM1.b: Min. TopMetal1 space or notch: 1.64 μm.' at (272.05, 1061.13) in rast_top
+   SIGNOFF FAIL rast_top-eco (not signed off): 29 passed; failed: routing, drc; not applicable: rebuilt, faults, record
 
 Two TopMetal1 wires, of ``net5069`` (from ``u_stream.u_fifo.u_write.sample_c[4]``) and
 ``net5084``, run side by side for 46 um with 1.46 um between them, against the layer's spacing
 of 1.64 um. Both come from the ECO's first round, which routed every signal net again because
 it changed over 1,000 nets. Its detailed route ended with 0 violations by the router's own
 checker, and rounds 2 and 3 left the two nets alone. The wires lie 3.1 um apart, which is off
-the 2.28 um TopMetal1 track pitch of the platform. A sign-off of the ECO build at a commit with
-0a46373 will therefore fail the same way until the ECO's route is checked by a rule deck that
-sees this spacing, and the failing nets routed again.
+the 2.28 um TopMetal1 track pitch of the platform. OpenROAD's ``drt::check_drc`` over the
+whole ECO database (1 min 48 s on two threads) reports exactly this violation, so the ECO now
+runs that check after each detailed route and routes the nets that either report names again.
+The new procedure was tried on the ECO's final database of this build in a session of its own
+(two threads, 22 minutes): the check named ``net5069`` and ``net5084``, both lost their wires
+and were routed again, the detailed route ended with 0 violations, and the check then found
+none. The ECO has not been run through with it, nor signed off.

@@ -70,6 +70,16 @@ proc locked {movable script} {
   check_placement -verbose
 }
 
+# The router's own report missed two TopMetal1 wires 1.46 um apart that its full route had
+# drawn (top ECO of commit 8e98c43, round 1), and sign-off failed on them. The whole layout is
+# therefore checked again by the router's rule check, and both reports count.
+proc route_findings {} {
+  drt::check_drc -output_file $::env(REPORTS_DIR)/eco_check_drc.rpt
+  lassign [rast_route_violations $::env(REPORTS_DIR)/eco_route_drc.rpt] routed routed_nets
+  lassign [rast_route_violations $::env(REPORTS_DIR)/eco_check_drc.rpt] checked checked_nets
+  return [list [expr {$routed + $checked}] [lsort -unique [concat $routed_nets $checked_nets]]]
+}
+
 # DRT-1231 names a pin that the router found no access point for, often on a net that the
 # ECO did not touch. Those nets lose their wires too and the route is run again.
 proc route_detailed {} {
@@ -84,13 +94,13 @@ proc route_detailed {} {
     if {![catch {detailed_route {*}$arguments} message]} {
       # The nets of violations that the router's iterations left are routed again, globally and in
       # detail: the top's full route ended its 64 iterations on 11 (ECO of commit cf0440c).
-      for {set cleanup 1} {$cleanup <= $::env(ECO_ROUTE_CLEANUP_ROUNDS)} {incr cleanup} {
-        lassign [rast_route_violations $::env(REPORTS_DIR)/eco_route_drc.rpt] count names
-        if {$count == 0 || [rast_route_again $names] == 0} break
+      lassign [route_findings] count names
+      for {set cleanup 1} {$count > 0 && $cleanup <= $::env(ECO_ROUTE_CLEANUP_ROUNDS)} {incr cleanup} {
+        if {[rast_route_again $names] == 0} break
         note "route       round $::round $count violations, their [llength $names] nets routed again"
         detailed_route {*}$arguments
+        lassign [route_findings] count names
       }
-      lassign [rast_route_violations $::env(REPORTS_DIR)/eco_route_drc.rpt] count names
       note "route       round $::round $count violations left"
       return
     }

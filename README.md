@@ -50,8 +50,10 @@ a min Liberty view and a chip-level SDC for the top, compares the supply netlist
 sign-off's LVS database and reads the top's views as a chip flow does. `make signoff` at
 commit 8e98c43 gave SIGNOFF PASS for `rast_partition`, `rast_partition-eco` and `rast_top`
 (top setup +0.388 ns, hold +0.062 ns), but the top ECO stopped in its third round and the top's
-own Liberty view failed `make model-timing`. Both are fixed since (`runs/signoff_top.rst`), and
-release 1.1 awaits a `make signoff` at a commit that carries the fixes.
+own Liberty view failed `make model-timing`. With the round run again after a fix, the ECO top
+failed sign-off on one TopMetal1 spacing that the router's own report had missed. All three are
+fixed since (`runs/signoff_top.rst`), and release 1.1 awaits a `make signoff` at a commit that
+carries the fixes.
 
 Items that are not met stand in `signoff/pending` with their figures. RTL freeze is
 declared at commit 3b4922f; an RTL change after it names its reason from a report, a
