@@ -61,3 +61,6 @@ rast_top ECO made again at 71f71cd in the rel8 clone,0.125,,0.028,,0,,make top-e
 rast_partition make signoff 71f71cd (rel9 release 1.0),0.131,,0.101,0,0,,make signoff clean clone /var/cache/rast-rel9 on a new machine: SIGNOFF PASS rast_partition and rast_partition-eco (ECO 0.149/0.102); signoff run --release PASS both; 6_final.odb e8b03e955bdb and ECO 73347ad1b07f as before
 rast_top make signoff 71f71cd (rel9 release 1.0),0.375,,0.043,97,0,311567,make signoff clean clone /var/cache/rast-rel9: SIGNOFF PASS rast_top; make own-checks pass; signoff run --release PASS; 6_final.odb e0cd786fb484 as at d0587ef
 rast_top-eco make signoff 71f71cd (rel9 release 1.0),0.767,,0.028,,0,318425,make top-eco in the same run then SIGNOFF PASS rast_top-eco; make own-checks-eco pass (idle 12.55%; 0 banned; 99.99% kept); port skew 0.334 ns; clock slew 106.6 ps
+rast_partition make signoff 8e98c43,0.131,,0.101,0,0,,make signoff clean clone /var/cache/rast-rel11: SIGNOFF PASS rast_partition and rast_partition-eco (ECO 0.149/0.102); signoff run --release PASS both; 6_final.odb e8b03e955bdb as in release 1.0
+rast_top make signoff 8e98c43,0.388,,0.062,131,0,311386,make signoff clean clone /var/cache/rast-rel11: SIGNOFF PASS rast_top with no boundary diodes (79 repair diodes); own checks pass but model-timing (top view vid_c hold +0.081; fixed ad7da68); 6_final.odb 698e7c951887
+rast_top-eco make signoff 8e98c43 round 3 rerun,0.659,,0.028,,1,318810,top ECO stopped on RSZ-0074 in round 3; round 3 rerun with 0a46373 then SIGNOFF FAIL rast_top-eco on one TopMetal1 spacing (routing and drc) from round 1's full route; fixed 0b0c9f1 (drt::check_drc after each route)
