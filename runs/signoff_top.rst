@@ -560,3 +560,11 @@ The new procedure was tried on the ECO's final database of this build in a sessi
 (two threads, 22 minutes): the check named ``net5069`` and ``net5084``, both lost their wires
 and were routed again, the detailed route ended with 0 violations, and the check then found
 none. The ECO has not been run through with it, nor signed off.
+
+``make -k own-checks-eco`` ran on the same ECO database (nice 5 on three cores shared with the
+next build, 20:50 to 22:32). Flat timing passed (func slow +0.233 / +0.126 ns, fast +3.875 /
++0.048 ns), as did insertion (3.735 ns at most), TopMetal2, idle power (12.42%), the partition's
+scan simulation (0 mismatches), the gate closing check, the banned-cell count (0 at both
+levels) and ``make model-timing`` with the writer of ad7da68. The top's scan simulation failed:
+its ``vvp`` run hit the script's time limit after 3,536 s, on cores that two other builds were
+using. It passed in 0 mismatches on release 1.0's ECO build and was not run again.
