@@ -563,7 +563,7 @@ none. The ECO has not been run through with it, nor signed off.
 
 ``make -k own-checks-eco`` ran on the same ECO database (nice 5 on three cores shared with the
 next build, 20:50 to 22:32). Flat timing passed (func slow +0.233 / +0.126 ns, fast +3.875 /
-+0.048 ns), as did insertion (3.735 ns at most), TopMetal2, idle power (12.42%), the partition's
++0.048 ns), as did insertion (3.818 ns at most on clk_core), TopMetal2, idle power (12.42%), the partition's
 scan simulation (0 mismatches), the gate closing check, the banned-cell count (0 at both
 levels) and ``make model-timing`` with the writer of ad7da68. The top's scan simulation failed:
 its ``vvp`` run hit the script's time limit after 3,536 s, on cores that two other builds were
