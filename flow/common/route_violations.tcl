@@ -51,6 +51,9 @@ proc rast_route_again {names} {
     $iterm disconnect
     $iterm connect $net
   }
-  global_route -end_incremental -allow_congestion -verbose
+  # Without a report file named here, a congestion report named route_detailed appeared in the
+  # project's root after the ECO's cleanup route (ECO of the 8e98c43 build).
+  global_route -end_incremental -allow_congestion -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/route_again_congestion.rpt
   return [llength $nets]
 }
