@@ -568,3 +568,10 @@ scan simulation (0 mismatches), the gate closing check, the banned-cell count (0
 levels) and ``make model-timing`` with the writer of ad7da68. The top's scan simulation failed:
 its ``vvp`` run hit the script's time limit after 3,536 s, on cores that two other builds were
 using. It passed in 0 mismatches on release 1.0's ECO build and was not run again.
+
+The whole top ECO was then run again on the frozen top of this build with the ECO of commit
+0b0c9f1, into a work folder of its own and with the commands of ``flow/eco/rules.mk`` typed out
+(22:21 to 22:53). In round 1 the new check found 2 violations, whose 3 nets were routed again,
+and the round ended with 0. Round 2 left setup at +0.064 ns in the ECO's own timing, so round 3
+changed nothing and ``repair_timing`` never reached the RSZ-0074 net. 0 banned instances and
+14,023 of 14,029 other instances kept (99.96%).
