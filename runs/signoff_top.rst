@@ -575,3 +575,17 @@ The whole top ECO was then run again on the frozen top of this build with the EC
 and the round ended with 0. Round 2 left setup at +0.064 ns in the ECO's own timing, so round 3
 changed nothing and ``repair_timing`` never reached the RSZ-0074 net. 0 banned instances and
 14,023 of 14,029 other instances kept (99.96%).
+
+Sign-off of that ECO database (``signoff run signoff/rast_top-eco.toml -j 12 --out``, a folder
+of its own, 22:54 to 23:22):
+
+.. code-block:: text
+
+   PASS  routing      7 of 7 items passed, 269 s
+   PASS  drc          3 of 3 items passed, 1334 s
+   SIGNOFF PASS rast_top-eco: 32 passed; not applicable: rebuilt, faults
+
+Setup +0.651 ns, hold +0.030 ns, clock port skew 0.307 ns, clock slew 102 ps, static IR drop
+0.178%. This is a development run on the build of 8e98c43 with the ECO of 0b0c9f1, not a
+release: the frozen levels were built by 8e98c43, and the project's checks were not run on
+this ECO database.
