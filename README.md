@@ -52,8 +52,9 @@ commit 8e98c43 gave SIGNOFF PASS for `rast_partition`, `rast_partition-eco` and 
 (top setup +0.388 ns, hold +0.062 ns), but the top ECO stopped in its third round and the top's
 own Liberty view failed `make model-timing`. With the round run again after a fix, the ECO top
 failed sign-off on one TopMetal1 spacing that the router's own report had missed. All three are
-fixed since (`runs/signoff_top.rst`), and release 1.1 awaits a `make signoff` at a commit that
-carries the fixes.
+fixed since, and the ECO of the last fix, run again on that build's frozen top, gave SIGNOFF PASS
+for `rast_top-eco` (setup +0.651 ns, hold +0.030 ns) in a development run (`runs/signoff_top.rst`).
+Release 1.1 awaits a `make signoff` at a commit that carries the fixes.
 
 Items that are not met stand in `signoff/pending` with their figures. RTL freeze is
 declared at commit 3b4922f; an RTL change after it names its reason from a report, a
