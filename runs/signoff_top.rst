@@ -589,3 +589,9 @@ Setup +0.651 ns, hold +0.030 ns, clock port skew 0.307 ns, clock slew 102 ps, st
 0.178%. This is a development run on the build of 8e98c43 with the ECO of 0b0c9f1, not a
 release: the frozen levels were built by 8e98c43, and the project's checks were not run on
 this ECO database.
+
+``make -k own-checks-eco`` on that ECO database (23:23 on, quiet machine) had passed by 00:03
+flat timing (func slow +0.233 / +0.119 ns, fast +3.886 / +0.044 ns), insertion (3.817 ns at
+most on ``clk_core``), TopMetal2, idle power (12.42%) and the partition's scan simulation (0
+mismatches). The top's scan simulation, the gate closing check, the banned-cell count and
+``make model-timing`` had not ended, and are not recorded.
