@@ -27,7 +27,7 @@ over the whole outline, and TopMetal1 everywhere except over the supply pins.
 A few shapes reach past the outline. On the south edge the ends of the
 TopMetal1 straps and their via stacks reach 0.63 um below it, and on the west
 and east edges the n-well of the edge rows reaches 0.24 um past it (measured
-on the GDS of both builds of release 1.0 by ``make handoff``). The abstract's blockages include
+on the GDS of both builds of release 1.1 by ``make handoff``). The abstract's blockages include
 the overhang on the routing layers. The n-well is not in the LEF, so the
 chip's placement halo around the block must cover it.
 
@@ -53,8 +53,8 @@ Supply
 The block has one supply pair, ``VDD`` and ``VSS``. The SRAM array supply is
 connected to ``VDD`` inside the block. The supply pins are north-south TopMetal1
 shapes 2.2 um wide, with short east-west joins (8.04 x 2.2 um) in the horizontal
-channel. In the abstract of release 1.0 (``make handoff`` on the make signoff run
-at commit 71f71cd: 410 ``VDD`` and 402 ``VSS`` shapes) they are:
+channel. In the abstract of release 1.1 (``make handoff`` on the make signoff run
+at commit 13daa20: 410 ``VDD`` and 402 ``VSS`` shapes in both builds) they are:
 
 - the top's own straps in the west strip, every 23.36 um for each net with
   ``VSS`` halfway between the ``VDD`` straps, and one strap of each net in the
@@ -137,10 +137,10 @@ Clocks and resets
 The three clocks are asynchronous to each other, and the block needs no phase
 relation between them. Every port is sampled and driven on the rising edge of
 its clock. The specification holds the insertion delay inside the block to
-5.1 ns. On the layouts of release 1.0 (make signoff at commit 71f71cd) ``make
-insertion`` measured at most 3.676 ns on ``clk_core``, 1.936 ns on ``clk_vid`` and
-1.535 ns on ``clk_fab`` at the slow corner in the frozen build, and 3.736, 1.979 and
-1.575 ns in the ECO build. The Liberty views carry the insertion in their arcs.
+5.1 ns. On the layouts of release 1.1 (make signoff at commit 13daa20) ``make
+insertion`` measured at most 3.680 ns on ``clk_core``, 1.720 ns on ``clk_vid`` and
+1.520 ns on ``clk_fab`` at the slow corner in the frozen build, and 3.817, 1.974 and
+1.580 ns in the ECO build. The Liberty views carry the insertion in their arcs.
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +235,7 @@ Pin order
 ---------
 
 All signal pins lie on the outline. The table is taken from the pin order file
-of release 1.0 (the same in both builds), in which each pin is listed with its edge, layer,
+of release 1.1 (the same in both builds, and as in release 1.0), in which each pin is listed with its edge, layer,
 position and direction. A position is the pin's centre along its edge,
 measured from the south-west corner of the block. Every pin is 0.24 um wide and
 0.96 um deep. Buses run from bit 0 upwards in the order given.
@@ -327,8 +327,8 @@ which shifts on its own domain's clock.
      - AHB-Lite registers and counter snapshots
      - 539
 
-The counts are from ``make scan-sim`` on the netlists of release 1.0 (make signoff
-at commit 71f71cd, both builds alike: 13,365 scan flops, none off a chain). The domains are asynchronous, and a crossing clocked
+The counts are from ``make scan-sim`` on the netlists of release 1.1 (make signoff
+at commit 13daa20, both builds alike: 13,365 scan flops, none off a chain). The domains are asynchronous, and a crossing clocked
 at both ends in one capture has no defined value, so capture pulses one
 domain's clock at a time. The scan simulation captures on ``clk_core``, then
 ``clk_vid``, then ``clk_fab``. The SRAM BIST ports are tied inactive inside the

@@ -64,3 +64,6 @@ rast_top-eco make signoff 71f71cd (rel9 release 1.0),0.767,,0.028,,0,318425,make
 rast_partition make signoff 8e98c43,0.131,,0.101,0,0,,make signoff clean clone /var/cache/rast-rel11: SIGNOFF PASS rast_partition and rast_partition-eco (ECO 0.149/0.102); signoff run --release PASS both; 6_final.odb e8b03e955bdb as in release 1.0
 rast_top make signoff 8e98c43,0.388,,0.062,131,0,311386,make signoff clean clone /var/cache/rast-rel11: SIGNOFF PASS rast_top with no boundary diodes (79 repair diodes); own checks pass but model-timing (top view vid_c hold +0.081; fixed ad7da68); 6_final.odb 698e7c951887
 rast_top-eco make signoff 8e98c43 round 3 rerun,0.659,,0.028,,1,318810,top ECO stopped on RSZ-0074 in round 3; round 3 rerun with 0a46373 then SIGNOFF FAIL rast_top-eco on one TopMetal1 spacing (routing and drc) from round 1's full route; fixed 0b0c9f1 (drt::check_drc after each route)
+rast_partition make signoff 13daa20 (rel13 release 1.1),0.131,,0.101,0,0,,make signoff clean clone /var/cache/rast-rel13: SIGNOFF PASS rast_partition and rast_partition-eco (ECO 0.149/0.102); signoff run --release PASS both; 6_final.odb e8b03e955bdb as in release 1.0; ECO 9901214a83d0
+rast_top make signoff 13daa20 (rel13 release 1.1),0.388,,0.062,131,0,311386,make signoff clean clone /var/cache/rast-rel13: SIGNOFF PASS rast_top; make own-checks pass (model-timing included); signoff run --release PASS; 6_final.odb 698e7c951887 as at 8e98c43
+rast_top-eco make signoff 13daa20 (rel13 release 1.1),0.651,,0.030,,0,318199,make top-eco in the same run (round 1 check_drc 2 violations rerouted; 0 left) then SIGNOFF PASS rast_top-eco; make own-checks-eco pass (idle 12.42%; 0 banned; 99.96% kept); port skew 0.307 ns; clock slew 102 ps; ECO 6_final.odb e048ab4f1de6

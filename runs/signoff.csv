@@ -46,19 +46,19 @@ rast_top,bench_idle_from_ns,299157
 rast_top,bench_idle_to_ns,640830
 rast_top,bench_overflow_count,0
 rast_top,bench_span_rate_permille,998
-rast_top,cell_area_um2,311567
+rast_top,cell_area_um2,311386
 rast_top,core_area_um2,1.18657e+07
 rast_top,die_area_um2,1.18749e+07
 rast_top,excepted_endpoints,5694
 rast_top,exceptions,36
-rast_top,hold_slack_ns,0.043191
+rast_top,hold_slack_ns,0.062451
 rast_top,max_delays_ns,83.176
 rast_top,period_ns,9.708
-rast_top,power_mw,88.5848
-rast_top,setup_slack_ns,0.375029
+rast_top,power_mw,88.5469
+rast_top,setup_slack_ns,0.387551
 rast_top,synth_cells,14050
 rast_top,timed_endpoints,14165
-rast_top,wire_length_um,1.17919e+06
+rast_top,wire_length_um,1.17779e+06
 rast_top-eco,bench_cycles,184796
 rast_top-eco,bench_fifo_high_water_both,68
 rast_top-eco,bench_fifo_high_water_waveform,2
@@ -66,16 +66,16 @@ rast_top-eco,bench_idle_from_ns,299157
 rast_top-eco,bench_idle_to_ns,640830
 rast_top-eco,bench_overflow_count,0
 rast_top-eco,bench_span_rate_permille,998
-rast_top-eco,cell_area_um2,318425
+rast_top-eco,cell_area_um2,318199
 rast_top-eco,core_area_um2,1.18657e+07
 rast_top-eco,die_area_um2,1.18749e+07
-rast_top-eco,excepted_endpoints,5696
+rast_top-eco,excepted_endpoints,5708
 rast_top-eco,exceptions,36
-rast_top-eco,hold_slack_ns,0.027613
+rast_top-eco,hold_slack_ns,0.030463
 rast_top-eco,max_delays_ns,83.176
 rast_top-eco,period_ns,9.708
-rast_top-eco,power_mw,89.6152
-rast_top-eco,setup_slack_ns,0.76695
+rast_top-eco,power_mw,89.5737
+rast_top-eco,setup_slack_ns,0.651236
 rast_top-eco,synth_cells,14050
-rast_top-eco,timed_endpoints,14166
-rast_top-eco,wire_length_um,1.17952e+06
+rast_top-eco,timed_endpoints,14172
+rast_top-eco,wire_length_um,1.17113e+06

@@ -210,3 +210,32 @@ The release bars on the same build (``taskset -c 8-11 signoff run -j 4 --release
 Figures: frozen build setup +0.131 ns, hold +0.101 ns, 18.43 mW, 362,368 um2 of cells, IR
 0.085% on VDD and 0.106% on VSS; ECO build setup +0.149 ns, hold +0.102 ns, 18.60 mW, 368,726
 um2, IR 0.0855% on VDD and 0.106% on VSS. Mutants 27 of 30 (all) and 19 of 20 (control) at both.
+
+Release 1.1: make signoff at 13daa20
+------------------------------------
+
+``make signoff`` on a clean clone of commit 13daa20 (``/var/cache/rast-rel13``, build folder
+empty at 00:16). The partition's flow and RTL are those of release 1.0, and its ``6_final.odb``
+is again sha256 e8b03e955bdb. Its ECO database is new (9901214a83d0, against 73347ad1b07f in
+release 1.0), since the ECO now checks the whole layout with ``drt::check_drc`` after each
+detailed route (``runs/eco.rst``):
+
+.. code-block:: text
+
+   SIGNOFF PASS rast_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS rast_partition-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The release bars on the same build (``signoff run -j 4 --release --out
+/var/cache/rel13-release-part``, 01:11 to 01:24, then the ECO build into
+``/var/cache/rel13-release-parteco``, 01:37 to 01:52, beside the top's flow and sign-off):
+
+.. code-block:: text
+
+   SIGNOFF PASS rast_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS rast_partition-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Figures: frozen build setup +0.131 ns, hold +0.101 ns, 18.43 mW, 362,368 um2 of cells, IR
+0.085% on VDD and 0.106% on VSS; ECO build setup +0.149 ns, hold +0.102 ns, 18.60 mW, 368,726
+um2, IR 0.0855% on VDD and 0.106% on VSS. In both release runs the mutant check set aside 1, 9
+and 12 (all) and 104 (control) by rule and redrew them, and 21 (all) and 110 (control) survive
+(their arguments are in ``runs/mutants.rst``).

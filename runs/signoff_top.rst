@@ -595,3 +595,103 @@ flat timing (func slow +0.233 / +0.119 ns, fast +3.886 / +0.044 ns), insertion (
 most on ``clk_core``), TopMetal2, idle power (12.42%) and the partition's scan simulation (0
 mismatches). The top's scan simulation, the gate closing check, the banned-cell count and
 ``make model-timing`` had not ended, and are not recorded.
+
+Release 1.1: make signoff at 13daa20
+------------------------------------
+
+``make signoff`` on a clean clone of commit 13daa20 (``/var/cache/rast-rel13``, build folder
+empty at 00:16, ended 03:06 with status 0; the machine ran nothing else but this run's own
+release bars and hand-off). The commit carries the fixes of ad7da68 (data-pin correction of the
+top's view), 0a46373 (repair again on placement parasitics after RSZ-0074) and 0b0c9f1
+(``drt::check_drc`` after each ECO detailed route). All four sign-off runs passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS rast_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS rast_partition-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS rast_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS rast_top-eco: 31 passed; not applicable: rebuilt, faults, record
+
+The frozen top's ``6_final.odb`` is sha256 698e7c951887, the database of the run at 8e98c43, and
+its figures are those of that run: setup +0.388 ns, hold +0.062 ns, clock port skew 0.342 ns
+(``clk_core``, slow), clock slew 98 ps, static IR drop 0.171% on VDD and 0.164% on VSS, no net
+over an antenna rule, 88.55 mW. The top ECO ran its three rounds through: in round 1, which
+routed every signal net again, the check after the detailed route found 2 violations and
+their 3 nets were routed again, ending with 0; round 2 routed with 0 left; round 3 changed
+nothing. 0 banned instances, 14,023 of 14,029 other standard-cell instances kept in place
+(99.96%). The ECO top's ``6_final.odb`` is sha256 e048ab4f1de6, the database of the
+development run recorded in the previous section, and its sign-off gave setup +0.651 ns, hold
++0.030 ns, clock port skew 0.307 ns, clock slew 102 ps, static IR drop 0.178% on VDD and
+0.169% on VSS, 89.57 mW.
+
+``make own-checks`` and ``make own-checks-eco`` passed, every target of both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - frozen build
+     - ECO build
+   * - four-state run (``make xcheck``)
+     - pass
+     - (frozen build only)
+   * - flat timing, func slow: setup, hold (ns)
+     - +0.300, +0.288
+     - +0.233, +0.119
+   * - flat timing, func fast: setup, hold (ns)
+     - +3.943, +0.061
+     - +3.886, +0.044
+   * - insertion on ``clk_core``, slow
+     - 3.680 ns (partition pin 1.209 ns, pin to sinks 2.470 ns)
+     - 3.817 ns (partition pin 1.306 ns, pin to sinks 2.511 ns)
+   * - Liberty views against flat timing (``make model-timing``)
+     - pass, every class within 35 ps
+     - pass
+   * - TopMetal2
+     - no shape
+     - no shape
+   * - floorplan and utilization (``top-check-floorplan``, ``part-check-floorplan``,
+       ``top-utilization``)
+     - pass; top 35.5% at the floorplan, 36.6% placed (the pending R9 miss against 52%);
+       partition 52.3%
+     - (frozen build only: the ECO moves no macro, pin or outline)
+   * - idle power ratio
+     - 12.37%
+     - 12.42%
+   * - scan simulation, partition and top
+     - 0 mismatches in 15,888 and 76,974 bits
+     - 0 mismatches in 15,888 and 76,974 bits
+   * - clock gate closing check, routed netlists
+     - pass, 11 runs
+     - pass, 11 runs
+   * - banned instances
+     - (ECO build only)
+     - 0 at both levels; 17,382 of 17,382 (partition) and 14,023 of 14,029 (top) kept
+
+Release bars on the same build, each into a folder of its own: ``taskset -c 0-6 signoff run
+-j 6 --release --out /var/cache/rel13-release-top signoff/rast_top.toml`` (02:05 to 02:24) and
+``taskset -c 0-7 signoff run -j 8 --release --out /var/cache/rel13-release-topeco
+signoff/rast_top-eco.toml`` (02:52 to 03:09):
+
+.. code-block:: text
+
+   SIGNOFF PASS rast_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS rast_top-eco: 32 passed; not applicable: rebuilt, faults
+
+The top's release mutant draw leaves 1, 9, 20 and 23 (all) and 93 and 106 (control) in both
+builds, as in release 1.0: the release counts the bench's own runs, so the frame timer's fill run, which
+catches 9 in ``make signoff``'s mutant check, does not count there, and the gate closing check
+that catches 23 is the project's own (``runs/mutants.rst``).
+
+Seen in this run and left:
+
+- The top ECO's incremental global route (``global_route -end_incremental`` in
+  ``flow/eco/eco.tcl``, which names no congestion report) wrote its congestion report into the
+  project root as a file named ``route_detailed``, since the top ends that route with
+  overflow. The report of the cleanup route is named since commit 1566565; this one is not.
+  The file does not enter the build.
+- The partition ECO's new check after the detailed route names one Metal2 spacing in round 1,
+  on ``g_macro[3].u_coalesce_buffer.entry_address[5]`` at (1264.04, 644.85) um, over the pins of
+  an ``sg13g2_a221oi_1``. Three cleanup routes of the net left it, and the flow went on as it
+  is written to. The router's own report, sign-off's routing check and the kit's DRC deck
+  find nothing there.

@@ -283,6 +283,57 @@ first set to 25 ps, which did not cover the sum of its own two sources. The
 top's ``scan_out[7]`` hold (+0.0246 ns at slow) comes through a partition's
 view and carries the same offset.
 
+Release 1.1
+-----------
+
+``make model-timing`` in the make signoff run at 13daa20 (release 1.1), on both builds. Largest
+difference per class, model slack minus flat slack in ns, slow / fast; shift gives the same
+figures as func within 1 ps. The frozen build's databases are those of the run at 8e98c43, and its figures
+are those of the check with the data-pin correction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - class
+     - frozen build
+     - ECO build
+   * - partition
+     - input setup
+     - +0.026 / +0.015
+     - +0.021 / +0.014
+   * - partition
+     - input hold
+     - -0.009 / -0.004
+     - +0.017 / +0.006
+   * - partition
+     - clock to output setup
+     - -0.006 / -0.002
+     - +0.020 / +0.008
+   * - partition
+     - clock to output hold
+     - +0.022 / +0.014
+     - +0.016 / +0.013
+   * - top
+     - input setup
+     - +0.010 / +0.005
+     - +0.002 / +0.002
+   * - top
+     - input hold
+     - +0.001 / +0.001
+     - +0.016 / +0.006
+   * - top
+     - clock to output setup
+     - +0.003 / +0.003
+     - +0.020 / +0.010
+   * - top
+     - clock to output hold
+     - +0.029 / +0.015
+     - +0.016 / +0.012
+
+Every class passes at 35 ps in both builds (``MODEL TIMING PASS`` twice), and the reset rows
+are exempt with their reasons as before.
+
 Failing inputs
 --------------
 

@@ -11,50 +11,47 @@ chip integration.
 
 ![Routed top: west strip with the input FIFO, four partitions, channels](doc/images/rast_top_routed.png)
 
+*The routed frozen top of release 1.1 (`make top-routed-picture` on the make signoff run at 13daa20).*
+
 ## Status
 
-**Release 1.0.** `make signoff` ran on a clean clone of commit 71f71cd (build folder empty at
-the start, 09:27, on a new machine; it ended at 12:58). In that one run both levels were built
-from synthesis on the kit as released, both were re-closed by ECO on the kit's late update, and
-all four sign-off runs and the project's own checks on both builds ran:
+**Release 1.1.** `make signoff` ran on a clean clone of commit 13daa20 (build folder empty at
+the start, 00:16; it ended at 03:06 with status 0). In that one run both levels were built from
+synthesis on the kit as released, both were re-closed by ECO on the kit's late update, and all
+four sign-off runs and the project's own checks on both builds ran:
 
 - **Frozen build, signed off:** SIGNOFF PASS for `rast_partition` and `rast_top`. Top: setup
-  +0.375 ns, hold +0.043 ns, clock port skew 0.417 ns, clock slew 90 ps, no antenna net, DRC and
-  LVS clean (`runs/signoff_top.rst`). `make own-checks` passed: flat timing across the levels in
-  both modes at both corners, insertion, TopMetal2, floorplan, idle power (12.49%) and the scan
-  simulation of both levels.
+  +0.388 ns, hold +0.062 ns, clock port skew 0.342 ns, clock slew 98 ps, no antenna net, DRC and
+  LVS clean (`runs/signoff_top.rst`). `make own-checks` passed: the four-state run, flat timing
+  across the levels in both modes at both corners, insertion, the Liberty views against flat
+  timing, TopMetal2, floorplan, idle power (12.37%), the scan simulation of both levels and the
+  clock gate closing check on the routed netlists.
 - **ECO build on the late kit update, signed off:** SIGNOFF PASS for `rast_partition-eco` and
-  `rast_top-eco`. 0 banned instances at either level, 100.00% (partition) and 99.99% (top) of
-  the other standard-cell instances kept in place; top setup +0.767 ns, hold +0.028 ns.
-  `make own-checks-eco` passed, idle power 12.55% (`runs/eco.rst`).
+  `rast_top-eco`. 0 banned instances at either level, 100.00% (partition) and 99.96% (top) of
+  the other standard-cell instances kept in place; top setup +0.651 ns, hold +0.030 ns.
+  `make own-checks-eco` passed, idle power 12.42% (`runs/eco.rst`).
 - **Release bars:** `signoff run --release` gave SIGNOFF PASS for all four on the same build
-  (`runs/signoff_top.rst`, `runs/signoff_partition.rst`). The release's design, flow,
-  constraints and sign-off configurations are those of 71f71cd. The commits after it up to
-  67b9744 changed only records and documents.
-- **Open, listed in `signoff/pending`:** the top's starting utilization (35.5% against 52%,
-  design review R9) and the global route's overflow before detailed routing (97 units at the
-  array centre, so the top flow keeps `-allow_congestion`; detailed routing converges to 0
-  violations on it). Neither fails a sign-off check; both stand there with their causes.
+  (`runs/signoff_top.rst`, `runs/signoff_partition.rst`).
 - **Hand-off views:** `make handoff` built every view of both builds and both levels from this
-  run and read each one back. Read later as a chip flow reads them, its top SDC named pins inside
-  the block and its frozen fast Liberty view gave a clock tree path below its minimum; both
-  writers are fixed since (`runs/handoff.rst`).
+  run, read each one back, held the supply netlists to the databases that sign-off's LVS
+  passed, and read the top's views as a chip flow reads a hard macro, with positive slack at
+  every port group in both modes at both corners (`doc/integration.rst`).
+- **Open, listed in `signoff/pending`:** the top's starting utilization (35.5% against 52%,
+  design review R9) and the global route's overflow before detailed routing (131 units, so the
+  top flow keeps `-allow_congestion`; detailed routing converges to 0 violations on it).
+  Neither fails a sign-off check; both stand there with their causes.
 
-**Since release 1.0.** The abstracts of both levels carry antenna areas, so the top's antenna
-check sees the partition's gates and the top flow repairs antennas after global routing in place
-of the 348 boundary diodes. The Liberty views are written at the top's input slews with derated
-checks, and `make model-timing` holds them to flat timing within 35 ps. `make gate-check`
-checks that every clock gate closes in the testbench's idle windows, on the RTL and the
-netlists, and the testbench fills the frame timer in an extra mutant run. `make handoff` adds
-a min Liberty view and a chip-level SDC for the top, compares the supply netlist with
-sign-off's LVS database and reads the top's views as a chip flow does. `make signoff` at
-commit 8e98c43 gave SIGNOFF PASS for `rast_partition`, `rast_partition-eco` and `rast_top`
-(top setup +0.388 ns, hold +0.062 ns), but the top ECO stopped in its third round and the top's
-own Liberty view failed `make model-timing`. With the round run again after a fix, the ECO top
-failed sign-off on one TopMetal1 spacing that the router's own report had missed. All three are
-fixed since, and the ECO of the last fix, run again on that build's frozen top, gave SIGNOFF PASS
-for `rast_top-eco` (setup +0.651 ns, hold +0.030 ns) in a development run (`runs/signoff_top.rst`).
-Release 1.1 awaits a `make signoff` at a commit that carries the fixes.
+**Changed since release 1.0 (commit 71f71cd).** The abstracts of both levels carry antenna
+areas, so the top's antenna check sees the partition's gates, and the top flow repairs antennas
+after global routing in place of the 348 boundary diodes. The Liberty views are written at the
+top's input slews with derated checks and measured clock tree paths, and `make model-timing`
+holds them to flat timing within 35 ps; the top also gets a min view per corner and a
+chip-level SDC. `make gate-check` checks that every clock gate closes in the testbench's idle
+windows, on the RTL and the netlists, and the testbench fills the frame timer in an extra
+mutant run. The top ECO repairs again on placement parasitics where the incremental route
+leaves a net without a tree (RSZ-0074), and checks the whole layout with `drt::check_drc` after
+each detailed route. The RTL, the outlines, the pin order, the constraints and the targets are
+those of release 1.0. Release 1.0's records stay in `runs/`.
 
 Items that are not met stand in `signoff/pending` with their figures. RTL freeze is
 declared at commit 3b4922f; an RTL change after it names its reason from a report, a
@@ -68,29 +65,29 @@ the slow and fast corners), scan flops, clock gates, 5% derates and the uncertai
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 9.708 ns (103 MHz) | partition: setup +0.131 ns, hold +0.101 ns, every corner and mode | make signoff at 71f71cd (release 1.0): signoff rast_partition |
-| | | partition, ECO build: setup +0.149 ns, hold +0.102 ns | make signoff at 71f71cd (release 1.0): signoff rast_partition-eco |
-| | | top: setup +0.375 ns, hold +0.043 ns, every corner and mode | make signoff at 71f71cd (release 1.0): signoff rast_top |
-| | | top, ECO build: setup +0.767 ns, hold +0.028 ns | make signoff at 71f71cd (release 1.0): signoff rast_top-eco |
-| boundary timing, flat | no negative slack across the levels | func slow: setup +0.298 ns, hold +0.240 ns; func fast: setup +3.897 ns, hold +0.049 ns | make signoff at 71f71cd (release 1.0): make flat-timing |
-| | | ECO build: func slow +0.241 ns, +0.189 ns; func fast +3.807 ns, +0.049 ns | make signoff at 71f71cd (release 1.0): make own-checks-eco |
+| core clock | 9.708 ns (103 MHz) | partition: setup +0.131 ns, hold +0.101 ns, every corner and mode | make signoff at 13daa20 (release 1.1): signoff rast_partition |
+| | | partition, ECO build: setup +0.149 ns, hold +0.102 ns | make signoff at 13daa20 (release 1.1): signoff rast_partition-eco |
+| | | top: setup +0.388 ns, hold +0.062 ns, every corner and mode | make signoff at 13daa20 (release 1.1): signoff rast_top |
+| | | top, ECO build: setup +0.651 ns, hold +0.030 ns | make signoff at 13daa20 (release 1.1): signoff rast_top-eco |
+| boundary timing, flat | no negative slack across the levels | func slow: setup +0.300 ns, hold +0.288 ns; func fast: setup +3.943 ns, hold +0.061 ns | make signoff at 13daa20 (release 1.1): make flat-timing |
+| | | ECO build: func slow +0.233 ns, +0.119 ns; func fast +3.886 ns, +0.044 ns | make signoff at 13daa20 (release 1.1): make own-checks-eco |
 | setup and hold uncertainty | 3% of period, 50 ps | in the SDC of every mode | sign-off sdc check, all four runs |
 | port budgets | video 6.1 ns, display 3.9 ns, AHB 10 ns | in the SDC, at the mean clock arrival | sign-off sdc check, all four runs |
-| clock port skew and slew | port registers within 0.5 ns of the clock's mean (clk_fab 0.6 ns); clock slew at most 150 ps | frozen top: 0.417 ns, 90 ps; ECO top: 0.334 ns, 107 ps | make signoff at 71f71cd (release 1.0): signoff rast_top and rast_top-eco (clocks) |
+| clock port skew and slew | port registers within 0.5 ns of the clock's mean (clk_fab 0.6 ns); clock slew at most 150 ps | frozen top: 0.342 ns, 98 ps; ECO top: 0.307 ns, 102 ps | make signoff at 13daa20 (release 1.1): signoff rast_top and rast_top-eco (clocks) |
 | partition size | about 16,000 cells (an estimate; the locked 32,000 is the sign-off size check's ceiling) | 15,829 logic cells at a coalescing depth of 7 (17,094 after synthesis with scan and ties) | part-synth e821285c, signoff rast_partition |
-| top size | about 11,000 cells of its own (an estimate; the locked 22,000 is the ceiling) | about 11,800 logic cells (12,980 counted by sign-off's size check) | top-place at depth 8, a0985e94; make signoff at 71f71cd (release 1.0): signoff rast_top (size) |
-| starting utilization | 52% at both levels | partition 52.4%, top 35.5% at the floorplan, 36.6% placed (miss, R9) | part-floorplan 55dd1c14; top: scripts/utilization.py in the make signoff at 71f71cd (release 1.0) |
-| die | 1.6:1, 2x2 array, channels at most 25 um | 4,359.84 x 2,723.70 um, 1.601:1, channels 24.78 and 24.96 um | make signoff at 71f71cd (release 1.0): top check-floorplan |
-| TopMetal2 left to the chip | no shape on TopMetal2 | none in any of the four GDS | make signoff at 71f71cd (release 1.0): make check-topmetal2, both builds |
-| full scan | every flop on a chain, one chain set per clock | partition 2,776 and top with partitions 13,365 scan flops, none off a chain; shift, capture and unload match the netlist's next state (0 mismatches in 76,974 bits), in both builds | make signoff at 71f71cd (release 1.0): make scan-sim, both levels, both builds |
+| top size | about 11,000 cells of its own (an estimate; the locked 22,000 is the ceiling) | about 11,800 logic cells (12,980 counted by sign-off's size check) | top-place at depth 8, a0985e94; make signoff at 13daa20 (release 1.1): signoff rast_top (size) |
+| starting utilization | 52% at both levels | partition 52.4%, top 35.5% at the floorplan, 36.6% placed (miss, R9) | part-floorplan 55dd1c14; top: scripts/utilization.py in the make signoff at 13daa20 (release 1.1) |
+| die | 1.6:1, 2x2 array, channels at most 25 um | 4,359.84 x 2,723.70 um, 1.601:1, channels 24.78 and 24.96 um | make signoff at 13daa20 (release 1.1): top check-floorplan |
+| TopMetal2 left to the chip | no shape on TopMetal2 | none in any of the four GDS | make signoff at 13daa20 (release 1.1): make check-topmetal2, both builds |
+| full scan | every flop on a chain, one chain set per clock | partition 2,776 and top with partitions 13,365 scan flops, none off a chain; shift, capture and unload match the netlist's next state (0 mismatches in 76,974 bits), in both builds | make signoff at 13daa20 (release 1.1): make scan-sim, both levels, both builds |
 | overflow at full-rate 1080i | 0 | 0 | testbench run workload |
 | span rate | at least 990 per mille | 998 per mille | testbench run throughput |
 | readout latency | at most 9 cycles | 8 cycles | testbench, every run |
-| insertion delay | at most 5.1 ns (partition share 2.8 ns) | 3.676 ns at most on clk_core (top to partition pin 1.201 ns, partition pin to sinks 2.475 ns); ECO build 3.736 ns | make signoff at 71f71cd (release 1.0): make insertion, slow corner, both builds |
-| idle power | at most 15% of full load | 12.49% with clock gating, both levels routed with SPEF; ECO build 12.55% (29.12% before gating) | make signoff at 71f71cd (release 1.0): make idle-power, both builds |
-| static IR drop | at most 1.0% per rail at each level | partition 0.085% on VDD (1.02 mV) and 0.106% on VSS (1.27 mV), fed at its TopMetal1 pins; top 0.199% on VDD (2.39 mV) and 0.161% on VSS (1.93 mV); ECO build: partition 0.086% and 0.106%, top 0.179% and 0.167% | make signoff at 71f71cd (release 1.0): signoff, all four runs (ir) |
-| late kit update | no banned instance, at least 95% of the others kept in place | partition: 3,471 banned instances before, 0 after, 17,382 of 17,382 kept (100.00%); top: 3,436 before, 0 after, 14,250 of 14,252 kept (99.99%), both routed with 0 violations | make signoff at 71f71cd (release 1.0): make part-eco, make top-eco, make eco-banned, runs/eco.rst |
-| global routing at the array centre | no overflow | 97 units on the top (105 at 54153d1, 93 at fab182f, 66 at 186a71c; 1,559 at 52191c3); detailed routing converged to 0 (miss, in signoff/pending) | top 5_1_grt of the make signoff at 71f71cd (release 1.0), runs/top_route.rst |
+| insertion delay | at most 5.1 ns (partition share 2.8 ns) | 3.680 ns at most on clk_core (top to partition pin 1.209 ns, partition pin to sinks 2.470 ns); ECO build 3.817 ns | make signoff at 13daa20 (release 1.1): make insertion, slow corner, both builds |
+| idle power | at most 15% of full load | 12.37% with clock gating, both levels routed with SPEF; ECO build 12.42% (29.12% before gating, in an earlier run: `runs/idle_power.rst`) | make signoff at 13daa20 (release 1.1): make idle-power, both builds |
+| static IR drop | at most 1.0% per rail at each level | partition 0.085% on VDD (1.02 mV) and 0.106% on VSS (1.27 mV), fed at its TopMetal1 pins; top 0.171% on VDD (2.05 mV) and 0.164% on VSS (1.97 mV); ECO build: partition 0.086% and 0.106%, top 0.178% and 0.169% | make signoff at 13daa20 (release 1.1): signoff, all four runs (ir) |
+| late kit update | no banned instance, at least 95% of the others kept in place | partition: 3,471 banned instances before, 0 after, 17,382 of 17,382 kept (100.00%); top: 0 after, 14,023 of 14,029 kept (99.96%), both signed off with routing and DRC clean | make signoff at 13daa20 (release 1.1): make part-eco, make top-eco, make eco-banned, runs/eco.rst |
+| global routing at the array centre | no overflow | 131 units on the top (97 in release 1.0, with the boundary diodes; 105 at 54153d1, 93 at fab182f, 66 at 186a71c; 1,559 at 52191c3); detailed routing converged to 0 (miss, in signoff/pending) | top 5_1_grt of the make signoff at 13daa20 (release 1.1), runs/top_route.rst |
 
 ## Test command
 
@@ -115,7 +112,7 @@ then runs the ECO of the kit's late update on both frozen databases (`make part-
 the same checks on it with the banned-instance count (`make own-checks-eco`). The steps
 form a graph on fixed cores (top flow 0-7, ECO 8-11, sign-off 12-14), so the partition's
 branch runs beside the top's, and a failed branch leaves the others running.
-At commit 71f71cd it took 3.5 hours from an empty build folder.
+At commit 13daa20 (release 1.1) it took 2 hours 50 minutes from an empty build folder.
 
 `make handoff` (after `make signoff`) writes the views for chip integration from the final
 databases of both builds and both levels: GDS, LEF abstract, Liberty and SPEF per corner,
