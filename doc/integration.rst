@@ -455,8 +455,9 @@ flop at the far end of a port about one insertion delay after the edge at the
 block's clock pin. With ideal clocks OpenSTA times a macro pin against the
 clock edge less the macro's clock tree path (the minimum for setup, the maximum
 for hold), which is close to that assumption. It is optimistic by up to the
-skew of the block's own tree at its registers (0.79 ns at the fast corner in
-the frozen build), which the chip's sign-off must allow for.
+skew of the block's own tree at its registers, which the chip's sign-off must
+allow for: the ``clk_core`` clock tree path of the frozen build's fast view of
+release 1.1 spans 0.795 to 1.628 ns (section Chip-level read).
 
 After writing, ``make handoff`` reads every view back with the tool that uses
 it, and any error or warning fails the target:
@@ -479,16 +480,15 @@ it, and any error or warning fails the target:
   compared with the GDS (section Netlist and LVS).
 - The top is read as a chip reads a hard macro (section Chip-level read).
 
-Read-back of release 1.0
+Read-back of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-These are the views of release 1.0. ``make handoff-frozen
-HANDOFF_OUT=/var/cache/rel9-handoff HANDOFF_CPUS=6-7`` and then ``make handoff-eco`` with
-the same folder on cores 8 to 11 ran on the databases of the make signoff run at commit
-71f71cd (both levels, frozen and ECO build), each after the sign-off runs of its build had
-passed. Both ended with status 0 (about 4 and 5 minutes), wrote every view of both builds
-and both levels, and read each one back. The last two steps of the read-back came after
-that run, and their results on these views are given in the next sections.
+These are the views of release 1.1. ``make handoff-frozen
+HANDOFF_OUT=/var/cache/rel13-handoff HANDOFF_CPUS=0-3`` (02:26 to 02:36) and then ``make
+handoff-eco`` with the same folder on cores 8 to 11 (03:07 to 03:14) ran on the databases of the
+make signoff run at commit 13daa20 (both levels, frozen and ECO build), each after the sign-off
+runs of its build had passed. Both ended with status 0, wrote every view of both builds and both
+levels, and read each one back, the chip-level read included.
 
 .. list-table::
    :header-rows: 1
@@ -500,9 +500,9 @@ that run, and their results on these views are given in the next sections.
      - ECO ``rast_top``
    * - database (sha256)
      - e8b03e955bdb
-     - e0cd786fb484
-     - 73347ad1b07f
-     - ee3ada81f5ab
+     - 698e7c951887
+     - 9901214a83d0
+     - e048ab4f1de6
    * - abstract and pin order
      - 88 signal pins
      - 191 signal pins; 410 ``VDD`` and 402 ``VSS`` TopMetal1 pin shapes, TopMetal1
@@ -511,24 +511,24 @@ that run, and their results on these views are given in the next sections.
      - 191 signal pins; 410 and 402 pin shapes, 1,003 blockage rectangles
    * - Liberty, each corner
      - 128 arc sets
-     - 291 arc sets
+     - 291 arc sets, and as many in each min view
      - 128 arc sets
-     - 291 arc sets
+     - 291 arc sets, and as many in each min view
    * - SPEF, each corner
      - every loaded driver annotated, 295 without loads
-     - every loaded driver annotated, 249 without loads
+     - every loaded driver annotated, 245 without loads
      - every loaded driver annotated, 295 without loads
-     - every loaded driver annotated, 249 without loads
+     - every loaded driver annotated, 245 without loads
    * - SDC
      - ``func`` and ``shift`` read
+     - ``func`` and ``shift`` read; both chip-level SDCs, 377 commands each
      - ``func`` and ``shift`` read
-     - ``func`` and ``shift`` read
-     - ``func`` and ``shift`` read
+     - ``func`` and ``shift`` read; both chip-level SDCs, 377 commands each
    * - supply netlist
      - 326,484 instances
-     - 234,568 instances
+     - 234,449 instances
      - 324,781 instances
-     - 232,810 instances
+     - 232,634 instances
    * - GDS
      - nothing past the outline
      - 0.63 um south (TopMetal1), 0.24 um west and east
@@ -537,7 +537,7 @@ that run, and their results on these views are given in the next sections.
 
 Every SPEF came from the sign-off run of its build and level (all four SIGNOFF PASS), as
 the ``sources.csv`` of each build says. The pin-order files of the two builds are equal,
-byte for byte, at both levels (``cmp``).
+byte for byte, at both levels, and equal those of release 1.0 (``cmp``).
 
 Netlist and LVS
 ~~~~~~~~~~~~~~~
@@ -554,11 +554,10 @@ exported database, after dropping the escape characters from names. Nets are als
 the groups of pins they join. A difference, or no sign-off run whose LVS passed
 on the database, stops the target.
 
-On release 1.0 the supply netlists of both builds and both levels equal the
-databases of their passing LVS runs (``handoff.py --check-only`` on the views
-of the make handoff run above). The functional netlists ``NAME.v`` are
-byte for byte those that sign-off wrote from the same databases for its
-netlist checks (``cmp``).
+In release 1.1 the supply netlists of both builds and both levels equal the
+databases of their passing LVS runs (``make handoff`` above). The functional netlists
+``NAME.v`` are byte for byte those that sign-off wrote from the same databases for its
+netlist checks (``cmp`` with ``layout/final.v`` of each sign-off run).
 
 .. list-table::
    :header-rows: 1
@@ -583,16 +582,16 @@ netlist checks (``cmp``).
      - compared 324,781 instances and 90 ports
    * - ``rast_top``
      - frozen
-     - 234,568
-     - 526,743
+     - 234,449
+     - 526,422
      - 193
-     - compared 234,568 instances and 193 ports
+     - compared 234,449 instances and 193 ports
    * - ``rast_top``
      - ECO
-     - 232,810
-     - 523,320
+     - 232,634
+     - 522,882
      - 193
-     - compared 232,810 instances and 193 ports
+     - compared 232,634 instances and 193 ports
 
 Chip-level read
 ~~~~~~~~~~~~~~~
@@ -625,11 +624,9 @@ The read also checks the top's clock tree paths in its Liberty view. For every
 clock and edge the maximum must not lie below the minimum, because OpenSTA
 takes the values as they stand.
 
-Worst slack per port group in the functional mode, in ns, from ``make
-handoff-frozen`` and ``make handoff-eco`` with the working tree on top of
-67b9744, run on the databases and sign-off run folders of release 1.0 into a
-folder of their own. Both ended with status 0. The views are written again by
-the current writers, so they are not the released ones:
+Worst slack per port group in the functional mode, in ns, from ``make handoff`` on the
+make signoff run at commit 13daa20 (release 1.1, section Read-back of release 1.1). Both
+builds passed the read:
 
 .. list-table:: Frozen build
    :header-rows: 1
@@ -644,59 +641,59 @@ the current writers, so they are not the released ones:
    * - video inputs
      - ``clk_vid``
      - 6.1
-     - +5.411
-     - +0.561
-     - +6.333
-     - +0.199
+     - +5.129
+     - +0.443
+     - +6.210
+     - +0.166
    * - display inputs
      - ``clk_core``
      - 3.9
-     - +2.297
-     - +1.606
-     - +4.419
-     - +0.644
+     - +2.378
+     - +1.521
+     - +4.427
+     - +0.587
    * - display outputs
      - ``clk_core``
      - 3.9
-     - +4.344
-     - +1.638
-     - +5.147
-     - +0.682
+     - +3.934
+     - +1.686
+     - +5.019
+     - +0.696
    * - AHB-Lite inputs
      - ``clk_fab``
      - 10.0
-     - +6.946
-     - +0.437
-     - +8.492
+     - +6.952
+     - +0.410
+     - +8.494
      - +0.155
    * - AHB-Lite outputs
      - ``clk_fab``
      - 10.0
-     - +5.667
-     - +0.966
-     - +8.045
-     - +0.345
+     - +5.593
+     - +0.921
+     - +8.001
+     - +0.309
    * - ``scan_in[9:0]``, ``scan_out[9:0]``
      - ``clk_core``
      - 2.0
-     - +2.970
-     - +1.702
-     - +5.738
-     - +0.670
+     - +2.844
+     - +1.857
+     - +5.715
+     - +0.771
    * - ``scan_in[10]``, ``scan_out[10]``
      - ``clk_vid``
      - 2.0
-     - +9.488
-     - +1.371
-     - +10.391
-     - +0.558
+     - +9.474
+     - +1.372
+     - +10.366
+     - +0.595
    * - ``scan_in[11]``, ``scan_out[11]``
      - ``clk_fab``
      - 2.0
-     - +15.791
-     - +1.257
-     - +16.738
-     - +0.499
+     - +15.573
+     - +1.288
+     - +16.682
+     - +0.540
 
 
 .. list-table:: ECO build
@@ -712,83 +709,65 @@ the current writers, so they are not the released ones:
    * - video inputs
      - ``clk_vid``
      - 6.1
-     - +5.345
-     - +0.582
-     - +6.320
-     - +0.214
+     - +5.104
+     - +0.534
+     - +6.239
+     - +0.192
    * - display inputs
      - ``clk_core``
      - 3.9
-     - +2.050
-     - +1.453
-     - +4.343
-     - +0.671
+     - +2.249
+     - +1.340
+     - +4.381
+     - +0.561
    * - display outputs
      - ``clk_core``
      - 3.9
-     - +4.276
-     - +1.609
-     - +5.231
-     - +0.647
+     - +3.730
+     - +1.667
+     - +4.973
+     - +0.680
    * - AHB-Lite inputs
      - ``clk_fab``
      - 10.0
-     - +6.934
-     - +0.440
-     - +8.486
+     - +6.793
+     - +0.416
+     - +8.458
      - +0.150
    * - AHB-Lite outputs
      - ``clk_fab``
      - 10.0
-     - +6.209
-     - +0.916
-     - +8.231
-     - +0.343
+     - +6.014
+     - +0.858
+     - +8.134
+     - +0.287
    * - ``scan_in[9:0]``, ``scan_out[9:0]``
      - ``clk_core``
      - 2.0
-     - +2.483
-     - +1.752
-     - +5.599
-     - +0.811
+     - +2.810
+     - +1.803
+     - +5.705
+     - +0.762
    * - ``scan_in[10]``, ``scan_out[10]``
      - ``clk_vid``
      - 2.0
-     - +9.386
-     - +1.453
-     - +10.332
-     - +0.611
+     - +9.391
+     - +1.444
+     - +10.352
+     - +0.592
    * - ``scan_in[11]``, ``scan_out[11]``
      - ``clk_fab``
      - 2.0
-     - +15.755
-     - +1.323
-     - +16.733
-     - +0.524
+     - +15.692
+     - +1.271
+     - +16.713
+     - +0.498
 
 In the ``shift`` mode the hold slack of every group is the functional one, and
-setup is at least +23.867 ns (the ``clk_core`` scan ports of the ECO build at
+setup is at least +24.194 ns (the ``clk_core`` scan ports of the ECO build at
 the slow corner).
 
-The released views have two faults, found by this read:
-
-- They hold no chip-level SDC. The block's own SDC names a register clock pin
-  inside the block as ``-reference_pin`` of every port delay, so 366 of its
-  commands fail against the macro. The chip-level SDC that ``make
-  handoff`` now writes has none, and all of its 377 commands are read in both
-  builds and modes.
-- The top's Liberty views give ``clk_core`` a maximum clock tree path below
-  the minimum where a partition's clock pin is the latest sink. There
-  ``write_timing_model`` writes the latency to the partition's pin and leaves
-  out the partition's own clock tree path. This is the case for the frozen
-  build's fast view (0.472 ns against 0.778 ns, rise) and for the falling edge
-  of the frozen slow and typical views and the ECO slow view.
-
-With the released frozen fast view the chip-level read gave -0.425 ns hold
-from the display inputs and -0.397 ns from the ``clk_core`` scan ports. The
-writer now sets the clock tree paths again from ``report_clock_latency
--include_internal_latency`` without derates, and the views of the run above
-have these ``clk_core`` ranges (rise, ns):
+The clock tree paths in the views of release 1.1 (``clk_core``, rise, ns):
 
 .. list-table::
    :header-rows: 1
@@ -797,21 +776,17 @@ have these ``clk_core`` ranges (rise, ns):
      - slow
      - fast
    * - frozen
-     - 1.809 to 3.628
-     - 0.787 to 1.627
+     - 1.835 to 3.638
+     - 0.795 to 1.628
    * - ECO
-     - 1.843 to 3.683
-     - 0.802 to 1.742
+     - 1.866 to 3.740
+     - 0.808 to 1.691
 
-Flat timing of the frozen top at the fast corner (the session of
-``scripts/flat_timing.tcl`` on the files that make flat-timing prepared at
-71f71cd, with reports of these ports added) with the top's own SDC, which
-counts the budgets from the mean ``clk_core`` arrival at the top's registers
-(1.257 ns), gives +0.219 ns hold from the display inputs and +0.253 ns from
-the ``clk_core`` scan inputs. A flat session on the same files with the
-chip-level SDC, propagated clocks and the far end clocked at the edge at the
-block's pin gives -0.976 ns hold from the display inputs, so the chip must
-clock those flops about one insertion delay late, as the budgets assume.
+A budget counts from the mean ``clk_core`` arrival at the top's registers, so the chip must
+clock the flops at the far end of the display ports about one insertion delay after the edge
+at the block's pin, as the budgets assume (section Port timing). A flat session on the
+layouts of release 1.0 showed a hold miss of about 1 ns from the display inputs where the far
+end is clocked at the pin instead (``runs/integration_history.rst``).
 
 Not checked:
 
@@ -857,7 +832,7 @@ The chip must time the ECO build with its own wires extracted on the updated
 rules as well, because the capacitance change applies to the chip's Metal1 to
 Metal5 too.
 
-What the ECO changed (``make signoff`` at commit 71f71cd, release 1.0, ``runs/eco.rst``):
+What the ECO changed (``make signoff`` at commit 13daa20, release 1.1, ``runs/eco.rst``):
 
 - Partition: 2,362 ``sg13g2_buf_1`` and 1,109 ``sg13g2_inv_1`` became
   ``sg13g2_buf_2`` and ``sg13g2_inv_2`` in place, repair added 3 cells, 1,153
@@ -866,13 +841,14 @@ What the ECO changed (``make signoff`` at commit 71f71cd, release 1.0, ``runs/ec
   location. Setup at the slow corner on the updated kit went from -0.085 ns
   (frozen) to +0.150 ns in the ECO's own timing; sign-off gives +0.149 ns setup
   and +0.102 ns hold.
-- Top: 1,665 ``sg13g2_buf_1`` and 1,771 ``sg13g2_inv_1`` were swapped or resized,
-  1,362 cells moved, and every signal net was routed again in the first round;
-  two more rounds of timing repair added 20 cells and resized 2, and routed the
-  43 nets they touched incrementally. 14,250 of the 14,252 other standard-cell instances kept their
-  master and location. Slow-corner setup went from -0.925 ns (frozen, on the
-  updated kit) to +0.125 ns in the ECO's own timing; sign-off gives +0.767 ns setup
-  and +0.028 ns hold, and flat timing across both levels +0.241 ns and +0.049 ns.
+- Top: 1,672 ``sg13g2_buf_1`` and 1,773 ``sg13g2_inv_1`` were swapped or resized,
+  1,401 cells moved, and every signal net was routed again in the first round;
+  a second round of timing repair added 3 cells and resized 1, and routed the
+  8 nets it touched incrementally; the third changed nothing. 14,023 of the 14,029
+  other standard-cell instances kept their master and location. Slow-corner setup
+  went from -1.471 ns (frozen, on the updated kit) to +0.064 ns in the ECO's own
+  timing; sign-off gives +0.651 ns setup and +0.030 ns hold, and flat timing across
+  both levels +0.233 ns and +0.119 ns.
 - Neither level's pins, outline, macros or supply straps moved (sign-off's
   ``frozen`` check: 0 changes to ports, logic, pins, pin order and outline), so
   the abstracts and pin orders of the two builds agree.

@@ -427,6 +427,20 @@ Before and after
        the fixed views
      - no negative slack, lowest hold +0.150 ns (ECO fast)
 
+Release 1.1
+-----------
+
+``make handoff-frozen HANDOFF_OUT=/var/cache/rel13-handoff HANDOFF_CPUS=0-3`` (02:26 to
+02:36) and ``make handoff-eco`` with the same folder (``HANDOFF_CPUS=8-11``, 03:07 to 03:14)
+on the make signoff run at commit 13daa20, each after the sign-off runs of its build had
+passed. Both ended with status 0: every view of both builds and both levels written and read
+back, both supply netlists equal to the databases of sign-off's passing LVS runs, and the
+top's views read as a hard macro with all 377 commands of each chip-level SDC and a
+positive slack at every port group, in both modes at both corners. The worst of them are
++0.410 ns slow hold and +0.150 ns fast hold at the AHB-Lite inputs (frozen and ECO build
+respectively), and +2.249 ns slow setup at the display inputs (ECO build). The figures per
+port group are in "Saaremaa-RAST integration notes", section Chip-level read.
+
 Bad inputs
 ----------
 
@@ -473,8 +487,8 @@ Not checked
 - A detailed route of the wrapper, and the wrapper's wires as parasitics. The
   chip's nets are ideal.
 - The partition's views as a macro.
-- The released views keep the fault. Only views written again by ``make
-  handoff`` have it fixed.
+- Release 1.0's views keep the fault. The views of release 1.1 are written by the
+  fixed writers.
 - The typical views are written and read back but not timed at the chip level.
 - The ``report_clock_latency`` check that stops the writer on a maximum below
   its minimum was not seen to fail, because every measured pair was in order.
