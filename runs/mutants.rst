@@ -613,3 +613,17 @@ the bench's own runs. The partition's draw, in both builds, set aside 9 and 12 (
 depends on whether the command's proof ends inside its CPU limit, which it did in the quieter
 rerun above and did not here. Survivors 1 and 9 of the partition and 23 of the top are caught
 by ``make gate-check`` (``runs/gate_check.rst``), and the others have the arguments above.
+
+Release 1.1: make signoff at 13daa20
+------------------------------------
+
+The sign-off runs of ``make signoff`` at commit 13daa20 drew with the default seed on the
+testbench. The frozen top's draw (3,778 s on three cores) caught mutant 9 through the fill run
+and left 1, 20 and 23 (all) and 93 and 106 (control). The ECO top's draw (3,554 s) left 9 as
+well, since the ECO build's sign-off configuration lists no extra bench run: the fill run was
+added to the frozen top's configuration alone. The partition's draw, in both builds, set aside 1, 9 and 12 (all) and 104 (control) by
+rule and redrew them, and left 21 (all) and 110 (control). The release runs on the same build
+(``--release``, which counts the bench's own runs) left 1, 9, 20 and 23 (all) and 93 and 106
+(control) at the top and 21 and 110 at the partition, in both builds. Survivors 9 (by the fill
+run, in the frozen top's configuration) and 23 (by ``make gate-check``) are caught by the
+project's own runs; the others have the arguments above.

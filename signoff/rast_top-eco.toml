@@ -183,3 +183,12 @@ reason = "the register block answers every transfer with no wait state and OKAY,
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "registers are word-aligned, a SEQ and a NONSEQ transfer are served alike, and no register has a bit above 27"
+
+# EXTRA RUNS
+# The frame timer's count fills only after 2^24 core cycles, about 90 s of CPU. That is too long
+# for the bench's own list, which gate-level simulation repeats eight times, so the mutant draw
+# alone takes it as a run of its own, as in the frozen build's configuration.
+[[extra_bench]]
+top = "rast_top_tb"
+files = ["tb/rast_top_tb.sv"]
+plusargs = ["+test=timer_fill"]
