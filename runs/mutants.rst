@@ -627,3 +627,8 @@ rule and redrew them, and left 21 (all) and 110 (control). The release runs on t
 (control) at the top and 21 and 110 at the partition, in both builds. Survivors 9 (by the fill
 run, in the frozen top's configuration) and 23 (by ``make gate-check``) are caught by the
 project's own runs; the others have the arguments above.
+
+The fill run was then added to the ECO top's configuration as well (commit 60871f5, after the
+release). ``signoff run signoff/rast_top-eco.toml --only mutants -j 8`` with it, in the release
+build's clone and into a folder of its own (1,004 s on eight cores), caught 9 and left 1, 20 and
+23 (all) and 93 and 106 (control), the frozen top's draw.
