@@ -685,11 +685,17 @@ that catches 23 is the project's own (``runs/mutants.rst``).
 
 Seen in this run and left:
 
-- The top ECO's incremental global route (``global_route -end_incremental`` in
-  ``flow/eco/eco.tcl``, which names no congestion report) wrote its congestion report into the
-  project root as a file named ``route_detailed``, since the top ends that route with
-  overflow. The report of the cleanup route is named since commit 1566565; this one is not.
-  The file does not enter the build.
+- A file ``route_detailed`` appeared again in the project root during the top ECO (01:53:22,
+  the time of round 1's cleanup route). Its content equals, byte for byte, round 1's global
+  congestion report ``eco_congestion_1.rpt``; the cleanup route's own report, named since
+  commit 1566565, was not written, since that route had no overflow. A probe session on the ECO
+  top's final database (``global_route -congestion_report_file first.rpt`` with overflow, then
+  ``-start_incremental`` and ``-end_incremental -congestion_report_file end.rpt`` from inside a
+  procedure) wrote the first report again at ``-end_incremental``, into the working folder,
+  under the name ``\r``. The router apparently keeps a reference to the first call's file name
+  after that string is gone (an inference from the two names seen, not read in its source). So naming the report in 1566565 cannot remove it. Left
+  as it is: the file does not enter the build, and a workaround (running the incremental end
+  from the reports folder) was not tried.
 - The partition ECO's new check after the detailed route names one Metal2 spacing in round 1,
   on ``g_macro[3].u_coalesce_buffer.entry_address[5]`` at (1264.04, 644.85) um, over the pins of
   an ``sg13g2_a221oi_1``. Three cleanup routes of the net left it, and the flow went on as it
