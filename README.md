@@ -31,7 +31,10 @@ four sign-off runs and the project's own checks on both builds ran:
   the other standard-cell instances kept in place; top setup +0.651 ns, hold +0.030 ns.
   `make own-checks-eco` passed, idle power 12.42% (`runs/eco.rst`).
 - **Release bars:** `signoff run --release` gave SIGNOFF PASS for all four on the same build
-  (`runs/signoff_top.rst`, `runs/signoff_partition.rst`).
+  (`runs/signoff_top.rst`, `runs/signoff_partition.rst`). The release's design, flow and
+  constraints are those of 13daa20. Later commits change records, and one sign-off
+  configuration: the ECO top's now lists the frame timer's fill run for its mutant check, as
+  the frozen top's does, and then catches mutant 9 too (`runs/mutants.rst`).
 - **Hand-off views:** `make handoff` built every view of both builds and both levels from this
   run, read each one back, held the supply netlists to the databases that sign-off's LVS
   passed, and read the top's views as a chip flow reads a hard macro, with positive slack at
