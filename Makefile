@@ -51,7 +51,7 @@ ci-top: bench mutants
 
 ci-partition: bench-partition
 
-ci-flow: part-check-placed part-early part-check-floorplan top-early-synth
+ci-flow: part-check-placed part-check-spares part-early part-check-floorplan top-early-synth
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then the sign-off runs and the project's own checks. The partition's views for the top are written from its routed database, one corner a session.
@@ -105,14 +105,14 @@ signoff-partition-eco:
 signoff-top-eco:
 	$(SIGNOFF_RUN) signoff/rast_top-eco.toml
 
-own-checks: xcheck flat-timing insertion check-topmetal2 top-check-floorplan part-check-floorplan top-utilization \
+own-checks: xcheck flat-timing insertion check-topmetal2 top-check-floorplan part-check-floorplan top-check-spares part-check-spares top-utilization \
   idle-power scan-sim gate-check model-timing
 
 # The same checks on the ECO build, with its own parasitics (extracted on the updated rules), and the
 # banned-instance count of both levels against their frozen databases. The floorplan checks read the
 # frozen placement, which the ECO keeps (sign-off's frozen check compares pins and outline).
 own-checks-eco:
-	$(MAKE) -k flat-timing insertion check-topmetal2 idle-power scan-sim gate-check eco-banned model-timing \
+	$(MAKE) -k flat-timing insertion check-topmetal2 idle-power scan-sim gate-check eco-banned eco-spares model-timing \
 	  PART_FINAL=$(ECO_PART_RESULTS) TOP_FINAL=$(ECO_TOP_RESULTS) CHECK_OUT=build/eco/checks MODEL_VIEWS=$(ECO_TOP_VIEWS)
 
 # The checks read the frozen build; own-checks-eco points them at the ECO build.

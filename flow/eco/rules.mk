@@ -33,7 +33,7 @@ ECO_TOP_FLOW = taskset -c $(ECO_TOP_CPUS) $(MAKE) -j 1 --no-print-directory -f $
   PARTITION_VIEWS=$(ECO_TOP_VIEWS) PLATFORM_DIR=$(ECO_KIT)/platform NUM_CORES=8 ECO_ANTENNA_ROUNDS=2 ECO_FULL_ROUTE=1 \
   ECO_FULL_ROUTE_NETS=1000
 
-.PHONY: eco-kit part-eco top-eco top-eco-views eco-banned
+.PHONY: eco-kit part-eco top-eco top-eco-views eco-banned eco-spares
 
 # UPDATED KIT
 $(ECO_KIT)/platform/config.mk: scripts/kit_update.py
@@ -103,6 +103,13 @@ top-eco: $(ECO_TOP_RESULTS)/6_final.gds
 
 # Banned instances (none) and unbanned instances kept (at least 95%) at both levels, read again
 # from the ECO build's final databases.
+# Every spare keeps its master and place through the ECO, and the clusters still meet the spare plan.
+eco-spares:
+	RAST_CHECK_CONFIG=flow/rast_partition/config.mk RAST_CHECK_ODB=$(ECO_PART_RESULTS)/6_final.odb \
+	  RAST_CHECK_REFERENCE=$(ECO_PART_FROZEN) openroad -no_init -exit scripts/check_spares.tcl
+	RAST_CHECK_CONFIG=flow/rast_top/config.mk RAST_CHECK_ODB=$(ECO_TOP_RESULTS)/6_final.odb \
+	  RAST_CHECK_REFERENCE=$(ECO_TOP_FROZEN) openroad -no_init -exit scripts/check_spares.tcl
+
 eco-banned:
 	openroad -python -exit scripts/banned_cells.py $(ECO_PART_RESULTS)/6_final.odb \
 	  --frozen $(ECO_PART_FROZEN) --max-banned 0 --min-kept 95

@@ -52,7 +52,16 @@ export RAST_STRAP_PITCH = 70.08
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
+# Spare clusters join the placement before the scan chains are stitched (spares.tcl).
+export POST_GLOBAL_PLACE_TCL = flow/rast_partition/spares.tcl
+export RAST_SPARE_FLOP = sg13g2_sdfrbpq_1
+export RAST_SPARE_FLOPS = 2
+export RAST_SPARE_GATES = sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_2 sg13g2_inv_2 \
+  sg13g2_buf_2 sg13g2_buf_4 sg13g2_a21o_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1
+export RAST_SPARE_TIE = sg13g2_tielo
+export RAST_SPARE_TIE_FANOUT = 8
+export RAST_SPARE_CLUSTERS = 2
+export RAST_SPARE_MARGIN = 10
 export POST_DETAIL_PLACE_TCL = flow/common/supply_connect.tcl
 export RAST_SCAN_CHAIN_MAP = clk_core {0 1}
 export RAST_SCAN_NO_END = *first_stage*

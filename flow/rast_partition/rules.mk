@@ -11,7 +11,7 @@ PART_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 PART_RESULTS = $(PART_WORK)/results/ihp-sg13g2/rast_partition/base
 
 .PHONY: part-platform part-synth part-floorplan part-place part-cts part-route part-final \
-  part-early part-check-placed part-check-floorplan part-picture part-routed-picture part-clean
+  part-early part-check-placed part-check-spares part-check-floorplan part-picture part-routed-picture part-clean
 
 part-platform:
 	python3 flow/common/platform.py $(PART_PLATFORM_DIR)
@@ -47,6 +47,11 @@ part-check-placed: part-place
 	  RAST_CHECK_LIBS="$(PART_PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib" \
 	  openroad -no_init -exit scripts/check_placed.tcl
+
+# The spare clusters against the spare plan (doc/plan.rst, spare cells).
+part-check-spares: part-place
+	RAST_CHECK_CONFIG=flow/rast_partition/config.mk RAST_CHECK_ODB=$(PART_RESULTS)/3_place.odb \
+	  openroad -no_init -exit scripts/check_spares.tcl
 
 part-check-floorplan: part-place
 	openroad -python -exit scripts/check_floorplan.py flow/rast_partition/floorplan.toml \

@@ -1,0 +1,3 @@
+source [file dirname [file normalize [info script]]]/spare_regions.tcl
+source [file dirname [file normalize [info script]]]/../common/spares.tcl
+source [file dirname [file normalize [info script]]]/../common/scan_stitch.tcl

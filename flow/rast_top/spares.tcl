@@ -1,0 +1,2 @@
+source [file dirname [file normalize [info script]]]/spare_regions.tcl
+source [file dirname [file normalize [info script]]]/../common/spares.tcl
