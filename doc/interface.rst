@@ -9,6 +9,11 @@ asynchronous. This note gives what is seen at the ports and registers of both
 levels (``rast_top`` and ``rast_partition``), including every case where two
 requests meet on one address or resource.
 
+The frozen build, the late-kit (ECO) build and the metal ECO build share
+this interface. The metal ECO build adds ``CTRL.hold``, which stops drawing and
+decay so that the raster stands still (section Hold). Everything else applies
+to all three builds.
+
 All ports are sampled and driven on the rising edge of their clock. Resets are
 active low and asserted asynchronously.
 
@@ -184,6 +189,43 @@ Vectorscope (format 1), one point per word::
 
 Here ``Y - Y_OFFSET`` and ``Cb - 512`` are signed, and the gains are unsigned.
 
+Hold
+~~~~
+
+In the metal ECO build the mapper also takes ``CTRL.hold`` at each line start
+word, and that value decides for the whole line. The words of a held line are
+read from the FIFO as usual, but none enters the mapper's pipeline, so the
+line issues no chunk and adds nothing to the raster or to ``CHUNK_COUNT``. A
+line whose start word was read before a write of hold reached the core is
+finished as it began, including its words still in the FIFO. A write therefore
+takes effect at the first line start word that the mapper reads after the
+write has reached the core, which can be later than the next line start at
+the video pins by the FIFO's delay. The write side does not see hold: held
+lines are written, dropped on overflow and counted exactly as other lines.
+
+Once the words ahead of them have entered the mapper, held words leave the
+FIFO at one word a cycle, faster than video brings them, so a held line never
+fills the FIFO by itself. Nothing is joined across a held line, because the
+next word that enters the mapper is a line start.
+
+After a core reset the core has no configuration word until the next one
+arrives, and the same is true from the time the core sees the fabric side in
+reset until the reset values arrive. A line whose start word is read in that
+time counts as held, whatever hold is, so no line is drawn with the reset
+value of hold. With hold at 0 this is the one difference from the other
+builds, which draw such a line with the reset configuration.
+
+Hold changes neither the idle conditions nor the closing bounds of the clock
+gates (Saaremaa-RAST plan, section "When a gate must be closed"). With no
+drawn line ahead of them, the words of a held line have left the FIFO and its
+output stage within the 16 ``clk_vid`` cycles after the last sample that the
+conditions already allow, so the bounds hold. Note that the stream gate's
+condition counts chunks and not words. Held words queued behind a drawn line
+whose chunks are late (after a stall, or behind the backlog of a busy
+vectorscope line) still drain after that line's last chunk, at one word a
+cycle. For that many edges the stream gate, and through the ``FIFO_LEVEL``
+snapshot the crossing and fabric gates, can stay open past their bounds.
+
 Spans and chunks
 ----------------
 
@@ -224,13 +266,29 @@ when the stream reads it. Sweeps are requested as follows:
 - a clear, on a write of 1 to ``COMMAND.clear_raster``;
 - a clear, automatically at the end of every core reset.
 
+In the metal ECO build no decay is requested while ``CTRL.hold`` is 1 in the
+core. For sweeps, hold acts at once and not at a line start. From the cycle in
+which the write reaches the core, frame starts and the frame timer request
+nothing, and a decay that is pending then is dropped, so none is left to start
+when hold is cleared. A sweep that has started finishes. Clears are not
+affected: a ``COMMAND.clear_raster`` and the clear after a core reset run while
+held.
+
+The frame timer goes on counting while held. Frame starts of held lines
+restart it as any frame start does, and when it expires it starts a new
+period as if it had requested a decay. After a release it therefore requests
+its next decay at the time it would have without hold. When a write of hold
+reaches the core within a cycle of a frame start word being read, the line and
+its decay request may see different values, so that line may be drawn without
+its decay or held with it.
+
 The sequencer holds at most one pending clear and one pending decay. A request
 of a kind that is already pending merges with it. When no sweep is running it
 starts the pending clear first, then the pending decay. A sweep counts as
 running from its start until every partition has raised and then dropped
 ``sweep_busy``, so a request that arrives during a sweep waits and is never
-lost. The decay shift is taken from ``CTRL.decay_shift`` when the sweep
-starts (0 acts as 1).
+lost, except a decay dropped by hold. The decay shift is taken from
+``CTRL.decay_shift`` when the sweep starts (0 acts as 1).
 
 A sweep takes the read port of a macro after at most three read-modify-writes
 have passed it, so it ends within 4,100 core cycles of its start, plus one
@@ -256,6 +314,8 @@ driven from flip-flops that load at edge n+7, so the display controller
 samples the word at edge n+8. The latency is therefore exactly 8 cycles, and a
 request can be accepted at every edge. ``disp_data`` is 0 while ``disp_valid``
 is 0. A request while ``disp_ready`` is low is ignored and returns nothing.
+
+``CTRL.hold`` has no effect on readout.
 
 ``disp_ready`` is low while ``rst_core_n`` is asserted and until the clear
 that follows the core reset has ended (at most 2,500 core cycles after the
@@ -307,7 +367,8 @@ Reserved bits read 0.
      - RW
      - 0x0000_0030
      - [0] enable, [1] mode (0 waveform, 1 vectorscope), [2] decay_enable,
-       [3] timer_enable, [6:4] decay_shift
+       [3] timer_enable, [6:4] decay_shift, [7] hold (metal ECO build only,
+       reserved in the frozen and late-kit builds)
    * - 0x004
      - ``H_SCALE``
      - RW
@@ -408,6 +469,14 @@ reset. A read while a counter counts returns the latest snapshot, with every
 bit taken in one cycle, and no older than 64 ``clk_fab`` cycles. While the
 domain of a counter is in reset, its snapshot reads 0.
 
+While hold is 1 the counters and ``STATUS`` keep the definitions above, and no
+bit shows hold. ``OVERFLOW_COUNT`` and ``FIFO_LEVEL`` count held lines as any
+others. ``CHUNK_COUNT``, ``WAIT_CYCLES`` and ``STALL_CYCLES`` get nothing from a
+held line, since it has no chunk. ``STATUS.sweep_active`` falls when the
+running sweep ends, because a pending decay is dropped, and
+``STATUS.stream_idle`` reads 0 while words of a held line are in the FIFO or its
+output stage.
+
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -437,9 +506,12 @@ Where the new value takes effect:
      - at the next sweep start
    * - ``CTRL.decay_enable``, ``CTRL.timer_enable``, ``TIMER_PERIOD``
      - at once; the timer compares its count with the new period
+   * - ``CTRL.hold``
+     - for drawing, at the next line start word read by the mapper; for sweep
+       requests, at once
 
-A write in mid-line or mid-field therefore never changes the mapping or the
-format inside a line or field.
+A write in mid-line or mid-field therefore never changes the mapping, hold or
+the format inside a line or field.
 
 Resets
 ------
@@ -477,6 +549,30 @@ of a crossing go into reset.
        core and video domains, so drawing stops at the next line start
        (``CTRL.enable`` is 0). Counter snapshots read 0 until the next
        transfer. Counters in the other domains are not reset.
+
+In the metal ECO build each reset alone does the following with hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - hold
+   * - ``rst_core_n``
+     - The core's copy of hold is 0 until the configuration word arrives
+       again, and every line whose start word is read before then counts as
+       held (section Hold). With hold at 1 the raster therefore stays zero
+       after the automatic clear. No decay is requested in that time either,
+       because ``CTRL.decay_enable`` is 0 among the core's reset values.
+   * - ``rst_vid_n``
+     - Hold is not changed. The first word read after the flush is a line
+       start, and it takes hold from the core, so a held raster stays held.
+   * - ``rst_fab_n``
+     - ``CTRL.hold`` returns to 0. The core sees the fabric side in reset
+       within a few core cycles and from then on has no configuration word
+       until the reset values arrive, so a line whose start word it reads in
+       that time is held. Lines already in the FIFO are each drawn or held
+       whole, and no later line is written, since ``CTRL.enable`` is 0. The
+       raster is kept, and no decay runs because ``CTRL.decay_enable`` is 0.
 
 A domain leaves reset at the second edge of its clock after its reset pin
 rises. The first accesses after a reset are served as follows:

@@ -21,16 +21,20 @@ WHITE = 940
 GREY = 502
 
 END = 0x4000_0000
-HOLD_ON = 0x4000_0001
-HOLD_OFF = 0x4000_0002
+READOUT_HOLD_ON = 0x4000_0001
+READOUT_HOLD_OFF = 0x4000_0002
+CTRL_WRITE = 0x4100_0000      # ORed with the CTRL value
 
 CTRL_ENABLE = 0x1
 CTRL_VECTORSCOPE = 0x2
 CTRL_DECAY = 0x4
+CTRL_TIMER = 0x8
+CTRL_HOLD = 0x80
 
 
-def ctrl(vectorscope=False, decay=False, shift=3):
-    return CTRL_ENABLE | vectorscope * CTRL_VECTORSCOPE | decay * CTRL_DECAY | shift << 4
+def ctrl(vectorscope=False, decay=False, shift=3, timer=False, hold=False):
+    return (CTRL_ENABLE | vectorscope * CTRL_VECTORSCOPE | decay * CTRL_DECAY | timer * CTRL_TIMER
+            | shift << 4 | hold * CTRL_HOLD)
 
 
 # PICTURE CONTENT
@@ -99,14 +103,39 @@ class Video:
     def add_event(self, code):
         self.entries.append(("event", code))
 
-    def add_line(self, samples, field=None, total=LINE_SAMPLES):
+    def add_ctrl(self, value):
+        self.entries.append(("ctrl", value))
+
+    def add_line(self, samples, field=None, total=LINE_SAMPLES, writes=()):
+        """writes holds (cycle, CTRL value) pairs, the cycle counted from the line start, so that
+        a write at len(samples) falls just after the last active sample."""
+        writes = sorted(writes)
         for index, (luma, chroma) in enumerate(samples):
+            while writes and writes[0][0] == index:
+                self.add_ctrl(writes.pop(0)[1])
             field_start = index == 0 and field is not None
             self.entries.append(model.Sample(luma, chroma, index == 0, field_start, field if field_start else 0))
-        self.add_idle(max(0, total - len(samples)))
+        cycle = len(samples)
+        for position, value in writes:
+            if position < cycle or position >= total:
+                raise ValueError(f"CTRL write at cycle {position} outside its line")
+            self.add_idle(position - cycle)
+            self.add_ctrl(value)
+            cycle = position
+        self.add_idle(max(0, total - cycle))
 
     def samples(self):
         return [entry for entry in self.entries if isinstance(entry, model.Sample)]
+
+    def timeline(self):
+        """Entries with the clk_vid cycle at which each begins."""
+        cycle = 0
+        for entry in self.entries:
+            yield cycle, entry
+            if isinstance(entry, model.Sample):
+                cycle += 1
+            elif not isinstance(entry, tuple):
+                cycle += entry
 
     def encode(self):
         words = []
@@ -114,6 +143,8 @@ class Video:
             if isinstance(entry, model.Sample):
                 words.append(1 << 31 | entry.line_start << 30 | entry.field_start << 29 | entry.field << 28
                              | entry.luma << 10 | entry.chroma)
+            elif isinstance(entry, tuple) and entry[0] == "ctrl":
+                words.append(CTRL_WRITE | entry[1])
             elif isinstance(entry, tuple):
                 words.append(entry[1])
             else:
@@ -123,6 +154,11 @@ class Video:
 
 
 # CASE RUNNER
+
+WRITE_MARGIN = 200     # clk_vid cycles between a CTRL write in the video and any line start
+LINE_LOAD = 0.6        # share of its line's core cycles that a line's chunks may take
+CORE_PER_VID = 13.468 / 9.708
+
 
 class Case:
     def __init__(self, name):
@@ -134,26 +170,46 @@ class Case:
         self.raster = model.Raster()
         self.phases = []
 
-    def run(self, regs, video, full=None):
+    def run(self, regs, video, full=None, timer_sweeps=0):
+        """timer_sweeps is the least number of frame timer decays in a phase that draws nothing."""
         sweeps = 0
         for address, data in regs:
             if address == model.COMMAND and data & 1:
                 self.sequencer.request("clear")
             else:
                 self.config.write(address, data)
+        self.sequencer.hold(self.config.hold)
         if self.sequencer.start() == "clear":
             self.raster.sweep(model.sweep_table("clear", 0))
             self.sequencer.finish()
             sweeps += 1
 
+        shift = self.config.decay_shift
         overflow, written = self.writer.overflow, self.writer.written
         self.writer.full = full or (lambda line, pair: False)
         self.stream.begin_phase()
-        for sample in video.samples():
-            word = self.writer.push(sample)
-            if word is not None:
-                self.stream.read(word)
-        sweeps += model.draw(self.raster, self.stream, self.config.decay_shift, self.sequencer)
+        holds = []
+        writes = []
+        lines = []
+        for cycle, entry in video.timeline():
+            if isinstance(entry, model.Sample):
+                word = self.writer.push(entry)
+                if word is not None:
+                    if word.line_start:
+                        lines.append((cycle, len(self.stream.chunks)))
+                    self.stream.read(word, cycle)
+            elif isinstance(entry, tuple) and entry[0] == "ctrl":
+                if entry[1] & CTRL_HOLD and not self.config.hold:
+                    holds.append(cycle)
+                writes.append(cycle)
+                self.config.write(model.CTRL, entry[1])
+        if writes:
+            check_writes(writes, lines, video)
+        model.drop_decays(self.stream, model.dropped_decays(self.stream.frame_times, holds))
+        sweeps += model.draw(self.raster, self.stream, self.config.decay_shift)
+        self.sequencer.hold(self.config.hold)
+        if timer_sweeps:
+            sweeps = self.timer_decay(timer_sweeps, shift)
 
         phase = {
             "name": f"p{len(self.phases)}",
@@ -166,6 +222,32 @@ class Case:
         }
         self.phases.append(phase)
         return phase
+
+    def timer_decay(self, least, shift):
+        if self.stream.chunks:
+            raise ValueError("a frame timer phase must draw nothing")
+        table = model.sweep_table("decay", shift)
+        for _ in range(least):
+            self.raster.sweep(table)
+        settled = self.raster.copy()
+        settled.sweep(table)
+        if settled.low != self.raster.low or settled.high != self.raster.high:
+            raise ValueError("the raster still changes after the least number of timer sweeps")
+        return 0xFFFF_FFFF
+
+
+def check_writes(writes, lines, video):
+    """Each CTRL write in the video must reach the core while no line start is near, and each
+    line's chunks must be issued before the next line starts, so that the first line start to
+    see the write is the next one in the file. lines holds the cycle and first chunk of every
+    line start word."""
+    starts = [cycle for cycle, entry in video.timeline() if isinstance(entry, model.Sample) and entry.line_start]
+    for write in writes:
+        if any(abs(write - start) < WRITE_MARGIN for start in starts):
+            raise ValueError(f"CTRL write at cycle {write} is too close to a line start")
+    for (cycle, first), (next_cycle, next_first) in zip(lines, lines[1:]):
+        if next_first - first > LINE_LOAD * (next_cycle - cycle) * CORE_PER_VID:
+            raise ValueError(f"the line at cycle {cycle} has {next_first - first} chunks, too many for its length")
 
 
 def workload(lines=24, field_every=12):
@@ -329,11 +411,11 @@ def overflow():
     Line 1 turns flat before the drop window, so that each drop point changes only a few words."""
     regs = [(model.CTRL, ctrl(decay=True, shift=2))]
     video = Video()
-    video.add_event(HOLD_ON)
+    video.add_event(READOUT_HOLD_ON)
     video.add_line(black_white(), field=1)
     video.add_line(black_white(then=2 * OVERLOAD_PAIRS))
     video.add_line(ramp(), field=0, total=ACTIVE_SAMPLES)
-    video.add_event(HOLD_OFF)
+    video.add_event(READOUT_HOLD_OFF)
     video.add_idle(LINE_SAMPLES - ACTIVE_SAMPLES)
 
     after = Video()
@@ -369,6 +451,134 @@ def overflow():
     first["meta"][0:3] = [0xFFFF_FFFF] * 3
     for phase in (first, second):
         phase["meta"] += [DROP_WINDOW.start, DROP_WINDOW.stop - 1]
+    return case
+
+
+# HOLD
+
+HOLD_LINE = 1100       # clk_vid cycles a line, shorter than 1080i to keep the runs quick
+HOLD_SAMPLES = 512     # active samples, two a column at H_SCALE 2048
+PATTERN_LINE = 1300
+PATTERN_SAMPLES = 1024  # four a column at H_SCALE 1024
+PATTERN_LUMAS = (170, 370, 570, 770)   # levels 30, 89, 147 and 205
+LATE_LUMA = 470         # level 118
+MARKER_LUMA = 923       # level 249, column 0
+
+
+def hold_writes(on, off):
+    """Hold set in mid-line 1, cleared in mid-line 3, set just after the last sample of line 5 and
+    cleared just after the last sample of line 7. Lines 2, 3, 6 and 7 are held."""
+    return {1: [(HOLD_SAMPLES // 2, on)], 3: [(300, off)], 5: [(HOLD_SAMPLES, on)], 7: [(HOLD_SAMPLES, off)]}
+
+
+def waveform_hold_line(luma):
+    # The last four columns get full-height spans, which are still in the pipeline at the line's end.
+    return flat(luma, HOLD_SAMPLES - 8) + black_white(8)
+
+
+def vectorscope_hold_line(cr):
+    # A slow pass across the middle columns, then a 166-column segment back to the left.
+    pairs = HOLD_SAMPLES // 2 - 2
+    chromas = [(300 + 424 * pair // (pairs - 1), cr + 8 * (pair % 3)) for pair in range(pairs)]
+    return points(chromas + [(724, cr), (140, cr + 40)])
+
+
+def hold_waveform():
+    case = Case("hold_waveform")
+    writes = hold_writes(ctrl(hold=True), ctrl())
+    video = Video()
+    for line in range(10):
+        video.add_line(waveform_hold_line(120 + 70 * line), field=1 if line == 0 else None, total=HOLD_LINE,
+                       writes=writes.get(line, ()))
+    case.run([(model.CTRL, ctrl()), (model.H_SCALE, 2048)], video)
+
+    # Hold set before the video holds every line.
+    video = Video()
+    for line in range(2):
+        video.add_line(waveform_hold_line(155 + 70 * line), total=HOLD_LINE)
+    case.run([(model.CTRL, ctrl(hold=True))], video)
+    return case
+
+
+def hold_vectorscope():
+    case = Case("hold_vectorscope")
+    writes = hold_writes(ctrl(vectorscope=True, hold=True), ctrl(vectorscope=True))
+    video = Video()
+    for line in range(10):
+        video.add_line(vectorscope_hold_line(300 + 40 * line), field=1 if line == 0 else None, total=HOLD_LINE,
+                       writes=writes.get(line, ()))
+    case.run([(model.CTRL, ctrl(vectorscope=True))], video)
+    return case
+
+
+def add_pattern(video, repeats=1):
+    for _ in range(repeats):
+        for luma in PATTERN_LUMAS:
+            video.add_line(flat(luma, PATTERN_SAMPLES), total=PATTERN_LINE)
+
+
+def hold_sweeps():
+    """A decay sweep runs while hold is set, and the decay requested behind it is dropped. Sweeps
+    use shift 1, so the pattern's 8 reads 4 after one sweep and 2 after two."""
+    case = Case("hold_sweeps")
+    video = Video()
+    add_pattern(video, repeats=2)
+    case.run([(model.CTRL, ctrl()), (model.H_SCALE, 1024)], video)
+
+    # Frame start A starts a sweep, frame start B waits behind it, and hold reaches the core
+    # before the sweep can end. The held lines carry frame starts of their own.
+    marker = flat(MARKER_LUMA, 2)
+    video = Video()
+    video.add_line(marker, field=0, total=80)
+    video.add_line(marker, field=0, total=700, writes=[(220, ctrl(decay=True, shift=1, hold=True))])
+    for luma in (270, 670):
+        video.add_line(flat(luma, PATTERN_SAMPLES), field=0, total=PATTERN_LINE)
+    video.add_line(flat(870, PATTERN_SAMPLES), field=0, total=PATTERN_LINE,
+                   writes=[(PATTERN_SAMPLES, ctrl(decay=True, shift=1))])
+    video.add_line(flat(LATE_LUMA, PATTERN_SAMPLES), total=PATTERN_LINE)
+    phase = case.run([(model.CTRL, ctrl(decay=True, shift=1))], video)
+    if phase["meta"][3] != 1:
+        raise ValueError("hold_sweeps p1 must decay exactly once")
+
+    # A clear written while held still runs. After the release a line is drawn and a frame
+    # start decays it.
+    video = Video()
+    video.add_line(flat(270, PATTERN_SAMPLES), field=0, total=PATTERN_LINE,
+                   writes=[(PATTERN_SAMPLES, ctrl(decay=True, shift=1))])
+    video.add_line(flat(670, PATTERN_SAMPLES), total=PATTERN_LINE)
+    video.add_line(marker, field=0, total=300)
+    case.run([(model.CTRL, ctrl(decay=True, shift=1, hold=True)), (model.COMMAND, 1)], video)
+    return case
+
+
+TIMER_SHORT = 2000     # core cycles
+
+
+def hold_timer():
+    case = Case("hold_timer")
+    video = Video()
+    add_pattern(video)
+    case.run([(model.CTRL, ctrl()), (model.H_SCALE, 1024)], video)
+
+    # Held, with frame starts and about 8 timer periods with no video.
+    video = Video()
+    for luma in (270, 670, 870):
+        video.add_line(flat(luma, PATTERN_SAMPLES), field=0, total=PATTERN_LINE)
+    video.add_idle(12000)
+    case.run([(model.TIMER_PERIOD, TIMER_SHORT), (model.CTRL, ctrl(decay=True, timer=True, shift=1, hold=True))],
+             video)
+
+    # Released with a long period: nothing left from the held time decays the raster.
+    video = Video()
+    video.add_line(flat(LATE_LUMA, PATTERN_SAMPLES), total=PATTERN_LINE)
+    case.run([(model.TIMER_PERIOD, 3_500_000), (model.CTRL, ctrl(decay=True, timer=True, shift=1))], video)
+
+    # Not held, the same short period decays everything to zero before decay is switched off.
+    video = Video(20000)
+    video.add_ctrl(ctrl(shift=1))
+    video.add_idle(2000)
+    case.run([(model.TIMER_PERIOD, TIMER_SHORT), (model.CTRL, ctrl(decay=True, timer=True, shift=1))], video,
+             timer_sweeps=8)
     return case
 
 
@@ -417,7 +627,8 @@ def write_case(case, folder):
 
 
 def generate(folder):
-    for build in (workload, throughput, idle, gating, wakeup, hazards, sweeps, overflow):
+    for build in (workload, throughput, idle, gating, wakeup, hazards, sweeps, overflow,
+                  hold_waveform, hold_vectorscope, hold_sweeps, hold_timer):
         write_case(build(), folder)
 
 

@@ -50,6 +50,10 @@ class Config:
     def decay_shift(self):
         return self.bits(CTRL, 4, 3)
 
+    @property
+    def hold(self):
+        return self.bits(CTRL, 7, 1)
+
     def mapping(self):
         return Mapping(
             h_scale=self.bits(H_SCALE, 0, 12),
@@ -230,21 +234,27 @@ class Stream:
         self.mapping = config.mapping()
         self.pair = 0
         self.previous = None
+        self.held = False
         self.begin_phase()
 
     def begin_phase(self):
         self.chunks = []
         self.word_start = []
         self.frame_starts = []
+        self.frame_times = []
 
-    def read(self, word):
+    def read(self, word, time=0):
         self.word_start.append(len(self.chunks))
         if word.line_start:
             self.mapping = self.config.mapping()
             self.pair = 0
             self.previous = None
-        if word.field_start and word.field == 0 and self.config.decay_enable:
+            self.held = bool(self.config.hold)
+        if word.field_start and word.field == 0 and self.config.decay_enable and not self.config.hold:
             self.frame_starts.append(len(self.word_start) - 1)
+            self.frame_times.append(time)
+        if self.held:
+            return
         if word.vectorscope:
             points = [vectorscope_point(word.first, word.second, self.mapping)]
         else:
@@ -255,6 +265,12 @@ class Stream:
                 self.chunks.extend(chunks(span))
             self.previous = point
         self.pair += 1
+
+
+def drop_decays(stream, dropped):
+    keep = [index for index in range(len(stream.frame_starts)) if index not in dropped]
+    stream.frame_starts = [stream.frame_starts[index] for index in keep]
+    stream.frame_times = [stream.frame_times[index] for index in keep]
 
 
 def run_stream(words, config, stream=None):
@@ -280,13 +296,59 @@ def sweeps_to_zero(shift, value=255):
     return None
 
 
+# HOLD TIMING
+# Times in clk_vid cycles. A sweep steps every word of each macro once, so it runs for at least
+# 1,024 core cycles, and without readout it ends within 4,100.
+
+CROSSING = 110         # a CTRL write reaches the core: the AHB transfer and 64 clk_fab cycles
+READ_DELAY = 50        # a line start word reaches the read side's output with the FIFO empty
+SWEEP_SHORTEST = 738
+SWEEP_LONGEST = 3000
+
+
+def dropped_decays(requests, holds):
+    """Indexes of the decay requests that a write setting hold drops while they wait.
+
+    The arguments are clk_vid times: of the frame start words that asked for a decay, and of the
+    CTRL writes that set hold. A request waits while the sweep before it runs. Raises where such
+    a write may reach the core around the time that a request starts its sweep."""
+    dropped = []
+    end = None
+    for index, time in enumerate(requests):
+        first, last = time, time + READ_DELAY
+        waits = end is not None and last <= end[0]
+        latest_start = last if end is None else max(last, end[1])
+        drop = False
+        for write in holds:
+            arrival = (write, write + CROSSING)
+            if waits and arrival[0] >= last and arrival[1] <= end[0]:
+                drop = True
+            elif arrival[1] >= first and arrival[0] <= latest_start:
+                raise ValueError(f"hold write at {write} meets the decay requested at {time}")
+        if drop:
+            dropped.append(index)
+            continue
+        earliest_start = first if end is None else max(first, end[0])
+        end = (earliest_start + SWEEP_SHORTEST, latest_start + SWEEP_LONGEST)
+    return dropped
+
+
 class Sequencer:
     def __init__(self):
         self.pending = {"clear": False, "decay": False}
         self.running = None
+        self.held = False
 
     def request(self, kind):
+        if kind == "decay" and self.held:
+            return
         self.pending[kind] = True
+
+    def hold(self, value):
+        # A decay waiting when hold arrives is dropped, so none starts late on release.
+        self.held = bool(value)
+        if self.held:
+            self.pending["decay"] = False
 
     def start(self):
         if self.running:

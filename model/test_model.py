@@ -98,6 +98,83 @@ class Sequencer(unittest.TestCase):
         self.assertIsNone(sequencer.start())
 
 
+class Hold(unittest.TestCase):
+    LINE = [(100 + 40 * index, 512) for index in range(16)]
+
+    def setUp(self):
+        self.config = enabled()
+        self.config.write(model.CTRL, 0x5)
+        self.stream = model.Stream(self.config)
+
+    def set_hold(self, value):
+        self.config.write(model.CTRL, 0x5 | value << 7)
+
+    def words(self, field=None):
+        words, _ = model.pack(line(self.LINE, field), self.config)
+        return words
+
+    def drawn(self):
+        return model.run_stream(self.words(), enabled()).chunks
+
+    def test_reset_value(self):
+        self.assertEqual(model.Config().hold, 0)
+
+    def test_held_line_draws_nothing(self):
+        self.set_hold(1)
+        for word in self.words(field=0):
+            self.stream.read(word)
+        self.assertEqual((self.stream.chunks, self.stream.frame_starts), ([], []))
+
+    def test_line_finished_as_begun(self):
+        words = self.words(field=0)
+        self.stream.read(words[0])
+        self.set_hold(1)
+        for word in words[1:]:
+            self.stream.read(word)
+        self.assertEqual(self.stream.chunks, self.drawn())
+        self.assertEqual(self.stream.frame_starts, [0])
+
+        self.stream.begin_phase()
+        words = self.words()
+        self.stream.read(words[0])
+        self.set_hold(0)
+        for word in words[1:]:
+            self.stream.read(word)
+        self.assertEqual(self.stream.chunks, [])
+        for word in self.words():
+            self.stream.read(word)
+        self.assertEqual(self.stream.chunks, self.drawn())
+
+    def test_no_sweep_while_held(self):
+        sequencer = model.Sequencer()
+        sequencer.request("decay")
+        self.assertEqual(sequencer.start(), "decay")
+        sequencer.request("decay")
+        sequencer.hold(1)
+        sequencer.request("decay")
+        sequencer.finish()
+        self.assertIsNone(sequencer.start())
+        sequencer.hold(0)
+        self.assertIsNone(sequencer.start())
+
+    def test_clear_while_held(self):
+        sequencer = model.Sequencer()
+        sequencer.hold(1)
+        sequencer.request("clear")
+        sequencer.request("decay")
+        self.assertEqual(sequencer.start(), "clear")
+        sequencer.finish()
+        self.assertIsNone(sequencer.start())
+
+    def test_pending_decay_dropped(self):
+        # B waits behind the sweep of A. Hold dropping it must land before that sweep can end.
+        self.assertEqual(model.dropped_decays([0, 80], [300]), [1])
+        self.assertEqual(model.dropped_decays([0, 80], [4000]), [])
+        self.assertEqual(model.dropped_decays([0, 4000], [4300]), [])
+        with self.assertRaises(ValueError):
+            model.dropped_decays([0, 80], [700])
+
+
 class WriteSide(unittest.TestCase):
     def test_packing(self):
         words, writer = model.pack(line([(100, 7), (200, 9)], field=1), enabled())
