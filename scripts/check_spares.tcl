@@ -77,7 +77,7 @@ foreach inst [$block getInsts] {
     if {![rast_tied [$inst findITerm D]]} {
       lappend failures "$name has D on no tie cell"
     }
-    lappend flops [list $x $y $domain]
+    lappend flops [list $domain $x $y]
   } elseif {$master_name in $::env(RAST_SPARE_GATES)} {
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} continue
@@ -129,27 +129,10 @@ lassign [rast_spare_registers $block] regions resets
 puts [format "%-20s %-9s %6s %9s %12s %12s" region domain reach registers "least flops" "least gates"]
 dict for {key cells} $regions {
   lassign $key region_name domain reach
-  set least_flops 1000000
-  set least_gates 1000000
-  foreach cell [rast_spare_targets $region_name $cells] {
-    lassign $cell x y
-    set count 0
-    foreach flop $flops {
-      lassign $flop flop_x flop_y flop_domain
-      if {$flop_domain eq $domain && hypot($flop_x - $x, $flop_y - $y) <= $reach} {
-        incr count
-      }
-    }
-    set least_flops [expr {min($least_flops, $count)}]
-    set count 0
-    foreach gate $gates {
-      lassign $gate gate_x gate_y
-      if {hypot($gate_x - $x, $gate_y - $y) <= $reach} {
-        incr count
-      }
-    }
-    set least_gates [expr {min($least_gates, $count)}]
-  }
+  set domain_flops [rast_spare_domain_places $flops $domain]
+  set targets [rast_spare_targets $region_name $cells]
+  set least_flops [tcl::mathfunc::min {*}[lmap cell $targets {rast_spare_within $domain_flops {*}$cell $reach}]]
+  set least_gates [tcl::mathfunc::min {*}[lmap cell $targets {rast_spare_within $gates {*}$cell $reach}]]
   puts [format "%-20s %-9s %6.0f %9d %12d %12d" $region_name $domain $reach [llength $cells] $least_flops $least_gates]
   if {$least_flops < $flops_needed} {
     lappend failures "$region_name on $domain: $least_flops spare flops within $reach um, $flops_needed needed"

@@ -18,11 +18,15 @@ def overlap_area(box, left, bottom, right, top):
 
 
 def measure(block, hardened=()):
-    """Own cells and macros over own placeable area, in um2; hardened masters are not own."""
+    """Own cells and macros over own placeable area, in um2; hardened masters are not own.
+
+    Spare cells (named spare_*) are counted apart from the logic."""
     units = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
     core_box = (core.xMin(), core.yMin(), core.xMax(), core.yMax())
     cells = 0
+    spares = 0
+    spare_count = 0
     macros = 0
     taken = 0
     for inst in block.getInsts():
@@ -30,7 +34,10 @@ def measure(block, hardened=()):
         if master.getType() in FILL_TYPES or master.getName().startswith("sg13g2_fill"):
             continue
         area = master.getWidth() * master.getHeight()
-        if master.getName() in hardened:
+        if inst.getName().startswith("spare_"):
+            spares += area
+            spare_count += 1
+        elif master.getName() in hardened:
             taken += overlap_area(inst.getBBox(), *core_box)
         elif master.isBlock():
             macros += area
@@ -40,9 +47,12 @@ def measure(block, hardened=()):
     placeable = (box_area(core) - taken) / scale
     return {
         "cell_area_um2": cells / scale,
+        "spare_area_um2": spares / scale,
+        "spare_cells": spare_count,
         "macro_area_um2": macros / scale,
         "placeable_area_um2": placeable,
         "utilization_pct": 100.0 * (cells + macros) / scale / placeable,
+        "utilization_with_spares_pct": 100.0 * (cells + spares + macros) / scale / placeable,
     }
 
 
@@ -63,7 +73,7 @@ def main():
         sys.exit(f"utilization.py: no master {' '.join(missing)} in {args.odb}")
 
     for key, value in measure(block, set(args.hardened)).items():
-        print(f"{key} {value:.2f}")
+        print(f"{key} {value}" if isinstance(value, int) else f"{key} {value:.2f}")
 
 
 if __name__ == "__main__":

@@ -81,3 +81,25 @@ proc rast_spare_targets {region_name cells} {
   return [list $best]
 }
 
+
+# How many of the places (x y first in each) lie within reach of x y.
+proc rast_spare_within {places x y reach} {
+  set count 0
+  foreach place $places {
+    if {hypot([lindex $place 0] - $x, [lindex $place 1] - $y) <= $reach} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# The places of a domain's entries, each {domain x y ...}.
+proc rast_spare_domain_places {entries domain} {
+  set places {}
+  foreach entry $entries {
+    if {[lindex $entry 0] eq $domain} {
+      lappend places [lrange $entry 1 2]
+    }
+  }
+  return $places
+}

@@ -49,19 +49,8 @@ dict for {key cells} $regions {
   lassign $key region_name domain reach
   set limit [expr {$reach - $margin}]
   set cells [rast_spare_targets $region_name $cells]
-  set counts [lrepeat [llength $cells] 0]
-  foreach site $sites {
-    lassign $site site_domain site_x site_y
-    if {$site_domain ne $domain} continue
-    set index 0
-    foreach cell $cells {
-      lassign $cell x y
-      if {hypot($x - $site_x, $y - $site_y) <= $limit} {
-        lset counts $index [expr {[lindex $counts $index] + 1}]
-      }
-      incr index
-    }
-  }
+  set domain_sites [rast_spare_domain_places $sites $domain]
+  set counts [lmap cell $cells {rast_spare_within $domain_sites {*}$cell $limit}]
   while {1} {
     set first [lsearch -exact -integer -not [lmap count $counts {expr {$count >= $clusters_needed}}] 1]
     if {$first < 0} break
@@ -97,14 +86,9 @@ dict for {key cells} $regions {
     }
     lassign $best site_x site_y
     lappend sites [list $domain $site_x $site_y $region_name]
-    set index 0
-    foreach cell $cells {
-      lassign $cell x y
-      if {hypot($x - $site_x, $y - $site_y) <= $limit} {
-        lset counts $index [expr {[lindex $counts $index] + 1}]
-      }
-      incr index
-    }
+    set counts [lmap cell $cells count $counts {
+      expr {$count + [rast_spare_within [list [list $site_x $site_y]] {*}$cell $limit]}
+    }]
   }
 }
 
@@ -178,18 +162,10 @@ puts $report "# region domain reach_um registers clusters_within_reach_least"
 dict for {key cells} $regions {
   lassign $key region_name domain reach
   set limit [expr {$reach - $margin}]
-  set least 1000000
-  foreach cell [rast_spare_targets $region_name $cells] {
-    lassign $cell x y
-    set count 0
-    foreach site $sites {
-      lassign $site site_domain site_x site_y
-      if {$site_domain eq $domain && hypot($x - $site_x, $y - $site_y) <= $limit} {
-        incr count
-      }
-    }
-    set least [expr {min($least, $count)}]
-  }
+  set domain_sites [rast_spare_domain_places $sites $domain]
+  set least [tcl::mathfunc::min {*}[lmap cell [rast_spare_targets $region_name $cells] {
+    rast_spare_within $domain_sites {*}$cell $limit
+  }]]
   puts $report "$region_name $domain $reach [llength $cells] $least"
 }
 puts $report "# cluster domain x_um y_um placed_for"
