@@ -41,6 +41,7 @@ mutants:
 -include flow/handoff/rules.mk
 -include formal/rules.mk
 -include flow/eco/rules.mk
+-include flow/metal/rules.mk
 
 # CONTINUOUS INTEGRATION
 # The sign-off runs and the partition flow are independent, so they run side by side.
