@@ -104,6 +104,7 @@ foreach mterm [$tie_master getMTerms] {
 }
 set number 0
 set cells_added 0
+set fixed {}
 foreach site $sites {
   lassign $site domain site_x site_y region_name
   set x [expr {round($site_x * $dbu)}]
@@ -111,7 +112,6 @@ foreach site $sites {
   set prefix [format "spare_%03d" $number]
   incr number
   set inputs {}
-  set fixed {}
   set clock_net [[$block findBTerm $domain] getNet]
   set reset_net [$block findNet [rast_spare_reset $resets $domain]]
   for {set flop 0} {$flop < $flops_per_cluster} {incr flop} {
@@ -140,7 +140,7 @@ foreach site $sites {
   set tie 0
   for {set first 0} {$first < [llength $inputs]} {incr first $tie_fanout} {
     set inst [odb::dbInst_create $block $tie_master "${prefix}_tie_$tie"]
-    set net [odb::dbNet_create $block "${prefix}_tie_$tie"]
+    set net [odb::dbNet_create $block "${prefix}_low_$tie"]
     [$inst findITerm $tie_pin] connect $net
     foreach iterm [lrange $inputs $first [expr {$first + $tie_fanout - 1}]] {
       $iterm connect $net
@@ -151,9 +151,12 @@ foreach site $sites {
     incr tie
     incr cells_added
   }
-  foreach inst $fixed {
-    $inst setDoNotTouch 1
-  }
+}
+
+# ODB refuses to connect a pin of a dont_touch cell, so the supplies are joined first.
+global_connect
+foreach inst $fixed {
+  $inst setDoNotTouch 1
 }
 
 # REPORT
