@@ -6,7 +6,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all ci ci-top ci-partition ci-flow model cases bench bench-partition mutants xcheck clean \
+.PHONY: all ci ci-top ci-partition ci-flow ci-metal model cases bench bench-partition mutants xcheck clean \
   signoff signoff-partition signoff-top own-checks flat-timing model-timing insertion insertion-partition check-topmetal2 \
   idle-power scan-sim scan-sim-partition scan-sim-top own-checks-eco signoff-partition-eco signoff-top-eco \
   gate-check gate-check-synth gate-check-rtl
@@ -44,13 +44,16 @@ mutants:
 -include flow/metal/rules.mk
 
 # CONTINUOUS INTEGRATION
-# The sign-off runs and the partition flow are independent, so they run side by side.
+# The sign-off runs, the metal ECO build's bench and the partition flow are independent, so they
+# run side by side.
 ci:
-	$(MAKE) -j 4 model ci-top ci-partition ci-flow
+	$(MAKE) -j 4 model ci-top ci-partition ci-flow ci-metal
 
 ci-top: bench mutants
 
 ci-partition: bench-partition
+
+ci-metal: bench-metal
 
 ci-flow: part-check-placed part-check-spares part-early part-check-floorplan top-early-synth
 

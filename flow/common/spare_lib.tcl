@@ -57,9 +57,14 @@ proc rast_spare_registers {block} {
 }
 
 # A unit that runs along a channel is covered at every register. Any other unit is covered at its
-# centre, the register nearest the median of its registers' places.
+# centre, the register nearest the median of its registers' places. Registers in a keep-out are
+# not covered.
 proc rast_spare_targets {region_name cells} {
   set cells [lsort -real -index 0 [lsort -real -index 1 $cells]]
+  set cells [lmap cell $cells {expr {[rast_spare_keepout {*}$cell] ? [continue] : $cell}}]
+  if {![llength $cells]} {
+    error "spare regions: every register of $region_name lies in a keep-out"
+  }
   foreach region $::rast_spare_regions {
     if {[lindex $region 0] eq $region_name && [lindex $region 3] eq "every"} {
       return $cells

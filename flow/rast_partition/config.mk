@@ -86,10 +86,12 @@ export RAST_MACRO_HOLD_MARGIN = 0.25
 # branch, mostly delay buffers, comes out as estimated.
 export RAST_GATED_HOLD_MARGIN = 1.0
 export RAST_CLOCK_GATE_CELL = sg13g2_slgcp_1
-# Nine delay buffers (about 0.9 ns at the slow corner) come off the free branch, which brings
-# the pin registers from 3.09 to 2.21 ns, where the routed tree puts the gated registers.
+# Four delay buffers (about 0.4 ns at the slow corner) come off the free branch, so that the pin
+# registers are clocked with the gated ones. With the 40 spare flops on it, the tree builder puts
+# the free branch about 0.4 ns behind the gated registers, where it put it 0.9 ns behind without
+# them: with nine off, sign-off read the pin registers at 1.885 ns against a mean of 2.407 ns.
 export RAST_FREE_BRANCH_ROOT = clkbuf_regs_0_clk_core
-export RAST_FREE_CHAIN_TRIM = 9
+export RAST_FREE_CHAIN_TRIM = 4
 export SETUP_SLACK_MARGIN = 0.2
 
 # ROUTING

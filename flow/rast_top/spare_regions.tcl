@@ -20,15 +20,28 @@ set ::rast_spare_regions {
   {channel_pipeline {u_span_fanout.} 200 every}
 }
 
-# The crossing of the channels at the array centre carries more nets than it has tracks, so no
-# cluster stands within RAST_SPARE_CROSSING_KEEPOUT of it.
+# KEEP-OUTS
+# The crossing of the channels at the array centre and the horizontal channel's mouth at the strip
+# carry more nets than they have tracks. Spare cells there took Metal1 tracks and pin access from
+# them, and the global route's overflow grew from 131 to 963 units (runs/spares.rst), so no
+# cluster stands within RAST_SPARE_CROSSING_KEEPOUT of the crossing or RAST_SPARE_MOUTH_KEEPOUT
+# of the mouth, and registers there are not covered.
 set layout [rast_layout]
-set ::rast_spare_crossing [list \
-  [expr {[dict get $layout strip] + [dict get $layout width] - $::env(RAST_SPARE_CROSSING_KEEPOUT)}] \
-  [expr {[dict get $layout height] - $::env(RAST_SPARE_CROSSING_KEEPOUT)}] \
-  [expr {[dict get $layout strip] + [dict get $layout width] + $::rast_channel_x + $::env(RAST_SPARE_CROSSING_KEEPOUT)}] \
-  [expr {[dict get $layout height] + $::rast_channel_y + $::env(RAST_SPARE_CROSSING_KEEPOUT)}]]
+set west [expr {[dict get $layout strip] + [dict get $layout width]}]
+set south [dict get $layout height]
+set crossing $::env(RAST_SPARE_CROSSING_KEEPOUT)
+set mouth $::env(RAST_SPARE_MOUTH_KEEPOUT)
+set ::rast_spare_keepouts [list \
+  [list [expr {$west - $crossing}] [expr {$south - $crossing}] \
+    [expr {$west + $::rast_channel_x + $crossing}] [expr {$south + $::rast_channel_y + $crossing}]] \
+  [list [expr {[dict get $layout strip] - $mouth}] [expr {$south - $mouth}] \
+    [expr {[dict get $layout strip] + $::env(RAST_CHANNEL_MOUTH) + $mouth}] [expr {$south + $::rast_channel_y + $mouth}]]]
 proc rast_spare_keepout {x y} {
-  lassign $::rast_spare_crossing x0 y0 x1 y1
-  return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
+  foreach box $::rast_spare_keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
 }
