@@ -1,0 +1,152 @@
+# SPLICE
+# The new wires of the touched nets are copied from the scratch session's database into the
+# patched database. No other net's wire is written, so every untouched net keeps its wires and vias
+# exactly. Layers and vias are matched by name.
+source [file join [file dirname [info script]] .. common route_violations.tcl]
+source [file join [file dirname [info script]] wires.tcl]
+
+set lap_start [clock milliseconds]
+set report [open $::env(REPORTS_DIR)/metal_splice.rpt w]
+
+proc note {text} {
+  puts $text
+  puts $::report $text
+  flush $::report
+}
+
+proc lap {step} {
+  set now [clock milliseconds]
+  note [format "time        %-24s %7.1f s" $step [expr {($now - $::lap_start) / 1000.0}]]
+  set ::lap_start $now
+}
+
+read_db $::env(METAL_PATCHED)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set scratch [odb::dbDatabase_create]
+odb::read_db $scratch $::env(METAL_SCRATCH)
+set scratch_block [[$scratch getChip] getBlock]
+lap "read"
+
+set touched {}
+set stream [open $::env(METAL_TOUCHED)]
+foreach name [split [read $stream] "\n"] {
+  if {$name ne ""} {
+    lappend touched $name
+  }
+}
+close $stream
+
+# A block via that the router made is created in the patched block with the same parameters.
+proc target_via {via} {
+  set copy [$::block findVia [$via getName]]
+  if {$copy ne "NULL"} {
+    return $copy
+  }
+  if {![$via hasParams]} {
+    error "splice_touched.tcl: block via [$via getName] has no parameters to copy"
+  }
+  set copy [odb::dbVia_create $::block [$via getName]]
+  $copy setViaParams [$via getViaParams]
+  return $copy
+}
+
+proc copy_wire {source destination} {
+  set patches [wire_patches $source]
+  set patch 0
+  set decoder [odb::dbWireDecoder]
+  set encoder [odb::dbWireEncoder]
+  $decoder begin $source
+  $encoder begin [odb::dbWire_create $destination]
+  set junctions [dict create]
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+    switch -- $opcode \
+      $odb::dbWireDecoder_PATH {
+        $encoder newPath [$::tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]
+      } \
+      $odb::dbWireDecoder_JUNCTION {
+        $encoder newPath [dict get $junctions [$decoder getJunctionValue]] [$decoder getWireType]
+      } \
+      $odb::dbWireDecoder_POINT {
+        lassign [$decoder getPoint] x y
+        dict set junctions [$decoder getJunctionId] [$encoder addPoint $x $y]
+      } \
+      $odb::dbWireDecoder_POINT_EXT {
+        lassign [$decoder getPoint_ext] x y extension
+        dict set junctions [$decoder getJunctionId] [$encoder addPoint $x $y $extension]
+      } \
+      $odb::dbWireDecoder_TECH_VIA {
+        dict set junctions [$decoder getJunctionId] \
+          [$encoder addTechVia [$::tech findVia [[$decoder getTechVia] getName]]]
+      } \
+      $odb::dbWireDecoder_VIA {
+        dict set junctions [$decoder getJunctionId] [$encoder addVia [target_via [$decoder getVia]]]
+      } \
+      $odb::dbWireDecoder_RECT {
+        $encoder addRect {*}[lindex $patches $patch]
+        incr patch
+      } \
+      $odb::dbWireDecoder_ITERM {
+        set iterm [$decoder getITerm]
+        $encoder addITerm [$::block findITerm "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      } \
+      $odb::dbWireDecoder_BTERM {
+        $encoder addBTerm [$::block findBTerm [[$decoder getBTerm] getName]]
+      } \
+      default {
+        error "splice_touched.tcl: opcode $opcode in [$destination getName] is not copied"
+      }
+  }
+  $encoder end
+}
+
+proc shape_names {wire} {
+  return [lsort [lmap shape [wire_shapes $wire] {lreplace $shape 1 1 [[lindex $shape 1] getName]}]]
+}
+
+# COPY
+# Non-default rules are not copied, so a touched net with one stops the splice.
+set copied 0
+foreach name $touched {
+  set source [$scratch_block findNet $name]
+  set destination [$block findNet $name]
+  if {$source eq "NULL" || $destination eq "NULL" || [$destination isSpecial]} {
+    error "splice_touched.tcl: touched net $name is missing or special"
+  }
+  if {[$source getNonDefaultRule] ne "NULL"} {
+    error "splice_touched.tcl: $name has a non-default rule"
+  }
+  if {[$destination getWire] ne "NULL"} {
+    odb::dbWire_destroy [$destination getWire]
+  }
+  if {[$source getWire] eq "NULL"} continue
+  copy_wire [$source getWire] $destination
+  if {[shape_names [$source getWire]] ne [shape_names [$destination getWire]]} {
+    error "splice_touched.tcl: the copy of $name differs from its route"
+  }
+  incr copied
+}
+note "spliced     $copied wires of [llength $touched] touched nets"
+lap "splice"
+
+# CHECKS
+# The router's rule check and the antenna check run on the whole spliced layout, where the new
+# wires meet the held ones as they will at sign-off.
+if {![design_is_routed]} {
+  error "splice_touched.tcl: the spliced layout has unrouted nets"
+}
+drt::check_drc -output_file $::env(REPORTS_DIR)/metal_check_drc.rpt
+lassign [rast_route_violations $::env(REPORTS_DIR)/metal_check_drc.rpt] violations violation_nets
+note "check_drc   $violations violations on [llength $violation_nets] nets: $violation_nets"
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/metal_check_antennas.log]
+note "antennas    $antenna_nets nets over the ratio"
+lap "checks"
+
+write_db $::env(METAL_ROUTED)
+lap "write"
+close $report
+if {$violations > 0 || $antenna_nets > 0} {
+  error "splice_touched.tcl: $violations rule violations and $antenna_nets antenna nets in $::env(METAL_ROUTED)"
+}
