@@ -263,3 +263,72 @@ of the clock gating for the idle target.
        free clock, the interface's rule for when a word is sent and the
        11.3% sentence now describe the change.
      - ``idle``, which checks every readout word
+
+The release 1.2 plan (spare cells in both levels, and ``CTRL.hold`` made on the late-kit top
+by a metal-only ECO) was reviewed in the same way, and M1 to M5 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - M1
+     - The metal ECO routed in the ordinary ECO flow destroys and routes again the touched
+       nets, and the router also moves neighbours and clock trunks; the flow re-places fillers
+       and adds antenna diodes; spare flops with a tied reset need their reset nets rerouted.
+       Base layers and untouched nets change.
+     - high
+     - Spare flops are wired in the base to their domain's clock, reset and scan chain, with D
+       tied. The change is routed in a session that holds every untouched net; antennas are
+       fixed by layer jumpers; no cell is placed, resized or removed and no filler or diode is
+       added.
+     - ``signoff run signoff/rast_top-metal.toml`` with ``[frozen]`` keeping base layers, clock
+       tree, ports, pins, pin order and outline, and the rerouted-net figure against the list of
+       touched nets. Not run yet: the metal ECO build does not exist yet.
+   * - M2
+     - Hold taken at the mapper's line start but applied at chunk issue, nine registers later,
+       gates the tail of the line in which it is set and draws the tail of a held line on
+       release.
+     - medium
+     - Hold acts where it is taken. The words of a held line are read from the FIFO and none
+       enters the mapper's pipeline; a line in the pipeline finishes as it began.
+     - ``hold`` (the four model cases with the raster compared exactly, a backlog, a set and
+       clear before a line start, and the write swept across a short line's start, both modes).
+       It fails on a copy of the patch that applies hold at chunk issue.
+   * - M3
+     - With a backlog, a held stream keeps the stream gate (bound 4) and the crossing and
+       fabric gates (bound 24) open for thousands of edges after video ends.
+     - medium
+     - A held line drains from the FIFO at one word a cycle, so the bounds hold once the words
+       ahead of it have gone. One case remains open: held words queued behind a drawn line whose
+       chunks are late (after a stall, or behind a busy vectorscope line) drain only after that
+       line's last chunk, and the stream gate's idle condition counts chunks, so the gates can
+       stay open past their bounds for that many edges. The interface specification states it;
+       no run exercises it.
+     - ``hold`` (held lines that would overflow, then video stopped, with the stream idle and
+       the FIFO's high-water mark bounded); ``make gate-check`` on the metal build's netlists is
+       not run yet.
+   * - M4
+     - Spares at 1.5% of a level cannot give six flops within 100 um of every unit: the top
+       needs at least 36 clusters, the channel pipeline runs 3,900 um, and the partition needs
+       about 36 clusters against 26.
+     - medium
+     - The count is set per region: at least four flops and 24 gates within 150 um of each
+       unit (doc/plan.rst, spare cells), by clusters of two flops and twelve gates placed in
+       pairs.
+     - ``make part-check-spares`` (CI) and ``make top-check-spares`` on the placed databases,
+       ``make eco-spares`` on the ECO build.
+   * - M5
+     - A core reset alone while hold is 1 returns the core's copy to 0 until the configuration
+       word is sent again; a line start in that window draws a line after the clear, which never
+       decays on the frozen display.
+     - medium
+     - The line-start copy takes a value only once the configuration word has arrived since the
+       reset (the handshake's destination valid); until then a line counts as held.
+     - ``hold`` (16 core resets with hold 1 and line starts every second cycle, the raster zero
+       after each clear, and an access in the first cycle after each reset). It fails on a copy
+       whose line-start copy ignores the configuration's arrival.

@@ -1,0 +1,67 @@
+Metal-only ECO
+==============
+
+The hold bit is made on the late-kit top by ``make top-metal`` (``doc/plan.rst``, section
+"Hold by metal-only ECO"). This record keeps the runs of the machinery and, once it has run on
+the late-kit top, the spares used, the touched and rerouted nets, the changed layers and the
+timing before and after.
+
+Machinery on a stand-in
+-----------------------
+
+The scripts were first proved on a copy of release 1.1's late-kit top (make signoff at
+13daa20), which has no spares. Four spare clusters (86 cells) were put in filler space of the
+copy and routed the ordinary way, with 0 routing and 0 antenna violations. That ordinary route
+also changed the wires of 56 nets it was not asked to touch, which is finding M1 of the design
+review seen on this design.
+
+A toy change (one flop, four gates and three pins moved onto new nets) then went through the
+scripts on four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - ``map_spares.tcl``
+     - 3 s
+     - 5 spares used, 13.6 to 30.7 um from their connection points, 18 nets touched
+   * - ``route_touched.tcl``
+     - 965 s
+     - 17,531 nets held, one router violation left
+   * - ``splice_touched.tcl`` and the whole-layout checks
+     - 37 s
+     - 0 ``drt::check_drc`` markers, 0 antenna violations
+   * - the flow's ``do-finish`` and ``do-gds``
+     - 124 s
+     -
+   * - ``compare_routing.py`` against the stand-in
+     - 12 s
+     - 18 nets rerouted, all of them touched; cells, fill and special nets unchanged
+
+The router's one violation, a Metal2 spacing between a touched net and a held one, stayed
+through all 64 of its iterations (953 of the 965 s) and was not found by the check of the
+spliced layout, where the held wire is an ordinary wire again; the splice's check is the one
+that counts. Metal1 to Metal5 and Via1 to Via4 changed, TopMetal1 did not, and a GDS comparison
+layer by layer agreed: every cell instance identical, wires different on Metal2 to Metal5.
+
+Every error path of ``map_spares.tcl`` fired on a bad patch, the splice's copy check fired on
+a corrupted copy and stopped on a net with an antenna violation, and ``compare_routing.py``
+failed on the ordinary route (changed cells, 56 other nets).
+
+Open
+----
+
+- Antenna repair by jumpers inserted none. A 1.7 mm test branch from ``test_mode`` went up to
+  TopMetal1 at a ratio of 3,437 against 200, where no jumper can go higher; kept to Metal5 it
+  came out at 813 on Metal4 after detailed routing, which the global route's antenna check did
+  not see. ``repair_antennas -jumper_only`` after detailed routing does nothing. The splice
+  stops on such a net, so none is hidden, but a touched net with an antenna violation needs a
+  fix by hand.
+- A touched net is routed again whole, so a net that only gains a load changes on every layer
+  it uses, and its timing with it. Routing only the new branch was tried and left a real
+  Metal1 spacing at a driver pin.
+- The open outputs of the spares have no reserved pin access in the base layout.
+- Not run yet: the hold bit's own patch on the late-kit top with spares, sign-off of the
+  metal build, and any timing of the result.

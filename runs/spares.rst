@@ -1,0 +1,129 @@
+Spare cells
+===========
+
+Release 1.2 places spare clusters in both levels after global placement (``doc/plan.rst``,
+section "Spare cells"). This record keeps the development runs that decided the count and the
+wiring, and the checks that were seen to fail.
+
+Count and reach
+---------------
+
+The first script covered every register of every unit within 150 um (Manhattan, less a 20 um
+margin for the legalizer), with two clusters of two flops and twelve gates at each site. On the
+global placements of release 1.1 (``3_3_place_gp.odb`` of the make signoff run at 13daa20) it
+asked for 108 clusters (1,944 cells, 11% of the cells) in the partition, and with Euclidean
+distance and a 10 um margin still 68 clusters in the partition and 98 in the top (1,764 cells,
+13.6%). Flat placement spreads the units: an RMW engine's registers cover 800 by 170 um, the
+readout's run 2,950 um along the channels. At that count the level would carry 740 spare flops
+on the free-running clocks, and the idle power target of 15% leaves room for about a third of
+that.
+
+The reach is therefore measured from a unit's centre (the register nearest the median of its
+registers' places), and from every register only for the pipeline that runs along the top's
+channels (the readout and the span fan-out, 200 um). On the same placements that gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spare cells
+     - spare flops
+     - share of the level's cells
+   * - partition
+     - 20
+     - 360
+     - 40
+     - 1.9% (of the placed dev14 partition)
+   * - top
+     - 42
+     - 756
+     - 84
+     - 5.3%
+
+A cluster of the first version of the crossing keep-out (100 um around the crossing of the
+channels) could not be placed for the readout's registers beside the crossing, since every
+register within reach of them lay in the keep-out; the keep-out is 50 um.
+
+First build with spares (dev14)
+-------------------------------
+
+``make signoff`` at commit 2984427 built the partition with 20 clusters. Sign-off of
+``rast_partition`` failed two checks:
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3 items passed
+           fail slow_1p08V_125C: 77 of 21029 loaded nets have no or partial parasitics (unrouted or open?): spare_007_tie_3, spare_008_tie_2, ...
+   FAIL  grid         6 of 7 items passed
+           fail pins: 640 supply pins are on no net of their kind (global_connect ties cells that were added late): spare_001_gate_9/VDD, ...
+
+The spare gates and ties were set dont_touch in the placement hook, and ODB refuses to connect a
+pin of a dont_touch cell, so the flow's later ``global_connect`` passed their 640 supply pins
+by. The tie nets had the names of their tie cells (``spare_007_tie_3`` both), and the SPEF's
+name map then holds the name twice; the tie nets were routed and extracted. The hook now runs
+``global_connect`` before it sets dont_touch, and names the tie nets ``spare_NNN_low_K``
+(commit 8dc5341). The run was stopped during the top's global placement.
+
+Free branch and the top's overflow (dev15)
+-------------------------------------------
+
+``make signoff`` at 8dc5341 passed every check of ``rast_partition`` but one:
+
+.. code-block:: text
+
+   FAIL  clocks       9 of 10 items passed
+           fail port_skew/func/slow_1p08V_125C/clk_core: 0.52189 ns (at most 0.5), u_readout.pin_address[11]$_DFF_PN0_/CLK at 1.885, mean 2.407; 66 of 77 port registers over
+
+The partition's post-tree hook takes delay buffers off the free branch so that the pin
+registers are clocked with the gated ones (``RAST_FREE_CHAIN_TRIM``). Release 1.1 took nine
+off, which moved them by about 0.9 ns. With 40 spare flops on the free branch the tree builder
+left it only about 0.4 ns behind the gated registers, so nine off left the pin registers
+0.52 ns early. The partition's hold slack also fell from +0.101 ns to +0.029 ns.
+
+The top was built from that partition's views. Its global route overflowed by 963 units
+(release 1.1: 131), and detailed routing stalled near 877 violations for over an hour, so the
+run was stopped. The overflow lay within 200 um of the crossing (about 1,000 units of the
+congestion report's gcells), at the horizontal channel's mouth (about 230) and at the channel's
+east end (about 200), most of it on gcells of no capacity over the partitions' edges.
+
+Two global-route runs of the top on the same views told the causes apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - spare clusters
+     - hold buffers after the tree
+     - overflow
+   * - release 1.1 (13daa20)
+     - none
+     - 447
+     - 131
+   * - keep-outs of 300 um at the crossing and 100 um at the mouth
+     - 32
+     - 863
+     - 1,068
+   * - no clusters for the readout and span fan-out (strip only)
+     - 18
+     - 859
+     - 712
+
+The extra hold buffers came with the early partition views and not with the spares: the
+partition's output ports were clocked about 0.5 ns early, and the top repaired hold on every
+path out of them. With four buffers off the free branch (commit 994da6f), sign-off read the
+partition's port skew at 0.354 ns (``signoff run signoff/rast_partition.toml --only clocks`` on
+that partition), against 0.370 ns at release 1.1.
+
+The placed-design check
+-----------------------
+
+``scripts/check_spares.tcl`` was seen to fail on two bad inputs:
+
+- the partition's placement of release 1.1, which has no spares: 24 misses, every region short
+  of flops and gates;
+- the top's global placement of release 1.1 with spares added but not stitched: 168 misses,
+  every spare flop without a net on SCD and SCE.
+
+On the placed partition of dev14 it passed, with at least four spare flops and 24 spare gates
+within 150 um of each unit's centre.
