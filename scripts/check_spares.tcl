@@ -1,14 +1,14 @@
 # Holds a placed level's spare clusters to the spare plan: the mix and wiring of every spare, no
 # spare in a keep-out, and for each region the spare flops of its domain and the spare gates
 # within its reach. RAST_CHECK_ODB names the database and RAST_CHECK_CONFIG the level's config.mk,
-# whose RAST_SPARE_* settings are read. With RAST_CHECK_REFERENCE, every spare of that database
+# whose RAST_* settings are read. With RAST_CHECK_REFERENCE, every spare of that database
 # must stand in this one with the same master, place and orientation, as an ECO must leave them.
 # Any miss ends the run with an error.
 set config [open $::env(RAST_CHECK_CONFIG)]
 set text [string map [list "\\\n" " "] [read $config]]
 close $config
 foreach line [split $text "\n"] {
-  if {[regexp {^export (RAST_SPARE_[A-Z_]+) = (.*)$} $line -> name value]} {
+  if {[regexp {^export (RAST_[A-Z_]+) = (.*)$} $line -> name value]} {
     set ::env($name) [regsub -all { +} [string trim $value] " "]
   }
 }

@@ -1,7 +1,7 @@
 # The clock port behind a clock pin, through clock gates and buffers.
 proc rast_clock_root {iterm} {
   set net [$iterm getNet]
-  for {set depth 0} {$depth < 16} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     if {$net eq "NULL"} {
       return ""
     }
