@@ -99,7 +99,10 @@ export RAST_SPARE_GATES = sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor
 export RAST_SPARE_TIE = sg13g2_tielo
 export RAST_SPARE_TIE_FANOUT = 8
 export RAST_SPARE_CLUSTERS = 2
-export RAST_SPARE_MARGIN = 10
+# The legalizer spreads a site's 36 cells along a 25 um channel, so the cover keeps 40 um of the
+# reach in hand: with 10 um, the readout's nearest spare gates stood up to 200 um away at 17 of 24
+# (dev16).
+export RAST_SPARE_MARGIN = 40
 export RAST_SPARE_CROSSING_KEEPOUT = 300
 export RAST_SPARE_MOUTH_KEEPOUT = 100
 # The core reset's synchronizer sits within this depth of the crossing in the north arm (reset_place.tcl).
