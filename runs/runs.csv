@@ -67,3 +67,11 @@ rast_top-eco make signoff 8e98c43 round 3 rerun,0.659,,0.028,,1,318810,top ECO s
 rast_partition make signoff 13daa20 (rel13 release 1.1),0.131,,0.101,0,0,,make signoff clean clone /var/cache/rast-rel13: SIGNOFF PASS rast_partition and rast_partition-eco (ECO 0.149/0.102); signoff run --release PASS both; 6_final.odb e8b03e955bdb as in release 1.0; ECO 9901214a83d0
 rast_top make signoff 13daa20 (rel13 release 1.1),0.388,,0.062,131,0,311386,make signoff clean clone /var/cache/rast-rel13: SIGNOFF PASS rast_top; make own-checks pass (model-timing included); signoff run --release PASS; 6_final.odb 698e7c951887 as at 8e98c43
 rast_top-eco make signoff 13daa20 (rel13 release 1.1),0.651,,0.030,,0,318199,make top-eco in the same run (round 1 check_drc 2 violations rerouted; 0 left) then SIGNOFF PASS rast_top-eco; make own-checks-eco pass (idle 12.42%; 0 banned; 99.96% kept); port skew 0.307 ns; clock slew 102 ps; ECO 6_final.odb e048ab4f1de6
+rast_partition make signoff 2984427 (dev14 spares),,,,,,,first partition with 20 spare clusters; SIGNOFF FAIL rast_partition on parasitics (77 tie nets named as their tie cells) and grid (640 supply pins of dont_touch spares unconnected); fixed 8dc5341; stopped in the top's placement
+rast_partition make signoff 8dc5341 (dev15 spares),0.327,,0.029,,0,370854,SIGNOFF FAIL rast_partition on port skew 0.522 ns (spare flops on the free branch; nine delay buffers trimmed); fixed 994da6f (four)
+rast_top make signoff 8dc5341 (dev15 spares),,,,963,877,,on the early partition views: 863 hold buffers after the tree (release 1.1: 447); detailed route stalled near 877 violations; stopped
+rast_top global route 994da6f keep-outs on dev15 views,,,,1068,,,32 clusters; 863 hold buffers; stopped at global route
+rast_top global route strip spares only on dev15 views,,,,712,,,18 clusters; 859 hold buffers; stopped at global route
+rast_partition make signoff 994da6f (dev16 spares),0.122,,0.081,0,0,370967,SIGNOFF PASS rast_partition; port skew 0.354 ns; 20 clusters 360 spare cells
+rast_partition-eco make signoff 994da6f (dev16 spares),0.095,,0.096,,0,377470,SIGNOFF PASS rast_partition-eco; all 360 spares kept at master and place
+rast_top make signoff 994da6f (dev16 spares),,,,594,21,,36 clusters 648 spare cells; 455 hold buffers; 269 of the overflow on one scan_in[0] net along the north edge; spare check FAIL readout 17 gates against 24 (margin 10, fixed 5943d2e); detailed route at 21 violations after 55 iterations when recorded

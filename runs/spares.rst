@@ -127,3 +127,52 @@ The placed-design check
 
 On the placed partition of dev14 it passed, with at least four spare flops and 24 spare gates
 within 150 um of each unit's centre.
+
+Both levels with spares (dev16)
+-------------------------------
+
+``make signoff`` at 994da6f, with the build folder seeded with the partition built at that
+commit's settings. Both partition runs signed off:
+
+.. code-block:: text
+
+   SIGNOFF PASS rast_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS rast_partition-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The late-kit ECO kept all 360 spares of the partition at their frozen master and place
+(``scripts/check_spares.tcl`` with the frozen database as reference), and the ECO partition
+still meets the spare plan. The top's repair after the tree added 455 hold buffers (release
+1.1: 447), so the partition's views were back in line.
+
+The top placed 36 clusters (648 cells, 72 flops). Its first global route overflowed by 594
+units against 131 at release 1.1:
+
+.. code-block:: text
+
+   Metal1           28656          2757            9.62%             1 /  0 / 73
+   Metal2          193231         47297           24.48%             0 /  2 / 140
+   Metal3          252934         67313           26.61%             3 /  0 / 322
+   ...
+   Total          1079369        163340           15.13%             6 /  4 / 594
+
+269 of the 594 units are one net: the repair put a buffer of the north-edge port ``scan_in[0]``
+(whose load, partition 0's scan input, faces the vertical channel) at the vertical channel's
+north end, and the net ran along the die's north edge over partition 2, on gcells of no
+capacity. About 190 units lay at the crossing and 63 at the horizontal channel's mouth
+(release 1.1: about 76 and 30), and no spare net carried any. Detailed routing went down to 21
+violations after 55 iterations, slower than release 1.1's route of the same size. The overflow
+stays above release 1.1's and is open: the spares add 4% of the top's wire length
+(1,536,688 um against 1,471,255 um), and the one detour is a placement of the repair that
+moves with any change ahead of it.
+
+The top's spare check on the placed database missed once:
+
+.. code-block:: text
+
+   readout              clk_core     200       132            4           17
+   FAIL readout on clk_core: 17 spare gates within 200 um, 24 needed
+
+The legalizer spread a site's 36 cells along the horizontal channel beyond the 10 um margin.
+With a 40 um margin (commit 5943d2e) the top's placement from the same floorplan and views
+has 42 clusters (756 cells, 84 flops, 5.0% of the other cells) and passes. That placement was
+not taken further.

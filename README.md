@@ -15,6 +15,28 @@ chip integration.
 
 ## Status
 
+**Release 1.2, in progress.** Both levels now place spare clusters after global placement
+(two scan flops and twelve gates each, on the domain's free-running clock, reset and scan
+chain, inputs tied; `doc/plan.rst`, section "Spare cells"), and the hold bit (`CTRL[7]`) exists
+as patches under `eco/hold/` for a metal-only ECO on the late-kit top (section "Hold by
+metal-only ECO"). What has run so far:
+
+- Development build dev16 (`make signoff` at 994da6f, build folder seeded with the partition
+  built at that commit's settings): SIGNOFF PASS for `rast_partition` and `rast_partition-eco`
+  with 20 clusters (360 spare cells, 40 spare flops), every spare kept at its master and place by
+  the late-kit ECO. The top placed 36 clusters; its first global route overflowed by 594 units
+  (release 1.1: 131), 269 of them on one scan input net detoured along the die's north edge,
+  and its spare check missed once (17 spare gates within 200 um of a readout register against
+  24), which the 40 um margin of 5943d2e clears at placement (`runs/spares.rst`). The top's
+  sign-off and the late-kit top with spares were still running when these records were written.
+- The metal build's bench on the patched RTL: `signoff run signoff/rast_top-metal.toml --only
+  lock,design,bench,coverage` and `--only mutants` pass (`make bench-metal`, now in CI). The
+  ECO machinery (`flow/metal/`, `make top-metal`) was proved on a stand-in of release 1.1's
+  late-kit top (`runs/metal_eco.rst`); the hold bit's own gate-level patch has not yet been run
+  on the late-kit top, and `rast_top-metal` has not been signed off.
+
+The released design is release 1.1, below.
+
 **Release 1.1.** `make signoff` ran on a clean clone of commit 13daa20 (build folder empty at
 the start, 00:16; it ended at 03:06 with status 0). In that one run both levels were built from
 synthesis on the kit as released, both were re-closed by ECO on the kit's late update, and all
@@ -98,10 +120,10 @@ the slow and fast corners), scan flops, clock gates, 5% derates and the uncertai
 
 This is what `.ci/run` calls on a clean checkout. It checks the reference model and the
 generated test cases, runs `signoff run --only lock,design,bench,coverage` at both
-levels and `--only mutants` at the top, takes the partition through global and
-detailed placement, holds the placed partition to its constraints, macros, supplies and
-floorplan targets, and runs early sign-off on the placed partition and on the
-synthesized top.
+levels, on the metal ECO build's patched RTL too, and `--only mutants` at the top, takes the
+partition through global and detailed placement, holds the placed partition to its
+constraints, macros, supplies, spare plan and floorplan targets, and runs early sign-off on
+the placed partition and on the synthesized top.
 
 `make signoff` runs outside CI. It builds both levels from a clean checkout to GDS,
 writes the partition's views for the top one corner a session, runs `signoff` on both
@@ -145,8 +167,9 @@ The views are built, not committed; `doc/integration.rst` describes them.
 | `tb/` | the top-level testbench, which also tests the partitions where they stand |
 | `model/` | reference model, its self-test, and the generator of `tests/cases/` |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | ORFS configurations and hook scripts by level |
-| `scripts/` | outline derivation, utilization, placed-database and floorplan checks, flat timing, timing views against flat timing, insertion, idle power, scan simulation, clock gate closing check, four-state run, TopMetal2 check |
+| `flow/` | ORFS configurations and hook scripts by level; `common/spares.tcl` places the spare clusters; `eco/` the late kit ECO; `metal/` the metal-only ECO |
+| `eco/hold/` | the hold bit's RTL and testbench patches for the metal ECO build |
+| `scripts/` | outline derivation, utilization, placed-database, spare and floorplan checks, flat timing, timing views against flat timing, insertion, idle power, scan simulation, clock gate closing check, four-state run, TopMetal2 check |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, pending items |
 | `runs/` | table of runs and a record of each run that decided something |
 | `doc/` | specification, interface, review table, integration notes |
