@@ -9,12 +9,84 @@ set dbu [$block getDbUnitsPerMicron]
 #   gate NAME MASTER PIN=NET ...   a spare gate of that master
 #   flop NAME CLOCK D=NET Q=NET    a spare flop of that clock port's domain
 #   move INSTANCE/PIN NET          an existing pin taken onto the net
+#   move INSTANCE NET WAS          the input of the cell that is on WAS, or behind buffers on it
 # A net that the layout lacks is new, and the patch gives it exactly one driver. A spare input
 # that the patch leaves out stays on its tie. A flop keeps its clock, reset and scan pins, and
 # when its Q already drives a scan net, the patch's net for Q is that net.
+# An existing net can be written @INSTANCE/PIN, the net on that pin before the patch. Repair
+# buffers and their nets differ between builds, so existing logic is named by its registers and
+# cells. A gate output may take an existing net only when the patch moves the net's driver off.
+# Repair can swap like pins of a cell, so an input is moved by the net it is on, not by its name.
 set cells {}
 set moves {}
 set new_nets [dict create]
+
+proc escaped {name} {
+  return [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+}
+
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [escaped $name]]
+  }
+  return $inst
+}
+
+proc find_pin {name where} {
+  set split [string last / $name]
+  set inst NULL
+  if {$split > 0} {
+    set inst [find_inst [string range $name 0 [expr {$split - 1}]]]
+  }
+  if {$inst eq "NULL" || [$inst findITerm [string range $name [expr {$split + 1}] end]] eq "NULL"} {
+    error "map_spares.tcl: $where: no pin $name"
+  }
+  return [$inst findITerm [string range $name [expr {$split + 1}] end]]
+}
+
+proc find_net {name where} {
+  if {[string index $name 0] eq "@"} {
+    set net [[find_pin [string range $name 1 end] $where] getNet]
+    if {$net eq "NULL"} {
+      error "map_spares.tcl: $where: [string range $name 1 end] is on no net"
+    }
+    return $net
+  }
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$::block findNet [escaped $name]]
+  }
+  return $net
+}
+
+# Existing nets go by their names in the layout from here on.
+proc net_name {name where} {
+  set net [find_net $name $where]
+  if {$net eq "NULL"} {
+    return $name
+  }
+  return [$net getName]
+}
+
+# A net and the nets behind the buffers that drive it, hold buffers included.
+proc behind_buffers {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![regexp {_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} break
+    lappend nets $net
+  }
+  return $nets
+}
+
 set stream [open $::env(METAL_PATCH)]
 set number 0
 foreach line [split [read $stream] "\n"] {
@@ -22,7 +94,7 @@ foreach line [split [read $stream] "\n"] {
   set words [regexp -all -inline {\S+} [regsub {#.*$} $line ""]]
   if {$words eq {}} continue
   set where "$::env(METAL_PATCH) line $number"
-  lassign $words kind name type
+  lassign $words kind name type was_name
   switch -- $kind {
     gate - flop {
       if {[llength $words] < 4} {
@@ -34,7 +106,8 @@ foreach line [split [read $stream] "\n"] {
         if {$split < 1} {
           error "map_spares.tcl: $where: '$word' is not PIN=NET"
         }
-        dict set pins [string range $word 0 [expr {$split - 1}]] [string range $word [expr {$split + 1}] end]
+        dict set pins [string range $word 0 [expr {$split - 1}]] \
+          [net_name [string range $word [expr {$split + 1}] end] $where]
       }
       if {$kind eq "flop" && [lsort [dict keys $pins]] ne {D Q}} {
         error "map_spares.tcl: $where: a flop takes D and Q, and nothing else"
@@ -45,15 +118,29 @@ foreach line [split [read $stream] "\n"] {
       lappend cells [list $kind $name $type $pins]
     }
     move {
-      if {[llength $words] != 3} {
-        error "map_spares.tcl: $where: a move takes INSTANCE/PIN and a net"
+      if {[llength $words] == 3 && [string first / $name] > 0} {
+        set iterm [find_pin $name $where]
+      } elseif {[llength $words] == 4 && [string first / $name] < 0} {
+        set inst [find_inst $name]
+        set was [find_net $was_name $where]
+        if {$inst eq "NULL" || $was eq "NULL"} {
+          error "map_spares.tcl: $where: no cell $name or no net $was_name"
+        }
+        set found {}
+        foreach candidate [$inst getITerms] {
+          if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"
+              && $was in [behind_buffers [$candidate getNet]]} {
+            lappend found $candidate
+          }
+        }
+        if {[llength $found] != 1} {
+          error "map_spares.tcl: $where: $name has [llength $found] inputs on $was_name"
+        }
+        set iterm [lindex $found 0]
+      } else {
+        error "map_spares.tcl: $where: a move takes INSTANCE/PIN and a net, or INSTANCE, a net and the net it leaves"
       }
-      set split [string last / $name]
-      set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
-      if {$split < 1 || $inst eq "NULL" || [$inst findITerm [string range $name [expr {$split + 1}] end]] eq "NULL"} {
-        error "map_spares.tcl: $where: no pin $name"
-      }
-      lappend moves [list [$inst findITerm [string range $name [expr {$split + 1}] end]] $type]
+      lappend moves [list $iterm [net_name $type $where]]
     }
     default {
       error "map_spares.tcl: $where: '$kind' is not gate, flop or move"
@@ -107,7 +194,11 @@ foreach inst [$block getInsts] {
   if {$kind eq "gate"} {
     dict lappend free [[$inst getMaster] getName] $inst
   } else {
-    dict lappend free "flop [rast_clock_root [$inst findITerm CLK]]" $inst
+    set domain [rast_clock_root [$inst findITerm CLK]]
+    if {$domain eq ""} {
+      error "map_spares.tcl: no clock port found behind [$inst getName]"
+    }
+    dict lappend free "flop $domain" $inst
   }
 }
 
@@ -116,77 +207,97 @@ proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# A net's source: its input port or the cell that drives it.
+# A net's source: the cell that drives it, or for an input port the cells that it feeds, since
+# the input buffer stands by the logic and the pin can be far off.
 proc source_place {net} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      return [list [centre [$bterm getBBox]]]
-    }
-  }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       return [list [centre [[$iterm getInst] getBBox]]]
     }
   }
-  return {}
+  set places [lmap iterm [$net getITerms] {centre [[$iterm getInst] getBBox]}]
+  if {$places eq {}} {
+    set places [lmap bterm [$net getBTerms] {centre [$bterm getBBox]}]
+  }
+  return $places
 }
 
-# MAPPING
-# Each patch cell goes to the nearest free spare of its kind, measured from the mean place of the
-# existing pins that it connects to: the sources of existing nets on its inputs, and the pins moved
-# onto its new nets. A cell that touches only new nets waits until a cell on them is mapped, and is
-# then measured from there.
-set mapped [dict create]
-set used {}
-while {[dict size $mapped] < [llength $cells]} {
-  set chosen ""
-  foreach cell $cells {
-    lassign $cell kind name type pins
-    if {[dict exists $mapped $name]} continue
-    set anchors {}
-    dict for {pin net_name} $pins {
-      set net [$block findNet $net_name]
-      if {$net ne "NULL"} {
-        lappend anchors {*}[source_place $net]
-        continue
-      }
-      foreach move $moves {
-        lassign $move iterm target
-        if {$target eq $net_name} {
-          lappend anchors [centre [[$iterm getInst] getBBox]]
-        }
-      }
-      foreach other $cells {
-        lassign $other - other_name - other_pins
-        if {[dict exists $mapped $other_name] && $net_name in [dict values $other_pins]} {
-          lappend anchors [centre [[dict get $mapped $other_name] getBBox]]
-        }
-      }
-    }
-    if {$anchors ne {}} {
-      set chosen $cell
-      break
-    }
-  }
-  if {$chosen eq ""} {
-    error "map_spares.tcl: [expr {[llength $cells] - [dict size $mapped]}] patch cells connect to nothing placed"
-  }
-  lassign $chosen kind name type pins
+proc mean {places} {
   set sum_x 0.0
   set sum_y 0.0
-  foreach anchor $anchors {
-    lassign $anchor x y
+  foreach place $places {
+    lassign $place x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
   }
-  set anchor_x [expr {$sum_x / [llength $anchors]}]
-  set anchor_y [expr {$sum_y / [llength $anchors]}]
+  return [list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]]
+}
+
+# MAPPING
+# Each patch cell has a target, the mean place of the existing pins that it connects to (the
+# sources of the existing nets on its pins and the pins moved onto its new nets) and of the
+# targets of the patch cells that share its new nets. Cells can chain through new nets alone, so
+# the targets are relaxed until they settle. Each cell then takes the free spare of its kind that
+# is nearest its target, in the patch's order.
+set anchors [dict create]
+set neighbours [dict create]
+foreach cell $cells {
+  lassign $cell kind name type pins
+  dict set anchors $name {}
+  dict set neighbours $name {}
+  dict for {pin net_name} $pins {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+      dict lappend anchors $name {*}[source_place $net]
+      continue
+    }
+    foreach move $moves {
+      lassign $move iterm target
+      if {$target eq $net_name} {
+        dict lappend anchors $name [centre [[$iterm getInst] getBBox]]
+      }
+    }
+    foreach other $cells {
+      lassign $other - other_name - other_pins
+      if {$other_name ne $name && $net_name in [dict values $other_pins]} {
+        dict lappend neighbours $name $other_name
+      }
+    }
+  }
+}
+
+set targets [dict create]
+for {set round 0} {$round < 100} {incr round} {
+  set next [dict create]
+  foreach cell $cells {
+    set name [lindex $cell 1]
+    set places [dict get $anchors $name]
+    foreach other [dict get $neighbours $name] {
+      if {[dict exists $targets $other]} {
+        lappend places [dict get $targets $other]
+      }
+    }
+    if {$places ne {}} {
+      dict set next $name [mean $places]
+    }
+  }
+  set targets $next
+}
+if {[dict size $targets] < [llength $cells]} {
+  error "map_spares.tcl: [expr {[llength $cells] - [dict size $targets]}] patch cells connect to nothing placed"
+}
+
+set mapped [dict create]
+set used {}
+foreach cell $cells {
+  lassign $cell kind name type pins
+  lassign [dict get $targets $name] target_x target_y
   set key [expr {$kind eq "gate" ? $type : "flop $type"}]
   set best ""
   set best_distance 0
   foreach spare [expr {[dict exists $free $key] ? [dict get $free $key] : {}}] {
     lassign [centre [$spare getBBox]] x y
-    set distance [expr {hypot($x - $anchor_x, $y - $anchor_y)}]
+    set distance [expr {hypot($x - $target_x, $y - $target_y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $spare
       set best_distance $distance
@@ -250,6 +361,7 @@ proc reconnect {iterm net} {
   $inst setDoNotTouch $held
 }
 
+set moving [lmap move $moves {lindex $move 0}]
 foreach cell $cells {
   lassign $cell kind name type pins
   set inst [dict get $mapped $name]
@@ -260,7 +372,16 @@ foreach cell $cells {
     }
     set net [patch_net $net_name]
     if {[$iterm isOutputSignal] && ![dict exists $new_nets $net_name] && [$iterm getNet] ne $net} {
-      error "map_spares.tcl: $name/$pin would drive the existing net $net_name"
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && $driver ni $moving} {
+          error "map_spares.tcl: $name/$pin would drive the existing net $net_name"
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          error "map_spares.tcl: $name/$pin would drive the input net $net_name"
+        }
+      }
     }
     reconnect $iterm $net
   }
@@ -301,7 +422,7 @@ dict for {name -} $touched {
 
 # RESULTS
 set stream [open $::env(METAL_SPARES_USED) w]
-puts $stream "# patch_cell instance master x_um y_um orientation distance_um"
+puts $stream "# patch_cell instance master x_um y_um orientation from_target_um"
 foreach entry $used {
   lassign $entry name inst distance
   lassign [$inst getLocation] x y

@@ -11,18 +11,6 @@ source [file join [file dirname [info script]] wires.tcl]
 set lap_start [clock milliseconds]
 set report [open $::env(REPORTS_DIR)/metal_route.rpt w]
 
-proc note {text} {
-  puts $text
-  puts $::report $text
-  flush $::report
-}
-
-proc lap {step} {
-  set now [clock milliseconds]
-  note [format "time        %-24s %7.1f s" $step [expr {($now - $::lap_start) / 1000.0}]]
-  set ::lap_start $now
-}
-
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {

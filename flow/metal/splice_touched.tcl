@@ -8,18 +8,6 @@ source [file join [file dirname [info script]] wires.tcl]
 set lap_start [clock milliseconds]
 set report [open $::env(REPORTS_DIR)/metal_splice.rpt w]
 
-proc note {text} {
-  puts $text
-  puts $::report $text
-  flush $::report
-}
-
-proc lap {step} {
-  set now [clock milliseconds]
-  note [format "time        %-24s %7.1f s" $step [expr {($now - $::lap_start) / 1000.0}]]
-  set ::lap_start $now
-}
-
 read_db $::env(METAL_PATCHED)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]

@@ -85,3 +85,17 @@ proc wire_shapes {wire} {
   }
   return $shapes
 }
+
+# REPORT
+# Lines go to the log and to the open ::report, with the time since the last lap.
+proc note {text} {
+  puts $text
+  puts $::report $text
+  flush $::report
+}
+
+proc lap {step} {
+  set now [clock milliseconds]
+  note [format "time        %-24s %7.1f s" $step [expr {($now - $::lap_start) / 1000.0}]]
+  set ::lap_start $now
+}
