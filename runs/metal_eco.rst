@@ -65,3 +65,31 @@ Open
 - The open outputs of the spares have no reserved pin access in the base layout.
 - Not run yet: the hold bit's own patch on the late-kit top with spares, sign-off of the
   metal build, and any timing of the result.
+
+The hold bit's patch
+--------------------
+
+``eco/hold/spares.txt`` writes the change of ``eco/hold/rtl.patch`` onto spare masters: 6 flops,
+22 gates, 4 driver moves and 8 input moves, with connection points named by register and
+synthesized cell pins, since repair buffers and their nets differ between builds. It was mapped
+onto copies of two placed tops with spares (a development placement, and the post-tree
+database of dev16), not yet onto the late-kit top, which dev16 had not reached when these
+records were written:
+
+- 28 spares used, 12 pins moved, 75 nets touched (24 of them spare tie nets).
+- ``signoff run signoff/rast_top-metal.toml --only equiv`` on the mapped dev16 database against
+  the patched synthesis: PASS, 2,268 of 2,268 registers, 68 outputs and 528 macro inputs, with
+  nothing left unproved (``scan_en`` held at 0, ``scan_out`` not compared).
+- ``--only gatesim`` with the bench cut to ``+test=hold``: 8 of 8 runs pass on the synthesized
+  and the mapped netlists. The other eleven runs were not simulated at gate level.
+- Placement-based timing at the slow corner on the late kit, before routing (an estimate, not
+  a sign-off figure): every path through the patch meets setup and hold, the tightest at
+  +0.79 ns from the FIFO's read side.
+
+The spares chosen stand 4 to 30 um (flops) and 33 to 205 um (gates) from their farthest
+existing connection, except the sequencer's two gates (about 300 um, since no site stands near
+the sequencer's logic once its centre is covered) and one mapper gate (353 um). The longest
+touched nets are estimated at 431 to 558 um, and no buffer was added. One frozen gate is left
+driving a net of one pin. The crossing entries of ``rast_top-metal`` still name
+``u_config_core.source_hold`` for bit 89, which is a spare flop in the metal build, so they
+need the spare names from the real mapping.

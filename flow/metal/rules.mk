@@ -40,10 +40,10 @@ metal-synth: metal-sources
 	test -s $(METAL_SYNTH_WORK)/results/ihp-sg13g2/rast_top/base/1_2_yosys.v
 
 # SIGN-OFF ON THE PATCHED SOURCES
-bench-metal: metal-sources
+bench-metal: metal-sources eco-kit
 	$(SIGNOFF) run signoff/rast_top-metal.toml --only lock,design,bench,coverage --out build/signoff-ci-metal-bench
 
-mutants-metal: metal-sources
+mutants-metal: metal-sources eco-kit
 	$(SIGNOFF) run signoff/rast_top-metal.toml --only mutants -j 4 --out build/signoff-ci-metal-mutants
 
 # METAL ECO ON THE LATE-KIT TOP
