@@ -110,6 +110,79 @@ set ::rast_mouth_reach $reach
 proc rast_beyond {xy} {
   return [expr {[rast_arm {*}$xy] in {centre east north south}}]
 }
+# REPEATERS OVER A PARTITION
+# Timing-driven global placement adds repeaters and may leave one over a partition, where no pin
+# can stay: neither the far-and-beyond test nor the legalizer then knows which way its net runs. A
+# scan input's repeater between the strip's north edge and partition 0 lay over partition 2's
+# north-east corner; the legalizer took it to the vertical channel's north end, and global routing
+# ran its input wire along the die's north edge over partition 2 (269 units of overflow on gcells
+# of no capacity, development build of commit 994da6f). A buffer or inverter over a partition that
+# joins a far strip pin to a pin beyond the strip is therefore put at the mouth, where the channels
+# carry both its wires.
+set repeaters_moved 0
+foreach inst [$block getInsts] {
+  if {[$inst isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+    continue
+  }
+  if {[rast_arm {*}[rast_inst_xy $inst]] ne "over"} {
+    continue
+  }
+  set inputs {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      lappend outputs $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  if {[llength $inputs] != 1 || [llength $outputs] != 1 || [[$inputs getNet] getSigType] eq "CLOCK"} {
+    continue
+  }
+  # The driver of its input and the loads of its output.
+  set driver ""
+  foreach iterm [[$inputs getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [rast_iterm_xy $iterm]
+    }
+  }
+  foreach bterm [[$inputs getNet] getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set driver [rast_bterm_xy $bterm]
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[$outputs getNet] getITerms] {
+    if {$iterm ne $outputs} {
+      lappend loads [rast_iterm_xy $iterm]
+    }
+  }
+  foreach bterm [[$outputs getNet] getBTerms] {
+    lappend loads [rast_bterm_xy $bterm]
+  }
+  set across 0
+  foreach load $loads {
+    if {([rast_far $driver] && [rast_beyond $load]) || ([rast_beyond $driver] && [rast_far $load])} {
+      set across 1
+    }
+  }
+  if {!$across} {
+    continue
+  }
+  lassign $mouth x y
+  set was [rast_inst_xy $inst]
+  $inst setLocation [expr {round($x * $::rast_arm_dbu)}] [expr {round($y * $::rast_arm_dbu)}]
+  incr repeaters_moved
+  puts [format "arm_split: repeater %s over a partition at (%.1f, %.1f) um moved to the mouth" [$inst getName] {*}$was]
+}
+puts "arm_split: $repeaters_moved repeaters over a partition moved to the mouth"
+
 set waypoints 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND CLOCK}} {
