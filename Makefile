@@ -66,10 +66,11 @@ signoff:
 	$(MAKE) -k -j 3 signoff-steps
 
 SO_STEPS = so-part-final so-views so-top-final so-signoff-partition so-signoff-top so-own-checks \
-  so-part-eco so-top-eco so-signoff-partition-eco so-signoff-top-eco so-own-checks-eco
+  so-part-eco so-top-eco so-signoff-partition-eco so-signoff-top-eco so-own-checks-eco \
+  so-metal-synth so-top-metal so-signoff-top-metal so-own-checks-metal
 .PHONY: signoff-steps $(SO_STEPS)
 signoff-steps: so-signoff-partition so-signoff-top so-own-checks so-signoff-partition-eco so-signoff-top-eco \
-  so-own-checks-eco
+  so-own-checks-eco so-signoff-top-metal so-own-checks-metal
 so-part-final:
 	$(MAKE) part-final
 so-views: so-part-final
@@ -92,6 +93,16 @@ so-signoff-top-eco: so-top-eco
 	$(MAKE) signoff-top-eco
 so-own-checks-eco: so-top-eco
 	$(MAKE) -k own-checks-eco
+# The metal ECO build starts from the late-kit top. The patched sources are written once, by the
+# equivalence synthesis, and read by the metal build's sign-off and checks after it.
+so-metal-synth: so-top-eco
+	$(MAKE) metal-synth
+so-top-metal: so-top-eco
+	$(MAKE) top-metal
+so-signoff-top-metal: so-top-metal so-metal-synth
+	$(MAKE) signoff-top-metal
+so-own-checks-metal: so-top-metal so-metal-synth
+	$(MAKE) -k own-checks-metal
 
 # Sign-off runs on three cores of their own, with their figures recorded.
 SIGNOFF_CPUS ?= 12-14
@@ -109,6 +120,9 @@ signoff-partition-eco:
 signoff-top-eco:
 	$(SIGNOFF_RUN) signoff/rast_top-eco.toml
 
+signoff-top-metal:
+	$(SIGNOFF_RUN) signoff/rast_top-metal.toml
+
 own-checks: xcheck flat-timing insertion check-topmetal2 top-check-floorplan part-check-floorplan top-check-spares part-check-spares top-utilization \
   idle-power scan-sim gate-check model-timing
 
@@ -119,10 +133,15 @@ own-checks-eco:
 	$(MAKE) -k flat-timing insertion check-topmetal2 idle-power scan-sim gate-check eco-banned eco-spares model-timing \
 	  PART_FINAL=$(ECO_PART_RESULTS) TOP_FINAL=$(ECO_TOP_RESULTS) CHECK_OUT=build/eco/checks MODEL_VIEWS=$(ECO_TOP_VIEWS)
 
-# The checks read the frozen build; own-checks-eco points them at the ECO build.
+# The checks read the frozen build; own-checks-eco points them at the ECO build, own-checks-metal at
+# the metal ECO build, whose bench is the patched one (BENCH_DESIGN, BENCH_TESTBENCH) and whose used
+# spare flops must be on the scan chains (SCAN_REQUIRE).
 PART_FINAL = build/part/results/ihp-sg13g2/rast_partition/base
 TOP_FINAL = build/top/results/ihp-sg13g2/rast_top/base
 CHECK_OUT = build
+BENCH_DESIGN = designs/rast_top.json
+BENCH_TESTBENCH = tb/rast_top_tb.sv
+SCAN_REQUIRE =
 FINAL_VIEWS = RAST_TOP_NETLIST=$(TOP_FINAL)/6_final.odb RAST_TOP_SPEF=$(TOP_FINAL)/6_final.spef \
   RAST_PART_NETLIST=$(PART_FINAL)/6_final.odb RAST_PART_SPEF=$(PART_FINAL)/6_final.spef
 
@@ -152,7 +171,7 @@ check-topmetal2:
 idle-power:
 	$(PYTHON) scripts/idle_power.py --top-netlist $(TOP_FINAL)/6_final.v --top-spef $(TOP_FINAL)/6_final.spef \
 	  --sdc $(TOP_FINAL)/6_final.sdc --part-netlist $(PART_FINAL)/6_final.v --part-spef $(PART_FINAL)/6_final.spef \
-	  --work $(CHECK_OUT)/power/final
+	  --testbench $(BENCH_TESTBENCH) --work $(CHECK_OUT)/power/final
 
 # Shift, one capture and unload through every scan chain of the routed netlists.
 scan-sim: scan-sim-partition scan-sim-top
@@ -162,12 +181,12 @@ scan-sim-partition:
 
 scan-sim-top:
 	$(PYTHON) scripts/scan_sim.py --top rast_top --netlist $(TOP_FINAL)/6_final.odb --netlist $(PART_FINAL)/6_final.v \
-	  --work $(CHECK_OUT)/scan/top
+	  $(if $(SCAN_REQUIRE),--require $(SCAN_REQUIRE)) --work $(CHECK_OUT)/scan/top
 
 # Every clock gate closes within its bound in the testbench's idle windows, on the routed netlists of both levels.
 gate-check:
 	$(PYTHON) scripts/gate_check.py --top-netlist $(TOP_FINAL)/6_final.v --part-netlist $(PART_FINAL)/6_final.v \
-	  --work $(CHECK_OUT)/gate-check/final
+	  --design $(BENCH_DESIGN) --testbench $(BENCH_TESTBENCH) --work $(CHECK_OUT)/gate-check/final
 
 gate-check-synth:
 	$(PYTHON) scripts/gate_check.py --top-netlist $(TOP_FINAL)/1_2_yosys.v --part-netlist $(PART_FINAL)/1_2_yosys.v \

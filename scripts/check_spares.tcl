@@ -3,6 +3,10 @@
 # within its reach. RAST_CHECK_ODB names the database and RAST_CHECK_CONFIG the level's config.mk,
 # whose RAST_* settings are read. With RAST_CHECK_REFERENCE, every spare of that database
 # must stand in this one with the same master, place and orientation, as an ECO must leave them.
+# RAST_CHECK_USED names the list of spares that a metal ECO used (second word of each line, as
+# flow/metal/map_spares.tcl writes it): those are held to their master and place but not to the
+# wiring of an unused spare, and the regions are counted with the unused spares alone, where a
+# shortfall is reported as the change's use of the reserve and is not a miss.
 # Any miss ends the run with an error.
 set config [open $::env(RAST_CHECK_CONFIG)]
 set text [string map [list "\\\n" " "] [read $config]]
@@ -23,6 +27,26 @@ source [file dirname [file normalize [info script]]]/../flow/common/spare_lib.tc
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set used [dict create]
+if {[info exists ::env(RAST_CHECK_USED)] && $::env(RAST_CHECK_USED) ne ""} {
+  set stream [open $::env(RAST_CHECK_USED)]
+  foreach line [split [read $stream] "\n"] {
+    set words [split [string trim [lindex [split $line #] 0]]]
+    if {[llength $words] >= 2} {
+      dict set used [lindex $words 1] 1
+    }
+  }
+  close $stream
+  if {[dict size $used] == 0} {
+    error "check_spares: $::env(RAST_CHECK_USED) names no spare"
+  }
+  foreach name [dict keys $used] {
+    if {[$block findInst $name] eq "NULL"} {
+      error "check_spares: used spare $name is not in $::env(RAST_CHECK_ODB)"
+    }
+  }
+  puts "spares used by the change: [dict size $used]"
+}
 set flops_needed [expr {$::env(RAST_SPARE_FLOPS) * $::env(RAST_SPARE_CLUSTERS)}]
 set gates_needed [expr {[llength $::env(RAST_SPARE_GATES)] * $::env(RAST_SPARE_CLUSTERS)}]
 set failures {}
@@ -64,6 +88,12 @@ foreach inst [$block getInsts] {
     lappend failures "$name stands in a keep-out at ($x, $y)"
   }
   set master_name [$master getName]
+  if {[dict exists $used $name]} {
+    if {$master_name ne $::env(RAST_SPARE_FLOP) && $master_name ni $::env(RAST_SPARE_GATES)} {
+      lappend failures "$name was used by the change but is a $master_name"
+    }
+    continue
+  }
   if {$master_name eq $::env(RAST_SPARE_FLOP)} {
     set domain [rast_clock_root [$inst findITerm CLK]]
     if {$domain eq ""} {
@@ -134,11 +164,14 @@ dict for {key cells} $regions {
   set least_flops [tcl::mathfunc::min {*}[lmap cell $targets {rast_spare_within $domain_flops {*}$cell $reach}]]
   set least_gates [tcl::mathfunc::min {*}[lmap cell $targets {rast_spare_within $gates {*}$cell $reach}]]
   puts [format "%-20s %-9s %6.0f %9d %12d %12d" $region_name $domain $reach [llength $cells] $least_flops $least_gates]
+  set kind [expr {[dict size $used] ? "SHORT AFTER THE CHANGE" : ""}]
   if {$least_flops < $flops_needed} {
-    lappend failures "$region_name on $domain: $least_flops spare flops within $reach um, $flops_needed needed"
+    set text "$region_name on $domain: $least_flops unused spare flops within $reach um, $flops_needed in the plan"
+    if {$kind ne ""} { puts "$kind $text" } else { lappend failures $text }
   }
   if {$least_gates < $gates_needed} {
-    lappend failures "$region_name on $domain: $least_gates spare gates within $reach um, $gates_needed needed"
+    set text "$region_name on $domain: $least_gates unused spare gates within $reach um, $gates_needed in the plan"
+    if {$kind ne ""} { puts "$kind $text" } else { lappend failures $text }
   }
 }
 

@@ -24,6 +24,10 @@ def parse_arguments():
     parser.add_argument("--mutated", type=Path, help="mutants folder of a sign-off run")
     parser.add_argument("--mutants", default="none", help="mutant numbers, 'none' for the unmutated design")
     parser.add_argument("--runs", default="", help="testbench runs, default every run of the top's sign-off bench")
+    parser.add_argument("--design", type=Path, default=Path("designs/rast_top.json"),
+                        help="design description whose bench runs are checked, for the metal ECO build its own")
+    parser.add_argument("--testbench", type=Path, default=Path("tb/rast_top_tb.sv"),
+                        help="testbench source, for the metal ECO build the patched copy")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--build-timeout", type=int, default=3600)
     parser.add_argument("--run-timeout", type=int, default=3600)
@@ -48,8 +52,8 @@ def kit_sources(work, netlists):
             require(SRAM / "verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "SRAM core model")]
 
 
-def rtl_sources():
-    design = json.loads((ROOT / "designs/rast_top.json").read_text())
+def rtl_sources(design_file):
+    design = json.loads((ROOT / design_file).read_text())
     return [Path(path) for pattern in design["files"] for path in sorted(glob(str(ROOT / pattern)))]
 
 
@@ -90,7 +94,7 @@ def bench_run(binary, work, test, arguments, mutant):
 def check_runs(binary, work, arguments, mutant, flat):
     totals = {}
     failures = []
-    plusargs = json.loads((ROOT / "designs/rast_top.json").read_text())["bench"]["plusargs"]
+    plusargs = json.loads((ROOT / arguments.design).read_text())["bench"]["plusargs"]
     tests = arguments.runs.split(",") if arguments.runs else [item.split("=", 1)[1] for item in plusargs]
     for test in tests:
         text, seconds = bench_run(binary, work, test, arguments, mutant)
@@ -140,7 +144,7 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     started = time.monotonic()
     checker = require(ROOT / "tb/rast_gate_check.sv", "gate check")
-    testbench = require(ROOT / "tb/rast_top_tb.sv", "testbench")
+    testbench = require(ROOT / arguments.testbench, "testbench")
 
     # BUILD
     defines = []
@@ -151,7 +155,7 @@ def main():
         sources.insert(sources.index(next(path for path in sources if path.name == "rast_top_tb.sv")) + 1, checker)
         sources = [testbench if path.name == "rast_top_tb.sv" else path for path in sources]
     elif arguments.rtl:
-        sources = kit_sources(work, []) + rtl_sources() + [testbench, checker]
+        sources = kit_sources(work, []) + rtl_sources(arguments.design) + [testbench, checker]
     elif arguments.top_netlist and arguments.part_netlist:
         netlists = [require(arguments.top_netlist, "top netlist"), require(arguments.part_netlist, "partition netlist")]
         sources = kit_sources(work, netlists) + netlists + [testbench, checker]

@@ -39,6 +39,8 @@ def parse_arguments():
     parser.add_argument("--work", default="build/power/final")
     parser.add_argument("--idle-window", default="",
                         help="FROM:TO in ns, inside the idle phase that the idle run prints; default: that phase")
+    parser.add_argument("--testbench", default="tb/rast_top_tb.sv",
+                        help="testbench source, for the metal ECO build the patched copy")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--limit-percent", type=float, default=15.0)
     parser.add_argument("--min-annotated-percent", type=float, default=95.0)
@@ -154,7 +156,7 @@ def cell_models(work, netlists):
 # SIMULATION BUILD
 def build_bench(arguments, work, netlists):
     models = cell_models(work, netlists)
-    testbench = require(ROOT / "tb/rast_top_tb.sv", "testbench")
+    testbench = require(ROOT / arguments.testbench, "testbench")
     sources = [models, require(STDCELL / "verilog/sg13g2_udp.v", "cell primitives"),
                require(SRAM / f"verilog/{SRAM_NAME}.v", "SRAM model"),
                require(SRAM / "verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "SRAM core model"),

@@ -545,6 +545,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--capture-order", default="clk_core,clk_vid,clk_fab")
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--require", help="file of flop instance names that must each be on a chain "
+                        "(first word of each line; # starts a comment), such as the spare flops that a metal ECO used")
     arguments = parser.parse_args()
     started = time.time()
 
@@ -617,6 +619,30 @@ def check(arguments, started):
         for number, (members, inversions) in sorted(chains.items()):
             for position, index in enumerate(members):
                 handle.write(f"{number} {position} {domains[index][0]} {inversions[position]} {design.name(index)}\n")
+    # REQUIRED FLOPS
+    # Each named flop must be on a chain, so that shift and capture pass through it. A name that the
+    # netlist lacks fails too.
+    if arguments.require:
+        if not os.path.isfile(arguments.require):
+            raise ScanFailure(f"missing list of required flops {arguments.require}")
+        place = {}
+        for number, (members, _) in chains.items():
+            for position, index in enumerate(members):
+                place[design.name(index).lstrip("\\")] = (number, position)
+        required = []
+        with open(arguments.require) as handle:
+            for line in handle:
+                words = line.split("#", 1)[0].split()
+                if words:
+                    required.append(words[0])
+        if not required:
+            raise ScanFailure(f"{arguments.require} names no flop")
+        for name in required:
+            found = place.get(name.lstrip("\\"))
+            if found is None:
+                faults.append(f"required flop {name} is on no chain")
+            else:
+                print(f"required flop {name}: chain {found[0]} position {found[1]}")
     print(f"scan flops {len(flops)}, on chains {sum(lengths.values())}, off chains {len(off_chain)}")
     for number in sorted(chains):
         members = chains[number][0]

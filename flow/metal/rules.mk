@@ -60,7 +60,12 @@ METAL_FILES = METAL_PATCHED=$(METAL_TOP_RESULTS)/metal_patched.odb \
   METAL_PATCHED_DEF=$(METAL_TOP_RESULTS)/metal_patched.def METAL_TOUCHED=$(METAL_TOP_RESULTS)/touched_nets.txt \
   METAL_SCRATCH=$(METAL_TOP_RESULTS)/metal_scratch.odb
 
-.PHONY: top-metal top-metal-compare
+METAL_SPARE_FLOP = sg13g2_sdfrbpq_1
+# The patch's flops whose outputs cross into another clock domain, which the sign-off configuration
+# must name among its crossings by the spares that they were mapped onto.
+METAL_CROSSING_CELLS = config_hold_source
+
+.PHONY: top-metal top-metal-compare own-checks-metal metal-spares metal-banned handoff-metal
 
 top-metal:
 	test -f $(ECO_TOP_RESULTS)/6_final.odb
@@ -69,6 +74,9 @@ top-metal:
 	$(METAL_FILES) METAL_START=$(ECO_TOP_RESULTS)/6_final.odb METAL_PATCH=eco/hold/spares.txt \
 	  METAL_SPARES_USED=$(METAL_TOP_RESULTS)/spares_used.txt \
 	  taskset -c $(METAL_TOP_CPUS) openroad -no_init -exit flow/metal/map_spares.tcl
+	awk '!/^#/ && $$3 == "$(METAL_SPARE_FLOP)" {print $$2}' $(METAL_TOP_RESULTS)/spares_used.txt > $(METAL_TOP_RESULTS)/used_flops.txt
+	$(PYTHON) scripts/check_metal_config.py signoff/rast_top-metal.toml --used $(METAL_TOP_RESULTS)/spares_used.txt \
+	  --touched $(METAL_TOP_RESULTS)/touched_nets.txt --crossing-cells $(METAL_CROSSING_CELLS)
 	$(METAL_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/metal/route_touched.tcl RUN_LOG_NAME_STEM=5_metal_route \
 	  $(METAL_FILES) METAL_ANTENNA_ROUNDS=3 METAL_ANTENNA_MARGIN=10
 	$(METAL_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/metal/splice_touched.tcl RUN_LOG_NAME_STEM=5_metal_splice \
@@ -83,3 +91,36 @@ top-metal-compare:
 	openroad -python -exit flow/metal/compare_routing.py $(ECO_TOP_RESULTS)/6_final.odb \
 	  $(METAL_TOP_RESULTS)/6_final.odb --touched $(METAL_TOP_RESULTS)/touched_nets.txt \
 	  --report $(METAL_TOP_WORK)/reports/ihp-sg13g2/rast_top/base/metal_compare.txt
+
+# OWN CHECKS OF THE METAL ECO BUILD
+# Every own check of the late-kit build, on the metal build's final top and the late-kit partition,
+# with the patched bench (the gate check then includes its hold run) and the scan simulation through
+# the spare flops that the change used.
+METAL_CHECK_OUT = build/metal/checks
+own-checks-metal:
+	test -f $(METAL_SOURCES)/tb/rast_top_tb.sv
+	test -f $(METAL_TOP_RESULTS)/used_flops.txt
+	$(MAKE) -k flat-timing insertion check-topmetal2 idle-power scan-sim gate-check metal-banned metal-spares model-timing \
+	  PART_FINAL=$(ECO_PART_RESULTS) TOP_FINAL=$(METAL_TOP_RESULTS) CHECK_OUT=$(METAL_CHECK_OUT) MODEL_VIEWS=$(ECO_TOP_VIEWS) \
+	  BENCH_DESIGN=designs/rast_top-metal.json BENCH_TESTBENCH=$(METAL_SOURCES)/tb/rast_top_tb.sv \
+	  SCAN_REQUIRE=$(METAL_TOP_RESULTS)/used_flops.txt
+
+# No cell banned and every cell kept against the late-kit top, whose base layers the change keeps.
+metal-banned:
+	openroad -python -exit scripts/banned_cells.py $(METAL_TOP_RESULTS)/6_final.odb \
+	  --frozen $(ECO_TOP_RESULTS)/6_final.odb --max-banned 0 --min-kept 100
+
+# Every spare of the late-kit top at its master and place; the used ones are left out of the unused
+# spares' wiring and of the region counts, which then show the reserve that is left.
+metal-spares:
+	RAST_CHECK_CONFIG=flow/rast_top/config.mk RAST_CHECK_ODB=$(METAL_TOP_RESULTS)/6_final.odb \
+	  RAST_CHECK_REFERENCE=$(ECO_TOP_RESULTS)/6_final.odb RAST_CHECK_USED=$(METAL_TOP_RESULTS)/spares_used.txt \
+	  openroad -no_init -exit scripts/check_spares.tcl
+
+# HAND-OFF
+# The metal build's top with the late-kit partition, which the change leaves as it is.
+handoff-metal:
+	$(HANDOFF) --build metal --optional --partition $(ECO_PART_RESULTS) --top $(METAL_TOP_RESULTS) \
+	  --views $(ECO_TOP_VIEWS) --platform $(ECO_KIT)/platform --rules $(ECO_KIT)/extraction/IHP_rcx_patterns.rules \
+	  --kit-lef $(ECO_KIT)/platform/lef \
+	  --partition-signoff signoff/rast_partition-eco.toml --top-signoff signoff/rast_top-metal.toml
