@@ -93,3 +93,22 @@ touched nets are estimated at 431 to 558 um, and no buffer was added. One frozen
 driving a net of one pin. The crossing entries of ``rast_top-metal`` still name
 ``u_config_core.source_hold`` for bit 89, which is a spare flop in the metal build, so they
 need the spare names from the real mapping.
+
+Mapping onto dev17 and the configuration
+----------------------------------------
+
+The same patch mapped onto the post-tree top of dev17 (``flow/metal/map_spares.tcl`` run by hand
+on its ``4_cts.odb``, outside ``make``): 28 spares used, 12 pins moved, 75 nets touched. The
+handshake's sent bit (``config_hold_source``) went onto ``spare_000_flop_1``, as on dev16.
+(On dev18, whose clusters are numbered differently from the east end's on, the same mapping
+used the same spares in the strip's north half and 76 nets.) ``signoff/rast_top-metal.toml``
+now names that flop among its qualified crossings and holds ``nets_rerouted`` to at most 75.
+Both follow the late-kit top, which was not built in this session, so ``make top-metal`` runs
+``scripts/check_metal_config.py`` after its mapping and stops unless the configuration matches
+(seen to fail on the configuration without them: no goal, no crossing for the spare; passes on
+the dev17 mapping).
+
+``scripts/gate_check.py --rtl`` with the metal build's design description and patched bench
+(``build/metal/src``) passed its ``hold`` and ``idle`` runs: every clock gate closed within its
+bound. The M3 case (held words queued behind a drawn line with late chunks) is not in the
+``hold`` run, so this does not cover it.

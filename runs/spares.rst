@@ -176,3 +176,45 @@ The legalizer spread a site's 36 cells along the horizontal channel beyond the 1
 With a 40 um margin (commit 5943d2e) the top's placement from the same floorplan and views
 has 42 clusters (756 cells, 84 flops, 5.0% of the other cells) and passes. That placement was
 not taken further.
+
+The north-edge detour and the display end (dev17, dev18)
+--------------------------------------------------------
+
+Both builds are top runs from dev16's floorplan, synthesis and partition views (the partition
+of dev16, signed off), placed and globally routed again at eight threads.
+
+The scan input's repeater (``place3166``) was left by timing-driven global placement over
+partition 2's north-east corner, at (2382.8, 2698.8) um. There its place belongs to no arm of
+the channels, so the waypoint step of ``arm_split.tcl`` left its nets alone, the legalizer took
+it to the vertical channel's north end, and global routing ran its input along the die's north
+edge. ``arm_split.tcl`` now moves a buffer or inverter over a partition that joins a far strip
+pin to a pin beyond the strip to the horizontal channel's mouth (commit 623a6b6). On dev17 it
+moved three (``place3166``, ``place2910`` and ``place2912``), and the first global route's
+overflow fell from 594 to 158 units:
+
+.. code-block:: text
+
+   Total          1079215        162475           15.05%             5 /  6 / 158
+
+Read from the congestion report that dev17's global-route step wrote, its gcells grouped by
+place (the report sums to 345 units against the 158 of the log's table, which was not
+reconciled, so only the places are read from it): 254 units lie within 300 um of the crossing,
+mostly on gcells of no capacity over the partitions' corners beside the north and south arms,
+on the readout's data nets and repair buffers' nets; 53 at the horizontal channel's east end
+(x 4,160 to 4,260 um), on the tie nets of the readout cluster ``spare_030``/``spare_031`` at
+(4,250.2, 1,356.1) um and the display ports' nets around it; and 38 at the mouth and in the
+strip. No net ran over the north edge.
+
+dev18 tried a keep-out of 200 um from the die's east edge in the horizontal channel for the
+spare clusters, on dev17's placement otherwise. The east end's overflow went (the readout
+cluster there moved west), but the first global route's total rose to 179 units:
+
+.. code-block:: text
+
+   Total          1079315        162201           15.03%             4 /  6 / 179
+
+Its report put 288 units within 300 um of the crossing (dev17: 254) and 45 at the mouth (20),
+none of it on spare nets. The crossing's share moves by that much with any change ahead of
+global routing (runs/top_route.rst), so the two runs do not tell whether the keep-out helps
+there; the flow was left as dev17 built it, which also reached detailed routing. Both stay
+above release 1.1's 131 units, and the pending row says so.

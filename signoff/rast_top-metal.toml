@@ -35,6 +35,13 @@ rcx = "$kit/extraction/IHP_rcx_patterns.rules"
 start = "build/eco/top/results/ihp-sg13g2/rast_top/base/6_final.odb"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 
+# Only the nets that the change touches may be rerouted. Their number follows the mapping onto the
+# late-kit top's spares (75 when mapped onto the post-tree top of the development build dev17), and
+# make top-metal stops unless it equals the mapping's touched_nets.txt (scripts/check_metal_config.py).
+[[goal]]
+figure = "nets_rerouted"
+max = 75
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
@@ -163,6 +170,14 @@ reason = "toggle request and acknowledge of the four handshakes"
 scheme = "qualified"
 from = ["u_config_core.source_hold", "u_config_vid.source_hold", "u_counters_core.source_hold", "u_counters_vid.source_hold"]
 reason = "held words, captured only after the synchronized request has toggled"
+
+# The hold bit's sent copy (the patch cell config_hold_source, bit 89 of the configuration word) is a
+# spare flop in this build. make top-metal stops unless the spare named here is the one that the
+# mapping used (scripts/check_metal_config.py).
+[[crossing]]
+scheme = "qualified"
+from = ["spare_000_flop_1"]
+reason = "the hold bit's held word on the fabric side, captured by the core side only after the configuration handshake's synchronized request has toggled, like the other held words"
 
 # STATUS
 [[crossing]]
