@@ -24,16 +24,21 @@ metal-only ECO"). What has run so far:
 - Development build dev16 (`make signoff` at 994da6f, build folder seeded with the partition
   built at that commit's settings): SIGNOFF PASS for `rast_partition` and `rast_partition-eco`
   with 20 clusters (360 spare cells, 40 spare flops), every spare kept at its master and place by
-  the late-kit ECO. The top placed 36 clusters; its first global route overflowed by 594 units
-  (release 1.1: 131), 269 of them on one scan input net detoured along the die's north edge,
-  and its spare check missed once (17 spare gates within 200 um of a readout register against
-  24), which the 40 um margin of 5943d2e clears at placement (`runs/spares.rst`). The top's
-  sign-off and the late-kit top with spares were still running when these records were written.
+  the late-kit ECO. The top's first global route overflowed by 594 units (release 1.1: 131),
+  269 of them on one scan input net detoured along the die's north edge (`runs/spares.rst`).
+- Development build dev17 (top from dev16's floorplan and partition views at 623a6b6, which
+  moves a repeater that placement left over a partition to the channel's mouth): first global
+  route 158 units, none on the north edge, still above 131 and listed in `signoff/pending`.
+  Its detailed route was still running when these records were written; its sign-off, the
+  late-kit top and the metal ECO on it did not run (`runs/spares.rst`).
 - The metal build's bench on the patched RTL: `signoff run signoff/rast_top-metal.toml --only
-  lock,design,bench,coverage` and `--only mutants` pass (`make bench-metal`, now in CI). The
-  ECO machinery (`flow/metal/`, `make top-metal`) was proved on a stand-in of release 1.1's
-  late-kit top (`runs/metal_eco.rst`); the hold bit's own gate-level patch has not yet been run
-  on the late-kit top, and `rast_top-metal` has not been signed off.
+  lock,design,bench,coverage` and `--only mutants` pass (`make bench-metal`, in CI). The ECO
+  machinery (`flow/metal/`, `make top-metal`) was proved on a stand-in of release 1.1's late-kit
+  top (`runs/metal_eco.rst`). `make signoff` now also builds the metal ECO top after the late-kit
+  top, checks that `signoff/rast_top-metal.toml` names the spares and touched-net count of its
+  mapping, and runs its sign-off and `make own-checks-metal`; `make handoff` writes its views.
+  None of this has run on a late-kit top with spares yet, and `rast_top-metal` has not been
+  signed off.
 
 The released design is release 1.1, below.
 
@@ -134,13 +139,18 @@ power ratio, the scan simulation of both levels and the clock gate closing check
 routed netlists (`make gate-check`). It
 then runs the ECO of the kit's late update on both frozen databases (`make part-eco`,
 `make top-eco`), signs off the ECO build (`rast_partition-eco`, `rast_top-eco`) and runs
-the same checks on it with the banned-instance count (`make own-checks-eco`). The steps
+the same checks on it with the banned-instance count (`make own-checks-eco`). Last it makes
+the hold bit's metal-only ECO on the late-kit top (`make metal-synth`, `make top-metal`), signs
+off `rast_top-metal` and runs the late-kit build's checks on it with the patched bench and the
+used spares (`make own-checks-metal`). The steps
 form a graph on fixed cores (top flow 0-7, ECO 8-11, sign-off 12-14), so the partition's
 branch runs beside the top's, and a failed branch leaves the others running.
-At commit 13daa20 (release 1.1) it took 2 hours 50 minutes from an empty build folder.
+At commit 13daa20 (release 1.1, without the metal build) it took 2 hours 50 minutes from an
+empty build folder; the metal build's steps have not yet run in it.
 
 `make handoff` (after `make signoff`) writes the views for chip integration from the final
-databases of both builds and both levels: GDS, LEF abstract, Liberty and SPEF per corner,
+databases of the three builds (frozen, late-kit ECO and metal ECO; the metal build's partition
+is the late-kit one) and both levels: GDS, LEF abstract, Liberty and SPEF per corner,
 Verilog netlists, SDC per mode (for the top also a chip-level SDC that needs no netlist) and the
 pin order, and reads each one back. The top also gets a min Liberty view per corner for hold.
 The SPEF is taken from the sign-off runs in `build/signoff` (extracted anew where none is
