@@ -77,3 +77,4 @@ rast_partition-eco make signoff 994da6f (dev16 spares),0.095,,0.096,,0,377470,SI
 rast_top make signoff 994da6f (dev16 spares),,,,594,21,,36 clusters 648 spare cells; 455 hold buffers; 269 of the overflow on one scan_in[0] net along the north edge; spare check FAIL readout 17 gates against 24 (margin 10, fixed 5943d2e); detailed route at 21 violations after 55 iterations when recorded
 rast_top global route dev17 (623a6b6 on dev16 floorplan and views),,,,158,,,42 clusters; 3 repeaters over a partition moved to the mouth; no overflow on the north edge; east end about 50 on spare ties and display nets
 rast_top global route dev18 (dev17 with an east-end spare keep-out of 200 um; not taken),,,,179,,,east end clear; crossing and mouth overflow rose
+rast_top detailed route dev17 (623a6b6),,,,,25-44,,first route 12 violations after 64 iterations; after antenna repair 25 to 44 after about 45 iterations; not converged when recorded

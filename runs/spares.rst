@@ -205,6 +205,12 @@ on the readout's data nets and repair buffers' nets; 53 at the horizontal channe
 (4,250.2, 1,356.1) um and the display ports' nets around it; and 38 at the mouth and in the
 strip. No net ran over the north edge.
 
+dev17's detailed route (eight threads, cores 0 to 7) went from 14,367 violations to 12 in its
+first 64 iterations without reaching 0 (release 1.1's reached 0 at its 64th), then routed again
+after the antenna repair from 1,701 down to between 25 and 44, where it stood after about 45 more
+iterations when these records were written (16:25, 1 h 43 min into the step). It did not
+converge in that time; its finish, sign-off and the late-kit and metal builds on it did not run.
+
 dev18 tried a keep-out of 200 um from the die's east edge in the horizontal channel for the
 spare clusters, on dev17's placement otherwise. The east end's overflow went (the readout
 cluster there moved west), but the first global route's total rose to 179 units:

@@ -29,7 +29,8 @@ metal-only ECO"). What has run so far:
 - Development build dev17 (top from dev16's floorplan and partition views at 623a6b6, which
   moves a repeater that placement left over a partition to the channel's mouth): first global
   route 158 units, none on the north edge, still above 131 and listed in `signoff/pending`.
-  Its detailed route was still running when these records were written; its sign-off, the
+  Its detailed route had not converged when these records were written (12 violations after
+  the first 64 iterations, 25 to 44 after the antenna repair's route); its sign-off, the
   late-kit top and the metal ECO on it did not run (`runs/spares.rst`).
 - The metal build's bench on the patched RTL: `signoff run signoff/rast_top-metal.toml --only
   lock,design,bench,coverage` and `--only mutants` pass (`make bench-metal`, in CI). The ECO
