@@ -6,7 +6,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all ci ci-top ci-partition ci-flow ci-metal model cases bench bench-partition mutants xcheck clean \
+.PHONY: all ci ci-top ci-partition ci-flow model cases bench bench-partition mutants xcheck clean \
   signoff signoff-partition signoff-top own-checks flat-timing model-timing insertion insertion-partition check-topmetal2 \
   idle-power scan-sim scan-sim-partition scan-sim-top own-checks-eco signoff-partition-eco signoff-top-eco \
   gate-check gate-check-synth gate-check-rtl
@@ -41,19 +41,15 @@ mutants:
 -include flow/handoff/rules.mk
 -include formal/rules.mk
 -include flow/eco/rules.mk
--include flow/metal/rules.mk
 
 # CONTINUOUS INTEGRATION
-# The sign-off runs, the metal ECO build's bench and the partition flow are independent, so they
-# run side by side.
+# The sign-off runs and the partition flow are independent, so they run side by side.
 ci:
-	$(MAKE) -j 4 model ci-top ci-partition ci-flow ci-metal
+	$(MAKE) -j 4 model ci-top ci-partition ci-flow
 
 ci-top: bench mutants
 
 ci-partition: bench-partition
-
-ci-metal: bench-metal
 
 ci-flow: part-check-placed part-check-spares part-early part-check-floorplan top-early-synth
 
@@ -66,11 +62,10 @@ signoff:
 	$(MAKE) -k -j 3 signoff-steps
 
 SO_STEPS = so-part-final so-views so-top-final so-signoff-partition so-signoff-top so-own-checks \
-  so-part-eco so-top-eco so-signoff-partition-eco so-signoff-top-eco so-own-checks-eco \
-  so-metal-synth so-top-metal so-signoff-top-metal so-own-checks-metal
+  so-part-eco so-top-eco so-signoff-partition-eco so-signoff-top-eco so-own-checks-eco
 .PHONY: signoff-steps $(SO_STEPS)
 signoff-steps: so-signoff-partition so-signoff-top so-own-checks so-signoff-partition-eco so-signoff-top-eco \
-  so-own-checks-eco so-signoff-top-metal so-own-checks-metal
+  so-own-checks-eco
 so-part-final:
 	$(MAKE) part-final
 so-views: so-part-final
@@ -93,17 +88,6 @@ so-signoff-top-eco: so-top-eco
 	$(MAKE) signoff-top-eco
 so-own-checks-eco: so-top-eco
 	$(MAKE) -k own-checks-eco
-# The metal ECO build starts from the late-kit top. The patched sources are written once, by the
-# equivalence synthesis, and read by the metal build's sign-off and checks after it.
-so-metal-synth: so-top-eco
-	$(MAKE) metal-synth
-so-top-metal: so-top-eco
-	$(MAKE) top-metal
-so-signoff-top-metal: so-top-metal so-metal-synth
-	$(MAKE) signoff-top-metal
-so-own-checks-metal: so-top-metal so-metal-synth
-	$(MAKE) -k own-checks-metal
-
 # Sign-off runs on three cores of their own, with their figures recorded.
 SIGNOFF_CPUS ?= 12-14
 SIGNOFF_RUN = taskset -c $(SIGNOFF_CPUS) $(SIGNOFF) run -j 3 --record
@@ -120,10 +104,7 @@ signoff-partition-eco:
 signoff-top-eco:
 	$(SIGNOFF_RUN) signoff/rast_top-eco.toml
 
-signoff-top-metal:
-	$(SIGNOFF_RUN) signoff/rast_top-metal.toml
-
-own-checks: xcheck flat-timing insertion check-topmetal2 top-check-floorplan part-check-floorplan top-check-spares part-check-spares top-utilization \
+own-checks: xcheck flat-timing insertion check-topmetal2 top-check-floorplan part-check-floorplan part-check-spares top-utilization \
   idle-power scan-sim gate-check model-timing
 
 # The same checks on the ECO build, with its own parasitics (extracted on the updated rules), and the
@@ -133,9 +114,9 @@ own-checks-eco:
 	$(MAKE) -k flat-timing insertion check-topmetal2 idle-power scan-sim gate-check eco-banned eco-spares model-timing \
 	  PART_FINAL=$(ECO_PART_RESULTS) TOP_FINAL=$(ECO_TOP_RESULTS) CHECK_OUT=build/eco/checks MODEL_VIEWS=$(ECO_TOP_VIEWS)
 
-# The checks read the frozen build; own-checks-eco points them at the ECO build, own-checks-metal at
-# the metal ECO build, whose bench is the patched one (BENCH_DESIGN, BENCH_TESTBENCH) and whose used
-# spare flops must be on the scan chains (SCAN_REQUIRE).
+# The checks read the frozen build, and own-checks-eco points them at the ECO build. A build with a
+# patched bench sets BENCH_DESIGN and BENCH_TESTBENCH, and SCAN_REQUIRE lists flops that must be on
+# the scan chains.
 PART_FINAL = build/part/results/ihp-sg13g2/rast_partition/base
 TOP_FINAL = build/top/results/ihp-sg13g2/rast_top/base
 CHECK_OUT = build

@@ -103,12 +103,11 @@ top-eco: $(ECO_TOP_RESULTS)/6_final.gds
 
 # Banned instances (none) and unbanned instances kept (at least 95%) at both levels, read again
 # from the ECO build's final databases.
-# Every spare keeps its master and place through the ECO, and the clusters still meet the spare plan.
+# Every spare of the partition keeps its master and place through the ECO, and the clusters still
+# meet the spare plan.
 eco-spares:
 	RAST_CHECK_CONFIG=flow/rast_partition/config.mk RAST_CHECK_ODB=$(ECO_PART_RESULTS)/6_final.odb \
 	  RAST_CHECK_REFERENCE=$(ECO_PART_FROZEN) openroad -no_init -exit scripts/check_spares.tcl
-	RAST_CHECK_CONFIG=flow/rast_top/config.mk RAST_CHECK_ODB=$(ECO_TOP_RESULTS)/6_final.odb \
-	  RAST_CHECK_REFERENCE=$(ECO_TOP_FROZEN) openroad -no_init -exit scripts/check_spares.tcl
 
 eco-banned:
 	openroad -python -exit scripts/banned_cells.py $(ECO_PART_RESULTS)/6_final.odb \

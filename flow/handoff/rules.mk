@@ -32,7 +32,7 @@ HANDOFF_ECO_TOP_SIGNOFF ?= signoff/rast_top-eco.toml
 
 .PHONY: handoff handoff-frozen handoff-eco
 
-handoff: handoff-frozen handoff-eco handoff-metal
+handoff: handoff-frozen handoff-eco
 
 handoff-frozen:
 	$(HANDOFF) --build frozen --partition $(HANDOFF_FROZEN_PART) --top $(HANDOFF_FROZEN_TOP) \

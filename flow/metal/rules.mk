@@ -41,10 +41,10 @@ metal-synth: metal-sources
 
 # SIGN-OFF ON THE PATCHED SOURCES
 bench-metal: metal-sources eco-kit
-	$(SIGNOFF) run signoff/rast_top-metal.toml --only lock,design,bench,coverage --out build/signoff-ci-metal-bench
+	$(SIGNOFF) run eco/hold/rast_top-metal.toml --only lock,design,bench,coverage --out build/signoff-ci-metal-bench
 
 mutants-metal: metal-sources eco-kit
-	$(SIGNOFF) run signoff/rast_top-metal.toml --only mutants -j 4 --out build/signoff-ci-metal-mutants
+	$(SIGNOFF) run eco/hold/rast_top-metal.toml --only mutants -j 4 --out build/signoff-ci-metal-mutants
 
 # METAL ECO ON THE LATE-KIT TOP
 # The hold bit's gates go onto spares of the late-kit top's final database (eco/hold/spares.txt),
@@ -75,7 +75,7 @@ top-metal:
 	  METAL_SPARES_USED=$(METAL_TOP_RESULTS)/spares_used.txt \
 	  taskset -c $(METAL_TOP_CPUS) openroad -no_init -exit flow/metal/map_spares.tcl
 	awk '!/^#/ && $$3 == "$(METAL_SPARE_FLOP)" {print $$2}' $(METAL_TOP_RESULTS)/spares_used.txt > $(METAL_TOP_RESULTS)/used_flops.txt
-	$(PYTHON) scripts/check_metal_config.py signoff/rast_top-metal.toml --used $(METAL_TOP_RESULTS)/spares_used.txt \
+	$(PYTHON) scripts/check_metal_config.py eco/hold/rast_top-metal.toml --used $(METAL_TOP_RESULTS)/spares_used.txt \
 	  --touched $(METAL_TOP_RESULTS)/touched_nets.txt --crossing-cells $(METAL_CROSSING_CELLS)
 	$(METAL_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/metal/route_touched.tcl RUN_LOG_NAME_STEM=5_metal_route \
 	  $(METAL_FILES) METAL_ANTENNA_ROUNDS=3 METAL_ANTENNA_MARGIN=10
@@ -102,7 +102,7 @@ own-checks-metal:
 	test -f $(METAL_TOP_RESULTS)/used_flops.txt
 	$(MAKE) -k flat-timing insertion check-topmetal2 idle-power scan-sim gate-check metal-banned metal-spares model-timing \
 	  PART_FINAL=$(ECO_PART_RESULTS) TOP_FINAL=$(METAL_TOP_RESULTS) CHECK_OUT=$(METAL_CHECK_OUT) MODEL_VIEWS=$(ECO_TOP_VIEWS) \
-	  BENCH_DESIGN=designs/rast_top-metal.json BENCH_TESTBENCH=$(METAL_SOURCES)/tb/rast_top_tb.sv \
+	  BENCH_DESIGN=eco/hold/rast_top-metal.json BENCH_TESTBENCH=$(METAL_SOURCES)/tb/rast_top_tb.sv \
 	  SCAN_REQUIRE=$(METAL_TOP_RESULTS)/used_flops.txt
 
 # No cell banned and every cell kept against the late-kit top, whose base layers the change keeps.
@@ -123,4 +123,4 @@ handoff-metal:
 	$(HANDOFF) --build metal --optional --partition $(ECO_PART_RESULTS) --top $(METAL_TOP_RESULTS) \
 	  --views $(ECO_TOP_VIEWS) --platform $(ECO_KIT)/platform --rules $(ECO_KIT)/extraction/IHP_rcx_patterns.rules \
 	  --kit-lef $(ECO_KIT)/platform/lef \
-	  --partition-signoff signoff/rast_partition-eco.toml --top-signoff signoff/rast_top-metal.toml
+	  --partition-signoff signoff/rast_partition-eco.toml --top-signoff eco/hold/rast_top-metal.toml

@@ -90,21 +90,6 @@ export RAST_CHANNEL_VERTICAL_WINDOW = 420
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/gp_detach.tcl
 export RAST_GP_DETACH_FANOUT = 32
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/gp_attach.tcl
-# Spare clusters join the placement before the scan chains are stitched (spares.tcl), and none
-# stands within these many um of the channels' crossing and of the horizontal channel's mouth.
-export RAST_SPARE_FLOP = sg13g2_sdfrbpq_1
-export RAST_SPARE_FLOPS = 2
-export RAST_SPARE_GATES = sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_2 sg13g2_inv_2 \
-  sg13g2_buf_2 sg13g2_buf_4 sg13g2_a21o_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1
-export RAST_SPARE_TIE = sg13g2_tielo
-export RAST_SPARE_TIE_FANOUT = 8
-export RAST_SPARE_CLUSTERS = 2
-# The legalizer spreads a site's 36 cells along a 25 um channel, so the cover keeps 40 um of the
-# reach in hand: with 10 um, the readout's nearest spare gates stood up to 200 um away at 17 of 24
-# (dev16).
-export RAST_SPARE_MARGIN = 40
-export RAST_SPARE_CROSSING_KEEPOUT = 300
-export RAST_SPARE_MOUTH_KEEPOUT = 100
 # The core reset's synchronizer sits within this depth of the crossing in the north arm (reset_place.tcl).
 export RAST_RESET_ARM_DEPTH = 60
 # Nets above this many loads get a buffer for each arm of the crossing that they reach (arm_split.tcl).

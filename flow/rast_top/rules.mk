@@ -18,7 +18,7 @@ $(TOP_WORK)/rast_partition_ports.sv: rtl/partition/rast_partition.sv
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-clean \
-  top-partition-views top-utilization top-check-floorplan top-check-spares top-early top-early-synth top-picture top-routed-picture
+  top-partition-views top-utilization top-check-floorplan top-early top-early-synth top-picture top-routed-picture
 
 # PARTITION VIEWS
 # Written from a copy of the routed partition, so that a later partition run leaves them as they were. The flow takes them through PARTITION_VIEWS.
@@ -90,11 +90,6 @@ top-check-floorplan: top-place
 	openroad -python -exit scripts/check_floorplan.py flow/rast_top/floorplan.toml \
 	  --placed $(TOP_RESULTS)/3_place.odb --floorplan $(TOP_RESULTS)/2_floorplan.odb \
 	  --config flow/rast_top/config.mk
-
-# The spare clusters against the spare plan (doc/plan.rst, spare cells).
-top-check-spares: top-place
-	RAST_CHECK_CONFIG=flow/rast_top/config.mk RAST_CHECK_ODB=$(TOP_RESULTS)/3_place.odb \
-	  openroad -no_init -exit scripts/check_spares.tcl
 
 top-early: top-place
 	signoff run signoff/rast_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/signoff-top-early

@@ -1,6 +1,6 @@
 include = "signoff/rast_top.limits.toml"
 name = "rast_top-metal"
-design = "designs/rast_top-metal.json"
+design = "eco/hold/rast_top-metal.json"
 patience = 3
 
 [vars]
