@@ -161,7 +161,7 @@ insertion`` measured at most 3.680 ns on ``clk_core``, 1.720 ns on ``clk_vid`` a
 The resets are active low, asserted asynchronously and released inside the
 block by a two-stage synchronizer in each domain. Each partition synchronizes
 ``rst_core_n`` again for itself. They can be asserted alone and in any order,
-with the effects given in "Saaremaa-RAST interface", section Resets. After a
+with every clock running, with the effects given in "Saaremaa-RAST interface", section Resets. After a
 core reset ``disp_ready`` stays low until the raster clear has ended, at most
 2,500 core cycles after release. A reset pin has no clock in the constraints.
 Its wire to the first synchronizer stage is held under the period of its

@@ -9,10 +9,10 @@ asynchronous. This note gives what is seen at the ports and registers of both
 levels (``rast_top`` and ``rast_partition``), including every case where two
 requests meet on one address or resource.
 
-The frozen build, the late-kit (ECO) build and the metal ECO build share
-this interface. The metal ECO build adds ``CTRL.hold``, which stops drawing and
-decay so that the raster stands still (section Hold). Everything else applies
-to all three builds.
+The frozen build and the late-kit (ECO) build share this interface. A metal
+ECO build, which the current release does not contain, would add
+``CTRL.hold`` to stop drawing and decay so that the raster stands still
+(section Hold). In the released builds ``CTRL[7]`` is reserved and reads 0.
 
 All ports are sampled and driven on the rising edge of their clock. Resets are
 active low and asserted asynchronously.
@@ -165,7 +165,8 @@ Further rules of the write side:
   the end of a written line is discarded and not counted;
 - when a carried field start meets a line with a field start of its own, the
   line's own flag and parity are written;
-- ``CTRL.mode`` is still taken at the field start of a line that is dropped;
+- ``CTRL.mode`` is still taken at the field start of a line that is dropped
+  or not written because ``CTRL.enable`` is 0;
 - a field start on a line that is not written because ``CTRL.enable`` is 0 is
   not carried.
 
@@ -314,6 +315,8 @@ driven from flip-flops that load at edge n+7, so the display controller
 samples the word at edge n+8. The latency is therefore exactly 8 cycles, and a
 request can be accepted at every edge. ``disp_data`` is 0 while ``disp_valid``
 is 0. A request while ``disp_ready`` is low is ignored and returns nothing.
+A request whose word has not been driven when ``rst_core_n`` is asserted is
+not answered.
 
 ``CTRL.hold`` has no effect on readout.
 
@@ -399,6 +402,7 @@ Reserved bits read 0.
      - RO
      -
      - [0] sweep_active (running or pending), [1] stream_idle, [2] core_ready
+       (as ``disp_ready``)
    * - 0x01C
      - ``OVERFLOW_COUNT``
      - RO
@@ -418,7 +422,8 @@ Reserved bits read 0.
      - ``STALL_CYCLES``
      - RO
      - 0
-     - core cycles in which a partition's almost-full held the stream
+     - core cycles in which a chunk was ready and a partition's almost-full
+       held it
    * - 0x02C
      - ``FIFO_LEVEL``
      - RO
@@ -453,7 +458,8 @@ While a domain is in reset, ``STATUS`` reads as follows:
        reads 1 from 16 ``clk_fab`` cycles after ``rst_vid_n`` falls until
        video returns
    * - ``rst_fab_n``
-     - 0, as every read while the slave is in reset
+     - 0, as every read while the slave is in reset. A read in the first four
+       ``clk_fab`` cycles after the release may still return 0
 
 When the core leaves reset the automatic clear is still pending, so with no
 video ``STATUS`` reads 0x3 (``sweep_active`` and ``stream_idle``) until the clear
@@ -482,7 +488,8 @@ Configuration crossing
 
 A ``COMMAND`` write reaches the core (and, for clear_counters, the video
 domain) within 64 ``clk_fab`` cycles, by the same transfers as the
-configuration.
+configuration. A ``COMMAND`` written less than 64 ``clk_fab`` cycles before
+``rst_fab_n`` is asserted may be lost.
 
 ``CTRL``, ``H_SCALE``, ``LUMA``, ``CHROMA`` and ``TIMER_PERIOD`` are sent to
 ``clk_core`` (and ``CTRL.enable`` and ``CTRL.mode`` also to ``clk_vid``) by
@@ -521,7 +528,9 @@ clock) and each partition resynchronizes ``rst_core_n`` itself. In
 ``test_mode`` the synchronizers are bypassed. Each reset must be held low for
 at least 200 ns, which is four ``clk_fab`` cycles through a two-stage
 synchronizer with margin, and longer than any clock needs to see the far side
-of a crossing go into reset.
+of a crossing go into reset. Every clock must run at its rated frequency while
+any reset is low. At other times ``clk_vid`` may stop, as on a dead input, and
+transfers to the video domain then wait until it runs again.
 
 .. list-table::
    :header-rows: 1
@@ -534,10 +543,11 @@ of a crossing go into reset.
        (not counted) and restarts at the first line start after the core is
        back. Chunk counters and the high-water mark return to 0. The core's
        configuration returns to its reset values until the next transfer
-       arrives. Pending sweeps are lost and the automatic clear erases the
-       raster. ``disp_ready`` is low until that clear ends. AHB access goes
-       on, and a ``COMMAND.clear_raster`` written while the core is in reset
-       is discarded.
+       arrives. Pending sweeps are lost, and a ``COMMAND.clear_raster`` that
+       has not started its sweep when the reset is asserted, or that is
+       written while the core is in reset, is discarded. The automatic clear
+       erases the raster, and ``disp_ready`` is low until that clear ends. AHB
+       access goes on.
    * - ``rst_vid_n``
      - The write side is reset and ``OVERFLOW_COUNT`` returns to 0. The read
        side flushes the FIFO and discards every word and point not yet
@@ -547,8 +557,10 @@ of a crossing go into reset.
    * - ``rst_fab_n``
      - The registers return to their reset values, and these are sent to the
        core and video domains, so drawing stops at the next line start
-       (``CTRL.enable`` is 0). Counter snapshots read 0 until the next
-       transfer. Counters in the other domains are not reset.
+       (``CTRL.enable`` is 0). No line that starts after the video side sees
+       the fabric side in reset (a few ``clk_vid`` cycles) is written.
+       Counter snapshots read 0 until the next transfer. Counters in the
+       other domains are not reset.
 
 In the metal ECO build each reset alone does the following with hold:
 
@@ -577,8 +589,8 @@ In the metal ECO build each reset alone does the following with hold:
 A domain leaves reset at the second edge of its clock after its reset pin
 rises. The first accesses after a reset are served as follows:
 
-- the AHB slave ignores address phases at those two ``clk_fab`` edges and
-  accepts one at the third;
+- the AHB slave ignores address phases at those two ``clk_fab`` edges, where
+  a read returns 0, and accepts one at the third;
 - the write side accepts the first line start that arrives once both FIFO
   sides are out of reset and the configuration has arrived (at most 64
   ``clk_fab`` cycles after the later reset ends); a line that starts earlier
