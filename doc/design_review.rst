@@ -265,7 +265,9 @@ of the clock gating for the idle target.
      - ``idle``, which checks every readout word
 
 The release 1.2 plan (spare cells in both levels, and ``CTRL.hold`` made on the late-kit top
-by a metal-only ECO) was reviewed in the same way, and M1 to M5 are its findings.
+by a metal-only ECO) was reviewed in the same way, and M1 to M5 are its findings. The current
+release builds neither the top's spares nor the metal ECO, so the ``hold`` run named below is
+in the patched testbench of commit d3eb825, where CI runs it, and not in the current CI.
 
 .. list-table::
    :header-rows: 1
@@ -286,9 +288,10 @@ by a metal-only ECO) was reviewed in the same way, and M1 to M5 are its findings
        tied. The change is routed in a session that holds every untouched net; antennas are
        fixed by layer jumpers; no cell is placed, resized or removed and no filler or diode is
        added.
-     - ``signoff run signoff/rast_top-metal.toml`` with ``[frozen]`` keeping base layers, clock
-       tree, ports, pins, pin order and outline, and the rerouted-net figure against the list of
-       touched nets. Not run yet: the metal ECO build does not exist yet.
+     - ``signoff run signoff/rast_top-metal.toml`` (at commit d3eb825) with ``[frozen]`` keeping
+       base layers, clock tree, ports, pins, pin order and outline, and the rerouted-net figure
+       against the list of touched nets. Not run: the current release has no spares in the top
+       and builds no metal ECO.
    * - M2
      - Hold taken at the mapper's line start but applied at chunk issue, nine registers later,
        gates the tail of the line in which it is set and draws the tail of a held line on
@@ -320,8 +323,9 @@ by a metal-only ECO) was reviewed in the same way, and M1 to M5 are its findings
      - The count is set per region: at least four flops and 24 gates within 150 um of each
        unit (doc/plan.rst, spare cells), by clusters of two flops and twelve gates placed in
        pairs.
-     - ``make part-check-spares`` (CI) and ``make top-check-spares`` on the placed databases,
-       ``make eco-spares`` on the ECO build.
+     - ``make part-check-spares`` (CI) on the placed partition and ``make eco-spares`` on the
+       ECO build's partition. The top places no spares in the current release, so the top's
+       count is not met (``make top-check-spares`` at commit d3eb825).
    * - M5
      - A core reset alone while hold is 1 returns the core's copy to 0 until the configuration
        word is sent again; a line start in that window draws a line after the clear, which never
