@@ -78,3 +78,8 @@ rast_top make signoff 994da6f (dev16 spares),,,,594,21,,36 clusters 648 spare ce
 rast_top global route dev17 (623a6b6 on dev16 floorplan and views),,,,158,,,42 clusters; 3 repeaters over a partition moved to the mouth; no overflow on the north edge; east end about 50 on spare ties and display nets
 rast_top global route dev18 (dev17 with an east-end spare keep-out of 200 um; not taken),,,,179,,,east end clear; crossing and mouth overflow rose
 rast_top detailed route dev17 (623a6b6),,,,,25-44,,first route 12 violations after 64 iterations; after antenna repair 25 to 44 after about 45 iterations; not converged when recorded
+rast_partition make signoff steps 9f6c7ac (rel14),0.122,,0.081,0,0,370967,make part-final and make signoff-partition in /var/cache/rel14 (clone of 9f6c7ac; partition inputs as at d3eb825): SIGNOFF PASS rast_partition; part-eco BANNED CELLS PASS (17829 kept 100.00%)
+rast_top global route 9f6c7ac (rel14 first try),,,,2852,,,FIFO_LEVEL change; decay sequencer drawn to the south arm and the channel; setup estimate -4.72 ns before repair; stopped
+rast_top global route exp1 (HEAD flow on RTL before the change),,,,85,,,same views; setup estimate -1.42 ns before repair; stopped at global route
+rast_top global route exp3 (sequencer held),,,,193,,,39 sequencer registers and gate held in the FIFO pin band during global placement; taken (ef7f296)
+rast_top global route exp5 (sequencer and centre registers held),,,,852,,,busy and sweep registers also held in the west arm; not taken
