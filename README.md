@@ -15,31 +15,24 @@ chip integration.
 
 ## Status
 
-**Release 1.2, in progress.** Both levels now place spare clusters after global placement
-(two scan flops and twelve gates each, on the domain's free-running clock, reset and scan
-chain, inputs tied; `doc/plan.rst`, section "Spare cells"), and the hold bit (`CTRL[7]`) exists
-as patches under `eco/hold/` for a metal-only ECO on the late-kit top (section "Hold by
-metal-only ECO"). What has run so far:
+**FIFO_LEVEL change, in progress.** `FIFO_LEVEL` could read a level above its high-water mark:
+the mark followed the registered level one edge late and a clear set it to 0 with words stored.
+Both registers now load from the same next level (`rtl/top/rast_video_fifo_read.sv`), and the
+testbench run `fifo_level` reads the register at every `clk_fab` edge through both cases (it fails
+on the RTL before the change). This is an RTL change after freeze, carried into both builds by a
+new run, which has not yet been signed off:
 
-- Development build dev16 (`make signoff` at 994da6f, build folder seeded with the partition
-  built at that commit's settings): SIGNOFF PASS for `rast_partition` and `rast_partition-eco`
-  with 20 clusters (360 spare cells, 40 spare flops), every spare kept at its master and place by
-  the late-kit ECO. The top's first global route overflowed by 594 units (release 1.1: 131),
-  269 of them on one scan input net detoured along the die's north edge (`runs/spares.rst`).
-- Development build dev17 (top from dev16's floorplan and partition views at 623a6b6, which
-  moves a repeater that placement left over a partition to the channel's mouth): first global
-  route 158 units, none on the north edge, still above 131 and listed in `signoff/pending`.
-  Its detailed route had not converged when these records were written (12 violations after
-  the first 64 iterations, 25 to 44 after the antenna repair's route); its sign-off, the
-  late-kit top and the metal ECO on it did not run (`runs/spares.rst`).
-- The metal build's bench on the patched RTL: `signoff run signoff/rast_top-metal.toml --only
-  lock,design,bench,coverage` and `--only mutants` pass (`make bench-metal`, in CI). The ECO
-  machinery (`flow/metal/`, `make top-metal`) was proved on a stand-in of release 1.1's late-kit
-  top (`runs/metal_eco.rst`). `make signoff` now also builds the metal ECO top after the late-kit
-  top, checks that `signoff/rast_top-metal.toml` names the spares and touched-net count of its
-  mapping, and runs its sign-off and `make own-checks-metal`; `make handoff` writes its views.
-  None of this has run on a late-kit top with spares yet, and `rast_top-metal` has not been
-  signed off.
+- The partition is unchanged. Its steps of that run (`make part-final`, `make signoff-partition`,
+  `make part-eco` at 9f6c7ac) gave SIGNOFF PASS for `rast_partition` (setup +0.122 ns, hold
+  +0.081 ns) and kept every cell in the late-kit ECO.
+- The top's first build with the change overflowed by 2,852 units at the first global route:
+  timing-driven placement took the decay sequencer to the crossing. The flow now holds the
+  sequencer's registers in the strip during global placement (`flow/rast_top/sequencer_place.tcl`,
+  `runs/top_route.rst`). The top's detailed route and sign-off are open (`runs/top_route.rst`).
+- The top places no spare clusters in this release (with them the top did not route, dev17 in
+  `runs/spares.rst`), and the hold bit's metal ECO, which needs them, is outside make and CI. Its
+  patches, scripts and configuration stay in `eco/hold/` and `flow/metal/` and run at commit
+  d3eb825, where `make signoff` builds it and CI runs its bench. The partition keeps its spares.
 
 The released design is release 1.1, below.
 
@@ -126,7 +119,7 @@ the slow and fast corners), scan flops, clock gates, 5% derates and the uncertai
 
 This is what `.ci/run` calls on a clean checkout. It checks the reference model and the
 generated test cases, runs `signoff run --only lock,design,bench,coverage` at both
-levels, on the metal ECO build's patched RTL too, and `--only mutants` at the top, takes the
+levels and `--only mutants` at the top, takes the
 partition through global and detailed placement, holds the placed partition to its
 constraints, macros, supplies, spare plan and floorplan targets, and runs early sign-off on
 the placed partition and on the synthesized top.
@@ -140,18 +133,13 @@ power ratio, the scan simulation of both levels and the clock gate closing check
 routed netlists (`make gate-check`). It
 then runs the ECO of the kit's late update on both frozen databases (`make part-eco`,
 `make top-eco`), signs off the ECO build (`rast_partition-eco`, `rast_top-eco`) and runs
-the same checks on it with the banned-instance count (`make own-checks-eco`). Last it makes
-the hold bit's metal-only ECO on the late-kit top (`make metal-synth`, `make top-metal`), signs
-off `rast_top-metal` and runs the late-kit build's checks on it with the patched bench and the
-used spares (`make own-checks-metal`). The steps
+the same checks on it with the banned-instance count (`make own-checks-eco`). The steps
 form a graph on fixed cores (top flow 0-7, ECO 8-11, sign-off 12-14), so the partition's
 branch runs beside the top's, and a failed branch leaves the others running.
-At commit 13daa20 (release 1.1, without the metal build) it took 2 hours 50 minutes from an
-empty build folder; the metal build's steps have not yet run in it.
+At commit 13daa20 (release 1.1) it took 2 hours 50 minutes from an empty build folder.
 
 `make handoff` (after `make signoff`) writes the views for chip integration from the final
-databases of the three builds (frozen, late-kit ECO and metal ECO; the metal build's partition
-is the late-kit one) and both levels: GDS, LEF abstract, Liberty and SPEF per corner,
+databases of both builds (frozen and late-kit ECO) and both levels: GDS, LEF abstract, Liberty and SPEF per corner,
 Verilog netlists, SDC per mode (for the top also a chip-level SDC that needs no netlist) and the
 pin order, and reads each one back. The top also gets a min Liberty view per corner for hold.
 The SPEF is taken from the sign-off runs in `build/signoff` (extracted anew where none is
@@ -178,8 +166,8 @@ The views are built, not committed; `doc/integration.rst` describes them.
 | `tb/` | the top-level testbench, which also tests the partitions where they stand |
 | `model/` | reference model, its self-test, and the generator of `tests/cases/` |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | ORFS configurations and hook scripts by level; `common/spares.tcl` places the spare clusters; `eco/` the late kit ECO; `metal/` the metal-only ECO |
-| `eco/hold/` | the hold bit's RTL and testbench patches for the metal ECO build |
+| `flow/` | ORFS configurations and hook scripts by level; `common/spares.tcl` places the partition's spare clusters; `eco/` the late kit ECO; `metal/` the metal-only ECO (outside make; runs at d3eb825) |
+| `eco/hold/` | the hold bit's RTL and testbench patches, and the metal ECO build's sign-off configuration (outside make; run at d3eb825) |
 | `scripts/` | outline derivation, utilization, placed-database, spare and floorplan checks, flat timing, timing views against flat timing, insertion, idle power, scan simulation, clock gate closing check, four-state run, TopMetal2 check |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, pending items |
 | `runs/` | table of runs and a record of each run that decided something |
