@@ -1,21 +1,20 @@
 # DECAY SEQUENCER IN THE STRIP
-# The sequencer's registers are held on the strip's east side south of the FIFO while global
-# placement runs. Its fan-in comes from the strip and only its busy and sweep registers face the
-# partitions, but timing-driven placement weighs both ends alike: after the FIFO_LEVEL change (a
-# few gates elsewhere in the strip) it took the running, raised, ready and timer registers to the
-# south arm beside the crossing and strung the command registers along the horizontal channel,
-# and the first global route overflowed by 2,852 units against 85 for the same flow before the
-# change. Held in the FIFO's pin band instead, the sequencer pushed the FIFO's read-side and
-# mapper registers west of the macro, and the detailed router was left with shorts on Metal5 over
-# it. The registers are fixed here in a grid and released by gp_attach.tcl, since the tree
-# builder stops on a fixed sink.
+# The sequencer's registers are held in the band between the FIFO's pins and the array, south of
+# the channel's mouth, while global placement runs. Its fan-in comes from the strip and only its
+# busy and sweep registers face the partitions, but timing-driven placement weighs both ends
+# alike: after the FIFO_LEVEL change (a few gates elsewhere in the strip) it took the running,
+# raised, ready and timer registers to the south arm beside the crossing and strung the command
+# registers along the horizontal channel, the nets between the arms rose by about 40 and the
+# first global route overflowed by 2,852 units against 85 for the same flow before the change.
+# The registers are fixed here in a grid and released by gp_attach.tcl, since the tree builder
+# stops on a fixed sink.
 source [file dirname [info script]]/geometry.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set layout [rast_layout]
 set strip [dict get $layout strip]
-lassign [dict get $layout fifo] fifo_x fifo_y
+set south [dict get $layout height]
 set ::rast_sequencer_held {}
 
 foreach inst [$block getInsts] {
@@ -31,7 +30,7 @@ foreach inst [$block getInsts] {
 
 set x0 [expr {$strip - $::env(RAST_SEQUENCER_BAND)}]
 set x1 [expr {$strip - 5.0}]
-set y1 [expr {$fifo_y - $::env(RAST_SEQUENCER_GAP)}]
+set y1 [expr {$south - $::env(RAST_SEQUENCER_GAP)}]
 set pitch_x 12.0
 set pitch_y 7.56
 set columns [expr {int(($x1 - $x0) / $pitch_x)}]
