@@ -83,3 +83,5 @@ rast_top global route 9f6c7ac (rel14 first try),,,,2852,,,FIFO_LEVEL change; dec
 rast_top global route exp1 (HEAD flow on RTL before the change),,,,85,,,same views; setup estimate -1.42 ns before repair; stopped at global route
 rast_top global route exp3 (sequencer held),,,,193,,,39 sequencer registers and gate held in the FIFO pin band during global placement; taken (ef7f296)
 rast_top global route exp5 (sequencer and centre registers held),,,,852,,,busy and sweep registers also held in the west arm; not taken
+rast_top global route exp7 (sequencer held south of the FIFO; 6c1be68 withdrawn),,,,1112,,,854 at the crossing and 231 at the mouth; not taken
+rast_top detailed route rel14 ef7f296,,,,193,251,,first route 185 after 64 iterations; after two antenna rounds 251 (178 Metal5 shorts over the FIFO); not converged; no sign-off
