@@ -27,8 +27,11 @@ new run, which has not yet been signed off:
   +0.081 ns) and kept every cell in the late-kit ECO.
 - The top's first build with the change overflowed by 2,852 units at the first global route:
   timing-driven placement took the decay sequencer to the crossing. The flow now holds the
-  sequencer's registers in the strip during global placement (`flow/rast_top/sequencer_place.tcl`,
-  `runs/top_route.rst`). The top's detailed route and sign-off are open (`runs/top_route.rst`).
+  sequencer's registers in the strip during global placement (`flow/rast_top/sequencer_place.tcl`),
+  and the first global route overflows by 193 units, but the detailed route of that top did not
+  converge (251 violations after two antenna rounds, most of them Metal5 shorts over the FIFO).
+  Neither `rast_top` nor `rast_top-eco` has been signed off with the change, and no hand-off
+  views were written (`runs/top_route.rst`).
 - The top places no spare clusters in this release (with them the top did not route, dev17 in
   `runs/spares.rst`), and the hold bit's metal ECO, which needs them, is outside make and CI. Its
   patches, scripts and configuration stay in `eco/hold/` and `flow/metal/` and run at commit
