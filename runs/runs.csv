@@ -86,3 +86,4 @@ rast_top global route exp5 (sequencer and centre registers held),,,,852,,,busy a
 rast_top global route exp7 (sequencer held south of the FIFO; 6c1be68 withdrawn),,,,1112,,,854 at the crossing and 231 at the mouth; not taken
 rast_top detailed route rel14 ef7f296,,,,193,251,,first route 185 after 64 iterations; after two antenna rounds 251 (178 Metal5 shorts over the FIFO); not converged; no sign-off
 rast_top global route exp9 (free placement then sequencer cone moved to the band; not taken),,,,2639,,,2114 at the crossing; the sequencer is not the only cluster that moves
+rast_top global placement exp10 (inclusive strip region for 2339 named cells; not taken),,,,,,,GPL-0301 utilization 282.902% in the region; stopped
