@@ -9,7 +9,7 @@ SIGNOFF ?= signoff
 .PHONY: all ci ci-top ci-partition ci-flow model cases bench bench-partition mutants xcheck clean \
   signoff signoff-partition signoff-top own-checks flat-timing model-timing insertion insertion-partition check-topmetal2 \
   idle-power scan-sim scan-sim-partition scan-sim-top own-checks-eco signoff-partition-eco signoff-top-eco \
-  gate-check gate-check-synth gate-check-rtl
+  gate-check gate-check-synth gate-check-rtl ci-fifo signoff-top-fifo
 
 all: ci
 
@@ -41,31 +41,37 @@ mutants:
 -include flow/handoff/rules.mk
 -include formal/rules.mk
 -include flow/eco/rules.mk
+-include flow/eco/fifo.mk
 
 # CONTINUOUS INTEGRATION
-# The sign-off runs and the partition flow are independent, so they run side by side.
+# The sign-off runs, the FIFO_LEVEL build's bench and the partition flow are independent, so they
+# run side by side.
 ci:
-	$(MAKE) -j 4 model ci-top ci-partition ci-flow
+	$(MAKE) -j 5 model ci-top ci-partition ci-flow ci-fifo
 
 ci-top: bench mutants
 
 ci-partition: bench-partition
 
+ci-fifo: bench-fifo
+
 ci-flow: part-check-placed part-check-spares part-early part-check-floorplan top-early-synth
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then the sign-off runs and the project's own checks. The partition's views for the top are written from its routed database, one corner a session.
-# The ECO of the late kit update then starts from the frozen databases that this run built.
+# The FIFO_LEVEL change then goes into the frozen top by ECO (flow/eco/fifo.mk), and the ECO of the
+# late kit update starts from the frozen partition and that top.
 # The steps form a graph: the partition's sign-off and its ECO run beside the top's flow, on cores of their own (top flow 0-7, ECO 8-11, sign-off runs 12-14).
 # Under -k a failed branch leaves the others running, and the run still ends in failure.
 signoff:
 	$(MAKE) -k -j 3 signoff-steps
 
 SO_STEPS = so-part-final so-views so-top-final so-signoff-partition so-signoff-top so-own-checks \
+  so-fifo-synth so-top-fifo so-signoff-top-fifo so-own-checks-fifo \
   so-part-eco so-top-eco so-signoff-partition-eco so-signoff-top-eco so-own-checks-eco
 .PHONY: signoff-steps $(SO_STEPS)
-signoff-steps: so-signoff-partition so-signoff-top so-own-checks so-signoff-partition-eco so-signoff-top-eco \
-  so-own-checks-eco
+signoff-steps: so-signoff-partition so-signoff-top so-own-checks so-signoff-top-fifo so-own-checks-fifo \
+  so-signoff-partition-eco so-signoff-top-eco so-own-checks-eco
 so-part-final:
 	$(MAKE) part-final
 so-views: so-part-final
@@ -78,9 +84,17 @@ so-signoff-top: so-top-final
 	$(MAKE) signoff-top
 so-own-checks: so-top-final
 	$(MAKE) -k own-checks
+so-fifo-synth: so-views
+	$(MAKE) fifo-synth
+so-top-fifo: so-top-final so-fifo-synth
+	$(MAKE) top-fifo
+so-signoff-top-fifo: so-top-fifo
+	$(MAKE) signoff-top-fifo
+so-own-checks-fifo: so-top-fifo
+	$(MAKE) -k own-checks-fifo
 so-part-eco: so-part-final
 	$(MAKE) part-eco
-so-top-eco: so-top-final so-part-eco
+so-top-eco: so-top-fifo so-part-eco
 	$(MAKE) top-eco
 so-signoff-partition-eco: so-part-eco
 	$(MAKE) signoff-partition-eco
@@ -107,12 +121,15 @@ signoff-top-eco:
 own-checks: xcheck flat-timing insertion check-topmetal2 top-check-floorplan part-check-floorplan part-check-spares top-utilization \
   idle-power scan-sim gate-check model-timing
 
-# The same checks on the ECO build, with its own parasitics (extracted on the updated rules), and the
-# banned-instance count of both levels against their frozen databases. The floorplan checks read the
+# The same checks on the ECO build, with its own parasitics (extracted on the updated rules), the
+# bench with the FIFO_LEVEL change, and the banned-instance count of both levels against their start
+# databases. The floorplan checks read the
 # frozen placement, which the ECO keeps (sign-off's frozen check compares pins and outline).
 own-checks-eco:
+	test -f $(FIFO_SOURCES)/tb/rast_top_tb.sv
 	$(MAKE) -k flat-timing insertion check-topmetal2 idle-power scan-sim gate-check eco-banned eco-spares model-timing \
-	  PART_FINAL=$(ECO_PART_RESULTS) TOP_FINAL=$(ECO_TOP_RESULTS) CHECK_OUT=build/eco/checks MODEL_VIEWS=$(ECO_TOP_VIEWS)
+	  PART_FINAL=$(ECO_PART_RESULTS) TOP_FINAL=$(ECO_TOP_RESULTS) CHECK_OUT=build/eco/checks MODEL_VIEWS=$(ECO_TOP_VIEWS) \
+	  $(FIFO_BENCH)
 
 # The checks read the frozen build, and own-checks-eco points them at the ECO build. A build with a
 # patched bench sets BENCH_DESIGN and BENCH_TESTBENCH, and SCAN_REQUIRE lists flops that must be on

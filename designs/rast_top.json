@@ -25,7 +25,7 @@
     "files": ["tb/rast_top_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "plusargs": ["+test=workload", "+test=throughput", "+test=idle", "+test=gating", "+test=sweeps", "+test=hazards", "+test=registers", "+test=overflow", "+test=reset_alone", "+test=reset_min", "+test=reset_cross", "+test=fifo_level"]
+    "plusargs": ["+test=workload", "+test=throughput", "+test=idle", "+test=gating", "+test=sweeps", "+test=hazards", "+test=registers", "+test=overflow", "+test=reset_alone", "+test=reset_min", "+test=reset_cross"]
   },
   "spec": "doc/plan.rst",
   "model": "model/rast_model.py",

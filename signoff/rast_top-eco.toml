@@ -1,6 +1,6 @@
 include = "signoff/rast_top.limits.toml"
 name = "rast_top-eco"
-design = "designs/rast_top.json"
+design = "designs/rast_top-fifo.json"
 patience = 3
 
 [vars]
@@ -8,7 +8,7 @@ partition = "build/eco/top/views"
 kit = "build/eco/kit"
 
 [files]
-synth = "build/top/results/ihp-sg13g2/rast_top/base/1_2_yosys.v"
+synth = "build/fifo/synth/results/ihp-sg13g2/rast_top/base/1_2_yosys.v"
 odb = "build/eco/top/results/ihp-sg13g2/rast_top/base/6_final.odb"
 gds = "build/eco/top/results/ihp-sg13g2/rast_top/base/6_final.gds"
 
@@ -30,8 +30,9 @@ name = "fast_1p32V_m40C"
 rcx = "$kit/extraction/IHP_rcx_patterns.rules"
 
 # FROZEN DESIGN
+# The late-kit ECO starts from the top with the FIFO_LEVEL change (rast_top-fifo).
 [frozen]
-start = "build/top/results/ihp-sg13g2/rast_top/base/6_final.odb"
+start = "build/fifo/top/results/ihp-sg13g2/rast_top/base/6_final.odb"
 keep = ["ports", "logic", "pins", "pin_order", "outline"]
 
 # MACROS
@@ -187,8 +188,8 @@ reason = "registers are word-aligned, a SEQ and a NONSEQ transfer are served ali
 # EXTRA RUNS
 # The frame timer's count fills only after 2^24 core cycles, about 90 s of CPU. That is too long
 # for the bench's own list, which gate-level simulation repeats eight times, so the mutant draw
-# alone takes it as a run of its own, as in the frozen build's configuration.
+# alone takes it as a run of its own, as in the frozen and FIFO_LEVEL configurations.
 [[extra_bench]]
 top = "rast_top_tb"
-files = ["tb/rast_top_tb.sv"]
+files = ["build/fifo/src/tb/rast_top_tb.sv"]
 plusargs = ["+test=timer_fill"]

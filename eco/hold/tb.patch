@@ -42,7 +42,7 @@ diff -ruN a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
    logic [31:0] register_reset [5] = '{CTRL_RESET, H_SCALE_RESET, LUMA_RESET, CHROMA_RESET, TIMER_RESET};
  
    // Reads every writable register and compares with shadow values.
-@@ -3506,6 +3517,622 @@
+@@ -3371,6 +3382,622 @@
      mark("end of the resets from idle");
    endtask
  
@@ -665,7 +665,7 @@ diff -ruN a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
    // RUN SELECTION
    // Each run has its own initial block. Verilator inlines every timed task
    // into the block that calls it, and with all runs in one block the C++
-@@ -3519,7 +4146,7 @@
+@@ -3384,7 +4011,7 @@
    // enabled. The run takes about 90 s of CPU, so it is kept out of the sign-off bench's list.
    task automatic test_timer_fill();
      longint done;
@@ -674,9 +674,9 @@ diff -ruN a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
      note("timer idle from reset");
      core_cycles(16_779_216);
      note("timer enabled after the count filled");
-@@ -3545,6 +4172,11 @@
+@@ -3409,6 +4036,11 @@
+       "reset_min": watchdog_us = 6000;
        "reset_cross": watchdog_us = 6000;
-       "fifo_level": watchdog_us = 500;
        "timer_fill": watchdog_us = 200000;
 +      "hold_lines": watchdog_us = 3000;
 +      "hold_sweeps": watchdog_us = 3000;
@@ -686,17 +686,17 @@ diff -ruN a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
        default: watchdog_us = 10;
      endcase
      fork
-@@ -3555,7 +4187,8 @@
+@@ -3419,7 +4051,8 @@
        end
      join_none
      if (!(test_name inside {"workload", "throughput", "idle", "gating", "sweeps", "hazards", "registers",
--                            "overflow", "reset_alone", "reset_min", "reset_cross", "fifo_level", "timer_fill"})) begin
-+                            "overflow", "reset_alone", "reset_min", "reset_cross", "fifo_level", "timer_fill",
-+                            "hold_lines", "hold_sweeps", "hold_resets", "hold_gating", "hold"})) begin
+-                            "overflow", "reset_alone", "reset_min", "reset_cross", "timer_fill"})) begin
++                            "overflow", "reset_alone", "reset_min", "reset_cross", "timer_fill", "hold_lines",
++                            "hold_sweeps", "hold_resets", "hold_gating", "hold"})) begin
        fail($sformatf("unknown run %s", test_name));
        run_done = 1'b1;
      end
-@@ -3669,4 +4302,51 @@
+@@ -3525,4 +4158,51 @@
      end
    end
  

@@ -138,17 +138,29 @@ set start_pins [net_pins]
 set full_route [expr {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE) == 1}]
 global_route -start_incremental -allow_congestion
 
-# BANNED CELLS
-# Buffers and inverters take the next drive of their own footprint. A banned delay cell
-# becomes sg13g2_dlygate4sd3_1 where its path keeps the setup margin with the longer delay,
-# and otherwise a pair of sg13g2_buf_2, and hold repair then makes up any shortfall. No
-# allowed scan flop has both an asynchronous set and reset, so an sg13g2_sdfbbp_1 stops the ECO.
-set replacement {
-  sg13g2_buf_1 sg13g2_buf_2
-  sg13g2_inv_1 sg13g2_inv_2
-  sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1
-  sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
-  sg13g2_sdfbbp_1 {}
+# NETLIST PATCH
+# ECO_PATCH names the cones of a functional change (scripts/eco_cone.py), which the first round
+# puts in ahead of its repair. Such an ECO runs on the kit as released, which bars no cell.
+if {[info exists ::env(ECO_PATCH)]} {
+  set replacement {}
+  if {$round == 1} {
+    source [file join [file dirname [info script]] netlist_patch.tcl]
+    rast_netlist_patch $::env(ECO_PATCH)
+    lap "netlist patch"
+  }
+} else {
+  # BANNED CELLS
+  # Buffers and inverters take the next drive of their own footprint. A banned delay cell
+  # becomes sg13g2_dlygate4sd3_1 where its path keeps the setup margin with the longer delay,
+  # and otherwise a pair of sg13g2_buf_2, and hold repair then makes up any shortfall. No
+  # allowed scan flop has both an asynchronous set and reset, so an sg13g2_sdfbbp_1 stops the ECO.
+  set replacement {
+    sg13g2_buf_1 sg13g2_buf_2
+    sg13g2_inv_1 sg13g2_inv_2
+    sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1
+    sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+    sg13g2_sdfbbp_1 {}
+  }
 }
 dict for {banned allowed} $replacement {
   if {$banned ni $::env(DONT_USE_CELLS)} {

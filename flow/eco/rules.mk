@@ -5,7 +5,8 @@ ECO_KIT = $(ECO_WORK)/kit
 ECO_PART_WORK = $(ECO_WORK)/part
 ECO_TOP_WORK = $(ECO_WORK)/top
 ECO_PART_FROZEN ?= build/part/results/ihp-sg13g2/rast_partition/base/6_final.odb
-ECO_TOP_FROZEN ?= build/top/results/ihp-sg13g2/rast_top/base/6_final.odb
+# The top's late-kit ECO starts from the top with the FIFO_LEVEL change (fifo.mk).
+ECO_TOP_FROZEN ?= build/fifo/top/results/ihp-sg13g2/rast_top/base/6_final.odb
 ECO_PART_RESULTS = $(ECO_PART_WORK)/results/ihp-sg13g2/rast_partition/base
 ECO_TOP_RESULTS = $(ECO_TOP_WORK)/results/ihp-sg13g2/rast_top/base
 ECO_TOP_VIEWS = $(ECO_TOP_WORK)/views

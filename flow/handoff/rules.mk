@@ -14,12 +14,14 @@ export RAST_TOP_VIEW_CLOCK_TRANSITION = \
   typ {clk_core {0.036 0.029} clk_fab {0.103 0.080} clk_vid {0.236 0.180}} \
   fast {clk_core {0.024 0.020} clk_fab {0.064 0.053} clk_vid {0.140 0.113}}
 
-HANDOFF_FROZEN_PART ?= build/part/results/ihp-sg13g2/rast_partition/base
-HANDOFF_FROZEN_TOP ?= build/top/results/ihp-sg13g2/rast_top/base
-HANDOFF_FROZEN_VIEWS ?= build/top/views
-HANDOFF_FROZEN_PLATFORM ?= build/top/platform
-HANDOFF_FROZEN_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-HANDOFF_FROZEN_KIT_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef
+# The build on the kit as released is the frozen top with the FIFO_LEVEL change (flow/eco/fifo.mk)
+# and the frozen partition, whose views it keeps.
+HANDOFF_FIFO_PART ?= build/part/results/ihp-sg13g2/rast_partition/base
+HANDOFF_FIFO_TOP ?= build/fifo/top/results/ihp-sg13g2/rast_top/base
+HANDOFF_FIFO_VIEWS ?= build/top/views
+HANDOFF_FIFO_PLATFORM ?= build/top/platform
+HANDOFF_FIFO_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+HANDOFF_FIFO_KIT_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef
 
 HANDOFF_ECO_PART ?= build/eco/part/results/ihp-sg13g2/rast_partition/base
 HANDOFF_ECO_TOP ?= build/eco/top/results/ihp-sg13g2/rast_top/base
@@ -30,15 +32,15 @@ HANDOFF_ECO_KIT_LEF ?= $(HANDOFF_ECO_PLATFORM)/lef
 HANDOFF_ECO_PART_SIGNOFF ?= signoff/rast_partition-eco.toml
 HANDOFF_ECO_TOP_SIGNOFF ?= signoff/rast_top-eco.toml
 
-.PHONY: handoff handoff-frozen handoff-eco
+.PHONY: handoff handoff-fifo handoff-eco
 
-handoff: handoff-frozen handoff-eco
+handoff: handoff-fifo handoff-eco
 
-handoff-frozen:
-	$(HANDOFF) --build frozen --partition $(HANDOFF_FROZEN_PART) --top $(HANDOFF_FROZEN_TOP) \
-	  --views $(HANDOFF_FROZEN_VIEWS) --platform $(HANDOFF_FROZEN_PLATFORM) --rules $(HANDOFF_FROZEN_RULES) \
-	  --kit-lef $(HANDOFF_FROZEN_KIT_LEF) \
-	  --partition-signoff signoff/rast_partition.toml --top-signoff signoff/rast_top.toml
+handoff-fifo:
+	$(HANDOFF) --build fifo --partition $(HANDOFF_FIFO_PART) --top $(HANDOFF_FIFO_TOP) \
+	  --views $(HANDOFF_FIFO_VIEWS) --platform $(HANDOFF_FIFO_PLATFORM) --rules $(HANDOFF_FIFO_RULES) \
+	  --kit-lef $(HANDOFF_FIFO_KIT_LEF) \
+	  --partition-signoff signoff/rast_partition.toml --top-signoff signoff/rast_top-fifo.toml
 
 # The ECO build is handed off once its databases exist. With neither there the target says so
 # and passes, and with one of them missing it fails.

@@ -90,9 +90,6 @@ export RAST_CHANNEL_VERTICAL_WINDOW = 420
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/gp_detach.tcl
 export RAST_GP_DETACH_FANOUT = 32
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/gp_attach.tcl
-# The decay sequencer's registers are held in the FIFO's pin band for global placement (sequencer_place.tcl), in um from the array and from the horizontal channel.
-export RAST_SEQUENCER_BAND = 55
-export RAST_SEQUENCER_GAP = 80
 # The core reset's synchronizer sits within this depth of the crossing in the north arm (reset_place.tcl).
 export RAST_RESET_ARM_DEPTH = 60
 # Nets above this many loads get a buffer for each arm of the crossing that they reach (arm_split.tcl).

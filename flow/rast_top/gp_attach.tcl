@@ -1,7 +1,6 @@
-# Puts back the clock and reset pins that gp_detach.tcl took off for global placement, releases the
-# decay sequencer's registers (sequencer_place.tcl), moves the core reset's synchronizer beside the
-# crossing, stitches the scan chains, and splits the nets that span the crossing's arms
-# (arm_split.tcl).
+# Puts back the clock and reset pins that gp_detach.tcl took off for global placement, moves the
+# core reset's synchronizer beside the crossing, stitches the scan chains, and splits the nets that
+# span the crossing's arms (arm_split.tcl).
 set block [ord::get_db_block]
 set count 0
 foreach entry $::rast_gp_detached {
@@ -18,9 +17,6 @@ if {$count != [llength $::rast_gp_detached]} {
   error "gp_attach: put back $count of [llength $::rast_gp_detached] pins"
 }
 puts "gp_attach: $count clock and reset pins back on their nets"
-foreach inst $::rast_sequencer_held {
-  $inst setPlacementStatus PLACED
-}
 source [file dirname [file normalize [info script]]]/reset_place.tcl
 source [file dirname [file normalize [info script]]]/../common/scan_stitch.tcl
 source [file dirname [file normalize [info script]]]/arm_split.tcl

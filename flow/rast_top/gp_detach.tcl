@@ -36,4 +36,3 @@ foreach net [$block getNets] {
   }
 }
 puts [format "gp_detach: %d pins off %d nets for global placement" [llength $::rast_gp_detached] $nets]
-source [file dirname [file normalize [info script]]]/sequencer_place.tcl
