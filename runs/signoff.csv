@@ -6,19 +6,19 @@ rast_partition,bench_idle_from_ns,299157
 rast_partition,bench_idle_to_ns,640830
 rast_partition,bench_overflow_count,0
 rast_partition,bench_span_rate_permille,998
-rast_partition,cell_area_um2,362368
+rast_partition,cell_area_um2,370967
 rast_partition,core_area_um2,2.58675e+06
 rast_partition,die_area_um2,2.61428e+06
 rast_partition,excepted_endpoints,86
 rast_partition,exceptions,11
-rast_partition,hold_slack_ns,0.101211
+rast_partition,hold_slack_ns,0.081026
 rast_partition,max_delays_ns,13
 rast_partition,period_ns,9.708
-rast_partition,power_mw,18.4327
-rast_partition,setup_slack_ns,0.130884
+rast_partition,power_mw,19.7175
+rast_partition,setup_slack_ns,0.121979
 rast_partition,synth_cells,17174
-rast_partition,timed_endpoints,14407
-rast_partition,wire_length_um,1.17183e+06
+rast_partition,timed_endpoints,14527
+rast_partition,wire_length_um,1.19756e+06
 rast_partition-eco,bench_cycles,184796
 rast_partition-eco,bench_fifo_high_water_both,68
 rast_partition-eco,bench_fifo_high_water_waveform,2
@@ -26,19 +26,19 @@ rast_partition-eco,bench_idle_from_ns,299157
 rast_partition-eco,bench_idle_to_ns,640830
 rast_partition-eco,bench_overflow_count,0
 rast_partition-eco,bench_span_rate_permille,998
-rast_partition-eco,cell_area_um2,368726
+rast_partition-eco,cell_area_um2,377470
 rast_partition-eco,core_area_um2,2.58675e+06
 rast_partition-eco,die_area_um2,2.61428e+06
 rast_partition-eco,excepted_endpoints,86
 rast_partition-eco,exceptions,11
-rast_partition-eco,hold_slack_ns,0.10233
+rast_partition-eco,hold_slack_ns,0.096485
 rast_partition-eco,max_delays_ns,13
 rast_partition-eco,period_ns,9.708
-rast_partition-eco,power_mw,18.6026
-rast_partition-eco,setup_slack_ns,0.148736
+rast_partition-eco,power_mw,19.926
+rast_partition-eco,setup_slack_ns,0.094551
 rast_partition-eco,synth_cells,17174
-rast_partition-eco,timed_endpoints,14407
-rast_partition-eco,wire_length_um,1.1746e+06
+rast_partition-eco,timed_endpoints,14527
+rast_partition-eco,wire_length_um,1.20259e+06
 rast_top,bench_cycles,184796
 rast_top,bench_fifo_high_water_both,68
 rast_top,bench_fifo_high_water_waveform,2

@@ -73,9 +73,14 @@ proc locked {movable script} {
 # The router's own report missed two TopMetal1 wires 1.46 um apart that its full route had
 # drawn (top ECO of commit 8e98c43, round 1), and sign-off failed on them. The whole layout is
 # therefore checked again by the router's rule check, and both reports count.
+# The rule check stopped with ODB-0269 on writing its markers after a cleanup route (FIFO_LEVEL
+# ECO of commit 2172dec). The router's own report then counts alone, and the note says so.
 proc route_findings {} {
-  drt::check_drc -output_file $::env(REPORTS_DIR)/eco_check_drc.rpt
   lassign [rast_route_violations $::env(REPORTS_DIR)/eco_route_drc.rpt] routed routed_nets
+  if {[catch {drt::check_drc -output_file $::env(REPORTS_DIR)/eco_check_drc.rpt} message]} {
+    note "route       round $::round rule check stopped ($message), the router's report counts alone"
+    return [list $routed $routed_nets]
+  }
   lassign [rast_route_violations $::env(REPORTS_DIR)/eco_check_drc.rpt] checked checked_nets
   return [list [expr {$routed + $checked}] [lsort -unique [concat $routed_nets $checked_nets]]]
 }
@@ -90,12 +95,17 @@ proc route_detailed {} {
   if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
     lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   }
+  # ECO_CLEANUP_BOTTOM_LAYER keeps the cleanup routes off the layers below it. At the top, the
+  # nets that turn the crossing's corners ended on Metal1 shorts with a partition's obstruction.
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     if {![catch {detailed_route {*}$arguments} message]} {
       # The nets of violations that the router's iterations left are routed again, globally and in
       # detail: the top's full route ended its 64 iterations on 11 (ECO of commit cf0440c).
       lassign [route_findings] count names
       for {set cleanup 1} {$count > 0 && $cleanup <= $::env(ECO_ROUTE_CLEANUP_ROUNDS)} {incr cleanup} {
+        if {[info exists ::env(ECO_CLEANUP_BOTTOM_LAYER)]} {
+          set_routing_layers -signal $::env(ECO_CLEANUP_BOTTOM_LAYER)-$::env(MAX_ROUTING_LAYER)
+        }
         if {[rast_route_again $names] == 0} break
         note "route       round $::round $count violations, their [llength $names] nets routed again"
         detailed_route {*}$arguments

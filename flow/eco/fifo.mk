@@ -51,13 +51,15 @@ fifo-patch:
 
 # ECO ON THE FROZEN TOP
 # Round 1 puts the patch into a copy of the frozen top's final database and repairs it, and every
-# round routes what it changed, as the late-kit ECO does, on the kit as released. The frozen
+# round routes what it changed, as the late-kit ECO does, on the kit as released. The frozen top's
+# route ends on Metal1 shorts of two nets that turn the crossing's corners over a partition, so
+# the cleanup routes of violating nets keep to Metal2 and above. The frozen
 # partition and its views stay as they are.
 FIFO_TOP_CPUS ?= 0-7
 FIFO_TOP_FLOW = taskset -c $(FIFO_TOP_CPUS) $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/rast_top/config.mk WORK_HOME=$(FIFO_TOP_WORK) TOP_BUILD=$(FIFO_TOP_WORK) \
   PARTITION_VIEWS=$(TOP_VIEWS) PLATFORM_DIR=$(TOP_WORK)/platform NUM_CORES=8 ECO_ANTENNA_ROUNDS=2 ECO_FULL_ROUTE=1 \
-  ECO_FULL_ROUTE_NETS=1000 ECO_PATCH=$(FIFO_PATCH)
+  ECO_FULL_ROUTE_NETS=1000 ECO_PATCH=$(FIFO_PATCH) ECO_CLEANUP_BOTTOM_LAYER=Metal2
 
 top-fifo: fifo-patch
 	test -f $(TOP_RESULTS)/6_final.odb

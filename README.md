@@ -122,7 +122,8 @@ the slow and fast corners), scan flops, clock gates, 5% derates and the uncertai
 
 This is what `.ci/run` calls on a clean checkout. It checks the reference model and the
 generated test cases, runs `signoff run --only lock,design,bench,coverage` at both
-levels and `--only mutants` at the top, takes the
+levels and on the FIFO_LEVEL build's patched sources (`make bench-fifo`) and `--only mutants`
+at the top, takes the
 partition through global and detailed placement, holds the placed partition to its
 constraints, macros, supplies, spare plan and floorplan targets, and runs early sign-off on
 the placed partition and on the synthesized top.
@@ -133,16 +134,19 @@ levels and then the project's own checks (`make own-checks`): the four-state RTL
 flat timing and clock insertion across the levels, the Liberty views against flat timing
 (`make model-timing`), the TopMetal2 check, the floorplan and utilization checks, the idle
 power ratio, the scan simulation of both levels and the clock gate closing check on the
-routed netlists (`make gate-check`). It
-then runs the ECO of the kit's late update on both frozen databases (`make part-eco`,
-`make top-eco`), signs off the ECO build (`rast_partition-eco`, `rast_top-eco`) and runs
-the same checks on it with the banned-instance count (`make own-checks-eco`). The steps
+routed netlists (`make gate-check`). It then puts the FIFO_LEVEL change into the frozen top
+by ECO (`make fifo-synth`, `make top-fifo`), signs that build off (`rast_top-fifo`) and runs
+the same checks on it with the patched bench and RTL (`make own-checks-fifo`). Last, it runs
+the ECO of the kit's late update on the frozen partition and the FIFO_LEVEL top (`make
+part-eco`, `make top-eco`), signs off the ECO build (`rast_partition-eco`, `rast_top-eco`)
+and runs the same checks on it with the banned-instance count (`make own-checks-eco`). The steps
 form a graph on fixed cores (top flow 0-7, ECO 8-11, sign-off 12-14), so the partition's
 branch runs beside the top's, and a failed branch leaves the others running.
 At commit 13daa20 (release 1.1) it took 2 hours 50 minutes from an empty build folder.
 
 `make handoff` (after `make signoff`) writes the views for chip integration from the final
-databases of both builds (frozen and late-kit ECO) and both levels: GDS, LEF abstract, Liberty and SPEF per corner,
+databases of both builds that carry the FIFO_LEVEL change (`fifo`, on the kit as released, and
+the late-kit ECO `eco`) and both levels: GDS, LEF abstract, Liberty and SPEF per corner,
 Verilog netlists, SDC per mode (for the top also a chip-level SDC that needs no netlist) and the
 pin order, and reads each one back. The top also gets a min Liberty view per corner for hold.
 The SPEF is taken from the sign-off runs in `build/signoff` (extracted anew where none is
@@ -169,9 +173,10 @@ The views are built, not committed; `doc/integration.rst` describes them.
 | `tb/` | the top-level testbench, which also tests the partitions where they stand |
 | `model/` | reference model, its self-test, and the generator of `tests/cases/` |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | ORFS configurations and hook scripts by level; `common/spares.tcl` places the partition's spare clusters; `eco/` the late kit ECO; `metal/` the metal-only ECO (outside make; runs at d3eb825) |
+| `flow/` | ORFS configurations and hook scripts by level; `common/spares.tcl` places the partition's spare clusters; `eco/` the late kit ECO and the FIFO_LEVEL ECO (`fifo.mk`, `netlist_patch.tcl`); `metal/` the metal-only ECO (outside make; runs at d3eb825) |
+| `eco/fifo_level/` | the FIFO_LEVEL change's RTL and testbench patches and the registers whose cones it changes |
 | `eco/hold/` | the hold bit's RTL and testbench patches, and the metal ECO build's sign-off configuration (outside make; run at d3eb825) |
-| `scripts/` | outline derivation, utilization, placed-database, spare and floorplan checks, flat timing, timing views against flat timing, insertion, idle power, scan simulation, clock gate closing check, four-state run, TopMetal2 check |
+| `scripts/` | the ECO's cone patch (`eco_cone.py`), outline derivation, utilization, placed-database, spare and floorplan checks, flat timing, timing views against flat timing, insertion, idle power, scan simulation, clock gate closing check, four-state run, TopMetal2 check |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, pending items |
 | `runs/` | table of runs and a record of each run that decided something |
 | `doc/` | specification, interface, review table, integration notes |
