@@ -34,6 +34,60 @@ On a placed copy of the frozen top the patch adds 233 cells, removes 59 dead one
 the cone of every other register, every output port and every hard-block input as it was
 (a structural comparison of ``write_verilog`` before and after).
 
+The frozen top's shorts
+-----------------------
+
+The frozen top ends its detailed route on 24 Metal1 shorts with partitions 3 and 1, on two
+nets that turn a corner of the crossing (``runs/top_route.rst``, "The frozen top without the
+change"). The ECO's first round routes the changed nets and the nets of the frozen top's
+violations, and the first tries did not clear them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO run (round 1)
+     - after the route
+     - after the cleanup rounds
+   * - incremental route, cleanup as in the late-kit ECO (2172dec)
+     - 8, all on ``net4851``
+     - stopped in the second cleanup: ``drt::check_drc`` failed with ODB-0269 on writing its
+       markers
+   * - cleanup routes with the signal layers set to Metal2 and above (6ef87e4, withdrawn)
+     - 8
+     - 12, then 22, still on Metal1 inside partition 3, so the router's layers were not what
+       put the wires there
+
+``net4851`` runs from a repeater in the vertical channel 56 um north of the crossing to one in
+the horizontal channel 418 um east of it, and the guides took it across the corner of
+partition 3. The ECO now gives both nets a repeater at the crossing's centre
+(``flow/eco/crossing_repeaters.tcl``, nets in ``eco/fifo_level/crossing_nets.txt``), so that
+each part runs along one channel. ``drt::check_drc`` failing in a cleanup round is caught, and
+the router's report then counts alone.
+
+With the repeaters the ECO's rounds routed clean (0 violations in each round), kept 13,850 of
+the frozen top's 13,909 standard cells in place (99.58%), and the sign-off checks that had run
+when it was stopped passed (equiv, frozen, antenna, placement, crossings, structure, grid).
+Flat timing (``make own-checks-fifo``) then failed at the slow corner:
+
+.. code-block:: text
+
+   func   slow    -0.082    0.252  ...  FAIL negative max slack
+   Startpoint: u_stream.u_fifo.u_read.write_gray_seen[9]$_DFF_PN0_
+   Endpoint: u_stream.u_fifo.u_read.high_water[2]$_DFFE_PN0P_
+   ... eco_fifo_c134/Y (sg13g2_nand3_1)  slew 0.883  delay 0.973 ...
+   11.921 data arrival time, 11.840 data required time
+
+The new cone is the longest path of the strip (the write pointer's Gray-to-binary chain, the
+subtractor, the compare and the mark's multiplexer, 9.2 ns of data path), and it came at
+synthesis sizes. The ECO's own timing, with the flow's SDC on its extraction, agreed (-0.078 ns
+after round 3), but each round's repair, which judges the nets it changes from estimates, had
+reported the path fixed (``final ... WNS 0.057`` against a margin of 0.05 ns in round 2). Freeing
+repair from keeping each cell's footprint (``ECO_MATCH_FOOTPRINT=0``) gave the same changes in
+every round, so the footprint was not what held it. The FIFO_LEVEL ECO now repairs setup to a
+margin of 0.25 ns (``ECO_SETUP_MARGIN`` in ``flow/eco/fifo.mk``) and keeps the free footprint;
+the late-kit ECO keeps its settings.
+
+
 Seen to fail
 ------------
 

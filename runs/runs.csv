@@ -88,3 +88,5 @@ rast_top detailed route rel14 ef7f296,,,,193,251,,first route 185 after 64 itera
 rast_top global route exp9 (free placement then sequencer cone moved to the band; not taken),,,,2639,,,2114 at the crossing; the sequencer is not the only cluster that moves
 rast_top global placement exp10 (inclusive strip region for 2339 named cells; not taken),,,,,,,GPL-0301 utilization 282.902% in the region; stopped
 rast_top global placement exp10b (strip region with every strip cell; not taken),,,,,,,region overflow 1.1055 from iteration 500; timing repair stopped on RSZ-2008; no global route
+rast_top global route frozen (2172dec flow; exp1 build),,,,85,,,about 54 at the crossing
+rast_top detailed route frozen (2172dec flow; exp1 build),,,,,24,,6 Metal1 shorts of two nets at the crossing's corners after the first route; 24 after three cleanup rounds

@@ -95,17 +95,12 @@ proc route_detailed {} {
   if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
     lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   }
-  # ECO_CLEANUP_BOTTOM_LAYER keeps the cleanup routes off the layers below it. At the top, the
-  # nets that turn the crossing's corners ended on Metal1 shorts with a partition's obstruction.
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     if {![catch {detailed_route {*}$arguments} message]} {
       # The nets of violations that the router's iterations left are routed again, globally and in
       # detail: the top's full route ended its 64 iterations on 11 (ECO of commit cf0440c).
       lassign [route_findings] count names
       for {set cleanup 1} {$count > 0 && $cleanup <= $::env(ECO_ROUTE_CLEANUP_ROUNDS)} {incr cleanup} {
-        if {[info exists ::env(ECO_CLEANUP_BOTTOM_LAYER)]} {
-          set_routing_layers -signal $::env(ECO_CLEANUP_BOTTOM_LAYER)-$::env(MAX_ROUTING_LAYER)
-        }
         if {[rast_route_again $names] == 0} break
         note "route       round $::round $count violations, their [llength $names] nets routed again"
         detailed_route {*}$arguments
@@ -156,6 +151,9 @@ if {[info exists ::env(ECO_PATCH)]} {
   if {$round == 1} {
     source [file join [file dirname [info script]] netlist_patch.tcl]
     rast_netlist_patch $::env(ECO_PATCH)
+    if {[info exists ::env(ECO_CROSSING_NETS)]} {
+      source [file join [file dirname [info script]] crossing_repeaters.tcl]
+    }
     lap "netlist patch"
   }
 } else {
@@ -231,10 +229,18 @@ proc repair_routed {arguments} {
   repair_timing {*}$arguments
 }
 
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -match_cell_footprint
-repair_routed [list -setup -setup_margin $::env(ECO_SETUP_MARGIN) -match_cell_footprint -verbose]
+# Repair keeps each cell's footprint, so that swaps stay in place. ECO_MATCH_FOOTPRINT = 0 frees
+# it: the FIFO_LEVEL patch brings its cones at synthesis sizes, and its longest path, from the
+# write pointer's synchronizer through the subtractor and the compare, missed setup by 0.08 ns
+# with footprint-matched repair alone (flat timing, runs/fifo_level.rst).
+set footprint {-match_cell_footprint}
+if {[info exists ::env(ECO_MATCH_FOOTPRINT)] && $::env(ECO_MATCH_FOOTPRINT) == 0} {
+  set footprint {}
+}
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) {*}$footprint
+repair_routed [list -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$footprint -verbose]
 repair_routed [list -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
-  -match_cell_footprint -verbose]
+  {*}$footprint -verbose]
 lap "repair"
 
 # CHANGES

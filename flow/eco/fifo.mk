@@ -52,14 +52,19 @@ fifo-patch:
 # ECO ON THE FROZEN TOP
 # Round 1 puts the patch into a copy of the frozen top's final database and repairs it, and every
 # round routes what it changed, as the late-kit ECO does, on the kit as released. The frozen top's
-# route ends on Metal1 shorts of two nets that turn the crossing's corners over a partition, so
-# the cleanup routes of violating nets keep to Metal2 and above. The frozen
+# route ends on Metal1 shorts of two nets that turn the crossing's corners over a partition, and
+# round 1 gives each a repeater at the crossing (crossing_repeaters.tcl). The new cones form the
+# strip's longest path, and repair on a routed top judges its changed nets from estimates: with
+# the late-kit ECO's margin of 0.05 ns it saw +0.057 ns where the route then gave -0.078 ns, so
+# this ECO repairs setup to 0.25 ns. The frozen
 # partition and its views stay as they are.
 FIFO_TOP_CPUS ?= 0-7
 FIFO_TOP_FLOW = taskset -c $(FIFO_TOP_CPUS) $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/rast_top/config.mk WORK_HOME=$(FIFO_TOP_WORK) TOP_BUILD=$(FIFO_TOP_WORK) \
   PARTITION_VIEWS=$(TOP_VIEWS) PLATFORM_DIR=$(TOP_WORK)/platform NUM_CORES=8 ECO_ANTENNA_ROUNDS=2 ECO_FULL_ROUTE=1 \
-  ECO_FULL_ROUTE_NETS=1000 ECO_PATCH=$(FIFO_PATCH) ECO_CLEANUP_BOTTOM_LAYER=Metal2
+  ECO_FULL_ROUTE_NETS=1000 ECO_PATCH=$(FIFO_PATCH) \
+  ECO_CROSSING_NETS=$(CURDIR)/eco/fifo_level/crossing_nets.txt ECO_CROSSING_BUFFER=sg13g2_buf_8 ECO_MATCH_FOOTPRINT=0 \
+  ECO_SETUP_MARGIN=0.25
 
 top-fifo: fifo-patch
 	test -f $(TOP_RESULTS)/6_final.odb

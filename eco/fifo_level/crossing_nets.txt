@@ -1,0 +1,5 @@
+# NETS THAT TURN THE CROSSING'S CORNERS
+# Named as in the frozen top's final database, whose detailed route ends on their Metal1 shorts
+# with partitions 3 and 1.
+net4851
+u_readout.south_data[14]

@@ -17,21 +17,29 @@ chip integration.
 
 **FIFO_LEVEL change, in progress.** `FIFO_LEVEL` could read a level above its high-water mark:
 the mark followed the registered level one edge late and a clear set it to 0 with words stored.
-Both registers now load from the same next level (`rtl/top/rast_video_fifo_read.sv`), and the
-testbench run `fifo_level` reads the register at every `clk_fab` edge through both cases (it fails
-on the RTL before the change). This is an RTL change after freeze, carried into both builds by a
-new run, which has not yet been signed off:
+The mend makes both registers load from the same next level, and the testbench run `fifo_level`
+reads the register at every `clk_fab` edge through both cases (it fails on the frozen RTL). New
+runs of the top with the change did not route (`runs/top_route.rst`), so the change goes into the
+frozen top by ECO (`runs/fifo_level.rst`). The frozen RTL, testbench and flow stay as they were,
+the change and its test are patches in `eco/fifo_level/`, and `make top-fifo` copies the changed
+registers' cones from the patched RTL's netlist into the frozen top's final database. The late-kit
+ECO of the top starts from that database. Where this stands, from the builds of commits 2172dec
+and later (steps run one by one, eight threads for the top flow and the ECO):
 
-- The partition is unchanged. Its steps of that run (`make part-final`, `make signoff-partition`,
-  `make part-eco` at 9f6c7ac) gave SIGNOFF PASS for `rast_partition` (setup +0.122 ns, hold
-  +0.081 ns) and kept every cell in the late-kit ECO.
-- The top's first build with the change overflowed by 2,852 units at the first global route:
-  timing-driven placement took the decay sequencer to the crossing. The flow now holds the
-  sequencer's registers in the strip during global placement (`flow/rast_top/sequencer_place.tcl`),
-  and the first global route overflows by 193 units, but the detailed route of that top did not
-  converge (251 violations after two antenna rounds, most of them Metal5 shorts over the FIFO).
-  Neither `rast_top` nor `rast_top-eco` has been signed off with the change, and no hand-off
-  views were written (`runs/top_route.rst`).
+- `rast_partition` and `rast_partition-eco`: SIGNOFF PASS on the partition build of that run
+  (setup +0.122 ns, hold +0.081 ns; ECO build +0.095 ns, +0.096 ns, every cell kept).
+- `rast_top`, the frozen top without the change: its detailed route ends on 24 Metal1 shorts
+  of two nets that turn the crossing's corners over partitions 1 and 3, and sign-off fails
+  routing, LVS at those shorts and one antenna net. Timing, equivalence, crossings, the bench
+  and the rest pass. These stand in `signoff/pending`.
+- `rast_top-fifo`, the top with the change: the ECO routes clean, with two repeaters at the
+  crossing for the nets that the frozen route shorted, and keeps 99.58% of the frozen top's
+  standard cells in place. Its first clean database passed equiv, frozen, antenna and placement
+  in sign-off, but flat timing missed setup by 0.082 ns on the new cone at the slow corner. The
+  ECO now repairs to a wider setup margin, and that build's sign-off had not ended when this was
+  written, so `rast_top-fifo` is not signed off (`runs/fifo_level.rst`).
+- `rast_top-eco`: not yet built from the FIFO_LEVEL top. No hand-off views have been written
+  for the change.
 - The top places no spare clusters in this release (with them the top did not route, dev17 in
   `runs/spares.rst`), and the hold bit's metal ECO, which needs them, is outside make and CI. Its
   patches, scripts and configuration stay in `eco/hold/` and `flow/metal/` and run at commit
