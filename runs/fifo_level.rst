@@ -88,6 +88,12 @@ margin of 0.25 ns (``ECO_SETUP_MARGIN`` in ``flow/eco/fifo.mk``) and keeps the f
 the late-kit ECO keeps its settings.
 
 
+With the margin of 0.25 ns, round 1 swapped or resized 36 cells and added 240 (13 cells moved,
+358 nets routed again), and the ECO's own timing on its extraction read +0.084 ns at the slow
+corner after round 2 (hold +0.249 ns slow, +0.056 ns fast), with 0 routing violations in every
+round. Sign-off of that database and the own checks on it were started after it, and their
+results are not part of this record yet.
+
 Seen to fail
 ------------
 

@@ -36,7 +36,8 @@ and later (steps run one by one, eight threads for the top flow and the ECO):
   crossing for the nets that the frozen route shorted, and keeps 99.58% of the frozen top's
   standard cells in place. Its first clean database passed equiv, frozen, antenna and placement
   in sign-off, but flat timing missed setup by 0.082 ns on the new cone at the slow corner. The
-  ECO now repairs to a wider setup margin, and that build's sign-off had not ended when this was
+  ECO now repairs to a setup margin of 0.25 ns, and its own timing then reads +0.084 ns at the
+  slow corner with 0 routing violations. That build's sign-off had not ended when this was
   written, so `rast_top-fifo` is not signed off (`runs/fifo_level.rst`).
 - `rast_top-eco`: not yet built from the FIFO_LEVEL top. No hand-off views have been written
   for the change.
