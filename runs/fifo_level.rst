@@ -91,8 +91,41 @@ the late-kit ECO keeps its settings.
 With the margin of 0.25 ns, round 1 swapped or resized 36 cells and added 240 (13 cells moved,
 358 nets routed again), and the ECO's own timing on its extraction read +0.084 ns at the slow
 corner after round 2 (hold +0.249 ns slow, +0.056 ns fast), with 0 routing violations in every
-round. Sign-off of that database and the own checks on it were started after it, and their
-results are not part of this record yet.
+round. ``signoff run signoff/rast_top-fifo.toml`` on that database (cores 8 to 14, ``-j 6``, 20:22 to
+21:18) ends:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS rast_top-fifo: 31 passed; not applicable: rebuilt, faults, record
+   figures: ... setup_slack_ns=0.15825 hold_slack_ns=0.059433 ...
+
+``make own-checks-fifo`` on the same database (cores 0 to 7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - four-state run (patched RTL)
+     - XCHECK PASS
+   * - flat timing
+     - PASS, func slow setup +0.155 ns, func fast hold +0.060 ns
+   * - insertion
+     - PASS, 3.779 ns at most on clk_core
+   * - TopMetal2
+     - PASS
+   * - idle power
+     - FAIL, 17.04% (idle 15.764 mW, workload 92.505 mW of standard-cell power)
+   * - scan simulation, gate check, kept cells, model timing
+     - not ended when this was written
+
+The idle ratio was 12.37% in release 1.1. The cause of the rise is not found yet: the
+patched testbench keeps the same idle window (299,157 to 640,830 ns), and the run reports 2,432
+unannotated drivers. It stands in ``signoff/pending``.
 
 Seen to fail
 ------------

@@ -32,13 +32,14 @@ and later (steps run one by one, eight threads for the top flow and the ECO):
   of two nets that turn the crossing's corners over partitions 1 and 3, and sign-off fails
   routing, LVS at those shorts and one antenna net. Timing, equivalence, crossings, the bench
   and the rest pass. These stand in `signoff/pending`.
-- `rast_top-fifo`, the top with the change: the ECO routes clean, with two repeaters at the
-  crossing for the nets that the frozen route shorted, and keeps 99.58% of the frozen top's
-  standard cells in place. Its first clean database passed equiv, frozen, antenna and placement
-  in sign-off, but flat timing missed setup by 0.082 ns on the new cone at the slow corner. The
-  ECO now repairs to a setup margin of 0.25 ns, and its own timing then reads +0.084 ns at the
-  slow corner with 0 routing violations. That build's sign-off had not ended when this was
-  written, so `rast_top-fifo` is not signed off (`runs/fifo_level.rst`).
+- `rast_top-fifo`, the top with the change: **SIGNOFF PASS** (31 passed; setup +0.158 ns,
+  hold +0.059 ns, every corner and mode), on the database of `make top-fifo` at commit c87e51f.
+  The ECO routes clean, with two repeaters at the crossing for the nets that the frozen route
+  shorted, and repairs setup to a margin of 0.25 ns (a first clean database missed flat timing by
+  0.082 ns on the new cone). Own checks on it: the four-state run, flat timing (func slow
+  +0.155 ns setup, fast +0.060 ns hold) and insertion pass; the idle power ratio fails at
+  17.04% against 15% (in `signoff/pending`); the scan simulation, gate check, kept-cell count
+  and model timing had not ended when this was written (`runs/fifo_level.rst`).
 - `rast_top-eco`: not yet built from the FIFO_LEVEL top. No hand-off views have been written
   for the change.
 - The top places no spare clusters in this release (with them the top did not route, dev17 in
