@@ -90,3 +90,4 @@ rast_top global placement exp10 (inclusive strip region for 2339 named cells; no
 rast_top global placement exp10b (strip region with every strip cell; not taken),,,,,,,region overflow 1.1055 from iteration 500; timing repair stopped on RSZ-2008; no global route
 rast_top global route frozen (2172dec flow; exp1 build),,,,85,,,about 54 at the crossing
 rast_top detailed route frozen (2172dec flow; exp1 build),,,,,24,,6 Metal1 shorts of two nets at the crossing's corners after the first route; 24 after three cleanup rounds
+rast_top FIFO_LEVEL ECO (make top-fifo c87e51f),0.158,0.00,0.059,,0,,signoff rast_top-fifo SIGNOFF PASS; crossing repeaters; setup margin 0.25 ns
