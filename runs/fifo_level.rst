@@ -120,12 +120,19 @@ round. ``signoff run signoff/rast_top-fifo.toml`` on that database (cores 8 to 1
      - PASS
    * - idle power
      - FAIL, 17.04% (idle 15.764 mW, workload 92.505 mW of standard-cell power)
-   * - scan simulation, gate check, kept cells, model timing
-     - not ended when this was written
+   * - scan simulation, both levels
+     - PASS, 13,525 top scan flops on chains, 0 mismatches in 77,934 bits
+   * - gate check (every run of the patched bench, ``fifo_level`` included)
+     - PASS
+   * - kept cells (``make fifo-kept``)
+     - 13,847 of 13,909 frozen standard cells in place (99.55%)
+   * - model timing
+     - MODEL TIMING PASS
 
-The idle ratio was 12.37% in release 1.1. The cause of the rise is not found yet: the
-patched testbench keeps the same idle window (299,157 to 640,830 ns), and the run reports 2,432
-unannotated drivers. It stands in ``signoff/pending``.
+The idle ratio was 12.37% in release 1.1. ``make idle-power`` on the frozen top of this build,
+without the change, reads 17.05%, so the rise comes with the frozen build (partition spares,
+top without spares, new placement) and not with the ECO. Its cause is not found yet, and it
+stands in ``signoff/pending``.
 
 Seen to fail
 ------------

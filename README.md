@@ -36,10 +36,11 @@ and later (steps run one by one, eight threads for the top flow and the ECO):
   hold +0.059 ns, every corner and mode), on the database of `make top-fifo` at commit c87e51f.
   The ECO routes clean, with two repeaters at the crossing for the nets that the frozen route
   shorted, and repairs setup to a margin of 0.25 ns (a first clean database missed flat timing by
-  0.082 ns on the new cone). Own checks on it: the four-state run, flat timing (func slow
-  +0.155 ns setup, fast +0.060 ns hold) and insertion pass; the idle power ratio fails at
-  17.04% against 15% (in `signoff/pending`); the scan simulation, gate check, kept-cell count
-  and model timing had not ended when this was written (`runs/fifo_level.rst`).
+  0.082 ns on the new cone). Own checks on it (`make own-checks-fifo`): the four-state run,
+  flat timing (func slow +0.155 ns setup, fast +0.060 ns hold), insertion, TopMetal2, the scan
+  simulation, the gate check, model timing and the kept-cell count (99.55%) pass; the idle
+  power ratio fails at 17.04% against 15%, as the frozen top of the same build does (17.05%),
+  and stands in `signoff/pending` (`runs/fifo_level.rst`).
 - `rast_top-eco`: not yet built from the FIFO_LEVEL top. No hand-off views have been written
   for the change.
 - The top places no spare clusters in this release (with them the top did not route, dev17 in
