@@ -131,8 +131,36 @@ round. ``signoff run signoff/rast_top-fifo.toml`` on that database (cores 8 to 1
 
 The idle ratio was 12.37% in release 1.1. ``make idle-power`` on the frozen top of this build,
 without the change, reads 17.05%, so the rise comes with the frozen build (partition spares,
-top without spares, new placement) and not with the ECO. Its cause is not found yet, and it
-stands in ``signoff/pending``.
+top without spares, new placement) and not with the ECO. It stands in ``signoff/pending``.
+
+Where the idle power goes was read in a one-off ``sta`` session (not in the repository) on the
+inputs of that ``make idle-power`` run (``build/fifo/checks/power/final``: both netlists, both
+SPEF files, the SDC and the idle and workload SAIF windows), with the instance power of every
+standard cell summed by level and kind, and the partition's free-running ``clk_core`` branch
+(from ``clkbuf_regs_0_clk_core``) walked in its netlist, each buffer classed by the flops
+below it:
+
+.. code-block:: text
+
+   idle, mW            clock tree   flops   logic   spare cells
+   partitions (4)          6.842    1.358   1.712   0.711
+   top                     2.279    1.051   1.811   0.000
+
+   free clk_core branch, one partition (84 buffers; 75 flops, 40 of them spares)
+     buffers that feed only spare flops     17    0.412 mW
+     buffers that feed spares and others    29    0.654 mW
+     buffers that feed no spare             25    0.534 mW
+     buffers that feed no flop              13    0.004 mW
+     spare flops (clock pin)                40    0.178 mW
+
+The four partitions are alike, and the workload window gives the same clock figures. The
+spares' share is 2.36 mW (their flops and the buffers that feed only them) to 4.98 mW (with
+the shared buffers), in both windows; without it the ratio would be 14.87% to 12.33%, the
+second near release 1.1's 12.37%. So the rise is the cost of the spare flops' clock: the plan
+wires them to the free-running tree of their domain, the tree builder then reaches every
+cluster, and the design review's estimate of 0.6 to 0.9 mW counted the flops and not those
+branches. Meeting 15% again needs a change to how the frozen build clocks its spares, which
+this change does not make.
 
 Seen to fail
 ------------
