@@ -239,6 +239,38 @@ if {[info exists ::env(ECO_MATCH_FOOTPRINT)] && $::env(ECO_MATCH_FOOTPRINT) == 0
 }
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) {*}$footprint
 repair_routed [list -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$footprint -verbose]
+
+# CONE REPAIR
+# ECO_CONE_CELLS names, as a glob, the cells of a functional change that an earlier ECO put in
+# at synthesis sizes. They alone are resized, without keeping footprints, to
+# ECO_CONE_SETUP_MARGIN, and every other cell is held; no buffer is added or removed and no pin
+# swapped. In the late-kit top ECO of the FIFO_LEVEL top, footprint-matched repair judged the
+# cone's high_water endpoints met after four pin swaps, and they read -0.123 ns once routed and
+# extracted; repair without footprints and to 0.25 ns over the whole top moved the route at the
+# crossing's corner into a partition (runs/fifo_level.rst). The FIFO_LEVEL ECO met the cone by
+# upsizing alone. Cone resizing on the first round of that ECO, which routes every net again,
+# left shorts with partitions at the crossing's corners after its cleanup, as two other first
+# rounds that changed more than footprint-matched repair did; ECO_CONE_ROUNDS names the rounds
+# that resize the cone, whose routes are incremental.
+if {[info exists ::env(ECO_CONE_CELLS)] && $round in $::env(ECO_CONE_ROUNDS)} {
+  set cone [get_cells $::env(ECO_CONE_CELLS)]
+  if {[llength $cone] == 0} {
+    error "eco.tcl: ECO_CONE_CELLS $::env(ECO_CONE_CELLS) matches no cell"
+  }
+  set cone_names [dict create]
+  foreach cell $cone {
+    dict set cone_names [get_full_name $cell] 1
+  }
+  set held_cells [lmap cell [get_cells *] {
+    if {[dict exists $cone_names [get_full_name $cell]]} continue
+    set cell
+  }]
+  set_dont_touch $held_cells
+  note "cone        round $round [llength $cone] cells free for resizing to $::env(ECO_CONE_SETUP_MARGIN) ns"
+  repair_routed [list -setup -setup_margin $::env(ECO_CONE_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -verbose]
+  unset_dont_touch $held_cells
+}
 repair_routed [list -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   {*}$footprint -verbose]
 lap "repair"

@@ -28,11 +28,14 @@ ECO_PART_FLOW = taskset -c $(ECO_CPUS) $(MAKE) -j 1 --no-print-directory -f $(FL
 # the changed nets in a smaller round (flow/eco/eco.tcl says why). It gets two antenna rounds:
 # with one, a net was left at a ratio of 212 against 200 (ECO of the top of commit fab182f).
 # The top's ECO starts after the frozen top is built, so it takes the top flow's eight cores.
+# The FIFO_LEVEL change's cells (eco_fifo_*, fifo.mk) are resized apart, without keeping
+# footprints, to 0.25 ns in rounds 2 and 3, as the FIFO_LEVEL ECO repairs them (flow/eco/eco.tcl,
+# CONE REPAIR).
 ECO_TOP_CPUS ?= 0-7
 ECO_TOP_FLOW = taskset -c $(ECO_TOP_CPUS) $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/rast_top/config.mk WORK_HOME=$(ECO_TOP_WORK) TOP_BUILD=$(ECO_TOP_WORK) \
   PARTITION_VIEWS=$(ECO_TOP_VIEWS) PLATFORM_DIR=$(ECO_KIT)/platform NUM_CORES=8 ECO_ANTENNA_ROUNDS=2 ECO_FULL_ROUTE=1 \
-  ECO_FULL_ROUTE_NETS=1000
+  ECO_FULL_ROUTE_NETS=1000 ECO_CONE_CELLS='eco_fifo_*' ECO_CONE_SETUP_MARGIN=0.25 ECO_CONE_ROUNDS='2 3'
 
 .PHONY: eco-kit part-eco top-eco top-eco-views eco-banned eco-spares
 
