@@ -162,6 +162,107 @@ cluster, and the design review's estimate of 0.6 to 0.9 mW counted the flops and
 branches. Meeting 15% again needs a change to how the frozen build clocks its spares, which
 this change does not make.
 
+The late-kit ECO of the FIFO_LEVEL top
+--------------------------------------
+
+``make part-eco`` and ``make top-eco`` on the kit's late update, the top starting from the
+FIFO_LEVEL top of ``make top-fifo`` (commit c87e51f), eight threads on cores 0 to 7 for the top
+and four on 8 to 11 for the partition. The partition ECO was run twice in this folder, with the
+``flow/eco/eco.tcl`` of commits dee8be5 and fad7bf3; both wrote the same ``6_final.odb``
+(sha256 ``cbbb3db9cf2e``) and the same SPEF but for its date line, and the partition views
+written from it again equal, byte for byte, those that the top ECO read.
+``signoff run signoff/rast_partition-eco.toml`` on that database: SIGNOFF PASS, setup
++0.095 ns, hold +0.096 ns.
+
+The top ECO's own timing after each round (slow-corner setup, fast-corner hold, on its
+extraction at sign-off's capacitance factors):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - repair
+     - after round 1
+     - after round 2
+     - after round 3
+     - route
+   * - 1 (flow of dee8be5)
+     - footprint-matched, setup margin 0.05 ns
+     - -0.286 / -0.014
+     - -0.159 / +0.030
+     - -0.123 / +0.031
+     - 0 violations in every round
+   * - 2 (stopped)
+     - whole top without footprints, 0.25 ns
+     - not reached
+     - 
+     - 
+     - round 1: 8 to 10 shorts of ``net4178`` with partition 1 (Metal1, Metal5) after each
+       of three cleanup routes
+   * - 3 (stopped)
+     - as 1, and the cone resized alone to 0.25 ns in every round
+     - not reached
+     - 
+     - 
+     - round 1: 16 shorts of ``net3105`` and ``net4230`` with partitions 1 and 3 after two
+       cleanup routes
+   * - 4 (commit fad7bf3)
+     - as 1, and the cone resized alone to 0.25 ns in rounds 2 and 3
+     - -0.286 / -0.014
+     - -0.023 / +0.026
+     - +0.038 / +0.031
+     - 0 violations in every round
+
+In run 1 every miss after round 3 was one of the eleven ``high_water`` endpoints of the new
+cone, from ``u_stream.u_fifo.u_read.write_gray_seen[7]`` through the pointer's Gray decode, the
+level subtractor and the compare (-0.12 ns at ``high_water[6]``). Repair judged them met after
+four pin swaps (+0.051 ns), on its own estimate, and they were not. The cone came in at
+synthesis sizes; the FIFO_LEVEL ECO met it on the kit as released with repair that did not keep
+footprints (36 cells upsized in its first round), while the late-kit ECO keeps footprints
+everywhere else.
+
+Runs 2 and 3 changed more in round 1, whose route is a full one, and each ended that round on
+shorts with a partition at the crossing's corners, where nets from the vertical channel turn
+into the horizontal one (the frozen top's shorts in the section above lie there too); the
+nets differed from run to run. Both were stopped. Run 4 keeps round 1 as in run 1, which it
+repeats exactly (3,454 cells swapped or resized, 1,380 moved, 5,446 nets routed again, 0
+violations), and resizes the cone's 233 cells alone, every other cell held, in rounds 2 and 3
+(``ECO_CONE_CELLS``, ``ECO_CONE_ROUNDS`` in ``flow/eco/rules.mk``): 6 and 1 cells upsized,
+whose routes are incremental (85 and 11 nets). Its result: 0 banned instances, 14,062 of
+14,076 unbanned cells of the FIFO_LEVEL top kept in place (99.90%), 117 new instances,
+``6_final.odb`` sha256 ``eede5905a1b9``.
+
+``signoff run signoff/rast_top-eco.toml`` on it (``make signoff-top-eco`` on cores 0 to 7):
+every check that ended passed (lock, design, size, structure, crossings, equiv, grid, frozen,
+placement, antenna, routing, parasitics, electrical, slack, corners, macros, power, coverage,
+bench, constrained, sdc, exceptions, ir) but one:
+
+.. code-block:: text
+
+   FAIL  clocks       21 of 22 items passed, 1496 s
+         fail port_skew/func/slow_1p08V_125C/clk_core: 0.52471 ns (at most 0.5),
+         u_perf_counters.u_chunk_count.high_half_next[10]$_DFF_PN0_/CLK at 3.467, mean 2.943;
+         1 of 52 port registers over
+
+In the FIFO_LEVEL top the same check read 0.311 ns, that register within it. The cause was read
+from the clock path to that register in a one-off OpenROAD session on each final database (the
+late kit's or the released kit's slow Liberty, each build's own SPEF at nominal RC) and from the
+wire of its gate's feed, ``clk_core_gate_feed4097`` (``clocktree_gate_feed4098`` to
+``u_perf_counters.u_counter_gate.u_gate``): round 1's full route drew that feed with 1,760 um
+of wire (1,000 of them on Metal5) against 848 um in the FIFO_LEVEL top, 0.308 pF against
+0.118 pF, and the slower edge at the 1x gate's clock pin (0.096 against 0.065 ns) took its
+output from 0.511 to 0.760 ns. ``make own-checks-eco`` on this database, run until it was
+stopped for the trial below: flat timing PASS (func slow setup +0.037 ns, func fast hold
++0.057 ns), insertion PASS (4.003 ns at most on clk_core), TopMetal2 PASS, idle power FAIL at
+17.21% (the frozen build's spare clocking, above); the scan simulation, gate check, banned and
+spare counts and model timing did not run to their end.
+
+Two trials of a fourth round on a copy of this build's folder, from round 3's database and
+extraction, are not in the flow at this commit: a buffer of the feed driver's master at the
+gate moved that register's clock 0.02 ns earlier at the slow corner (the new buffer and the
+long wire cost what the gate's sharper edge saved), and with a setup repair in the same round
+two pin swaps on the cone took setup from +0.038 to -0.019 ns once routed and extracted.
+
 Seen to fail
 ------------
 

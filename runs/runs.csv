@@ -91,3 +91,8 @@ rast_top global placement exp10b (strip region with every strip cell; not taken)
 rast_top global route frozen (2172dec flow; exp1 build),,,,85,,,about 54 at the crossing
 rast_top detailed route frozen (2172dec flow; exp1 build),,,,,24,,6 Metal1 shorts of two nets at the crossing's corners after the first route; 24 after three cleanup rounds
 rast_top FIFO_LEVEL ECO (make top-fifo c87e51f),0.158,0.00,0.059,,0,,signoff rast_top-fifo SIGNOFF PASS; crossing repeaters; setup margin 0.25 ns
+rast_partition-eco make part-eco fad7bf3,0.095,,0.096,,0,,signoff rast_partition-eco SIGNOFF PASS; 6_final.odb cbbb3db9cf2e as in the run of dee8be5
+rast_top-eco late kit from the FIFO_LEVEL top run 1 (flow of dee8be5),-0.123,-0.556,0.031,,0,,ECO's own timing after round 3; footprint-matched repair left the high_water cone short; not signed off
+rast_top-eco late kit run 2 (whole top repaired without footprints to 0.25 ns),,,,,8,,round 1 ended on shorts of net4178 with partition 1 after three cleanup routes; stopped
+rast_top-eco late kit run 3 (cone resized in every round),,,,,16,,round 1 ended on shorts of net3105 and net4230 with partitions 1 and 3; stopped
+rast_top-eco make top-eco fad7bf3 (run 4),0.038,0.000,0.031,,0,,ECO's own timing after round 3; 99.90% kept; signoff rast_top-eco FAIL clocks (clk_core port skew 0.525 ns); flat timing +0.037/+0.057; idle 17.21%

@@ -27,7 +27,8 @@ ECO of the top starts from that database. Where this stands, from the builds of 
 and later (steps run one by one, eight threads for the top flow and the ECO):
 
 - `rast_partition` and `rast_partition-eco`: SIGNOFF PASS on the partition build of that run
-  (setup +0.122 ns, hold +0.081 ns; ECO build +0.095 ns, +0.096 ns, every cell kept).
+  (setup +0.122 ns, hold +0.081 ns; ECO build +0.095 ns, +0.096 ns, every cell kept). The ECO
+  partition was built again at commits dee8be5 and fad7bf3 with the same database.
 - `rast_top`, the frozen top without the change: its detailed route ends on 24 Metal1 shorts
   of two nets that turn the crossing's corners over partitions 1 and 3, and sign-off fails
   routing, LVS at those shorts and one antenna net. Timing, equivalence, crossings, the bench
@@ -39,10 +40,18 @@ and later (steps run one by one, eight threads for the top flow and the ECO):
   0.082 ns on the new cone). Own checks on it (`make own-checks-fifo`): the four-state run,
   flat timing (func slow +0.155 ns setup, fast +0.060 ns hold), insertion, TopMetal2, the scan
   simulation, the gate check, model timing and the kept-cell count (99.55%) pass; the idle
-  power ratio fails at 17.04% against 15%, as the frozen top of the same build does (17.05%),
-  and stands in `signoff/pending` (`runs/fifo_level.rst`).
-- `rast_top-eco`: not yet built from the FIFO_LEVEL top. No hand-off views have been written
-  for the change.
+  power ratio fails at 17.04% against 15%, as the frozen top of the same build does (17.05%).
+  The rise over release 1.1 (12.37%) is the clock of the partitions' spare flops: their
+  free-running branches take 2.36 to 4.98 mW at idle, and without them the ratio would be
+  14.87% to 12.33%. It stands in `signoff/pending` (`runs/fifo_level.rst`).
+- `rast_top-eco`, the late-kit ECO of the FIFO_LEVEL top (`make top-eco` at commit fad7bf3):
+  routes clean, 0 banned instances, 99.90% of the other cells kept; the change's cone is resized
+  apart in rounds 2 and 3 (footprint-matched repair left it at -0.123 ns). Sign-off fails one
+  item, clk_core port skew at 0.525 ns against 0.5: round 1's full route drew one clock gate's
+  feed twice as long as the FIFO_LEVEL top had it. Every other check of that run that ended
+  passed, setup and hold among them; own checks so far: flat timing (+0.037 ns, +0.057 ns),
+  insertion and TopMetal2 pass, idle power 17.21% fails. Both stand in `signoff/pending`. No
+  hand-off views have been written for the change.
 - The top places no spare clusters in this release (with them the top did not route, dev17 in
   `runs/spares.rst`), and the hold bit's metal ECO, which needs them, is outside make and CI. Its
   patches, scripts and configuration stay in `eco/hold/` and `flow/metal/` and run at commit
