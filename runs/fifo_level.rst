@@ -257,11 +257,14 @@ stopped for the trial below: flat timing PASS (func slow setup +0.037 ns, func f
 17.21% (the frozen build's spare clocking, above); the scan simulation, gate check, banned and
 spare counts and model timing did not run to their end.
 
-Two trials of a fourth round on a copy of this build's folder, from round 3's database and
-extraction, are not in the flow at this commit: a buffer of the feed driver's master at the
+Three trials of a fourth round on a copy of this build's folder, from round 3's database and
+extraction, are not in the flow at this commit. A buffer of the feed driver's master at the
 gate moved that register's clock 0.02 ns earlier at the slow corner (the new buffer and the
-long wire cost what the gate's sharper edge saved), and with a setup repair in the same round
-two pin swaps on the cone took setup from +0.038 to -0.019 ns once routed and extracted.
+long wire cost what the gate's sharper edge saved); with a setup repair in the same round, two
+pin swaps on the cone took setup from +0.038 to -0.019 ns once routed and extracted; and an
+incremental route of the feed alone drew it again at 1,756 um. Not tried: keeping, in round 1's
+full route, the frozen wires of clock nets whose pins neither change nor move, so that the
+clock tree keeps the FIFO_LEVEL top's routes; that changes round 1 as a whole.
 
 Seen to fail
 ------------
