@@ -254,8 +254,12 @@ of wire (1,000 of them on Metal5) against 848 um in the FIFO_LEVEL top, 0.308 pF
 output from 0.511 to 0.760 ns. ``make own-checks-eco`` on this database, run until it was
 stopped for the trial below: flat timing PASS (func slow setup +0.037 ns, func fast hold
 +0.057 ns), insertion PASS (4.003 ns at most on clk_core), TopMetal2 PASS, idle power FAIL at
-17.21% (the frozen build's spare clocking, above); the scan simulation, gate check, banned and
-spare counts and model timing did not run to their end.
+17.21% (the frozen build's spare clocking, above). That run was stopped for the trial below,
+and its other checks were then run on the same databases with the same settings (``make -k
+scan-sim gate-check eco-banned eco-spares model-timing`` with own-checks-eco's variables, cores
+8 to 11): scan simulation PASS at both levels (0 mismatches in 16,128 and 77,934 bits), gate
+check PASS in every bench run (``fifo_level`` included), BANNED CELLS PASS at both levels
+(100.00% and 99.90% kept), spare check PASS (360 of 360 spares kept), MODEL TIMING PASS.
 
 Three trials of a fourth round on a copy of this build's folder, from round 3's database and
 extraction, are not in the flow at this commit. A buffer of the feed driver's master at the

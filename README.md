@@ -49,8 +49,9 @@ and later (steps run one by one, eight threads for the top flow and the ECO):
   apart in rounds 2 and 3 (footprint-matched repair left it at -0.123 ns). Sign-off fails one
   item, clk_core port skew at 0.525 ns against 0.5: round 1's full route drew one clock gate's
   feed twice as long as the FIFO_LEVEL top had it. Every other check of that run that ended
-  passed, setup and hold among them; own checks so far: flat timing (+0.037 ns, +0.057 ns),
-  insertion and TopMetal2 pass, idle power 17.21% fails. Both stand in `signoff/pending`. No
+  passed, setup and hold among them. Own checks: flat timing (+0.037 ns, +0.057 ns), insertion,
+  TopMetal2, the scan simulation, the gate check, banned and kept cells, spares and model timing
+  pass; idle power 17.21% fails. Both stand in `signoff/pending`. No
   hand-off views have been written for the change.
 - The top places no spare clusters in this release (with them the top did not route, dev17 in
   `runs/spares.rst`), and the hold bit's metal ECO, which needs them, is outside make and CI. Its
