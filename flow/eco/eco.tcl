@@ -20,6 +20,8 @@ set round $::env(ECO_ROUND)
 set output $::env(RESULTS_DIR)/5_eco_$round
 set ::report [open $::env(REPORTS_DIR)/eco.rpt a]
 source [file join [file dirname [info script]] .. common route_violations.tcl]
+# Wire shapes and copies; its note and lap are replaced by this round's own below.
+source [file join [file dirname [info script]] .. metal wires.tcl]
 
 proc note {text} {
   puts $text
@@ -212,6 +214,119 @@ if {$pairs > 0} {
 }
 lap "banned cells"
 
+# CLOCK ROUTES
+# In round ECO_CLOCK_ROUTE_ROUND, each clock net named in ECO_CLOCK_ROUTES takes back its wire
+# from ECO_CLOCK_ROUTE_SOURCE, the database that the ECO started from, where its pins stand as
+# they stand here. Nets whose wires now lie on or within a spacing of that wire lose theirs and
+# are routed again, incrementally, around it. In the late-kit top ECO, round 1's full route drew
+# the feed of the performance counters' clock gate (clk_core_gate_feed4097) with 1,777 um of wire,
+# 1,005 of them on Metal5, against 856 um on Metal2 and Metal3 in the FIFO_LEVEL top. The slower
+# edge at the 1x gate put its registers' clock 0.25 ns later, and one of them stood 0.525 ns
+# behind the clock's mean at the slow corner, against sign-off's port skew limit of 0.5 ns. An
+# incremental route of the feed alone drew it long again, and keeping every clock wire in round
+# 1's full route tripled that route's overflow (runs/fifo_level.rst).
+# That round repairs nothing: its parasitics are the last extraction's, from before the wires
+# it restores, and in a trial of such a round a setup repair swapped two pins on the FIFO_LEVEL
+# cone on its estimate, which read -0.019 ns once routed and extracted. Its own extraction reports
+# setup and hold, and a later round repairs as any other does.
+set clock_round [expr {[info exists ::env(ECO_CLOCK_ROUTE_ROUND)] && $round == $::env(ECO_CLOCK_ROUTE_ROUND)}]
+set cleared [dict create]
+if {$clock_round} {
+  set source_database [odb::dbDatabase_create]
+  odb::read_db $source_database $::env(ECO_CLOCK_ROUTE_SOURCE)
+  set source_block [[$source_database getChip] getBlock]
+  set ::tech [$database getTech]
+  set ::block $block
+  # A shape as {layer xMin yMin xMax yMax}, a via as each of its boxes.
+  proc routing_boxes {wire} {
+    set boxes {}
+    foreach shape [wire_shapes $wire] {
+      if {[lindex $shape 0] eq "layer"} {
+        lappend boxes [list [[lindex $shape 1] getName] {*}[lrange $shape 2 5]]
+        continue
+      }
+      lassign $shape kind via x1 y1 x2 y2 x y
+      foreach box [$via getBoxes] {
+        lappend boxes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+    }
+    return $boxes
+  }
+  proc wire_length {wire} {
+    set length 0
+    foreach shape [wire_shapes $wire] {
+      if {[lindex $shape 0] ne "layer"} continue
+      lassign $shape kind layer x1 y1 x2 y2
+      incr length [expr {max($x2 - $x1, $y2 - $y1)}]
+    }
+    return [expr {double($length) / [$::block getDbUnitsPerMicron]}]
+  }
+  proc placed_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+    }]]
+  }
+  set restored {}
+  set keep_out [dict create]
+  foreach name $::env(ECO_CLOCK_ROUTES) {
+    set net [$block findNet $name]
+    set source_net [$source_block findNet $name]
+    if {$net eq "NULL" || $source_net eq "NULL" || [$net getSigType] ne "CLOCK" || [$source_net getWire] eq "NULL"} {
+      error "eco.tcl: $name is not a routed clock net in both databases"
+    }
+    if {[placed_pins $net] ne [placed_pins $source_net]} {
+      error "eco.tcl: the pins of $name differ from [file tail $::env(ECO_CLOCK_ROUTE_SOURCE)]"
+    }
+    if {[$net getNonDefaultRule] ne "NULL" || [$source_net getNonDefaultRule] ne "NULL"} {
+      error "eco.tcl: $name has a non-default rule"
+    }
+    foreach box [routing_boxes [$source_net getWire]] {
+      lassign $box layer x1 y1 x2 y2
+      set space [[$::tech findLayer $layer] getSpacing]
+      dict lappend keep_out $layer [list [expr {$x1 - $space}] [expr {$y1 - $space}] [expr {$x2 + $space}] [expr {$y2 + $space}]]
+    }
+    lappend restored $net $source_net
+  }
+  foreach other [$block getNets] {
+    if {[$other getSigType] in {POWER GROUND} || [$other isSpecial] || [$other getWire] eq "NULL"} continue
+    if {[$other getName] in $::env(ECO_CLOCK_ROUTES)} continue
+    foreach box [routing_boxes [$other getWire]] {
+      lassign $box layer x1 y1 x2 y2
+      if {![dict exists $keep_out $layer]} continue
+      foreach area [dict get $keep_out $layer] {
+        lassign $area a1 b1 a2 b2
+        if {$x1 < $a2 && $x2 > $a1 && $y1 < $b2 && $y2 > $b1} {
+          dict set cleared [$other getName] 1
+          break
+        }
+      }
+      if {[dict exists $cleared [$other getName]]} break
+    }
+  }
+  # Each cleared net loses its wires, and a pin taken off and put back marks it for the
+  # incremental route, as rast_route_again does.
+  foreach name [dict keys $cleared] {
+    set other [$block findNet $name]
+    odb::dbWire_destroy [$other getWire]
+    set iterm [lindex [$other getITerms] 0]
+    $iterm disconnect
+    $iterm connect $other
+  }
+  foreach {net source_net} $restored {
+    odb::dbWire_destroy [$net getWire]
+    copy_wire [$source_net getWire] $net
+    if {[shape_names [$source_net getWire]] ne [shape_names [$net getWire]]} {
+      error "eco.tcl: the copy of [$net getName] differs from its source"
+    }
+    note [format "clock       round %d %s restored, %.1f um of segments, %d nets cleared" $round [$net getName] \
+      [wire_length [$net getWire]] [dict size $cleared]]
+  }
+  odb::dbDatabase_destroy $source_database
+  lap "clock routes"
+}
+
 # REPAIR ON THE NEW CAPACITANCE
 # repair_timing can stop with RSZ-0074 on a net whose global route reaches only some of its
 # pins (top ECO of commit 8e98c43, round 3, on a net that repair_design had split). A global
@@ -237,43 +352,45 @@ set footprint {-match_cell_footprint}
 if {[info exists ::env(ECO_MATCH_FOOTPRINT)] && $::env(ECO_MATCH_FOOTPRINT) == 0} {
   set footprint {}
 }
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) {*}$footprint
-repair_routed [list -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$footprint -verbose]
+if {!$clock_round} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) {*}$footprint
+  repair_routed [list -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$footprint -verbose]
 
-# CONE REPAIR
-# ECO_CONE_CELLS names, as a glob, the cells of a functional change that an earlier ECO put in
-# at synthesis sizes. They alone are resized, without keeping footprints, to
-# ECO_CONE_SETUP_MARGIN, and every other cell is held; no buffer is added or removed and no pin
-# swapped. In the late-kit top ECO of the FIFO_LEVEL top, footprint-matched repair judged the
-# cone's high_water endpoints met after four pin swaps, and they read -0.123 ns once routed and
-# extracted; repair without footprints and to 0.25 ns over the whole top moved the route at the
-# crossing's corner into a partition (runs/fifo_level.rst). The FIFO_LEVEL ECO met the cone by
-# upsizing alone. Cone resizing on the first round of that ECO, which routes every net again,
-# left shorts with partitions at the crossing's corners after its cleanup, as two other first
-# rounds that changed more than footprint-matched repair did; ECO_CONE_ROUNDS names the rounds
-# that resize the cone, whose routes are incremental.
-if {[info exists ::env(ECO_CONE_CELLS)] && $round in $::env(ECO_CONE_ROUNDS)} {
-  set cone [get_cells $::env(ECO_CONE_CELLS)]
-  if {[llength $cone] == 0} {
-    error "eco.tcl: ECO_CONE_CELLS $::env(ECO_CONE_CELLS) matches no cell"
+  # CONE REPAIR
+  # ECO_CONE_CELLS names, as a glob, the cells of a functional change that an earlier ECO put in
+  # at synthesis sizes. They alone are resized, without keeping footprints, to
+  # ECO_CONE_SETUP_MARGIN, and every other cell is held; no buffer is added or removed and no pin
+  # swapped. In the late-kit top ECO of the FIFO_LEVEL top, footprint-matched repair judged the
+  # cone's high_water endpoints met after four pin swaps, and they read -0.123 ns once routed and
+  # extracted; repair without footprints and to 0.25 ns over the whole top moved the route at the
+  # crossing's corner into a partition (runs/fifo_level.rst). The FIFO_LEVEL ECO met the cone by
+  # upsizing alone. Cone resizing on the first round of that ECO, which routes every net again,
+  # left shorts with partitions at the crossing's corners after its cleanup, as two other first
+  # rounds that changed more than footprint-matched repair did; ECO_CONE_ROUNDS names the rounds
+  # that resize the cone, whose routes are incremental.
+  if {[info exists ::env(ECO_CONE_CELLS)] && $round in $::env(ECO_CONE_ROUNDS)} {
+    set cone [get_cells $::env(ECO_CONE_CELLS)]
+    if {[llength $cone] == 0} {
+      error "eco.tcl: ECO_CONE_CELLS $::env(ECO_CONE_CELLS) matches no cell"
+    }
+    set cone_names [dict create]
+    foreach cell $cone {
+      dict set cone_names [get_full_name $cell] 1
+    }
+    set held_cells [lmap cell [get_cells *] {
+      if {[dict exists $cone_names [get_full_name $cell]]} continue
+      set cell
+    }]
+    set_dont_touch $held_cells
+    note "cone        round $round [llength $cone] cells free for resizing to $::env(ECO_CONE_SETUP_MARGIN) ns"
+    repair_routed [list -setup -setup_margin $::env(ECO_CONE_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
+      -skip_buffering -skip_buffer_removal -verbose]
+    unset_dont_touch $held_cells
   }
-  set cone_names [dict create]
-  foreach cell $cone {
-    dict set cone_names [get_full_name $cell] 1
-  }
-  set held_cells [lmap cell [get_cells *] {
-    if {[dict exists $cone_names [get_full_name $cell]]} continue
-    set cell
-  }]
-  set_dont_touch $held_cells
-  note "cone        round $round [llength $cone] cells free for resizing to $::env(ECO_CONE_SETUP_MARGIN) ns"
-  repair_routed [list -setup -setup_margin $::env(ECO_CONE_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
-    -skip_buffering -skip_buffer_removal -verbose]
-  unset_dont_touch $held_cells
+  repair_routed [list -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+    {*}$footprint -verbose]
+  lap "repair"
 }
-repair_routed [list -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
-  {*}$footprint -verbose]
-lap "repair"
 
 # CHANGES
 set end [placed_cells]
@@ -296,6 +413,9 @@ dict for {name pins} $end_pins {
   if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne $pins} {
     dict set rewired $name 1
   }
+}
+foreach name [dict keys $cleared] {
+  dict set rewired $name 1
 }
 if {[dict size $movable] == 0 && [dict size $rewired] == 0} {
   note "round $round     no change"

@@ -68,7 +68,7 @@ FIFO_TOP_FLOW = taskset -c $(FIFO_TOP_CPUS) $(MAKE) -j 1 --no-print-directory -f
 
 top-fifo: fifo-patch
 	test -f $(TOP_RESULTS)/6_final.odb
-	$(call eco_rounds,$(FIFO_TOP_FLOW),$(TOP_RESULTS)/6_final.odb,$(FIFO_TOP_WORK),$(FIFO_TOP_RESULTS),$(CURDIR)/flow/rast_top/route_adjust.tcl)
+	$(call eco_rounds,$(FIFO_TOP_FLOW),$(TOP_RESULTS)/6_final.odb,$(FIFO_TOP_WORK),$(FIFO_TOP_RESULTS),$(CURDIR)/flow/rast_top/route_adjust.tcl,$(ECO_ROUNDS))
 	$(MAKE) fifo-kept
 
 # At least 95% of the frozen top's standard cells keep their master and place. The kit as released

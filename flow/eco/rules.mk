@@ -30,12 +30,16 @@ ECO_PART_FLOW = taskset -c $(ECO_CPUS) $(MAKE) -j 1 --no-print-directory -f $(FL
 # The top's ECO starts after the frozen top is built, so it takes the top flow's eight cores.
 # The FIFO_LEVEL change's cells (eco_fifo_*, fifo.mk) are resized apart, without keeping
 # footprints, to 0.25 ns in rounds 2 and 3, as the FIFO_LEVEL ECO repairs them (flow/eco/eco.tcl,
-# CONE REPAIR).
+# CONE REPAIR). A fourth round gives the performance counters' clock gate feed back the route it
+# had in the FIFO_LEVEL top, which round 1's full route drew twice as long (flow/eco/eco.tcl,
+# CLOCK ROUTES).
+ECO_TOP_ROUNDS = 4
 ECO_TOP_CPUS ?= 0-7
 ECO_TOP_FLOW = taskset -c $(ECO_TOP_CPUS) $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/rast_top/config.mk WORK_HOME=$(ECO_TOP_WORK) TOP_BUILD=$(ECO_TOP_WORK) \
   PARTITION_VIEWS=$(ECO_TOP_VIEWS) PLATFORM_DIR=$(ECO_KIT)/platform NUM_CORES=8 ECO_ANTENNA_ROUNDS=2 ECO_FULL_ROUTE=1 \
-  ECO_FULL_ROUTE_NETS=1000 ECO_CONE_CELLS='eco_fifo_*' ECO_CONE_SETUP_MARGIN=0.25 ECO_CONE_ROUNDS='2 3'
+  ECO_FULL_ROUTE_NETS=1000 ECO_CONE_CELLS='eco_fifo_*' ECO_CONE_SETUP_MARGIN=0.25 ECO_CONE_ROUNDS='2 3' \
+  ECO_CLOCK_ROUTE_ROUND=4 ECO_CLOCK_ROUTES=clk_core_gate_feed4097 ECO_CLOCK_ROUTE_SOURCE=$(ECO_TOP_RESULTS)/frozen.odb
 
 .PHONY: eco-kit part-eco top-eco top-eco-views eco-banned eco-spares
 
@@ -47,11 +51,11 @@ $(ECO_KIT)/platform/config.mk: scripts/kit_update.py
 eco-kit: $(ECO_KIT)/platform/config.mk
 
 # ECO ROUNDS
-# Arguments: the flow command, the frozen database, the work and results folders and the
-# level's routing adjustments. The frozen database is copied, so that a rebuild of the frozen
-# level during the ECO cannot mix two databases, and extracted. Each round then repairs on the
-# last extraction and routes what it changed, and its result is extracted in a session of its
-# own. The last round's database is the routed database of the flow, whose own finishing
+# Arguments: the flow command, the frozen database, the work and results folders, the level's
+# routing adjustments and its number of rounds. The frozen database is copied, so that a rebuild
+# of the frozen level during the ECO cannot mix two databases, and extracted. Each round then
+# repairs on the last extraction and routes what it changed, and its result is extracted in a
+# session of its own. The last round's database is the routed database of the flow, whose own finishing
 # steps write the final database, netlist, SPEF and GDS.
 define eco_rounds
 	rm -rf $(3)/logs $(3)/objects $(3)/reports $(3)/results
@@ -60,15 +64,15 @@ define eco_rounds
 	$(ECO_SETTINGS) ECO_DATABASE=$(4)/frozen.odb ECO_LABEL=frozen \
 	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/eco/parasitics.tcl RUN_LOG_NAME_STEM=5_eco_frozen
 	start=$(4)/frozen.odb; \
-	for round in $$(seq $(ECO_ROUNDS)); do \
+	for round in $$(seq $(6)); do \
 	  $(ECO_SETTINGS) ECO_START=$$start ECO_ROUND=$$round ECO_ROUTE_ADJUST=$(5) \
 	    $(1) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_eco_$$round || exit 1; \
 	  start=$(4)/5_eco_$$round.odb; \
 	  $(ECO_SETTINGS) ECO_DATABASE=$$start ECO_LABEL=round$$round \
 	    $(1) run RUN_SCRIPT=$(CURDIR)/flow/eco/parasitics.tcl RUN_LOG_NAME_STEM=5_eco_extract_$$round || exit 1; \
 	done
-	cp $(4)/5_eco_$(ECO_ROUNDS).odb $(4)/5_route.odb
-	cp $(4)/5_eco_$(ECO_ROUNDS).sdc $(4)/5_route.sdc
+	cp $(4)/5_eco_$(6).odb $(4)/5_route.odb
+	cp $(4)/5_eco_$(6).sdc $(4)/5_route.sdc
 	$(1) do-finish
 	$(1) do-gds
 endef
@@ -76,7 +80,7 @@ endef
 # PARTITION
 $(ECO_PART_RESULTS)/6_final.gds: $(ECO_PART_FROZEN) $(ECO_KIT)/platform/config.mk \
   flow/eco/eco.tcl flow/eco/parasitics.tcl
-	$(call eco_rounds,$(ECO_PART_FLOW),$(ECO_PART_FROZEN),$(ECO_PART_WORK),$(ECO_PART_RESULTS),$(CURDIR)/flow/common/route_adjust.tcl)
+	$(call eco_rounds,$(ECO_PART_FLOW),$(ECO_PART_FROZEN),$(ECO_PART_WORK),$(ECO_PART_RESULTS),$(CURDIR)/flow/common/route_adjust.tcl,$(ECO_ROUNDS))
 
 part-eco: $(ECO_PART_RESULTS)/6_final.gds
 	openroad -python -exit scripts/banned_cells.py $(ECO_PART_RESULTS)/6_final.odb \
@@ -99,7 +103,7 @@ top-eco-views: $(ECO_TOP_VIEWS)/rast_partition.lef
 # TOP
 $(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_FROZEN) $(ECO_TOP_VIEWS)/rast_partition.lef $(ECO_KIT)/platform/config.mk \
   flow/eco/eco.tcl flow/eco/parasitics.tcl
-	$(call eco_rounds,$(ECO_TOP_FLOW),$(ECO_TOP_FROZEN),$(ECO_TOP_WORK),$(ECO_TOP_RESULTS),$(CURDIR)/flow/rast_top/route_adjust.tcl)
+	$(call eco_rounds,$(ECO_TOP_FLOW),$(ECO_TOP_FROZEN),$(ECO_TOP_WORK),$(ECO_TOP_RESULTS),$(CURDIR)/flow/rast_top/route_adjust.tcl,$(ECO_TOP_ROUNDS))
 
 top-eco: $(ECO_TOP_RESULTS)/6_final.gds
 	openroad -python -exit scripts/banned_cells.py $(ECO_TOP_RESULTS)/6_final.odb \

@@ -1,5 +1,5 @@
 # WIRE SHAPES
-# Shared by route_touched.tcl and splice_touched.tcl.
+# Shared by route_touched.tcl and splice_touched.tcl here, and by the ECO rounds (flow/eco/eco.tcl).
 
 # RECT opcodes (the router's patches) in a wire's raw stream, in order, each as four offsets from
 # the point before it. The path iterator leaves patches out, and the decoder's getRect takes output
@@ -84,6 +84,79 @@ proc wire_shapes {wire} {
     lappend shapes [concat layer $box]
   }
   return $shapes
+}
+
+# COPY
+# A wire copied from another database into the block ::block of the technology ::tech, with its
+# patches, junctions and pins. Layers and vias are matched by name, and a block via that is
+# missing (one that the router made) is made from the source's parameters.
+proc target_via {via} {
+  set copy [$::block findVia [$via getName]]
+  if {$copy ne "NULL"} {
+    return $copy
+  }
+  if {![$via hasParams]} {
+    error "wires.tcl: block via [$via getName] has no parameters to copy"
+  }
+  set copy [odb::dbVia_create $::block [$via getName]]
+  $copy setViaParams [$via getViaParams]
+  return $copy
+}
+
+proc copy_wire {source destination} {
+  set patches [wire_patches $source]
+  set patch 0
+  set decoder [odb::dbWireDecoder]
+  set encoder [odb::dbWireEncoder]
+  $decoder begin $source
+  $encoder begin [odb::dbWire_create $destination]
+  set junctions [dict create]
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+    switch -- $opcode \
+      $odb::dbWireDecoder_PATH {
+        $encoder newPath [$::tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]
+      } \
+      $odb::dbWireDecoder_JUNCTION {
+        $encoder newPath [dict get $junctions [$decoder getJunctionValue]] [$decoder getWireType]
+      } \
+      $odb::dbWireDecoder_POINT {
+        lassign [$decoder getPoint] x y
+        dict set junctions [$decoder getJunctionId] [$encoder addPoint $x $y]
+      } \
+      $odb::dbWireDecoder_POINT_EXT {
+        lassign [$decoder getPoint_ext] x y extension
+        dict set junctions [$decoder getJunctionId] [$encoder addPoint $x $y $extension]
+      } \
+      $odb::dbWireDecoder_TECH_VIA {
+        dict set junctions [$decoder getJunctionId] \
+          [$encoder addTechVia [$::tech findVia [[$decoder getTechVia] getName]]]
+      } \
+      $odb::dbWireDecoder_VIA {
+        dict set junctions [$decoder getJunctionId] [$encoder addVia [target_via [$decoder getVia]]]
+      } \
+      $odb::dbWireDecoder_RECT {
+        $encoder addRect {*}[lindex $patches $patch]
+        incr patch
+      } \
+      $odb::dbWireDecoder_ITERM {
+        set iterm [$decoder getITerm]
+        $encoder addITerm [$::block findITerm "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      } \
+      $odb::dbWireDecoder_BTERM {
+        $encoder addBTerm [$::block findBTerm [[$decoder getBTerm] getName]]
+      } \
+      default {
+        error "wires.tcl: opcode $opcode in [$destination getName] is not copied"
+      }
+  }
+  $encoder end
+}
+
+# A wire's shapes by layer or via name, sorted, to compare a copy with its source.
+proc shape_names {wire} {
+  return [lsort [lmap shape [wire_shapes $wire] {lreplace $shape 1 1 [[lindex $shape 1] getName]}]]
 }
 
 # REPORT
