@@ -41,7 +41,7 @@ ECO_TOP_FLOW = taskset -c $(ECO_TOP_CPUS) $(MAKE) -j 1 --no-print-directory -f $
   ECO_FULL_ROUTE_NETS=1000 ECO_CONE_CELLS='eco_fifo_*' ECO_CONE_SETUP_MARGIN=0.25 ECO_CONE_ROUNDS='2 3' \
   ECO_CLOCK_ROUTE_ROUND=4 ECO_CLOCK_ROUTES=clk_core_gate_feed4097 ECO_CLOCK_ROUTE_SOURCE=$(ECO_TOP_RESULTS)/frozen.odb
 
-.PHONY: eco-kit part-eco top-eco top-eco-views eco-banned eco-spares
+.PHONY: eco-kit part-eco top-eco top-eco-views top-eco-picture eco-banned eco-spares
 
 # UPDATED KIT
 $(ECO_KIT)/platform/config.mk: scripts/kit_update.py
@@ -108,6 +108,11 @@ $(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_FROZEN) $(ECO_TOP_VIEWS)/rast_partitio
 top-eco: $(ECO_TOP_RESULTS)/6_final.gds
 	openroad -python -exit scripts/banned_cells.py $(ECO_TOP_RESULTS)/6_final.odb \
 	  --frozen $(ECO_TOP_FROZEN) --max-banned 0 --min-kept 95
+
+# The picture of the ECO top's GDS, committed as doc/images/rast_top_eco_routed.png.
+top-eco-picture:
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/common/layout_image.py -rd design=$(ECO_TOP_RESULTS)/6_final.gds \
+	  -rd lefs= -rd layers=$(ECO_KIT)/platform/sg13g2.lyp -rd out=doc/images/rast_top_eco_routed.png
 
 # Banned instances (none) and unbanned instances kept (at least 95%) at both levels, read again
 # from the ECO build's final databases.
