@@ -6,7 +6,7 @@ registered level one edge late and a clear set it to 0 with words stored. The me
 registers load from the same next level. It is an RTL change after freeze, and new runs of the
 top with it did not route (``runs/top_route.rst``, "The FIFO_LEVEL change and the decay
 sequencer"): timing-driven global placement moved whole clusters of the strip to the crossing
-with each small change to the netlist. We therefore carry the change into the frozen top by ECO,
+with each small change to the netlist. The change therefore goes into the frozen top by ECO,
 as the requirements describe for a change after freeze.
 
 How the ECO works
@@ -212,6 +212,12 @@ extraction at sign-off's capacitance factors):
      - -0.023 / +0.026
      - +0.038 / +0.031
      - 0 violations in every round
+   * - 5 (commit df8534f)
+     - as 4, and a fourth round that restores one clock route and repairs nothing
+     - -0.286 / -0.014
+     - -0.023 / +0.026
+     - +0.038 / +0.031; round 4: +0.033 / +0.045
+     - 0 violations in every round
 
 In run 1 every miss after round 3 was one of the eleven ``high_water`` endpoints of the new
 cone, from ``u_stream.u_fifo.u_read.write_gray_seen[7]`` through the pointer's Gray decode, the
@@ -233,9 +239,13 @@ whose routes are incremental (85 and 11 nets). Its result: 0 banned instances, 1
 ``6_final.odb`` sha256 ``eede5905a1b9``.
 
 ``signoff run signoff/rast_top-eco.toml`` on it (``make signoff-top-eco`` on cores 0 to 7):
-every check that ended passed (lock, design, size, structure, crossings, equiv, grid, frozen,
-placement, antenna, routing, parasitics, electrical, slack, corners, macros, power, coverage,
-bench, constrained, sdc, exceptions, ir) but one:
+lock, design, size, structure, crossings, equiv, grid, frozen, placement, antenna, routing,
+parasitics, electrical, slack, corners, macros, power, coverage, bench, constrained, sdc,
+exceptions and ir passed; drc, mutants and the rest had not ended when the session stopped;
+lvs ended in an error, ``inside/rast_partition: nothing shows that this macro is clean``,
+because the partition's sign-off report named an earlier write of the partition GDS (the
+rebuilds of the ECO partition wrote the same layout under new date stamps, and the views' copy
+was from another of them); and clocks failed:
 
 .. code-block:: text
 
@@ -262,13 +272,66 @@ check PASS in every bench run (``fifo_level`` included), BANNED CELLS PASS at bo
 (100.00% and 99.90% kept), spare check PASS (360 of 360 spares kept), MODEL TIMING PASS.
 
 Three trials of a fourth round on a copy of this build's folder, from round 3's database and
-extraction, are not in the flow at this commit. A buffer of the feed driver's master at the
+extraction, are not in the flow. A buffer of the feed driver's master at the
 gate moved that register's clock 0.02 ns earlier at the slow corner (the new buffer and the
 long wire cost what the gate's sharper edge saved); with a setup repair in the same round, two
 pin swaps on the cone took setup from +0.038 to -0.019 ns once routed and extracted; and an
-incremental route of the feed alone drew it again at 1,756 um. Not tried: keeping, in round 1's
-full route, the frozen wires of clock nets whose pins neither change nor move, so that the
-clock tree keeps the FIFO_LEVEL top's routes; that changes round 1 as a whole.
+incremental route of the feed alone drew it again at 1,756 um.
+
+Run 5: the feed's route restored
+--------------------------------
+
+Two ways to give the feed its FIFO_LEVEL-top route back were tried on copies of the build
+folder, eight threads on cores 0 to 7.
+
+- Round 1 with the wires of every clock net that it does not touch kept through its full route
+  (575 of 678 clock nets), run to the end of its global route only: the global router routed
+  the other 16,961 nets around the kept wires, and its overflow rose from 116 to 304 units
+  (Metal1 39, Metal2 118, Metal3 92, against 6, 42 and 47). A detailed route was not tried, as
+  the shorts at the crossing's corners in runs 2 and 3 came from first rounds with less
+  overflow than that.
+- A fourth round from round 3's database (``flow/eco/eco.tcl``, CLOCK ROUTES): the feed takes
+  its wire back from the database that the ECO started from, where its three pins
+  (``clocktree_gate_feed4098/X``, ``u_perf_counters.u_counter_gate.u_gate/CLK`` and the
+  antenna diode ``ANTENNA_44``) stand at the same masters, places and orientations; the 15
+  nets whose wires lay on it or within a spacing of it lose theirs and are routed again,
+  incrementally. The round repairs nothing, since its parasitics are the last extraction's.
+  Result: 855.9 um of wire segments on the feed (Metal2 and Metal3, as in the FIFO_LEVEL top),
+  0 violations after the detailed route, and on its own extraction slow setup +0.033 ns and
+  fast hold +0.045 ns (round 3: +0.038 ns, +0.031 ns). In a one-off OpenSTA session on the
+  round's database with its slow-corner extraction and the late kit's slow Liberty, the clock
+  of ``u_perf_counters.u_chunk_count.high_half_next[10]`` arrived 0.267 ns earlier than after
+  round 3.
+
+The second is in the flow as run 5 (commit df8534f, ``ECO_CLOCK_ROUTE_ROUND``,
+``ECO_CLOCK_ROUTES`` and ``ECO_CLOCK_ROUTE_SOURCE`` in ``flow/eco/rules.mk``, four rounds at
+the top). Its round 4 was run first on the copy; its database, extraction, logs and reports
+were put into the build folder after round 3, and the flow's finishing steps (``do-finish``,
+``do-gds``) and the banned-cell check were run there with ``make top-eco``'s arguments. To
+show that ``make top-eco`` gives the same, it was then run whole in a second folder
+(``ECO_WORK`` elsewhere, the kit and the partition views copied in): rounds 1, 3 and 4 wrote
+the same databases byte for byte (``5_eco_4.odb`` sha256 ``ea7af69e8545``), the same ECO
+report, and the same ``6_final.odb`` (sha256 ``ea7af69e8545``, a copy of round 4's), and the
+GDS differed only in its date stamps. 0 banned instances, 14,062 of 14,076 unbanned cells of
+the FIFO_LEVEL top kept in place (99.90%), 117 new instances.
+
+The partition's sign-off was run again first (``make signoff-partition-eco``, cores 8 to 14),
+on the partition GDS that the top's views hold (the views' copy was replaced by the ECO
+partition's own ``6_final.gds``, which differs from it only in date stamps): SIGNOFF PASS, 30
+passed, setup +0.095 ns, hold +0.096 ns, as before.
+
+``make signoff-top-eco`` on run 5 (cores 8 to 14): **SIGNOFF PASS rast_top-eco**, 31 passed,
+none pending. Its figures: setup +0.033 ns (func, slow), hold +0.045 ns (fast), clk_core port
+skew 0.378 ns (limit 0.5), clock slew 95 ps, 0 DRC violations, 0 router violations, IR drop
+0.253% (3.04 mV), 1,205,664 um of wire.
+
+``make -k own-checks-eco`` on run 5 (cores 8 to 14): flat timing PASS (func slow setup
++0.031 ns, func fast hold +0.067 ns), insertion PASS (3.826 ns at most on clk_core), TopMetal2
+PASS (no shape at either level), scan simulation PASS (0 mismatches in 16,128 bits at the
+partition and 77,934 at the top), gate check PASS in all twelve bench runs (``fifo_level``
+among them), BANNED CELLS PASS at both levels (0 banned; 100.00% and 99.90% kept), spare check
+PASS (360 of 360 kept), MODEL TIMING PASS; idle power FAIL at 17.18% (idle 16.100 mW against
+93.713 mW of workload standard-cell power), the frozen build's spare clocking, as above.
 
 Seen to fail
 ------------
@@ -282,3 +345,9 @@ Seen to fail
   matches a gate, on a register or an anchor missing from the frozen netlist, and on a missing
   Liberty file. ``rast_netlist_patch`` checks every name before its first edit and left the
   database unchanged on a patch with a bad anchor.
+- The clock route round of ``flow/eco/eco.tcl``, run as round 4 on a copy of run 5's folder
+  after round 3: with ``ECO_CLOCK_ROUTES`` naming a clock leaf net whose load ``clkload0``
+  round 1 moved, it stopped on ``the pins of clknet_1_1__leaf_clk_core_east4078_seg54108
+  differ from frozen.odb``; naming a signal net, on ``net4851 is not a routed clock net in
+  both databases``; and with a copy of the flow whose ``copy_wire`` shifts every point by
+  10 database units, on ``the copy of clk_core_gate_feed4097 differs from its source``.

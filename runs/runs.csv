@@ -96,3 +96,6 @@ rast_top-eco late kit from the FIFO_LEVEL top run 1 (flow of dee8be5),-0.123,-0.
 rast_top-eco late kit run 2 (whole top repaired without footprints to 0.25 ns),,,,,8,,round 1 ended on shorts of net4178 with partition 1 after three cleanup routes; stopped
 rast_top-eco late kit run 3 (cone resized in every round),,,,,16,,round 1 ended on shorts of net3105 and net4230 with partitions 1 and 3; stopped
 rast_top-eco make top-eco fad7bf3 (run 4),0.038,0.000,0.031,,0,,ECO's own timing after round 3; 99.90% kept; signoff rast_top-eco FAIL clocks (clk_core port skew 0.525 ns); flat timing +0.037/+0.057; idle 17.21%
+rast_top-eco late kit trial: round 1 keeping 575 untouched clock wires (global route only),,,,304,,,overflow 304 against 116 without kept wires; not routed further
+rast_top-eco make top-eco df8534f (run 5; round 4 restores clk_core_gate_feed4097),0.033,0.000,0.045,,0,,ECO's own timing after round 4; 99.90% kept; 6_final.odb ea7af69e8545 rebuilt identically in a second folder; signoff rast_top-eco SIGNOFF PASS (port skew 0.378 ns); flat timing +0.031/+0.067; idle 17.18%
+rast_partition-eco make signoff-partition-eco on the partition GDS that the views hold,0.095,,0.096,,0,,signoff rast_partition-eco SIGNOFF PASS again (the earlier report named another write of the same GDS)

@@ -66,19 +66,19 @@ rast_top-eco,bench_idle_from_ns,299157
 rast_top-eco,bench_idle_to_ns,640830
 rast_top-eco,bench_overflow_count,0
 rast_top-eco,bench_span_rate_permille,998
-rast_top-eco,cell_area_um2,318199
+rast_top-eco,cell_area_um2,318701
 rast_top-eco,core_area_um2,1.18657e+07
 rast_top-eco,die_area_um2,1.18749e+07
-rast_top-eco,excepted_endpoints,5708
+rast_top-eco,excepted_endpoints,5704
 rast_top-eco,exceptions,36
-rast_top-eco,hold_slack_ns,0.030463
+rast_top-eco,hold_slack_ns,0.044596
 rast_top-eco,max_delays_ns,83.176
 rast_top-eco,period_ns,9.708
-rast_top-eco,power_mw,89.5737
-rast_top-eco,setup_slack_ns,0.651236
-rast_top-eco,synth_cells,14050
-rast_top-eco,timed_endpoints,14172
-rast_top-eco,wire_length_um,1.17113e+06
+rast_top-eco,power_mw,94.9648
+rast_top-eco,setup_slack_ns,0.032646
+rast_top-eco,synth_cells,13934
+rast_top-eco,timed_endpoints,14170
+rast_top-eco,wire_length_um,1.20566e+06
 rast_top-fifo,bench_cycles,184796
 rast_top-fifo,bench_fifo_high_water_both,68
 rast_top-fifo,bench_fifo_high_water_waveform,2

@@ -44,15 +44,17 @@ and later (steps run one by one, eight threads for the top flow and the ECO):
   The rise over release 1.1 (12.37%) is the clock of the partitions' spare flops: their
   free-running branches take 2.36 to 4.98 mW at idle, and without them the ratio would be
   14.87% to 12.33%. It stands in `signoff/pending` (`runs/fifo_level.rst`).
-- `rast_top-eco`, the late-kit ECO of the FIFO_LEVEL top (`make top-eco` at commit fad7bf3):
-  routes clean, 0 banned instances, 99.90% of the other cells kept; the change's cone is resized
-  apart in rounds 2 and 3 (footprint-matched repair left it at -0.123 ns). Sign-off fails one
-  item, clk_core port skew at 0.525 ns against 0.5: round 1's full route drew one clock gate's
-  feed twice as long as the FIFO_LEVEL top had it. Every other check of that run that ended
-  passed, setup and hold among them. Own checks: flat timing (+0.037 ns, +0.057 ns), insertion,
-  TopMetal2, the scan simulation, the gate check, banned and kept cells, spares and model timing
-  pass; idle power 17.21% fails. Both stand in `signoff/pending`. No
-  hand-off views have been written for the change.
+- `rast_top-eco`, the late-kit ECO of the FIFO_LEVEL top (`make top-eco` at commit df8534f):
+  **SIGNOFF PASS** (31 passed; setup +0.033 ns, hold +0.045 ns, clk_core port skew 0.378 ns),
+  routed clean, 0 banned instances, 99.90% of the other cells kept. The change's cone is
+  resized apart in rounds 2 and 3 (footprint-matched repair left it at -0.123 ns), and a fourth
+  round gives the performance counters' clock gate feed back its FIFO_LEVEL-top route, which
+  round 1's full route drew twice as long (port skew 0.525 ns without it). The partition's
+  sign-off was run again on the GDS that the top reads (SIGNOFF PASS). Own checks: flat timing
+  (+0.031 ns, +0.067 ns), insertion, TopMetal2, the scan simulation, the gate check, banned and
+  kept cells, spares and model timing pass; idle power 17.18% fails, as above, and stands in
+  `signoff/pending`. No hand-off views have been written for the change. Its layout:
+  `doc/images/rast_top_eco_routed.png` (`make top-eco-picture` on that build).
 - The top places no spare clusters in this release (with them the top did not route, dev17 in
   `runs/spares.rst`), and the hold bit's metal ECO, which needs them, is outside make and CI. Its
   patches, scripts and configuration stay in `eco/hold/` and `flow/metal/` and run at commit
@@ -194,7 +196,7 @@ The views are built, not committed; `doc/integration.rst` describes them.
 | `tb/` | the top-level testbench, which also tests the partitions where they stand |
 | `model/` | reference model, its self-test, and the generator of `tests/cases/` |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | ORFS configurations and hook scripts by level; `common/spares.tcl` places the partition's spare clusters; `eco/` the late kit ECO and the FIFO_LEVEL ECO (`fifo.mk`, `netlist_patch.tcl`); `metal/` the metal-only ECO (outside make; runs at d3eb825) |
+| `flow/` | ORFS configurations and hook scripts by level; `common/spares.tcl` places the partition's spare clusters; `eco/` the late kit ECO and the FIFO_LEVEL ECO (`fifo.mk`, `netlist_patch.tcl`); `metal/` the metal-only ECO (outside make; runs at d3eb825), whose `wires.tcl` the ECO rounds also read |
 | `eco/fifo_level/` | the FIFO_LEVEL change's RTL and testbench patches and the registers whose cones it changes |
 | `eco/hold/` | the hold bit's RTL and testbench patches, and the metal ECO build's sign-off configuration (outside make; run at d3eb825) |
 | `scripts/` | the ECO's cone patch (`eco_cone.py`), outline derivation, utilization, placed-database, spare and floorplan checks, flat timing, timing views against flat timing, insertion, idle power, scan simulation, clock gate closing check, four-state run, TopMetal2 check |
