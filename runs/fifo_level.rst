@@ -333,6 +333,13 @@ among them), BANNED CELLS PASS at both levels (0 banned; 100.00% and 99.90% kept
 PASS (360 of 360 kept), MODEL TIMING PASS; idle power FAIL at 17.18% (idle 16.100 mW against
 93.713 mW of workload standard-cell power), the frozen build's spare clocking, as above.
 
+``make handoff`` (cores 8 to 14) then wrote the views of the FIFO_LEVEL top and of run 5 with
+their partitions, from the databases and sign-off runs above, and read them back. Each supply
+netlist equals the database that its sign-off's LVS passed (run 5's top: 232,645 instances,
+17,610 connected nets, 193 ports). The chip-level read of the top's views gave, at worst over
+port groups, modes and corners, setup +2.789 ns and hold +0.143 ns for the FIFO_LEVEL top and
+setup +2.546 ns and hold +0.140 ns for run 5.
+
 Seen to fail
 ------------
 

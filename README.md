@@ -53,8 +53,13 @@ and later (steps run one by one, eight threads for the top flow and the ECO):
   sign-off was run again on the GDS that the top reads (SIGNOFF PASS). Own checks: flat timing
   (+0.031 ns, +0.067 ns), insertion, TopMetal2, the scan simulation, the gate check, banned and
   kept cells, spares and model timing pass; idle power 17.18% fails, as above, and stands in
-  `signoff/pending`. No hand-off views have been written for the change. Its layout:
-  `doc/images/rast_top_eco_routed.png` (`make top-eco-picture` on that build).
+  `signoff/pending`. Its layout: `doc/images/rast_top_eco_routed.png` (`make
+  top-eco-picture` on that build).
+- Hand-off: `make handoff` on these databases wrote the views of both builds with the change
+  at both levels and read each back. The supply netlists equal the databases that sign-off's
+  LVS passed, and the chip-level read of the top's views has positive slack at every port
+  group (setup +2.789 ns and hold +0.143 ns at worst for `rast_top-fifo`, +2.546 ns and
+  +0.140 ns for `rast_top-eco`). No release run has been made with the change.
 - The top places no spare clusters in this release (with them the top did not route, dev17 in
   `runs/spares.rst`), and the hold bit's metal ECO, which needs them, is outside make and CI. Its
   patches, scripts and configuration stay in `eco/hold/` and `flow/metal/` and run at commit
