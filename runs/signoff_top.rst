@@ -701,3 +701,56 @@ Seen in this run and left:
   an ``sg13g2_a221oi_1``. Three cleanup routes of the net left it, and the flow went on as it
   is written to. The router's own report, sign-off's routing check and the kit's DRC deck
   find nothing there.
+
+make signoff on a clean clone of commit bab0e29
+-----------------------------------------------
+
+``make signoff`` on a fresh clone of commit bab0e29 with an empty build folder, started at 14:32.
+The partition, the frozen top, the FIFO_LEVEL ECO and the partition's late-kit ECO were built
+from committed files, and these steps had ended when this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``signoff run signoff/rast_partition.toml``
+     - SIGNOFF PASS, 29 passed; setup +0.122 ns, hold +0.081 ns
+   * - ``signoff run signoff/rast_partition-eco.toml``
+     - SIGNOFF PASS, 30 passed; setup +0.095 ns, hold +0.096 ns; 17,829 of 17,829 kept, 0 banned
+   * - ``signoff run signoff/rast_top.toml`` (frozen top)
+     - SIGNOFF FAIL, 26 passed; failed: drc; open: routing, antenna, lvs; setup +0.425 ns,
+       hold +0.012 ns
+   * - ``make own-checks`` (frozen top)
+     - four-state run, flat timing, insertion (3.781 ns at most on clk_core), TopMetal2, the
+       floorplans, the scan simulation, the gate check and model timing pass; idle power fails,
+       17.05% (idle 15.764 mW, workload 92.483 mW)
+   * - ``signoff run signoff/rast_top-fifo.toml``
+     - SIGNOFF PASS, 31 passed; setup +0.158 ns, hold +0.059 ns
+   * - ``make own-checks-fifo``
+     - all pass but idle power, 17.04% (idle 15.764 mW, workload 92.505 mW); 13,847 of 13,909
+       frozen cells kept (99.55%)
+
+The frozen top's detailed route printed the same counts as the build of commit 2172dec
+(``route_cleanup``: 6, 12, 18, then 24 violations left, all on ``net4851`` and
+``u_readout.south_data[14]``). Sign-off's items that fail on it:
+
+.. code-block:: text
+
+   OPEN  routing  rules/Short/Metal1: 6 ... inst:u_partition_3 and net4851 at 2461.480 1428.420 um and 3 more
+   OPEN  antenna  nets: net4827 on Metal3 at hold4224/A (ratio 800.68, at most 200.00)
+   OPEN  lvs      macro/rast_partition: 43 faults at the macro's edge: a wire touches its inner Metal1 at (2447.56, 1428.50) ...
+   FAIL  drc      rule/M1.b: 19 of '5.16. M1.b: Min. Metal1 space or notch: 0.18μm.' at (2454.01, 1428.55) in rast_top ...
+   SIGNOFF FAIL rast_top (not signed off): 26 passed; failed: drc; open: routing, antenna, lvs; not applicable: frozen, rebuilt, faults, record
+
+The 19 M1.b markers (``back.lyrdb`` of the kit's deck) all lie at x 2434.7 to 2462.7 um and
+y 1428.2 to 1428.7 um, inside partition 3 (placed at x 2422.56 um, y 1374.24 um), about 54 um
+above its south edge near the crossing. The top cell's GDS has one Metal1 shape there, a wire
+from x 2422.0 to 2500.4 um at y 1428.34 to 1428.50 um, and the partition's cell has 270 Metal1
+shapes in the same window (a KLayout read of the frozen top's ``6_final.gds``). In the routed
+database that wire is ``net4851``'s, on Metal1 from (2422.08, 1428.42) to (2500.32, 1428.42) um
+(a read of its wire in ``6_final.odb``). So the faults are the spacing and notches between that
+wire and the partition's own Metal1: the same wire as the routing and LVS items. They stand in
+``signoff/pending`` as ``rast_top:drc:rule/M1.b``, with the frozen top's idle power
+(``rast_top_idle_power``). The FIFO_LEVEL ECO gives that net a repeater at the crossing and
+routes it again, and its top passes DRC (above).

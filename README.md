@@ -29,10 +29,13 @@ and later (steps run one by one, eight threads for the top flow and the ECO):
 - `rast_partition` and `rast_partition-eco`: SIGNOFF PASS on the partition build of that run
   (setup +0.122 ns, hold +0.081 ns; ECO build +0.095 ns, +0.096 ns, every cell kept). The ECO
   partition was built again at commits dee8be5 and fad7bf3 with the same database.
-- `rast_top`, the frozen top without the change: its detailed route ends on 24 Metal1 shorts
+- `rast_top`, the frozen top without the change: its detailed route ends on Metal1 shorts
   of two nets that turn the crossing's corners over partitions 1 and 3, and sign-off fails
-  routing, LVS at those shorts and one antenna net. Timing, equivalence, crossings, the bench
-  and the rest pass. These stand in `signoff/pending`.
+  routing (6 shorts), DRC (19 faults of rule M1.b where one of those wires runs inside
+  partition 3), LVS at the same wires and one antenna net. Timing, equivalence, crossings, the
+  bench and the rest pass. Its idle power ratio (`make own-checks`) is 17.05%, as below. These
+  stand in `signoff/pending`, with figures from `make signoff` on a clean clone of commit
+  bab0e29 (`runs/signoff_top.rst`).
 - `rast_top-fifo`, the top with the change: **SIGNOFF PASS** (31 passed; setup +0.158 ns,
   hold +0.059 ns, every corner and mode), on the database of `make top-fifo` at commit c87e51f.
   The ECO routes clean, with two repeaters at the crossing for the nets that the frozen route
@@ -170,6 +173,10 @@ part-eco`, `make top-eco`), signs off the ECO build (`rast_partition-eco`, `rast
 and runs the same checks on it with the banned-instance count (`make own-checks-eco`). The steps
 form a graph on fixed cores (top flow 0-7, ECO 8-11, sign-off 12-14), so the partition's
 branch runs beside the top's, and a failed branch leaves the others running.
+It ends with status 1 while the listed misses stand: the frozen top's sign-off fails on its
+routing, DRC, LVS and antenna items, and the idle power ratio fails in each build's own
+checks (`signoff/pending`; the run on a clean clone of commit bab0e29 is in
+`runs/signoff_top.rst`).
 At commit 13daa20 (release 1.1) it took 2 hours 50 minutes from an empty build folder.
 
 `make handoff` (after `make signoff`) writes the views for chip integration from the final
