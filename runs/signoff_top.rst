@@ -706,8 +706,8 @@ make signoff on a clean clone of commit bab0e29
 -----------------------------------------------
 
 ``make signoff`` on a fresh clone of commit bab0e29 with an empty build folder, started at 14:32.
-The partition, the frozen top, the FIFO_LEVEL ECO and the partition's late-kit ECO were built
-from committed files, and these steps had ended when this record was written:
+Both levels, the FIFO_LEVEL ECO and the late-kit ECO of both levels were built from committed
+files, and these steps had ended when this record was written:
 
 .. list-table::
    :header-rows: 1
@@ -730,6 +730,16 @@ from committed files, and these steps had ended when this record was written:
    * - ``make own-checks-fifo``
      - all pass but idle power, 17.04% (idle 15.764 mW, workload 92.505 mW); 13,847 of 13,909
        frozen cells kept (99.55%)
+   * - ``make top-eco``
+     - ``6_final.odb`` sha256 ea7af69e8545, the same bytes as the ``make top-eco`` build of
+       commit df8534f (``runs/fifo_level.rst``)
+   * - ``make own-checks-eco``
+     - all pass but idle power, 17.18%; flat timing func slow setup +0.031 ns, func fast hold
+       +0.067 ns; insertion 3.826 ns at most; 0 banned at both levels, 17,829 of 17,829
+       (partition) and 14,062 of 14,076 (top) kept; spares 360 of 360
+
+``signoff run signoff/rast_top-eco.toml`` had not ended when this record was written; its
+database is the one that signed off at commit df8534f (SIGNOFF PASS, ``runs/fifo_level.rst``).
 
 The frozen top's detailed route printed the same counts as the build of commit 2172dec
 (``route_cleanup``: 6, 12, 18, then 24 violations left, all on ``net4851`` and
