@@ -64,7 +64,32 @@ proc rast_tied {iterm} {
   return 0
 }
 
+# SPARE CLOCK GATE
+# With RAST_SPARE_CLOCK_GATE set, a spare flop's clock pin must lead, through buffers and
+# inverters, to a spare clock gate, and not to a free-running branch of the tree.
+set gate_master_name [expr {[info exists ::env(RAST_SPARE_CLOCK_GATE)] ? $::env(RAST_SPARE_CLOCK_GATE) : ""}]
+proc rast_spare_clock_gate {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] eq $::env(RAST_SPARE_CLOCK_GATE)} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 # SPARES
+set clock_gates 0
 set flops {}
 set gates {}
 set spare_count 0
@@ -107,7 +132,24 @@ foreach inst [$block getInsts] {
     if {![rast_tied [$inst findITerm D]]} {
       lappend failures "$name has D on no tie cell"
     }
+    if {$gate_master_name ne ""} {
+      set gate [rast_spare_clock_gate [$inst findITerm CLK]]
+      if {![string match "spare_clock_gate_*" $gate]} {
+        lappend failures "$name is not clocked through a spare clock gate"
+      }
+    }
     lappend flops [list $domain $x $y]
+  } elseif {$gate_master_name ne "" && $master_name eq $gate_master_name} {
+    # The gate opens on the scan enable alone, and its clock comes from a clock port.
+    if {[rast_clock_root [$inst findITerm CLK]] eq ""} {
+      lappend failures "$name has no clock port behind its clock pin"
+    }
+    set enable [[$inst findITerm GATE] getNet]
+    set port [$block findBTerm $::env(RAST_SPARE_CLOCK_ENABLE)]
+    if {$port eq "NULL" || $enable eq "NULL" || $enable ne [$port getNet]} {
+      lappend failures "$name has its enable on a net other than the port $::env(RAST_SPARE_CLOCK_ENABLE)'s"
+    }
+    incr clock_gates
   } elseif {$master_name in $::env(RAST_SPARE_GATES)} {
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} continue
@@ -175,8 +217,11 @@ dict for {key cells} $regions {
   }
 }
 
-puts [format "spares: %d flops, %d gates, %d cells with their ties; %d other cells (%.1f%%)" \
-  [llength $flops] [llength $gates] $spare_count $logic_count [expr {100.0 * $spare_count / $logic_count}]]
+if {$gate_master_name ne "" && $clock_gates == 0} {
+  lappend failures "no spare clock gate"
+}
+puts [format "spares: %d flops, %d gates, %d clock gates, %d cells with their ties; %d other cells (%.1f%%)" \
+  [llength $flops] [llength $gates] $clock_gates $spare_count $logic_count [expr {100.0 * $spare_count / $logic_count}]]
 if {[llength $failures]} {
   foreach failure $failures {
     puts "FAIL $failure"

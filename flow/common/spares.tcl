@@ -92,11 +92,64 @@ dict for {key cells} $regions {
   }
 }
 
+# SPARE CLOCK GATES
+# Where RAST_SPARE_CLOCK_GATE names a clock gate master, each domain's spare flops take their clock
+# from one gate of their own on the domain's port net, whose enable is the scan enable port's net
+# (RAST_SPARE_CLOCK_ENABLE). The spare flops are then clocked in scan shift only, and neither they
+# nor the buffers that the tree builder puts behind the gate switch in functional operation. A
+# change that uses a spare flop moves the gate's enable onto a constant one, which is a signal net.
+# The gate stands at the domain's cluster site nearest the sites' centre; like the flops it is left
+# free for the tree builder. Without RAST_SPARE_CLOCK_GATE the flops take the port net itself.
+set flop_clock [dict create]
+foreach site $sites {
+  set domain [lindex $site 0]
+  if {![dict exists $flop_clock $domain]} {
+    dict set flop_clock $domain [[$block findBTerm $domain] getNet]
+  }
+}
+set clock_gates {}
+if {[info exists ::env(RAST_SPARE_CLOCK_GATE)] && $::env(RAST_SPARE_CLOCK_GATE) ne ""} {
+  set gate_master [$db findMaster $::env(RAST_SPARE_CLOCK_GATE)]
+  if {$gate_master eq "NULL"} {
+    error "spares.tcl: the spare clock gate $::env(RAST_SPARE_CLOCK_GATE) is not in the library"
+  }
+  set enable_port [$block findBTerm $::env(RAST_SPARE_CLOCK_ENABLE)]
+  if {$enable_port eq "NULL" || [$enable_port getNet] eq "NULL"} {
+    error "spares.tcl: no net on the port $::env(RAST_SPARE_CLOCK_ENABLE)"
+  }
+  foreach domain [dict keys $flop_clock] {
+    set places [rast_spare_domain_places $sites $domain]
+    set centre_x [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]]] / [llength $places]}]
+    set centre_y [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]]] / [llength $places]}]
+    set best ""
+    set best_distance 1e12
+    foreach place $places {
+      lassign $place x y
+      set distance [expr {hypot($x - $centre_x, $y - $centre_y)}]
+      if {$distance < $best_distance} {
+        set best $place
+        set best_distance $distance
+      }
+    }
+    lassign $best gate_x gate_y
+    set inst [odb::dbInst_create $block $gate_master "spare_clock_gate_$domain"]
+    set gated [odb::dbNet_create $block "spare_clock_$domain"]
+    [$inst findITerm CLK] connect [dict get $flop_clock $domain]
+    [$inst findITerm GATE] connect [$enable_port getNet]
+    [$inst findITerm GCLK] connect $gated
+    $inst setLocation [expr {round($gate_x * $dbu)}] [expr {round($gate_y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    dict set flop_clock $domain $gated
+    lappend clock_gates $inst
+    utl::info FLW 912 "Spare clock gate of $domain at ([format %.1f $gate_x], [format %.1f $gate_y])."
+  }
+}
+
 # CLUSTERS
 # Gate inputs and flop data inputs are tied low, gate outputs stay open, and gates and ties are
 # kept from resizing and removal. The flops are left free for the tree builder, which stops on a
-# fixed sink. Clock and reset come from the domain's port net and reset net, and the scan stitch
-# that follows puts the flops on their domain's chains.
+# fixed sink. Clock and reset come from the domain's spare clock gate (or port net) and reset net,
+# and the scan stitch that follows puts the flops on their domain's chains.
 foreach mterm [$tie_master getMTerms] {
   if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
     set tie_pin [$mterm getName]
@@ -112,7 +165,7 @@ foreach site $sites {
   set prefix [format "spare_%03d" $number]
   incr number
   set inputs {}
-  set clock_net [[$block findBTerm $domain] getNet]
+  set clock_net [dict get $flop_clock $domain]
   set reset_net [$block findNet [rast_spare_reset $resets $domain]]
   for {set flop 0} {$flop < $flops_per_cluster} {incr flop} {
     set inst [odb::dbInst_create $block $flop_master "${prefix}_flop_$flop"]
@@ -179,4 +232,4 @@ foreach site $sites {
   incr number
 }
 close $report
-utl::info FLW 911 "Spare cells: [llength $sites] clusters, $cells_added cells."
+utl::info FLW 911 "Spare cells: [llength $sites] clusters, $cells_added cells, [llength $clock_gates] spare clock gates."

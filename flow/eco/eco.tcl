@@ -229,9 +229,26 @@ lap "banned cells"
 # it restores, and in a trial of such a round a setup repair swapped two pins on the FIFO_LEVEL
 # cone on its estimate, which read -0.019 ns once routed and extracted. Its own extraction reports
 # setup and hold, and a later round repairs as any other does.
+# ECO_CLOCK_ROUTE_PINS names such a net by a clock pin that it drives (instance/pin), since the
+# tree's net names change from one build of the frozen top to the next.
 set clock_round [expr {[info exists ::env(ECO_CLOCK_ROUTE_ROUND)] && $round == $::env(ECO_CLOCK_ROUTE_ROUND)}]
 set cleared [dict create]
 if {$clock_round} {
+  set clock_routes [expr {[info exists ::env(ECO_CLOCK_ROUTES)] ? $::env(ECO_CLOCK_ROUTES) : {}}]
+  if {[info exists ::env(ECO_CLOCK_ROUTE_PINS)]} {
+    foreach pin $::env(ECO_CLOCK_ROUTE_PINS) {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL" || [$inst findITerm [string range $pin [expr {$slash + 1}] end]] eq "NULL" \
+            || [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet] eq "NULL"} {
+        error "eco.tcl: no net on the clock pin $pin"
+      }
+      lappend clock_routes [[[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet] getName]
+    }
+  }
+  if {[llength $clock_routes] == 0} {
+    error "eco.tcl: round $round restores clock routes, but none is named"
+  }
   set source_database [odb::dbDatabase_create]
   odb::read_db $source_database $::env(ECO_CLOCK_ROUTE_SOURCE)
   set source_block [[$source_database getChip] getBlock]
@@ -270,7 +287,7 @@ if {$clock_round} {
   }
   set restored {}
   set keep_out [dict create]
-  foreach name $::env(ECO_CLOCK_ROUTES) {
+  foreach name $clock_routes {
     set net [$block findNet $name]
     set source_net [$source_block findNet $name]
     if {$net eq "NULL" || $source_net eq "NULL" || [$net getSigType] ne "CLOCK" || [$source_net getWire] eq "NULL"} {
@@ -291,7 +308,7 @@ if {$clock_round} {
   }
   foreach other [$block getNets] {
     if {[$other getSigType] in {POWER GROUND} || [$other isSpecial] || [$other getWire] eq "NULL"} continue
-    if {[$other getName] in $::env(ECO_CLOCK_ROUTES)} continue
+    if {[$other getName] in $clock_routes} continue
     foreach box [routing_boxes [$other getWire]] {
       lassign $box layer x1 y1 x2 y2
       if {![dict exists $keep_out $layer]} continue
@@ -486,6 +503,14 @@ if {$full_route} {
   note "routing     round $round every signal net routed again ($rerouted wires removed)"
   pin_access
   global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_$round.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  # ECO_CROSSING_CUTS: nets that the new global route draws through a partition's corner at the
+  # crossing get a repeater there, as in the frozen top's flow (flow/rast_top/crossing_repeaters.tcl).
+  if {[info exists ::env(ECO_CROSSING_CUTS)] && $::env(ECO_CROSSING_CUTS) == 1} {
+    source [file join [file dirname [info script]] .. rast_top crossing_repeaters.tcl]
+    set repeaters [rast_crossing_repeaters $::env(RESULTS_DIR)/eco_crossing_$round.guide \
+      $::env(REPORTS_DIR)/eco_crossing_cuts_$round.txt $::env(REPORTS_DIR)/eco_congestion_crossing_$round.rpt]
+    note "crossing    round $round $repeaters repeaters at the crossing (eco_crossing_cuts_$round.txt)"
+  }
 }
 lap "global route"
 filler_placement $::env(FILL_CELLS)

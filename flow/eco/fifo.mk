@@ -51,9 +51,9 @@ fifo-patch:
 
 # ECO ON THE FROZEN TOP
 # Round 1 puts the patch into a copy of the frozen top's final database and repairs it, and every
-# round routes what it changed, as the late-kit ECO does, on the kit as released. The frozen top's
-# route ends on Metal1 shorts of two nets that turn the crossing's corners over a partition, and
-# round 1 gives each a repeater at the crossing (crossing_repeaters.tcl). The new cones form the
+# round routes what it changed, as the late-kit ECO does, on the kit as released. A net that the
+# full route of round 1 draws through a partition's corner at the crossing gets a repeater there,
+# as in the frozen top's flow (ECO_CROSSING_CUTS). The new cones form the
 # strip's longest path, and repair on a routed top judges its changed nets from estimates: with
 # the late-kit ECO's margin of 0.05 ns it saw +0.057 ns where the route then gave -0.078 ns, so
 # this ECO repairs setup to 0.25 ns. The frozen
@@ -63,7 +63,7 @@ FIFO_TOP_FLOW = taskset -c $(FIFO_TOP_CPUS) $(MAKE) -j 1 --no-print-directory -f
   DESIGN_CONFIG=$(CURDIR)/flow/rast_top/config.mk WORK_HOME=$(FIFO_TOP_WORK) TOP_BUILD=$(FIFO_TOP_WORK) \
   PARTITION_VIEWS=$(TOP_VIEWS) PLATFORM_DIR=$(TOP_WORK)/platform NUM_CORES=8 ECO_ANTENNA_ROUNDS=2 ECO_FULL_ROUTE=1 \
   ECO_FULL_ROUTE_NETS=1000 ECO_PATCH=$(FIFO_PATCH) \
-  ECO_CROSSING_NETS=$(CURDIR)/eco/fifo_level/crossing_nets.txt ECO_CROSSING_BUFFER=sg13g2_buf_8 ECO_MATCH_FOOTPRINT=0 \
+  ECO_CROSSING_CUTS=1 ECO_MATCH_FOOTPRINT=0 \
   ECO_SETUP_MARGIN=0.25
 
 top-fifo: fifo-patch

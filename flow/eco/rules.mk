@@ -37,9 +37,9 @@ ECO_TOP_ROUNDS = 4
 ECO_TOP_CPUS ?= 0-7
 ECO_TOP_FLOW = taskset -c $(ECO_TOP_CPUS) $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/rast_top/config.mk WORK_HOME=$(ECO_TOP_WORK) TOP_BUILD=$(ECO_TOP_WORK) \
-  PARTITION_VIEWS=$(ECO_TOP_VIEWS) PLATFORM_DIR=$(ECO_KIT)/platform NUM_CORES=8 ECO_ANTENNA_ROUNDS=2 ECO_FULL_ROUTE=1 \
+  PARTITION_VIEWS=$(ECO_TOP_VIEWS) PLATFORM_DIR=$(ECO_KIT)/platform NUM_CORES=8 ECO_ANTENNA_ROUNDS=2 ECO_FULL_ROUTE=1 ECO_CROSSING_CUTS=1 \
   ECO_FULL_ROUTE_NETS=1000 ECO_CONE_CELLS='eco_fifo_*' ECO_CONE_SETUP_MARGIN=0.25 ECO_CONE_ROUNDS='2 3' \
-  ECO_CLOCK_ROUTE_ROUND=4 ECO_CLOCK_ROUTES=clk_core_gate_feed4097 ECO_CLOCK_ROUTE_SOURCE=$(ECO_TOP_RESULTS)/frozen.odb
+  ECO_CLOCK_ROUTE_ROUND=4 ECO_CLOCK_ROUTE_PINS=u_perf_counters.u_counter_gate.u_gate/CLK ECO_CLOCK_ROUTE_SOURCE=$(ECO_TOP_RESULTS)/frozen.odb
 
 .PHONY: eco-kit part-eco top-eco top-eco-views top-eco-picture eco-banned eco-spares
 

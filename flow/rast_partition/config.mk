@@ -62,6 +62,10 @@ export RAST_SPARE_TIE = sg13g2_tielo
 export RAST_SPARE_TIE_FANOUT = 8
 export RAST_SPARE_CLUSTERS = 2
 export RAST_SPARE_MARGIN = 10
+# The spare flops' clock passes a clock gate of their own that opens on the scan enable alone,
+# so that they and the tree behind it stand still in functional operation (spares.tcl).
+export RAST_SPARE_CLOCK_GATE = sg13g2_lgcp_1
+export RAST_SPARE_CLOCK_ENABLE = scan_en
 export POST_DETAIL_PLACE_TCL = flow/common/supply_connect.tcl
 export RAST_SCAN_CHAIN_MAP = clk_core {0 1}
 export RAST_SCAN_NO_END = *first_stage*
@@ -86,12 +90,13 @@ export RAST_MACRO_HOLD_MARGIN = 0.25
 # branch, mostly delay buffers, comes out as estimated.
 export RAST_GATED_HOLD_MARGIN = 1.0
 export RAST_CLOCK_GATE_CELL = sg13g2_slgcp_1
-# Four delay buffers (about 0.4 ns at the slow corner) come off the free branch, so that the pin
-# registers are clocked with the gated ones. With the 40 spare flops on it, the tree builder puts
-# the free branch about 0.4 ns behind the gated registers, where it put it 0.9 ns behind without
-# them: with nine off, sign-off read the pin registers at 1.885 ns against a mean of 2.407 ns.
+# Seven delay buffers (about 0.1 ns each at the slow corner) come off the free branch, so that the
+# pin registers are clocked with the gated ones. With the spare flops behind their own clock gate,
+# four off left the free registers at a mean of 2.661 ns against 2.352 ns for the gated ones, at
+# the slow corner on the routed partition (make part-final at commit aec5e4c with the spare clock
+# gate), and the reset synchronizer's recovery paths at -0.03 ns in the flow's report.
 export RAST_FREE_BRANCH_ROOT = clkbuf_regs_0_clk_core
-export RAST_FREE_CHAIN_TRIM = 4
+export RAST_FREE_CHAIN_TRIM = 7
 export SETUP_SLACK_MARGIN = 0.2
 
 # ROUTING

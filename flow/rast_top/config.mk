@@ -158,6 +158,11 @@ export RAST_MAX_WIRE_LENGTH = 500
 # Nets of the detailed route's last violations are routed again, globally and in detail (route_cleanup.tcl).
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_cleanup.tcl
 export RAST_ROUTE_CLEANUP_ROUNDS = 3
+# A net whose global route reaches more than this far into a partition, in um, within the reach of
+# the crossing's centre, gets a repeater there (crossing_repeaters.tcl).
+export RAST_PARTITION_CUT_DEPTH = 15
+export RAST_CROSSING_REACH = 300
+export RAST_CROSSING_BUFFER = sg13g2_buf_8
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_adjust.tcl
 # Antenna ratios after the global-route repair stay this many percent under the kit's limits. The partition's own metal behind an input pin, which check_antennas does not read from the abstract, adds up to 35% of the limit (runs/antenna.rst).
 export RAST_ANTENNA_RATIO_MARGIN = 40

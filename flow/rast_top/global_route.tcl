@@ -28,6 +28,13 @@ pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# CROSSING REPEATERS
+# Nets that global routing draws through a partition's corner at the crossing get a repeater at
+# the crossing's centre (crossing_repeaters.tcl), here and again after the timing repair's routes.
+source [file join [file dirname [info script]] crossing_repeaters.tcl]
+rast_crossing_repeaters $::env(RESULTS_DIR)/crossing_1.guide $::env(REPORTS_DIR)/crossing_cuts_1.txt \
+  $::env(REPORTS_DIR)/congestion_crossing_1.rpt
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 set_dont_use $::env(DONT_USE_CELLS)
@@ -72,6 +79,16 @@ detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 check_placement -verbose
+if {[rast_crossing_repeaters $::env(RESULTS_DIR)/crossing_2.guide $::env(REPORTS_DIR)/crossing_cuts_2.txt \
+      $::env(REPORTS_DIR)/congestion_crossing_2.rpt] > 0} {
+  estimate_parasitics -global_routing
+  repair_timing_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_crossing_repair.rpt
+  check_placement -verbose
+}
 
 # ANTENNA REPAIR
 # The partition's abstract gives its pins' gate and diffusion areas, so the check sees the gates
@@ -87,5 +104,13 @@ estimate_parasitics -global_routing
 report_metrics 5 "global route"
 
 write_guides $::env(RESULTS_DIR)/route.guide
+# The cuts left for the detailed router, reported and not repaired.
+set cuts [rast_partition_cuts $::env(RESULTS_DIR)/route.guide]
+set stream [open $::env(REPORTS_DIR)/crossing_cuts_final.txt w]
+dict for {name cut} $cuts {
+  puts $stream "$name $cut"
+}
+close $stream
+puts "crossing_repeaters: [dict size $cuts] nets cut through a partition in the final guides"
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
