@@ -35,6 +35,11 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set setup_report [sta::redirect_string_end]
 puts $setup_report
+source [file join [file dirname [file normalize [info script]]] spare_endpoints.tcl]
+lassign [rast_split_unconstrained $setup_report] total spare setup_report
+if {$spare} {
+  puts "$spare of $total unconstrained endpoints start only at spare flops, whose clock gate is shut with scan_en held at 0"
+}
 if {[string trim $setup_report] ne ""} {
   puts "ERROR: check_setup reports unconstrained or unclocked objects"
   incr errors

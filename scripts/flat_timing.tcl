@@ -364,6 +364,14 @@ proc session {mode corner} {
   puts $setup_check
   set unconstrained 0
   regexp {There (?:is|are) (\d+) unconstrained endpoint} $setup_check -> unconstrained
+  # Endpoints that start only at spare flops have no clock in the functional mode, where the
+  # spare clock gate is shut, and are timed in the shift mode (spare_endpoints.tcl).
+  if {$unconstrained && $mode eq "func"} {
+    source [file join [file dirname [file normalize [info script]]] spare_endpoints.tcl]
+    lassign [rast_split_unconstrained $setup_check] total spare rest
+    puts "$spare of $total unconstrained endpoints start only at spare flops"
+    set unconstrained [expr {$total - $spare}]
+  }
 
   foreach key {max min inmax inmin outmax outmin} {
     set value [dict get $figures $key]

@@ -115,10 +115,34 @@ if {$scope eq "flat"} {
   dict set entries partition $source
 }
 
+# SPARE FLOPS
+# Spare flops take their clock from a spare clock gate that opens on scan_en alone, so in the
+# functional constraints, which hold scan_en at 0, no clock reaches them. They are measured with
+# scan_en at 1, the only state that clocks them, and held to the same limits.
+set spare_pins [lsearch -all -inline -glob $unclocked "*spare_*_flop_*/CLK"]
+if {[llength $spare_pins]} {
+  set unclocked [lsearch -all -inline -not -glob $unclocked "*spare_*_flop_*/CLK"]
+  set_case_analysis 1 [get_ports scan_en]
+  foreach name $spare_pins {
+    set pin [get_pins $name]
+    set clocks [get_property $pin clocks]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {[llength $clocks] != 1 || ![string is double -strict $late] || ![string is double -strict $early]} {
+      lappend unclocked $name
+      continue
+    }
+    dict lappend arrivals [get_full_name $clocks] [list $name $early $late]
+  }
+}
+
 # SUMMARY
 set verdict PASS
 set gates [llength [get_cells -hierarchical -quiet -filter "ref_name =~ sg13g2_*lgcp*"]]
 puts "\nClock insertion at slow_1p08V_125C, ns, derates off, RC x[setting RAST_RC_SCALE_SLOW 1.12], $gates clock gates in the trees"
+if {[llength $spare_pins]} {
+  puts "[llength $spare_pins] spare flop clock pins, behind their clock gate, measured with scan_en at 1"
+}
 if {$scope eq "flat"} {
   puts "netlists: $::env(RAST_TOP_NETLIST), $::env(RAST_PART_NETLIST)"
   puts "parasitics: $::env(RAST_TOP_SPEF), $::env(RAST_PART_SPEF)"
