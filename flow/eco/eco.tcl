@@ -108,6 +108,17 @@ proc route_detailed {} {
         detailed_route {*}$arguments
         lassign [route_findings] count names
       }
+      # At the top, nets still shorted with a partition are routed again on guides that keep
+      # them in the channels, as after the frozen top's route (flow/rast_top/partition_shorts.tcl).
+      if {$count > 0 && [info exists ::env(ECO_CROSSING_CUTS)] && $::env(ECO_CROSSING_CUTS) == 1} {
+        source [file join [file dirname [info script]] .. rast_top partition_shorts.tcl]
+        set shorted [rast_partition_shorts $::env(REPORTS_DIR)/eco_route_drc.rpt]
+        if {$shorted > 0} {
+          note "route       round $::round $shorted nets shorted with a partition routed again on channel guides"
+          detailed_route {*}$arguments
+          lassign [route_findings] count names
+        }
+      }
       note "route       round $::round $count violations left"
       return
     }
@@ -153,6 +164,8 @@ if {[info exists ::env(ECO_PATCH)]} {
   if {$round == 1} {
     source [file join [file dirname [info script]] netlist_patch.tcl]
     rast_netlist_patch $::env(ECO_PATCH)
+    # ECO_CROSSING_NETS, a list of nets by name, is set by no build since commit aec5e4c
+    # (crossing_repeaters.tcl).
     if {[info exists ::env(ECO_CROSSING_NETS)]} {
       source [file join [file dirname [info script]] crossing_repeaters.tcl]
     }

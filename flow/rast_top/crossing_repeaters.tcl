@@ -103,7 +103,9 @@ proc rast_crossing_repeaters {guide_file report_file congestion_file} {
   if {[llength $chosen] == 0} {
     return 0
   }
-  global_route -start_incremental
+  # The incremental route takes -allow_congestion from its start too: without it, the parasitics
+  # update behind the new nets' route stopped on GRT-0232 in the first top run with this step.
+  global_route -start_incremental -allow_congestion
   foreach net $chosen {
     insert_buffer -buffer_cell $::env(RAST_CROSSING_BUFFER) -net $net -buffer_name crossing_repeater \
       -location [list $centre_x $centre_y]

@@ -83,7 +83,7 @@ if {[rast_crossing_repeaters $::env(RESULTS_DIR)/crossing_2.guide $::env(REPORTS
       $::env(REPORTS_DIR)/congestion_crossing_2.rpt] > 0} {
   estimate_parasitics -global_routing
   repair_timing_helper
-  global_route -start_incremental
+  global_route -start_incremental -allow_congestion
   detailed_placement
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_crossing_repair.rpt

@@ -70,13 +70,21 @@ top-cts: top-place
 	$(TOP_ORFS) cts
 
 # The project's global-route step replaces the flow's, which stops on overflow in its incremental routes.
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/rast_top/global_route.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/rast_top/global_route.tcl flow/rast_top/crossing_repeaters.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rast_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 # The global-route database is asked for after the clock tree is built, since make knows no rule for 4_cts.odb on a clean build.
 top-route: top-cts
 	$(MAKE) $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) route
+	$(MAKE) $(TOP_RESULTS)/5_4_partition_shorts.txt
+
+# Nets left shorted with a partition are routed again on channel guides, on the routed database
+# (route_partition_shorts.tcl); the stage writes 5_route.odb back, and its report marks it done.
+$(TOP_RESULTS)/5_4_partition_shorts.txt: $(TOP_RESULTS)/5_2_route.odb flow/rast_top/route_partition_shorts.tcl \
+  flow/rast_top/partition_shorts.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rast_top/route_partition_shorts.tcl RUN_LOG_NAME_STEM=5_4_partition_shorts
+	cp $(TOP_WORK)/reports/ihp-sg13g2/rast_top/base/5_4_partition_shorts.txt $@
 
 top-final: top-route
 	$(TOP_ORFS) finish
