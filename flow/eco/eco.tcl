@@ -384,7 +384,13 @@ if {[info exists ::env(ECO_MATCH_FOOTPRINT)] && $::env(ECO_MATCH_FOOTPRINT) == 0
 }
 if {!$clock_round} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) {*}$footprint
-  repair_routed [list -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$footprint -verbose]
+  # ECO_SKIP_PIN_SWAP = 1 keeps the setup repair from swapping pins. In the FIFO_LEVEL ECO of the
+  # spare-clock-gate frozen top, each round's swaps on the high_water cone, judged on estimates
+  # for the nets they reroute, moved its critical path between two nand3_1 gates (no larger size
+  # in the kit) that drove 60 to 80 fF of wire, and the extraction read -0.055 to -0.147 ns in
+  # every one of five rounds after the repair had seen +0.25 ns.
+  set swaps [expr {[info exists ::env(ECO_SKIP_PIN_SWAP)] && $::env(ECO_SKIP_PIN_SWAP) == 1 ? {-skip_pin_swap} : {}}]
+  repair_routed [list -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$footprint {*}$swaps -verbose]
 
   # CONE REPAIR
   # ECO_CONE_CELLS names, as a glob, the cells of a functional change that an earlier ECO put in

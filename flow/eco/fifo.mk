@@ -56,19 +56,28 @@ fifo-patch:
 # as in the frozen top's flow (ECO_CROSSING_CUTS). The new cones form the
 # strip's longest path, and repair on a routed top judges its changed nets from estimates: with
 # the late-kit ECO's margin of 0.05 ns it saw +0.057 ns where the route then gave -0.078 ns, so
-# this ECO repairs setup to 0.25 ns. The frozen
+# this ECO repairs setup to 0.25 ns. On the frozen top of the spare clock gate that repair judged
+# the cone's high_water endpoints at +0.261 ns after eight pin swaps in round 3, and they read
+# -0.147 ns once routed and extracted; so the later rounds also resize the cone's cells alone, as
+# the late-kit ECO does, to 0.5 ns, which covers that 0.41 ns gap (flow/eco/eco.tcl, CONE REPAIR).
+# With three rounds the cone still read -0.055 ns after round 2 and -0.127 ns after round 3: its
+# nand3_1 behind the compare (no larger size in the kit) drove 80 fF that the repair had judged
+# from estimates. Each round repairs on the last round's extraction, so the ECO runs five, and the
+# repair swaps no pins: through five rounds the swaps moved the critical path between two such
+# gates, and the extraction read -0.071 to -0.127 ns after rounds 3 to 5. The frozen
 # partition and its views stay as they are.
 FIFO_TOP_CPUS ?= 0-7
+FIFO_ECO_ROUNDS = 5
 FIFO_TOP_FLOW = taskset -c $(FIFO_TOP_CPUS) $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/rast_top/config.mk WORK_HOME=$(FIFO_TOP_WORK) TOP_BUILD=$(FIFO_TOP_WORK) \
   PARTITION_VIEWS=$(TOP_VIEWS) PLATFORM_DIR=$(TOP_WORK)/platform NUM_CORES=8 ECO_ANTENNA_ROUNDS=2 ECO_FULL_ROUTE=1 \
   ECO_FULL_ROUTE_NETS=1000 ECO_PATCH=$(FIFO_PATCH) \
   ECO_CROSSING_CUTS=1 ECO_MATCH_FOOTPRINT=0 \
-  ECO_SETUP_MARGIN=0.25
+  ECO_SETUP_MARGIN=0.25 ECO_CONE_CELLS='eco_fifo_*' ECO_CONE_SETUP_MARGIN=0.5 ECO_CONE_ROUNDS='2 3 4 5' ECO_SKIP_PIN_SWAP=1
 
 top-fifo: fifo-patch
 	test -f $(TOP_RESULTS)/6_final.odb
-	$(call eco_rounds,$(FIFO_TOP_FLOW),$(TOP_RESULTS)/6_final.odb,$(FIFO_TOP_WORK),$(FIFO_TOP_RESULTS),$(CURDIR)/flow/rast_top/route_adjust.tcl,$(ECO_ROUNDS))
+	$(call eco_rounds,$(FIFO_TOP_FLOW),$(TOP_RESULTS)/6_final.odb,$(FIFO_TOP_WORK),$(FIFO_TOP_RESULTS),$(CURDIR)/flow/rast_top/route_adjust.tcl,$(FIFO_ECO_ROUNDS))
 	$(MAKE) fifo-kept
 
 # At least 95% of the frozen top's standard cells keep their master and place. The kit as released
