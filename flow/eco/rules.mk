@@ -32,13 +32,14 @@ ECO_PART_FLOW = taskset -c $(ECO_CPUS) $(MAKE) -j 1 --no-print-directory -f $(FL
 # footprints, to 0.25 ns in rounds 2 and 3, as the FIFO_LEVEL ECO repairs them (flow/eco/eco.tcl,
 # CONE REPAIR). A fourth round gives the performance counters' clock gate feed back the route it
 # had in the FIFO_LEVEL top, which round 1's full route drew twice as long (flow/eco/eco.tcl,
-# CLOCK ROUTES).
+# CLOCK ROUTES). The setup repair swaps no pins (ECO_SKIP_PIN_SWAP): swaps judged on estimates
+# left the same cone short once routed, here (-0.123 ns, commit fad7bf3) and in the FIFO_LEVEL ECO.
 ECO_TOP_ROUNDS = 4
 ECO_TOP_CPUS ?= 0-7
 ECO_TOP_FLOW = taskset -c $(ECO_TOP_CPUS) $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/rast_top/config.mk WORK_HOME=$(ECO_TOP_WORK) TOP_BUILD=$(ECO_TOP_WORK) \
   PARTITION_VIEWS=$(ECO_TOP_VIEWS) PLATFORM_DIR=$(ECO_KIT)/platform NUM_CORES=8 ECO_ANTENNA_ROUNDS=2 ECO_FULL_ROUTE=1 ECO_CROSSING_CUTS=1 \
-  ECO_FULL_ROUTE_NETS=1000 ECO_CONE_CELLS='eco_fifo_*' ECO_CONE_SETUP_MARGIN=0.25 ECO_CONE_ROUNDS='2 3' \
+  ECO_FULL_ROUTE_NETS=1000 ECO_CONE_CELLS='eco_fifo_*' ECO_CONE_SETUP_MARGIN=0.25 ECO_CONE_ROUNDS='2 3' ECO_SKIP_PIN_SWAP=1 \
   ECO_CLOCK_ROUTE_ROUND=4 ECO_CLOCK_ROUTE_PINS=u_perf_counters.u_counter_gate.u_gate/CLK ECO_CLOCK_ROUTE_SOURCE=$(ECO_TOP_RESULTS)/frozen.odb
 
 .PHONY: eco-kit part-eco top-eco top-eco-views top-eco-picture eco-banned eco-spares
