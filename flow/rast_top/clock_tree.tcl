@@ -352,7 +352,10 @@ proc rast_clock_segment {net_name arm tap seg buffer} {
     set distance [expr {($x - $tx) * $dx + ($y - $ty) * $dy}]
     dict lappend bins [expr {max(0, int(floor($distance / $seg)))}] $pin
   }
-  if {[dict size $bins] <= 1} {
+  # One bin at the tap needs no spine. A single bin further out does: the core busy flag
+  # u_decay_sequencer.busy_centre[1], alone on the west arm at x 950 um, hung 1,419 um from the
+  # tap with 480 ps of clock slew at the typical corner against 150 (frozen top of commit 97c1f3d).
+  if {[dict size $bins] == 0 || ([dict size $bins] == 1 && [dict exists $bins 0])} {
     return [list $net_name]
   }
   set prefix [string map {. _} $net_name]
