@@ -340,6 +340,41 @@ netlist equals the database that its sign-off's LVS passed (run 5's top: 232,645
 port groups, modes and corners, setup +2.789 ns and hold +0.143 ns for the FIFO_LEVEL top and
 setup +2.546 ns and hold +0.140 ns for run 5.
 
+The FIFO_LEVEL ECO on the spare-clock-gate frozen top
+-----------------------------------------------------
+
+The frozen build was rebuilt with the spare flops behind their own clock gate and the top's
+nets kept out of the partitions (frozen top ``6_final.odb`` 4a8e88efccc0, commit 97c1f3d;
+``runs/signoff_top.rst``). ``make top-fifo`` on it, eight threads, with the crossing repeaters
+found in the ECO's own route (``ECO_CROSSING_CUTS``) in place of the list of two nets by name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - high_water cone after the last round (ECO's extraction, slow corner)
+   * - 1 (commit 97c1f3d)
+     - three rounds, setup repair to 0.25 ns with pin swaps
+     - -0.147 ns; the repair had judged +0.261 ns after eight pin swaps in round 3
+   * - 2
+     - and the cone resized alone to 0.5 ns in rounds 2 and 3, as the late-kit ECO does
+     - -0.055 ns after round 2, -0.127 ns after round 3
+   * - 3
+     - and five rounds, the cone resized in rounds 2 to 5
+     - -0.127, -0.071 and -0.122 ns after rounds 3 to 5
+   * - 4 (commit 2d5e911)
+     - and no pin swaps in the setup repair (``ECO_SKIP_PIN_SWAP``)
+     - +0.217 ns after round 2, +0.253 ns after rounds 3 to 5
+
+The cone's critical path runs through a chain of XOR gates and two ``sg13g2_nand3_1`` (the
+kit's only nand3 size) that drive 60 to 80 fF of wire to the next stage; each round's swaps,
+judged on estimates for the nets that they rerouted, moved the path from one of those gates to
+the other. Round 1 changed 347 nets and was routed incrementally; every round ended on 0
+routing violations, and 13,842 of the frozen top's cells (99.55%) kept master and place. The
+late-kit top ECO now also swaps no pins (commit d1c792f). The sign-off and own checks of run 4
+had not ended at landing.
+
 Seen to fail
 ------------
 

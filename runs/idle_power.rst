@@ -377,3 +377,33 @@ when idle, so leaving its wires out lowers the workload figure more than the idl
 the size of the effect was not computed. The 61 partly annotated drivers and the 4,045
 diode references (the SPEF names antenna diodes that ``write_verilog`` leaves out of the
 netlist) were not traced further.
+
+Spare flops behind their own clock gate
+---------------------------------------
+
+From commit 9f6c7ac on, each partition carried 40 spare flops on the free-running ``clk_core``
+branch, and the ratio rose to 17.05% on the frozen build (``make own-checks`` in ``make signoff``
+on a clean clone of commit bab0e29; idle 15.764 mW, workload 92.483 mW), 17.04% on the
+FIFO_LEVEL top and 17.18% on the late-kit ECO build. A split of that run's idle power by
+instance (a one-off OpenSTA session on the same SAIF, SPEF and netlists, not in the repository)
+gave 0.71 mW in the 160 spare flops, 6.82 mW in the partitions' clock buffers (the free branch,
+with its delay chain, among them) and 3.68 mW in the top's, of 15.76 mW.
+
+The spare flops now take their clock from a gate of their own that opens on ``scan_en`` alone
+(``runs/spares.rst``). ``make idle-power`` in the build of commit 97c1f3d (steps of ``make
+signoff`` run one by one in ``build/``; partition ``6_final.odb`` 8c5b04782027, frozen top
+``6_final.odb`` 4a8e88efccc0):
+
+.. code-block:: text
+
+   power in mW                   internal  switching   leakage     total  instances  annotated pins
+   idle      standard cells      8.789      2.902    0.0256    11.717     102126   339463 of 341690
+   workload  standard cells     69.183     18.664    0.0253    87.872     102126   339463 of 341690
+   annotated pins      99.35% of standard-cell pins at least (limit 95%)
+   idle ratio          13.33% of workload standard-cell power, SRAM macros excluded (limit 15%)
+   IDLE POWER PASS
+
+Idle power fell by 4.05 mW and workload power by 4.61 mW, since the spare flops and their part
+of the free branch switched at full load too. The ratio stays above release 1.1's 12.37%; the
+split of the remaining 1.0 points was not traced.
+

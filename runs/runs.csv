@@ -99,3 +99,11 @@ rast_top-eco make top-eco fad7bf3 (run 4),0.038,0.000,0.031,,0,,ECO's own timing
 rast_top-eco late kit trial: round 1 keeping 575 untouched clock wires (global route only),,,,304,,,overflow 304 against 116 without kept wires; not routed further
 rast_top-eco make top-eco df8534f (run 5; round 4 restores clk_core_gate_feed4097),0.033,0.000,0.045,,0,,ECO's own timing after round 4; 99.90% kept; 6_final.odb ea7af69e8545 rebuilt identically in a second folder; signoff rast_top-eco SIGNOFF PASS (port skew 0.378 ns); flat timing +0.031/+0.067; idle 17.18%
 rast_partition-eco make signoff-partition-eco on the partition GDS that the views hold,0.095,,0.096,,0,,signoff rast_partition-eco SIGNOFF PASS again (the earlier report named another write of the same GDS)
+rast_partition make part-final 97c1f3d (spare clock gate; free branch trim 7),0.085,,0.083,,0,369738,signoff rast_partition SIGNOFF PASS; port skew 0.447 ns; 6_final.odb 8c5b04782027
+rast_partition-eco make part-eco 97c1f3d,0.082,,0.082,,0,,signoff rast_partition-eco SIGNOFF PASS; 6_final.odb 8f76b4057e48 (built twice alike)
+rast_top global route frozen 97c1f3d (crossing repeaters),,,,42,,,first route cut no partition; 4 repeaters after the timing repair; 9 nets cut in the final guides
+rast_top global route topB (full route after the repairs; four threads; not taken),,,,,,,6 cuts after the full route and 21 in the final guides
+rast_top global route topC (repeater rounds until no cut; not taken),,,,,,,cuts 9 26 44 73 and 107 in the final guides; stopped
+rast_top make top-final 97c1f3d,0.534,,0.006,42,0,,detailed route 2 shorts (u_readout.south_data[0] in partition 2) then 0 after the partition-shorts stage; signoff rast_top FAIL clocks (slew 480 ps at busy_centre[1]); 6_final.odb 4a8e88efccc0
+rast_top FIFO_LEVEL ECO runs 1-3 on 97c1f3d (pin swaps; not taken),-0.147,,0.143,,0,,cone short after every round: -0.147 / -0.127 / -0.122 ns (ECO extraction)
+rast_top FIFO_LEVEL ECO make top-fifo 2d5e911 (no pin swaps; five rounds),0.253,0.000,0.138,,0,,ECO extraction after round 5; 99.55% kept; sign-off not ended at landing

@@ -6,19 +6,19 @@ rast_partition,bench_idle_from_ns,299157
 rast_partition,bench_idle_to_ns,640830
 rast_partition,bench_overflow_count,0
 rast_partition,bench_span_rate_permille,998
-rast_partition,cell_area_um2,370967
+rast_partition,cell_area_um2,369738
 rast_partition,core_area_um2,2.58675e+06
 rast_partition,die_area_um2,2.61428e+06
 rast_partition,excepted_endpoints,86
 rast_partition,exceptions,11
-rast_partition,hold_slack_ns,0.081026
+rast_partition,hold_slack_ns,0.082806
 rast_partition,max_delays_ns,13
 rast_partition,period_ns,9.708
-rast_partition,power_mw,19.7175
-rast_partition,setup_slack_ns,0.121979
+rast_partition,power_mw,18.6241
+rast_partition,setup_slack_ns,0.084889
 rast_partition,synth_cells,17174
-rast_partition,timed_endpoints,14527
-rast_partition,wire_length_um,1.19756e+06
+rast_partition,timed_endpoints,14435
+rast_partition,wire_length_um,1.18873e+06
 rast_partition-eco,bench_cycles,184796
 rast_partition-eco,bench_fifo_high_water_both,68
 rast_partition-eco,bench_fifo_high_water_waveform,2
@@ -26,19 +26,19 @@ rast_partition-eco,bench_idle_from_ns,299157
 rast_partition-eco,bench_idle_to_ns,640830
 rast_partition-eco,bench_overflow_count,0
 rast_partition-eco,bench_span_rate_permille,998
-rast_partition-eco,cell_area_um2,377470
+rast_partition-eco,cell_area_um2,376192
 rast_partition-eco,core_area_um2,2.58675e+06
 rast_partition-eco,die_area_um2,2.61428e+06
 rast_partition-eco,excepted_endpoints,86
 rast_partition-eco,exceptions,11
-rast_partition-eco,hold_slack_ns,0.096485
+rast_partition-eco,hold_slack_ns,0.081691
 rast_partition-eco,max_delays_ns,13
 rast_partition-eco,period_ns,9.708
-rast_partition-eco,power_mw,19.926
-rast_partition-eco,setup_slack_ns,0.094551
+rast_partition-eco,power_mw,18.8009
+rast_partition-eco,setup_slack_ns,0.082054
 rast_partition-eco,synth_cells,17174
-rast_partition-eco,timed_endpoints,14527
-rast_partition-eco,wire_length_um,1.20259e+06
+rast_partition-eco,timed_endpoints,14435
+rast_partition-eco,wire_length_um,1.1916e+06
 rast_top,bench_cycles,184796
 rast_top,bench_fifo_high_water_both,68
 rast_top,bench_fifo_high_water_waveform,2
@@ -46,19 +46,19 @@ rast_top,bench_idle_from_ns,299157
 rast_top,bench_idle_to_ns,640830
 rast_top,bench_overflow_count,0
 rast_top,bench_span_rate_permille,998
-rast_top,cell_area_um2,311386
+rast_top,cell_area_um2,308974
 rast_top,core_area_um2,1.18657e+07
 rast_top,die_area_um2,1.18749e+07
-rast_top,excepted_endpoints,5694
+rast_top,excepted_endpoints,5686
 rast_top,exceptions,36
-rast_top,hold_slack_ns,0.062451
+rast_top,hold_slack_ns,0.006286
 rast_top,max_delays_ns,83.176
 rast_top,period_ns,9.708
-rast_top,power_mw,88.5469
-rast_top,setup_slack_ns,0.387551
+rast_top,power_mw,89.1609
+rast_top,setup_slack_ns,0.533945
 rast_top,synth_cells,14050
-rast_top,timed_endpoints,14165
-rast_top,wire_length_um,1.17779e+06
+rast_top,timed_endpoints,14161
+rast_top,wire_length_um,1.18416e+06
 rast_top-eco,bench_cycles,184796
 rast_top-eco,bench_fifo_high_water_both,68
 rast_top-eco,bench_fifo_high_water_waveform,2

@@ -239,3 +239,49 @@ Figures: frozen build setup +0.131 ns, hold +0.101 ns, 18.43 mW, 362,368 um2 of 
 um2, IR 0.0855% on VDD and 0.106% on VSS. In both release runs the mutant check set aside 1, 9
 and 12 (all) and 104 (control) by rule and redrew them, and 21 (all) and 110 (control) survive
 (their arguments are in ``runs/mutants.rst``).
+
+Spare clock gate: make signoff steps at commit 97c1f3d
+------------------------------------------------------
+
+The partition with its spare flops behind their own clock gate and seven delay buffers off the
+free branch (``runs/spares.rst``), built with ``make part-final`` in ``build/`` (six threads;
+``6_final.odb`` 8c5b04782027), then ``make signoff-partition``. Its ECO on the late kit was built
+twice with the same flow (``make part-eco``; a change to ``flow/eco/eco.tcl`` that only the top
+ECOs use made make build it again), and signed off on the first build (``make
+signoff-partition-eco``; ``6_final.odb`` 8f76b4057e48):
+
+.. code-block:: text
+
+   SIGNOFF PASS rast_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS rast_partition-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen
+     - late-kit ECO
+   * - setup slack, worst corner
+     - +0.085 ns
+     - +0.082 ns
+   * - hold slack, worst corner
+     - +0.083 ns
+     - +0.082 ns
+   * - clk_core port skew
+     - 0.447 ns (limit 0.5)
+     - 0.442 ns
+   * - clock slew
+     - 51 ps
+     - 64 ps
+   * - power (workload, typical)
+     - 18.62 mW
+     - 18.80 mW
+   * - logic cells
+     - 15,477
+     - 15,477
+
+Against release 1.1 the port skew is closer to its limit (0.342 ns there) and setup slack is
+0.05 ns lower: the free branch now arrives within 0.016 ns of the gated registers' mean at
+the slow corner in the flow's timing, and the tree builder's delay chain on it is cut by whole
+buffers of about 0.1 ns.
+

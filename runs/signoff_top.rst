@@ -764,3 +764,47 @@ wire and the partition's own Metal1: the same wire as the routing and LVS items.
 ``signoff/pending`` as ``rast_top:drc:rule/M1.b``, with the frozen top's idle power
 (``rast_top_idle_power``). The FIFO_LEVEL ECO gives that net a repeater at the crossing and
 routes it again, and its top passes DRC (above).
+
+Spare clock gate and crossing fixes: make signoff steps at commit 97c1f3d
+------------------------------------------------------------------------
+
+The frozen build again, with the spare flops behind their own clock gate and the top's nets
+kept out of the partitions at the crossing (``runs/spares.rst``, ``runs/top_route.rst``). The
+steps of ``make signoff`` ran one by one in ``build/`` (partition six threads, top flow eight,
+ECOs as configured), and the top's sign-off ran once more after its four pending rows were
+removed (the first run had reported ``nothing fails under the pending row rast_top:antenna:
+remove the row``). Top ``6_final.odb`` 4a8e88efccc0:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  slack        39 of 39 items passed
+   FAIL  clocks       20 of 22 items passed
+           fail slew/func/typ_1p20V_25C: 480.09 ps (at most 150), u_decay_sequencer.busy_centre[1]$_DFF_PN1_/CLK; 1 of 2261 pins over
+           fail slew/shift/typ_1p20V_25C: 480.09 ps (at most 150), u_decay_sequencer.busy_centre[1]$_DFF_PN1_/CLK; 1 of 2261 pins over
+   PASS  drc          3 of 3 items passed
+   SIGNOFF FAIL rast_top (not signed off): 29 passed; failed: clocks; not applicable: frozen, rebuilt, faults, record
+
+DRC, LVS, routing and antenna, which failed on the build of commit bab0e29, pass: the detailed
+route ended on two Metal1 shorts of ``u_readout.south_data[0]`` inside partition 2 and the
+partition-shorts stage routed that net again to 0 violations. Setup slack +0.534 ns, hold
++0.006 ns, clk_core port skew 0.341 ns, 12,980 logic cells, workload power 89.16 mW.
+
+The one failure is new. Placement put ``u_decay_sequencer.busy_centre[1]`` alone in the west
+arm of the horizontal channel at x 950 um, and the clock hook hung it straight on the west
+tap's net, driven by the pad buffer at the crossing 1,419 um away (``4_cts.odb``; ``clock_tree:
+... channel loads by arm: west 1``). The hook cuts an arm net into segments with a spine of
+buffers only when its loads fall into two bins or more, and a single far load made one bin. The
+hook now segments a single bin that is not at the tap (``flow/rast_top/clock_tree.tcl``, after
+this build); the frozen top needs its flow again from the clock tree on for the change to reach
+it. Clocks stand open in ``signoff/pending`` (``rast_top:clocks``).
+
+Own checks of the same build (``make -k -j 4 own-checks``): the four-state run, flat timing
+(func slow setup +0.518 ns, hold +0.166 ns; func fast hold +0.012 ns), insertion (at most
+3.738 ns, partition pin to sinks 2.567 ns), TopMetal2, both floorplans, the partition's spares,
+utilization (35.48% and 36.61%, listed), idle power (13.33%), the scan simulation of both levels
+(0 mismatches in 77,934 bits at the top) and the gate check pass. Model timing fails on one pin
+(``rast_top_model_timing`` in ``signoff/pending``).
+

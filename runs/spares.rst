@@ -224,3 +224,41 @@ none of it on spare nets. The crossing's share moves by that much with any chang
 global routing (runs/top_route.rst), so the two runs do not tell whether the keep-out helps
 there; the flow was left as dev17 built it, which also reached detailed routing. Both stay
 above release 1.1's 131 units, and the pending row says so.
+
+Spare clock gate (idle power)
+-----------------------------
+
+The idle power check read 17.05% on the frozen build of commit 2172dec's flow (``make signoff``
+on a clean clone of commit bab0e29), against 15% and 12.37% in release 1.1. The partition's 40
+spare flops hung on the free-running ``clk_core`` branch, so they and the buffers that fed them
+switched at idle. A split of that run's idle power by instance (OpenSTA on its idle SAIF and
+SPEF, the same inputs as ``make idle-power``) gave 0.71 mW in the 160 spare flops of the four
+partitions, 6.82 mW in the partitions' clock buffers and 3.68 mW in the top's, of 15.76 mW.
+
+Each level's spare flops now take their clock from one ``sg13g2_lgcp_1`` a domain
+(``spare_clock_gate_clk_core`` in the partition), on the domain's port net, whose enable is the
+``scan_en`` port's net (``flow/common/spares.tcl``, ``RAST_SPARE_CLOCK_GATE``). The tree
+builder builds the free branch to the gate and a tree of its own behind it, which switches in
+scan shift only. The gate is a latch gate without a test input, so the gate-closing check, which
+binds to the RTL's ``sg13g2_slgcp_1`` gates, does not take it for one of them. A change that uses
+a spare flop moves the gate's enable to a constant one, a signal net.
+
+In the first partition built so (``make part-final``, development build), the tree builder put
+40 sinks on ``spare_clock_clk_core`` and 75 on the free registers' net, and the free registers
+came out 0.31 ns behind the gated ones at the slow corner (means 2.661 and 2.352 ns), since the
+spare flops no longer pulled the free branch's delay chain in. Seven delay buffers off the
+chain in place of four put them at 2.368 ns against 2.352 ns (``RAST_FREE_CHAIN_TRIM``).
+
+With the gate shut in the functional constraints (``scan_en`` held at 0), the spare flops have
+no clock there and the scan data pin after each is an unconstrained endpoint (40 in the placed
+partition). Sign-off's constrained and clocks checks pass on it. The project's placed-design
+check and flat timing count those endpoints apart when their driver, followed back through
+one-input cells, is a spare flop (``scripts/spare_endpoints.tcl``), and clock insertion measures
+the spare flops with ``scan_en`` at 1, against the same limits.
+
+``scripts/check_spares.tcl`` now also holds every spare flop to a spare clock gate and the gate's
+enable to ``scan_en``. On a copy of the placed partition with one flop's clock moved to the port
+net and the gate's enable to ``test_mode`` it failed with both misses; on the placed partition it
+passed (40 flops, 240 gates, 1 clock gate). ``scripts/check_placed.tcl`` with an SDC that only
+makes the clock failed on 78 unconstrained endpoints besides the 40 spare-launched ones.
+

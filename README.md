@@ -15,60 +15,63 @@ chip integration.
 
 ## Status
 
-**FIFO_LEVEL change, in progress.** `FIFO_LEVEL` could read a level above its high-water mark:
-the mark followed the registered level one edge late and a clear set it to 0 with words stored.
-The mend makes both registers load from the same next level, and the testbench run `fifo_level`
-reads the register at every `clk_fab` edge through both cases (it fails on the frozen RTL). New
-runs of the top with the change did not route (`runs/top_route.rst`), so the change goes into the
-frozen top by ECO (`runs/fifo_level.rst`). The frozen RTL, testbench and flow stay as they were,
-the change and its test are patches in `eco/fifo_level/`, and `make top-fifo` copies the changed
-registers' cones from the patched RTL's netlist into the frozen top's final database. The late-kit
-ECO of the top starts from that database. Where this stands, from the builds of commits 2172dec
-and later (steps run one by one, eight threads for the top flow and the ECO):
+**FIFO_LEVEL change, with the frozen build rebuilt.** `FIFO_LEVEL` could read a level above its
+high-water mark: the mark followed the registered level one edge late and a clear set it to 0
+with words stored. The mend makes both registers load from the same next level, and the
+testbench run `fifo_level` reads the register at every `clk_fab` edge through both cases (it
+fails on the frozen RTL). The frozen RTL, testbench and flow stay as they are, the change and
+its test are patches in `eco/fifo_level/`, and `make top-fifo` copies the changed registers'
+cones from the patched RTL's netlist into the frozen top's final database. The late-kit ECO of
+the top starts from that database.
 
-- `rast_partition` and `rast_partition-eco`: SIGNOFF PASS on the partition build of that run
-  (setup +0.122 ns, hold +0.081 ns; ECO build +0.095 ns, +0.096 ns, every cell kept). The ECO
-  partition was built again at commits dee8be5 and fad7bf3 with the same database.
-- `rast_top`, the frozen top without the change: its detailed route ends on Metal1 shorts
-  of two nets that turn the crossing's corners over partitions 1 and 3, and sign-off fails
-  routing (6 shorts), DRC (19 faults of rule M1.b where one of those wires runs inside
-  partition 3), LVS at the same wires and one antenna net. Timing, equivalence, crossings, the
-  bench and the rest pass. Its idle power ratio (`make own-checks`) is 17.05%, as below. These
-  stand in `signoff/pending`, with figures from `make signoff` on a clean clone of commit
-  bab0e29 (`runs/signoff_top.rst`).
-- `rast_top-fifo`, the top with the change: **SIGNOFF PASS** (31 passed; setup +0.158 ns,
-  hold +0.059 ns, every corner and mode), on the database of `make top-fifo` at commit c87e51f.
-  The ECO routes clean, with two repeaters at the crossing for the nets that the frozen route
-  shorted, and repairs setup to a margin of 0.25 ns (a first clean database missed flat timing by
-  0.082 ns on the new cone). Own checks on it (`make own-checks-fifo`): the four-state run,
-  flat timing (func slow +0.155 ns setup, fast +0.060 ns hold), insertion, TopMetal2, the scan
-  simulation, the gate check, model timing and the kept-cell count (99.55%) pass; the idle
-  power ratio fails at 17.04% against 15%, as the frozen top of the same build does (17.05%).
-  The rise over release 1.1 (12.37%) is the clock of the partitions' spare flops: their
-  free-running branches take 2.36 to 4.98 mW at idle, and without them the ratio would be
-  14.87% to 12.33%. It stands in `signoff/pending` (`runs/fifo_level.rst`).
-- `rast_top-eco`, the late-kit ECO of the FIFO_LEVEL top (`make top-eco` at commit df8534f):
-  **SIGNOFF PASS** (31 passed; setup +0.033 ns, hold +0.045 ns, clk_core port skew 0.378 ns),
-  routed clean, 0 banned instances, 99.90% of the other cells kept. The change's cone is
-  resized apart in rounds 2 and 3 (footprint-matched repair left it at -0.123 ns), and a fourth
-  round gives the performance counters' clock gate feed back its FIFO_LEVEL-top route, which
-  round 1's full route drew twice as long (port skew 0.525 ns without it). The partition's
-  sign-off was run again on the GDS that the top reads (SIGNOFF PASS). Own checks: flat timing
-  (+0.031 ns, +0.067 ns), insertion, TopMetal2, the scan simulation, the gate check, banned and
-  kept cells, spares and model timing pass; idle power 17.18% fails, as above, and stands in
-  `signoff/pending`. Its layout: `doc/images/rast_top_eco_routed.png` (`make
-  top-eco-picture` on that build).
-- Hand-off: `make handoff` on these databases wrote the views of both builds with the change
-  at both levels and read each back. The supply netlists equal the databases that sign-off's
-  LVS passed, and the chip-level read of the top's views has positive slack at every port
-  group (setup +2.789 ns and hold +0.143 ns at worst for `rast_top-fifo`, +2.546 ns and
-  +0.140 ns for `rast_top-eco`). No release run has been made with the change.
-- The top places no spare clusters in this release (with them the top did not route, dev17 in
+The frozen build is new. Its idle power ratio was 17.05% and its top failed sign-off's DRC,
+routing, LVS and antenna items (the make signoff on a clean clone of commit bab0e29,
+`runs/signoff_top.rst`). Two layout changes mend both:
+
+- **Spare flops behind their own clock gate.** Each level's spare flops take their clock from
+  one `sg13g2_lgcp_1` a domain that opens on `scan_en` alone, so they and the tree behind the
+  gate stand still in functional operation (`flow/common/spares.tcl`, doc/plan.rst, spare
+  cells; `runs/spares.rst`, `runs/idle_power.rst`). The partition's free branch gives up three
+  more delay buffers to keep its pin registers with the gated ones.
+- **Nets kept out of the partitions at the crossing.** Global routing drew nets that turn the
+  crossing's corners through the partitions' corners, and the detailed router left Metal1
+  shorts there. The top's global-route step gives such nets a repeater at the crossing, and a
+  stage after the route routes any net still shorted with a partition again on guides over
+  the channels (`flow/rast_top/crossing_repeaters.tcl`, `partition_shorts.tcl`,
+  `route_partition_shorts.tcl`; `runs/top_route.rst`). The top ECOs do the same after their
+  full route and cleanup.
+
+Results, from the steps of `make signoff` run one by one in one build folder on commits 97c1f3d
+(frozen build), 2d5e911 (FIFO_LEVEL ECO) and d1c792f (late-kit ECO), eight threads for the top
+flow and the ECOs (`runs/signoff_top.rst`, `runs/signoff_partition.rst`, `runs/fifo_level.rst`,
+`runs/eco.rst`). One `make signoff` from a clean checkout has not been run on these commits.
+
+- `rast_partition` and `rast_partition-eco`: **SIGNOFF PASS** (setup +0.085 ns, hold +0.083 ns,
+  clk_core port skew 0.447 ns; ECO build +0.082 ns, +0.082 ns, every cell kept). The partition's
+  ECO was built a second time with the same flow when a top-only change to `flow/eco/eco.tcl`
+  dated its inputs anew (`runs/signoff_partition.rst`).
+- `rast_top`, the frozen top: DRC, LVS, routing and antenna now pass, with setup +0.534 ns and
+  hold +0.006 ns, but sign-off fails its clock slew at one pin: 480 ps against 150 at
+  `u_decay_sequencer.busy_centre[1]`, which placement put alone in the west arm 1,419 um from
+  its clock driver. The clock hook built no spine for an arm net whose loads fill one far
+  segment; commit c796134 mends the hook (seen to build the spine from this placement), and
+  the frozen top needs its flow again from the clock tree on. Listed in `signoff/pending`
+  (`runs/signoff_top.rst`). Own checks: idle power **13.33%** (17.05% before), flat timing,
+  insertion, scan, gate check, four-state run, TopMetal2 and floorplans pass; model timing
+  misses its 35 ps tolerance at one partition output (47 ps, listed).
+- `rast_top-fifo`: the FIFO_LEVEL ECO on this frozen top routes clean and keeps 99.55% of the
+  frozen cells. Its repair now swaps no pins and runs five rounds, since swaps judged on
+  estimates left the high_water cone at -0.147 ns once routed (`runs/fifo_level.rst`); its own
+  extraction reads +0.253 ns after round 5. Its sign-off and own checks were running at landing
+  and are recorded in `runs/fifo_level.rst` when they end.
+- `rast_top-eco`: the late-kit ECO from that FIFO_LEVEL top was running at landing.
+- The top places no spare clusters (with them the top did not route, dev17 in
   `runs/spares.rst`), and the hold bit's metal ECO, which needs them, is outside make and CI. Its
   patches, scripts and configuration stay in `eco/hold/` and `flow/metal/` and run at commit
-  d3eb825, where `make signoff` builds it and CI runs its bench. The partition keeps its spares.
-
-The released design is release 1.1, below.
+  d3eb825. The FIFO_LEVEL ECO's list of two crossing nets by name (`eco/fifo_level/crossing_nets.txt`,
+  `flow/eco/crossing_repeaters.tcl`) is used by no build now and runs at commit aec5e4c.
+- No `make handoff` and no release run have been made with these builds. The released design is
+  release 1.1, below.
 
 **Release 1.1.** `make signoff` ran on a clean clone of commit 13daa20 (build folder empty at
 the start, 00:16; it ended at 03:06 with status 0). In that one run both levels were built from
@@ -142,10 +145,10 @@ the slow and fast corners), scan flops, clock gates, 5% derates and the uncertai
 | span rate | at least 990 per mille | 998 per mille | testbench run throughput |
 | readout latency | at most 9 cycles | 8 cycles | testbench, every run |
 | insertion delay | at most 5.1 ns (partition share 2.8 ns) | 3.680 ns at most on clk_core (top to partition pin 1.209 ns, partition pin to sinks 2.470 ns); ECO build 3.817 ns | make signoff at 13daa20 (release 1.1): make insertion, slow corner, both builds |
-| idle power | at most 15% of full load | 12.37% with clock gating, both levels routed with SPEF; ECO build 12.42% (29.12% before gating, in an earlier run: `runs/idle_power.rst`) | make signoff at 13daa20 (release 1.1): make idle-power, both builds |
+| idle power | at most 15% of full load | frozen build with the spare clock gate 13.33% (17.05% with the spare flops on the free clock, bab0e29); release 1.1 12.37%, its ECO build 12.42% (29.12% before gating, in an earlier run: `runs/idle_power.rst`) | make idle-power in make own-checks, build of commit 97c1f3d; make signoff at 13daa20 (release 1.1), both builds |
 | static IR drop | at most 1.0% per rail at each level | partition 0.085% on VDD (1.02 mV) and 0.106% on VSS (1.27 mV), fed at its TopMetal1 pins; top 0.171% on VDD (2.05 mV) and 0.164% on VSS (1.97 mV); ECO build: partition 0.086% and 0.106%, top 0.178% and 0.169% | make signoff at 13daa20 (release 1.1): signoff, all four runs (ir) |
 | late kit update | no banned instance, at least 95% of the others kept in place | partition: 3,471 banned instances before, 0 after, 17,382 of 17,382 kept (100.00%); top: 0 after, 14,023 of 14,029 kept (99.96%), both signed off with routing and DRC clean | make signoff at 13daa20 (release 1.1): make part-eco, make top-eco, make eco-banned, runs/eco.rst |
-| global routing at the array centre | no overflow | 131 units on the top (97 in release 1.0, with the boundary diodes; 105 at 54153d1, 93 at fab182f, 66 at 186a71c; 1,559 at 52191c3); detailed routing converged to 0 (miss, in signoff/pending) | top 5_1_grt of the make signoff at 13daa20 (release 1.1), runs/top_route.rst |
+| global routing at the array centre | no overflow | 42 units on the frozen top of commit 97c1f3d, with nets cut through a partition's corner given repeaters and a stage that routes any still shorted again (0 violations after it); 131 in release 1.1 (97 in release 1.0; 1,559 at 52191c3) (miss, in signoff/pending) | top 5_1_grt of the build of commit 97c1f3d; make signoff at 13daa20 (release 1.1); runs/top_route.rst |
 
 ## Test command
 
@@ -173,10 +176,9 @@ part-eco`, `make top-eco`), signs off the ECO build (`rast_partition-eco`, `rast
 and runs the same checks on it with the banned-instance count (`make own-checks-eco`). The steps
 form a graph on fixed cores (top flow 0-7, ECO 8-11, sign-off 12-14), so the partition's
 branch runs beside the top's, and a failed branch leaves the others running.
-It ends with status 1 while the listed misses stand: the frozen top's sign-off fails on its
-routing, DRC, LVS and antenna items, and the idle power ratio fails in each build's own
-checks (`signoff/pending`; the run on a clean clone of commit bab0e29 is in
-`runs/signoff_top.rst`).
+It ends with status 1 while listed misses stand (`signoff/pending`): on the builds of commits
+97c1f3d to d1c792f, the frozen top's clock slew at one pin and model timing at one partition
+output (`runs/signoff_top.rst`).
 At commit 13daa20 (release 1.1) it took 2 hours 50 minutes from an empty build folder.
 
 `make handoff` (after `make signoff`) writes the views for chip integration from the final
@@ -208,7 +210,7 @@ The views are built, not committed; `doc/integration.rst` describes them.
 | `tb/` | the top-level testbench, which also tests the partitions where they stand |
 | `model/` | reference model, its self-test, and the generator of `tests/cases/` |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | ORFS configurations and hook scripts by level; `common/spares.tcl` places the partition's spare clusters; `eco/` the late kit ECO and the FIFO_LEVEL ECO (`fifo.mk`, `netlist_patch.tcl`); `metal/` the metal-only ECO (outside make; runs at d3eb825), whose `wires.tcl` the ECO rounds also read |
+| `flow/` | ORFS configurations and hook scripts by level; `common/spares.tcl` places the partition's spare clusters and their clock gate; `eco/` the late kit ECO and the FIFO_LEVEL ECO (`fifo.mk`, `netlist_patch.tcl`); `metal/` the metal-only ECO (outside make; runs at d3eb825), whose `wires.tcl` the ECO rounds also read |
 | `eco/fifo_level/` | the FIFO_LEVEL change's RTL and testbench patches and the registers whose cones it changes |
 | `eco/hold/` | the hold bit's RTL and testbench patches, and the metal ECO build's sign-off configuration (outside make; run at d3eb825) |
 | `scripts/` | the ECO's cone patch (`eco_cone.py`), outline derivation, utilization, placed-database, spare and floorplan checks, flat timing, timing views against flat timing, insertion, idle power, scan simulation, clock gate closing check, four-state run, TopMetal2 check |
