@@ -73,17 +73,22 @@ proc rast_spare_targets {region_name cells} {
   set middle [expr {[llength $cells] / 2}]
   set median_x [lindex [lsort -real [lmap cell $cells {lindex $cell 0}]] $middle]
   set median_y [lindex [lsort -real [lmap cell $cells {lindex $cell 1}]] $middle]
+  return [list [rast_spare_nearest $cells $median_x $median_y]]
+}
+
+# The first of the places (x y first in each) nearest to x y.
+proc rast_spare_nearest {places to_x to_y} {
   set best ""
   set best_distance 1e12
-  foreach cell $cells {
-    lassign $cell x y
-    set distance [expr {hypot($x - $median_x, $y - $median_y)}]
+  foreach place $places {
+    lassign $place x y
+    set distance [expr {hypot($x - $to_x, $y - $to_y)}]
     if {$distance < $best_distance} {
-      set best $cell
+      set best $place
       set best_distance $distance
     }
   }
-  return [list $best]
+  return $best
 }
 
 

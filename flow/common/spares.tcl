@@ -121,17 +121,7 @@ if {[info exists ::env(RAST_SPARE_CLOCK_GATE)] && $::env(RAST_SPARE_CLOCK_GATE) 
     set places [rast_spare_domain_places $sites $domain]
     set centre_x [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]]] / [llength $places]}]
     set centre_y [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]]] / [llength $places]}]
-    set best ""
-    set best_distance 1e12
-    foreach place $places {
-      lassign $place x y
-      set distance [expr {hypot($x - $centre_x, $y - $centre_y)}]
-      if {$distance < $best_distance} {
-        set best $place
-        set best_distance $distance
-      }
-    }
-    lassign $best gate_x gate_y
+    lassign [rast_spare_nearest $places $centre_x $centre_y] gate_x gate_y
     set inst [odb::dbInst_create $block $gate_master "spare_clock_gate_$domain"]
     set gated [odb::dbNet_create $block "spare_clock_$domain"]
     [$inst findITerm CLK] connect [dict get $flop_clock $domain]
