@@ -372,8 +372,15 @@ kit's only nand3 size) that drive 60 to 80 fF of wire to the next stage; each ro
 judged on estimates for the nets that they rerouted, moved the path from one of those gates to
 the other. Round 1 changed 347 nets and was routed incrementally; every round ended on 0
 routing violations, and 13,842 of the frozen top's cells (99.55%) kept master and place. The
-late-kit top ECO now also swaps no pins (commit d1c792f). The sign-off and own checks of run 4
-had not ended at landing.
+late-kit top ECO now also swaps no pins (commit d1c792f).
+
+``make -k -j 4 own-checks-fifo`` on run 4: XCHECK PASS, FLAT TIMING PASS (func slow setup
++0.370 ns, hold +0.131 ns; func fast hold +0.041 ns), INSERTION PASS (at most 3.738 ns), TopMetal2
+PASS, the scan simulation of both levels PASS (0 mismatches in 16,128 and 77,934 bits), the gate
+check PASS in every bench run (``fifo_level`` among them), kept cells 99.55%, IDLE POWER PASS at
+13.34% (idle 11.724 mW, workload 87.904 mW), and MODEL TIMING FAIL at the partition view's
+``span_almost_full`` as on the frozen build (``rast_top_model_timing``). Its sign-off had not
+ended at landing.
 
 Seen to fail
 ------------

@@ -62,8 +62,12 @@ flow and the ECOs (`runs/signoff_top.rst`, `runs/signoff_partition.rst`, `runs/f
 - `rast_top-fifo`: the FIFO_LEVEL ECO on this frozen top routes clean and keeps 99.55% of the
   frozen cells. Its repair now swaps no pins and runs five rounds, since swaps judged on
   estimates left the high_water cone at -0.147 ns once routed (`runs/fifo_level.rst`); its own
-  extraction reads +0.253 ns after round 5. Its sign-off and own checks were running at landing
-  and are recorded in `runs/fifo_level.rst` when they end.
+  extraction reads +0.253 ns after round 5. Own checks (`make own-checks-fifo`): idle power
+  **13.34%** (17.04% before), flat timing (func slow +0.370 ns setup, +0.131 ns hold; fast hold
+  +0.041 ns), insertion, scan, the gate check with the `fifo_level` run, the four-state run,
+  TopMetal2 and the kept-cell count pass; model timing misses at the same partition output as
+  the frozen build. Its sign-off was running at landing; the top's placement is the frozen
+  top's, so the clock slew miss at `busy_centre[1]` is expected there too.
 - `rast_top-eco`: the late-kit ECO from that FIFO_LEVEL top was running at landing.
 - The top places no spare clusters (with them the top did not route, dev17 in
   `runs/spares.rst`), and the hold bit's metal ECO, which needs them, is outside make and CI. Its
