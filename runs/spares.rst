@@ -262,3 +262,7 @@ net and the gate's enable to ``test_mode`` it failed with both misses; on the pl
 passed (40 flops, 240 gates, 1 clock gate). ``scripts/check_placed.tcl`` with an SDC that only
 makes the clock failed on 78 unconstrained endpoints besides the 40 spare-launched ones.
 
+The partition placed by ``make ci`` on a clean clone of commit f185883, whose spare script takes
+the nearest place through one shared helper, is byte for byte the build's placed partition
+(``3_place.odb`` 9fcd7034aa3c), with the spare clock gate at (1105.9, 884.5) um.
+
