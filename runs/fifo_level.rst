@@ -379,8 +379,11 @@ late-kit top ECO now also swaps no pins (commit d1c792f).
 PASS, the scan simulation of both levels PASS (0 mismatches in 16,128 and 77,934 bits), the gate
 check PASS in every bench run (``fifo_level`` among them), kept cells 99.55%, IDLE POWER PASS at
 13.34% (idle 11.724 mW, workload 87.904 mW), and MODEL TIMING FAIL at the partition view's
-``span_almost_full`` as on the frozen build (``rast_top_model_timing``). Its sign-off had not
-ended at landing.
+``span_almost_full`` as on the frozen build (``rast_top_model_timing``). Its sign-off (``make signoff-top-fifo`` on cores 8 to 11) failed
+clocks at the frozen top's pin, 480.45 ps of slew at ``u_decay_sequencer.busy_centre[1]`` against
+150, and passed placement, antenna, equivalence, routing, frozen, power, grid, parasitics,
+electrical, slack, corners, IR, bench, exceptions, constrained and SDC; LVS, DRC, the mutants
+and the rest had not ended at landing.
 
 Seen to fail
 ------------

@@ -66,8 +66,10 @@ flow and the ECOs (`runs/signoff_top.rst`, `runs/signoff_partition.rst`, `runs/f
   **13.34%** (17.04% before), flat timing (func slow +0.370 ns setup, +0.131 ns hold; fast hold
   +0.041 ns), insertion, scan, the gate check with the `fifo_level` run, the four-state run,
   TopMetal2 and the kept-cell count pass; model timing misses at the same partition output as
-  the frozen build. Its sign-off was running at landing; the top's placement is the frozen
-  top's, so the clock slew miss at `busy_centre[1]` is expected there too.
+  the frozen build. Its sign-off fails the same clock slew at `busy_centre[1]` (480.45 ps), since
+  the ECO keeps the frozen top's placement and clock tree, and passes placement, antenna,
+  equivalence, routing, frozen, power, grid, electrical, slack, IR, bench and the SDC checks;
+  its remaining checks were running at landing (listed in `signoff/pending`).
 - `rast_top-eco`: the late-kit ECO from that FIFO_LEVEL top was running at landing.
 - The top places no spare clusters (with them the top did not route, dev17 in
   `runs/spares.rst`), and the hold bit's metal ECO, which needs them, is outside make and CI. Its
