@@ -107,3 +107,4 @@ rast_top global route topC (repeater rounds until no cut; not taken),,,,,,,cuts 
 rast_top make top-final 97c1f3d,0.534,,0.006,42,0,,detailed route 2 shorts (u_readout.south_data[0] in partition 2) then 0 after the partition-shorts stage; signoff rast_top FAIL clocks (slew 480 ps at busy_centre[1]); 6_final.odb 4a8e88efccc0
 rast_top FIFO_LEVEL ECO runs 1-3 on 97c1f3d (pin swaps; not taken),-0.147,,0.143,,0,,cone short after every round: -0.147 / -0.127 / -0.122 ns (ECO extraction)
 rast_top FIFO_LEVEL ECO make top-fifo 2d5e911 (no pin swaps; five rounds),0.253,0.000,0.138,,0,,ECO extraction after round 5; 99.55% kept; sign-off not ended at landing
+rast_top-eco late kit d1c792f from the FIFO_LEVEL top of 2d5e911 (stopped),,,,,267,,round 1 full route: 25 cuts and 15 crossing repeaters; 267 violations after 53 iterations; no database

@@ -70,7 +70,10 @@ flow and the ECOs (`runs/signoff_top.rst`, `runs/signoff_partition.rst`, `runs/f
   the ECO keeps the frozen top's placement and clock tree, and passes placement, antenna,
   equivalence, routing, frozen, power, grid, electrical, slack, IR, bench and the SDC checks;
   its remaining checks were running at landing (listed in `signoff/pending`).
-- `rast_top-eco`: the late-kit ECO from that FIFO_LEVEL top was running at landing.
+- `rast_top-eco`: the late-kit ECO from that FIFO_LEVEL top routed every net again in round 1,
+  gave 15 nets repeaters at the crossing, and its detailed route stood at 267 violations after
+  53 iterations; it was stopped with no database (`runs/eco.rst`). This build has no result with
+  the changes, and its pending idle power row still names the build of commit df8534f.
 - The top places no spare clusters (with them the top did not route, dev17 in
   `runs/spares.rst`), and the hold bit's metal ECO, which needs them, is outside make and CI. Its
   patches, scripts and configuration stay in `eco/hold/` and `flow/metal/` and run at commit
