@@ -382,8 +382,15 @@ check PASS in every bench run (``fifo_level`` among them), kept cells 99.55%, ID
 ``span_almost_full`` as on the frozen build (``rast_top_model_timing``). Its sign-off (``make signoff-top-fifo`` on cores 8 to 11) failed
 clocks at the frozen top's pin, 480.45 ps of slew at ``u_decay_sequencer.busy_centre[1]`` against
 150, and passed placement, antenna, equivalence, routing, frozen, power, grid, parasitics,
-electrical, slack, corners, IR, bench, exceptions, constrained and SDC; LVS, DRC, the mutants
-and the rest had not ended at landing.
+electrical, slack, corners, IR, bench, exceptions, constrained, SDC, LVS, DRC, macros, gatesim,
+RTL, the mutants, levels and goals:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rast_top-fifo (not signed off): 30 passed; failed: clocks; not applicable: rebuilt, faults, record
+
+The clock slew rows for this top were added to ``signoff/pending`` while the run was going, after
+its clocks check had read the list.
 
 Seen to fail
 ------------

@@ -86,16 +86,16 @@ rast_top-fifo,bench_idle_from_ns,299157
 rast_top-fifo,bench_idle_to_ns,640830
 rast_top-fifo,bench_overflow_count,0
 rast_top-fifo,bench_span_rate_permille,998
-rast_top-fifo,cell_area_um2,311471
+rast_top-fifo,cell_area_um2,311122
 rast_top-fifo,core_area_um2,1.18657e+07
 rast_top-fifo,die_area_um2,1.18749e+07
-rast_top-fifo,excepted_endpoints,5702
+rast_top-fifo,excepted_endpoints,5686
 rast_top-fifo,exceptions,36
-rast_top-fifo,hold_slack_ns,0.059433
+rast_top-fifo,hold_slack_ns,0.037551
 rast_top-fifo,max_delays_ns,83.176
 rast_top-fifo,period_ns,9.708
-rast_top-fifo,power_mw,93.7541
-rast_top-fifo,setup_slack_ns,0.158246
+rast_top-fifo,power_mw,89.1917
+rast_top-fifo,setup_slack_ns,0.386789
 rast_top-fifo,synth_cells,13934
-rast_top-fifo,timed_endpoints,14169
-rast_top-fifo,wire_length_um,1.21392e+06
+rast_top-fifo,timed_endpoints,14161
+rast_top-fifo,wire_length_um,1.20553e+06
